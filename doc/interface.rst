@@ -1,0 +1,335 @@
+Interface
+=========
+
+This page gives everything that is seen at the ports of ``pennon_ofdm``: the
+pins, the input frames, the configuration and status registers, the output
+packets, and what each reset does. You can verify the block from it alone.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     -
+     - south
+     - core clock, 81.86 MHz
+   * - ``clk_dec``
+     - in
+     -
+     - south, east end
+     - decoder clock, 40.93 MHz, rising edges aligned with ``clk_core``
+   * - ``clk_fe``
+     - in
+     -
+     - south, west end
+     - forwarded front-end clock, 11.907 MHz
+   * - ``clk_scan``
+     - in
+     -
+     - south
+     - scan shift clock, 25 MHz
+   * - ``rst_core_n``, ``rst_dec_n``, ``rst_fe_n``
+     - in
+     - async
+     - south
+     - resets of the three domains, low active
+   * - ``fe_data[3:0]``
+     - in
+     - ``clk_fe``
+     - west
+     - frame beats, most significant nibble first
+   * - ``fe_strobe``
+     - in
+     - ``clk_fe``
+     - west
+     - high with beat 0 of each frame
+   * - ``dec_data[31:0]``
+     - out
+     - ``clk_dec``
+     - east
+     - packet word
+   * - ``dec_valid``
+     - out
+     - ``clk_dec``
+     - east
+     - ``dec_data`` holds a word
+   * - ``dec_last``
+     - out
+     - ``clk_dec``
+     - east
+     - the word is the last of its packet
+   * - ``dec_ready``
+     - in
+     - ``clk_dec``
+     - east
+     - the decoder takes the word at this edge
+   * - ``test_mode``
+     - in
+     - static
+     - south
+     - scan test; selects ``clk_scan`` at every root and bypasses the reset
+       synchronizers
+   * - ``scan_en``
+     - in
+     - ``clk_scan``
+     - south
+     - scan shift enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``clk_scan``
+     - south
+     - scan chains; ``scan_out`` is low until the chains are stitched
+
+Front-end frames
+----------------
+
+The front end changes ``fe_data`` and ``fe_strobe`` between 0.5 and 30 ns
+after a rising edge of ``clk_fe`` at the pin, and the block samples them on the
+next rising edge. Each frame is 16 beats. Beat b carries bits
+``[63-4b : 60-4b]`` of the frame, and ``fe_strobe`` is high on beat 0 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63:48]``
+     - I, two's complement
+   * - ``[47:32]``
+     - Q, two's complement
+   * - ``[31:0]``
+     - side word
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side word ``[31:30]``
+     - Type
+     - Other bits
+   * - 00
+     - idle
+     - ignored
+   * - 01
+     - configuration write
+     - ``[29:24]`` address, ``[23:0]`` data
+   * - 10
+     - status request
+     - ``[29:24]`` address, ``[23:0]`` ignored
+   * - 11
+     - reserved
+     - ignored; the frame's sample is still taken and ``RESERVED_FRAMES``
+       counts it
+
+Every frame carries a sample, whatever its side word. A frame is taken only
+when the strobe was high on its first beat and low on the other 15. A strobe
+on any other beat is a framing error: the partial frame is dropped, the beat is
+taken as beat 0 of a new frame, and ``FRAME_ERRORS`` counts one. After beat 15
+a beat without the strobe is also a framing error, counted once; beats are then
+ignored until the next strobe. A dropped frame is a lost sample, which the
+symbol timing follows like clock drift.
+
+Configuration and status registers
+----------------------------------
+
+Registers are 24 bits wide at 6-bit addresses. A configuration write to a
+read-only or unused address is ignored. A status request for any address
+returns the register's value in a status packet, and 0 for an unused address.
+A write and a request never meet, because each frame holds one side word. A
+request in a later frame than a write returns the written value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``CONTROL``
+     - rw
+     - 0x000001
+     - ``[0]`` enable: 0 sends the receiver to idle at the next symbol end
+   * - 0x01
+     - ``SHIFT_LOWER``
+     - rw
+     - 451
+     - ``[10:0]`` centre of the lower sideband in bins below the carrier
+   * - 0x02
+     - ``SHIFT_UPPER``
+     - rw
+     - 451
+     - ``[10:0]`` centre of the upper sideband in bins above the carrier
+   * - 0x03
+     - ``AVERAGING``
+     - rw
+     - 0x000031
+     - ``[2:0]`` log2 of the symbols averaged for acquisition, ``[6:4]`` log2
+       of the symbols averaged for tracking (each 0 to 4)
+   * - 0x04
+     - ``ACQ_THRESHOLD``
+     - rw
+     - 0x000040
+     - ``[7:0]`` peak threshold (:doc:`unit_correlator`)
+   * - 0x05
+     - ``WINDOW_ADVANCE``
+     - rw
+     - 4
+     - ``[3:0]`` narrow samples between the window and the prefix's end
+   * - 0x06
+     - ``CANCELLER_STEP``
+     - rw
+     - 4
+     - ``[3:0]`` step size as a right shift (:doc:`unit_canceller`)
+   * - 0x07
+     - ``CHANNEL``
+     - rw
+     - 0x000222
+     - ``[3:0]`` tracking shift, ``[7:4]`` frequency loop shift, ``[11:8]``
+       soft-decision scale (:doc:`unit_channel`)
+   * - 0x10
+     - ``STATE``
+     - ro
+     - 0
+     - ``[1:0]`` 0 idle, 1 search, 2 decode
+   * - 0x11
+     - ``SYMBOL_NUMBER``
+     - ro
+     - 0
+     - ``[15:0]`` number of the last symbol ended
+   * - 0x12
+     - ``FRAME_ERRORS``
+     - ro
+     - 0
+     - ``[15:0]`` framing errors, saturating
+   * - 0x13
+     - ``RESERVED_FRAMES``
+     - ro
+     - 0
+     - ``[15:0]`` frames of the reserved type, saturating
+   * - 0x14
+     - ``SLIPS``
+     - ro
+     - 0
+     - ``[7:0]`` symbols shortened, ``[15:8]`` symbols lengthened, each
+       wrapping
+   * - 0x15
+     - ``FREQ_LOWER``
+     - ro
+     - 0
+     - ``[23:0]`` lower sideband's ``fine_step``
+   * - 0x16
+     - ``FREQ_UPPER``
+     - ro
+     - 0
+     - ``[23:0]`` upper sideband's ``fine_step``
+   * - 0x17
+     - ``TRUNCATED``
+     - ro
+     - 0
+     - ``[15:0]`` packets closed with a truncated trailer, saturating
+   * - 0x18
+     - ``PEAK``
+     - ro
+     - 0
+     - ``[9:0]`` last averaged prefix peak position
+   * - 0x1F
+     - ``ID``
+     - ro
+     - 0x504F01
+     - block identity and version
+
+A configuration write takes effect in the cycle after its frame is taken,
+except where a unit page says that it waits for a window or symbol boundary.
+
+Output packets
+--------------
+
+Packets leave on ``dec_data`` with ``dec_valid`` and ``dec_last``. A word
+moves at a rising edge of ``clk_dec`` where both ``dec_valid`` and
+``dec_ready`` are high. While ``dec_valid`` is high and ``dec_ready`` low,
+``dec_data``, ``dec_valid`` and ``dec_last`` hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - ``[31:30]``
+     - Other bits
+   * - decision header
+     - 01
+     - ``[29]`` sideband (0 lower, 1 upper), ``[15:0]`` symbol number, others 0
+   * - decision payload
+     - any
+     - eight soft values, value j of the word in bits ``[4j+3:4j]``
+   * - decision trailer
+     - 11
+     - ``[29]`` sideband, ``[24]`` truncated, ``[15:0]`` symbol number, others
+       0; ``dec_last`` is high
+   * - status header
+     - 10
+     - ``[29:24]`` address, others 0
+   * - status data
+     - any
+     - ``[23:0]`` value, ``[31:24]`` 0; ``dec_last`` is high
+
+A decision packet is a header, 45 payload words and a trailer. Payload word w
+holds soft values 8w to 8w+7. The values run over the data subcarriers in
+ascending k, skipping the references, and give two values each: the in-phase
+bit first, then the quadrature bit. A soft value is 4-bit two's complement
+from -7 to +7. Its sign is the sign of the transmitted component, so a
+positive value means bit 0, and its size is the confidence.
+
+For each symbol the lower sideband's packet leaves before the upper's. Status
+packets leave between packets, in the order of their requests. Where a status
+packet and a decision packet are both waiting, the order is free.
+
+A truncated trailer closes a packet whose remaining payload was given up. It
+follows at once after the words already sent. This happens when
+
+* the decoder holds ``dec_ready`` low so long that the next window starts
+  loading while the symbol's bins are still being read (:doc:`latency` gives
+  the longest stall without loss), or
+* the receiver leaves decode while the packet is open.
+
+The symbol number counts symbol ends from acquisition, so a lost or truncated
+symbol shows as a gap or a truncated trailer.
+
+Resets
+------
+
+No port takes a transfer while the logic behind it is in reset: ``fe_*``
+beats are ignored while ``rst_fe_n`` or ``rst_core_n`` is low, and
+``dec_valid`` stays low while the output port is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_fe_n``
+     - The front-end receiver is cleared and the frame in progress is lost.
+       The core sees the reset through a synchronizer; no frame is taken from
+       the moment it sees it until 16 cycles after it sees the release, so no
+       toggle caused by the reset is taken as a frame. A receiver in decode
+       drops the current window and returns to search; no packet comes from
+       that window.
+   * - ``rst_core_n``
+     - Every core unit returns to its reset state, registers included, and
+       the receiver starts again in search. The output port is held too, and a
+       packet in flight on ``dec_data`` is lost. The first frame taken after
+       the release is the first that completes after it, never a frame from
+       before.
+   * - ``rst_dec_n``
+     - The output port is held and emptied; ``dec_valid`` is low. Decisions
+       and status packets are dropped while it is held, and after the release
+       until the next decision header, so the stream resumes with a whole
+       packet. Decoding goes on.

@@ -1,0 +1,407 @@
+Pennon-OFDM specification
+=========================
+
+Pennon-OFDM is the hybrid FM IBOC OFDM demodulator of an HD Radio receiver
+chip. It takes composite baseband from the tuner's digital front end, cancels
+the analog FM host, splits off the two primary sidebands, tracks symbol timing
+on the cyclic prefix, transforms each sideband with a 512-point FFT, equalizes
+on the reference subcarriers and on its own decisions, and sends CSI-weighted
+4-bit soft decisions to the Layer 1 decoder. The block is one flat sky130hd
+design, ``pennon_ofdm``, with eight SRAM macros.
+
+This page gives the rates, the clocking, the units and the signals between
+them, the memories and the latency budget. What is seen at the ports (frames,
+registers, packets and resets) is in :doc:`interface`. Each unit's arithmetic
+is in its own page, listed at the end.
+
+Rates
+-----
+
+The front end delivers 744,187.5 samples a second, one sample in each frame of
+16 beats of ``clk_fe`` (11.907 MHz). ``clk_core`` runs at 81.86 MHz, so a
+sample arrives every 110 core cycles, and between 109 and 111 cycles after the
+crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Input sample rate
+     - 744,187.5 S/s, 110 core cycles a sample
+   * - Subcarrier spacing
+     - 363.373 Hz, 2048 bins at the input rate
+   * - Primary sideband
+     - 191 subcarriers, k = -95 to +95 around a centre 451 bins from the
+       carrier; 11 reference subcarriers at k = 19j - 95, 180 data subcarriers
+   * - Narrow samples
+     - input rate / 4 = 186,046.875 S/s, 440 core cycles each
+   * - Symbol
+     - 2,160 input samples = 540 narrow samples (512 + 28 prefix) =
+       237,600 core cycles
+   * - Soft decisions
+     - 180 data subcarriers x 2 values x 4 bits = 45 words a sideband a symbol
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk_core``
+     - 12.215 ns
+     - every unit but the front-end receiver, through a test mux and four root
+       gates
+   * - ``clk_dec``
+     - 24.43 ns, rising edges aligned with ``clk_core`` at the pins
+     - the decoder side of the output port
+   * - ``clk_fe``
+     - 83.96 ns, forwarded by the front end
+     - the front-end receiver
+   * - ``clk_scan``
+     - 40.0 ns
+     - every tree in scan shift, through the root muxes
+
+The core tree has one always-on branch and four gated branches, each behind a
+root gate (``sky130_fd_sc_hd__sdlclkp``) in ``clock_reset``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Units
+   * - always on
+     - ``frame_capture``, ``config_regs``, ``sample_select``, both
+       ``sideband_splitter``, ``cp_correlator``, ``receiver_control``, core side
+       of ``output_port``
+   * - ``canceller``
+     - ``host_canceller``
+   * - ``fft0``, ``fft1``
+     - ``fft_engine`` of the lower and of the upper sideband
+   * - ``channel``
+     - both ``channel_unit``
+
+Inside the always-on branch every register group is clocked only while it
+works. The splitter and correlator arithmetic run behind local gates
+(``clock_gate``) for their burst after each sample, the delay lines load
+behind gates, and the output port's core side is clocked on its write enable.
+The idle-power budget that follows from this is derived in :doc:`power`.
+
+Each domain has one reset input, asserted asynchronously and released through
+``reset_sync`` on its own clock. In test mode the synchronizers are bypassed.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Branch
+     - Memory
+   * - ``u_fe_rx``
+     - ``fe_receiver``
+     - ``clk_fe``
+     -
+   * - ``u_frame``
+     - ``frame_capture``
+     - always on
+     -
+   * - ``u_config``
+     - ``config_regs``
+     - always on
+     -
+   * - ``u_canceller``
+     - ``host_canceller``
+     - ``canceller``
+     -
+   * - ``u_select``
+     - ``sample_select``
+     - always on
+     -
+   * - ``u_split_lower``, ``u_split_upper``
+     - ``sideband_splitter``
+     - always on
+     - ``u_buffer``: ``sram_512x32``
+   * - ``u_correlator``
+     - ``cp_correlator``
+     - always on
+     -
+   * - ``u_fft[0]``, ``u_fft[1]``
+     - ``fft_engine``
+     - ``fft0``, ``fft1``
+     - ``u_bank0``, ``u_bank1``: ``sram_256x32``
+   * - ``u_chan_lower``, ``u_chan_upper``
+     - ``channel_unit``
+     - ``channel``
+     - ``u_store``: ``sram_256x32``
+   * - ``u_output``
+     - ``output_port``
+     - always on, and ``clk_dec``
+     -
+   * - ``u_control``
+     - ``receiver_control``
+     - always on
+     -
+   * - ``u_clk_rst``
+     - ``clock_reset``
+     - roots
+     -
+
+``FFT_ENGINES`` is a parameter of ``pennon_ofdm`` with the range 1 to 2. This
+version builds 2; the one-engine schedule is derived in :doc:`latency` and is
+not built yet.
+
+Signals between units
+---------------------
+
+Every signal below is on ``clk_core`` (the unit's branch), active high, and
+every sample value is two's complement. A pulse lasts one cycle. Each unit
+takes a synchronous ``clear`` from ``receiver_control`` where the table says
+so, which returns it to its reset state while its clock runs.
+
+Sample path
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``sample_valid``
+     - ``frame_capture`` to ``host_canceller``, ``sample_select``,
+       ``receiver_control``
+     - pulse, one for each frame taken
+   * - ``sample_i[15:0]``, ``sample_q[15:0]``
+     - same
+     - the frame's sample, held until the next pulse
+   * - ``side_valid``, ``side_word[31:0]``
+     - ``frame_capture`` to ``config_regs``
+     - pulse with the frame's side word, in the cycle of ``sample_valid``
+   * - ``cancel_valid``, ``cancel_i[15:0]``, ``cancel_q[15:0]``
+     - ``host_canceller`` to ``sample_select``
+     - the residual, exactly 64 cycles after ``sample_valid``
+   * - ``split_valid``, ``split_i[15:0]``, ``split_q[15:0]``
+     - ``sample_select`` to both splitters
+     - exactly 64 cycles after ``sample_valid`` in both states, the residual in
+       decode and the delayed sample otherwise
+   * - ``narrow_valid``
+     - each splitter to ``cp_correlator`` and its FFT engine
+     - pulse for each narrow sample, within 100 cycles of the
+       ``split_valid`` of the newest input sample that it uses. Both
+       splitters pulse in the same cycle.
+   * - ``narrow_i[15:0]``, ``narrow_q[15:0]``
+     - same
+     - the new narrow sample, held until the next pulse
+   * - ``narrow_old_i[15:0]``, ``narrow_old_q[15:0]``
+     - splitter to ``cp_correlator``
+     - the narrow sample 512 before it, read from the buffer before the new
+       one is written to the same address; zero until 512 samples have been
+       written since reset
+   * - ``narrow_phase[10:0]``
+     - splitter to ``cp_correlator``
+     - the splitter's whole-number mixer phase, S x n mod 2048, at the newest
+       input sample n that the narrow sample uses
+
+Symbol timing
+~~~~~~~~~~~~~
+
+The correlator keeps the symbol grid as a count of narrow samples, 0 to 539,
+where 539 is the last sample of a symbol. The FFT window is the 512 samples
+from position ``28 - A`` to ``539 - A``, where A is the window advance
+(register ``WINDOW_ADVANCE``). A slip lengthens or shortens one symbol by one
+narrow sample, and so moves every later window by one sample; it is applied
+at a symbol end and only between windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``window_write``
+     - ``cp_correlator`` to both FFT engines
+     - high in the cycle of ``narrow_valid`` when the narrow sample is in the
+       window and the receiver decodes
+   * - ``window_position[8:0]``
+     - same
+     - the sample's place in the window, 0 to 511
+   * - ``window_first``, ``window_last``
+     - ``cp_correlator`` to the FFT engines, the channel units and the
+       splitters
+     - with ``window_write`` at position 0 and 511
+   * - ``symbol_end``
+     - ``cp_correlator`` to ``receiver_control``
+     - pulse after the last narrow sample of each symbol has been taken
+   * - ``acquired``
+     - ``cp_correlator`` to ``receiver_control``
+     - level, the averaged prefix peak is above the threshold and the grid is
+       set
+   * - ``window_phase_lower[10:0]``, ``window_phase_upper[10:0]``
+     - ``cp_correlator`` to the channel units
+     - ``narrow_phase`` of the window's first sample, held from
+       ``window_last`` to the next ``window_last``
+   * - ``window_slip[8:0]``
+     - same
+     - the signed sum of all slips since acquisition, modulo 512: +1 for each
+       symbol shortened, -1 for each lengthened; held like the phases
+   * - ``window_symbol[15:0]``
+     - same
+     - the symbol number of the window, held like the phases
+
+FFT and channel
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``bins_ready``
+     - FFT engine to its channel unit
+     - level from the end of the transform to ``window_first`` of the next
+       window
+   * - ``bin_read``, ``bin_index[8:0]``
+     - channel unit to its FFT engine
+     - request for bin k mod 512, at most one a cycle, only while
+       ``bins_ready``
+   * - ``bin_valid``, ``bin_i[15:0]``, ``bin_q[15:0]``
+     - FFT engine to its channel unit
+     - the bin, a fixed number of cycles after the request, in request order
+   * - ``fine_step[23:0]``
+     - channel unit to its splitter
+     - the held frequency correction in units of 2^-32 turn an input sample;
+       the splitter takes it at ``window_first`` and applies it from the next
+       input sample
+
+Decisions and status
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``word_valid``, ``word_data[31:0]``, ``word_ready``
+     - each channel unit to ``output_port``
+     - valid/ready stream of one packet a symbol: a header, then 45 payload
+       words (:doc:`interface` gives their formats)
+   * - ``word_last``
+     - same
+     - with the 45th payload word
+   * - ``word_abort``
+     - same
+     - pulse when the channel unit gives up the rest of a packet; the port
+       closes it with a truncated trailer
+   * - ``status_request``, ``status_address[5:0]``, ``status_value[23:0]``
+     - ``config_regs`` to ``output_port``
+     - pulse with the register's value, sent as a status packet
+   * - ``port_held``
+     - ``output_port`` to ``config_regs``
+     - level, the port is in reset and drops what it is sent
+
+Control
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``gate_canceller``, ``gate_fft[1:0]``, ``gate_channel``
+     - ``receiver_control`` to ``clock_reset``
+     - registered root gate enables
+   * - ``decode``
+     - ``receiver_control`` to ``sample_select``, ``cp_correlator``
+     - level, the receiver decodes
+   * - ``clear_gated``
+     - ``receiver_control`` to the gated units and ``output_port``
+     - held for 4 cycles with the gates still on, before they close
+   * - ``fe_reset_seen``
+     - ``frame_capture`` to ``receiver_control``
+     - level, the front end's reset was seen, synchronized to ``clk_core``
+
+Receiver states
+---------------
+
+``receiver_control`` has the states idle, search and decode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - When
+   * - idle
+     - search
+     - ``CONTROL.enable`` is 1
+   * - search
+     - decode
+     - at ``symbol_end`` with ``acquired`` high; the gates open at once
+   * - decode
+     - search
+     - at ``symbol_end`` with ``acquired`` low, or at once when no frame has
+       come for 440 cycles or ``fe_reset_seen`` rises
+   * - search, decode
+     - idle
+     - at ``symbol_end`` when ``CONTROL.enable`` is 0
+
+``decode`` rises with the gates. ``sample_select`` takes the new value at the
+second ``sample_valid`` after that, so that the canceller has run for a whole
+sample first. On leaving decode, ``decode`` falls at once, the control waits
+128 cycles for the canceller's last sample, holds ``clear_gated`` for 4 cycles
+and then closes every gate. An open packet is closed with a truncated trailer,
+and the broken window gives no packet.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_split_lower.u_buffer``, ``u_split_upper.u_buffer``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - narrow samples, address = sample count mod 512, ``{I, Q}``
+   * - ``u_fft[e].u_bank0``, ``u_fft[e].u_bank1``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - in-place transform; the bank is the parity of the 9-bit address
+   * - ``u_chan_lower.u_store``, ``u_chan_upper.u_store``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - channel estimate and history (:doc:`unit_channel`)
+
+Each macro sits behind ``sram_512x32`` or ``sram_256x32``. Port 0 serves every
+access and port 1 is tied off. A request is taken at the rising edge that
+ends its cycle. Read data is registered in the wrapper at the next rising
+edge, so it can be used two cycles after the request, and is held until the
+next read. Chip select is forced off while ``test_mode`` is high.
+
+Unit pages
+----------
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   unit_input
+   unit_canceller
+   unit_splitter
+   unit_correlator
+   unit_fft
+   unit_channel
+   unit_output
+   unit_control
+   latency
+   power
+   floorplan
+   design_review

@@ -1,0 +1,349 @@
+// 512-point FFT engine
+
+module fft_engine (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        clear,
+  input  logic        load_valid,
+  input  logic [8:0]  load_position,
+  input  logic [15:0] load_i,
+  input  logic [15:0] load_q,
+  input  logic        load_first,
+  input  logic        load_last,
+  output logic        bins_ready,
+  input  logic        bin_read,
+  input  logic [8:0]  bin_index,
+  output logic        bin_valid,
+  output logic [15:0] bin_i,
+  output logic [15:0] bin_q
+);
+
+  // Five stages of 128 frames, each frame two reads and then two writes
+  localparam logic [11:0] TransformSteps = 12'd2560;
+  localparam logic [11:0] TwiddleOffset  = 12'd6;
+  localparam logic [11:0] WriteOffset    = 12'd12;
+  localparam logic [11:0] LastStep       = 12'd2571;
+
+  function automatic logic [7:0] operand_word(
+    input logic [2:0] stage,
+    input logic [6:0] butterfly,
+    input logic [1:0] operand
+  );
+    case (stage)
+      3'd0:    operand_word = {operand, butterfly[6:1]};
+      3'd1:    operand_word = {butterfly[6:5], operand, butterfly[4:1]};
+      3'd2:    operand_word = {butterfly[6:3], operand, butterfly[2:1]};
+      3'd3:    operand_word = {butterfly[6:1], operand};
+      default: operand_word = {butterfly, operand[1]};
+    endcase
+  endfunction
+
+  function automatic logic [15:0] quarter(input logic signed [17:0] value);
+    quarter = 16'((value + 18'sd2) >>> 2);
+  endfunction
+
+  function automatic logic [8:0] twiddle_exponent(
+    input logic [2:0] stage,
+    input logic [6:0] butterfly,
+    input logic [1:0] operand
+  );
+    logic [8:0] base;
+    case (stage)
+      3'd0:    base = {2'b00, butterfly};
+      3'd1:    base = {2'b00, butterfly[4:0], 2'b00};
+      3'd2:    base = {2'b00, butterfly[2:0], 4'b0000};
+      3'd3:    base = {2'b00, butterfly[0], 6'b000000};
+      default: base = '0;
+    endcase
+    case (operand)
+      2'd1:    twiddle_exponent = base;
+      2'd2:    twiddle_exponent = base << 1;
+      2'd3:    twiddle_exponent = base + (base << 1);
+      default: twiddle_exponent = '0;
+    endcase
+  endfunction
+
+  logic               running;
+  logic [11:0]        step;
+  logic               load_parity;
+  logic [2:0]         read_stage;
+  logic [6:0]         read_butterfly;
+  logic [7:0]         read_word_a;
+  logic [7:0]         read_word_b;
+  logic               read_swap;
+  logic               read_active;
+  logic [11:0]        write_step;
+  logic [2:0]         write_stage;
+  logic [6:0]         write_butterfly;
+  logic [7:0]         write_word_a;
+  logic [7:0]         write_word_b;
+  logic [31:0]        write_data_a;
+  logic [31:0]        write_data_b;
+  logic               write_swap;
+  logic               write_active;
+  logic               bin_accept;
+  logic [7:0]         bin_word;
+  logic               bin_parity;
+  logic [2:0]         bin_pending;
+  logic [2:0]         bin_bank;
+  logic               bank0_select;
+  logic               bank0_write;
+  logic [7:0]         bank0_address;
+  logic [31:0]        bank0_write_data;
+  logic [31:0]        bank0_read_data;
+  logic               bank1_select;
+  logic               bank1_write;
+  logic [7:0]         bank1_address;
+  logic [31:0]        bank1_write_data;
+  logic [31:0]        bank1_read_data;
+  logic               data_parity;
+  logic               data_radix2;
+  logic [31:0]        operand0;
+  logic [31:0]        operand1;
+  logic [31:0]        operand2;
+  logic [31:0]        operand3;
+  logic signed [17:0] y0_i;
+  logic signed [17:0] y0_q;
+  logic signed [17:0] y1_i;
+  logic signed [17:0] y1_q;
+  logic signed [17:0] y2_i;
+  logic signed [17:0] y2_q;
+  logic signed [17:0] y3_i;
+  logic signed [17:0] y3_q;
+  logic [11:0]        twiddle_step;
+  logic [8:0]         exponent;
+  logic [1:0]         multiply_select;
+  logic signed [17:0] multiply_i;
+  logic signed [17:0] multiply_q;
+  logic signed [15:0] product_i;
+  logic signed [15:0] product_q;
+  logic [31:0]        result0;
+  logic [31:0]        result1;
+  logic [31:0]        result2;
+  logic [31:0]        result3;
+
+  // Run the transform from the last window sample
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running    <= 1'b0;
+      step       <= '0;
+      bins_ready <= 1'b0;
+    end else if (clear || (load_valid && load_first)) begin
+      running    <= 1'b0;
+      step       <= '0;
+      bins_ready <= 1'b0;
+    end else if (load_valid && load_last) begin
+      running <= 1'b1;
+      step    <= '0;
+    end else if (running) begin
+      step <= step + 12'd1;
+      if (step == LastStep) begin
+        running    <= 1'b0;
+        bins_ready <= 1'b1;
+      end
+    end
+  end
+
+  // Decode the read pair of this step
+  assign read_stage     = step[11:9];
+  assign read_butterfly = step[8:2];
+  assign read_word_a    = operand_word(read_stage, read_butterfly, {step[0], 1'b0});
+  assign read_word_b    = operand_word(read_stage, read_butterfly, {step[0], 1'b1});
+  assign read_swap      = ^{read_butterfly, step[0]};
+  assign read_active    = running && (step < TransformSteps) && !step[1];
+
+  // Decode the write pair of the frame read three frames earlier
+  assign write_step      = step - WriteOffset;
+  assign write_stage     = write_step[11:9];
+  assign write_butterfly = write_step[8:2];
+  assign write_word_a    = operand_word(write_stage, write_butterfly, {write_step[0], 1'b0});
+  assign write_word_b    = operand_word(write_stage, write_butterfly, {write_step[0], 1'b1});
+  assign write_swap      = ^{write_butterfly, write_step[0]};
+  assign write_active    = running && (write_step < TransformSteps) && write_step[1];
+  assign write_data_a    = write_step[0] ? result2 : result0;
+  assign write_data_b    = write_step[0] ? result3 : result1;
+
+  // Map a natural bin index to its digit-reversed address
+  assign bin_accept  = bin_read && bins_ready && !load_valid;
+  assign bin_word    = {bin_index[1:0], bin_index[3:2], bin_index[5:4], bin_index[7:6]};
+  assign bin_parity  = ^bin_index;
+  assign load_parity = ^load_position;
+
+  // Give loads priority over bin reads, so that a new window always wins
+  // over a slow reader. The transform never overlaps either of them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank0_select <= 1'b0;
+      bank0_write  <= 1'b0;
+      bank1_select <= 1'b0;
+      bank1_write  <= 1'b0;
+    end else if (clear) begin
+      bank0_select <= 1'b0;
+      bank0_write  <= 1'b0;
+      bank1_select <= 1'b0;
+      bank1_write  <= 1'b0;
+    end else if (load_valid) begin
+      bank0_select <= !load_parity;
+      bank0_write  <= 1'b1;
+      bank1_select <= load_parity;
+      bank1_write  <= 1'b1;
+    end else begin
+      bank0_select <= read_active || write_active || (bin_accept && !bin_parity);
+      bank0_write  <= write_active;
+      bank1_select <= read_active || write_active || (bin_accept && bin_parity);
+      bank1_write  <= write_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid) begin
+      bank0_address    <= load_position[8:1];
+      bank0_write_data <= {load_i, load_q};
+      bank1_address    <= load_position[8:1];
+      bank1_write_data <= {load_i, load_q};
+    end else if (read_active) begin
+      bank0_address <= read_swap ? read_word_b : read_word_a;
+      bank1_address <= read_swap ? read_word_a : read_word_b;
+    end else if (write_active) begin
+      bank0_address    <= write_swap ? write_word_b : write_word_a;
+      bank0_write_data <= write_swap ? write_data_b : write_data_a;
+      bank1_address    <= write_swap ? write_word_a : write_word_b;
+      bank1_write_data <= write_swap ? write_data_a : write_data_b;
+    end else begin
+      bank0_address <= bin_word;
+      bank1_address <= bin_word;
+    end
+  end
+
+  sram_256x32 u_bank0 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .select     (bank0_select),
+    .write      (bank0_write),
+    .address    (bank0_address),
+    .write_data (bank0_write_data),
+    .read_data  (bank0_read_data)
+  );
+
+  sram_256x32 u_bank1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .select     (bank1_select),
+    .write      (bank1_write),
+    .address    (bank1_address),
+    .write_data (bank1_write_data),
+    .read_data  (bank1_read_data)
+  );
+
+  // Return bins three cycles after the request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_pending <= '0;
+    end else if (clear) begin
+      bin_pending <= '0;
+    end else begin
+      bin_pending <= {bin_pending[1:0], bin_accept};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bin_bank <= {bin_bank[1:0], bin_parity};
+  end
+
+  assign bin_valid = bin_pending[2];
+  assign bin_i     = bin_bank[2] ? bank1_read_data[31:16] : bank0_read_data[31:16];
+  assign bin_q     = bin_bank[2] ? bank1_read_data[15:0] : bank0_read_data[15:0];
+
+  // Hold the bank order and stage type of the frame whose data returns
+  always_ff @(posedge clk) begin
+    if (step[1:0] == 2'd2) begin
+      data_parity <= ^read_butterfly;
+      data_radix2 <= step[11];
+    end
+  end
+
+  // Capture operands 0 and 1 before the second read replaces them
+  always_ff @(posedge clk) begin
+    if (step[1:0] == 2'd3) begin
+      operand0 <= data_parity ? bank1_read_data : bank0_read_data;
+      operand1 <= data_parity ? bank0_read_data : bank1_read_data;
+    end
+  end
+
+  assign operand2 = data_parity ? bank0_read_data : bank1_read_data;
+  assign operand3 = data_parity ? bank1_read_data : bank0_read_data;
+
+  fft_butterfly u_butterfly (
+    .clk    (clk),
+    .radix2 (data_radix2),
+    .load   (step[1:0] == 2'd2),
+    .x0_i   (operand0[31:16]),
+    .x0_q   (operand0[15:0]),
+    .x1_i   (operand1[31:16]),
+    .x1_q   (operand1[15:0]),
+    .x2_i   (operand2[31:16]),
+    .x2_q   (operand2[15:0]),
+    .x3_i   (operand3[31:16]),
+    .x3_q   (operand3[15:0]),
+    .y0_i   (y0_i),
+    .y0_q   (y0_q),
+    .y1_i   (y1_i),
+    .y1_q   (y1_q),
+    .y2_i   (y2_i),
+    .y2_q   (y2_q),
+    .y3_i   (y3_i),
+    .y3_q   (y3_q)
+  );
+
+  // Feed outputs 1, 2 and 3 through the multiplier on successive cycles
+  assign twiddle_step = step - TwiddleOffset;
+
+  always_ff @(posedge clk) begin
+    exponent        <= twiddle_exponent(twiddle_step[11:9], twiddle_step[8:2], twiddle_step[1:0] + 2'd1);
+    multiply_select <= twiddle_step[1:0];
+  end
+
+  always_comb begin
+    case (multiply_select)
+      2'd0:    multiply_i = y1_i;
+      2'd1:    multiply_i = y2_i;
+      default: multiply_i = y3_i;
+    endcase
+    case (multiply_select)
+      2'd0:    multiply_q = y1_q;
+      2'd1:    multiply_q = y2_q;
+      default: multiply_q = y3_q;
+    endcase
+  end
+
+  fft_multiplier u_multiplier (
+    .clk       (clk),
+    .value_i   (multiply_i),
+    .value_q   (multiply_q),
+    .exponent  (exponent),
+    .product_i (product_i),
+    .product_q (product_q)
+  );
+
+  // Collect the four results of a butterfly for its two write cycles
+  always_ff @(posedge clk) begin
+    case (step[1:0])
+      2'd2: begin
+        result0 <= {quarter(y0_i), quarter(y0_q)};
+      end
+      2'd3: begin
+        result1 <= {product_i, product_q};
+      end
+      2'd0: begin
+        result2 <= {product_i, product_q};
+      end
+      default: begin
+        result3 <= {product_i, product_q};
+      end
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+"""FFT engine unit test"""
+
+import argparse
+import math
+import os
+import random
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import fft  # noqa: E402
+
+RTL = ["rtl/fft_engine.sv", "rtl/fft_butterfly.sv", "rtl/fft_multiplier.sv",
+       "rtl/fft_twiddle_rom.sv", "rtl/sram_256x32.sv"]
+MACRO_MODEL = "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"
+BENCH = "tb/unit/fft_engine_tb.sv"
+
+
+def tone(amplitude, index, phase=0.0):
+    return [(round(amplitude * math.cos(2 * math.pi * index * n / 512 + phase)),
+             round(amplitude * math.sin(2 * math.pi * index * n / 512 + phase)))
+            for n in range(512)]
+
+
+def impulse(position, value):
+    samples = [(0, 0)] * 512
+    samples[position] = value
+    return samples
+
+
+def corner_window():
+    """Return a full-scale window that drives a stage-0 product past 16 bits."""
+    generator = random.Random(7)
+    samples = [(generator.choice((-32768, 32767)), generator.choice((-32768, 32767)))
+               for _ in range(512)]
+    for offset, (i, q) in enumerate([(1, 1), (-1, 1), (-1, -1), (1, -1)]):
+        samples[64 + 128 * offset] = (32767 * i, 32767 * q)
+    return samples
+
+
+def make_cases(seed):
+    generator = random.Random(seed)
+
+    def noise(limit):
+        return [(generator.randint(-limit - 1, limit), generator.randint(-limit - 1, limit))
+                for _ in range(512)]
+
+    cases = [
+        ("random_full_0", noise(32767)),
+        ("random_full_1", noise(32767)),
+        ("tone_37", tone(30000, 37, 0.3)),
+        ("random_low", noise(600)),
+        ("tone_minus_95", tone(20000, -95, 1.1)),
+        ("tone_256", tone(32767, 256)),
+        ("tone_1", tone(23170, 1, 0.7)),
+        ("impulse_0", impulse(0, (32767, -32768))),
+        ("impulse_1", impulse(1, (-32768, 32767))),
+        ("impulse_511", impulse(511, (12345, -2345))),
+        ("dc_negative", [(-32768, -32768)] * 512),
+        ("corner", corner_window()),
+        ("random_full_2", noise(32767)),
+    ]
+    tones = [tone(3000, k, generator.uniform(0, 6.3)) for k in (-95, -76, 0, 19, 95)]
+    cases.append(("tones_mixed", [(sum(t[n][0] for t in tones), sum(t[n][1] for t in tones))
+                                  for n in range(512)]))
+    return cases
+
+
+def word(value):
+    i, q = value
+    return f"{i & 0xffff:04x}{q & 0xffff:04x}"
+
+
+def write_vectors(folder, cases):
+    os.makedirs(folder, exist_ok=True)
+    names = []
+    for name, samples in cases:
+        bins = fft.fft_engine(samples)
+        with open(os.path.join(folder, name + ".in"), "w") as handle:
+            handle.write("\n".join(word(v) for v in samples) + "\n")
+        with open(os.path.join(folder, name + ".out"), "w") as handle:
+            handle.write("\n".join(word(v) for v in bins) + "\n")
+        names.append(name)
+    with open(os.path.join(folder, "cases.txt"), "w") as handle:
+        handle.write("\n".join(names) + "\n")
+
+
+def run(command, log):
+    print("$ " + " ".join(command), flush=True)
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        with open(log) as handle:
+            sys.stdout.write(handle.read()[-4000:])
+        sys.exit(f"failed, see {log}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="/var/cache/pennon/h_fft")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    build = os.path.abspath(args.build)
+    os.makedirs(build, exist_ok=True)
+
+    # Lint the engine, with the memory wrapper and macro model waived
+    print("lint", flush=True)
+    waivers = os.path.join(build, "lint.vlt")
+    with open(waivers, "w") as handle:
+        handle.write("`verilator_config\n")
+        handle.write('lint_off -rule MULTIDRIVEN -file "*/rtl/sram_256x32.sv"\n')
+        handle.write('lint_off -file "*/tb/models/*"\n')
+    run(["verilator", "--lint-only", "-Wall", "--timing", "--timescale", "1ns/1ps",
+         "--top-module", "fft_engine", waivers, *[os.path.join(ROOT, f) for f in RTL],
+         os.path.join(ROOT, MACRO_MODEL)], os.path.join(build, "lint.log"))
+
+    # Write the vectors from the model
+    vectors = os.path.join(build, "vectors")
+    cases = make_cases(args.seed)
+    print(f"writing {len(cases)} cases to {vectors}", flush=True)
+    write_vectors(vectors, cases)
+
+    # Build the bench
+    print("building the bench", flush=True)
+    objects = os.path.join(build, "obj")
+    run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal",
+         "--top-module", "fft_engine_tb", "-Mdir", objects, "-o", "fft_engine_tb",
+         BENCH, *RTL, MACRO_MODEL], os.path.join(build, "build.log"))
+
+    # Run it
+    print("running", flush=True)
+    process = subprocess.Popen([os.path.join(objects, "fft_engine_tb"), f"+vectors={vectors}",
+                                f"+verilator+seed+{args.seed}"], cwd=build,
+                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    summary = None
+    for line in process.stdout:
+        sys.stdout.write(line)
+        sys.stdout.flush()
+        match = re.match(r"(\d+) passed, (\d+) failed", line)
+        if match:
+            summary = (int(match.group(1)), int(match.group(2)))
+    process.wait()
+    if summary is None:
+        print(f"0 passed, {len(cases) + 1} failed")
+        return 1
+    return 0 if summary[1] == 0 and summary[0] == len(cases) + 1 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,24 @@
+// Splitter multiplier
+
+module splitter_multiplier (
+  input  logic               clk,
+  input  logic signed [16:0] multiplicand,
+  input  logic signed [14:0] multiplier,
+  output logic signed [31:0] product
+);
+
+  logic signed [25:0] low_partial;
+  logic signed [23:0] high_partial;
+
+  // Split the multiplier into a low unsigned byte and a high signed part
+  always_ff @(posedge clk) begin
+    low_partial  <= multiplicand * $signed({1'b0, multiplier[7:0]});
+    high_partial <= multiplicand * $signed(multiplier[14:8]);
+  end
+
+  // Join the partial products
+  always_ff @(posedge clk) begin
+    product <= (32'(high_partial) <<< 8) + 32'(low_partial);
+  end
+
+endmodule

@@ -1,0 +1,342 @@
+Channel unit
+============
+
+``channel_unit`` turns the FFT bins of one sideband into CSI-weighted 4-bit
+soft decisions. It removes the rotations that the splitter and the window
+slips put on each bin, measures the frequency error and the common phase on
+the 11 reference subcarriers, equalizes every subcarrier with a stored channel
+estimate, and tracks that estimate by decision feedback as in the Festival and
+Carnival OFDM transceiver paper (Section III.D). There are two instances,
+``u_chan_lower`` (``UPPER`` = 0) and ``u_chan_upper`` (``UPPER`` = 1), both on
+the ``channel`` branch. Each keeps its estimates in its own store,
+``u_store`` (``sram_256x32``).
+
+The bit-exact model is ``model/channel.py`` (class ``ChannelUnit``). Where
+this page and the model differ, the model is right and the page is wrong.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - ``channel`` branch clock, synchronized core reset
+   * - ``test_mode``
+     - in
+     - 1
+     - turns off the store's chip select
+   * - ``clear``
+     - in
+     - 1
+     - synchronous, returns the unit to its reset state
+   * - ``bins_ready``
+     - in
+     - 1
+     - the FFT engine holds a transformed window
+   * - ``bin_read``, ``bin_index``
+     - out
+     - 1, 9
+     - request for bin k mod 512, only while ``bins_ready``
+   * - ``bin_valid``, ``bin_i``, ``bin_q``
+     - in
+     - 1, 16, 16
+     - the requested bin, in request order
+   * - ``window_first``
+     - in
+     - 1
+     - start of the next window, which ends the current symbol's reads
+   * - ``window_last``
+     - in
+     - 1
+     - not used, the window values below are held long enough without it
+   * - ``window_phase``, ``window_slip``, ``window_symbol``
+     - in
+     - 11, 9, 16
+     - this sideband's mixer phase, the slip sum and the symbol number of
+       the window
+   * - ``track_shift``, ``freq_shift``, ``soft_scale``
+     - in
+     - 4 each
+     - fields of ``CHANNEL``, taken at the start of each symbol
+   * - ``fine_step``
+     - out
+     - 24
+     - held frequency correction, 2^-32 turn an input sample
+   * - ``word_valid``, ``word_data``, ``word_last``, ``word_ready``
+     - out, out, out, in
+     - 1, 32, 1, 1
+     - packet stream to the output port
+   * - ``word_abort``
+     - out
+     - 1
+     - pulse, the rest of the packet is given up
+
+Number formats
+--------------
+
+Every value is two's complement unless the table says otherwise. ``>>`` is an
+arithmetic shift right (floor), and sat(x, n) clamps x to n-bit two's
+complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bits
+     - Scale
+   * - bin Y
+     - 16 + 16
+     - as the FFT gives it
+   * - rotator entry c, s
+     - 12 + 12
+     - 2047 is one
+   * - rotated bin Z
+     - 14 + 14
+     - LSB of the bin
+   * - estimate H, raw estimate E
+     - 12 + 12
+     - LSB of the bin, so H is about A x h for amplitude A and channel h
+   * - product P = Z x conj(H)
+     - 27 + 27
+     - LSB squared
+   * - reliability r
+     - 8, unsigned
+     - 255 is full confidence
+   * - correlation sums
+     - 28 + 28
+     - LSB squared
+   * - frequency angle
+     - 22
+     - 2^-32 turn a sample, as a phase step over one symbol of 2160
+       samples
+   * - phase angle
+     - 22
+     - 2^-16 turn
+   * - correction phi
+     - 11, unsigned
+     - 1/2048 turn
+
+Algorithm
+---------
+
+Each symbol is processed in two passes over the bins. The first pass reads
+only the 11 references, so that the frequency error and the common phase are
+known before any data subcarrier is decided.
+
+Rotation
+~~~~~~~~
+
+Bin k (k = -95 to +95) is turned by the known rotation and, in the second
+pass, by the common phase phi:
+
+   theta = (window_phase + 4 x ((k x window_slip) mod 512) - phi) mod 2048
+
+   Z = sat(round(Y x exp(+j 2 pi theta / 2048)), 14)
+
+The products are rounded by adding 1024 and shifting right by 11. The table
+behind exp() holds T[m] = round(2047 x sin(2 pi m / 2048)) for m = 0 to 512
+and is written by ``scripts/gen_channel_rom.py`` into
+``rtl/channel_phase_rom.sv``. For theta = 512q + n, the cosine is T[512 - n]
+and the sine T[n], turned by q quarter turns. The fine frequency term of the
+splitter is never part of theta, because ``fine_step`` cancels a real offset
+of the signal.
+
+Reference measurements
+~~~~~~~~~~~~~~~~~~~~~~
+
+The raw estimate of a subcarrier with symbol s = a + jb (a, b = +1 or -1) is
+
+   E = (sat((a Zi + b Zq) >> 1, 12), sat((a Zq - b Zi) >> 1, 12))
+
+which is Z x conj(s) / 2. Reference r (k = 19r - 95) has a = b = R_r with
+R = [+1, -1, +1, +1, -1, +1, -1, -1, +1, +1, -1].
+
+For each reference the first pass forms E_r from the unrotated (phi = 0) bin,
+writes it to the history slot of this symbol, and adds up two correlations:
+
+   C_phase = sum over r of E_r x conj(H_r)
+
+   C_freq = sum over r of E_r x conj(E_r of the previous symbol)
+
+where H_r is the stored estimate of the reference. Each angle is measured by
+a vectoring CORDIC. The pair is first halved (arithmetic shift, both parts
+together) until both parts lie in [-2^14, 2^14). If the real part is
+negative the vector is turned by a quarter turn towards the positive real
+axis and the angle starts at plus or minus a quarter turn. Then 12 iterations
+follow, with i = 0 to 11, y >= 0 taken as positive:
+
+   x, y, z = x + (y >> i), y - (x >> i), z + a_i, or the opposite signs
+
+The step angles a_i are round(atan(2^-i) x 2^16 / 2 pi) for the phase and
+round(atan(2^-i) x 2^32 / (2 pi x 2160)) for the frequency, so the frequency
+angle comes out directly in units of ``fine_step``.
+
+Then, in this order:
+
+* When a previous symbol has left its references in the history,
+  ``fine_step`` = sat(``fine_step`` + ((z_freq + 2^(f-1)) >> f), 24), with
+  f = ``freq_shift`` (no rounding term when f = 0). A positive step lowers
+  the frequency of the sideband's signal at the splitter output, so a
+  positive angle between symbols raises ``fine_step``.
+* When the store holds estimates, phi = ((z_phase + 16) >> 5) mod 2048.
+  Otherwise phi = 0.
+
+Equalization and tracking
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second pass takes every subcarrier in ascending k, references included.
+For each it uses the stored estimate H and reliability r. A data subcarrier
+is equalized as P = Z x conj(H), and its hard decision is a = +1 if Re P >= 0
+(else -1) and b = +1 if Im P >= 0. The raw estimate E follows from that
+decision, or from the known symbol of a reference. Then:
+
+   d = E - H
+
+   H' = sat(H + ((d + 2^(t-1)) >> t), 12), with t = ``track_shift``
+
+   r' = r + ((255 x hit - r) >> 3), with hit = 1 when 2 (|d_i| + |d_q|) < |H_i| + |H_q|
+
+so r is the smoothed rate at which the decision error stays under half the
+estimate's size (both measured as |I| + |Q|). The soft values of a data
+subcarrier are
+
+   u = sat(P >> (``soft_scale`` + 4), 14)
+
+   v = clamp((u x r + 2048) >> 12, -7, +7)
+
+for Re P and Im P, in that order. P already carries |H|^2, so v weights each
+decision by the channel gain and by r. With the reset value of ``CHANNEL``
+(``soft_scale`` = 2) a noiseless flat channel of amplitude A gives |v| >= 5
+for A >= 72 and saturates at 7 above about 100. For amplitudes of 150 to 300
+with noise, ``soft_scale`` = 4 keeps more of the range in use.
+
+First symbol after clear
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store holds no estimates after a reset or ``clear``. The first symbol then
+makes no frequency update and uses phi = 0. Its data subcarriers use the
+linear interpolation between the raw estimates of the neighbouring
+references,
+
+   H = E_r + (((E_(r+1) - E_r) x w_m + 128) >> 8), with w_m = round(256 m / 19)
+
+at position m = 1 to 18 after reference r, and r = 255 for every subcarrier.
+Each reference uses its own raw estimate as H. The update above then writes
+the first estimates. The second symbol makes no frequency update either if the
+first was cut short before its reference pass ended.
+
+Store
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0 to 190
+     - subcarrier n = k + 95: ``[31:20]`` H_i, ``[19:8]`` H_q, ``[7:0]`` r
+   * - 191 to 234
+     - raw reference estimates of the last four symbols, word 191 + 4r + slot:
+       ``[31:20]`` E_i, ``[19:8]`` E_q, ``[7:0]`` 0. The slot counts symbols
+       modulo 4, and only the previous symbol's slot is read.
+   * - 235 to 255
+     - not used
+
+The frequency error is held in the ``fine_step`` register, not in the store,
+because the splitter reads it at every ``window_first``.
+
+Schedule
+--------
+
+The unit starts when ``bins_ready`` is high and it has not yet served this
+window. The reference pass and the ``fine_step`` update never wait for the
+port. The second pass waits until the previous packet has been taken in full,
+then the unit queues the header ``{2'b01, UPPER, 13'b0, window_symbol}`` and
+follows it with the 45 payload words, ``word_last`` on the 45th. Soft value j
+of a payload word is in bits ``[4j+3:4j]``. The pipeline is driven by ``bin_valid``, so any fixed bin latency works.
+A bin takes 14 cycles from ``bin_valid`` to its store write-back and soft
+values. The store is read on odd and written on even cycles after each
+``bin_valid``, and bins are requested on even cycles only, so the single port
+never sees two requests at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles from ``bins_ready``, about, with a 3-cycle bin latency
+   * - reference pass, one bin every 4 cycles
+     - 0 to 60
+   * - frequency angle, then phase angle
+     - 60 to 125, ``fine_step`` final at about 80 to 95
+   * - second pass, one bin every 2 cycles
+     - 125 to 510
+   * - last word taken with ``word_ready`` high
+     - 490 to 520
+
+Between the packer and the port there is a queue of three words (header
+included). A bin of payload word w is only requested while no more than four
+words of the packet are untaken, counting w, so values never arrive at a full
+queue. While ``word_ready`` is low the unit simply stops requesting bins,
+however long it is held.
+
+Abort and clear
+---------------
+
+If ``window_first`` arrives before the unit has requested every bin of the
+symbol, it stops at once, drops the bins still on their way and waits for the
+next ``bins_ready``. When the symbol's header is already queued, the unit
+empties its queue and pulses ``word_abort``. When it is not, the unit pulses
+``word_abort`` only if no earlier packet is still open, because that packet
+must not be cut short, and the symbol then leaves no trace at the port. The
+store keeps whatever the symbol had already written, so the next symbol
+tracks from partly updated estimates. Once every bin has been requested,
+``window_first`` no longer affects the packet.
+
+``clear`` returns every register to its reset value: ``fine_step`` 0, empty
+queue, idle, and the first-symbol state above.
+
+Verification
+------------
+
+``scripts/unit_channel.py`` builds synthetic bins from random bits, a
+multipath channel, noise, a frequency offset that follows the unit's own
+``fine_step``, random window phases and slips. It runs
+``tb/unit/channel_unit_tb.sv`` in Verilator, with the testbench serving the
+bins and applying back-pressure, and compares every word taken and
+``fine_step`` with the model. Run it from the repository root:
+
+.. code-block:: sh
+
+   python3 scripts/unit_channel.py
+
+The build and case files go to ``/var/cache/pennon/h_chan``. ``--wrong``
+corrupts one expected word to show that a difference fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it covers
+   * - ``flat_clean``, ``flat_small``
+     - noiseless flat channel at A = 150 and A = 72: zero hard-decision errors
+       and every |v| >= 5 with the reset configuration
+   * - ``fading_offset_slips``
+     - three-path channel, 16 dB, 0.2 subcarrier offset, slips every fourth
+       symbol
+   * - ``backpressure``, ``long_stall``
+     - random and mostly-low ``word_ready``, other register settings
+   * - ``abort_and_clear``, ``abort_early``
+     - aborts in the second pass, in the reference pass and before the header
+       is taken, then ``clear``
+   * - ``overlap``
+     - the next window's bins arrive while the last words of the previous
+       packet are held, and ``fine_step`` still settles within 200 cycles
+   * - ``saturation``, ``random_bins``
+     - large and random bins at the extreme register settings

@@ -1,0 +1,390 @@
+Prefix correlator
+=================
+
+``cp_correlator`` keeps the symbol grid. For every narrow sample it
+correlates each sideband with its samples 512 earlier over the length of the
+cyclic prefix, adds the magnitudes of the two correlations, subtracts a part of
+the energy under them, finds the peak of that metric in each symbol, averages
+the peak position over several symbols and sets the grid from it. Once the grid
+is set it places the FFT window, tracks clock drift by dropping or repeating
+one narrow sample at a symbol end, and reports each slip to the channel units.
+The method is the guard-interval correlation of the Festival and Carnival
+OFDM transceiver paper (Section III.D, clock offset).
+
+The unit is on the always-on branch. Its registers run behind a local
+``clock_gate`` for the burst after each ``narrow_valid`` (27 cycles, or 41 at
+the last sample of a symbol) and for a ``restart``. The 28-entry delay line
+has a gate of its own that opens for one cycle per narrow sample.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - core clock, synchronized reset, test controls (``test_mode`` is not
+       used)
+   * - ``decode``
+     - in
+     - 1
+     - the receiver decodes, read at ``narrow_valid``
+   * - ``restart``
+     - in
+     - 1
+     - pulse, drops acquisition and starts a new search
+   * - ``narrow_valid``
+     - in
+     - 1
+     - pulse from the splitters
+   * - ``lower_*``, ``upper_*``
+     - in
+     - 16, 11
+     - ``narrow``, ``narrow_old`` and ``narrow_phase`` of each splitter
+   * - ``acq_average_log2``, ``track_average_log2``
+     - in
+     - 3
+     - ``AVERAGING`` fields; values above 4 act as 4
+   * - ``acq_threshold``
+     - in
+     - 8
+     - ``ACQ_THRESHOLD``
+   * - ``window_advance``
+     - in
+     - 4
+     - A, ``WINDOW_ADVANCE``, 0 to 15
+   * - ``window_write``, ``window_position``
+     - out
+     - 1, 9
+     - window sample and its place, 0 to 511
+   * - ``window_first``, ``window_last``
+     - out
+     - 1
+     - with ``window_write`` at positions 0 and 511
+   * - ``symbol_end``
+     - out
+     - 1
+     - pulse one cycle after the ``narrow_valid`` of a symbol's last sample
+   * - ``acquired``
+     - out
+     - 1
+     - the grid is set from an averaged peak
+   * - ``window_phase_lower``, ``window_phase_upper``
+     - out
+     - 11
+     - ``narrow_phase`` of the window's first sample
+   * - ``window_slip``
+     - out
+     - 9
+     - sum of slips since acquisition, +1 a drop, -1 a repeat, modulo 512
+   * - ``window_symbol``
+     - out
+     - 16
+     - number of the symbol that holds the window
+   * - ``peak_position``
+     - out
+     - 10
+     - last averaged peak position (``PEAK``)
+   * - ``drops``, ``repeats``
+     - out
+     - 8
+     - slips since reset, wrapping (``SLIPS``)
+   * - ``symbol_number``
+     - out
+     - 16
+     - symbol ends since acquisition (``SYMBOL_NUMBER``)
+
+The four window outputs that describe a window (phases, slip and symbol) are
+loaded at ``window_last`` and held until the next ``window_last``.
+
+Correlation
+-----------
+
+With x the narrow sample and o the sample 512 earlier, each narrow sample m
+gives one product for each sideband s (lower and upper),
+
+   p_s[m] = x_s conj(o_s)
+
+Each part of p_s is rounded to 16 bits at a scale of 2^-14, half up, and
+saturated. The energy of the new and old samples of both sidebands,
+
+   q[m] = abs(x_lower)^2 + abs(o_lower)^2 + abs(x_upper)^2 + abs(o_upper)^2
+
+is rounded at 2^-16, half up, and limited to 65,535. The delay line keeps the
+last 28 values of the four product parts and of q (80 bits an entry), and the
+sums C_s[m] and Phi[m] over the line are updated as
+C[m] = C[m-1] + p[m] - p[m-28] (21 bits each, exact because the line and the
+sums start at zero). The metric is
+
+   Lambda[m] = mag(C_lower[m]) + mag(C_upper[m]) - (Phi[m] + (Phi[m] >> 1))
+
+where mag(z) = max(abs(Re z), abs(Im z)) + (min(abs(Re z), abs(Im z)) >> 1)
+approximates abs(z) within a factor of 1.00 to 1.12.
+Because Phi is kept at a quarter of the product scale, the subtracted term is
+rho/2 Phi at rho = 3/4 on the product scale. Lambda is a signed 24-bit value.
+The energy of a sample for the threshold is still
+e[m] = (abs(x_lower)^2 + abs(x_upper)^2) >> 14.
+
+The two sidebands are combined after the magnitude because a sampling clock
+offset r turns the upper sideband's product by 2 pi 451 r and the lower one's
+by the same angle the other way, about 2 rad each at 700 ppm, so a coherent
+sum cancels. The energy term removes the large outliers of the plain
+magnitude, which come from the FM host in the uncancelled search samples and
+from the correlation of the data outside the prefix. In the model, rho = 3/4
+and the max + min/2 magnitude gave the smallest spread of the single-symbol
+peak among rho = 1/4 to 1 and the abs(Re) + abs(Im) magnitude, which let the
+host through again.
+
+Within a symbol of the grid the peak is the first sample with the largest
+Lambda. Its position is the grid count of that sample. Its energy E is the sum
+of e over the symbol.
+
+Symbol grid and window
+----------------------
+
+The grid count runs 0 to 539 and starts at 0 with the first narrow sample
+after reset. Count 539 is the last sample of a symbol, so ``symbol_end`` pulses
+after it on the free-running grid too, before acquisition. A sample is in the
+window when its count is 28 - A to 539 - A, and its window position is
+count - 28 + A. ``window_write`` is ``narrow_valid`` and in the window and
+``decode`` and ``acquired``, formed from the registered count in the cycle of
+``narrow_valid``. Change ``WINDOW_ADVANCE`` only while the receiver searches,
+because a change inside a window breaks that window.
+
+A slip changes the count after a symbol end: a drop gives the next sample
+count 1, so that symbol has 539 samples, and a repeat gives count 0 to the
+next two samples, so that symbol has 541. Counts 0 and 1 lie before every
+window (28 - A is at least 13), so a slip always falls between windows.
+
+Acquisition, tracking and loss
+------------------------------
+
+Every decision is made in the burst of a symbol's last narrow sample, after
+``symbol_end`` has pulsed, and changes the count of the next narrow sample.
+``acquired`` changes at the end of that burst, at most 41 cycles after
+``narrow_valid``, so ``receiver_control`` sees the new value at the following
+symbol end.
+
+At each symbol end the symbol is tested. Let N = 2^L, where L is
+``acq_average_log2`` while searching and ``track_average_log2`` while
+acquired, each limited to 4, and t = ``acq_threshold``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - The symbol passes when
+   * - search
+     - Lambda_peak x 2^15 > E x t
+   * - acquired
+     - Lambda_peak x 2^16 > E x t (half the acquisition threshold)
+
+The symbol offset d is the peak position minus a reference, folded into
+-269 to 270. While searching the reference is the peak position of the first
+symbol of the period, and while acquired it is 539. Symbols are then counted
+as follows:
+
+* The symbol that was in progress at a restart or at acquisition is not
+  counted.
+* While searching, a failing symbol empties the period. A passing symbol adds
+  d to the period's sum D.
+* While acquired, a passing symbol adds d to D and clears the failure count.
+  A failing symbol adds nothing and raises the failure count. At 8 failing
+  symbols in a row ``acquired`` falls, the period empties and the grid runs
+  on.
+
+When the period holds N symbols, the averaged position is
+P = reference + ((D + N/2) >> L), folded into 0 to 539, and is shown on
+``peak_position``. Then the period empties and one of these happens:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Condition
+     - Action
+   * - search
+     - always
+     - The next sample gets count 539 - P, so the averaged peak falls on
+       539. ``acquired`` rises, ``symbol_number`` and the slip sum are
+       cleared.
+   * - acquired
+     - 2D >= N (peak half a sample or more late)
+     - repeat: ``repeats`` + 1, slip sum - 1
+   * - acquired
+     - 2D <= -N (peak half a sample or more early)
+     - drop: ``drops`` + 1, slip sum + 1
+   * - acquired
+     - otherwise
+     - none
+
+The first symbol end after acquisition therefore ends a short symbol of
+P + 1 samples. ``receiver_control`` sees ``acquired`` there
+and the next symbol is the first whole window. ``symbol_number`` counts symbol
+ends from acquisition, and ``window_symbol`` is ``symbol_number`` + 1 at
+``window_last``, the number that the symbol will have when it ends. The first
+decoded window is therefore symbol 2.
+
+A ``restart`` outside a burst takes effect in its own cycle. One during a
+burst (from the ``narrow_valid`` cycle to the burst's end) takes effect when
+the burst ends. Either way it acts after the narrow sample whose burst was
+last, which is how the model orders it. It clears ``acquired``, the period
+and the failure count, and makes the current symbol uncounted. The grid,
+slips, ``symbol_number`` and the status outputs are kept.
+
+Threshold and accuracy
+~~~~~~~~~~~~~~~~~~~~~~
+
+For a clean signal the peak is about 28 e for the magnitudes and 21 e for the
+energy term, so Lambda is about 7 e against E = 540 e, and Lambda/E is about
+0.013. The acquisition test passes when Lambda/E > t/32768 (0.0020 at the
+reset value t = 64) and tracking when Lambda/E > t/65536. Noise alone, or the
+host alone, gives a negative Lambda at the peak (Lambda/E of -0.011 to
+-0.026 in the model), so no setting of t accepts it, and t = 0 accepts any
+symbol whose peak is positive. The model's signals (host, both sidebands,
+20 to 40 dB, canceller bypassed, up to 700 ppm) gave Lambda/E of 0.0024 to
+0.019 per symbol, and a 12 dB signal with multipath fell to -0.0013 on some
+symbols.
+
+The peak of a single symbol still moves by one or two samples from symbol to
+symbol, and by up to about 4 on a weak signal with multipath, because the data
+outside the prefix and the host add to C. The table gives the model's results
+on the generator's signals in the search path (no canceller), 12 runs each,
+with ``acq_average_log2`` = 1. The error is the first symbol end after
+acquisition minus the boundary, (last input sample + 1) / 4 in narrow samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Runs within +-1 sample
+     - Largest error
+   * - host, 40 dB
+     - 11 of 12
+     - +2.5
+   * - host, 20 dB, three-path channel
+     - 7 of 12
+     - +2.75
+   * - host, 40 dB, -700 ppm
+     - 11 of 12
+     - +1.25
+   * - host, 20 dB, three paths, -700 ppm
+     - 11 of 12
+     - +1.25
+   * - host, 40 dB, +700 ppm
+     - 5 of 12
+     - +3.0
+   * - host, 20 dB, three paths, +700 ppm
+     - 3 of 12
+     - +3.0
+
+Note that a clock offset moves the boundary by 0.38 samples a symbol at
+700 ppm, so a longer acquisition average places the grid where the peak was
+rather than where it is, and the errors at +700 ppm lean late. Tracking
+follows the drift if ``track_average_log2`` is at most 1, because one slip is
+allowed per period of 2^L symbols and 700 ppm needs one every 2.6 symbols.
+With L = 1 the model took 13 to 16 net slips for the 15 samples of drift over
+40 symbols, in both directions, with no loss of acquisition. At L = 3 (the
+reset value) the unit follows about 230 ppm at most. With L = 1 and no
+drift, the jitter of the peak causes about one slip in each direction every
+five symbols, which the channel units absorb as they do any slip.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after ``narrow_valid``
+     - Work
+   * - 0
+     - events from the count, count advanced, window registers loaded
+   * - 1
+     - ``symbol_end`` high
+   * - 0 to 15
+     - sixteen products issued to one two-stage 16 x 16 multiplier
+   * - 5, 7, 9, 11
+     - product parts rounded, lower sideband first
+   * - 15, 19
+     - e and q rounded
+   * - 20
+     - delay line shifted, the five sums updated
+   * - 21 to 24
+     - absolute values, larger and smaller part, magnitudes, Lambda
+   * - 25
+     - peak compare
+   * - 26
+     - energy added, burst ends unless this was the symbol's last sample
+   * - 27 to 36
+     - E x t formed by shift and add, symbol tested
+   * - 37 to 40
+     - symbol counted, average, position, decision
+
+With ``narrow_valid`` 19 cycles after the splitters' ``split_valid``, every
+event of a narrow sample lies within 60 cycles of that ``split_valid``, and
+therefore before the next input sample. ``ACQ_THRESHOLD`` and the averaging
+lengths are read at step 27. The ``narrow_old`` inputs must hold through
+step 15, which the splitters' buffer read data does until their next read.
+
+Flip-flops and cells
+--------------------
+
+Synthesis of the unit alone at the slow corner (ss, 1.60 V, 100 C) gives
+7,208 cells, 3,158 of them flip-flops: 2,240 in the delay line behind its own
+gate and 918 behind the burst gate. It meets 12.215 ns with 0.05 ns to spare
+by the synthesis estimate of the layout, on the path from the operand
+registers into the multiplier's first stage. No flip-flop of the unit sees
+every edge of the always-on branch. The unit is about 2,700 cells larger than
+with a single coherent sum, mostly the second product line and the energy
+line.
+
+Model and unit test
+-------------------
+
+``model/correlator.py`` is bit-exact with the RTL at sample level. Its
+``process`` returns the events of a narrow sample as the RTL shows them in
+the cycle of ``narrow_valid``, and the status outputs after the burst. You run
+the unit test from the repository root with::
+
+   python3 scripts/unit_correlator.py
+
+It builds ``tb/unit/cp_correlator_tb.sv`` in Verilator, drives narrow samples
+432 to 471 cycles apart, and compares every event, held output and status
+output with the model. ``symbol_end`` must come within 4 cycles. Two
+assertions in the RTL check that no ``narrow_valid`` arrives inside a burst
+and that Phi never exceeds 28 saturated entries (1,834,980).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - ``boundary``
+     - noiseless repeated symbols of 512 + 28 samples after a lead-in of 317,
+       averaged over two symbols: the averaged peak must be at the free grid's
+       count of the generator's boundary, every later ``symbol_end`` on a
+       boundary, and ``window_first`` at position 28 - A of the symbols
+   * - ``tracking``
+     - 34 random symbols at 15 dB with two dropped and three repeated
+       samples, ten silent symbols, restarts inside and outside a burst,
+       ``decode`` toggling and every window advance: at least one drop, one
+       repeat, and three losses and acquisitions
+   * - ``clock``
+     - 40 random symbols at 20 dB with one sample lost about every 2.6
+       symbols for the first 20 and gained for the rest, and the sidebands'
+       products turned 2 rad apart each way (700 ppm): no loss after
+       acquisition, every symbol end within 2 samples of its boundary, and
+       drops and repeats each at least 2 fewer than the samples lost and
+       gained
+   * - ``random``
+     - 6,000 full-scale random samples with random settings and restarts
+
+All 99,053 checks pass. With abs(Re) + abs(Im) in place of the magnitude in
+the model, 33,804 of them fail, and with the earlier coherent sum the
+``clock`` case never acquires.

@@ -15,7 +15,9 @@ module sram_256x32 (
   logic [31:0] unused_read_data;
   logic        read_pending;
 
-  // Chip select stays off in test mode so that scan shifting never writes
+  // Chip select stays off in test mode so that scan shifting never writes.
+  // Port 1 is never selected, but its clock pin follows port 0 because a
+  // tied clock pin leaves the macro's port-1 registers unclocked in timing.
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
     .clk0   (clk),
     .csb0   (~select | test_mode),
@@ -24,7 +26,7 @@ module sram_256x32 (
     .addr0  (address),
     .din0   (write_data),
     .dout0  (macro_read_data),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (8'h00),
     .dout1  (unused_read_data)

@@ -182,7 +182,7 @@ request in a later frame than a write returns the written value.
    * - 0x05
      - ``WINDOW_ADVANCE``
      - rw
-     - 4
+     - 8
      - ``[3:0]`` narrow samples between the window and the prefix's end
    * - 0x06
      - ``CANCELLER_STEP``

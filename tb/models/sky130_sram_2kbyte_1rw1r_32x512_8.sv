@@ -25,37 +25,33 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   logic        csb1_reg;
   logic [8:0]  addr1_reg;
 
-  // Register the requests on the rising edge
-  always @(posedge clk0) begin
-    csb0_reg   <= csb0;
-    web0_reg   <= web0;
-    wmask0_reg <= wmask0;
-    addr0_reg  <= addr0;
-    din0_reg   <= din0;
-  end
-
-  // Read data is lost 1 ns after the next rising edge
-  always @(posedge clk0) begin
-    dout0 <= #1 'x;
+  // Register requests on the rising edge, lose read data 1 ns later, and
+  // write or read on the falling edge, as the macro does
+  always @(posedge clk0 or negedge clk0) begin
+    if (clk0) begin
+      csb0_reg   <= csb0;
+      web0_reg   <= web0;
+      wmask0_reg <= wmask0;
+      addr0_reg  <= addr0;
+      din0_reg   <= din0;
+      dout0      <= #1 'x;
+    end else begin
+      if (!csb0_reg && !web0_reg) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (wmask0_reg[lane]) begin
+            memory[addr0_reg][lane*8 +: 8] <= din0_reg[lane*8 +: 8];
+          end
+        end
+      end
+      if (!csb0_reg && web0_reg) begin
+        dout0 <= memory[addr0_reg];
+      end
+    end
   end
 
   always @(posedge clk1) begin
     csb1_reg  <= csb1;
     addr1_reg <= addr1;
-  end
-
-  // Write and read on the falling edge, as the macro does
-  always @(negedge clk0) begin
-    if (!csb0_reg && !web0_reg) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (wmask0_reg[lane]) begin
-          memory[addr0_reg][lane*8 +: 8] <= din0_reg[lane*8 +: 8];
-        end
-      end
-    end
-    if (!csb0_reg && web0_reg) begin
-      dout0 <= memory[addr0_reg];
-    end
   end
 
   always @(negedge clk1) begin

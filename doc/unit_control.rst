@@ -1,0 +1,206 @@
+Control, registers and clocks
+=============================
+
+Three units hold the receiver together. ``receiver_control`` (``u_control``)
+steps the receiver through its states and drives the root gates,
+``config_regs`` (``u_config``) holds the registers of :doc:`interface`, and
+``clock_reset`` (``u_clk_rst``) contains the clock roots, the root gates and
+the reset synchronizers. All three sit on the always-on core branch, except
+the roots themselves.
+
+Receiver control
+----------------
+
+The states and their transitions are those of the specification (Receiver
+states). The state register reads 0 in idle, 1 in search and 2 in decode, and
+``STATE`` shows it. After a core reset the receiver is in idle and moves to
+search in the next cycle while ``CONTROL.enable`` is 1.
+
+Entering decode at ``symbol_end`` also needs ``fe_reset_seen`` low and no
+close-down in progress. ``decode`` and the four gate enables rise together in
+the next cycle. In decode one 9-bit counter counts the cycles since the last
+``sample_valid``. When it reaches 440 without a frame, or when
+``fe_reset_seen`` is high, the receiver leaves decode at once and pulses
+``restart`` to the correlator. Leaving decode at ``symbol_end`` gives no
+``restart``.
+
+Every exit from decode starts the same close-down, timed from the cycle after
+the exit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``decode``
+     - ``clear_gated``
+     - gate enables
+   * - 0
+     - 0
+     - 0
+     - 1
+   * - 1 to 127
+     - 0
+     - 0
+     - 1
+   * - 128 to 131
+     - 0
+     - 1
+     - 1
+   * - 132 on
+     - 0
+     - 0
+     - 0
+
+The same counter times the close-down, because the close-down starts only when
+decode ends. The counter is clocked through a local clock gate only in decode
+and during the close-down. Every output is a register with an asynchronous
+reset, so none is unknown after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1
+     - always-on core clock, synchronized core reset, gate test enable
+   * - ``enable``
+     - in
+     - 1
+     - ``CONTROL.enable``
+   * - ``sample_valid``, ``symbol_end``, ``acquired``, ``fe_reset_seen``
+     - in
+     - 1
+     - frame pulse, correlator timing, front-end reset flag
+   * - ``state``
+     - out
+     - 2
+     - 0 idle, 1 search, 2 decode
+   * - ``decode``, ``restart``, ``clear_gated``
+     - out
+     - 1
+     - level, pulse, 4-cycle level
+   * - ``gate_canceller``, ``gate_fft``, ``gate_channel``
+     - out
+     - 1, 2, 1
+     - registered root gate enables
+
+Configuration and status registers
+----------------------------------
+
+``config_regs`` decodes the side word of each frame in the cycle of
+``side_valid``. A configuration write loads the addressed register at the end
+of that cycle, so it takes effect in the next one. A write to a read-only or
+unused address changes nothing. A status request registers
+``status_address``, ``status_value`` and a one-cycle ``status_request`` to
+the output port, and is dropped while ``port_held`` is high. A reserved frame
+counts in ``RESERVED_FRAMES``.
+
+The configuration registers, the three saturating counters and the status
+output registers each load through their own local clock gate, so none of
+them is clocked while idle.
+
+``SLIPS[7:0]`` reads the correlator's ``drops`` and ``SLIPS[15:8]`` its
+``repeats``. ``FRAME_ERRORS`` counts ``frame_error_pulse`` from
+``frame_capture``, and ``TRUNCATED`` counts ``truncated_pulse`` from
+``output_port``.
+
+Clocks and resets
+-----------------
+
+``clock_reset`` contains these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Function
+   * - ``u_core_mux``, ``u_dec_mux``, ``u_fe_mux``
+     - ``clock_mux``
+     - root of each tree, ``clk_scan`` while ``test_mode`` is high
+   * - ``u_gate_canceller``, ``u_gate_fft0``, ``u_gate_fft1``,
+       ``u_gate_channel``
+     - ``clock_gate``
+     - root gates on the core tree, opened by ``scan_en`` in shift
+   * - ``u_core_reset``, ``u_fe_reset``
+     - ``reset_sync``
+     - synchronized core and front-end resets
+
+The decoder domain has no synchronizer here, because ``output_port`` makes its
+own reset from both reset pins (:doc:`unit_output`). ``frame_capture`` has a
+second ``reset_sync`` on ``clk_core`` that catches ``rst_fe_n``
+(:doc:`unit_input`).
+
+Top level
+---------
+
+``pennon_ofdm`` connects the units by the signal names of the specification.
+``FFT_ENGINES`` is 2, and the generate loop ``u_fft`` builds ``u_fft[0]``
+for the lower sideband and ``u_fft[1]`` for the upper one, each holding an
+``fft_engine`` named ``u_engine``. Any other value is not supported by this
+version. Each engine loads its own sideband's narrow sample on
+``window_write``. The correlator takes the lower splitter's
+``narrow_valid``, because both splitters pulse in the same cycle.
+``scan_out`` is tied low until the chains are stitched, and ``scan_in`` is
+unused in the RTL.
+
+A few unit ports go beyond the list in the specification, and only these
+units use them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Port
+     - Reason
+   * - ``fe_receiver``
+     - ``error_toggle``
+     - carries framing errors across to the core
+   * - ``frame_capture``
+     - ``test_mode``, ``scan_en``
+     - reset catch bypass, capture clock gate
+   * - ``config_regs``, ``receiver_control``
+     - ``scan_en``
+     - test enable of the local clock gates
+   * - ``output_port``
+     - ``rst_n``
+     - reset of the stream tracker
+
+``clock_reset`` has no ``rst_dec_n`` input and no ``rst_dec_sync_n`` output
+for the reason above.
+
+Verification
+------------
+
+The testbench ``tb/unit/receiver_control_tb.sv`` drives ``receiver_control``
+with frames every 110 cycles and checks the states, the gate enables, the
+close-down timing and the ``restart`` pulses. You run it with::
+
+    python3 scripts/unit_control.py
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Result
+   * - lint
+     - all warnings on
+     - passed
+   * - ``states``
+     - search, decode, lock held, lock lost
+     - close-down 128 + 4 cycles, no ``restart``
+   * - ``timeout``
+     - frames stop in decode, then frames 440 cycles apart
+     - decode left 440 cycles after the last frame, one ``restart``, decode
+       kept with 439 empty cycles between frames
+   * - ``fe_reset``
+     - ``fe_reset_seen`` in decode and at an acquired symbol end
+     - decode left at once, one ``restart``, no decode while the flag is high
+   * - ``disable``
+     - ``CONTROL.enable`` cleared in decode
+     - idle at the next symbol end, search again once enabled

@@ -1,0 +1,460 @@
+// Pennon-OFDM top level
+
+module pennon_ofdm #(
+  parameter int FFT_ENGINES = 2
+) (
+  input  logic        clk_core,
+  input  logic        clk_dec,
+  input  logic        clk_fe,
+  input  logic        clk_scan,
+  input  logic        rst_core_n,
+  input  logic        rst_dec_n,
+  input  logic        rst_fe_n,
+  input  logic [3:0]  fe_data,
+  input  logic        fe_strobe,
+  output logic [31:0] dec_data,
+  output logic        dec_valid,
+  output logic        dec_last,
+  input  logic        dec_ready,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
+);
+
+  // Clocks and resets
+  logic        clk_core_free;
+  logic        clk_canceller;
+  logic        clk_fft0;
+  logic        clk_fft1;
+  logic        clk_channel;
+  logic        clk_dec_root;
+  logic        clk_fe_root;
+  logic        rst_core_sync_n;
+  logic        rst_fe_sync_n;
+
+  // Control
+  logic [1:0]  state;
+  logic        decode;
+  logic        restart;
+  logic        clear_gated;
+  logic        gate_canceller;
+  logic [1:0]  gate_fft;
+  logic        gate_channel;
+
+  // Front end and frames
+  logic [63:0] frame_data;
+  logic        frame_toggle;
+  logic        frame_error;
+  logic        fe_error_toggle;
+  logic        sample_valid;
+  logic [15:0] sample_i;
+  logic [15:0] sample_q;
+  logic        side_valid;
+  logic [31:0] side_word;
+  logic        fe_reset_seen;
+  logic        frame_error_pulse;
+
+  // Configuration and status
+  logic        enable;
+  logic [10:0] shift_lower;
+  logic [10:0] shift_upper;
+  logic [2:0]  acq_average_log2;
+  logic [2:0]  track_average_log2;
+  logic [7:0]  acq_threshold;
+  logic [3:0]  window_advance;
+  logic [3:0]  canceller_step;
+  logic [3:0]  track_shift;
+  logic [3:0]  freq_shift;
+  logic [3:0]  soft_scale;
+  logic        status_request;
+  logic [5:0]  status_address;
+  logic [23:0] status_value;
+  logic        port_held;
+  logic        truncated_pulse;
+
+  // Sample path
+  logic        cancel_valid;
+  logic [15:0] cancel_i;
+  logic [15:0] cancel_q;
+  logic [15:0] delayed_i;
+  logic [15:0] delayed_q;
+  logic        split_valid;
+  logic [15:0] split_i;
+  logic [15:0] split_q;
+  logic        narrow_valid_lower;
+  logic        narrow_valid_upper;
+  logic [15:0] narrow_i [2];
+  logic [15:0] narrow_q [2];
+  logic [15:0] narrow_old_i [2];
+  logic [15:0] narrow_old_q [2];
+  logic [10:0] narrow_phase [2];
+
+  // Symbol timing
+  logic        window_write;
+  logic [8:0]  window_position;
+  logic        window_first;
+  logic        window_last;
+  logic        symbol_end;
+  logic        acquired;
+  logic [10:0] window_phase_lower;
+  logic [10:0] window_phase_upper;
+  logic [8:0]  window_slip;
+  logic [15:0] window_symbol;
+  logic [9:0]  peak_position;
+  logic [7:0]  drops;
+  logic [7:0]  repeats;
+  logic [15:0] symbol_number;
+
+  // FFT and channel
+  logic        bins_ready [2];
+  logic        bin_read [2];
+  logic [8:0]  bin_index [2];
+  logic        bin_valid [2];
+  logic [15:0] bin_i [2];
+  logic [15:0] bin_q [2];
+  logic [23:0] fine_step_lower;
+  logic [23:0] fine_step_upper;
+
+  // Decisions
+  logic        lower_valid;
+  logic [31:0] lower_data;
+  logic        lower_last;
+  logic        lower_abort;
+  logic        lower_ready;
+  logic        upper_valid;
+  logic [31:0] upper_data;
+  logic        upper_last;
+  logic        upper_abort;
+  logic        upper_ready;
+
+  // Scan chains are stitched after placement
+  assign scan_out = 8'h00;
+
+  clock_reset u_clk_rst (
+    .clk_core        (clk_core),
+    .clk_dec         (clk_dec),
+    .clk_fe          (clk_fe),
+    .clk_scan        (clk_scan),
+    .rst_core_n      (rst_core_n),
+    .rst_fe_n        (rst_fe_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .gate_canceller  (gate_canceller),
+    .gate_fft        (gate_fft),
+    .gate_channel    (gate_channel),
+    .clk_core_free   (clk_core_free),
+    .clk_canceller   (clk_canceller),
+    .clk_fft0        (clk_fft0),
+    .clk_fft1        (clk_fft1),
+    .clk_channel     (clk_channel),
+    .clk_dec_root    (clk_dec_root),
+    .clk_fe_root     (clk_fe_root),
+    .rst_core_sync_n (rst_core_sync_n),
+    .rst_fe_sync_n   (rst_fe_sync_n)
+  );
+
+  fe_receiver u_fe_rx (
+    .clk          (clk_fe_root),
+    .rst_n        (rst_fe_sync_n),
+    .fe_data      (fe_data),
+    .fe_strobe    (fe_strobe),
+    .frame_data   (frame_data),
+    .frame_toggle (frame_toggle),
+    .frame_error  (frame_error),
+    .error_toggle (fe_error_toggle)
+  );
+
+  frame_capture u_frame (
+    .clk               (clk_core_free),
+    .rst_n             (rst_core_sync_n),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .frame_data        (frame_data),
+    .frame_toggle      (frame_toggle),
+    .fe_rst_n          (rst_fe_n),
+    .fe_error_toggle   (fe_error_toggle),
+    .sample_valid      (sample_valid),
+    .sample_i          (sample_i),
+    .sample_q          (sample_q),
+    .side_valid        (side_valid),
+    .side_word         (side_word),
+    .fe_reset_seen     (fe_reset_seen),
+    .frame_error_pulse (frame_error_pulse)
+  );
+
+  config_regs u_config (
+    .clk                (clk_core_free),
+    .rst_n              (rst_core_sync_n),
+    .scan_en            (scan_en),
+    .side_valid         (side_valid),
+    .side_word          (side_word),
+    .state              (state),
+    .symbol_number      (symbol_number),
+    .frame_error_pulse  (frame_error_pulse),
+    .drops              (drops),
+    .repeats            (repeats),
+    .fine_step_lower    (fine_step_lower),
+    .fine_step_upper    (fine_step_upper),
+    .truncated_pulse    (truncated_pulse),
+    .peak_position      (peak_position),
+    .port_held          (port_held),
+    .enable             (enable),
+    .shift_lower        (shift_lower),
+    .shift_upper        (shift_upper),
+    .acq_average_log2   (acq_average_log2),
+    .track_average_log2 (track_average_log2),
+    .acq_threshold      (acq_threshold),
+    .window_advance     (window_advance),
+    .canceller_step     (canceller_step),
+    .track_shift        (track_shift),
+    .freq_shift         (freq_shift),
+    .soft_scale         (soft_scale),
+    .status_request     (status_request),
+    .status_address     (status_address),
+    .status_value       (status_value)
+  );
+
+  host_canceller u_canceller (
+    .clk          (clk_canceller),
+    .rst_n        (rst_core_sync_n),
+    .clear        (clear_gated),
+    .sample_valid (sample_valid),
+    .sample_i     (sample_i),
+    .sample_q     (sample_q),
+    .delayed_i    (delayed_i),
+    .delayed_q    (delayed_q),
+    .step_shift   (canceller_step),
+    .cancel_valid (cancel_valid),
+    .cancel_i     (cancel_i),
+    .cancel_q     (cancel_q)
+  );
+
+  sample_select u_select (
+    .clk          (clk_core_free),
+    .rst_n        (rst_core_sync_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .decode       (decode),
+    .sample_valid (sample_valid),
+    .sample_i     (sample_i),
+    .sample_q     (sample_q),
+    .cancel_valid (cancel_valid),
+    .cancel_i     (cancel_i),
+    .cancel_q     (cancel_q),
+    .split_valid  (split_valid),
+    .split_i      (split_i),
+    .split_q      (split_q),
+    .delayed_i    (delayed_i),
+    .delayed_q    (delayed_q)
+  );
+
+  sideband_splitter #(
+    .UPPER (0)
+  ) u_split_lower (
+    .clk          (clk_core_free),
+    .rst_n        (rst_core_sync_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .split_valid  (split_valid),
+    .split_i      (split_i),
+    .split_q      (split_q),
+    .shift        (shift_lower),
+    .fine_step    (fine_step_lower),
+    .window_first (window_first),
+    .narrow_valid (narrow_valid_lower),
+    .narrow_i     (narrow_i[0]),
+    .narrow_q     (narrow_q[0]),
+    .narrow_old_i (narrow_old_i[0]),
+    .narrow_old_q (narrow_old_q[0]),
+    .narrow_phase (narrow_phase[0])
+  );
+
+  sideband_splitter #(
+    .UPPER (1)
+  ) u_split_upper (
+    .clk          (clk_core_free),
+    .rst_n        (rst_core_sync_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .split_valid  (split_valid),
+    .split_i      (split_i),
+    .split_q      (split_q),
+    .shift        (shift_upper),
+    .fine_step    (fine_step_upper),
+    .window_first (window_first),
+    .narrow_valid (narrow_valid_upper),
+    .narrow_i     (narrow_i[1]),
+    .narrow_q     (narrow_q[1]),
+    .narrow_old_i (narrow_old_i[1]),
+    .narrow_old_q (narrow_old_q[1]),
+    .narrow_phase (narrow_phase[1])
+  );
+
+  cp_correlator u_correlator (
+    .clk                (clk_core_free),
+    .rst_n              (rst_core_sync_n),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .decode             (decode),
+    .restart            (restart),
+    .narrow_valid       (narrow_valid_lower),
+    .lower_i            (narrow_i[0]),
+    .lower_q            (narrow_q[0]),
+    .lower_old_i        (narrow_old_i[0]),
+    .lower_old_q        (narrow_old_q[0]),
+    .lower_phase        (narrow_phase[0]),
+    .upper_i            (narrow_i[1]),
+    .upper_q            (narrow_q[1]),
+    .upper_old_i        (narrow_old_i[1]),
+    .upper_old_q        (narrow_old_q[1]),
+    .upper_phase        (narrow_phase[1]),
+    .acq_average_log2   (acq_average_log2),
+    .track_average_log2 (track_average_log2),
+    .acq_threshold      (acq_threshold),
+    .window_advance     (window_advance),
+    .window_write       (window_write),
+    .window_position    (window_position),
+    .window_first       (window_first),
+    .window_last        (window_last),
+    .symbol_end         (symbol_end),
+    .acquired           (acquired),
+    .window_phase_lower (window_phase_lower),
+    .window_phase_upper (window_phase_upper),
+    .window_slip        (window_slip),
+    .window_symbol      (window_symbol),
+    .peak_position      (peak_position),
+    .drops              (drops),
+    .repeats            (repeats),
+    .symbol_number      (symbol_number)
+  );
+
+  // One FFT engine per sideband, lower first
+  for (genvar e = 0; e < FFT_ENGINES; e++) begin : u_fft
+    fft_engine u_engine (
+      .clk           (e == 0 ? clk_fft0 : clk_fft1),
+      .rst_n         (rst_core_sync_n),
+      .test_mode     (test_mode),
+      .clear         (clear_gated),
+      .load_valid    (window_write),
+      .load_position (window_position),
+      .load_i        (narrow_i[e]),
+      .load_q        (narrow_q[e]),
+      .load_first    (window_first),
+      .load_last     (window_last),
+      .bins_ready    (bins_ready[e]),
+      .bin_read      (bin_read[e]),
+      .bin_index     (bin_index[e]),
+      .bin_valid     (bin_valid[e]),
+      .bin_i         (bin_i[e]),
+      .bin_q         (bin_q[e])
+    );
+  end
+
+  channel_unit #(
+    .UPPER (0)
+  ) u_chan_lower (
+    .clk          (clk_channel),
+    .rst_n        (rst_core_sync_n),
+    .test_mode    (test_mode),
+    .clear        (clear_gated),
+    .bins_ready   (bins_ready[0]),
+    .bin_valid    (bin_valid[0]),
+    .bin_i        (bin_i[0]),
+    .bin_q        (bin_q[0]),
+    .window_first (window_first),
+    .window_last  (window_last),
+    .window_phase (window_phase_lower),
+    .window_slip  (window_slip),
+    .window_symbol(window_symbol),
+    .track_shift  (track_shift),
+    .freq_shift   (freq_shift),
+    .soft_scale   (soft_scale),
+    .word_ready   (lower_ready),
+    .bin_read     (bin_read[0]),
+    .bin_index    (bin_index[0]),
+    .fine_step    (fine_step_lower),
+    .word_valid   (lower_valid),
+    .word_data    (lower_data),
+    .word_last    (lower_last),
+    .word_abort   (lower_abort)
+  );
+
+  channel_unit #(
+    .UPPER (1)
+  ) u_chan_upper (
+    .clk          (clk_channel),
+    .rst_n        (rst_core_sync_n),
+    .test_mode    (test_mode),
+    .clear        (clear_gated),
+    .bins_ready   (bins_ready[1]),
+    .bin_valid    (bin_valid[1]),
+    .bin_i        (bin_i[1]),
+    .bin_q        (bin_q[1]),
+    .window_first (window_first),
+    .window_last  (window_last),
+    .window_phase (window_phase_upper),
+    .window_slip  (window_slip),
+    .window_symbol(window_symbol),
+    .track_shift  (track_shift),
+    .freq_shift   (freq_shift),
+    .soft_scale   (soft_scale),
+    .word_ready   (upper_ready),
+    .bin_read     (bin_read[1]),
+    .bin_index    (bin_index[1]),
+    .fine_step    (fine_step_upper),
+    .word_valid   (upper_valid),
+    .word_data    (upper_data),
+    .word_last    (upper_last),
+    .word_abort   (upper_abort)
+  );
+
+  output_port u_output (
+    .clk_core        (clk_core_free),
+    .clk_dec         (clk_dec_root),
+    .rst_core_n      (rst_core_n),
+    .rst_dec_n       (rst_dec_n),
+    .rst_n           (rst_core_sync_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .clear           (clear_gated),
+    .lower_valid     (lower_valid),
+    .lower_data      (lower_data),
+    .lower_last      (lower_last),
+    .lower_abort     (lower_abort),
+    .upper_valid     (upper_valid),
+    .upper_data      (upper_data),
+    .upper_last      (upper_last),
+    .upper_abort     (upper_abort),
+    .status_request  (status_request),
+    .status_address  (status_address),
+    .status_value    (status_value),
+    .lower_ready     (lower_ready),
+    .upper_ready     (upper_ready),
+    .port_held       (port_held),
+    .truncated_pulse (truncated_pulse),
+    .dec_data        (dec_data),
+    .dec_valid       (dec_valid),
+    .dec_last        (dec_last),
+    .dec_ready       (dec_ready)
+  );
+
+  receiver_control u_control (
+    .clk            (clk_core_free),
+    .rst_n          (rst_core_sync_n),
+    .scan_en        (scan_en),
+    .enable         (enable),
+    .sample_valid   (sample_valid),
+    .symbol_end     (symbol_end),
+    .acquired       (acquired),
+    .fe_reset_seen  (fe_reset_seen),
+    .state          (state),
+    .decode         (decode),
+    .restart        (restart),
+    .clear_gated    (clear_gated),
+    .gate_canceller (gate_canceller),
+    .gate_fft       (gate_fft),
+    .gate_channel   (gate_channel)
+  );
+
+endmodule

@@ -1,0 +1,128 @@
+// Receiver control
+
+module receiver_control (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+  input  logic       enable,
+  input  logic       sample_valid,
+  input  logic       symbol_end,
+  input  logic       acquired,
+  input  logic       fe_reset_seen,
+  output logic [1:0] state,
+  output logic       decode,
+  output logic       restart,
+  output logic       clear_gated,
+  output logic       gate_canceller,
+  output logic [1:0] gate_fft,
+  output logic       gate_channel
+);
+
+  localparam logic [1:0] STATE_IDLE   = 2'd0;
+  localparam logic [1:0] STATE_SEARCH = 2'd1;
+  localparam logic [1:0] STATE_DECODE = 2'd2;
+
+  localparam int FRAME_TIMEOUT = 440;
+  localparam int DRAIN_CYCLES  = 128;
+  localparam int CLEAR_CYCLES  = 4;
+
+  logic       closing;
+  logic [8:0] count;
+  logic       count_clk;
+  logic       timeout;
+  logic       lose_lock;
+  logic       start_decode;
+  logic       leave_decode;
+  logic       close_done;
+  logic       gates_on;
+
+  // Decide transitions
+  assign timeout      = (state == STATE_DECODE) & (count == 9'(FRAME_TIMEOUT - 1)) & ~sample_valid;
+  assign lose_lock    = (state == STATE_DECODE) & (timeout | fe_reset_seen);
+  assign start_decode = (state == STATE_SEARCH) & symbol_end & enable & acquired & ~closing & ~fe_reset_seen;
+  assign leave_decode = (state == STATE_DECODE) & (lose_lock | (symbol_end & ~(enable & acquired)));
+  assign close_done   = closing & (count == 9'(DRAIN_CYCLES + CLEAR_CYCLES - 1));
+
+  // Step the state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (enable) begin
+            state <= STATE_SEARCH;
+          end
+        end
+        STATE_SEARCH: begin
+          if (symbol_end && !enable) begin
+            state <= STATE_IDLE;
+          end else if (start_decode) begin
+            state <= STATE_DECODE;
+          end
+        end
+        STATE_DECODE: begin
+          if (symbol_end && !enable) begin
+            state <= STATE_IDLE;
+          end else if (leave_decode) begin
+            state <= STATE_SEARCH;
+          end
+        end
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Count frame gaps in decode and the close-down after it
+  // One counter serves both, because the close-down starts only when decode ends.
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      ((state == STATE_DECODE) | closing),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 9'd0;
+    end else if (leave_decode || close_done || (sample_valid && !closing)) begin
+      count <= 9'd0;
+    end else begin
+      count <= count + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing <= 1'b0;
+    end else if (leave_decode) begin
+      closing <= 1'b1;
+    end else if (close_done) begin
+      closing <= 1'b0;
+    end
+  end
+
+  // Drive decode, clear, restart and the root gates
+  assign gates_on = start_decode | (state == STATE_DECODE) | (closing & ~close_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode         <= 1'b0;
+      restart        <= 1'b0;
+      clear_gated    <= 1'b0;
+      gate_canceller <= 1'b0;
+      gate_fft       <= 2'b00;
+      gate_channel   <= 1'b0;
+    end else begin
+      decode         <= start_decode | ((state == STATE_DECODE) & ~leave_decode);
+      restart        <= lose_lock;
+      clear_gated    <= closing & (count >= 9'(DRAIN_CYCLES - 1)) & ~close_done;
+      gate_canceller <= gates_on;
+      gate_fft       <= {2{gates_on}};
+      gate_channel   <= gates_on;
+    end
+  end
+
+endmodule

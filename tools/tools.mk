@@ -1,0 +1,18 @@
+# Tools for each step
+
+# Synthesis
+SYNTH_TOOL = gatesyn
+SYNTH_SCRIPT = $(PROJECT_DIR)/tools/synth.tcl
+# Arguments: netlist, report folder, constraints, RTL sources
+SYNTH_CMD = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Placement and routing, through the flow's OpenROAD interface
+ROUTER = laypnr
+export OPENROAD_EXE := $(shell command -v $(ROUTER))
+
+# Simulation and equivalence
+SIMULATOR = poppy
+EQUIVALENCE_TOOL = eqcheck
+
+# Pictures and sign-off stay with the open tools
+PICTURE_TOOL = openroad

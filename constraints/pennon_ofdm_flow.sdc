@@ -1,0 +1,24 @@
+# Pennon-OFDM layout constraints
+
+# Functional mode
+source [file join [file dirname [info script]] pennon_ofdm_func.sdc]
+
+# Free the test controls
+# The layout times both modes at once, so that shift paths between trees of
+# unequal depth get hold repair. Sign-off holds each mode by case analysis.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+
+# Scan clock
+create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
+# Exception: clk_scan and the functional clocks meet only at the root muxes,
+# which pass one of them at a time.
+set_clock_groups -logically_exclusive -group clk_scan -group {clk_core clk_dec clk_fe}
+
+# Scan ports on clk_scan
+set_input_delay -clock clk_scan -min 0.0 -add_delay [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay -clock clk_scan -max 8.0 -add_delay [get_ports {scan_in[*] scan_en test_mode}]
+set_output_delay -clock clk_scan -min 0.0 -add_delay [get_ports {scan_out[*]}]
+set_output_delay -clock clk_scan -max 8.0 -add_delay [get_ports {scan_out[*]}]

@@ -1,0 +1,334 @@
+Floorplan and power grid
+========================
+
+Pennon-OFDM is one flat sky130hd block with eight SRAM macros in two rows.
+The upper sideband's memories run along the north edge and the lower
+sideband's along the south edge, each row in data-flow order from west to
+east: circular buffer, FFT bank 0, FFT bank 1, channel store. The datapaths
+sit in the band between the rows, next to the port-0 pins of their macros.
+A west column without macros takes the front end and the host canceller, and
+an east column takes the output port. The clock root and the four root clock
+gates are fixed in the middle of the band.
+
+.. image:: ../runs/pennon_ofdm_placed.png
+   :width: 600
+
+The scripts that build it are ``flow/floorplan.tcl`` (macros, blockages and
+clock root), ``flow/pins.tcl``, ``flow/pdn.tcl`` and
+``flow/hooks/tapcell.tcl``. Sizes are set in ``flow/config.mk``.
+
+Running the flow
+----------------
+
+Each stage saves its database as ODB and DEF under ``build/flow/`` and runs
+again only when the content of its inputs has changed (a SHA-256 of the
+files is kept beside the database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make synth``
+     - ``build/flow/synth/pennon_ofdm.v`` and ``synth_cells.txt``
+   * - ``make floorplan``
+     - ``build/flow/floorplan.odb``, ``floorplan.def``
+   * - ``make place``
+     - ``build/flow/place.odb``, ``place.def``, slack at the slow corner
+   * - ``make ci-flow``
+     - all of the above, then the design checks
+   * - ``make flow-branches``
+     - flip-flops behind each root gate
+   * - ``make flow-picture``
+     - ``runs/pennon_ofdm_placed.png``
+
+You can point a run elsewhere with ``FLOW_BUILD=DIR``. The whole chain takes
+about one and a half minutes on 8 threads.
+
+``make ci-flow`` fails when any mode leaves an endpoint unconstrained or a
+register unclocked (``check_setup``), when a constraint names an object that
+does not exist, when a macro is outside the core, off the manufacturing grid,
+unfixed or overlapping another, when a supply pin is on no supply net, when
+the placed grid leaves a cell cut off, or when ``scripts/check_floorplan.py``
+fails. It runs through detailed placement, because the halo and grid checks
+need legal rows.
+
+Core size
+---------
+
+The core is sized from the cell area that the routed database will hold, not
+from the synthesis area. The figures below come from the first synthesis of
+the full RTL (``runs/first_synthesis.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (mm2)
+     - Basis
+   * - Synthesized standard cells
+     - 0.545
+     - 2.258 mm2 total less the macros
+   * - Scan flip-flop swap
+     - 0.061
+     - 6.3 um2 for each of 9,697 flip-flops
+   * - Tap cells
+     - 0.060
+     - 47,723 taps of 1.25 um2 at a 14 um tap distance
+   * - Clock tree and repair buffers
+     - 0.055
+     - 10% of the synthesized area
+   * - Projected standard cells
+     - 0.720
+     -
+   * - SRAM macros
+     - 1.713
+     - 2 x 683.1 x 416.54 um and 6 x 479.78 x 397.5 um
+   * - Core at 45%
+     - 5.408
+     - (0.720 + 1.713) / 0.45
+
+At 3:2 that gives a core of 2848 by 1899 um. The height is then moved to the
+nearest row count that puts the north edge 0.8 to 1.5 um above a multiple of
+6.9 um, because SRAM rows whose top edges sat there routed on sky130hd and
+rows 2.5 or 3.6 um above the grid overflowed. The width follows at 3:2 on the
+site grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+     - Size
+   * - Die
+     - 0, 0
+     - 2881.44, 1925.76
+     - 5.549 mm2
+   * - Core
+     - 14.72, 10.88
+     - 2866.72, 1912.16
+     - 2852.00 x 1901.28 um, 6,200 sites by 699 rows, 5.423 mm2
+
+The core top at 1912.16 um is 0.86 um above 277 x 6.9 um. The die reaches
+13.6 um beyond the core on the north side and 10.88 um on the south side,
+which leaves room for the port-1 tie-offs on the north faces of the upper
+macros.
+
+The projected utilization of the routed database is 44.9%. A placed database
+before scan insertion and the clock tree holds about 2 points less (42.9% in
+the first placement), so the floorplan check accepts 45% plus or minus 3
+points, measured as standard cells with taps (no fill or decap) plus macros
+over the core area. Correct the core once from the first routed run.
+
+Macros
+------
+
+Every macro is found by its master name and by the path of its unit, so the
+script does not depend on the instance names that synthesis makes up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+   * - ``u_split_upper.u_buffer``
+     - R0
+     - 294.86, 1495.62
+   * - ``u_fft[1].u_engine.u_bank0``
+     - R0
+     - 1078.24, 1514.66
+   * - ``u_fft[1].u_engine.u_bank1``
+     - R0
+     - 1638.06, 1514.66
+   * - ``u_chan_upper.u_store``
+     - R0
+     - 2197.88, 1514.66
+   * - ``u_split_lower.u_buffer``
+     - MX
+     - 294.86, 10.88
+   * - ``u_fft[0].u_engine.u_bank0``
+     - MX
+     - 1078.24, 10.88
+   * - ``u_fft[0].u_engine.u_bank1``
+     - MX
+     - 1638.06, 10.88
+   * - ``u_chan_lower.u_store``
+     - MX
+     - 2197.88, 10.88
+
+The table names the wrappers, and each holds its macro as ``u_macro``. The
+upper row sits flush with the north core edge and the lower row, mirrored,
+flush with the south edge, so that every port-0 pin face (data, mask and
+clock on the macro's south face in R0) looks into the band. Flush edges also
+leave no short rows behind the macros, which would get no tap. Each macro
+stands on the site grid in x.
+
+The rows leave these gaps, from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Width (um)
+     - Use
+   * - West column
+     - 280
+     - front-end receiver, host canceller, front-end pins
+   * - Buffer to bank 0
+     - 100
+     - south pins for the core clock, scan and reset
+   * - Bank 0 to bank 1
+     - 80
+     - address and control pins on the west face of bank 1
+   * - Bank 1 to store
+     - 80
+     - address and control pins on the west face of the store
+   * - East column
+     - 189
+     - output port and the decoder pins
+
+Each macro carries address and control pins on its west face and port-1 ties
+on its east face, so every channel carries about ten signals plus the
+neighbour's ties. Channels of 40 um were too narrow on sky130hd, so none is
+under 60 um here. The macros block met1 to met4 entirely.
+
+Keep-outs
+~~~~~~~~~
+
+Around every macro a halo of 10 um (``MACRO_PLACE_HALO``) is kept free of cells:
+the rows are cut there before the taps go in, and a hard placement blockage
+covers the same box for global placement. Every channel between two macros
+of a row is covered, for the depth of the deeper macro, by a soft placement
+blockage, so that the placer does not crowd the channel mouths and the
+router keeps its tracks there.
+
+Clock root
+~~~~~~~~~~
+
+The core clock mux in ``u_clk_rst`` (the cell whose input is ``clk_core``)
+is fixed in the middle of the core, and the four root gates (the
+``sky130_fd_sc_hd__sdlclkp`` cells of ``u_clk_rst``) are fixed 20 um to
+either side of it, one row pair above and below. All five lie within 25 um
+of the core centre, well inside the 150 um allowed. The trunk from the
+``clk_core`` pin in the south channel to the root is about 1.4 mm of
+Manhattan wire, which the insertion-delay budget has to carry.
+
+Pins
+----
+
+Signal pins lie on met2 (north and south edges) and met3 (east and west
+edges), each centred on a routing track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Position
+   * - ``fe_data[3:0]``, ``fe_strobe``
+     - west
+     - from 110.9 um up, 5.44 um apart, beside the front-end receiver
+   * - ``clk_fe``, ``rst_fe_n``
+     - south
+     - west end, at about 55 and 65 um
+   * - ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``
+     - south
+     - in the buffer to bank 0 channel, from 990 um, 1.84 um apart
+   * - ``clk_core``, ``clk_scan``
+     - south
+     - middle of the same channel, 10 um apart
+   * - ``scan_out[7:0]``
+     - south
+     - east part of the same channel, 1.84 um apart
+   * - ``rst_dec_n``, ``clk_dec``
+     - south
+     - east end, at about 2817 and 2827 um
+   * - ``dec_data[31:0]``, ``dec_valid``, ``dec_last``, ``dec_ready``
+     - east
+     - centred on the band, 2.72 um apart
+
+Power grid
+----------
+
+The grid has two nets, ``VDD`` and ``VSS``, with block pins on met5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Extent
+   * - met1
+     - rails on every row, 0.48 um
+     - standard-cell rows
+   * - met4
+     - vertical straps, 1.6 um wide, 27.14 um pitch
+     - standard-cell area only, stopping at the macro halos
+   * - met5
+     - horizontal straps, 1.6 um wide, 27.2 um pitch
+     - the whole core, over the macros too
+   * - met4 to met5
+     - vias
+     - at every crossing, and onto each macro's met4 ``vccd1`` and ``vssd1``
+       straps
+
+The macros keep their own met4 supply straps, so the core grid leaves met4
+to them, and the met5 straps join them to the rest of the grid. Signals use
+met1 to met4 only (``MAX_ROUTING_LAYER``), and met5 carries no signal.
+
+IR drop
+~~~~~~~
+
+Static drop must stay under 2% on each rail. Macro power is taken as 4 mW for
+each 512x32 macro and 2.5 mW for each 256x32 macro, 23 mW for the eight, and
+standard-cell power comes from the workload run at sign-off. A 512x32 macro
+draws about 2.2 mA at 1.8 V through the 15 met5 straps of each net that cross
+it, so its own share of the drop is small. The drop is dominated by the
+standard-cell current fed through the met4 and met5 mesh. Sign-off measures it
+on the routed database, and the macro figures are estimates because the SRAM
+views are typical-only.
+
+Floorplan checks
+----------------
+
+``scripts/check_floorplan.py`` holds a placed DEF and ``flow/config.mk`` to
+the rules below, prints each check and ends with ``N passed, M failed``. It
+exits with 1 on any failure. ``tests/cases/floorplan_bad/`` holds a small DEF
+that breaks most rules, on which it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Core area
+     - the rows span exactly ``CORE_AREA``
+   * - Utilization
+     - 45% plus or minus 3 points
+   * - Aspect
+     - core width over height within 1% of 1.5
+   * - Macros
+     - eight SRAMs, fixed, R0 in the north row and MX in the south row, upper
+       sideband north
+   * - Halos
+     - no standard cell within ``MACRO_PLACE_HALO`` of a macro
+   * - Channels
+     - at least 60 um between neighbours in a row, each under a soft
+       blockage
+   * - Pins
+     - ``fe_*`` west, ``dec_*`` east, clocks, resets, scan and
+       ``test_mode`` south, ``clk_fe`` and ``rst_fe_n`` west of the south row,
+       ``clk_dec`` and ``rst_dec_n`` east of it
+   * - Layers
+     - ``MAX_ROUTING_LAYER`` is met4, and no pin or wire of a signal is on
+       met5
+
+Known limits
+------------
+
+The lower row cannot meet the 6.9 um offset as well: its two macro heights
+put their top edges at different offsets, and its bottom edges sit on the
+core edge, which is on the row grid. Watch global-route congestion at the
+south row in the first routed run.

@@ -1,0 +1,51 @@
+# Pennon-OFDM layout settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+VIEWS_DIR = $(FLOW_BUILD)/views
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# Design
+export DESIGN_NAME = pennon_ofdm
+export DESIGN_NICKNAME = pennon_ofdm
+export PLATFORM = sky130hd
+export WORK_HOME = $(FLOW_BUILD)/work
+export NUM_CORES = 8
+
+# Constraints and corners
+export SDC_FILE = $(PROJECT_DIR)/constraints/pennon_ofdm_flow.sdc
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lib)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lib)
+export HOLD_SLACK_MARGIN = 0.1
+
+# Macro views
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lib)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# Floorplan
+# Sizes are derived in doc/floorplan.rst.
+export DIE_AREA = 0 0 2881.44 1925.76
+export CORE_AREA = 14.72 10.88 2866.72 1912.16
+# The macro and pin script runs as the footprint step, right after the rows
+# and tracks exist, so that the stock pin placer leaves the pins alone.
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/hooks/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MACRO_PLACE_HALO = 10 10
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/hooks/post_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.35
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/pre_detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/post_detail_place.tcl

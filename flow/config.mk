@@ -43,6 +43,12 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/hooks/post_pdn.tcl
 
+# Scan
+# Flops become scan flops once the floorplan exists, and are stitched by
+# location after the first global placement.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
 # Placement
 export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1

@@ -79,7 +79,7 @@ synth: $(VIEWS)
 # Floorplan, macros, pins, taps and power grid
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.hash $(FLOW_CONFIG) $(PROJECT_DIR)/flow/floorplan.tcl \
   $(PROJECT_DIR)/flow/pins.tcl $(PROJECT_DIR)/flow/pdn.tcl $(PROJECT_DIR)/flow/hooks/tapcell.tcl \
-  $(PROJECT_DIR)/flow/hooks/post_pdn.tcl
+  $(PROJECT_DIR)/flow/hooks/post_pdn.tcl $(PROJECT_DIR)/flow/scan_replace.tcl
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),\
 	  $(ORFS) do-1_synth do-floorplan && \
@@ -87,7 +87,7 @@ floorplan: synth
 	  cp $(FLOW_RESULTS)/2_floorplan.def $(FLOW_BUILD)/floorplan.def)
 
 # Global and detailed placement
-PLACE_INPUTS = $(FLOW_BUILD)/floorplan.hash $(FLOW_CONFIG) \
+PLACE_INPUTS = $(FLOW_BUILD)/floorplan.hash $(FLOW_CONFIG) $(PROJECT_DIR)/flow/scan_stitch.tcl \
   $(PROJECT_DIR)/flow/hooks/pre_detail_place.tcl $(PROJECT_DIR)/flow/hooks/post_detail_place.tcl
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),\
@@ -129,3 +129,8 @@ flow-picture: place
 	  PICTURE=$(PROJECT_DIR)/runs/pennon_ofdm_placed.png \
 	  ADDITIONAL_LEFS="$(filter %.lef,$(VIEWS))" \
 	  $(PICTURE_TOOL) -exit -no_init $(PROJECT_DIR)/flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+
+# Scan shift through every chain of the placed block
+scan-shift: place
+	python3 $(PROJECT_DIR)/scripts/scan_shift_sim.py --netlist $(FLOW_BUILD)/place.odb \
+	  --chains $(FLOW_REPORTS)/scan_chains.rpt --build $(FLOW_BUILD)/scan_shift

@@ -364,3 +364,6 @@ foreach line $report {
   puts [format "scan: chain %d length %d lockups %d trees %s" {*}[lrange $line 0 3]]
 }
 puts "scan: stitched $total flip-flops into [llength $chains] chains with $lockup_total lockup latches"
+
+# Join the supplies of the lockup latches and port buffers
+global_connect

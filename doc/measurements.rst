@@ -1,0 +1,207 @@
+Measurements
+============
+
+Several targets of the specification are not judged by the sign-off command.
+The scripts below measure them on the block's own databases and netlists.
+Each prints its progress and its figures as it runs, ends with a line
+``N passed, M failed``, and exits non-zero when a figure misses its limit. A
+missing file, report section or tool counts as a failure, so a script that
+cannot run never passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Measures
+     - Limit
+     - Reads
+   * - ``scripts/clock_report.py``
+     - skew in each clock domain and between ``clk_core`` and ``clk_dec``
+       registers that exchange data, insertion delay, SRAM read-data margin
+     - 0.6 ns skew, 3.5 ns insertion (``clk_fe`` 3.0 ns), margin above 0, at
+       every corner
+     - routed DEF, SPEF per corner
+   * - ``scripts/hold_buffers.py``
+     - hold-buffer area over standard-cell area, worst hold slack per mode
+       and corner
+     - 8%, slack at least 0
+     - final DEF, layout logs, sign-off timing reports
+   * - ``scripts/idle_power.py``
+     - standard-cell power in the search window over that in the decode
+       window, flip-flops behind each clock branch
+     - 18%
+     - synthesized or routed netlist, workload run of the testbench
+   * - ``scripts/xprop_check.py``
+     - unknown values on ``dec_valid``, ``dec_last`` and ``scan_out`` after
+       reset
+     - none
+     - RTL
+   * - ``scripts/check_routed.py``
+     - utilization, aspect ratio and pin sides
+     - 45% +- 2 points, 3:2 within 1%, pins as the floorplan places them
+     - routed DEF
+
+The timing and power sessions run the executable named by ``OPENROAD_EXE``,
+which the tool include of the Makefile sets, or ``openroad`` when it is
+unset. Simulations go through ``tools/simulate.sh``. ``tools/README.rst``
+says which tool runs each step. Every script takes ``--help``, and paths
+default to the build folder, so from the repository root you can run each
+one without arguments once the flow and sign-off have run.
+
+Clock report
+------------
+
+::
+
+   python3 scripts/clock_report.py
+   python3 scripts/clock_report.py --corner ff_n40C_1v95 --def build/flow/final/pennon_ofdm.def
+
+For each corner the script starts one timing session
+(``scripts/clock_report.tcl``) that reads the platform LEFs, the routed DEF,
+the corner's cell Liberty, the SRAM Liberty and the functional constraints,
+with clocks propagated. It reads the SPEF of the corner that sign-off
+extracted (``build/signoff/pennon_ofdm/parasitics/CORNER.spef``). Where that
+file is missing, it estimates parasitics from the placement with the
+platform's RC values and says so, and you must treat the figures as
+estimates. The SRAM macros have a typical view only, which is used at every
+corner, so every figure that passes through a macro is an estimate.
+
+The arrival at a register clock pin is the midpoint of its early and late
+arrival of the rising source edge, so the 5% derates do not widen the
+spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - skew of a domain
+     - latest minus earliest arrival over the register clock pins of the
+       clock, SRAM clock pins included and clock gates left out. The
+       ``clk_core`` figure covers the always-on branch and the four gated
+       branches, which are also printed one by one.
+   * - ``clk_core`` to ``clk_dec`` skew
+     - the same spread over the ``clk_dec`` registers that have a
+       ``clk_core`` register in their fan-in or fan-out, and those
+       ``clk_core`` registers
+   * - insertion delay
+     - latest arrival of the clock, from its port to a register clock pin
+   * - SRAM read-data margin
+     - for the worst read-data capture register of each wrapper: early
+       arrival at the macro's ``clk0`` + 1 ns x 0.95 - (late arrival at the
+       capture register + its library hold time). The macro keeps its read
+       data for 1 ns after its next rising edge, taken with a 5% derate.
+
+Capture registers are the registers in the fan-out of the macro's
+``dout0`` pins. Root gates are found by the instance pattern
+``u_clk_rst.u_gate_*`` (``--root-gates``).
+
+To see the script fail, add late clock sources::
+
+   python3 scripts/clock_report.py --extra-sdc tests/cases/clock_report_bad/late_sources.sdc
+
+``clk_fe`` then misses its insertion limit and the ``clk_core`` to
+``clk_dec`` skew misses its limit.
+
+Hold buffers
+------------
+
+::
+
+   python3 scripts/hold_buffers.py
+
+Hold repair names each buffer that it inserts ``holdN`` and logs how many it
+inserted in each round (message ``RSZ-0032``). The script counts the
+instances named ``holdN`` in the final DEF and compares the count with the
+sum of those log lines, so that a later step that removes or renames hold
+buffers makes the check fail rather than pass quietly. Hold-buffer area is
+their LEF area over the area of every standard cell, without fill, decap
+and tap cells.
+
+The worst hold slack comes from the sign-off timing reports
+(``timing/MODE/CORNER/hold.rpt``, which also hold removal checks) for every
+mode that sign-off timed, and must be at least 0 at every corner. Where
+``report.json`` is present, its figure is printed beside it.
+
+The bad input in ``tests/cases/hold_buffers_bad`` fails all three kinds of
+check::
+
+   python3 scripts/hold_buffers.py --def tests/cases/hold_buffers_bad/final.def \
+     --logs tests/cases/hold_buffers_bad/logs --signoff tests/cases/hold_buffers_bad/signoff
+
+Idle power
+----------
+
+::
+
+   python3 scripts/idle_power.py
+   python3 scripts/idle_power.py --netlist build/flow/final/pennon_ofdm.v --spef SPEF
+
+The script runs the testbench's workload (``+test=workload``) on the
+netlist and reads the search and decode windows from its
+``FIGURE search_start_ns``, ``search_end_ns``, ``decode_start_ns`` and
+``decode_end_ns`` lines. It then runs the workload once for each window
+under a harness top (``power_window``) that dumps the netlist's nets to a
+VCD from the window's start, and stops the run at its end. Each window is
+cut to one symbol (``--window-ns``), which holds one FFT and channel burst,
+to keep the VCD small. The power session (``scripts/idle_power.tcl``) reads
+the typical-corner Liberty, annotates the VCD and reports power. The SRAM
+macros are left out of both windows, because their power is an assumed
+4 mW and 2.5 mW, so the ratio is standard-cell power only.
+
+The same session counts the flip-flops behind each clock branch of
+``clk_core``: each root gate, the local gates of the always-on branch, and
+those clocked on every cycle. The specification budgets the last group at
+about 20% of the flip-flops behind the root gates.
+
+``--windows-ns`` sets the four window edges by hand and skips the first
+workload run. To see the script fail, give both windows the same search
+interval, for which the ratio is 100%::
+
+   python3 scripts/idle_power.py --windows-ns 100000 150000 100000 150000
+
+Unknown outputs after reset
+---------------------------
+
+::
+
+   python3 scripts/xprop_check.py
+
+The script writes a harness that instantiates ``pennon_ofdm`` with the
+clocks running at their periods (``clk_dec`` rising with every second
+``clk_core`` edge), every reset asserted for 500 ns, and every input driven
+to a defined value. The front end sends frames of sixteen beats. After the
+resets are released, ``dec_valid``, ``dec_last`` and ``scan_out`` are
+sampled on both edges of ``clk_dec`` for 6,000 core cycles
+(``--cycles``), and any unknown value (``x`` or ``z``) fails.
+
+To see it fail, drive an input unknown::
+
+   python3 scripts/xprop_check.py --unknown-input dec_ready
+
+Note that ``--undriven-reset`` does not make it fail on the RTL. A reset
+left floating reaches the synchronizers as ``x``, and the RTL's ``if``
+statements take the ``x`` as released, which hides the fault. Only a
+netlist run would show it.
+
+Routed floorplan
+----------------
+
+::
+
+   python3 scripts/check_routed.py
+
+The script reads the routed DEF with the readers of
+``scripts/check_floorplan.py``, which holds the placed design to the same
+targets in CI. Utilization is standard cells with taps (no fill or decap)
+plus macros over the core area given by the rows, within 2 points of 45%,
+because the core was sized from the projected routed area and is corrected
+once after the first routed run. The core must be 3:2 within 1%. The front
+end's pins must be on the west edge, the decoder's on the east edge, and
+clocks, resets and test pins on the south edge, with ``clk_fe`` and
+``rst_fe_n`` west of the lower macro row and ``clk_dec`` and ``rst_dec_n``
+east of it.
+
+The bad input in ``tests/cases/check_routed_bad`` fails every check::
+
+   python3 scripts/check_routed.py --def tests/cases/check_routed_bad/routed.def

@@ -1,0 +1,177 @@
+#!/usr/bin/env python3
+"""Clock tree figures of the routed layout"""
+
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
+MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
+DOMAINS = ["clk_core", "clk_dec", "clk_fe"]
+SKEW_LIMIT = 0.6
+INSERTION_LIMIT = {"clk_core": 3.5, "clk_dec": 3.5, "clk_fe": 3.0}
+SRAM_HOLD_NS = 1.0
+SRAM_DERATE = 0.95
+
+
+def parse_results(text):
+    """Collect the result lines of one session."""
+    results = {"domain": {}, "branch": {}, "exchange": {}, "sram": {}, "parasitics": None}
+    for line in text.splitlines():
+        words = line.split()
+        if len(words) < 3 or words[0] != "result":
+            continue
+        kind, name = words[1], words[2]
+        if kind == "parasitics":
+            results["parasitics"] = (name, " ".join(words[3:]))
+        elif kind in ("domain", "branch", "exchange"):
+            count = int(words[3])
+            results[kind][name] = None if count == 0 else {
+                "count": count, "first": float(words[4]), "last": float(words[5]),
+                "first_pin": words[6], "last_pin": words[7]}
+        elif kind == "sram":
+            if len(words) < 9:
+                results["sram"][name] = None
+            else:
+                results["sram"][name] = {
+                    "count": int(words[3]), "margin": float(words[4]), "pin": words[5],
+                    "macro": float(words[6]), "capture": float(words[7]), "hold": float(words[8])}
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", default="build/flow/final/pennon_ofdm.def",
+                        help="routed DEF")
+    parser.add_argument("--corner", action="append", choices=CORNERS,
+                        help="corner to measure (repeat; default every corner)")
+    parser.add_argument("--spef", default="build/signoff/pennon_ofdm/parasitics/{corner}.spef",
+                        help="extracted parasitics for each corner; estimated where the file is missing")
+    parser.add_argument("--sdc", action="append", help="functional constraints")
+    parser.add_argument("--extra-sdc", action="append", default=[],
+                        help="constraints read after the others, for fault runs")
+    parser.add_argument("--root-gates", default="u_clk_rst.u_gate_*", help="root clock gate instances")
+    parser.add_argument("--out", default="build/measure/clock", help="folder for the session logs")
+    arguments = parser.parse_args()
+
+    os.chdir(ROOT)
+    corners = arguments.corner or CORNERS
+    sdc = arguments.sdc or ["constraints/pennon_ofdm_func.sdc"]
+    flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A" / "libs.ref"
+    platform = flow_home / "platforms" / "sky130hd"
+    timer = os.environ.get("OPENROAD_EXE") or "openroad"
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    results = []
+
+    def check(name, passed, detail):
+        results.append(passed)
+        print(f"clock_report: {name}: {'pass' if passed else 'FAIL'} ({detail})", flush=True)
+
+    if not shutil.which(timer):
+        check("timer", False, f"{timer} not found")
+        print("0 passed, 1 failed")
+        return 1
+    if not Path(arguments.def_file).is_file():
+        check("layout", False, f"{arguments.def_file} not found")
+        print("0 passed, 1 failed")
+        return 1
+
+    lefs = [platform / "lef" / "sky130_fd_sc_hd.tlef", platform / "lef" / "sky130_fd_sc_hd_merged.lef"]
+    lefs += [kit / "sky130_sram_macros" / "lef" / f"{macro}.lef" for macro in MACROS]
+
+    for corner in corners:
+        # The SRAMs have a typical view only, so it stands in at every corner
+        libraries = [kit / "sky130_fd_sc_hd" / "lib" / f"sky130_fd_sc_hd__{corner}.lib"]
+        libraries += [kit / "sky130_sram_macros" / "lib" / f"{macro}_TT_1p8V_25C.lib" for macro in MACROS]
+        spef = Path(arguments.spef.format(corner=corner))
+        environment = dict(os.environ,
+                           CLOCK_DEF=str(Path(arguments.def_file).resolve()),
+                           CLOCK_LEFS=" ".join(str(path) for path in lefs),
+                           CLOCK_LIBS=" ".join(str(path) for path in libraries),
+                           CLOCK_SDC=" ".join(str(Path(path).resolve()) for path in sdc),
+                           CLOCK_EXTRA_SDC=" ".join(str(Path(path).resolve()) for path in arguments.extra_sdc),
+                           CLOCK_SPEF=str(spef.resolve()) if spef.is_file() else "",
+                           CLOCK_RC=str(platform / "setRC.tcl"),
+                           CLOCK_ROOT_GATES=arguments.root_gates)
+        if not arguments.extra_sdc:
+            del environment["CLOCK_EXTRA_SDC"]
+
+        # Run one timing session for the corner
+        print(f"clock_report: {corner}: timing {arguments.def_file}", flush=True)
+        log = out / f"{corner}.log"
+        command = [timer, "-exit", "-no_init", str(ROOT / "scripts" / "clock_report.tcl")]
+        with open(log, "w") as handle:
+            status = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT).returncode
+        text = log.read_text()
+        if status != 0 or "clock_report: done" not in text:
+            tail = [line for line in text.splitlines() if line.strip()][-3:]
+            check(f"{corner} session", False, f"exit {status}, see {log}: {' / '.join(tail)}")
+            continue
+        found = parse_results(text)
+
+        source, path = found["parasitics"] or ("none", "")
+        if source == "spef":
+            print(f"clock_report: {corner}: parasitics from {path}", flush=True)
+        else:
+            print(f"clock_report: {corner}: no SPEF at {spef}, parasitics estimated from placement "
+                  f"with the platform RC, so the figures are estimates", flush=True)
+
+        # Show the core branches
+        for name, branch in sorted(found["branch"].items()):
+            if branch:
+                print(f"clock_report: {corner}: branch {name}: {branch['count']} sinks, "
+                      f"{branch['first']:.3f} to {branch['last']:.3f} ns", flush=True)
+            else:
+                print(f"clock_report: {corner}: branch {name}: no sinks", flush=True)
+
+        # Judge skew and insertion delay in each domain
+        for clock in DOMAINS:
+            domain = found["domain"].get(clock)
+            if not domain:
+                check(f"{corner} {clock} skew", False, "no register clock pins found")
+                check(f"{corner} {clock} insertion", False, "no register clock pins found")
+                continue
+            skew = domain["last"] - domain["first"]
+            check(f"{corner} {clock} skew", skew <= SKEW_LIMIT,
+                  f"{skew:.3f} ns over {domain['count']} sinks, {domain['first_pin']} to {domain['last_pin']}, "
+                  f"limit {SKEW_LIMIT}")
+            check(f"{corner} {clock} insertion", domain["last"] <= INSERTION_LIMIT[clock],
+                  f"{domain['first']:.3f} to {domain['last']:.3f} ns, limit {INSERTION_LIMIT[clock]}")
+
+        # Judge the registers that cross between clk_core and clk_dec
+        exchange = found["exchange"].get("clk_core_clk_dec")
+        if exchange:
+            skew = exchange["last"] - exchange["first"]
+            check(f"{corner} clk_core to clk_dec skew", skew <= SKEW_LIMIT,
+                  f"{skew:.3f} ns over {exchange['count']} registers, {exchange['first_pin']} to "
+                  f"{exchange['last_pin']}, limit {SKEW_LIMIT}")
+        else:
+            check(f"{corner} clk_core to clk_dec skew", False, "no registers found on paths between the clocks")
+
+        # Judge the read-data margin of each SRAM wrapper
+        if not found["sram"]:
+            check(f"{corner} SRAM read data", False, "no SRAM macro found")
+        for name, sram in sorted(found["sram"].items()):
+            if not sram:
+                check(f"{corner} {name} read data", False, "no capture register found")
+                continue
+            check(f"{corner} {name} read data", sram["margin"] > 0,
+                  f"margin {sram['margin']:.3f} ns at {sram['pin']} ({sram['count']} registers): "
+                  f"macro clock {sram['macro']:.3f} + {SRAM_HOLD_NS * SRAM_DERATE:.2f} against capture "
+                  f"clock {sram['capture']:.3f} + hold {sram['hold']:.3f}")
+
+    passed = sum(results)
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed", flush=True)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

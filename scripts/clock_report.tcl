@@ -1,0 +1,210 @@
+# Clock tree figures for one corner
+
+proc require {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "clock_report: $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+proc require_file {path} {
+  if {![file readable $path]} {
+    puts "clock_report: cannot read $path"
+    exit 1
+  }
+  return $path
+}
+
+# Read the layout
+foreach lef [require CLOCK_LEFS] {
+  read_lef [require_file $lef]
+}
+foreach library [require CLOCK_LIBS] {
+  read_liberty [require_file $library]
+}
+read_def [require_file [require CLOCK_DEF]]
+
+# Read the constraints
+# The decoder port budgets count from the mean clock arrival, which the
+# constraints take only once the tree is marked as built.
+set ::clock_tree_built 1
+foreach sdc [require CLOCK_SDC] {
+  read_sdc [require_file $sdc]
+}
+if {[info exists ::env(CLOCK_EXTRA_SDC)]} {
+  foreach sdc $::env(CLOCK_EXTRA_SDC) {
+    puts "clock_report: extra constraints $sdc"
+    read_sdc [require_file $sdc]
+  }
+}
+
+# Annotate parasitics
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef [require_file $::env(CLOCK_SPEF)]
+  puts "result parasitics spef $::env(CLOCK_SPEF)"
+} else {
+  source [require_file [require CLOCK_RC]]
+  estimate_parasitics -placement
+  puts "result parasitics estimate [require CLOCK_RC]"
+}
+set_propagated_clock [all_clocks]
+
+# Return {early late} of the rising source edge at a clock pin, midway value first
+proc arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  foreach line [split $text "\n"] {
+    if {[regexp "^\\(${clock} \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $line -> rise_early rise_late fall_early fall_late]} {
+      if {$rise_early ne "---"} {
+        return [list $rise_early $rise_late]
+      }
+      if {$fall_early ne "---"} {
+        return [list $fall_early $fall_late]
+      }
+    }
+  }
+  return {}
+}
+
+# Collect the sinks of each clock
+# Clock gate cells carry a clock pin but are part of the tree, so they are
+# left out of the sinks. SRAM macros stay in.
+set clock_names [lmap clock [all_clocks] {get_name $clock}]
+puts "clock_report: clocks $clock_names"
+set sinks [dict create]
+set skipped 0
+foreach pin [all_registers -clock_pins] {
+  set cell [$pin instance]
+  set master [get_property $cell ref_name]
+  if {[string match "*dlclkp*" $master]} {
+    incr skipped
+    continue
+  }
+  foreach clock [get_property $pin clocks] {
+    set name [get_name $clock]
+    set times [arrival $pin $name]
+    if {[llength $times] == 2} {
+      dict set sinks $name [get_full_name $pin] $times
+    }
+  }
+}
+puts "clock_report: $skipped clock gate pins left out of the sinks"
+
+# Report a group of sinks as count, earliest and latest midway arrival
+proc report_group {kind name group} {
+  set values {}
+  set first ""
+  set last ""
+  foreach {pin times} $group {
+    set value [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+    if {$first eq "" || $value < [lindex $first 1]} {
+      set first [list $pin $value]
+    }
+    if {$last eq "" || $value > [lindex $last 1]} {
+      set last [list $pin $value]
+    }
+    lappend values $value
+  }
+  if {![llength $values]} {
+    puts "result $kind $name 0"
+    return
+  }
+  puts [format "result %s %s %d %.4f %.4f %s %s" $kind $name [llength $values] \
+          [lindex $first 1] [lindex $last 1] [lindex $first 0] [lindex $last 0]]
+}
+
+# Report each domain
+foreach clock $clock_names {
+  if {[dict exists $sinks $clock]} {
+    report_group domain $clock [dict get $sinks $clock]
+  } else {
+    report_group domain $clock {}
+  }
+}
+
+# Split the core domain by root gate
+set root_gates [get_cells -quiet [require CLOCK_ROOT_GATES]]
+set gated [dict create]
+foreach gate $root_gates {
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  set branch [dict create]
+  foreach pin [get_fanout -from $output -endpoints_only -flat] {
+    set name [get_full_name $pin]
+    if {[dict exists $sinks clk_core $name]} {
+      dict set branch $name [dict get $sinks clk_core $name]
+      dict set gated $name 1
+    }
+  }
+  report_group branch [get_full_name $gate] $branch
+}
+if {[dict exists $sinks clk_core]} {
+  set free [dict filter [dict get $sinks clk_core] script {pin times} {expr {![dict exists $gated $pin]}}]
+  report_group branch always_on $free
+}
+
+# Find the registers that exchange data between clk_core and clk_dec
+set exchange [dict create]
+if {[dict exists $sinks clk_dec] && [dict exists $sinks clk_core]} {
+  foreach pin [dict keys [dict get $sinks clk_dec]] {
+    set cell [[get_pins $pin] instance]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set partners {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      lappend partners [get_full_name $start]
+    }
+    foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+      set other [$end instance]
+      foreach clock_pin [get_pins -quiet -of_objects $other -filter "is_register_clock == 1"] {
+        lappend partners [get_full_name $clock_pin]
+      }
+    }
+    foreach partner $partners {
+      if {[dict exists $sinks clk_core $partner]} {
+        dict set exchange $partner [dict get $sinks clk_core $partner]
+        dict set exchange $pin [dict get $sinks clk_dec $pin]
+      }
+    }
+  }
+}
+report_group exchange clk_core_clk_dec $exchange
+
+# Check the SRAM read data against each wrapper capture register
+# The macro holds read data for 1 ns after its next rising edge, taken at 95%.
+set registers [all_registers -cells]
+foreach macro [get_cells -quiet -filter "ref_name =~ sky130_sram_*" *] {
+  set macro_name [get_full_name $macro]
+  set clock_pin [get_pins $macro_name/clk0]
+  set macro_times [arrival $clock_pin clk_core]
+  if {![llength $macro_times]} {
+    puts "result sram $macro_name none"
+    continue
+  }
+  set macro_early [lindex $macro_times 0]
+  set worst ""
+  set captures 0
+  foreach end [get_fanout -from [get_pins $macro_name/dout0*] -endpoints_only -flat] {
+    set cell [$end instance]
+    if {[lsearch -exact $registers $cell] < 0 || [get_property $cell is_macro]} {
+      continue
+    }
+    set capture_clock [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    set capture_times [arrival $capture_clock clk_core]
+    with_output_to_variable report [list report_checks -path_delay min -to $end -digits 4]
+    if {![llength $capture_times] || ![regexp {(-?[0-9.]+)\s+\S+\s+library hold time} $report -> hold]} {
+      puts "result sram $macro_name unreadable [get_full_name $end]"
+      continue
+    }
+    incr captures
+    set margin [expr {$macro_early + 1.0 * 0.95 - ([lindex $capture_times 1] + $hold)}]
+    if {$worst eq "" || $margin < [lindex $worst 0]} {
+      set worst [list $margin [get_full_name $end] $macro_early [lindex $capture_times 1] $hold]
+    }
+  }
+  if {$worst eq ""} {
+    puts "result sram $macro_name none"
+  } else {
+    puts [format "result sram %s %d %.4f %s %.4f %.4f %.4f" $macro_name $captures {*}$worst]
+  }
+}
+puts "clock_report: done"

@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+worked concrete cases through it. A second reading of the plan added five more
+cases (S1 to S5). Each row gives the failing case, its severity, the fix that
+the specification carries, and the test, assertion or run that covers it.
+Bench runs are named as in :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A slip moves the FFT window by one narrow sample and turns bin k by
+       2 pi k/512. If only the splitters know, about a third of the data
+       subcarriers decide in the wrong quadrant after each slip and decision
+       feedback learns the errors.
+     - serious
+     - The correlator passes the signed sum of slips with every window, and the
+       channel unit removes exp(j 2 pi k slip/512) from the bins before it uses
+       them, which is the same as turning every stored estimate.
+     - runs ``drift_plus`` and ``drift_minus`` (a slip each way, hard decisions
+       against the transmitted bits); the model's self-test checks the same
+   * - R2
+     - The correlator reads x[n-512] from the circular buffer after the
+       splitter has written x[n] to the same address, so it correlates a
+       sample with itself and never finds the prefix.
+     - serious
+     - The splitter reads the old sample before it writes the new one in the
+       same slot, and takes x[n] from its output register.
+     - assertion in ``sideband_splitter``; the correlator's unit test on a
+       noiseless signal; every decoding run
+   * - R3
+     - Latency counted from the frame that completes the window's last narrow
+       sample leaves out the decimation filter, the crossing and the
+       canceller, so the printed figure is about 1,000 cycles too low.
+     - serious
+     - Latency counts from the frame that carries the symbol's last input
+       sample. The window is advanced inside the prefix by enough narrow
+       samples to cover the filter and canceller delay (:doc:`latency`).
+     - run ``workload`` prints ``FIGURE decision_latency_cycles``; run
+       ``drift_minus`` decodes at the largest delay spread with the advance
+   * - R4
+     - The continuous mixer turns every bin of each new symbol by
+       frac(S x 2160/2048) turn (0.664 turn at S = 451), which reference-based
+       tracking reads as a sign flip.
+     - serious
+     - The channel unit removes the whole-number mixer phase at each window
+       start, which the splitter records.
+     - run ``workload`` (hard decisions against the bits); the model's
+       self-test on a noiseless flat channel
+   * - R5
+     - A tuner offset of 0.4 subcarrier leaves inter-carrier interference that
+       no channel estimate removes.
+     - serious
+     - The splitter's mixer step adds a fine correction from the channel unit's
+       frequency loop.
+     - run ``offset`` (0.4 subcarrier, hard decisions after the loop settles)
+   * - R6
+     - With one FFT engine, copying the second window into the banks
+       overwrites bins that the first channel unit has not read.
+     - serious for one engine
+     - No copy: the second transform reads its first stage from the circular
+       buffer (:doc:`latency`). Only two engines are built in this version.
+     - not built; listed as open
+   * - R7
+     - ``rst_core_n`` alone takes a stale frame after release, and
+       ``rst_fe_n`` alone makes the core take a duplicate.
+     - serious
+     - The holding register has no reset. The previous-toggle register loads
+       the toggle while the core is held, and while a synchronized flag of the
+       front end's reset stands.
+     - runs ``reset_core`` and ``reset_fe`` (release after odd and even frame
+       counts, a frame right after release)
+   * - R8
+     - Separate resets on the two halves of the output port let
+       ``rst_dec_n`` clear pointers at a moment unrelated to ``clk_core``.
+     - serious
+     - The whole output port is reset from both resets, released on a
+       ``clk_dec`` edge.
+     - run ``reset_dec``; the output port's unit test
+   * - R9
+     - The front end stops ``clk_fe`` mid-window; gates never close and a window
+       of old and new samples is decoded on restart.
+     - serious
+     - A 440-cycle frame timeout (or the front end's reset) drops the window,
+       clears the gated units, closes the gates and returns to search.
+     - run ``fe_stop``
+   * - R10
+     - The always-on flip-flops that see every clock edge are about 22% of
+       those behind the root gates, over the 18% idle limit.
+     - serious
+     - Local gates on every always-on register group; budget derived in
+       :doc:`power` and counted at the first synthesis.
+     - flip-flop count in the first synthesis record; idle ratio from the
+       workload's two windows
+   * - R11
+     - A 256-word channel store cannot hold an estimate and a history word
+       for 191 subcarriers.
+     - serious
+     - One word per subcarrier (estimate and an 8-bit smoothed reliability)
+       and the references' history in the spare words (:doc:`unit_channel`).
+     - the channel unit's unit test and the model on the fading and drift
+       cases
+   * - R12
+     - The core sized from synthesis area comes out at about 48%
+       utilization once scan, taps and buffers are added.
+     - serious
+     - The core is sized from the projected routed area (:doc:`floorplan`).
+     - floorplan check in CI on the placed database
+   * - R13
+     - Switching between canceller and bypass puts two samples about 11 cycles
+       apart at the splitters.
+     - minor
+     - The bypass has the canceller's latency, and the select changes only at
+       a sample.
+     - assertion in ``sideband_splitter`` (at least 108 cycles between
+       samples); run ``mode_change``
+   * - R14
+     - Each mode's constraints leave the other mode's ports unconstrained.
+     - minor
+     - Every port has a delay or a stated exception in every mode.
+     - ``signoff run --early`` in CI on both modes
+   * - R15
+     - Channels of 40 um between SRAMs are too narrow to route.
+     - minor
+     - Channels of at least 60 um with soft placement blockages.
+     - global route congestion of the first full pass
+   * - R16
+     - Port-1 tie-offs on the macros' north faces have no room to route when
+       the macros sit on the die edge.
+     - minor
+     - The die extends at least 10 um beyond the core on the north and south
+       sides.
+     - sign-off routing check on the first routed run
+   * - S1
+     - Removing the fine term's phase advance as well as the whole-number
+       shift's puts the tuner offset back after the splitter has removed it.
+     - serious
+     - Only the whole-number shift's phase is removed (R4 fix); the fine term
+       is never removed.
+     - run ``offset`` at the largest tuner offset after the loop settles
+   * - S2
+     - No timing check covers the end of valid SRAM read data at the rising
+       edge after the read.
+     - serious
+     - Macro clock pins count in the skew limit, and the wrapper's capture is
+       checked against the macro's clock arrival plus the 1 ns hold of its
+       data at every corner.
+     - the project's skew script on the routed database (open until routing)
+   * - S3
+     - A decoder stall longer than the next window's start lets new samples
+       overwrite unread bins.
+     - serious
+     - The longest lossless stall is specified; beyond it the rest of the
+       symbol is dropped and the packet is closed with a truncated trailer,
+       and symbol numbers show the loss.
+     - run ``backpressure``
+   * - S4
+     - The front end's reset flag reaches running core logic with an
+       unsynchronized assertion, and a reset pulse shorter than a core cycle
+       lets a toggle flip be taken as a frame.
+     - serious
+     - The flag passes two more core flip-flops, is stretched by 16 cycles,
+       and the toggle path is two stages longer than the flag path.
+     - run ``reset_fe``; the input path's unit test with a short pulse
+   * - S5
+     - After a decoder reset the stream can resume in the middle of a symbol's
+       packet.
+     - serious
+     - After the port's reset ends, words are dropped until the next decision
+       header.
+     - run ``reset_dec`` (release while decisions are sent); the output port's
+       unit test

@@ -1,0 +1,113 @@
+# Sign-off configuration of the block pennon_ofdm
+
+include = "signoff/pennon_ofdm.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/pennon_ofdm.v"
+def = "build/flow/final/pennon_ofdm.def"
+gds = "build/flow/final/pennon_ofdm.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pennon_ofdm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pennon_ofdm_shift.sdc"]
+
+# Port budgets that the locked limits leave to the implementation
+# In shift the functional clock pins are plain inputs behind the root muxes,
+# and every port keeps a budget against clk_scan.
+[[timing.port]]
+name = "clk_core"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "clk_dec"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "clk_fe"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "clk_*"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "dec_ready"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+load_ff = 15
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "test_mode"
+driver = "sky130_fd_sc_hd__buf_4"
+
+# SRAM address and mask pins carry a 0.04 ns transition limit that no cell
+# meets; the constraints hold them to the design's transition limit instead.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM views limit address and mask transitions to 0.04 ns, below any driver of the kit"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock trees"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+[power]
+workload = "test=workload"

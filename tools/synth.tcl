@@ -53,7 +53,8 @@ read_sdc -read_dir /opt/signoff $constraints
 
 # Build the netlist
 puts "synth: building the netlist"
-synthesize
+file mkdir $reports
+synthesize -stages [file join $reports stages]
 report_results
 report_design_area
 

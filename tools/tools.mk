@@ -16,3 +16,8 @@ EQUIVALENCE_TOOL = eqcheck
 
 # Pictures and sign-off stay with the open tools
 PICTURE_TOOL = openroad
+
+# Equivalence of the placed netlist with the RTL
+.PHONY: ci-equivalence
+ci-equivalence: place
+	FLOW_BUILD=$(FLOW_BUILD) $(PROJECT_DIR)/tools/equivalence.sh $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/equivalence

@@ -5,11 +5,12 @@ PYTHON ?= python3
 CONFIG := signoff/pennon_ofdm.toml
 BUILD := build
 
-.PHONY: all test bench unit model cases-check ci signoff help
+.PHONY: all test unit model ci ci-signoff ci-early signoff help
 all: test
 
 help:
-	@echo "make test         design and bench sign-off checks (the CI test command)"
+	@echo "make ci           everything that continuous integration runs"
+	@echo "make test         design and bench sign-off checks"
 	@echo "make unit         unit testbenches against the model"
 	@echo "make model        model self-test and case regeneration check"
 	@echo "make synth | floorplan | place | ci-flow | route | final | views"
@@ -28,4 +29,19 @@ model:
 	$(PYTHON) model/selftest.py
 	$(PYTHON) model/make_cases.py --check
 
--include flow/flow.mk
+# Run the sign-off checks that need only the sources
+ci-signoff:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+
+# Hold the placed design's constraints and taps to the limits
+ci-early: place
+	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff-early
+
+# Run what continuous integration runs
+ci: model unit ci-signoff ci-flow ci-equivalence ci-early
+
+# Run the whole sign-off on the final layout
+signoff:
+	signoff run $(CONFIG) --out $(BUILD)/signoff/pennon_ofdm
+
+include flow/flow.mk

@@ -404,4 +404,8 @@ Unit pages
    latency
    power
    floorplan
+   scan
+   model
+   verification
+   measurements
    design_review

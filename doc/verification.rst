@@ -1,0 +1,352 @@
+Verification
+============
+
+The top-level testbench ``pennon_ofdm_tb`` (``tb/pennon_ofdm_tb.sv``) drives
+``pennon_ofdm`` at its ports and checks what comes out against
+:doc:`interface` and :doc:`specification`. It never looks inside the design.
+Each run plays one case folder of ``tests/cases/``, written by the model's case
+generator (:doc:`model`), and either compares every decision packet exactly
+with the model's or, where the bench changes the traffic itself, checks
+properties that the specification states.
+
+Running the bench
+-----------------
+
+Build the bench once with Verilator from the project root, with the SRAM
+models and the kit's cell models for the clock gate and clock mux:
+
+.. code-block:: sh
+
+   CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+   verilator --binary --timing -Wno-fatal --top-module pennon_ofdm_tb \
+     -DFUNCTIONAL -DUNIT_DELAY= -Mdir build/tb -o Vtb \
+     $CELLS/primitives.v $CELLS/sky130_fd_sc_hd.v tb/models/*.sv rtl/*.sv \
+     tb/pennon_ofdm_tb.sv
+
+Then run each case from the project root:
+
+.. code-block:: sh
+
+   build/tb/Vtb +test=workload +period_ns=12.215
+
+``+test`` names the case folder. ``+period_ns`` sets the ``clk_core`` period
+and defaults to 12.215 ns. A run prints a line for each symbol and ends with
+``BENCH PASS`` or ``BENCH FAIL`` and the number of checks made. Each failed
+check prints an ``ERROR`` line with the simulated time (the first 40 are
+printed, all are counted).
+
+Stimulus
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - How the bench drives it
+   * - ``clk_core``, ``clk_dec``
+     - ``+period_ns``, and twice that for ``clk_dec``, whose rising edges
+       fall on every other ``clk_core`` rising edge
+   * - ``clk_fe``
+     - 83.96 ns, free of the core's phase; held low for a stop command
+   * - ``clk_scan``
+     - 40.0 ns in every run, with ``test_mode`` and ``scan_en`` at 0
+   * - ``rst_core_n``, ``rst_dec_n``, ``rst_fe_n``
+     - high at time 0, asserted at 1 ns, ``rst_core_n`` and ``rst_dec_n``
+       pulsed high from 60 to 150 ns, then released at 200, 231 and 279 ns.
+       The pulse sets the reset synchronizers, so that a start of zeros still
+       gives the falling edge that registers behind a closed clock gate need.
+   * - ``fe_data``, ``fe_strobe``
+     - one beat a ``clk_fe`` cycle, changed 5 ns after the rising edge; 32 idle
+       beats before the first frame so that the front end's reset
+       synchronizer releases
+   * - ``dec_ready``
+     - set half a ``clk_dec`` period before each rising edge; high, or low in
+       random gaps of 1 to 4 cycles (1 to 12 in ``backpressure``)
+
+Frames follow ``frames.hex`` line by line with no gap, so the sample rate is
+exactly the front end's. The bench runs its own beat-level copy of the framing
+rules, so it knows which frames the receiver takes, and applies their side
+words to a shadow of the registers.
+
+Checks in every run
+-------------------
+
+These checks hold in every run and on every ``clk_dec`` edge:
+
+* ``dec_valid``, ``dec_last`` and ``dec_data`` hold while ``dec_valid`` is
+  high and ``dec_ready`` low.
+* ``dec_valid`` is known from the fourth edge after the resets are released,
+  and ``dec_last`` and ``dec_data`` are known while it is high.
+* ``dec_valid`` is low on every edge while ``rst_dec_n`` or ``rst_core_n`` is
+  low, because the port's reset is asserted at once (:doc:`unit_output`).
+* Every packet is whole: a decision header with zero reserved bits, then
+  payload words, then a trailer with ``dec_last`` whose sideband and symbol
+  match the header, truncated exactly when fewer than 45 payload words came. A
+  status packet is a header and one data word with ``dec_last`` and zero upper
+  byte. ``dec_last`` appears on no other word.
+* Each status packet answers the oldest outstanding request for its address.
+  A packet that answers no request (a duplicate, a stale frame or a frame sent
+  during a reset) fails, and so does a request that must be answered and is
+  not.
+* Status values are checked against the register map. A read-write register
+  must return the last value written in a frame that the receiver took, or its
+  reset value. ``ID`` must be 0x504F01 and an unused address 0.
+  ``FRAME_ERRORS`` and ``RESERVED_FRAMES`` must equal the bench's own count
+  until the first reset of the run. The other read-only registers must fit
+  their fields, ``STATE`` must lie between 1 and 2 (0 once ``CONTROL.enable``
+  has been cleared) and ``TRUNCATED`` must be within two of the truncated
+  trailers seen since the last core reset.
+* A watchdog ends the run with ``BENCH FAIL`` once the simulated time passes
+  the case's length plus 40,000 core cycles and any long stall.
+
+Exact and property checks
+-------------------------
+
+Bit 0 of the case flags in ``params.hex`` asks for an exact compare. Every
+decision packet is then compared word by word with ``expected.hex``, in order,
+and their numbers must agree at the end. The bench adds no side word in these
+cases. Bit 1 asks for property checks only, and in those cases the bench may
+put its own configuration writes and status requests in frames whose side word
+is idle.
+
+In both kinds of case the hard decisions (bit 3 of each soft value) of every
+symbol that ``symbols.hex`` flags are compared with ``bits.hex``. A packet may
+differ in at most the number of bits that ``params.hex`` allows. This check
+does not rely on the model, so a fault that the model shares with the RTL
+still fails. In the property cases ``reset_dec`` and ``backpressure`` a whole
+decision packet whose symbol and sideband appear in ``expected.hex`` is also
+compared exactly, because neither run changes what the channel units compute
+before the disturbance.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 50 28
+
+   * - Run
+     - Check
+     - What it shows
+     - Covers
+   * - ``workload``
+     - exact
+     - Sustained decoding with ``dec_ready`` high. Prints the worst symbol's
+       latency and the search and decode windows for power. Each symbol must
+       follow the last by 237,600 core cycles within 2,000.
+     - R3, R4, R10, :doc:`latency`
+   * - ``offset``
+     - exact
+     - A tuner offset of 0.4 subcarrier, decided correctly once the frequency
+       loop has settled.
+     - R5, S1
+   * - ``drift_plus``, ``drift_minus``
+     - exact
+     - Sample-clock drift each way with at least one slip, hard decisions
+       after the slip.
+     - R1, R3
+   * - ``framing``
+     - exact
+     - Strobes on wrong beats and missing strobes, which drop frames.
+       ``FRAME_ERRORS`` must match the bench's count.
+     - Front-end frames
+   * - ``fe_stop``
+     - exact
+     - ``clk_fe`` stops mid-window in decode. No decision header may be taken
+       from 1,000 core cycles after the stop until one symbol after the
+       restart, and decoding must resume.
+     - R9
+   * - ``mode_change``
+     - exact
+     - Configuration changes during decoding that move the receiver between
+       its states.
+     - R13, Receiver states
+   * - ``config_status``
+     - property
+     - Every register read at reset, every read-write register written with a
+       pattern, read back, restored and read again, writes to read-only and
+       unused addresses ignored, unused addresses read 0, reserved side words
+       ignored but counted, ``STATE`` read every 216 frames (1 before
+       acquisition, 2 once decisions flow). ``CONTROL.enable`` is then cleared
+       in decode: ``STATE`` must read 0 after the next symbol end, no decision
+       header may be taken from one symbol after the write until a symbol
+       after the enable is set again, and ``STATE`` must then read 1.
+     - Configuration and status registers
+   * - ``backpressure``
+     - property
+     - Random stalls of up to 12 cycles lose nothing. One stall of 10,000
+       ``clk_dec`` cycles, about twice the longest stall without loss that
+       :doc:`unit_output` derives (4,700 ``clk_dec`` cycles), starts at the
+       third payload word of the first decision packet. It must close that
+       packet with a truncated trailer, ``TRUNCATED`` must then read the
+       number of truncated trailers, and later packets must be whole, in order
+       and without truncation.
+     - S3
+   * - ``reset_fe``, ``reset_core``
+     - property
+     - Two pulses of the one reset: 4 frames long in search at frame 200, then
+       3 frames long while the first decision packet is being sent. After
+       ``rst_fe_n`` the first frame's first beat is on the first ``clk_fe``
+       edge after the release. After ``rst_core_n`` a frame completes 0 and
+       then 3 core cycles after the release, with a status request in it.
+       ``STATE`` must read 1 two frames after each release, no decision header
+       may be taken from the broken window, and decoding must start after the
+       first pulse. Status requests in every idle frame show that no frame sent
+       during the reset is acted on and none is taken twice. After
+       ``rst_core_n`` the bench rewrites the case's configuration.
+     - R7, R8, S4, Resets
+   * - ``reset_dec``
+     - property
+     - Two pulses of ``rst_dec_n`` while decision packets are sent, 3 and 4
+       frames long, with ``dec_ready`` high on the first edge after release.
+       The first word after release must be a decision header and its packet
+       whole, no status packet may come before it, decoding goes on (``STATE``
+       reads 2 after it, symbol numbers continue) and later packets equal the
+       model's.
+     - R8, S5, Resets
+
+Figures
+-------
+
+The ``workload`` run prints these lines for sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``FIGURE decision_latency_cycles``
+     - worst symbol's latency, from the ``clk_fe`` edge that samples the last
+       beat of the frame that ``symbols.hex`` names to the ``clk_dec`` edge
+       that takes the upper trailer, divided by the ``clk_core`` period and
+       rounded up
+   * - ``FIGURE search_start_ns``, ``FIGURE search_end_ns``
+     - power window in search, from the first frame to 216 frames before the
+       first decoded symbol begins, when the receiver still searches
+   * - ``FIGURE decode_start_ns``, ``FIGURE decode_end_ns``
+     - power window in decode, from the first decision header to the last
+       upper trailer
+
+Requests at a reset edge
+------------------------
+
+The specification does not say whether every frame near a reset edge is
+answered, so the bench sorts status requests by the time their frame completes
+and judges each class at the end of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Must not be answered
+     - May or may not be answered
+   * - ``rst_core_n``
+     - frames that complete while it is low
+     - frames that complete up to 1,500 core cycles before it falls (lost in
+       flight) or up to 4 core cycles after it rises
+   * - ``rst_fe_n``
+     - frames with a beat while it is low (the bench's framing copy never
+       completes them, so an answer matches no request)
+     - frames that complete up to 5 core cycles before it falls, and the frame
+       whose first beat is on the first or second ``clk_fe`` edge after it
+       rises, which the front end's reset synchronizer may still hold
+   * - ``rst_dec_n``
+     - frames that complete from its fall until 300 core cycles before the
+       first decision header after its release
+     - frames that complete up to 1,500 core cycles before it falls, or within
+       300 cycles before and 600 after that header
+
+Requests that the receiver takes from 1,000 core cycles before the long stall
+of ``backpressure`` until 1,000 after it may also be dropped, because the port
+queues only four requests while a packet stays open (:doc:`unit_output`).
+Every other request must be answered exactly once, in order. The bench's
+requests rotate through the unused addresses 0x20 to 0x3F, so a duplicate
+finds no outstanding request and fails.
+
+Limits of the bench
+-------------------
+
+* Reacquisition after a ``rst_fe_n`` or ``rst_core_n`` pulse needs about
+  three symbols of frames after the release, and the return of decisions after
+  ``rst_dec_n`` one symbol. Where the case ends sooner the run prints a
+  ``NOTE`` and checks only the earlier pulse. With the present cases every
+  pulse is followed far enough.
+* After ``CONTROL.enable`` is cleared, the packets of the symbol that ends at
+  the change are accepted, whole or truncated. The specification closes the
+  gates 132 cycles after the receiver leaves decode, which would leave that
+  symbol without packets, but the bench does not require it.
+* The specification leaves open what a read-write register returns in the
+  bits above its field. The bench accepts either 0 or the written bits there.
+* A soft value of 0 counts as a hard decision of bit 0, because the bench
+  takes bit 3 as the decision.
+* Internal rules (gate enables, the splitter's sample spacing, the buffer's
+  read-before-write) are not visible at the ports and are left to the units'
+  assertions.
+
+Results
+-------
+
+All twelve runs were made on the RTL with the cases of ``tests/cases/``, one
+after another on one core. Run time is Verilator's wall-clock time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Simulated
+     - Run time
+   * - ``workload``
+     - pass, latency 2,665 cycles, symbols 237,785 cycles apart on average
+     - 15 ms
+     - 11.1 s
+   * - ``offset``
+     - pass
+     - 21 ms
+     - 13.1 s
+   * - ``drift_plus``
+     - pass
+     - 12 ms
+     - 8.0 s
+   * - ``drift_minus``
+     - pass
+     - 12 ms
+     - 6.9 s
+   * - ``framing``
+     - pass
+     - 12 ms
+     - 6.1 s
+   * - ``fe_stop``
+     - pass
+     - 21 ms
+     - 11.6 s
+   * - ``mode_change``
+     - pass
+     - 18 ms
+     - 8.8 s
+   * - ``config_status``
+     - pass
+     - 18 ms
+     - 9.3 s
+   * - ``backpressure``
+     - pass, one packet truncated after 20 payload words
+     - 12 ms
+     - 6.2 s
+   * - ``reset_fe``
+     - pass, reacquired after both pulses
+     - 21 ms
+     - 11.8 s
+   * - ``reset_core``
+     - pass, reacquired after both pulses
+     - 23 ms
+     - 15.3 s
+   * - ``reset_dec``
+     - pass, decisions resumed after both pulses
+     - 15 ms
+     - 10.3 s
+
+The twelve runs take about 118 s together, against the 40 s that sign-off
+allows for the bench. About a third of that is the bench's own clock and
+frame generation, and the rest is the design. The cases hold 4 to 8 symbols
+each, and the first 2 are spent in search, so the budget can only be met with
+shorter cases or fewer runs.

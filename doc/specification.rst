@@ -244,8 +244,10 @@ at a symbol end and only between windows.
        set
    * - ``window_phase_lower[10:0]``, ``window_phase_upper[10:0]``
      - ``cp_correlator`` to the channel units
-     - ``narrow_phase`` of the window's first sample, held from
-       ``window_last`` to the next ``window_last``
+     - ``narrow_phase`` of the window's first sample plus the splitter's
+       phase step of one narrow sample (4 S_x mod 2048) times the slip sum,
+       modulo 2048, held from ``window_last`` to the next ``window_last``
+       (:doc:`unit_correlator`)
    * - ``window_slip[8:0]``
      - same
      - the signed sum of all slips since acquisition, modulo 512: +1 for each
@@ -356,10 +358,31 @@ Receiver states
 
 ``decode`` rises with the gates. ``sample_select`` takes the new value at the
 second ``sample_valid`` after that, so that the canceller has run for a whole
-sample first. On leaving decode, ``decode`` falls at once, the control waits
-128 cycles for the canceller's last sample, holds ``clear_gated`` for 4 cycles
-and then closes every gate. An open packet is closed with a truncated trailer,
-and the broken window gives no packet.
+sample first. On leaving decode, ``decode`` falls at once. The control then
+holds the gates open, asserts ``clear_gated`` for 4 cycles and closes every
+gate. How long the gates stay open depends on the exit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exit
+     - Cycles from the exit to ``clear_gated``
+   * - graceful: at ``symbol_end`` with ``acquired`` low or ``CONTROL.enable``
+       at 0
+     - 8,192
+   * - forced: frame timeout or ``fe_reset_seen``
+     - 128
+
+A graceful exit comes at a symbol end, after the last window has been taken.
+The 8,192 cycles let that window's packets leave whole. By the latency bound
+they are due within about 2,100 cycles of the symbol end, which leaves about
+6,000 cycles for decoder stalls. The figure stays below the 8,800 cycles (20
+narrow samples) from a symbol end to the next window's first sample at the
+reset value of ``WINDOW_ADVANCE``, where a stall that long would truncate the
+packet in continued decoding too. A forced exit breaks the window, so the
+control waits only for the canceller's last sample. A packet
+still open at ``clear_gated`` is closed with a truncated trailer, and a
+window broken by a forced exit gives no packet.
 
 Memories
 --------

@@ -291,14 +291,12 @@ Models
 and ``DELAY_SAMPLES = 10``. Its ``process(i, q, step_shift, delayed_i,
 delayed_q)`` takes the delayed sample as arguments, because the hardware reads
 it from the always-on delay line, which keeps running while the canceller is
-gated off. ``model/select.py`` holds ``SampleSelect``, whose ``process(i, q,
+gated off. ``model/sample_select.py`` holds ``SampleSelect``, whose ``process(i, q,
 gates_on, decode, canceller, step_shift)`` applies the select rule, passes the
 delayed sample to the canceller and clears the canceller on every sample with
 ``gates_on`` false. That matches the hardware as long as the gates stay off
 for at least one ``sample_valid`` after each clear, which the receiver states
-guarantee. Import ``model/select.py`` under another module name (for example
-with ``importlib``), because Python's standard library already has a module
-called ``select``.
+guarantee.
 
 Verification
 ------------

@@ -185,8 +185,9 @@ Then, in this order:
   f = ``freq_shift`` (no rounding term when f = 0). A positive step lowers
   the frequency of the sideband's signal at the splitter output, so a
   positive angle between symbols raises ``fine_step``.
-* When the store holds estimates, phi = ((z_phase + 16) >> 5) mod 2048.
-  Otherwise phi = 0.
+* When the store holds estimates and the symbol is not steep (below),
+  phi = ((z_phase + 16) >> 5) mod 2048. Otherwise phi = 0 and the phase
+  angle is not measured.
 
 Equalization and tracking
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,6 +232,36 @@ at position m = 1 to 18 after reference r, and r = 255 for every subcarrier.
 Each reference uses its own raw estimate as H. The update above then writes
 the first estimates. The second symbol makes no frequency update either if the
 first was cut short before its reference pass ended.
+
+Steep frequency step
+~~~~~~~~~~~~~~~~~~~~
+
+A symbol is steep when its frequency angle was measured and lies outside
+[-2^18, 2^18), that is, when the reference phases moved by 0.132 turn or more
+since the previous symbol (a residual offset of 0.125 subcarrier). A steep
+symbol is equalized as the first symbol after clear: linear interpolation
+between its own reference estimates, r = 255 and phi = 0. The update then
+overwrites the stored estimates from these decisions. Its ``fine_step`` update
+is made as usual.
+
+The rule exists for a large tuner offset. Decisions made while the frequency
+loop is still far off are rotated by the offset's phase step and its
+inter-carrier interference, and once stored, decision feedback keeps them in
+the wrong quadrant. The model's ``offset`` case (0.4 subcarrier, loop gain
+1/2) measures steps of about 0.37, 0.32, 0.15 and 0.016 subcarrier on its
+first four updates. With the rule the packets from the third update on have
+no hard-decision error, and without it each packet keeps 22 to 32 errors. The
+threshold stays above the 0.09 to 0.10 subcarrier that a 200 ppm sample-clock
+offset puts on the first update, because interpolation across 19 subcarriers
+fails on a channel with a long delay spread (the ``drift_minus`` case doubles
+its errors with a threshold of 2^17).
+
+Note that the rule does not widen the frequency detector's range, which ends
+at 0.474 subcarrier (half a turn a symbol). At 0.4 subcarrier the
+inter-carrier interference makes the first measurements noisy enough that
+they alias on one sideband for three of the five seeds tried in the model.
+That sideband's loop then settles about 0.95 subcarrier off (one turn a
+symbol) and its decisions stay wrong.
 
 Store
 -----

@@ -24,8 +24,11 @@ the next cycle. In decode one 9-bit counter counts the cycles since the last
 ``restart`` to the correlator. Leaving decode at ``symbol_end`` gives no
 ``restart``.
 
-Every exit from decode starts the same close-down, timed from the cycle after
-the exit:
+Every exit from decode starts a close-down, timed from the cycle after the
+exit. Its length W is 8,192 cycles after a graceful exit (``symbol_end`` with
+``acquired`` low or ``enable`` 0) and 128 after a forced one (frame timeout
+or ``fe_reset_seen``). The specification (Receiver states) gives the reason
+for each.
 
 .. list-table::
    :header-rows: 1
@@ -34,26 +37,27 @@ the exit:
      - ``decode``
      - ``clear_gated``
      - gate enables
-   * - 0
+   * - 0 to W - 1
      - 0
      - 0
      - 1
-   * - 1 to 127
-     - 0
-     - 0
-     - 1
-   * - 128 to 131
+   * - W to W + 3
      - 0
      - 1
      - 1
-   * - 132 on
+   * - W + 4 on
      - 0
      - 0
      - 0
 
-The same counter times the close-down, because the close-down starts only when
-decode ends. The counter is clocked through a local clock gate only in decode
-and during the close-down. Every output is a register with an asynchronous
+A forced exit has priority when both kinds meet at one symbol end. Nothing
+ends a close-down early: a front-end reset or an acquired ``symbol_end``
+during it changes neither W nor the state, and decode can start again only
+at the first ``symbol_end`` after it.
+
+The same 14-bit counter times the frame gaps and the close-down, because the
+close-down starts only when decode ends. The counter is clocked through a
+local clock gate only in decode and during the close-down. Every output is a register with an asynchronous
 reset, so none is unknown after reset.
 
 .. list-table::
@@ -193,14 +197,21 @@ close-down timing and the ``restart`` pulses. You run it with::
      - passed
    * - ``states``
      - search, decode, lock held, lock lost
-     - close-down 128 + 4 cycles, no ``restart``
+     - close-down 8,192 + 4 cycles, no ``restart``
    * - ``timeout``
      - frames stop in decode, then frames 440 cycles apart
-     - decode left 440 cycles after the last frame, one ``restart``, decode
-       kept with 439 empty cycles between frames
+     - decode left 440 cycles after the last frame, close-down 128 + 4
+       cycles, one ``restart``, decode kept with 439 empty cycles between
+       frames
    * - ``fe_reset``
      - ``fe_reset_seen`` in decode and at an acquired symbol end
-     - decode left at once, one ``restart``, no decode while the flag is high
+     - decode left at once, close-down 128 + 4 cycles, one ``restart``, no
+       decode while the flag is high
    * - ``disable``
      - ``CONTROL.enable`` cleared in decode
-     - idle at the next symbol end, search again once enabled
+     - idle at the next symbol end, close-down 8,192 + 4 cycles, search
+       again once enabled
+   * - ``finish``
+     - lock lost, then ``fe_reset_seen`` and an acquired symbol end during
+       the close-down
+     - close-down 8,192 + 4 cycles, no ``restart``, decode only after it

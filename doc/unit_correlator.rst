@@ -78,7 +78,7 @@ Ports
    * - ``window_phase_lower``, ``window_phase_upper``
      - out
      - 11
-     - ``narrow_phase`` of the window's first sample
+     - ``narrow_phase`` of the window's first sample plus the slip phase
    * - ``window_slip``
      - out
      - 9
@@ -238,6 +238,31 @@ last, which is how the model orders it. It clears ``acquired``, the period
 and the failure count, and makes the current symbol uncounted. The grid,
 slips, ``symbol_number`` and the status outputs are kept.
 
+Slip phase
+~~~~~~~~~~
+
+The bins of a symbol carry the common phase exp(-j 2 pi S_x (n_s + 112) /
+2048) of the symbol's first input sample n_s, where S_x is +S for the upper
+sideband and -S for the lower. ``narrow_phase`` at the window's first sample
+is S_x n_w mod 2048, which stands in for that phase only while the window
+keeps its place in the symbol. Each slip moves the window by 4 input samples
+against the symbol, so the unit adds a slip phase to each window phase:
+
+   window_phase = (narrow_phase at the window's first sample + Q) mod 2048
+
+   Q = 4 S_x x (slip sum) mod 2048
+
+The unit does not know S. It takes the mixer's phase step from the last two
+samples of every symbol, ``narrow_phase`` at count 539 minus that at count
+538 (4 S_x mod 2048), and at each slip adds that step to Q for a drop or
+subtracts it for a repeat. Q is cleared with the slip sum at acquisition and
+kept through a restart. Because 512 x 4 S_x is a whole number of turns, Q
+agrees with the 9-bit ``window_slip``. Without Q the channel units would see
+a phase jump of 4 S / 2048 turn at every slip (0.119 turn at S = 451), which
+their frequency loop reads as a frequency error. A change of
+``SHIFT_LOWER`` or ``SHIFT_UPPER`` while acquired leaves Q as it was, so
+change them only while the receiver searches.
+
 Threshold and accuracy
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -304,7 +329,8 @@ Timing
    * - Step after ``narrow_valid``
      - Work
    * - 0
-     - events from the count, count advanced, window registers loaded
+     - events from the count, count advanced, window registers and phase
+       step loaded
    * - 1
      - ``symbol_end`` high
    * - 0 to 15
@@ -324,7 +350,7 @@ Timing
    * - 27 to 36
      - E x t formed by shift and add, symbol tested
    * - 37 to 40
-     - symbol counted, average, position, decision
+     - symbol counted, average, position, decision and slip phase
 
 With ``narrow_valid`` 19 cycles after the splitters' ``split_valid``, every
 event of a narrow sample lies within 60 cycles of that ``split_valid``, and
@@ -335,11 +361,13 @@ step 15, which the splitters' buffer read data does until their next read.
 Flip-flops and cells
 --------------------
 
-Synthesis of the unit alone at the slow corner (ss, 1.60 V, 100 C) gives
-7,208 cells, 3,158 of them flip-flops: 2,240 in the delay line behind its own
-gate and 918 behind the burst gate. It meets 12.215 ns with 0.05 ns to spare
-by the synthesis estimate of the layout, on the path from the operand
-registers into the multiplier's first stage. No flip-flop of the unit sees
+Synthesis of the unit alone at the slow corner (ss, 1.60 V, 100 C) gave
+7,208 cells, 3,158 of them flip-flops, before the slip phase was added. It met
+12.215 ns with 0.05 ns to spare by the synthesis estimate of the layout, on
+the path from the operand registers into the multiplier's first stage. In the
+synthesis of the whole block the unit now has 7,820 cells and 3,202
+flip-flops: 2,240 in the delay line behind its own gate and 962 behind the
+burst gate. The slip phase accounts for 44 flip-flops and about 400 cells. No flip-flop of the unit sees
 every edge of the always-on branch. The unit is about 2,700 cells larger than
 with a single coherent sum, mostly the second product line and the energy
 line.

@@ -14,6 +14,7 @@ ROTATION_AMPLITUDE = 2047
 CORDIC_ITERATIONS = 12
 SYMBOL_SAMPLES = 2160
 RELIABILITY_SHIFT = 3
+STEEP_LOG2 = 18
 INTERPOLATION_WEIGHTS = [(256 * m + 9) // 19 for m in range(19)]
 
 
@@ -161,12 +162,17 @@ class ChannelUnit:
         self.slot = (self.slot + 1) & 3
 
         # Update the frequency loop and find the common phase
+        # A steep step between symbols means the stored estimates were decided off frequency,
+        # so the symbol is taken fresh from its references instead.
+        fresh = self.fresh
         if self.history_valid:
             error = cordic(frequency[0], frequency[1], True)
             self.fine_step = saturate(self.fine_step + rounding_shift(error, freq_shift), 24)
+            if not -(1 << STEEP_LOG2) <= error < (1 << STEEP_LOG2):
+                fresh = True
         self.history_valid = True
         correction = 0
-        if not self.fresh:
+        if not fresh:
             correction = ((cordic(common[0], common[1], False) + 16) >> 5) & 2047
 
         # Equalize, decide and track every subcarrier
@@ -177,7 +183,7 @@ class ChannelUnit:
             z = rotate(bins[k % 512], self.angle(k, window_phase, window_slip, correction))
             position = n % REFERENCE_SPACING
             stored, reliability = unpack_store(self.store[n])
-            if self.fresh:
+            if fresh:
                 reliability = 255
                 if position == 0:
                     left = right

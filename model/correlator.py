@@ -57,6 +57,10 @@ class PrefixCorrelator:
         self.phase_first_upper = 0
         self.window_phase_lower = 0
         self.window_phase_upper = 0
+        self.phase_step_lower = 0
+        self.phase_step_upper = 0
+        self.slip_phase_lower = 0
+        self.slip_phase_upper = 0
         self.window_slip = 0
         self.window_symbol = 0
         self.slip_sum = 0
@@ -93,10 +97,18 @@ class PrefixCorrelator:
             self.phase_first_lower = lower["phase"]
             self.phase_first_upper = upper["phase"]
         if last:
-            self.window_phase_lower = self.phase_first_lower
-            self.window_phase_upper = self.phase_first_upper
+            self.window_phase_lower = (self.phase_first_lower + self.slip_phase_lower) & 0x7FF
+            self.window_phase_upper = (self.phase_first_upper + self.slip_phase_upper) & 0x7FF
             self.window_slip = self.slip_sum & 0x1FF
             self.window_symbol = (self.symbol_number + 1) & 0xFFFF
+
+        # Take the mixer's phase step over the symbol's last two samples
+        if count == SYMBOL_LAST - 1:
+            self.phase_step_lower = lower["phase"]
+            self.phase_step_upper = upper["phase"]
+        elif symbol_end:
+            self.phase_step_lower = (lower["phase"] - self.phase_step_lower) & 0x7FF
+            self.phase_step_upper = (upper["phase"] - self.phase_step_upper) & 0x7FF
 
         # Advance the grid; a pending repeat keeps count 0 for one more sample
         if symbol_end:
@@ -207,12 +219,18 @@ class PrefixCorrelator:
             self.skip = True
             self.symbol_number = 0
             self.slip_sum = 0
+            self.slip_phase_lower = 0
+            self.slip_phase_upper = 0
         elif 2 * self.offset_sum >= size:
             self.hold = True
             self.repeats = (self.repeats + 1) & 0xFF
             self.slip_sum -= 1
+            self.slip_phase_lower = (self.slip_phase_lower - self.phase_step_lower) & 0x7FF
+            self.slip_phase_upper = (self.slip_phase_upper - self.phase_step_upper) & 0x7FF
         elif 2 * self.offset_sum <= -size:
             self.count = 1
             self.drops = (self.drops + 1) & 0xFF
             self.slip_sum += 1
+            self.slip_phase_lower = (self.slip_phase_lower + self.phase_step_lower) & 0x7FF
+            self.slip_phase_upper = (self.slip_phase_upper + self.phase_step_upper) & 0x7FF
         self._clear_period()

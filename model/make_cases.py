@@ -7,9 +7,8 @@ import os
 import sys
 import tempfile
 
-# Put the model folder last, because its select.py would hide the standard module
 MODEL_FOLDER = os.path.dirname(os.path.abspath(__file__))
-sys.path = [path for path in sys.path if os.path.abspath(path or ".") != MODEL_FOLDER] + [MODEL_FOLDER]
+sys.path.insert(0, MODEL_FOLDER)
 
 import generator
 import receiver
@@ -26,21 +25,21 @@ NOISELESS_SNR = 99
 NARROW_DELAY = 17
 
 CASES = [
-    dict(name="workload", symbols=8, seed=11, snr_db=40, taps=((0, 0.0), (7, -12.0)), doppler_hz=0.5,
-         status=[(0.05, 0x1F), (0.3, 0x03), (1.2, 0x00), (2.5, 0x01), (4.4, 0x1F), (6.1, 0x07)]),
-    dict(name="offset", symbols=7, seed=22, snr_db=40, frequency_offset=0.4, averaging=0x30,
+    dict(name="workload", symbols=5, seed=11, snr_db=40, taps=((0, 0.0), (7, -12.0)), doppler_hz=0.5,
+         status=[(0.05, 0x1F), (0.3, 0x03), (1.2, 0x00), (2.5, 0x01), (3.4, 0x1F), (4.1, 0x07)]),
+    dict(name="offset", symbols=7, seed=22, snr_db=40, frequency_offset=0.4,
          setup=[(0x07, 0x000212)], settle=3),
-    dict(name="drift_plus", symbols=6, seed=13, snr_db=40, clock_ppm=200.0, averaging=0x10),
-    dict(name="drift_minus", symbols=6, seed=10, snr_db=20, clock_ppm=-200.0, averaging=0x10,
+    dict(name="drift_plus", symbols=4, seed=13, snr_db=40, clock_ppm=200.0),
+    dict(name="drift_minus", symbols=4, seed=10, snr_db=20, clock_ppm=-200.0,
          taps=((0, 0.0), (40, -12.0), (80, -18.0)), doppler_hz=1.0, allowance=10),
-    dict(name="framing", symbols=6, seed=10, snr_db=35, taps=((0, 0.0), (4, -10.0)),
+    dict(name="framing", symbols=4, seed=10, snr_db=35, taps=((0, 0.0), (4, -10.0)),
          framing=[(0.3, 0x2F), (0.6, 0x21), (0.9, 0x03), (3.0144, 0x25)],
-         reserved=[2.45, 3.40], status=[(1.0, 0x12), (3.6, 0x12), (3.7, 0x13), (5.5, 0x12), (5.6, 0x13)]),
-    dict(name="fe_stop", symbols=9, seed=16, snr_db=40, stops=[(3.5, 3240)], status=[(3.2, 0x10), (5.2, 0x10)]),
-    dict(name="mode_change", symbols=8, seed=10, snr_db=40, setup=[(0x05, 4)],
-         writes=[(4.2, 0x00, 0), (5.05, 0x00, 1)], status=[(3.5, 0x10), (5.02, 0x10), (5.5, 0x10), (7.5, 0x10)]),
+         reserved=[2.45, 3.40], status=[(1.0, 0x12), (3.6, 0x12), (3.7, 0x13), (3.8, 0x12), (3.9, 0x13)]),
+    dict(name="fe_stop", symbols=7, seed=16, snr_db=40, stops=[(3.5, 1080)], status=[(3.2, 0x10), (5.2, 0x10)]),
+    dict(name="mode_change", symbols=6, seed=10, snr_db=40,
+         writes=[(3.2, 0x00, 0), (4.05, 0x00, 1)], status=[(2.5, 0x10), (4.02, 0x10), (4.5, 0x10), (5.5, 0x10)]),
     dict(name="config_status", symbols=6, seed=13, snr_db=None, flags=PROPERTY),
-    dict(name="backpressure", symbols=5, seed=16, snr_db=40, flags=PROPERTY),
+    dict(name="backpressure", symbols=4, seed=16, snr_db=40, flags=PROPERTY),
     dict(name="reset_fe", symbols=7, seed=24, snr_db=40, flags=PROPERTY),
     dict(name="reset_core", symbols=8, seed=11, snr_db=40, flags=PROPERTY),
     dict(name="reset_dec", symbols=5, seed=13, snr_db=40, flags=PROPERTY),

@@ -8,7 +8,7 @@ UNIT_FOLDER = os.path.dirname(os.path.abspath(__file__))
 
 
 def load_unit(name, folder):
-    # Load by path, because select.py shares its name with a standard module
+    # Load by path, so that a model folder given by the caller is the one used
     spec = importlib.util.spec_from_file_location("pennon_" + name, os.path.join(folder, name + ".py"))
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
@@ -44,14 +44,15 @@ IDENTITY = 0x504F01
 STOP_WITHOUT_TIMEOUT = 2
 STOP_WITH_TIMEOUT = 4
 
-# Input samples from window_last to the clear that follows a decode exit.
+# Input samples from window_last to the clear that follows a forced decode exit.
 # Before the first figure the transform is still running and the window gives
 # no packet, after the second the packet has left. In between, the words sent
 # before the truncated trailer depend on cycle timing that this model does not
-# keep, so it refuses such a case.
+# keep, so it refuses such a case. A graceful exit at a symbol end clears 8,196
+# cycles later, after every packet of the last window.
 PACKET_NOT_STARTED = 22
 PACKET_FINISHED = 34
-CLEAR_DELAY = 1.2
+GRACEFUL_DELAY = 8196 / 110
 TIMEOUT_DELAY = 4
 
 NARROW_SIZE = 512
@@ -121,7 +122,7 @@ class Receiver:
         if unit_folder not in sys.path:
             sys.path.append(unit_folder)
         canceller = load_unit("canceller", unit_folder)
-        select = load_unit("select", unit_folder)
+        select = load_unit("sample_select", unit_folder)
         splitter = load_unit("splitter", unit_folder)
         correlator = load_unit("correlator", unit_folder)
         self.fft_engine = load_unit("fft", unit_folder).fft_engine
@@ -204,7 +205,7 @@ class Receiver:
 
     # Receiver states
 
-    def leave_decode(self, reason, delay=CLEAR_DELAY):
+    def leave_decode(self, reason, delay=GRACEFUL_DELAY):
         self.decode = False
         self.gates_on = False
         self.window = None

@@ -4,9 +4,8 @@
 import os
 import sys
 
-# Put the model folder last, because its select.py would hide the standard module
 MODEL_FOLDER = os.path.dirname(os.path.abspath(__file__))
-sys.path = [path for path in sys.path if os.path.abspath(path or ".") != MODEL_FOLDER] + [MODEL_FOLDER]
+sys.path.insert(0, MODEL_FOLDER)
 
 import generator
 import make_cases

@@ -58,6 +58,9 @@ module channel_unit #(
   logic [3:0]         freq_held;
   logic [3:0]         soft_held;
   logic               fresh;
+  logic               steep;
+  logic               steep_angle;
+  logic               interpolate;
   logic               history_valid;
   logic [1:0]         slot;
   logic [10:0]        correction;
@@ -186,12 +189,18 @@ module channel_unit #(
   assign start_pass = start || open_packet;
   assign clear_sums = start;
   assign angle_start = ((state == FIRST_WAIT) && pipeline_empty && (history_valid || !fresh)) ||
-                       ((state == MEASURE_FREQUENCY) && angle_done && !fresh);
+                       ((state == MEASURE_FREQUENCY) && angle_done && !fresh && !steep_angle);
   assign angle_frequency = (state == FIRST_WAIT) && history_valid;
 
   assign frequency_step = 25'((25'(angle) + 25'((25'sd1 <<< freq_held) >>> 1)) >>> freq_held);
   assign frequency_sum = 25'($signed(fine_step)) + frequency_step;
   assign phase_rounded = 11'((angle + 22'sd16) >>> 5);
+
+  // Take a symbol fresh from its references while the frequency step is 2^18 or more
+  // Estimates decided that far off frequency sit in the wrong quadrant, and decision
+  // feedback would keep them there.
+  assign steep_angle = (angle[21:18] != {4{angle[18]}});
+  assign interpolate = fresh || steep;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,6 +209,7 @@ module channel_unit #(
       freq_held <= '0;
       soft_held <= '0;
       fresh <= 1'b1;
+      steep <= 1'b0;
       history_valid <= 1'b0;
       slot <= '0;
       correction <= '0;
@@ -211,6 +221,7 @@ module channel_unit #(
       freq_held <= '0;
       soft_held <= '0;
       fresh <= 1'b1;
+      steep <= 1'b0;
       history_valid <= 1'b0;
       slot <= '0;
       correction <= '0;
@@ -227,6 +238,7 @@ module channel_unit #(
             freq_held <= freq_shift;
             soft_held <= soft_scale;
             correction <= '0;
+            steep <= 1'b0;
             state <= FIRST_PASS;
           end
         end
@@ -257,7 +269,8 @@ module channel_unit #(
             end else begin
               fine_step <= frequency_sum[23:0];
             end
-            state <= fresh ? SECOND_READY : MEASURE_PHASE;
+            steep <= steep_angle;
+            state <= (fresh || steep_angle) ? SECOND_READY : MEASURE_PHASE;
           end
         end
         MEASURE_PHASE: begin
@@ -306,7 +319,7 @@ module channel_unit #(
     .flush             (abort || clear),
     .start_pass        (start_pass),
     .second_pass       (second_pass),
-    .fresh             (fresh),
+    .fresh             (interpolate),
     .slot_write        (slot),
     .slot_previous     (slot - 2'd1),
     .slot_latest       (slot - 2'd1),

@@ -74,6 +74,10 @@ module cp_correlator (
   logic [8:0]  slip_sum;
   logic [10:0] phase_first_lower;
   logic [10:0] phase_first_upper;
+  logic [10:0] phase_step_lower;
+  logic [10:0] phase_step_upper;
+  logic [10:0] slip_phase_lower;
+  logic [10:0] slip_phase_upper;
 
   logic [4:0]  window_start;
   logic [9:0]  window_end;
@@ -182,10 +186,27 @@ module cp_correlator (
         phase_first_upper <= upper_phase;
       end
       if (window_last) begin
-        window_phase_lower <= phase_first_lower;
-        window_phase_upper <= phase_first_upper;
+        window_phase_lower <= phase_first_lower + slip_phase_lower;
+        window_phase_upper <= phase_first_upper + slip_phase_upper;
         window_slip        <= slip_sum;
         window_symbol      <= symbol_number + 16'd1;
+      end
+    end
+  end
+
+  // Take the mixer's phase step over the symbol's last two samples
+  // The register first holds the phase at count 538, then the difference at count 539.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_step_lower <= 11'd0;
+      phase_step_upper <= 11'd0;
+    end else if (narrow_valid && step == 6'd0) begin
+      if (count == SYMBOL_LAST - 10'd1) begin
+        phase_step_lower <= lower_phase;
+        phase_step_upper <= upper_phase;
+      end else if (count == SYMBOL_LAST) begin
+        phase_step_lower <= lower_phase - phase_step_lower;
+        phase_step_upper <= upper_phase - phase_step_upper;
       end
     end
   end
@@ -439,6 +460,8 @@ module cp_correlator (
       symbol_done     <= 1'b0;
       symbol_number   <= 16'd0;
       slip_sum        <= 9'd0;
+      slip_phase_lower <= 11'd0;
+      slip_phase_upper <= 11'd0;
       drops           <= 8'd0;
       repeats         <= 8'd0;
       peak_position   <= 10'd0;
@@ -531,14 +554,20 @@ module cp_correlator (
           skip          <= 1'b1;
           symbol_number <= 16'd0;
           slip_sum      <= 9'd0;
+          slip_phase_lower <= 11'd0;
+          slip_phase_upper <= 11'd0;
         end else if (offset_twice >= period_size) begin
           hold     <= 1'b1;
           repeats  <= repeats + 8'd1;
           slip_sum <= slip_sum - 9'd1;
+          slip_phase_lower <= slip_phase_lower - phase_step_lower;
+          slip_phase_upper <= slip_phase_upper - phase_step_upper;
         end else if (offset_twice <= -period_size) begin
           count    <= 10'd1;
           drops    <= drops + 8'd1;
           slip_sum <= slip_sum + 9'd1;
+          slip_phase_lower <= slip_phase_lower + phase_step_lower;
+          slip_phase_upper <= slip_phase_upper + phase_step_upper;
         end
       end
     end

@@ -22,26 +22,30 @@ module receiver_control (
   localparam logic [1:0] STATE_SEARCH = 2'd1;
   localparam logic [1:0] STATE_DECODE = 2'd2;
 
-  localparam int FRAME_TIMEOUT = 440;
-  localparam int DRAIN_CYCLES  = 128;
-  localparam int CLEAR_CYCLES  = 4;
+  localparam int FRAME_TIMEOUT  = 440;
+  localparam int DRAIN_CYCLES   = 128;
+  localparam int FINISH_CYCLES  = 8192;
+  localparam int CLEAR_CYCLES   = 4;
 
-  logic       closing;
-  logic [8:0] count;
-  logic       count_clk;
-  logic       timeout;
-  logic       lose_lock;
-  logic       start_decode;
-  logic       leave_decode;
-  logic       close_done;
-  logic       gates_on;
+  logic        closing;
+  logic        graceful;
+  logic [13:0] count;
+  logic [13:0] drain_end;
+  logic        count_clk;
+  logic        timeout;
+  logic        lose_lock;
+  logic        start_decode;
+  logic        leave_decode;
+  logic        close_done;
+  logic        gates_on;
 
   // Decide transitions
-  assign timeout      = (state == STATE_DECODE) & (count == 9'(FRAME_TIMEOUT - 1)) & ~sample_valid;
+  assign timeout      = (state == STATE_DECODE) & (count == 14'(FRAME_TIMEOUT - 1)) & ~sample_valid;
   assign lose_lock    = (state == STATE_DECODE) & (timeout | fe_reset_seen);
   assign start_decode = (state == STATE_SEARCH) & symbol_end & enable & acquired & ~closing & ~fe_reset_seen;
   assign leave_decode = (state == STATE_DECODE) & (lose_lock | (symbol_end & ~(enable & acquired)));
-  assign close_done   = closing & (count == 9'(DRAIN_CYCLES + CLEAR_CYCLES - 1));
+  assign drain_end    = graceful ? 14'(FINISH_CYCLES - 1) : 14'(DRAIN_CYCLES - 1);
+  assign close_done   = closing & (count == drain_end + 14'(CLEAR_CYCLES));
 
   // Step the state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -86,21 +90,26 @@ module receiver_control (
 
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 9'd0;
+      count <= 14'd0;
     end else if (leave_decode || close_done || (sample_valid && !closing)) begin
-      count <= 9'd0;
+      count <= 14'd0;
     end else begin
-      count <= count + 9'd1;
+      count <= count + 14'd1;
     end
   end
 
+  // Hold the gates after a graceful exit until the last window's packets have left
+  // A forced exit breaks the window anyway, so it clears after the canceller's last sample.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      closing <= 1'b0;
+      closing  <= 1'b0;
+      graceful <= 1'b0;
     end else if (leave_decode) begin
-      closing <= 1'b1;
+      closing  <= 1'b1;
+      graceful <= ~lose_lock;
     end else if (close_done) begin
-      closing <= 1'b0;
+      closing  <= 1'b0;
+      graceful <= 1'b0;
     end
   end
 
@@ -118,7 +127,7 @@ module receiver_control (
     end else begin
       decode         <= start_decode | ((state == STATE_DECODE) & ~leave_decode);
       restart        <= lose_lock;
-      clear_gated    <= closing & (count >= 9'(DRAIN_CYCLES - 1)) & ~close_done;
+      clear_gated    <= closing & (count >= drain_end) & ~close_done;
       gate_canceller <= gates_on;
       gate_fft       <= {2{gates_on}};
       gate_channel   <= gates_on;

@@ -2,7 +2,6 @@
 """Unit test of host_canceller and sample_select against the models."""
 
 import argparse
-import importlib.util
 import os
 import subprocess
 import sys
@@ -13,12 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from canceller import DELAY_SAMPLES, SAMPLE_RATE, HostCanceller  # noqa: E402
-
-# Load model/select.py under another name, because the standard library owns "select"
-_spec = importlib.util.spec_from_file_location("select_model", os.path.join(ROOT, "model", "select.py"))
-_select_model = importlib.util.module_from_spec(_spec)
-_spec.loader.exec_module(_select_model)
-SampleSelect = _select_model.SampleSelect
+from sample_select import SampleSelect  # noqa: E402
 
 HOST_AMPLITUDE = 12000.0
 PEAK_DEVIATION_HZ = 75000.0

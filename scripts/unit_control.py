@@ -14,7 +14,7 @@ RTL = ["rtl/receiver_control.sv",
        "rtl/clock_gate.sv"]
 BENCH = "tb/unit/receiver_control_tb.sv"
 TOP = "receiver_control_tb"
-TESTS = ["states", "timeout", "fe_reset", "disable"]
+TESTS = ["states", "timeout", "fe_reset", "disable", "finish"]
 
 
 def run(command, log):

@@ -5,6 +5,8 @@
 module receiver_control_tb;
 
   localparam int CORE_PERIOD = 12215;
+  localparam int FORCED_DRAIN = 128;
+  localparam int GRACEFUL_DRAIN = 8192;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
@@ -118,9 +120,15 @@ module receiver_control_tb;
   endtask
 
   // Check the close-down timing after decode falls
-  task automatic check_close_down();
-    repeat (140) @(posedge clk);
-    if (clear_first - decode_fall != 128) fail($sformatf("clear_gated rose %0d cycles after decode fell", clear_first - decode_fall));
+  task automatic check_close_down(input int drain);
+    repeat (4) @(posedge clk);
+    while (gate_fall <= decode_fall && cycle < decode_fall + drain + 100) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    if (clear_first - decode_fall != drain) begin
+      fail($sformatf("clear_gated rose %0d cycles after decode fell, expected %0d", clear_first - decode_fall, drain));
+    end
     if (clear_last - clear_first != 3) fail($sformatf("clear_gated lasted %0d cycles", clear_last - clear_first + 1));
     if (gate_fall != clear_last + 1) fail($sformatf("gates fell %0d cycles after clear_gated ended", gate_fall - clear_last));
     $display("%s: decode fell at %0d, clear %0d to %0d, gates off at %0d, %0d restarts", test_name,
@@ -138,7 +146,7 @@ module receiver_control_tb;
     pulse_symbol_end(1'b0);
     expect_state(2'd1, "after losing acquisition");
     if (decode) fail("decode still high");
-    check_close_down();
+    check_close_down(GRACEFUL_DRAIN);
     if (restarts != 0) fail("restart without a timeout or front-end reset");
   endtask
 
@@ -154,7 +162,7 @@ module receiver_control_tb;
     samples_on = 1'b0;
     wait (state == 2'd1);
     if (cycle - stop < 440 || cycle - stop > 442) fail($sformatf("left decode %0d cycles after the last frame", cycle - stop));
-    check_close_down();
+    check_close_down(FORCED_DRAIN);
     if (restarts != 1) fail($sformatf("%0d restarts, 1 expected", restarts));
     // Frames 440 cycles apart, 439 empty cycles between, keep decode
     samples_on = 1'b1;
@@ -185,7 +193,7 @@ module receiver_control_tb;
     // No decode while the flag is up
     pulse_symbol_end(1'b1);
     expect_state(2'd1, "at a symbol end with the flag up");
-    check_close_down();
+    check_close_down(FORCED_DRAIN);
     #1;
     fe_reset_seen = 1'b0;
     enter_decode();
@@ -200,15 +208,37 @@ module receiver_control_tb;
     expect_state(2'd2, "before the symbol end");
     pulse_symbol_end(1'b1);
     expect_state(2'd0, "after a symbol end with enable low");
-    check_close_down();
+    check_close_down(GRACEFUL_DRAIN);
     enable = 1'b1;
     repeat (2) @(posedge clk);
     expect_state(2'd1, "after enable returns");
   endtask
 
+  task automatic test_finish();
+    start_up();
+    enter_decode();
+    repeat (500) @(posedge clk);
+    pulse_symbol_end(1'b0);
+    expect_state(2'd1, "after losing acquisition");
+    // Neither a front-end reset nor an acquired symbol end may cut the close-down short
+    repeat (2000) @(posedge clk);
+    #1;
+    fe_reset_seen = 1'b1;
+    repeat (20) @(posedge clk);
+    #1;
+    fe_reset_seen = 1'b0;
+    repeat (2000) @(posedge clk);
+    pulse_symbol_end(1'b1);
+    expect_state(2'd1, "at an acquired symbol end during the close-down");
+    if (clear_first >= 0) fail("clear_gated before the close-down ended");
+    check_close_down(GRACEFUL_DRAIN);
+    if (restarts != 0) fail($sformatf("%0d restarts during a graceful close-down", restarts));
+    enter_decode();
+  endtask
+
   // Stop a run that hangs
   initial begin
-    #(100_000_000);
+    #(1_000_000_000);
     fail("watchdog");
     $display("TEST FAIL %s (watchdog)", test_name);
     $finish;
@@ -224,6 +254,7 @@ module receiver_control_tb;
       "timeout":  test_timeout();
       "fe_reset": test_fe_reset();
       "disable":  test_disable();
+      "finish":   test_finish();
       default:    fail("unknown test");
     endcase
     if (failures == 0) begin

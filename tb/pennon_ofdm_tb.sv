@@ -266,10 +266,11 @@ module pennon_ofdm_tb;
   endfunction
 
   task automatic finish_run();
+    $display("%0d errors in %0d checks", errors, checks);
     if (errors == 0) begin
-      $display("BENCH PASS: %0d checks", checks);
+      $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors in %0d checks", errors, checks);
+      $display("BENCH FAIL");
     end
     $finish;
   endtask
@@ -1526,7 +1527,7 @@ module pennon_ofdm_tb;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("[%0t] ERROR no +test given", $realtime);
-      $display("BENCH FAIL: 1 errors in 0 checks");
+      $display("BENCH FAIL");
       $finish;
     end
     void'($value$plusargs("period_ns=%f", core_period));

@@ -298,7 +298,10 @@ follows at once after the words already sent. This happens when
 * the decoder holds ``dec_ready`` low so long that the next window starts
   loading while the symbol's bins are still being read (:doc:`latency` gives
   the longest stall without loss), or
-* the receiver leaves decode while the packet is open.
+* the receiver is forced out of decode (no frame for 440 cycles, or the
+  front end's reset) while the packet is open. A graceful exit at a symbol end
+  waits 8,192 core cycles before it clears the units, so the last window's
+  packets leave whole unless the decoder stalls for longer.
 
 The symbol number counts symbol ends from acquisition, so a lost or truncated
 symbol shows as a gap or a truncated trailer.

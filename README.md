@@ -21,9 +21,9 @@ The block is **not signed off**. The specification is in
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Placed worst setup slack, `clk_core` at ss | within 5% of 12.215 ns | +0.55 ns | runs/first_placement.rst |
+| Placed worst setup slack, `clk_core` at ss | within 5% of 12.215 ns | +0.55 ns (+0.76 ns on the second synthesis) | runs/first_placement.rst |
 | Placed worst setup slack, `clk_dec`, `clk_fe` | within 5% of the period | +7.40 ns, +49.65 ns | runs/first_placement.rst |
-| Decision latency, two FFT engines | 4,000 core cycles | open, see below | bench `workload` |
+| Decision latency, two FFT engines | 4,000 core cycles | 2,665 | `signoff run --only lock,design,bench`, commit e403612 |
 | Synthesized cells | 114,000 (1.5 x 76,000) | 54,770 | second synthesis |
 | Utilization (placed) | 45%, 3:2 | 43.9%, 2852 x 1901 um core | runs/first_placement.rst |
 | Idle power, search over decode | 18% | 8.2% (estimate, synthesized netlist) | scripts/idle_power.py |
@@ -32,7 +32,8 @@ The block is **not signed off**. The specification is in
 ## What is closed and what is open
 
 Closed: the RTL of every unit, each against a bit-exact Python model in its
-own unit bench; the flow through placement at the real clock with scan; the
+own unit bench; the twelve runs of the top-level bench, which pass in the
+sign-off command's bench check; the flow through placement at the real clock with scan; the
 equivalence of the placed netlist with the RTL; the early sign-off run on the
 placed layout (lock, sdc, constrained, exceptions, taps).
 

@@ -4,10 +4,15 @@ include = "signoff/pennon_ofdm.limits.toml"
 design = "design.json"
 patience = 4
 
+# Another layout can be judged with -D layout=FOLDER
+[vars]
+netlist = "build/flow/synth"
+layout = "build/flow/final"
+
 [files]
-synth = "build/flow/synth/pennon_ofdm.v"
-def = "build/flow/final/pennon_ofdm.def"
-gds = "build/flow/final/pennon_ofdm.gds"
+synth = "$netlist/pennon_ofdm.v"
+def = "$layout/pennon_ofdm.def"
+gds = "$layout/pennon_ofdm.gds"
 
 [[mode]]
 name = "func"

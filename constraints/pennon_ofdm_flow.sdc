@@ -22,3 +22,11 @@ set_input_delay -clock clk_scan -min 0.0 -add_delay [get_ports {scan_in[*] scan_
 set_input_delay -clock clk_scan -max 8.0 -add_delay [get_ports {scan_in[*] scan_en test_mode}]
 set_output_delay -clock clk_scan -min 0.0 -add_delay [get_ports {scan_out[*]}]
 set_output_delay -clock clk_scan -max 8.0 -add_delay [get_ports {scan_out[*]}]
+
+# Scan paths between asynchronous trees
+# Exception: no functional path runs from clk_core to clk_fe or between clk_fe
+# and clk_dec. The scan chains join these trees through lockup latches, which
+# shift on clk_scan alone, so their edges have no relation here.
+set_false_path -from [get_clocks clk_core] -to [get_clocks clk_fe]
+set_false_path -from [get_clocks clk_fe] -to [get_clocks clk_dec]
+set_false_path -from [get_clocks clk_dec] -to [get_clocks clk_fe]

@@ -54,6 +54,11 @@ set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[*]}]
 set_input_delay -clock clk_core -max 2.4 [get_ports {scan_in[*]}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk_core -max 2.4 [get_ports {scan_out[*]}]
+# Exception: the first chain begins in the clk_fe tree, which has no relation
+# with clk_core. The scan inputs matter only while shifting, and carry hold
+# delay for the scan tree, so one shift period of clk_scan bounds them here.
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports {scan_in[*]}] -to [get_clocks clk_fe]
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks clk_fe]
 
 # Front-end crossing
 # Exception: the frame holding register is loaded with the toggle and is read

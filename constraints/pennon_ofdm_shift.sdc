@@ -39,12 +39,20 @@ set_output_delay -clock clk_scan -max 8.0 [get_ports {scan_out[*]}]
 
 # Functional ports on clk_scan
 # The tester holds these steady while it shifts. They get the scan budget so
-# that no path from or to them is left untimed.
-set functional_inputs [get_ports {clk_core clk_dec clk_fe fe_data[*] fe_strobe dec_ready}]
-set_input_delay -clock clk_scan -min 0.0 $functional_inputs
-set_input_delay -clock clk_scan -max 8.0 $functional_inputs
-set_output_delay -clock clk_scan -min 0.0 [get_ports {dec_data[*] dec_valid dec_last}]
-set_output_delay -clock clk_scan -max 8.0 [get_ports {dec_data[*] dec_valid dec_last}]
+# that no path from or to them is left untimed. The data ports count from the
+# mean arrival of the scan clock at the registers, as the port budgets do,
+# because a budget at the pin would ask for a hold delay as long as the whole
+# scan tree on every input.
+set clock_inputs [get_ports {clk_core clk_dec clk_fe}]
+set_input_delay -clock clk_scan -min 0.0 $clock_inputs
+set_input_delay -clock clk_scan -max 8.0 $clock_inputs
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_scan]
+set functional_inputs [get_ports {fe_data[*] fe_strobe dec_ready}]
+set_input_delay {*}$outside -min 0.0 $functional_inputs
+set_input_delay {*}$outside -max 8.0 $functional_inputs
+set_output_delay {*}$outside -min 0.0 [get_ports {dec_data[*] dec_valid dec_last}]
+set_output_delay {*}$outside -max 8.0 [get_ports {dec_data[*] dec_valid dec_last}]
 
 # Resets
 set_input_delay -clock clk_scan 0.0 [get_ports {rst_core_n rst_dec_n rst_fe_n}]

@@ -55,3 +55,26 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/post_detail_place.tcl
+
+# Clock tree
+# The trunk and root buffer come from flow/cts.tcl, and the tree builder
+# works below them. Timing repair waits for the hook, which reads the
+# constraints again once the tree gives the mean clock arrival.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/post_cts.tcl
+export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/pennon_ofdm_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -sink_clustering_size 32 -sink_clustering_max_diameter 120 -apply_ndr root_only $(CTS_TOOL_ARGS)
+
+# Global route
+# The antenna repair runs in the hook with a ratio margin.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+# Detailed routing starts only within this much of setup at the slow corner.
+export ROUTE_GATE_SLACK = -0.25
+
+# Detailed route
+export DETAILED_ROUTE_END_ITERATION = 64

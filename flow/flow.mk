@@ -134,3 +134,99 @@ flow-picture: place
 scan-shift: place
 	python3 $(PROJECT_DIR)/scripts/scan_shift_sim.py --netlist $(FLOW_BUILD)/place.odb \
 	  --chains $(FLOW_REPORTS)/scan_chains.rpt --build $(FLOW_BUILD)/scan_shift
+
+.PHONY: cts route final views eco
+
+# Clock trees, repair behind them and detailed placement
+CTS_INPUTS = $(FLOW_BUILD)/place.hash $(FLOW_CONFIG) $(PROJECT_DIR)/flow/cts.tcl \
+  $(PROJECT_DIR)/flow/hooks/post_cts.tcl $(CONSTRAINTS) $(PROJECT_DIR)/tools/tools.mk
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),\
+	  $(ORFS) do-cts && \
+	  cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb && \
+	  cp $(FLOW_RESULTS)/4_cts.def $(FLOW_BUILD)/cts.def && \
+	  cat $(FLOW_REPORTS)/4_cts_worst.rpt)
+
+# Global route, antenna repair, then detailed route and filler cells
+# The global route hook stops the stage when setup is far from met, so that
+# detailed routing never starts on a layout that needs another placement.
+ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash $(PROJECT_DIR)/flow/hooks/pre_global_route.tcl \
+  $(PROJECT_DIR)/flow/hooks/post_global_route.tcl
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),\
+	  $(ORFS) do-5_1_grt && \
+	  cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/grt.odb && \
+	  cat $(FLOW_REPORTS)/5_grt_worst.rpt && \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/route.odb)
+
+# Fill, final database, netlist, GDS and picture
+# The GDS gets the SRAM layouts merged in, and the block's pin shapes are
+# copied to drawn metal so that wires of the next level reach them.
+FINAL_DIR = $(FLOW_BUILD)/final
+FINAL_INPUTS = $(FLOW_BUILD)/route.hash $(PROJECT_DIR)/flow/gds_pins.py $(PROJECT_DIR)/flow/picture.tcl
+final: route
+	$(call stage,final,$(FINAL_INPUTS),\
+	  $(ORFS) do-finish && \
+	  $(ORFS) do-gds && \
+	  mkdir -p $(FINAL_DIR) && \
+	  cp $(FLOW_RESULTS)/6_final.odb $(FINAL_DIR)/pennon_ofdm.odb && \
+	  cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/pennon_ofdm.def && \
+	  cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/pennon_ofdm.v && \
+	  cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_DIR)/pennon_ofdm_flow.sdc && \
+	  python3 $(PROJECT_DIR)/flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/pennon_ofdm.gds && \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/pennon_ofdm.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PICTURE=$(PROJECT_DIR)/runs/pennon_ofdm_routed.png ADDITIONAL_LEFS="$(filter %.lef,$(VIEWS))" \
+	    $(PICTURE_TOOL) -exit -no_init $(PROJECT_DIR)/flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1)
+
+# Hand-off views: abstract, timing model and parasitics per corner,
+# constraints per mode, netlist and GDS
+# Each corner runs in a session of its own, so that no view takes another
+# corner's delays. Extraction uses the PDK's rules for each corner.
+VIEW_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+SRAM_LIBS = $(filter %.lib,$(VIEWS))
+VIEW_RUN = VIEW_DIR=$(FLOW_BUILD)/views VIEW_DB=$(FINAL_DIR)/pennon_ofdm.odb DESIGN_NAME=pennon_ofdm \
+  $(OPENROAD_EXE) -exit -threads 8 $(PROJECT_DIR)/flow/views.tcl
+views: final
+	$(call stage,views,$(FLOW_BUILD)/final.hash $(PROJECT_DIR)/flow/views.tcl $(MODE_SDC),\
+	  sed '/set_driving_cell/d' $(PROJECT_DIR)/constraints/pennon_ofdm_func.sdc > $(FLOW_BUILD)/views/model.sdc && \
+	  for entry in $(VIEW_CORNERS); do \
+	    corner=$${entry%%:*}; \
+	    abstract=$$([ $$corner = tt_025C_1v80 ] && echo 1); \
+	    VIEW_CORNER=$$corner VIEW_RC_RULES=$(RC_RULES).$${entry##*:}.calibre VIEW_SDC=$(FLOW_BUILD)/views/model.sdc \
+	    VIEW_LIBS="$(dir $(SLOW_LIB))sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" VIEW_ABSTRACT=$$abstract \
+	      $(VIEW_RUN) > $(FLOW_BUILD)/views/$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/views/$$corner.log; exit 1; }; \
+	    grep '^views:' $(FLOW_BUILD)/views/$$corner.log; \
+	  done && \
+	  for mode in func shift; do \
+	    VIEW_MODE=$$mode VIEW_SDC=$(PROJECT_DIR)/constraints/pennon_ofdm_$$mode.sdc VIEW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
+	      $(VIEW_RUN) > $(FLOW_BUILD)/views/$$mode.log 2>&1 || { tail -20 $(FLOW_BUILD)/views/$$mode.log; exit 1; }; \
+	    grep '^views:' $(FLOW_BUILD)/views/$$mode.log; \
+	  done && \
+	  cp $(FINAL_DIR)/pennon_ofdm.v $(FINAL_DIR)/pennon_ofdm.gds $(FLOW_BUILD)/views/)
+
+# ECO round on the routed database
+# It repairs what extraction still shows failing, routes the change and
+# streams the layout again, and runs even when nothing needs repair.
+ECO_RESULTS = $(FLOW_BUILD)/work/results/sky130hd/pennon_ofdm/eco
+ECO_DIR = $(FLOW_BUILD)/eco
+ECO_SETUP_MARGIN ?= 0.0
+ECO_HOLD_MARGIN ?= 0.0
+eco: final
+	$(call stage,eco,$(FLOW_BUILD)/final.hash $(PROJECT_DIR)/flow/eco.tcl,\
+	  mkdir -p $(ECO_DIR) && \
+	  ECO_DB=$(FINAL_DIR)/pennon_ofdm.odb ECO_RESULTS=$(ECO_RESULTS) ECO_RC_RULES=$(RC_RULES) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  FLOW_SDC_FILE=$(PROJECT_DIR)/constraints/pennon_ofdm_flow.sdc \
+	  SLOW_LIB_FILES="$(SLOW_LIB) $(SRAM_LIBS)" \
+	  FAST_LIB_FILES="$(dir $(SLOW_LIB))sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)" \
+	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	  $(OPENROAD_EXE) -exit -threads 8 $(PROJECT_DIR)/flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
+	  grep '^eco:' $(ECO_DIR)/eco.log && \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report && \
+	  $(ORFS) FLOW_VARIANT=eco do-gds && \
+	  cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/pennon_ofdm.def && \
+	  cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/pennon_ofdm.v && \
+	  cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/pennon_ofdm.odb && \
+	  python3 $(PROJECT_DIR)/flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/pennon_ofdm.gds)

@@ -126,6 +126,26 @@ if {$plain_left > 0} {
   error "scan: $plain_left plain flip-flops left, run the scan swap after the floorplan"
 }
 
+# Find the flop whose D a net reaches, through buffers that repair put in
+proc flop_fed_by {net source} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $source || [$iterm getIoType] eq "OUTPUT"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      return $inst
+    }
+    if {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+      set found [flop_fed_by [[$inst findITerm X] getNet] $source]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+
 # Pair each synchronizer first stage with the flop that it feeds
 # A pair stays adjacent in its chain, so that the first stage drives only its
 # second stage and never ends a chain before scan_out.
@@ -135,13 +155,7 @@ foreach inst $scan_flops {
   if {![string match $first_stage_pattern [$inst getName]]} {
     continue
   }
-  set q_net [[$inst findITerm Q] getNet]
-  set next NULL
-  foreach iterm [$q_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D" && [$iterm getInst] ne $inst} {
-      set next [$iterm getInst]
-    }
-  }
+  set next [flop_fed_by [[$inst findITerm Q] getNet] $inst]
   if {$next eq "NULL" || [[$next getMaster] findMTerm SCD] eq "NULL"} {
     error "scan: synchronizer stage [$inst getName] feeds no scan flip-flop"
   }

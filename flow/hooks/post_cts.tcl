@@ -1,0 +1,86 @@
+# Timing repair behind the clock tree
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Return the mean rising-edge latency of a clock at some clock pins
+proc mean_latency {clock pins corner} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {[regexp "\\(${clock} \\^\\) r (\\S+):(\\S+)" $text -> early late] && $early ne "---"} {
+      set total [expr {$total + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: $clock reaches none of the [llength $pins] pins"
+  }
+  return [expr {$total / $count}]
+}
+
+# Delay the decoder tree to the core tree at the output port
+# The two domains exchange data both ways without synchronizers, so clk_dec
+# gets clock buffers ahead of its root mux until its registers lag the core
+# side of the output port by less than one buffer. The buffers sit on the
+# clk_dec input of the mux, so that clk_scan, which the tree builder already
+# balanced at the muxes, keeps its own timing. They scale with the corner as
+# the core tree does, which keeps the match at the fast corner too.
+set core_pins [lsearch -all -inline [lmap pin [all_registers -clock clk_core -clock_pins] {get_full_name $pin}] u_output.*]
+set decoder_pins [lmap pin [all_registers -clock clk_dec -clock_pins] {get_full_name $pin}]
+set decoder_mux [[ord::get_db_block] findInst u_clk_rst.u_dec_mux.u_cell]
+set location [lmap value [$decoder_mux getLocation] {expr {$value / 1000.0}}]
+set pad_cell sky130_fd_sc_hd__clkbuf_2
+set pads 0
+unset_dont_touch u_clk_rst.u_dec_mux.u_cell
+while {1} {
+  set gap [expr {[mean_latency clk_core $core_pins slow] - [mean_latency clk_dec $decoder_pins slow]}]
+  puts [format "cts: core side of the output port %.3f ns later than clk_dec after %d pads" $gap $pads]
+  if {$gap < 0.15 || $pads >= 16} {
+    break
+  }
+  insert_buffer -buffer_cell $pad_cell -load_pins [get_pins u_clk_rst.u_dec_mux.u_cell/A0] -location $location \
+    -buffer_name clk_dec_pad_$pads -net_name clk_dec_pad_$pads
+  estimate_parasitics -placement
+  incr pads
+}
+set_dont_touch u_clk_rst.u_dec_mux.u_cell
+foreach corner {slow fast} {
+  puts [format "cts: at %s clk_core %.3f ns and clk_dec %.3f ns at the output port" $corner \
+    [mean_latency clk_core $core_pins $corner] [mean_latency clk_dec $decoder_pins $corner]]
+}
+
+# Read the constraints again against the built tree
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the trees before repair
+set clock_report $::env(REPORTS_DIR)/4_cts_clocks.rpt
+file delete $clock_report
+foreach corner {slow fast} {
+  report_clock_latency -corner $corner >> $clock_report
+  report_clock_skew -corner $corner >> $clock_report
+  report_clock_skew -hold -corner $corner >> $clock_report
+}
+
+# Repair setup, then hold at both corners
+repair_timing_helper
+
+# Legalize the repair cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# Report the repaired timing
+estimate_parasitics -placement
+report_worst_slack -max > $::env(REPORTS_DIR)/4_cts_worst.rpt
+report_worst_slack -min >> $::env(REPORTS_DIR)/4_cts_worst.rpt
+report_tns >> $::env(REPORTS_DIR)/4_cts_worst.rpt
+report_checks -path_delay max -group_path_count 1 -format end > $::env(REPORTS_DIR)/4_cts_ends.rpt
+report_checks -path_delay min -group_path_count 1 -format end -corner fast >> $::env(REPORTS_DIR)/4_cts_ends.rpt
+report_checks -path_delay min -group_path_count 1 -format end -corner slow >> $::env(REPORTS_DIR)/4_cts_ends.rpt
+write_def $::env(RESULTS_DIR)/4_cts.def

@@ -1,0 +1,129 @@
+Runs
+====
+
+Each row is one run of the flow on 8 threads. Setup slack (WNS) is at the
+slow corner with the layout constraints unless the row says sign-off, and
+hold is the worse of the slow and fast corners. Area is the standard-cell
+area without fill, decap or taps. A dash marks a figure that the run did not
+reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow (edges)
+     - DRC markers
+     - Area (mm2)
+     - Record
+   * - First synthesis
+     - synthesis
+     - -0.17 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 0.545
+     - ``first_synthesis.rst``
+   * - First placement, ``clk1`` on the port-0 clock
+     - detailed placement
+     - +0.76
+     - 0
+     - -
+     - -
+     - -
+     - 0.595 (synthesis)
+     - ``first_placement.rst``
+   * - Tree, first try
+     - global placement, stopped by scan stitching
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``first_clock_tree.rst``
+   * - Tree, three-buffer trunk
+     - clock tree
+     - +0.82
+     - 0
+     - +0.10
+     - -
+     - -
+     - -
+     - ``first_clock_tree.rst``
+   * - Route, reserves 0.45, 0.35, 0.1, 0.1
+     - detailed route
+     - +0.94 (global routes)
+     - 0
+     - +0.14
+     - 2
+     - 0
+     - -
+     - ``first_route.rst``
+   * - Route, met2 at 0.3
+     - global route, stopped by the gate
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+     - ``first_route.rst``
+   * - Route, met3 at 0.0, ECO with 0.2 ns hold margin
+     - ECO
+     - +0.845 (extracted)
+     - 0
+     - +0.097, then +0.200
+     - 0
+     - 0
+     - 0.715
+     - ``first_route.rst``
+   * - First sign-off timing
+     - GDS, views, ECO
+     - -10.24 (sign-off, ``func``)
+     - -10.24
+     - -6.25 (sign-off, ``shift``)
+     - 0
+     - 0
+     - 0.715
+     - ``first_signoff_slack.rst``
+   * - Clock-path slew limit, decoder pads ahead of the mux
+     - clock tree, stopped on the marked mux
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``first_signoff_slack.rst``
+   * - Sink slew bound
+     - global route, stopped by the gate
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+     - ``first_route.rst``
+   * - Sink slew bound, met1 at 0.4
+     - GDS, views, ECO
+     - -0.25 (sign-off, ``func``)
+     - -0.25
+     - +0.096 (sign-off)
+     - 0
+     - 0
+     - 0.722
+     - ``first_signoff_slack.rst``
+   * - Scan input bound of one shift period
+     - GDS, views, ECO
+     - +0.990 (sign-off, ``func``)
+     - 0
+     - +0.096 (sign-off)
+     - 0
+     - 0
+     - 0.722
+     - ``first_signoff_slack.rst``

@@ -185,14 +185,16 @@ Runs
    * - ``reset_fe``, ``reset_core``
      - property
      - Two pulses of the one reset: 4 frames long in search at frame 200, then
-       3 frames long while the first decision packet is being sent. After
+       3 frames long while the first decision packets are being sent. After
        ``rst_fe_n`` the first frame's first beat is on the first ``clk_fe``
        edge after the release. After ``rst_core_n`` a frame completes 0 and
        then 3 core cycles after the release, with a status request in it.
        ``STATE`` must read 1 two frames after each release, no decision header
        may be taken from the broken window, and decoding must start after the
-       first pulse. Status requests in every idle frame show that no frame sent
-       during the reset is acted on and none is taken twice. After
+       first pulse and again after the second. The first decision header after
+       each pulse must be symbol 2 of the lower sideband, because the receiver
+       acquires afresh. Status requests in every idle frame show that no frame
+       sent during the reset is acted on and none is taken twice. After
        ``rst_core_n`` the bench rewrites the case's configuration.
      - R7, R8, S4, Resets
    * - ``reset_dec``
@@ -226,6 +228,23 @@ The ``workload`` run prints these lines for sign-off:
    * - ``FIGURE decode_start_ns``, ``FIGURE decode_end_ns``
      - power window in decode, from the first decision header to the last
        upper trailer
+
+Forced exit by the front end's reset
+------------------------------------
+
+The second ``rst_fe_n`` pulse takes the receiver out of decode while a
+decision packet is open. It falls 2,600 ns after the start of the first frame
+whose line is a multiple of 4 after the lower sideband's header. With the
+case's frames this is during the correlator's burst after a narrow sample,
+so the restart must wait for the burst to end and still clear the
+acquisition. The symbol-2 check above fails if the restart is lost. The burst
+lasts at most 41 of the 440 core cycles between narrow samples, so most other
+delays miss it. A change to the case's frames or to the input pipeline can
+move the burst, and you should then find a delay that meets it again.
+
+The control keeps the gates open for 128 core cycles after a forced exit. A
+truncated trailer taken less than 128 core cycles after ``rst_fe_n`` falls
+therefore fails.
 
 Requests at a reset edge
 ------------------------
@@ -287,7 +306,10 @@ Results
 -------
 
 All twelve runs were made on the RTL with the cases of ``tests/cases/``, one
-after another on one core. Run time is Verilator's wall-clock time.
+after another on one core. Run time is Verilator's wall-clock time. The
+``reset_fe`` figure comes from a later run of all twelve, six at a time on a
+loaded machine, after its second pulse was moved onto a correlator burst. That
+change leaves the simulated time as it was.
 
 .. list-table::
    :header-rows: 1
@@ -333,9 +355,10 @@ after another on one core. Run time is Verilator's wall-clock time.
      - 12 ms
      - 6.2 s
    * - ``reset_fe``
-     - pass, reacquired after both pulses
+     - pass, reacquired after both pulses, the open upper packet truncated
+       after 21 payload words 138 core cycles after the second pulse
      - 21 ms
-     - 11.8 s
+     - 12.7 s
    * - ``reset_core``
      - pass, reacquired after both pulses
      - 23 ms

@@ -35,6 +35,14 @@ module pennon_ofdm_tb;
   // loading while the symbol's bins are still being read.
   localparam int LongStallEdges  = 10000;
 
+  // A forced exit keeps the gates open for 128 core cycles before clear_gated
+  localparam int ForcedDrainCycles = 128;
+
+  // The second rst_fe_n pulse falls this long after the start of a frame whose line is a
+  // multiple of 4. The restart then arrives during the correlator's burst after a narrow
+  // sample, which the design must hold until the burst ends.
+  localparam real BurstDelay     = 2600.0;
+
   // Register map
   localparam logic [5:0] AddressControl   = 6'h00;
   localparam logic [5:0] AddressAveraging = 6'h03;
@@ -245,6 +253,10 @@ module pennon_ofdm_tb;
   bit          trigger_upper = 1'b0;
   int          hold_edges_in_reset = 0;
   bit          whole_expected_next = 1'b0;
+  bit          acquisition_due = 1'b0;
+  realtime     acquisition_after = -1.0;
+  realtime     forced_exit_time = -1.0;
+  int          trigger_length = 11;
 
   // Reporting
   function automatic void fail(string message);
@@ -909,6 +921,10 @@ module pennon_ofdm_tb;
       `CHECK(taken <= truncation_allowed_until,
             $sformatf("symbol %0d sideband %0d closed by a truncated trailer after %0d payload words",
                       symbol, sideband, packet_length - 2));
+      `CHECK(!(forced_exit_time >= 0 && taken >= forced_exit_time &&
+               taken < forced_exit_time + ForcedDrainCycles * core_period),
+            $sformatf("symbol %0d sideband %0d truncated %0.0f core cycles after rst_fe_n fell, within the forced exit's drain",
+                      symbol, sideband, (taken - forced_exit_time) / core_period));
       $display("[%0t] symbol %0d sideband %0d: truncated after %0d payload words", $realtime, symbol,
                sideband, packet_length - 2);
     end else begin
@@ -1035,6 +1051,11 @@ module pennon_ofdm_tb;
           if (first_header_time < 0) begin
             first_header_time = taken;
           end
+          if (acquisition_due && taken > acquisition_after) begin
+            acquisition_due = 1'b0;
+            `CHECK(data[15:0] == 16'd2 && !data[29],
+                  $sformatf("first decision header after the reset is %08h, not symbol 2 of a new acquisition", data));
+          end
           packet_words[0]    = data;
           packet_length      = 1;
           packet_header_time = taken;
@@ -1063,7 +1084,7 @@ module pennon_ofdm_tb;
         packet_length++;
         if (!last) begin
           `CHECK(packet_length <= PayloadWords + 1, "decision packet runs past 45 payload words");
-          if (trigger_armed && packet_length == 11 &&
+          if (trigger_armed && packet_length == trigger_length &&
               (trigger_any_sideband || packet_words[0][29] == trigger_upper)) begin
             trigger_armed = 1'b0;
             -> reset_trigger;
@@ -1222,6 +1243,9 @@ module pennon_ofdm_tb;
       default:   rst_dec_n = 1'b0;
     endcase
     counts_exact = 1'b0;
+    if (kind == ResetFe) begin
+      forced_exit_time = asserted;
+    end
     if (kind != ResetDec) begin
       truncation_allowed_until = asserted + frames_held * 16 * FePeriod + 3000 * core_period;
     end
@@ -1270,6 +1294,8 @@ module pennon_ofdm_tb;
       default: begin
         add_blackout(kind == ResetFe ? asserted + 1000 * core_period : asserted, $realtime + symbol_time);
         restart_allowed = 1'b1;
+        acquisition_due = 1'b1;
+        acquisition_after = $realtime;
         schedule_side(release_line + 2, request_word(AddressState), 1, 1);
         observe_resumption(line_count - release_line >= 3 * SymbolLines, $realtime + symbol_time);
       end
@@ -1313,13 +1339,21 @@ module pennon_ofdm_tb;
       reset_pulse(kind, 4, 0);
     end
 
-    // Second pulse while the next packets flow, on an upper packet for rst_fe_n and rst_core_n
-    // so that the lower one shows decoding after the first pulse
+    // Second pulse while the next packets flow. For rst_core_n it comes on an upper packet so that
+    // the lower one shows decoding after the first pulse, and for rst_fe_n it meets a correlator burst.
     trigger_any_sideband = (kind == ResetDec);
-    trigger_upper = (kind != ResetDec);
+    trigger_upper = (kind == ResetCore);
+    trigger_length = (kind == ResetFe) ? 2 : 11;
     trigger_armed = 1'b1;
     @(reset_trigger);
-    #(3.3);
+    if (kind == ResetFe) begin
+      do begin
+        @(frame_started);
+      end while (current_line % 4 != 0);
+      #(BurstDelay);
+    end else begin
+      #(3.3);
+    end
     save_shadow();
     if (kind == ResetDec) begin
       reset_pulse(kind, 4, 0);
@@ -1360,6 +1394,7 @@ module pennon_ofdm_tb;
     pulse_observed[pulse_count - 1] = enough;
     if (enough) begin
       disturbance_end = after;
+      resumed_packets = 0;
     end else begin
       $display("[%0t] NOTE the case ends %0d frames after this release, too soon to see decoding resume",
                $realtime, line_count - current_line);

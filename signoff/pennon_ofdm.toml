@@ -4,6 +4,11 @@ include = "signoff/pennon_ofdm.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_dec is clk_core divided by two in the chip's clock unit, with rising
+# edges aligned at the pins, so the output port's two halves are timed
+# together.
+related_clocks = [["clk_core", "clk_dec"]]
+
 # Another layout can be judged with -D layout=FOLDER
 [vars]
 netlist = "build/flow/synth"
@@ -105,6 +110,38 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock trees"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe_rx.frame_toggle", "u_fe_rx.error_toggle"]
+reason = "the front end flips a toggle for each frame taken and each framing error; the core takes each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fe_rx.frame_data"]
+reason = "the frame holding register is loaded before its toggle flips and is read only after the synchronized toggle has changed"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_clk_rst.u_core_reset.stage1", "u_clk_rst.u_core_reset.stage2", "u_output.u_port_reset.stage1", "u_output.u_port_reset.stage2"]
+reason = "the core reset is released through its own synchronizer, and holds the output port through the port's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_dec_n"]
+to = ["u_output.u_port_reset.stage1", "u_output.u_port_reset.stage2"]
+reason = "the decoder reset holds the whole output port, released on a clk_dec edge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_fe_n"]
+to = ["u_clk_rst.u_fe_reset.stage1", "u_clk_rst.u_fe_reset.stage2", "u_frame.u_fe_reset_catch.stage1", "u_frame.u_fe_reset_catch.stage2"]
+reason = "the front-end reset is released through its own synchronizer, and the core catches it in a chain of its own, synchronized again before use"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -5,7 +5,7 @@ PYTHON ?= python3
 CONFIG := signoff/pennon_ofdm.toml
 BUILD := build
 
-.PHONY: all test unit model ci ci-signoff ci-early signoff help
+.PHONY: all test unit model ci ci-signoff ci-early signoff checks help
 all: test
 
 help:
@@ -14,7 +14,8 @@ help:
 	@echo "make unit         unit testbenches against the model"
 	@echo "make model        model self-test and case regeneration check"
 	@echo "make synth | floorplan | place | ci-flow | route | final | views"
-	@echo "make signoff      whole sign-off run on the final layout"
+	@echo "make signoff      rebuild through the ECO, whole sign-off, then the own checks"
+	@echo "make checks       the own checks on the layout after the ECO"
 
 # Run the design and bench checks
 test:
@@ -40,8 +41,27 @@ ci-early: place
 # Run what continuous integration runs
 ci: model unit ci-signoff ci-flow ci-equivalence ci-early
 
-# Run the whole sign-off on the final layout
-signoff:
-	signoff run $(CONFIG) --out $(BUILD)/signoff/pennon_ofdm
+# Rebuild the layout through the ECO, run the whole sign-off, then the
+# project's own checks of the targets that sign-off does not measure
+SIGNOFF_OUT := $(BUILD)/signoff/pennon_ofdm
+LAYOUT := $(BUILD)/flow/eco
+signoff: eco views
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# Run the project's own checks on the layout after the ECO
+checks:
+	@status=0; \
+	$(PYTHON) scripts/check_routed.py --def $(LAYOUT)/pennon_ofdm.def || status=1; \
+	$(PYTHON) scripts/clock_report.py --def $(LAYOUT)/pennon_ofdm.def \
+	  --spef '$(SIGNOFF_OUT)/parasitics/{corner}.spef' || status=1; \
+	$(PYTHON) scripts/hold_buffers.py --def $(LAYOUT)/pennon_ofdm.def --signoff $(SIGNOFF_OUT) || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(LAYOUT)/pennon_ofdm.v \
+	  --chains $(FLOW_REPORTS)/scan_chains.rpt --build $(BUILD)/scan_shift_final || status=1; \
+	$(PYTHON) scripts/xprop_check.py || status=1; \
+	$(PYTHON) scripts/idle_power.py --netlist $(LAYOUT)/pennon_ofdm.v \
+	  --spef $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef || status=1; \
+	exit $$status
 
 include flow/flow.mk

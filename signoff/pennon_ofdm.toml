@@ -12,7 +12,7 @@ related_clocks = [["clk_core", "clk_dec"]]
 # Another layout can be judged with -D layout=FOLDER
 [vars]
 netlist = "build/flow/synth"
-layout = "build/flow/final"
+layout = "build/flow/eco"
 
 [files]
 synth = "$netlist/pennon_ofdm.v"

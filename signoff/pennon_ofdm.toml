@@ -145,10 +145,16 @@ reason = "the front-end reset is released through its own synchronizer, and the 
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# The flow's copy adds a gate area to each input pin, so that antenna
+# repair and the antenna check see the macro inputs.
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# The flow's copy adds a gate area to each input pin, so that antenna
+# repair and the antenna check see the macro inputs.
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [power]

@@ -126,7 +126,7 @@ if {$plain_left > 0} {
   error "scan: $plain_left plain flip-flops left, run the scan swap after the floorplan"
 }
 
-# Find the flop whose D a net reaches, through buffers that repair put in
+# Find the flop whose D a net reaches, through buffers and inverter pairs that repair put in
 proc flop_fed_by {net source} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -136,8 +136,8 @@ proc flop_fed_by {net source} {
     if {[[$iterm getMTerm] getName] eq "D"} {
       return $inst
     }
-    if {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
-      set found [flop_fed_by [[$inst findITerm X] getNet] $source]
+    if {[regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName] -> clock kind]} {
+      set found [flop_fed_by [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet] $source]
       if {$found ne "NULL"} {
         return $found
       }
@@ -271,7 +271,9 @@ proc connect_scan_out {port_name last_net location buffer_master} {
     $driver disconnect
     remove_unused_tie $inst
   }
-  set buffer [odb::dbInst_create $block $buffer_master "${port_name}_buffer"]
+  # Name the buffer without brackets, which extraction and LVS escape
+  set buffer_name "scan_out_buffer_[string map {[ "" ] ""} [string range $port_name [string first {[} $port_name] end]]"
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
   [$buffer findITerm A] connect $last_net
   [$buffer findITerm X] connect $net
   $buffer setLocation {*}$location

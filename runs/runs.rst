@@ -127,3 +127,21 @@ reach.
      - 0
      - 0.722
      - ``first_signoff_slack.rst``
+   * - Straight clock trunk from the channel between the lower FFT banks
+     - global route, stopped by the gate
+     - +0.38 (clock tree)
+     - 0
+     - +0.10
+     - 1
+     - -
+     - -
+     - ``insertion_delay.rst``
+   * - Straight clock trunk, leaf clusters of 64 within 200 um
+     - detailed route
+     - +0.29 (global routes)
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - -
+     - ``insertion_delay.rst``

@@ -153,7 +153,8 @@ Bench runs are named as in :doc:`verification`.
      - Macro clock pins count in the skew limit, and the wrapper's capture is
        checked against the macro's clock arrival plus the 1 ns hold of its
        data at every corner.
-     - the project's skew script on the routed database (open until routing)
+     - ``scripts/clock_report.py`` on the routed layout at ss, tt and ff
+       (margin 0.81 to 0.97 ns at ss on the first routed layout)
    * - S3
      - A decoder stall longer than the next window's start lets new samples
        overwrite unread bins.

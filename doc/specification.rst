@@ -409,6 +409,14 @@ ends its cycle. Read data is registered in the wrapper at the next rising
 edge, so it can be used two cycles after the request, and is held until the
 next read. Chip select is forced off while ``test_mode`` is high.
 
+RTL freeze
+----------
+
+The RTL is frozen from the first whole sign-off run on the routed layout,
+which called for no change of the RTL (``runs/first_signoff.rst``). From then
+on an RTL change needs a reason from a report, a review row or a failing test,
+and its commit names that reason.
+
 Unit pages
 ----------
 

@@ -145,3 +145,21 @@ reach.
      - 0
      - -
      - ``insertion_delay.rst``
+   * - First whole sign-off, on the scan-input bound layout
+     - sign-off, DRC and LVS clean
+     - +0.990 (sign-off, ``func``)
+     - 0
+     - +0.096 (sign-off)
+     - 0
+     - 0
+     - 0.722
+     - ``first_signoff.rst``
+   * - Scan-out buffers renamed, layout rebuilt from placement
+     - GDS, views, ECO
+     - see ``signoff.csv``
+     - 0
+     - see ``signoff.csv``
+     - 0
+     - 0
+     - 0.722
+     - ``first_signoff.rst``

@@ -32,7 +32,7 @@ model:
 
 # Run the sign-off checks that need only the sources
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
 # Hold the placed design's constraints and taps to the limits
 ci-early: place

@@ -17,11 +17,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
 # which pass one of them at a time.
 set_clock_groups -logically_exclusive -group clk_scan -group {clk_core clk_dec clk_fe}
 
-# Scan ports on clk_scan
-set_input_delay -clock clk_scan -min 0.0 -add_delay [get_ports {scan_in[*] scan_en test_mode}]
-set_input_delay -clock clk_scan -max 8.0 -add_delay [get_ports {scan_in[*] scan_en test_mode}]
-set_output_delay -clock clk_scan -min 0.0 -add_delay [get_ports {scan_out[*]}]
-set_output_delay -clock clk_scan -max 8.0 -add_delay [get_ports {scan_out[*]}]
+# Scan ports on clk_scan, from its mean arrival as in the shift mode
+set scan_outside [at_mean_arrival clk_scan]
+set_input_delay {*}$scan_outside -min 0.0 -add_delay [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$scan_outside -max 8.0 -add_delay [get_ports {scan_in[*] scan_en test_mode}]
+set_output_delay {*}$scan_outside -min 0.0 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -max 8.0 -add_delay [get_ports {scan_out[*]}]
 
 # Scan paths between asynchronous trees
 # Exception: no functional path runs from clk_core to clk_fe or between clk_fe

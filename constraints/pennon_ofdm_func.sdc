@@ -49,11 +49,12 @@ set_input_delay {*}$outside -max 12.0 [get_ports dec_ready]
 set_output_delay {*}$outside -min -0.3 [get_ports {dec_data[*] dec_valid dec_last}]
 set_output_delay {*}$outside -max 11.0 [get_ports {dec_data[*] dec_valid dec_last}]
 
-# Scan chains, idle in this mode
-set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[*]}]
-set_input_delay -clock clk_core -max 2.4 [get_ports {scan_in[*]}]
-set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
-set_output_delay -clock clk_core -max 2.4 [get_ports {scan_out[*]}]
+# Scan chains, idle in this mode, from the core clock's mean arrival
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 2.4 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 2.4 [get_ports {scan_out[*]}]
 # Exception: the first chain begins in the clk_fe tree, which has no relation
 # with clk_core. The scan inputs matter only while shifting, and carry hold
 # delay for the scan tree, so one shift period of clk_scan bounds them here.

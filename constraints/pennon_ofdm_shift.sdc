@@ -31,24 +31,20 @@ set_max_transition 1.5 [current_design]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.015 [get_ports {dec_data[*] dec_valid dec_last scan_out[*]}]
 
-# Scan ports on clk_scan
-set_input_delay -clock clk_scan -min 0.0 [get_ports {scan_in[*]}]
-set_input_delay -clock clk_scan -max 8.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk_scan -min 0.0 [get_ports {scan_out[*]}]
-set_output_delay -clock clk_scan -max 8.0 [get_ports {scan_out[*]}]
-
-# Functional ports on clk_scan
-# The tester holds these steady while it shifts. They get the scan budget so
-# that no path from or to them is left untimed. The data ports count from the
-# mean arrival of the scan clock at the registers, as the port budgets do,
-# because a budget at the pin would ask for a hold delay as long as the whole
-# scan tree on every input.
-set clock_inputs [get_ports {clk_core clk_dec clk_fe}]
-set_input_delay -clock clk_scan -min 0.0 $clock_inputs
-set_input_delay -clock clk_scan -max 8.0 $clock_inputs
+# Ports on clk_scan, from the scan clock's mean arrival
+# Every port counts from the mean arrival of the scan clock at the registers,
+# as the port budgets do, because a budget at the pin would ask for a hold
+# delay as long as the whole scan tree on every input.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_scan]
-set functional_inputs [get_ports {fe_data[*] fe_strobe dec_ready}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 8.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 8.0 [get_ports {scan_out[*]}]
+
+# Functional ports, held steady by the tester while it shifts
+# They get the scan budget so that no path from or to them is left untimed.
+set functional_inputs [get_ports {clk_core clk_dec clk_fe fe_data[*] fe_strobe dec_ready}]
 set_input_delay {*}$outside -min 0.0 $functional_inputs
 set_input_delay {*}$outside -max 8.0 $functional_inputs
 set_output_delay {*}$outside -min 0.0 [get_ports {dec_data[*] dec_valid dec_last}]

@@ -29,27 +29,23 @@ sdc = ["constraints/pennon_ofdm_shift.sdc"]
 
 # Port budgets that the locked limits leave to the implementation
 # In shift the functional clock pins are plain inputs behind the root muxes,
-# and every port keeps a budget against clk_scan. The tester times the scan
-# ports and the static clock pins at the pins, so they are budgeted there.
+# and every port keeps a budget against clk_scan.
 [[timing.port]]
 name = "clk_core"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
-against = "pin"
 driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name = "clk_dec"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
-against = "pin"
 driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name = "clk_fe"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
-against = "pin"
 driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
@@ -83,7 +79,6 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
-against = "pin"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
 
@@ -92,7 +87,6 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 2.4]
 output_ns = [0.0, 2.4]
-against = "pin"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15
 

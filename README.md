@@ -10,36 +10,62 @@ block, `pennon_ofdm`, with eight SRAM macros and four clocks (`clk_core`
 81.86 MHz, `clk_dec` 40.93 MHz, `clk_fe` 11.91 MHz, `clk_scan` 25 MHz) in the
 modes `func` and `shift`.
 
-![Placed layout](runs/pennon_ofdm_placed.png)
+![Routed layout](runs/pennon_ofdm_routed.png)
 
-The block is **not signed off**. The specification is in
-[doc/specification.rst](doc/specification.rst), the port-level behaviour in
-[doc/interface.rst](doc/interface.rst), and the open items in
+The block is **not signed off**: the clock insertion delay target is missed
+(see below). The specification is in [doc/specification.rst](doc/specification.rst),
+the port-level behaviour in [doc/interface.rst](doc/interface.rst), the run
+records in [runs/](runs/runs.rst) and the open items in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
 
+Figures are from the layout built at commit 32a8cf1 unless the row says
+otherwise. "Sign-off" is `signoff run signoff/pennon_ofdm.toml` on that
+layout (runs/first_signoff.rst, runs/signoff.csv); the project's own checks
+are the scripts named in [doc/measurements.rst](doc/measurements.rst).
+
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Placed worst setup slack, `clk_core` at ss | within 5% of 12.215 ns | +0.55 ns (+0.76 ns on the second synthesis) | runs/first_placement.rst |
-| Placed worst setup slack, `clk_dec`, `clk_fe` | within 5% of the period | +7.40 ns, +49.65 ns | runs/first_placement.rst |
-| Decision latency, two FFT engines | 4,000 core cycles | 2,665 | `signoff run --only lock,design,bench`, commit e403612 |
-| Synthesized cells | 114,000 (1.5 x 76,000) | 54,770 | second synthesis |
-| Utilization (placed) | 45%, 3:2 | 43.9%, 2852 x 1901 um core | runs/first_placement.rst |
-| Idle power, search over decode | 18% | 8.2% (estimate, synthesized netlist) | scripts/idle_power.py |
-| Hold, skew, insertion, hold-buffer area, IR drop | see the specification | not measured yet | needs the routed layout |
+| Setup slack, `func`, ss | 0 ns, 3% uncertainty, 5% OCV | +0.988 ns | sign-off, slack |
+| Hold slack, `func`, ss / tt / ff | 0 ns, 50 ps uncertainty | see runs/signoff.csv; +0.092 ns worst over both modes | sign-off, slack |
+| Decision latency, two FFT engines | 4,000 core cycles | 2,665 | sign-off, bench `workload` |
+| Skew in each domain, and `clk_core` to `clk_dec` at the output port | 0.6 ns | 0.22 ns, 0.10 ns (first route) | scripts/clock_report.py |
+| Insertion delay, `clk_core`, `clk_dec` / `clk_fe`, ss | 3.5 ns / 3.0 ns | **4.62 ns, 4.62 ns, missed** / 2.66 ns | sign-off figures, scripts/clock_report.py |
+| SRAM read-data margin at the macro's next edge | above 0 | 0.81 to 0.97 ns at ss (first route) | scripts/clock_report.py |
+| Hold buffers | 8% of standard-cell area | 0.27% (first route) | scripts/hold_buffers.py |
+| Idle power, search over decode | 18% | 8.2% (estimate: synthesized netlist, typical Liberty, no wires) | scripts/idle_power.py |
+| Static IR drop per rail | 2% | 0.023% | sign-off, ir (4 mW and 2.5 mW per macro assumed) |
+| Utilization, aspect | 45%, 3:2 | 46.0%, 2852 x 1901 um core | scripts/check_routed.py |
+| Signals on met1 to met4, grid on met4 and met5 | | met5 carries no signal | sign-off, routing |
+| DRC, LVS | clean | 0 markers, clean | sign-off, first whole run |
+| Cells | 114,000 synthesized (1.5 x 76,000) | 55,362 synthesized, 60,264 placed | sign-off, size and placement |
+| Coverage, mutants | 90%, 85% and 70% | 98.2% lines, 97.8% branches; 86.7% and 95.0% | sign-off, coverage and mutants |
+
+Figures that rest on the SRAM models are estimates: the macros have only a
+typical timing view, and their power is an assumed figure.
 
 ## What is closed and what is open
 
 Closed: the RTL of every unit, each against a bit-exact Python model in its
-own unit bench; the twelve runs of the top-level bench, which pass in the
-sign-off command's bench check; the flow through placement at the real clock with scan; the
-equivalence of the placed netlist with the RTL; the early sign-off run on the
-placed layout (lock, sdc, constrained, exceptions, taps).
+own unit bench; the twelve runs of the top-level bench; scan insertion with
+eight chains and the shift simulation on the routed netlist; the layout from
+synthesis through clock trees, routing, GDS, hand-off views and the ECO
+stage; timing in both modes at ss, tt and ff; the project's checks of skew,
+hold buffers, utilization and the four-state reset. The RTL is frozen.
 
-Open: the clock trees, routing and GDS; the whole sign-off run; the
-one-engine setting (`FFT_ENGINES` = 1), which is derived in
-[doc/latency.rst](doc/latency.rst) but not built.
+Open:
+
+* Clock insertion delay of the core and decoder trees is about 4.6 ns at ss
+  against 3.5 ns. Three attempts (runs/first_clock_tree.rst,
+  runs/insertion_delay.rst) left it at 4.1 to 4.3 ns at best. It is listed in
+  signoff/pending with its cause.
+* The one-engine setting (`FFT_ENGINES` = 1) is derived in
+  [doc/latency.rst](doc/latency.rst) but not built, so design review case R6
+  has no test.
+* The bench's twelve runs take about 120 s together, against the 40 s that
+  the sign-off command aims at.
+* The idle-power figure is an estimate on the synthesized netlist.
 
 ## Building and testing
 
@@ -48,19 +74,22 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the model self-test and the check of the committed cases, the unit
-benches, `signoff run --only lock,design,bench,mutants`, the flow through
-placement with its floorplan and constraint checks, the equivalence check and
-the early sign-off run on the placed layout. Other targets are listed by
-`make help`.
+benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow
+through placement with its floorplan and constraint checks, the equivalence
+check of the placed netlist against the RTL, and `signoff run --early` on the
+placed layout. `make signoff` rebuilds the layout through the ECO and the
+hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode in
+`build/flow/views`), runs the whole sign-off and then the project's own
+checks. Other targets are listed by `make help`.
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with the sky130hd platform and the sky130A PDK with its
-SRAM macros, OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy, and the
-synthesis, place-and-route, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), which also gives their versions and the
-step that each runs.
+OpenROAD-flow-scripts with the sky130hd platform, the sky130A PDK with its
+SRAM macros, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with
+NumPy, and the synthesis, place-and-route, simulation and equivalence tools
+named in [tools/README.rst](tools/README.rst), which also gives their versions
+and the step that each runs.
 
 ## Layout of the repository
 
@@ -71,7 +100,7 @@ step that each runs.
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases and bad inputs for the project's checks |
 | `constraints/` | one SDC per mode, and the layout constraints |
-| `flow/` | floorplan, power grid, scan, clock tree and routing scripts and settings |
+| `flow/` | floorplan, power grid, scan, clock tree, routing, views and ECO scripts and settings |
 | `scripts/` | unit-bench runners, table generators and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, unit pages, floorplan, latency, power, review |

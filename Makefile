@@ -13,7 +13,7 @@ help:
 	@echo "make test         design and bench sign-off checks"
 	@echo "make unit         unit testbenches against the model"
 	@echo "make model        model self-test and case regeneration check"
-	@echo "make synth | floorplan | place | ci-flow | route | final | views"
+	@echo "make synth | floorplan | place | ci-flow | cts | route | final | views | eco"
 	@echo "make signoff      rebuild through the ECO, whole sign-off, then the own checks"
 	@echo "make checks       the own checks on the layout after the ECO"
 

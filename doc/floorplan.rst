@@ -37,13 +37,24 @@ files is kept beside the database).
      - ``build/flow/place.odb``, ``place.def``, slack at the slow corner
    * - ``make ci-flow``
      - all of the above, then the design checks
+   * - ``make cts``
+     - clock trees and the repair after them
+   * - ``make route``
+     - global and detailed routing, antenna repair
+   * - ``make final``
+     - fill, ``build/flow/final/`` with the routed DEF, ODB, netlist and GDS
+   * - ``make views``
+     - hand-off views in ``build/flow/views/``: LEF, Liberty per corner,
+       netlist, SPEF per corner, SDC per mode
+   * - ``make eco``
+     - the scripted ECO round on the routed layout, ``build/flow/eco/``
    * - ``make flow-branches``
      - flip-flops behind each root gate
    * - ``make flow-picture``
      - ``runs/pennon_ofdm_placed.png``
 
-You can point a run elsewhere with ``FLOW_BUILD=DIR``. The whole chain takes
-about one and a half minutes on 8 threads.
+You can point a run elsewhere with ``FLOW_BUILD=DIR``. The whole chain from
+synthesis through the ECO takes about six minutes on 8 threads.
 
 ``make ci-flow`` fails when any mode leaves an endpoint unconstrained or a
 register unclocked (``check_setup``), when a constraint names an object that

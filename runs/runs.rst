@@ -163,3 +163,12 @@ reach.
      - 0
      - 0.722
      - ``first_signoff.rst``
+   * - Second whole sign-off, scan ports from the mean arrival
+     - sign-off, SIGNOFF PASS
+     - +0.988 (sign-off, ``func``)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - 0
+     - 0.722
+     - ``second_signoff.rst``

@@ -74,5 +74,8 @@ activity in a search window and in a decode window that the bench marks with
 ratio (:doc:`measurements`). The SRAM macros are left out, since their power
 is an assumed figure. On the synthesized netlist of the first synthesis, with
 typical Liberty and no wire parasitics, it gave 1.98 mW in search and 24.3 mW
-in decode, a ratio of 8.2%. That figure is an estimate until it is repeated
-on the routed netlist with extracted parasitics.
+in decode, a ratio of 8.2%. On the routed netlist of commit 32a8cf1, with the
+typical corner's extracted parasitics, it gave 4.60 mW in search and
+38.92 mW in decode, 11.8% (``runs/own_checks.rst``). The clock tree accounts
+for most of the rise: its trunk and the always-on branch's buffers toggle in
+search too.

@@ -29,6 +29,11 @@ Results
    * - ``scan_shift_sim.py``
      - 16 passed, 0 failed
      - eight chains of 1,429 or 1,430 flip-flops on the routed netlist
+   * - ``idle_power.py``
+     - 1 passed, 0 failed
+     - search 4.600 mW over decode 38.918 mW, 11.8% against 18%, on the
+       routed netlist with the typical corner's extracted parasitics and the
+       workload's search and decode windows (one symbol each)
    * - ``xprop_check.py``
      - 4 passed, 0 failed
      - ``dec_valid``, ``dec_last`` and ``scan_out`` known at every

@@ -12,34 +12,38 @@ modes `func` and `shift`.
 
 ![Routed layout](runs/pennon_ofdm_routed.png)
 
-The block is **not signed off**: the clock insertion delay target is missed
-(see below). The specification is in [doc/specification.rst](doc/specification.rst),
+The sign-off command passes, but the block is **not signed off**: the clock
+insertion delay target is missed (see below). The specification is in [doc/specification.rst](doc/specification.rst),
 the port-level behaviour in [doc/interface.rst](doc/interface.rst), the run
 records in [runs/](runs/runs.rst) and the open items in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures are from the layout built at commit 32a8cf1 unless the row says
-otherwise. "Sign-off" is `signoff run signoff/pennon_ofdm.toml` on that
-layout (runs/first_signoff.rst, runs/signoff.csv); the project's own checks
-are the scripts named in [doc/measurements.rst](doc/measurements.rst).
+Figures are from the layout built at commit 32a8cf1 and the whole sign-off
+run on it, which gave **SIGNOFF PASS** (runs/second_signoff.rst,
+runs/signoff.csv). Targets that the command does not judge come from the
+project's own scripts (runs/own_checks.rst, doc/measurements.rst).
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Setup slack, `func`, ss | 0 ns, 3% uncertainty, 5% OCV | +0.988 ns | sign-off, slack |
-| Hold slack, `func`, ss / tt / ff | 0 ns, 50 ps uncertainty | see runs/signoff.csv; +0.092 ns worst over both modes | sign-off, slack |
+| Setup slack, ss, `func` / `shift` | 0 ns, 3% uncertainty, 5% OCV | +0.988 / +11.529 ns | sign-off, slack |
+| Hold slack, `func`, ss / tt / ff | 0 ns, 50 ps uncertainty | +0.567 / +0.257 / +0.119 ns | sign-off, slack |
+| Hold slack, `shift`, ss / tt / ff | 0 ns | +0.370 / +0.166 / +0.092 ns | sign-off, slack |
 | Decision latency, two FFT engines | 4,000 core cycles | 2,665 | sign-off, bench `workload` |
-| Skew in each domain, and `clk_core` to `clk_dec` at the output port | 0.6 ns | 0.22 ns, 0.10 ns (first route) | scripts/clock_report.py |
-| Insertion delay, `clk_core`, `clk_dec` / `clk_fe`, ss | 3.5 ns / 3.0 ns | **4.62 ns, 4.62 ns, missed** / 2.66 ns | sign-off figures, scripts/clock_report.py |
-| SRAM read-data margin at the macro's next edge | above 0 | 0.81 to 0.97 ns at ss (first route) | scripts/clock_report.py |
-| Hold buffers | 8% of standard-cell area | 0.27% (first route) | scripts/hold_buffers.py |
-| Idle power, search over decode | 18% | 8.2% (estimate: synthesized netlist, typical Liberty, no wires) | scripts/idle_power.py |
-| Static IR drop per rail | 2% | 0.023% | sign-off, ir (4 mW and 2.5 mW per macro assumed) |
+| Skew in each domain, ss | 0.6 ns | `clk_core` 0.212, `clk_dec` 0.009, `clk_fe` 0.067 ns | scripts/clock_report.py |
+| Skew between `clk_core` and `clk_dec` at the output port, ss | 0.6 ns | 0.121 ns | scripts/clock_report.py |
+| Insertion delay at ss, `clk_core` / `clk_dec` | 3.5 ns | **4.51 to 4.72 / 4.63 to 4.64 ns, missed** | scripts/clock_report.py |
+| Insertion delay at ss, `clk_fe` | 3.0 ns | 2.60 to 2.67 ns | scripts/clock_report.py |
+| Insertion delay at tt and ff, every clock | 3.5 ns (`clk_fe` 3.0) | at most 2.61 ns | scripts/clock_report.py |
+| SRAM read data held past the capture edge | above 0 | 0.81 ns or more at every corner | scripts/clock_report.py |
+| Hold buffers | 8% of standard-cell area | 0.19% (246 cells) | scripts/hold_buffers.py |
+| Idle power, search over decode | 18% | 11.8% (4.60 mW over 38.92 mW, routed netlist, tt parasitics) | scripts/idle_power.py |
+| Static IR drop per rail | 2% | 0.023% (4 mW and 2.5 mW per macro assumed) | sign-off, ir |
 | Utilization, aspect | 45%, 3:2 | 46.0%, 2852 x 1901 um core | scripts/check_routed.py |
-| Signals on met1 to met4, grid on met4 and met5 | | met5 carries no signal | sign-off, routing |
-| DRC, LVS | clean | 0 markers, clean | sign-off, first whole run |
-| Cells | 114,000 synthesized (1.5 x 76,000) | 55,362 synthesized, 60,264 placed | sign-off, size and placement |
+| Signals on met1 to met4, grid on met4 and met5 | | no signal on met5 | sign-off, routing |
+| DRC, LVS | clean | 0 markers, clean | sign-off, drc and lvs |
+| Cells | 114,000 synthesized (1.5 x 76,000) | 55,362 synthesized, 60,205 placed | sign-off, size and placement |
 | Coverage, mutants | 90%, 85% and 70% | 98.2% lines, 97.8% branches; 86.7% and 95.0% | sign-off, coverage and mutants |
 
 Figures that rest on the SRAM models are estimates: the macros have only a
@@ -52,7 +56,8 @@ own unit bench; the twelve runs of the top-level bench; scan insertion with
 eight chains and the shift simulation on the routed netlist; the layout from
 synthesis through clock trees, routing, GDS, hand-off views and the ECO
 stage; timing in both modes at ss, tt and ff; the project's checks of skew,
-hold buffers, utilization and the four-state reset. The RTL is frozen.
+hold buffers, idle power, utilization and the four-state reset. The RTL is
+frozen.
 
 Open:
 
@@ -65,7 +70,6 @@ Open:
   has no test.
 * The bench's twelve runs take about 120 s together, against the 40 s that
   the sign-off command aims at.
-* The idle-power figure is an estimate on the synthesized netlist.
 
 ## Building and testing
 

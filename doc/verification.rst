@@ -373,3 +373,30 @@ allows for the bench. About a third of that is the bench's own clock and
 frame generation, and the rest is the design. The cases hold 4 to 8 symbols
 each, and the first 2 are spent in search, so the budget can only be met with
 shorter cases or fewer runs.
+
+Coverage and mutants
+--------------------
+
+In the second whole sign-off (``runs/second_signoff.rst``) the twelve runs
+covered 98.2% of the RTL's lines and 97.8% of its branches. Of the drawn
+mutants, 26 of 30 over all modules and 19 of 20 in control logic were caught.
+The survivors are listed here because no short run reaches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no run catches it
+   * - ``FRAME_ERRORS`` saturates at 0xF7FF instead of 0xFFFF
+     - a run would need about 63,000 framing errors
+   * - ``u_frame.u_fe_reset_catch.stage2`` never reset
+     - the toggle path's two extra stages cover the one cycle that it loses
+   * - reliability step of the upper channel unit stuck in one bit
+     - it first changes a soft value after several decoded symbols with
+       misses on the upper sideband, longer than any case
+   * - clock inverted at the output port's symbol gate
+     - the registers behind it still settle within the half cycle in a
+       simulation without delays
+   * - the upper channel unit's ``steep`` flag never set at a symbol start
+     - no case gives the upper sideband a frequency step above the threshold
+       in a symbol where the lower one stays under it

@@ -380,13 +380,15 @@ Coverage and mutants
 In the second whole sign-off (``runs/second_signoff.rst``) the twelve runs
 covered 98.2% of the RTL's lines and 97.8% of its branches. Of the drawn
 mutants, 26 of 30 over all modules and 19 of 20 in control logic were caught.
-The survivors are listed here because no short run reaches them:
+The survivors are listed here. The reasons given are reasoning about the
+design and were not shown by a run, except the first, which follows from the
+counter's width.
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
-     - Why no run catches it
+     - Likely reason that no run catches it
    * - ``FRAME_ERRORS`` saturates at 0xF7FF instead of 0xFFFF
      - a run would need about 63,000 framing errors
    * - ``u_frame.u_fe_reset_catch.stage2`` never reset

@@ -9,6 +9,8 @@ module channel_unit #(
   input  logic        clear,
   input  logic        bins_ready,
   output logic        bin_read,
+  output logic        bins_done,
+  input  logic        bins_lost,
   output logic [8:0]  bin_index,
   input  logic        bin_valid,
   input  logic [15:0] bin_i,
@@ -46,6 +48,7 @@ module channel_unit #(
   logic [1:0]         tick;
   logic               handled;
   logic               start;
+  logic               give_up;
   logic               reading;
   logic               abort;
   logic               own_packet;
@@ -110,6 +113,9 @@ module channel_unit #(
   // The reference pass and fine_step do not wait for the port, so a long stall there
   // cannot delay the frequency loop.
   assign start = (state == IDLE) && bins_ready && !handled && !window_first;
+  // With one FFT engine the upper bins may never come (the engine says so):
+  // the unit then gives up its packet before its turn, so the order holds
+  assign give_up = (state == IDLE) && bins_lost && !handled;
   assign open_packet = (state == SECOND_READY) && !packet_open && !window_first;
   assign reading = (state == FIRST_PASS) || (state == FIRST_WAIT) || (state == MEASURE_FREQUENCY) ||
                    (state == MEASURE_PHASE) || (state == SECOND_READY) || (state == SECOND_PASS);
@@ -128,7 +134,7 @@ module channel_unit #(
       tick <= tick + 2'd1;
       if (window_first) begin
         handled <= 1'b0;
-      end else if (start) begin
+      end else if (start || give_up) begin
         handled <= 1'b1;
       end
     end
@@ -143,6 +149,9 @@ module channel_unit #(
                  (((state == FIRST_PASS) && (tick == 2'd0)) ||
                   ((state == SECOND_PASS) && !tick[0] && credit));
   assign bin_read = issue;
+  // Every bin of this window has been asked for: with one FFT engine, the
+  // engine may then overwrite them
+  assign bins_done = handled && ((state == SECOND_WAIT) || (state == IDLE));
   assign bin_index = issue_index;
   assign arrive = bin_valid && (state != IDLE) && !abort;
 
@@ -384,7 +393,7 @@ module channel_unit #(
       packet_open <= 1'b0;
       word_abort <= 1'b1;
     end else begin
-      word_abort <= abort && !packet_open;
+      word_abort <= (abort || give_up) && !packet_open;
       if (open_packet) begin
         queue_count <= 2'd1;
         words_taken <= '0;

@@ -1,6 +1,11 @@
 // 512-point FFT engine
 
-module fft_engine (
+module fft_engine #(
+  // One engine for both sidebands: after the lower transform and the lower
+  // channel unit's reads, a second transform takes its first stage's operands
+  // from the upper splitter's buffer
+  parameter bit SHARED = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -16,7 +21,17 @@ module fft_engine (
   input  logic [8:0]  bin_index,
   output logic        bin_valid,
   output logic [15:0] bin_i,
-  output logic [15:0] bin_q
+  output logic [15:0] bin_q,
+  input  logic        lower_done,
+  input  logic        source_held,
+  output logic        source_active,
+  output logic        source_done,
+  output logic        source_read,
+  output logic [8:0]  source_position,
+  input  logic [31:0] source_data,
+  output logic        second,
+  output logic        bin_upper,
+  output logic        bins_lost
 );
 
   // Five stages of 128 frames, each frame two reads and then two writes
@@ -24,6 +39,8 @@ module fft_engine (
   localparam logic [11:0] TwiddleOffset  = 12'd6;
   localparam logic [11:0] WriteOffset    = 12'd12;
   localparam logic [11:0] LastStep       = 12'd2571;
+  localparam logic [11:0] StageSteps     = 12'd512;
+  localparam logic [11:0] SourceLastStep = 12'd520;
 
   function automatic logic [7:0] operand_word(
     input logic [2:0] stage,
@@ -122,6 +139,96 @@ module fft_engine (
   logic [31:0]        result1;
   logic [31:0]        result2;
   logic [31:0]        result3;
+  logic               waiting;
+  logic               start_second;
+  logic               lose_second;
+  logic               source_stage;
+  logic               data_source;
+  logic [31:0]        source0;
+  logic [31:0]        source1;
+  logic [31:0]        source2;
+  logic [31:0]        butterfly0;
+  logic [31:0]        butterfly1;
+  logic [31:0]        butterfly2;
+  logic [31:0]        butterfly3;
+
+  // Start the second transform once the lower channel unit has read its bins,
+  // or give it up if the splitter no longer holds the upper window
+  if (SHARED) begin : g_second
+    logic lost;
+
+    assign start_second = waiting && lower_done && source_held;
+    assign lose_second  = waiting && lower_done && !source_held;
+
+    // The upper bins never come if the splitter gave the window up, or if the
+    // next window starts first: the upper channel unit then gives up its packet
+    assign bins_lost = lost || (load_valid && load_first && (waiting || (second && !bins_ready)));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lost <= 1'b0;
+      end else if (clear || load_valid) begin
+        lost <= 1'b0;
+      end else if (lose_second) begin
+        lost <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second  <= 1'b0;
+        waiting <= 1'b0;
+      end else if (clear || load_valid) begin
+        second  <= 1'b0;
+        waiting <= 1'b0;
+      end else if (start_second) begin
+        second  <= 1'b1;
+        waiting <= 1'b0;
+      end else if (lose_second) begin
+        waiting <= 1'b0;
+      end else if (running && step == LastStep && !second) begin
+        waiting <= 1'b1;
+      end
+    end
+
+`ifndef SYNTHESIS
+    // No active bin of the lower sideband is overwritten before it is read:
+    // when the second transform first writes the banks, the lower channel unit
+    // has asked for all 191 of its bins and every bin read has returned
+    localparam int ActiveBins = 191;
+    logic [511:0] asked;
+    logic         written;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        asked   <= '0;
+        written <= 1'b0;
+      end else if (clear || (load_valid && load_first)) begin
+        asked   <= '0;
+        written <= 1'b0;
+      end else begin
+        if (bin_accept && !second) begin
+          asked[bin_index] <= 1'b1;
+        end
+        if (second && write_active && !written) begin
+          written <= 1'b1;
+          assert ($countones(asked) == ActiveBins && bin_pending == 3'd0)
+            else $error("second transform writes the banks with %0d of %0d lower bins asked for, %0d reads in flight",
+                        $countones(asked), ActiveBins, $countones(bin_pending));
+        end
+      end
+    end
+`endif
+  end else begin : g_single
+    logic unused;
+
+    assign start_second = 1'b0;
+    assign lose_second  = 1'b0;
+    assign second       = 1'b0;
+    assign waiting      = 1'b0;
+    assign bins_lost    = 1'b0;
+    assign unused       = &{1'b0, lower_done, source_held, waiting};
+  end
 
   // Run the transform from the last window sample
   always_ff @(posedge clk or negedge rst_n) begin
@@ -136,6 +243,12 @@ module fft_engine (
     end else if (load_valid && load_last) begin
       running <= 1'b1;
       step    <= '0;
+    end else if (start_second) begin
+      running    <= 1'b1;
+      step       <= '0;
+      bins_ready <= 1'b0;
+    end else if (lose_second) begin
+      bins_ready <= 1'b0;
     end else if (running) begin
       step <= step + 12'd1;
       if (step == LastStep) begin
@@ -145,13 +258,48 @@ module fft_engine (
     end
   end
 
+  // The second transform's first stage reads the splitter's buffer, one
+  // operand a step, in the order of the frame's four operands. The butterfly
+  // takes its operands a cycle before it loads, so each read goes out a step
+  // ahead: operand k of frame f at step 4f + k - 1, the first with the start.
+  assign source_stage  = second && running && (step < StageSteps);
+  assign source_active = SHARED && ((second && running && (step <= SourceLastStep)) || start_second);
+  assign source_done   = SHARED && second && running && (step == SourceLastStep);
+
+  if (SHARED) begin : g_source
+    logic [11:0] source_step;
+
+    assign source_step = start_second ? 12'd0 : step + 12'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        source_read <= 1'b0;
+      end else begin
+        source_read <= start_second || (source_stage && (source_step < StageSteps));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      source_position <= {source_step[1:0], source_step[8:2]};
+      source0         <= source_data;
+      source1         <= source0;
+      source2         <= source1;
+    end
+  end else begin : g_no_source
+    assign source_read     = 1'b0;
+    assign source_position = 9'd0;
+    assign source0         = 32'd0;
+    assign source1         = 32'd0;
+    assign source2         = 32'd0;
+  end
+
   // Decode the read pair of this step
   assign read_stage     = step[11:9];
   assign read_butterfly = step[8:2];
   assign read_word_a    = operand_word(read_stage, read_butterfly, {step[0], 1'b0});
   assign read_word_b    = operand_word(read_stage, read_butterfly, {step[0], 1'b1});
   assign read_swap      = ^{read_butterfly, step[0]};
-  assign read_active    = running && (step < TransformSteps) && !step[1];
+  assign read_active    = running && (step < TransformSteps) && !step[1] && !source_stage;
 
   // Decode the write pair of the frame read three frames earlier
   assign write_step      = step - WriteOffset;
@@ -253,6 +401,19 @@ module fft_engine (
     bin_bank <= {bin_bank[1:0], bin_parity};
   end
 
+  // Tag each returned bin with its sideband
+  if (SHARED) begin : g_owner
+    logic [2:0] bin_owner;
+
+    always_ff @(posedge clk) begin
+      bin_owner <= {bin_owner[1:0], second};
+    end
+
+    assign bin_upper = bin_owner[2];
+  end else begin : g_no_owner
+    assign bin_upper = 1'b0;
+  end
+
   assign bin_valid = bin_pending[2];
   assign bin_i     = bin_bank[2] ? bank1_read_data[31:16] : bank0_read_data[31:16];
   assign bin_q     = bin_bank[2] ? bank1_read_data[15:0] : bank0_read_data[15:0];
@@ -263,6 +424,16 @@ module fft_engine (
       data_parity <= ^read_butterfly;
       data_radix2 <= step[11];
     end
+  end
+
+  if (SHARED) begin : g_data_source
+    always_ff @(posedge clk) begin
+      if (step[1:0] == 2'd2) begin
+        data_source <= source_stage;
+      end
+    end
+  end else begin : g_no_data_source
+    assign data_source = 1'b0;
   end
 
   // Capture operands 0 and 1 before the second read replaces them
@@ -276,18 +447,26 @@ module fft_engine (
   assign operand2 = data_parity ? bank0_read_data : bank1_read_data;
   assign operand3 = data_parity ? bank1_read_data : bank0_read_data;
 
+  // Operands read from the buffer arrive one a step: in the cycle before the
+  // butterfly loads, the frame's fourth is on the port and the first three are
+  // in the shift registers
+  assign butterfly0 = data_source ? source2 : operand0;
+  assign butterfly1 = data_source ? source1 : operand1;
+  assign butterfly2 = data_source ? source0 : operand2;
+  assign butterfly3 = data_source ? source_data : operand3;
+
   fft_butterfly u_butterfly (
     .clk    (clk),
     .radix2 (data_radix2),
     .load   (step[1:0] == 2'd2),
-    .x0_i   (operand0[31:16]),
-    .x0_q   (operand0[15:0]),
-    .x1_i   (operand1[31:16]),
-    .x1_q   (operand1[15:0]),
-    .x2_i   (operand2[31:16]),
-    .x2_q   (operand2[15:0]),
-    .x3_i   (operand3[31:16]),
-    .x3_q   (operand3[15:0]),
+    .x0_i   (butterfly0[31:16]),
+    .x0_q   (butterfly0[15:0]),
+    .x1_i   (butterfly1[31:16]),
+    .x1_q   (butterfly1[15:0]),
+    .x2_i   (butterfly2[31:16]),
+    .x2_q   (butterfly2[15:0]),
+    .x3_i   (butterfly3[31:16]),
+    .x3_q   (butterfly3[15:0]),
     .y0_i   (y0_i),
     .y0_q   (y0_q),
     .y1_i   (y1_i),

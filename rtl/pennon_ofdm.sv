@@ -115,6 +115,32 @@ module pennon_ofdm #(
   logic [15:0] bin_q [2];
   logic [23:0] fine_step_lower;
   logic [23:0] fine_step_upper;
+  logic        engine_ready [FFT_ENGINES];
+  logic        engine_read [FFT_ENGINES];
+  logic [8:0]  engine_index [FFT_ENGINES];
+  logic        engine_valid [FFT_ENGINES];
+  logic [15:0] engine_i [FFT_ENGINES];
+  logic [15:0] engine_q [FFT_ENGINES];
+  logic        engine_second [FFT_ENGINES];
+  logic        engine_upper [FFT_ENGINES];
+  logic        engine_active [FFT_ENGINES];
+  logic        engine_done [FFT_ENGINES];
+  logic        engine_source_read [FFT_ENGINES];
+  logic [8:0]  engine_position [FFT_ENGINES];
+  logic        engine_lost [FFT_ENGINES];
+  logic        upper_lost;
+  logic        lower_done;
+  logic        upper_done;
+
+  // One engine: the upper window waits in the upper splitter's buffer
+  logic        source_active;
+  logic        source_done;
+  logic        source_read;
+  logic [8:0]  source_position;
+  logic [31:0] source_data;
+  logic        source_held;
+  logic [31:0] lower_source_data;
+  logic        lower_held;
 
   // Decisions
   logic        lower_valid;
@@ -267,11 +293,19 @@ module pennon_ofdm #(
     .narrow_q     (narrow_q[0]),
     .narrow_old_i (narrow_old_i[0]),
     .narrow_old_q (narrow_old_q[0]),
-    .narrow_phase (narrow_phase[0])
+    .narrow_phase (narrow_phase[0]),
+    .hold_start      (1'b0),
+    .source_active   (1'b0),
+    .source_done     (1'b0),
+    .source_read     (1'b0),
+    .source_position (9'd0),
+    .source_data     (lower_source_data),
+    .held            (lower_held)
   );
 
   sideband_splitter #(
-    .UPPER (1)
+    .UPPER (1),
+    .HOLD  (FFT_ENGINES == 1)
   ) u_split_upper (
     .clk          (clk_core_free),
     .rst_n        (rst_core_sync_n),
@@ -288,7 +322,14 @@ module pennon_ofdm #(
     .narrow_q     (narrow_q[1]),
     .narrow_old_i (narrow_old_i[1]),
     .narrow_old_q (narrow_old_q[1]),
-    .narrow_phase (narrow_phase[1])
+    .narrow_phase (narrow_phase[1]),
+    .hold_start      (FFT_ENGINES == 1 && window_last),
+    .source_active   (source_active),
+    .source_done     (source_done),
+    .source_read     (source_read),
+    .source_position (source_position),
+    .source_data     (source_data),
+    .held            (source_held)
   );
 
   cp_correlator u_correlator (
@@ -329,26 +370,81 @@ module pennon_ofdm #(
     .symbol_number      (symbol_number)
   );
 
-  // One FFT engine per sideband, lower first
+  // One FFT engine per sideband, lower first; or one engine for both in turn
   for (genvar e = 0; e < FFT_ENGINES; e++) begin : u_fft
-    fft_engine u_engine (
-      .clk           (e == 0 ? clk_fft0 : clk_fft1),
-      .rst_n         (rst_core_sync_n),
-      .test_mode     (test_mode),
-      .clear         (clear_gated),
-      .load_valid    (window_write),
-      .load_position (window_position),
-      .load_i        (narrow_i[e]),
-      .load_q        (narrow_q[e]),
-      .load_first    (window_first),
-      .load_last     (window_last),
-      .bins_ready    (bins_ready[e]),
-      .bin_read      (bin_read[e]),
-      .bin_index     (bin_index[e]),
-      .bin_valid     (bin_valid[e]),
-      .bin_i         (bin_i[e]),
-      .bin_q         (bin_q[e])
+    fft_engine #(
+      .SHARED (FFT_ENGINES == 1)
+    ) u_engine (
+      .clk             (e == 0 ? clk_fft0 : clk_fft1),
+      .rst_n           (rst_core_sync_n),
+      .test_mode       (test_mode),
+      .clear           (clear_gated),
+      .load_valid      (window_write),
+      .load_position   (window_position),
+      .load_i          (narrow_i[e]),
+      .load_q          (narrow_q[e]),
+      .load_first      (window_first),
+      .load_last       (window_last),
+      .bins_ready      (engine_ready[e]),
+      .bin_read        (engine_read[e]),
+      .bin_index       (engine_index[e]),
+      .bin_valid       (engine_valid[e]),
+      .bin_i           (engine_i[e]),
+      .bin_q           (engine_q[e]),
+      .lower_done      (lower_done),
+      .source_held     (source_held),
+      .source_active   (engine_active[e]),
+      .source_done     (engine_done[e]),
+      .source_read     (engine_source_read[e]),
+      .source_position (engine_position[e]),
+      .source_data     (source_data),
+      .second          (engine_second[e]),
+      .bin_upper       (engine_upper[e]),
+      .bins_lost       (engine_lost[e])
     );
+  end
+
+  if (FFT_ENGINES == 1) begin : g_shared
+    // The channel units take turns at the engine's bins
+    assign source_active   = engine_active[0];
+    assign source_done     = engine_done[0];
+    assign source_read     = engine_source_read[0];
+    assign source_position = engine_position[0];
+    assign upper_lost      = engine_lost[0];
+    assign bins_ready[0]   = engine_ready[0] && !engine_second[0];
+    assign bins_ready[1]   = engine_ready[0] && engine_second[0];
+    assign engine_read[0]  = engine_second[0] ? bin_read[1] : bin_read[0];
+    assign engine_index[0] = engine_second[0] ? bin_index[1] : bin_index[0];
+    assign bin_valid[0]    = engine_valid[0] && !engine_upper[0];
+    assign bin_valid[1]    = engine_valid[0] && engine_upper[0];
+    for (genvar c = 0; c < 2; c++) begin : g_bins
+      assign bin_i[c] = engine_i[0];
+      assign bin_q[c] = engine_q[0];
+    end
+
+`ifndef SYNTHESIS
+    // The lower channel unit asks for nothing once the upper transform has begun
+    always_ff @(posedge clk_fft0) begin
+      if (rst_core_sync_n) begin
+        assert (!(bin_read[0] && engine_second[0]))
+          else $error("lower sideband asks for bin %0d after the upper transform started", bin_index[0]);
+      end
+    end
+`endif
+  end else begin : g_dual
+    assign source_active   = 1'b0;
+    assign source_done     = 1'b0;
+    assign source_read     = 1'b0;
+    assign source_position = 9'd0;
+    assign upper_lost      = 1'b0;
+    for (genvar c = 0; c < 2; c++) begin : g_bins
+      assign bins_ready[c]   = engine_ready[c];
+      assign engine_read[c]  = bin_read[c];
+      assign engine_index[c] = bin_index[c];
+      assign bin_valid[c]    = engine_valid[c];
+      assign bin_i[c]        = engine_i[c];
+      assign bin_q[c]        = engine_q[c];
+    end
   end
 
   channel_unit #(
@@ -372,6 +468,8 @@ module pennon_ofdm #(
     .soft_scale   (soft_scale),
     .word_ready   (lower_ready),
     .bin_read     (bin_read[0]),
+    .bins_done    (lower_done),
+    .bins_lost    (1'b0),
     .bin_index    (bin_index[0]),
     .fine_step    (fine_step_lower),
     .word_valid   (lower_valid),
@@ -401,6 +499,8 @@ module pennon_ofdm #(
     .soft_scale   (soft_scale),
     .word_ready   (upper_ready),
     .bin_read     (bin_read[1]),
+    .bins_done    (upper_done),
+    .bins_lost    (upper_lost),
     .bin_index    (bin_index[1]),
     .fine_step    (fine_step_upper),
     .word_valid   (upper_valid),

@@ -1,7 +1,10 @@
 // Sideband splitter
 
 module sideband_splitter #(
-  parameter bit UPPER = 1'b0
+  parameter bit UPPER = 1'b0,
+  // With one FFT engine the upper splitter keeps the window in its buffer for
+  // the engine's second transform, and holds newer samples in a queue
+  parameter bit HOLD  = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,7 +21,14 @@ module sideband_splitter #(
   output logic [15:0] narrow_q,
   output logic [15:0] narrow_old_i,
   output logic [15:0] narrow_old_q,
-  output logic [10:0] narrow_phase
+  output logic [10:0] narrow_phase,
+  input  logic        hold_start,
+  input  logic        source_active,
+  input  logic        source_done,
+  input  logic        source_read,
+  input  logic [8:0]  source_position,
+  output logic [31:0] source_data,
+  output logic        held
 );
 
   localparam logic [4:0] STEP_TABLE_FIRST  = 5'd1;
@@ -85,11 +95,15 @@ module sideband_splitter #(
   logic        buffer_read;
   logic        buffer_write;
   logic [31:0] buffer_read_data;
+  logic        port_write;
+  logic [8:0]  port_address;
+  logic [31:0] port_write_data;
+  logic [8:0]  source_address;
 
   // Clock the whole unit only for the burst after each sample
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (split_valid | (step != 5'd0) | window_first),
+    .enable      (split_valid | (step != 5'd0) | window_first | (HOLD & source_active)),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -295,6 +309,7 @@ module sideband_splitter #(
   end
 
   // Read the sample 512 back early in the burst, and write the new one over it with narrow_valid
+  // (with HOLD, through the queue while the window is held or samples wait)
   assign buffer_read  = (step == STEP_TABLE_FIRST) && (position == 2'd3);
   assign buffer_write = narrow_valid;
 
@@ -308,15 +323,105 @@ module sideband_splitter #(
     end
   end
 
-  sram_512x32 u_buffer (
-    .clk        (gated_clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .select     (buffer_read | buffer_write),
-    .write      (buffer_write),
-    .address    (buffer_address),
-    .write_data ({narrow_i, narrow_q}),
-    .read_data  (buffer_read_data)
+  // Write straight through, or with HOLD through the queue
+  if (HOLD) begin : g_hold
+    localparam logic [4:0] STEP_DRAIN = 5'd5;
+
+    logic [8:0]  write_address;
+    logic [31:0] queue [16];
+    logic [3:0]  queue_head;
+    logic [3:0]  queue_tail;
+    logic [4:0]  queue_count;
+    logic        hold;
+    logic        enqueue;
+    logic        drain;
+
+    // A sample joins the queue while the window is held or older samples wait;
+    // the queue drains one sample a burst, in a cycle that the slot leaves free
+    assign enqueue = narrow_valid && (hold || queue_count != 5'd0);
+    assign drain   = !hold && (queue_count != 5'd0) && (step == STEP_DRAIN);
+
+    assign port_write      = drain || (narrow_valid && !enqueue);
+    assign port_address    = buffer_read ? buffer_address : write_address;
+    assign port_write_data = drain ? queue[queue_head] : {narrow_i, narrow_q};
+    assign held            = hold;
+
+    // Hold from the window's last sample until the engine has read the window.
+    // If the engine has not started by the thirteenth queued sample, the window
+    // is given up, so that the queue never overflows.
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold <= 1'b0;
+      end else if (hold_start) begin
+        hold <= 1'b1;
+      end else if (source_done || (enqueue && queue_count >= 5'd13 && !source_active)) begin
+        hold <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_address <= 9'd0;
+        queue_head    <= 4'd0;
+        queue_tail    <= 4'd0;
+        queue_count   <= 5'd0;
+      end else begin
+        if (port_write) begin
+          write_address <= write_address + 9'd1;
+        end
+        if (enqueue) begin
+          queue_tail <= queue_tail + 4'd1;
+        end
+        if (drain) begin
+          queue_head <= queue_head + 4'd1;
+        end
+        queue_count <= queue_count + {4'd0, enqueue} - {4'd0, drain};
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (enqueue) begin
+        queue[queue_tail] <= {narrow_i, narrow_q};
+      end
+    end
+
+    // The engine reads window position p at the address after the window's last sample
+    assign source_address = write_address + source_position;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge gated_clk) begin
+      if (rst_n) begin
+        assert (!(enqueue && queue_count == 5'd16))
+          else $error("hold queue overflow");
+        assert (!(hold_start && queue_count != 5'd0))
+          else $error("window ends with %0d samples queued", queue_count);
+        assert (!(source_read && !hold))
+          else $error("window read from the buffer after it was released");
+      end
+    end
+`endif
+  end else begin : g_direct
+    assign port_write      = buffer_write;
+    assign port_address    = buffer_address;
+    assign port_write_data = {narrow_i, narrow_q};
+    assign source_address  = 9'd0;
+    assign held            = 1'b0;
+  end
+
+  sram_512x32 #(
+    .READ_PORT (HOLD)
+  ) u_buffer (
+    .clk           (gated_clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .select        (buffer_read | port_write),
+    .write         (port_write),
+    .address       (port_address),
+    .write_data    (port_write_data),
+    .read_data     (buffer_read_data),
+    .read1_select  (HOLD & source_read),
+    .read1_address (source_address),
+    .read1_data    (source_data)
   );
 
   assign narrow_old_i = old_valid ? buffer_read_data[31:16] : 16'd0;
@@ -336,7 +441,7 @@ module sideband_splitter #(
         read_seen       <= 1'b1;
         checked_address <= buffer_address;
       end
-      if (buffer_write) begin
+      if (buffer_write && (!HOLD || port_write)) begin
         assert (read_seen && checked_address == buffer_address)
           else $error("buffer address %0d written before it was read", buffer_address);
         read_seen <= 1'b0;

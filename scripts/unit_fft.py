@@ -117,6 +117,10 @@ def main():
     run(["verilator", "--lint-only", "-Wall", "--timing", "--timescale", "1ns/1ps",
          "--top-module", "fft_engine", waivers, *[os.path.join(ROOT, f) for f in RTL],
          os.path.join(ROOT, MACRO_MODEL)], os.path.join(build, "lint.log"))
+    # and as the one engine that serves both sidebands
+    run(["verilator", "--lint-only", "-Wall", "--timing", "--timescale", "1ns/1ps", "-GSHARED=1",
+         "--top-module", "fft_engine", waivers, *[os.path.join(ROOT, f) for f in RTL],
+         os.path.join(ROOT, MACRO_MODEL)], os.path.join(build, "lint_shared.log"))
 
     # Write the vectors from the model
     vectors = os.path.join(build, "vectors")

@@ -67,6 +67,8 @@ module channel_unit_tb;
     .clear         (clear),
     .bins_ready    (bins_ready),
     .bin_read      (bin_read),
+    .bins_done     (),
+    .bins_lost     (1'b0),
     .bin_index     (bin_index),
     .bin_valid     (bin_valid),
     .bin_i         (bin_i),

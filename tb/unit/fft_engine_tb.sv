@@ -58,7 +58,17 @@ module fft_engine_tb;
     .bin_index     (bin_index),
     .bin_valid     (bin_valid),
     .bin_i         (bin_i),
-    .bin_q         (bin_q)
+    .bin_q         (bin_q),
+    .lower_done      (1'b0),
+    .source_held     (1'b0),
+    .source_active   (),
+    .source_done     (),
+    .source_read     (),
+    .source_position (),
+    .source_data     (32'd0),
+    .second          (),
+    .bin_upper       (),
+    .bins_lost       ()
   );
 
   // Check every returned bin against its request

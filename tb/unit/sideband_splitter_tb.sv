@@ -57,7 +57,14 @@ module sideband_splitter_tb;
     .narrow_q     (lower_q),
     .narrow_old_i (lower_old_i),
     .narrow_old_q (lower_old_q),
-    .narrow_phase (lower_phase)
+    .narrow_phase (lower_phase),
+    .hold_start      (1'b0),
+    .source_active   (1'b0),
+    .source_done     (1'b0),
+    .source_read     (1'b0),
+    .source_position (9'd0),
+    .source_data     (),
+    .held            ()
   );
 
   sideband_splitter #(.UPPER(1'b1)) u_upper (
@@ -76,7 +83,14 @@ module sideband_splitter_tb;
     .narrow_q     (upper_q),
     .narrow_old_i (upper_old_i),
     .narrow_old_q (upper_old_q),
-    .narrow_phase (upper_phase)
+    .narrow_phase (upper_phase),
+    .hold_start      (1'b0),
+    .source_active   (1'b0),
+    .source_done     (1'b0),
+    .source_read     (1'b0),
+    .source_position (9'd0),
+    .source_data     (),
+    .held            ()
   );
 
   // Record every narrow sample with its delay from the newest input sample

@@ -303,6 +303,13 @@ follows at once after the words already sent. This happens when
   waits 8,192 core cycles before it clears the units, so the last window's
   packets leave whole unless the decoder stalls for longer.
 
+With ``FFT_ENGINES`` = 1 the one engine serves the upper sideband only after
+the lower channel unit has read its bins, so a shorter stall already costs
+data: a stall of more than about 3,100 core cycles (1,550 ``clk_dec`` cycles)
+in the lower packet loses the upper window, and that symbol sends no upper
+packet at all (:doc:`latency`, One engine). The lower packet still leaves
+whole unless the stall lasts until the next window starts.
+
 The symbol number counts symbol ends from acquisition, so a lost or truncated
 symbol shows as a gap or a truncated trailer.
 

@@ -68,15 +68,54 @@ with a truncated trailer.
 One engine
 ----------
 
-With ``FFT_ENGINES`` = 1 the single engine transforms the lower sideband
-first, as above. The upper sideband's window stays in its circular buffer,
-while the upper splitter keeps newer samples in a 16-entry register queue so
-that they cannot overwrite it. Once the lower channel unit has read its bins
-(about -1,650 + 2,573 + 500 = 1,420), the engine's first radix-4 stage reads its
-operands straight from the circular buffer instead of from the banks, so no
-unread bin is overwritten. The second transform then ends at about
-1,420 + 2,573 = 3,990, its channel unit at about 4,500, and the last trailer
-leaves at about 4,600, inside 7,000 with about 2,400 cycles of margin.
+With ``FFT_ENGINES`` = 1 one engine serves both sidebands in turn
+(:doc:`unit_fft`, Shared engine). It loads and transforms the lower sideband's
+window as above. The upper sideband's window is never copied: it stays in the
+upper splitter's circular buffer, and from the window's last sample on the
+upper splitter writes newer samples into a 16-entry register queue instead of
+over the window (:doc:`unit_splitter`, Window hold). Once the lower channel
+unit has asked for all 191 of its bins, the engine starts a second transform
+whose first radix-4 stage reads its operands from the buffer's read-only
+second port, one operand a cycle, in the same 512 cycles that the stage takes
+from the banks. Its results overwrite the banks only after the lower bins
+have been read, which an assertion checks (design review R6).
 
-This schedule is not built in this version. Only ``FFT_ENGINES`` = 2 is
-implemented and tested.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles from the symbol's last frame
+   * - window's last narrow sample written to the banks and the buffer
+     - about -1,650
+   * - lower transform
+     - -1,650 to 923 (2,573 cycles)
+   * - lower channel unit: references, frequency error, then every bin
+     - 923 to about 1,370 (about 450 cycles of bin requests)
+   * - upper transform, first stage from the buffer
+     - about 1,370 to 3,945 (2,573 cycles)
+   * - upper channel unit and the upper packet
+     - about 3,945 to 4,600
+   * - margin to 7,000
+     - about 2,400 with the grid on time
+
+The ``workload`` run with one engine measured 4,839, 4,904 and 5,343 core
+cycles for its three decoded symbols (commit of this section, make target
+``one-engine``); the largest is about 700 cycles above the estimate, as with
+two engines when the grid lands late.
+
+Longest decoder stall with one engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue fills by one sample every 440 core cycles. Unless the second
+transform has started, the splitter gives the window up when a fourteenth
+sample joins the queue, about 6,160 cycles after the window's last sample, so
+that the queue never overflows. The lower channel unit normally finishes its
+requests about 3,020 cycles after the window's last sample, so a ``dec_ready``
+stall of up to about 3,100 core cycles (1,550 ``clk_dec`` cycles) in the lower
+packet loses nothing. Runs of the ``backpressure`` case with the stall set by
+hand bracket the limit: a stall of 1,600 ``clk_dec`` cycles from the lower
+packet's fourth word lost nothing, and one of 1,650 lost the upper window. After a longer stall the upper window is lost: the
+upper channel unit gives up its packet before its turn, no upper packet is
+sent for that symbol, and the next symbol's packets follow as usual; the
+symbol numbers show the gap. A stall that lasts past the next window's first
+sample truncates the lower packet as with two engines (:doc:`unit_output`).

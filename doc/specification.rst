@@ -152,9 +152,12 @@ Units
      - roots
      -
 
-``FFT_ENGINES`` is a parameter of ``pennon_ofdm`` with the range 1 to 2. This
-version builds 2; the one-engine schedule is derived in :doc:`latency` and is
-not built yet.
+``FFT_ENGINES`` is a parameter of ``pennon_ofdm`` with the range 1 to 2. The
+layout is built with 2. With 1, one engine serves both sidebands in turn, the
+upper window waiting in the upper splitter's buffer (:doc:`latency`, One
+engine); that setting is simulated by the make target ``one-engine`` and is
+not laid out. The root gate ``fft1`` stays in ``clock_reset`` with no load in
+that setting.
 
 Signals between units
 ---------------------

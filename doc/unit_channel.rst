@@ -48,6 +48,15 @@ Ports
      - in
      - 1, 16, 16
      - the requested bin, in request order
+   * - ``bins_done``
+     - out
+     - 1
+     - every bin of this window has been requested (with one FFT engine, the
+       engine may then overwrite the lower bins)
+   * - ``bins_lost``
+     - in
+     - 1
+     - with one FFT engine, the upper bins will not come; 0 otherwise
    * - ``window_first``
      - in
      - 1
@@ -329,6 +338,15 @@ must not be cut short, and the symbol then leaves no trace at the port. The
 store keeps whatever the symbol had already written, so the next symbol
 tracks from partly updated estimates. Once every bin has been requested,
 ``window_first`` no longer affects the packet.
+
+With one FFT engine the upper unit may not get its bins at all, when a long
+stall of the lower packet made the upper splitter give its window up, or when
+the next window starts before the upper transform ends (:doc:`latency`, One
+engine). The engine then raises ``bins_lost``. An idle unit that has not
+served this window gives up: it marks the window served and pulses
+``word_abort`` if no earlier packet is open, so the output port counts the
+packet as given up before its turn and the order of packets holds. The
+symbol leaves no upper packet.
 
 ``clear`` returns every register to its reset value: ``fine_step`` 0, empty
 queue, idle, and the first-symbol state above.

@@ -145,9 +145,11 @@ Top level
 ``pennon_ofdm`` connects the units by the signal names of the specification.
 ``FFT_ENGINES`` is 2, and the generate loop ``u_fft`` builds ``u_fft[0]``
 for the lower sideband and ``u_fft[1]`` for the upper one, each holding an
-``fft_engine`` named ``u_engine``. Any other value is not supported by this
-version. Each engine loads its own sideband's narrow sample on
-``window_write``. The correlator takes the lower splitter's
+``fft_engine`` named ``u_engine``. Each engine loads its own sideband's
+narrow sample on ``window_write``. With ``FFT_ENGINES`` = 1 the loop builds
+``u_fft[0]`` alone with ``SHARED`` = 1, ``u_split_upper`` gets ``HOLD`` = 1,
+and the block ``g_shared`` steers the bin port between the two channel units
+(:doc:`unit_fft`, Shared engine). The correlator takes the lower splitter's
 ``narrow_valid``, because both splitters pulse in the same cycle.
 ``scan_out`` is tied low until the chains are stitched, and ``scan_in`` is
 unused in the RTL.

@@ -8,7 +8,8 @@ correlator writes them, the transform starts on the last sample, and the
 channel unit then reads the bins by their natural index. Two instances are
 built, ``u_fft[0]`` for the lower sideband and ``u_fft[1]`` for the upper, each
 behind its own root gate (``fft0``, ``fft1``), so the engine has no clock gates
-of its own.
+of its own. With ``FFT_ENGINES`` = 1 a single engine (``SHARED`` = 1) serves
+both sidebands in turn (Shared engine below).
 
 Ports
 -----
@@ -43,6 +44,21 @@ Ports
    * - ``bin_valid``, ``bin_i[15:0]``, ``bin_q[15:0]``
      - out
      - the bin, 3 cycles after its request
+   * - ``lower_done``, ``source_held``
+     - in
+     - shared engine only: the lower channel unit has asked for all its bins;
+       the upper splitter holds the window
+   * - ``source_active``, ``source_done``, ``source_read``,
+       ``source_position[8:0]``
+     - out
+     - shared engine only: reads of the upper window from the splitter's buffer
+   * - ``source_data[31:0]``
+     - in
+     - shared engine only: the window sample read, 3 cycles after its request
+   * - ``second``, ``bin_upper``, ``bins_lost``
+     - out
+     - shared engine only: the bins are the upper sideband's; the returned bin
+       was requested for the upper sideband; the upper bins will not come
 
 Banks and addresses
 -------------------
@@ -243,6 +259,40 @@ The correlator never sends a window sample during a transform, because the
 gap between windows (about 28 narrow samples, or 12,000 cycles) is far longer
 than the transform. A load in that time would still be written, and
 the transform's bank access in the same cycle would be lost.
+
+Shared engine
+-------------
+
+With ``SHARED`` = 1 the engine loads and transforms the lower window as
+above, and ``bins_ready`` serves the lower channel unit. When the transform
+ends the engine waits. Once ``lower_done`` is high (the lower channel unit
+has asked for all 191 of its bins) and ``source_held`` is high, it clears
+``bins_ready``, sets ``second`` and runs a second transform. Its first stage
+takes its operands from the upper splitter's buffer instead of the banks: one
+read a cycle, operand k of frame f at step 4f + k - 1 (the first with the
+start), because the butterfly takes its operands a cycle before it loads.
+The first three operands of a frame wait in three registers, and the fourth
+comes straight from the port. The stage writes the banks exactly as from the
+banks, so stages 1 to 4 and the bin port are unchanged, and the transform
+again ends 2,573 cycles after its start. ``source_done`` at step 520 ends the
+splitter's hold.
+
+The top steers the bin port: ``bins_ready`` goes to the lower channel unit
+while ``second`` is low and to the upper one while it is high, requests come
+from the unit whose turn it is, and each returned bin goes to the unit that
+asked for it (``bin_upper``, a 3-cycle copy of ``second``).
+
+If ``lower_done`` comes while ``source_held`` is low, the splitter has given
+the window up: the engine skips the second transform and raises
+``bins_lost`` until the next window. ``bins_lost`` also pulses with
+``load_first`` if the upper bins were still to come. The upper channel unit
+then gives up its packet (:doc:`unit_channel`).
+
+Two assertions, in the engine and in the top, check design review R6: when
+the second transform first writes the banks, the lower channel unit has asked
+for all 191 of its bins and no bin read is in flight; and the lower channel
+unit asks for no bin once the second transform has started. The first was
+seen to fire when the start condition was changed to ignore ``lower_done``.
 
 Unit test
 ---------

@@ -64,6 +64,32 @@ Ports
      - out
      - 11
      - whole-number mixer phase of the newest input sample used
+   * - ``hold_start``
+     - in
+     - 1
+     - ``window_last`` with one engine, else 0: start holding the window
+   * - ``source_active``, ``source_done``
+     - in
+     - 1, 1
+     - the engine is reading the buffer (keeps the local clock running), and
+       has read the whole window
+   * - ``source_read``, ``source_position``
+     - in
+     - 1, 9
+     - read of window position p on the buffer's second port
+   * - ``source_data``
+     - out
+     - 32
+     - ``{I, Q}`` of that position, 3 cycles after ``source_read``
+   * - ``held``
+     - out
+     - 1
+     - the window stands in the buffer
+
+The last seven ports serve the window hold below. They exist only with
+``HOLD`` = 1, which the top sets on ``u_split_upper`` when ``FFT_ENGINES`` =
+1; with ``HOLD`` = 0 they are tied off and the buffer's second port is never
+selected.
 
 Mixer
 -----
@@ -172,6 +198,28 @@ address first and writes the new sample there 18 cycles later, in the cycle of
 three input samples. A flag that is set by the 512th write masks them to 0
 before then. An assertion checks that each write follows a read of the same
 address in the same burst.
+
+Window hold
+-----------
+
+With ``HOLD`` = 1 (one FFT engine) the upper splitter keeps the FFT window in
+its buffer until the engine has read it (:doc:`latency`, One engine). From the
+window's last sample (``hold_start``) the write address stops, and each new
+narrow sample joins a 16-entry queue of registers instead of overwriting the
+window's oldest sample. The correlator's read of the sample 512 before still
+uses the newest sample's address, which the window has not yet given up, so
+the correlator sees no difference. The engine reads window position p at the
+write address plus p, on the buffer's read-only second port, whose data the
+wrapper captures on the next rising edge as it does for the first port.
+
+The hold ends with ``source_done``. The queue then drains one sample a burst,
+in step 5, where the burst's own read (step 1) and write (step 19) leave the
+port free, and new samples join the queue's tail until it is empty. If a
+fourteenth sample joins the queue while the engine has not started
+(``source_active`` low), the window is given up so that the queue never
+overflows; ``held`` then falls and the engine skips the upper transform.
+Assertions check that the queue never overflows, that a window never ends with
+samples queued, and that the engine never reads the buffer after the hold.
 
 Timing
 ------

@@ -5,7 +5,7 @@ PYTHON ?= python3
 CONFIG := signoff/pennon_ofdm.toml
 BUILD := build
 
-.PHONY: all test unit model ci ci-signoff ci-early signoff checks help
+.PHONY: all test unit model one-engine ci ci-signoff ci-early signoff checks help
 all: test
 
 help:
@@ -13,6 +13,7 @@ help:
 	@echo "make test         design and bench sign-off checks"
 	@echo "make unit         unit testbenches against the model"
 	@echo "make model        model self-test and case regeneration check"
+	@echo "make one-engine   bench runs with one FFT engine in the simulator"
 	@echo "make synth | floorplan | place | ci-flow | cts | route | final | views | eco"
 	@echo "make signoff      rebuild through the ECO, whole sign-off, then the own checks"
 	@echo "make checks       the own checks on the layout after the ECO"
@@ -30,6 +31,10 @@ model:
 	$(PYTHON) model/selftest.py
 	$(PYTHON) model/make_cases.py --check
 
+# Run the bench with one FFT engine
+one-engine:
+	$(PYTHON) scripts/one_engine.py --build $(BUILD)/one_engine
+
 # Run the sign-off checks that need only the sources
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
@@ -39,7 +44,7 @@ ci-early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff-early
 
 # Run what continuous integration runs
-ci: model unit ci-signoff ci-flow ci-equivalence ci-early
+ci: model unit one-engine ci-signoff ci-flow ci-equivalence ci-early
 
 # Rebuild the layout through the ECO, run the whole sign-off, then the
 # project's own checks of the targets that sign-off does not measure

@@ -67,8 +67,12 @@ Bench runs are named as in :doc:`verification`.
        overwrites bins that the first channel unit has not read.
      - serious for one engine
      - No copy: the second transform reads its first stage from the circular
-       buffer (:doc:`latency`). Only two engines are built in this version.
-     - not built; listed as open
+       buffer (:doc:`latency`). The layout is built with two engines.
+     - ``make one-engine`` (the bench with one engine); assertion in
+       ``fft_engine`` (at the second transform's first bank write all 191
+       lower bins were asked for and no read is in flight); assertion in
+       ``pennon_ofdm`` (the lower channel unit asks for no bin once the second
+       transform started)
    * - R7
      - ``rst_core_n`` alone takes a stale frame after release, and
        ``rst_fe_n`` alone makes the core take a duplicate.

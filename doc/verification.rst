@@ -30,7 +30,10 @@ Then run each case from the project root:
    build/tb/Vtb +test=workload +period_ns=12.215
 
 ``+test`` names the case folder. ``+period_ns`` sets the ``clk_core`` period
-and defaults to 12.215 ns. A run prints a line for each symbol and ends with
+and defaults to 12.215 ns. ``+stall_edges`` sets the length of the long stall
+of ``backpressure`` in ``clk_dec`` cycles and defaults to 10,000. Add
+``-DPENNON_FFT_ENGINES=1`` to the build to simulate the design with one FFT
+engine (One FFT engine below). A run prints a line for each symbol and ends with
 ``BENCH PASS`` or ``BENCH FAIL`` and the number of checks made. Each failed
 check prints an ``ERROR`` line with the simulated time (the first 40 are
 printed, all are counted).
@@ -116,7 +119,10 @@ does not rely on the model, so a fault that the model shares with the RTL
 still fails. In the property cases ``reset_dec`` and ``backpressure`` a whole
 decision packet whose symbol and sideband appear in ``expected.hex`` is also
 compared exactly, because neither run changes what the channel units compute
-before the disturbance.
+before the disturbance. In ``backpressure`` the exact compare of a sideband
+ends at its first packet that the long stall truncates or drops, because that
+sideband's channel unit then tracks from estimates that the model does not
+have. Length and hard decisions are still checked.
 
 Runs
 ----
@@ -373,6 +379,165 @@ allows for the bench. About a third of that is the bench's own clock and
 frame generation, and the rest is the design. The cases hold 4 to 8 symbols
 each, and the first 2 are spent in search, so the budget can only be met with
 shorter cases or fewer runs.
+
+One FFT engine
+--------------
+
+The layout is built with two FFT engines, and the setting ``FFT_ENGINES`` = 1
+(:doc:`latency`, One engine) is only simulated. The sign-off command cannot
+set a parameter, so this setting has a make target of its own:
+
+.. code-block:: sh
+
+   make one-engine
+
+The target runs ``scripts/one_engine.py``, which builds the RTL files of
+``design.json``, the SRAM models, the kit's cell models and the bench with
+``-DPENNON_FFT_ENGINES=1`` and runs them in the simulator, one run after
+another. A run passes only when its last ``BENCH`` line is ``BENCH PASS``, no
+line reports an error, the bench counts no failed check and the simulator
+exits with 0, so a failed assertion in the design also fails the run. The
+``workload`` run must print ``FIGURE decision_latency_cycles`` within the
+one-engine limit of :doc:`latency` (``--limit``, 7,000 core cycles by
+default). A missing or unreadable figure fails. The script prints each run as
+it ends, writes the table of runs to ``build/one_engine/summary.txt`` and
+exits with 1 when any run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - What it shows with one engine
+   * - the twelve runs above
+     - The same checks as with two engines. The latency of ``workload`` is
+       held to the one-engine limit, and the assertions of design review R6
+       in ``fft_engine`` and ``pennon_ofdm`` must stay silent in every run.
+   * - ``backpressure``
+     - The stall of 10,000 cycles lasts past the next window's start. The
+       lower packet must end with a truncated trailer, the stalled symbol
+       must send no upper packet, and both packets of the next symbol must be
+       whole.
+   * - ``backpressure_1200`` (``+stall_edges=1200``)
+     - A stall within the one-engine limit loses nothing. Every packet must be
+       whole and equal to the model's.
+   * - ``backpressure_3200`` (``+stall_edges=3200``)
+     - A stall of more than twice the one-engine limit and less than the
+       lower packet's. The lower packets must be whole and equal to the
+       model's, the stalled symbol must send no upper packet, and the next
+       symbol's upper packet must be whole with its hard decisions right.
+
+Outcome of the long stall
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench judges the long stall of ``backpressure`` by its length in
+``clk_dec`` cycles, against the longest stalls without loss that the
+specification derives. These are about 4,700 cycles for the lower packet in
+both settings (:doc:`unit_output`, Longest decoder stall) and about 1,550
+cycles for the upper window with one engine (:doc:`latency`, Longest decoder
+stall with one engine). Both are estimates, so a loss is required only from
+twice a limit on, and between a limit and twice it either outcome passes. A
+missing upper packet is accepted in the order of packets only where the table
+allows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Two engines
+     - One engine
+   * - stalled symbol, lower sideband
+     - whole up to 4,700, truncated from 9,400
+     - the same
+   * - stalled symbol, upper sideband
+     - whole up to 4,700, then whole, truncated or missing
+     - whole up to 1,550, missing from 3,100, never truncated
+   * - next symbol, both sidebands
+     - whole
+     - whole
+
+Results with one engine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All fourteen runs were made by ``make one-engine`` on the RTL with the cases
+of ``tests/cases/``. The simulator runs in four states on four threads, and the
+fourteen runs took 122 s together on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Run time
+   * - ``workload``
+     - pass, latency 4,839, 4,904 and 5,343 core cycles
+     - 8.6 s
+   * - ``offset``
+     - pass
+     - 12.0 s
+   * - ``drift_plus``
+     - pass
+     - 6.3 s
+   * - ``drift_minus``
+     - pass
+     - 6.7 s
+   * - ``framing``
+     - pass
+     - 7.0 s
+   * - ``fe_stop``
+     - pass
+     - 10.3 s
+   * - ``mode_change``
+     - pass
+     - 9.4 s
+   * - ``config_status``
+     - pass
+     - 10.4 s
+   * - ``backpressure``
+     - pass, lower packet truncated after 20 payload words, no upper packet
+     - 6.8 s
+   * - ``reset_fe``
+     - pass
+     - 10.8 s
+   * - ``reset_core``
+     - pass
+     - 13.8 s
+   * - ``reset_dec``
+     - pass
+     - 8.8 s
+   * - ``backpressure_1200``
+     - pass, every packet whole and equal to the model's
+     - 5.4 s
+   * - ``backpressure_3200``
+     - pass, lower packet whole, no upper packet
+     - 5.9 s
+
+Stalls set by hand with the same bench lost nothing at 1,550 and 1,600
+cycles and lost the upper window at 1,650. The lower packet was still whole
+at 4,700 cycles and was truncated at 6,000.
+
+The script was seen to fail on bad input. With ``--limit 4000`` the
+``workload`` run failed on its latency of 5,343 cycles. With the engine's
+start condition changed to ignore the lower unit's requests, the engine's
+R6 assertion fired and the ``workload`` and ``backpressure_1200`` runs
+failed. Copies of the bench with a wrong one-engine limit failed both ways. A
+limit of 4,000 made the 3,200-cycle stall fail on its missing upper packet,
+and one of 500 made the 1,200-cycle stall fail on its whole one. A stall of
+125,000 cycles, which runs past the next symbol, failed on that symbol's
+missing packets.
+
+Limits of the one-engine runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* After the upper window is lost, the next symbol's upper packet differs from
+  the model's in its soft values (40 of 45 payload words in
+  ``backpressure_3200``), because that channel unit tracks from the estimate
+  of the symbol before. The bench then checks only its length and hard
+  decisions.
+* Between a limit and twice it the bench accepts either outcome, so where the
+  loss begins is measured above but not checked.
+* The assertion in ``pennon_ofdm`` (the lower unit asks for no bin once the
+  second transform has started) has not been seen to fire.
 
 Coverage and mutants
 --------------------

@@ -30,10 +30,28 @@ module pennon_ofdm_tb;
   localparam real ScanHalf       = 20.0;
   localparam logic [23:0] ChipId = 24'h504F01;
 
-  // The longest stall without loss is about 4,700 clk_dec cycles (Output port, Longest
-  // decoder stall). The long stall is made twice that, so the next window surely starts
-  // loading while the symbol's bins are still being read.
-  localparam int LongStallEdges  = 10000;
+  // Longest decoder stalls without loss, in clk_dec cycles from the lower packet. The lower
+  // packet survives about 4,700 with either engine count (Output port, Longest decoder stall).
+  // With one engine the upper window survives only about 1,550, and after a longer stall that
+  // symbol sends no upper packet (Latency, Longest decoder stall with one engine). The figures
+  // are approximate, so a loss is required only from twice a limit on.
+  localparam int LosslessStallEdges          = 4700;
+  localparam int OneEngineLosslessStallEdges = 1550;
+
+  // The default long stall is twice the lower packet's limit, so the next window surely starts
+  // loading while the symbol's bins are still being read. +stall_edges overrides it.
+  localparam int LongStallDefault = 10000;
+
+`ifdef PENNON_FFT_ENGINES
+  localparam int FftEngines = `PENNON_FFT_ENGINES;
+`else
+  localparam int FftEngines = 2;
+`endif
+
+  // Outcomes of a decision packet after the long stall, as bits of a set
+  localparam int OutcomeMissing   = 0;
+  localparam int OutcomeWhole     = 1;
+  localparam int OutcomeTruncated = 2;
 
   // A forced exit keeps the gates open for 128 core cycles before clear_gated
   localparam int ForcedDrainCycles = 128;
@@ -227,6 +245,7 @@ module pennon_ofdm_tb;
   int          gap_remaining = 0;
   int          stall_remaining = 0;
   bit          stall_armed = 1'b0;
+  int          long_stall_edges = LongStallDefault;
   realtime     stall_start = -1.0;
   realtime     stall_end = -1.0;
   bit          trigger_armed = 1'b0;
@@ -264,6 +283,11 @@ module pennon_ofdm_tb;
   realtime     acquisition_after = -1.0;
   realtime     forced_exit_time = -1.0;
   int          trigger_length = 11;
+
+  // Packets of the stalled symbol and the next, by sideband
+  int          stall_symbol = -1;
+  int          stall_outcome [2][2] = '{'{OutcomeMissing, OutcomeMissing}, '{OutcomeMissing, OutcomeMissing}};
+  bit          stall_exact [2] = '{1'b1, 1'b1};
 
   // Reporting
   function automatic void fail(string message);
@@ -833,6 +857,61 @@ module pennon_ofdm_tb;
     end
   endfunction
 
+  // Outcomes that the long stall allows for the stalled symbol's packets. The next
+  // symbol's packets must be whole whatever the stall.
+  function automatic logic [2:0] stall_outcomes(int sideband);
+    logic [2:0] whole;
+    logic [2:0] missing;
+    logic [2:0] truncated;
+
+    whole     = 3'(1 << OutcomeWhole);
+    missing   = 3'(1 << OutcomeMissing);
+    truncated = 3'(1 << OutcomeTruncated);
+    if (sideband == 0) begin
+      if (long_stall_edges <= LosslessStallEdges) begin
+        return whole;
+      end
+      return (long_stall_edges < 2 * LosslessStallEdges) ? (whole | truncated) : truncated;
+    end
+    if (FftEngines == 1) begin
+      if (long_stall_edges <= OneEngineLosslessStallEdges) begin
+        return whole;
+      end
+      return (long_stall_edges < 2 * OneEngineLosslessStallEdges) ? (whole | missing) : missing;
+    end
+    return (long_stall_edges <= LosslessStallEdges) ? whole : (whole | missing | truncated);
+  endfunction
+
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      OutcomeWhole:     return "whole";
+      OutcomeTruncated: return "truncated";
+      default:          return "missing";
+    endcase
+  endfunction
+
+  // Stalled symbol and the next against the allowed outcomes
+  function automatic void judge_stall();
+    for (int offset = 0; offset < 2; offset++) begin
+      for (int sideband = 0; sideband < 2; sideband++) begin
+        logic [2:0] allowed;
+        int         outcome;
+
+        allowed = (offset == 0) ? stall_outcomes(sideband) : 3'(1 << OutcomeWhole);
+        outcome = stall_outcome[offset][sideband];
+        `CHECK(allowed[outcome],
+              $sformatf("symbol %0d sideband %0d is %s after a stall of %0d clk_dec cycles with FFT_ENGINES = %0d",
+                        stall_symbol + offset, sideband, outcome_name(outcome), long_stall_edges, FftEngines));
+      end
+      `CHECK(find_expected(stall_symbol + 1, offset) >= 0,
+            $sformatf("expected.hex has no packet of symbol %0d sideband %0d to follow the stall",
+                      stall_symbol + 1, offset));
+    end
+    $display("[%0t] stall of %0d clk_dec cycles: symbol %0d %s and %s, symbol %0d %s and %s", $realtime,
+             long_stall_edges, stall_symbol, outcome_name(stall_outcome[0][0]), outcome_name(stall_outcome[0][1]),
+             stall_symbol + 1, outcome_name(stall_outcome[1][0]), outcome_name(stall_outcome[1][1]));
+  endfunction
+
   // Decision packet checks
   function automatic int bit_errors(int packet_start_payload, int length);
     int count;
@@ -921,6 +1000,19 @@ module pennon_ofdm_tb;
     received_packets++;
     last_trailer_time = taken;
 
+    // Packets around the long stall
+    if (stall_symbol >= 0 && symbol >= stall_symbol && symbol <= stall_symbol + 1) begin
+      stall_outcome[symbol - stall_symbol][sideband] = truncated ? OutcomeTruncated : OutcomeWhole;
+    end
+
+    // A sideband that lost a packet to the stall is no longer compared word by word, because its
+    // channel unit then tracks from estimates that the model does not have
+    if (stall_start >= 0 && have_previous) begin
+      for (int skipped = 2 * previous_symbol + previous_sideband + 1; skipped < 2 * symbol + sideband; skipped++) begin
+        stall_exact[skipped % 2] = 1'b0;
+      end
+    end
+
     // Truncation only where the run allows it
     if (truncated) begin
       truncated_seen++;
@@ -969,8 +1061,11 @@ module pennon_ofdm_tb;
     end else if (match_allowed && !truncated) begin
       expected = find_expected(symbol, sideband);
       if (expected >= 0) begin
-        compare_packet(expected, "matched", stall_start < 0);
+        compare_packet(expected, "matched", stall_start < 0 || stall_exact[sideband]);
       end
+    end
+    if (stall_start >= 0 && truncated) begin
+      stall_exact[sideband] = 1'b0;
     end
 
     // Order of symbols and sidebands
@@ -978,11 +1073,16 @@ module pennon_ofdm_tb;
       if (have_previous) begin
         bit in_order;
         bit later;
+        bit upper_lost;
+        logic [2:0] upper_allowed;
 
+        upper_allowed = stall_outcomes(1);
         in_order = (sideband == 1 - previous_sideband) &&
                    (symbol == (previous_sideband == 1 ? previous_symbol + 1 : previous_symbol));
         later = (symbol > previous_symbol) || (symbol == previous_symbol && sideband > previous_sideband);
-        `CHECK(in_order || restart_allowed || (gap_allowed && later),
+        upper_lost = stall_symbol >= 0 && previous_symbol == stall_symbol && previous_sideband == 0 &&
+                     symbol == stall_symbol + 1 && sideband == 0 && upper_allowed[OutcomeMissing];
+        `CHECK(in_order || restart_allowed || (gap_allowed && later) || upper_lost,
               $sformatf("decision packet for symbol %0d sideband %0d follows symbol %0d sideband %0d",
                         symbol, sideband, previous_symbol, previous_sideband));
       end
@@ -1098,10 +1198,13 @@ module pennon_ofdm_tb;
           end
           if (stall_armed && packet_words[0][29] == 1'b0 && packet_length == 4) begin
             stall_armed     = 1'b0;
-            stall_remaining = LongStallEdges;
+            stall_remaining = long_stall_edges;
             stall_start     = taken;
-            truncation_allowed_until = taken + (LongStallEdges * 2 + 40000) * core_period;
-            $display("[%0t] holding dec_ready low for %0d clk_dec cycles", $realtime, LongStallEdges);
+            stall_symbol    = int'(packet_words[0][15:0]);
+            if (((stall_outcomes(0) | stall_outcomes(1)) & 3'(1 << OutcomeTruncated)) != 0) begin
+              truncation_allowed_until = taken + (long_stall_edges * 2 + 40000) * core_period;
+            end
+            $display("[%0t] holding dec_ready low for %0d clk_dec cycles", $realtime, long_stall_edges);
           end
         end else begin
           bit truncated;
@@ -1573,6 +1676,7 @@ module pennon_ofdm_tb;
       $finish;
     end
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("stall_edges=%d", long_stall_edges));
     symbol_time = SymbolCycles * core_period;
     $timeformat(-6, 3, " us", 0);
     $display("[%0t] test %s, clk_core %0.3f ns", $realtime, test_name, core_period);
@@ -1613,7 +1717,7 @@ module pennon_ofdm_tb;
         stop_total += frame_lines[line][31:0] * 16 * FePeriod;
       end
     end
-    limit = 2000.0 + line_count * 16 * FePeriod + stop_total + 40000 * core_period + 2 * LongStallEdges * core_period;
+    limit = 2000.0 + line_count * 16 * FePeriod + stop_total + 40000 * core_period + 2 * long_stall_edges * core_period;
     fork
       begin
         #(limit);
@@ -1726,7 +1830,9 @@ module pennon_ofdm_tb;
       "config_status": judge_state_sequence();
       "backpressure": begin
         `CHECK(stall_end >= 0, "the long stall never ran");
-        `CHECK(truncated_total > 0, "the long stall gave no truncated trailer");
+        if (stall_symbol >= 0) begin
+          judge_stall();
+        end
       end
       "reset_fe", "reset_core", "reset_dec": begin
         `CHECK(pulse_count == 2, $sformatf("%0d of 2 reset pulses ran", pulse_count));

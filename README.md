@@ -31,6 +31,7 @@ project's own scripts (runs/own_checks.rst, doc/measurements.rst).
 | Hold slack, `func`, ss / tt / ff | 0 ns, 50 ps uncertainty | +0.567 / +0.257 / +0.119 ns | sign-off, slack |
 | Hold slack, `shift`, ss / tt / ff | 0 ns | +0.370 / +0.166 / +0.092 ns | sign-off, slack |
 | Decision latency, two FFT engines | 4,000 core cycles | 2,665 | sign-off, bench `workload` |
+| Decision latency, one FFT engine (RTL only) | 7,000 core cycles | 5,343 | scripts/one_engine.py, run `workload` |
 | Skew in each domain, ss | 0.6 ns | `clk_core` 0.212, `clk_dec` 0.009, `clk_fe` 0.067 ns | scripts/clock_report.py |
 | Skew between `clk_core` and `clk_dec` at the output port, ss | 0.6 ns | 0.121 ns | scripts/clock_report.py |
 | Insertion delay at ss, `clk_core` / `clk_dec` | 3.5 ns | **4.51 to 4.72 / 4.63 to 4.64 ns, missed** | scripts/clock_report.py |
@@ -65,9 +66,9 @@ Open:
   against 3.5 ns. Three attempts (runs/first_clock_tree.rst,
   runs/insertion_delay.rst) left it at 4.1 to 4.3 ns at best. It is listed in
   signoff/pending with its cause.
-* The one-engine setting (`FFT_ENGINES` = 1) is derived in
-  [doc/latency.rst](doc/latency.rst) but not built, so design review case R6
-  has no test.
+* The one-engine setting (`FFT_ENGINES` = 1) is built in the RTL and
+  simulated by `make one-engine` (runs/one_engine.rst), but not laid out, so
+  its timing and power are unmeasured.
 * The bench's twelve runs take about 120 s together, against the 40 s that
   the sign-off command aims at.
 

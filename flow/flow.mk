@@ -42,7 +42,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place ci-flow flow-views flow-branches flow-picture
+.PHONY: synth floorplan place ci-flow flow-views flow-branches flow-picture one-engine-synth
 
 # SRAM views for the flow
 # The address and mask pins of the SRAM Liberty carry a 0.04 ns transition
@@ -117,6 +117,18 @@ ci-flow: place
 	  --config $(FLOW_CONFIG) || status=1; \
 	if [ $$status -ne 0 ]; then echo "ci-flow: FAIL"; else echo "ci-flow: pass"; fi; \
 	exit $$status
+
+# Synthesis of the one-engine setting, for its cell count
+# The RTL copy differs from the sources only in the default of FFT_ENGINES.
+ONE_ENGINE_BUILD = $(PROJECT_DIR)/build/one_engine_synth
+one-engine-synth:
+	@mkdir -p $(ONE_ENGINE_BUILD)/rtl
+	cp $(RTL_FILES) $(ONE_ENGINE_BUILD)/rtl/
+	sed -i 's/parameter int FFT_ENGINES = 2/parameter int FFT_ENGINES = 1/' $(ONE_ENGINE_BUILD)/rtl/pennon_ofdm.sv
+	grep -q 'parameter int FFT_ENGINES = 1' $(ONE_ENGINE_BUILD)/rtl/pennon_ofdm.sv
+	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile synth FLOW_BUILD=$(ONE_ENGINE_BUILD)/flow \
+	  RTL_FILES="$(addprefix $(ONE_ENGINE_BUILD)/rtl/,$(notdir $(RTL_FILES)))"
+	grep -E '^(cells|area|unit)' $(ONE_ENGINE_BUILD)/flow/synth/synth_cells.txt
 
 # Flip-flops on each clock branch
 flow-branches: floorplan

@@ -139,6 +139,54 @@ Results
      - +0.10 (+0.12 global routes)
      - 0
 
+Later trials at the clock tree stage
+------------------------------------
+
+Three more trials were run on copies of the flow from the routed layout of
+commit f669653, judged by the tree builder's report (CTS-0901, estimated
+wires) and by the clock tree hook's mean latency at the output port. The
+reference tree reads 4,546 to 4,748 ps there, with a path depth of 13 to 16
+cells and 1,208 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Latency (ps)
+     - Depth
+     - Output port, slow (ns)
+   * - Reference
+     - 4,546 to 4,748
+     - 13 to 16
+     - 4.578
+   * - One trunk buffer for the whole 1.4 mm, the port buffer removed,
+       leaf clusters of 64 within 200 um
+     - 5,075 to 5,230
+     - 14 to 17
+     - 5.098
+   * - Non-default rule on the upper half of the tree, slew aim scaled by 2
+     - 4,546 to 4,748
+     - 13 to 16
+     - not run
+   * - Non-default rule on the upper half of the tree
+     - 4,546 to 4,748
+     - 13 to 16
+     - not run
+
+With one trunk buffer the tree builder put a buffer of its own on the long
+trunk net (``clkbuf_0_clk_core_trunk_04828``), so the trunk kept its cell
+count. The tree under the root then grew by a level, and the whole tree came
+0.5 ns later. The rule and the slew aim left the tree exactly as it was.
+
+The timing path of the latest channel register in the reference shows where
+the time goes. It crosses 2.4 ns of cells before the tree below the channel
+gate (port buffer, two trunk buffers, the root mux, the root buffer, the
+buffer that drives the four gates and the gate), then six cells of 0.34 to
+0.40 ns each below the gate. Each cell costs about 0.35 ns at the slow corner
+whatever it drives, so the limit needs about three cells fewer on every path.
+The always-on branch is padded to the gated ones, so a shorter path to one
+branch alone gains nothing.
+
 Open
 ----
 

@@ -172,3 +172,30 @@ reach.
      - 0
      - 0.722
      - ``second_signoff.rst``
+   * - One trunk buffer, port buffer removed, leaf clusters of 64
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``insertion_delay.rst``
+   * - Non-default rule on the upper tree, with and without a larger slew aim
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``insertion_delay.rst``
+   * - Third whole sign-off, one-engine RTL change, new machine
+     - sign-off, SIGNOFF PASS
+     - +0.988 (sign-off, ``func``)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - 0
+     - 0.722
+     - ``third_signoff.rst``

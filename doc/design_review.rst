@@ -71,8 +71,8 @@ Bench runs are named as in :doc:`verification`.
      - ``make one-engine`` (the bench with one engine); assertion in
        ``fft_engine`` (at the second transform's first bank write all 191
        lower bins were asked for and no read is in flight); assertion in
-       ``pennon_ofdm`` (the lower channel unit asks for no bin once the second
-       transform started)
+       ``pennon_ofdm`` (the lower channel unit has requested every bin for as
+       long as the second transform holds the banks)
    * - R7
      - ``rst_core_n`` alone takes a stale frame after release, and
        ``rst_fe_n`` alone makes the core take a duplicate.

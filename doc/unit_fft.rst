@@ -291,8 +291,9 @@ then gives up its packet (:doc:`unit_channel`).
 Two assertions, in the engine and in the top, check design review R6: when
 the second transform first writes the banks, the lower channel unit has asked
 for all 191 of its bins and no bin read is in flight; and the lower channel
-unit asks for no bin once the second transform has started. The first was
-seen to fire when the start condition was changed to ignore ``lower_done``.
+unit reports every bin requested (``bins_done``) for as long as the second
+transform holds the banks. Both were seen to fire when the start condition
+was changed to ignore ``lower_done``.
 
 Unit test
 ---------

@@ -536,8 +536,12 @@ Limits of the one-engine runs
   decisions.
 * Between a limit and twice it the bench accepts either outcome, so where the
   loss begins is measured above but not checked.
-* The assertion in ``pennon_ofdm`` (the lower unit asks for no bin once the
-  second transform has started) has not been seen to fire.
+* The assertion in ``pennon_ofdm`` first required that the lower unit ask for
+  no bin once the second transform had started. That can never fail, because
+  the top withholds ``bins_ready`` from the lower unit then, so it now
+  requires that the lower unit report every bin requested (``bins_done``)
+  for as long as the second transform holds the banks. It fired on the engine
+  copy whose start ignores ``lower_done`` and is silent in all fourteen runs.
 
 Coverage and mutants
 --------------------

@@ -423,11 +423,11 @@ module pennon_ofdm #(
     end
 
 `ifndef SYNTHESIS
-    // The lower channel unit asks for nothing once the upper transform has begun
+    // The lower channel unit has asked for every bin while the upper transform runs
     always_ff @(posedge clk_fft0) begin
       if (rst_core_sync_n) begin
-        assert (!(bin_read[0] && engine_second[0]))
-          else $error("lower sideband asks for bin %0d after the upper transform started", bin_index[0]);
+        assert (!(engine_second[0] && !lower_done))
+          else $error("upper transform runs while the lower channel unit still needs its bins");
       end
     end
 `endif

@@ -74,13 +74,20 @@ frame to the upper trailer:
 The ``backpressure`` case with the long stall set by hand bracketed the
 longest lossless stall. With the stall from the lower packet's fourth word,
 1,600 ``clk_dec`` cycles lost nothing and 1,650 lost the symbol's upper
-window. The engine's R6 assertion was seen to fire once on a copy of the
-engine whose start condition ignored ``lower_done``:
+window. Both R6 assertions were seen to fire on a copy of the engine whose
+start condition ignored ``lower_done`` (``workload`` run):
 
 .. code-block:: text
 
    ERROR: fft_engine.sv:216: second transform writes the banks with 0 of 191 lower bins asked for, 0 reads in flight
+   ERROR: pennon_ofdm.sv:430: upper transform runs while the lower channel unit still needs its bins
    BENCH FAIL
+
+The assertion in the top first checked that the lower unit asks for no bin
+during the second transform. That could not fail, because the top withholds
+``bins_ready`` from the lower unit then, and it was replaced by the check on
+``bins_done`` above. The two-engine netlist was synthesized again after the
+change and is unchanged.
 
 Unchecked
 ---------

@@ -70,5 +70,7 @@ The project's own checks (``make checks``) gave the same results as in
 ``own_checks.rst``: 43 of 45 clock figures pass, and the two misses are the
 insertion delays of ``clk_core`` (4.508 to 4.719 ns) and ``clk_dec`` (4.631
 to 4.641 ns) at ss against 3.5 ns. Skew, hold buffers (0.19%), utilization
-(46.0% at 3:2), the scan shift through all eight chains and the four-state
-reset check pass.
+(46.0% at 3:2), the scan shift through all eight chains, the four-state
+reset check and the idle ratio (4.600 mW in search over 38.918 mW in decode,
+11.8% against 18%, on the routed netlist with typical parasitics) pass.
+``make checks`` therefore ends with an error, from the insertion delay alone.

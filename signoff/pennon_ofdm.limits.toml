@@ -83,3 +83,10 @@ load_ff = 15
 [[goal]]
 figure = "bench_decision_latency_cycles"
 max = 4000
+
+# outline at 45% utilization: 2.494 mm2 of cells, taps and macros on the
+# routed layout at RTL freeze, a 3:2 core, and the die margin for the
+# macros' port-1 tie-offs
+[[goal]]
+figure = "die_area_um2"
+max = 5680000

@@ -57,16 +57,14 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/post_detail_place.tcl
 
 # Clock tree
-# The trunk and root buffer come from flow/cts.tcl, and the tree builder
-# works below them. Timing repair waits for the hook, which reads the
-# constraints again once the tree gives the mean clock arrival.
+# flow/cts.tcl builds every clock tree in cells, and the tree builder only
+# keeps it (CTS_TOOL_ARGS). Timing repair waits for the hook, which reads
+# the constraints again once the tree gives the mean clock arrival.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/post_cts.tcl
 export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/pennon_ofdm_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -sink_clustering_size 32 -sink_clustering_max_diameter 120 -apply_ndr root_only $(CTS_TOOL_ARGS)
+export CTS_ARGS = -apply_ndr none $(CTS_TOOL_ARGS)
 
 # Global route
 # The antenna repair runs in the hook with a ratio margin.

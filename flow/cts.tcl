@@ -1,77 +1,408 @@
-# Pennon-OFDM clock roots and trunk
+# Pennon-OFDM clock trees
 
+global buffer_cell gate_cell mux_cell leaf_size stage_load gate_load trunk_load wire_cap created_cells leaf_buffers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_step 700.0
+set buffer_cell sky130_fd_sc_hd__clkbuf_16
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set mux_cell sky130_fd_sc_hd__mux2_4
+set leaf_size 24
+set stage_load 0.15
+set gate_load 0.2
+set trunk_load 0.3
+set leaf_buffers {}
+set wire_cap 0.0002
+set created_cells {}
 
-# Find the root mux that each clock port enters
-set muxes [dict create]
-foreach port {clk_core clk_dec clk_fe} {
-  set net [[$block findBTerm $port] getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "A0"} {
+# Return the place of a pin in microns
+proc pin_place {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# Return the place of a port's pin in microns
+proc port_place {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# Return the input pins that a net drives
+proc net_loads {net} {
+  return [get_pins -of_objects $net -filter "direction == input"]
+}
+
+# Return the net that an output pin drives
+proc pin_net {pin} {
+  return [get_nets -of_objects $pin]
+}
+
+# Split items {x y pin} in two at the median of their longer side
+proc halve {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+# Split items into 2^depth groups of equal size
+proc split_groups {items depth} {
+  set groups [list $items]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach group $groups {
+      if {[llength $group] < 2} {
+        lappend next $group
+        continue
+      }
+      lappend next {*}[halve $group]
+    }
+    set groups $next
+  }
+  return $groups
+}
+
+# Put one buffer in front of a group of loads, at their centre or a given place
+proc drive_group {group cell name {place {}}} {
+  global created_cells
+  set xs [lmap item $group {lindex $item 0}]
+  set ys [lmap item $group {lindex $item 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  if {$place ne {}} {
+    lassign $place x y
+  }
+  set pins [lmap item $group {lindex $item 2}]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name $name]
+  lappend created_cells [get_full_name $buffer]
+  set input [get_pins -of_objects $buffer -filter "direction == input"]
+  return [list $x $y $input]
+}
+
+# Estimate the load in pF that a buffer at a place sees from a group
+# The wire is a rough Steiner length from the group's span and count, plus
+# the way from the buffer to the group's centre.
+proc group_load {group {place {}}} {
+  set xs [lmap item $group {lindex $item 0}]
+  set ys [lmap item $group {lindex $item 1}]
+  set count [llength $group]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wire [expr {max($width + $height, 0.7 * sqrt($count * $width * $height) + 0.5 * ($width + $height))}]
+  if {$place ne {}} {
+    set x [expr {[tcl::mathop::+ {*}$xs] / $count}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / $count}]
+    set wire [expr {$wire + abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+  }
+  set pins 0.0
+  foreach item $group {
+    set pins [expr {$pins + [lindex $item 3]}]
+  }
+  return [expr {$wire * $::wire_cap + $pins}]
+}
+
+# Halve groups of items until each stays under a load, within a group count
+proc fit_split {items limit place most} {
+  set done {}
+  set waiting [list $items]
+  while {[llength $waiting] > 0} {
+    set group [lindex $waiting 0]
+    set waiting [lrange $waiting 1 end]
+    if {[llength $group] > 1 && [group_load $group $place] > $limit
+        && [llength $done] + [llength $waiting] + 2 <= $most} {
+      lappend waiting {*}[halve $group]
+    } else {
+      lappend done $group
+    }
+  }
+  return $done
+}
+
+# Return a load as an item {x y pin capacitance}
+proc load_item {pin} {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {[string match *clkbuf_16 $master]} {
+    set capacitance 0.0075
+  } elseif {[string match *sram* $master]} {
+    set capacitance 0.02
+  } else {
+    set capacitance 0.0025
+  }
+  return [concat [pin_place $pin] [list $pin $capacitance]]
+}
+
+# Build a tree of exactly levels buffer stages below a net
+# Leaves take at most leaf_size loads, and every stage is split until each
+# buffer drives under stage_load. The first stage stands beside the driver,
+# because a clock gate drives a spread load slowly. Every load sees the same
+# number of cells.
+proc build_tree {net levels name} {
+  global buffer_cell leaf_size stage_load gate_load
+  set items [lmap pin [net_loads $net] {load_item $pin}]
+  set count [llength $items]
+  set driver [pin_place [get_pins -of_objects $net -filter "direction == output"]]
+  set splits {}
+  for {set level $levels} {$level >= 1} {incr level -1} {
+    set places {}
+    if {$level == $levels} {
+      set depth 0
+      while {([llength $items] + (1 << $depth) - 1) / (1 << $depth) > $leaf_size} {
+        incr depth
+      }
+      set groups [split_groups $items $depth]
+    } elseif {$level == 1} {
+      set groups [fit_split $items $gate_load $driver 8]
+      set places [lrepeat [llength $groups] $driver]
+    } else {
+      set groups [fit_split $items $stage_load {} 64]
+    }
+    set items {}
+    set index 0
+    foreach group $groups {
+      lappend items [concat [lrange [drive_group $group $buffer_cell ${name}_${level}_$index \
+        [lindex $places $index]] 0 2] 0.0075]
+      if {$level == $levels} {
+        lappend ::leaf_buffers [get_full_name [get_cells -of_objects [lindex $items end 2]]]
+      }
+      incr index
+    }
+    set splits [concat [llength $groups] $splits]
+  }
+  puts [format "cts: %-40s %5d loads, %s buffers a stage" $name $count [join $splits /]]
+}
+
+# Return the root mux that a clock port enters
+proc root_mux {port} {
+  set loads [net_loads [get_nets $port]]
+  if {[llength $loads] != 1 || [get_property $loads lib_pin_name] ne "A0"} {
     error "cts: $port must enter exactly one root mux at A0"
   }
-  dict set muxes $port [[lindex $loads 0] getInst]
+  return [get_cells -of_objects $loads]
 }
-set core_mux [dict get $muxes clk_core]
-lassign [$core_mux getLocation] mux_x mux_y
-set mux_x [expr {double($mux_x) / $dbu}]
-set mux_y [expr {double($mux_y) / $dbu}]
-puts "cts: core root mux [$core_mux getName] at $mux_x $mux_y"
 
-# Lay the trunk from the clk_core pin to the root mux
-# The pin sits in the south channel, so the trunk runs north up the channel
-# and then along the band to the mux. Buffers stand every trunk_step um and
-# the first one right at the pin, because the port's own driver is weak.
-set pin_box [[$block findBTerm clk_core] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-set north [expr {abs($mux_y - $pin_y)}]
-set east [expr {$mux_x - $pin_x}]
-set length [expr {$north + abs($east)}]
-set stops [list 15.0]
-for {set distance [expr {15.0 + $trunk_step}]} {$distance < $length - 0.5 * $trunk_step} {set distance [expr {$distance + $trunk_step}]} {
-  lappend stops $distance
+# Find the roots
+set core_mux [root_mux clk_core]
+set decoder_mux [root_mux clk_dec]
+set frontend_mux [root_mux clk_fe]
+set root_gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" u_clk_rst.u_gate_*]
+if {[llength $root_gates] != 4} {
+  error "cts: expected 4 root clock gates, found [llength $root_gates]"
 }
-set trunk_nets [list clk_core]
-set trunk_buffers {}
-set net_name clk_core
-set index 0
-foreach distance $stops {
-  if {$distance <= $north} {
-    set location [list $pin_x [expr {$pin_y + $distance}]]
-  } else {
-    set location [list [expr {$pin_x + ($east < 0 ? -1 : 1) * ($distance - $north)}] $mux_y]
+set all_gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
+puts "cts: [llength $all_gates] clock gates, 4 of them at the root"
+
+# Size the clock gates and root muxes for their trees
+foreach gate $all_gates {
+  replace_cell $gate $gate_cell
+}
+foreach mux [list $core_mux $decoder_mux $frontend_mux] {
+  replace_cell $mux $mux_cell
+}
+
+# Put registers that share a net with clock gates behind a buffer
+# That buffer stands in for a gate, so that those registers see as many
+# cells as the ones behind the gates. It returns the gate and stand-in pins.
+proc hang_registers {net name} {
+  set gate_pins {}
+  set register_items {}
+  foreach pin [net_loads $net] {
+    if {[string match *sdlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend gate_pins $pin
+    } else {
+      lappend register_items [concat [pin_place $pin] [list $pin]]
+    }
   }
-  set buffer [insert_buffer -buffer_cell $trunk_cell -net $net_name -location $location \
-    -buffer_name clk_core_trunk_$index -net_name clk_core_trunk_$index]
-  set net_name [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
-  lappend trunk_buffers [get_full_name $buffer]
-  puts "cts: trunk buffer [get_full_name $buffer] at $location"
+  if {$register_items ne {} && $gate_pins ne {}} {
+    lappend gate_pins [lindex [drive_group $register_items $::buffer_cell $name] 2]
+  }
+  return $gate_pins
+}
+
+# Return the net behind a gate or stand-in buffer
+proc output_net {pin} {
+  return [pin_net [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+}
+
+# Find the core root mux, which the floorplan fixes beside its pin
+lassign [pin_place [get_pins -of_objects $core_mux -filter "direction == output"]] mux_x mux_y
+puts [format "cts: core root mux at %.1f %.1f" $mux_x $mux_y]
+
+# Drive the gates from trunk buffers beside the root mux
+# Each trunk buffer drives the gates of one part of the block on a wide
+# rule, so that the root and local gates all see the same two cells ahead
+# of them. The always-on registers hang on a buffer that stands in for a
+# gate.
+set core_root [pin_net [get_pins -of_objects $core_mux -filter "direction == output"]]
+set gate_pins [hang_registers $core_root clk_core_always_on]
+set gate_items [lmap pin $gate_pins {load_item $pin}]
+create_ndr -name clock_trunk -width {met1:met4 *2} -spacing {met1:met4 *2}
+set index 0
+foreach group [fit_split $gate_items $trunk_load [list $mux_x $mux_y] 4] {
+  set trunk [drive_group $group $buffer_cell clk_core_trunk_$index [list [expr {$mux_x + 6.0}] $mux_y]]
+  assign_ndr -ndr clock_trunk -net [get_full_name [output_net [lindex $trunk 2]]]
+  puts "cts: trunk $index drives [llength $group] gates"
   incr index
 }
-foreach buffer $trunk_buffers {
-  lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins $buffer/X]]]
+
+# Build three stages below every gate
+set branch_sinks [dict create]
+foreach pin $gate_pins {
+  set name clk_[regsub -all {[^A-Za-z0-9]+} [regsub {[./]u_cell/CLK$|/A$} [get_full_name $pin] ""] _]
+  dict set branch_sinks $pin [net_loads [output_net $pin]]
+  build_tree [output_net $pin] 3 $name
+}
+set core_leaves $leaf_buffers
+
+# Move the decoder and front-end root muxes to their registers
+# Placement pulls them toward their pins and the scan clock, and a mux
+# drives a long wire slowly. Their ports get a strong buffer instead.
+foreach mux [list $decoder_mux $frontend_mux] {
+  set items [lmap pin [net_loads [output_net [get_pins -of_objects $mux -filter "lib_pin_name == A0"]]] {load_item $pin}]
+  set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / [llength $items]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+  set inst [sta::sta_to_db_inst $mux]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  puts [format "cts: %s moved to %.1f %.1f" [get_full_name $mux] $x $y]
 }
 
-# Put the root buffer right after the core mux
-set root_net [get_full_name [get_nets -of_objects [get_pins [$core_mux getName]/X]]]
-set root_buffer [insert_buffer -buffer_cell $trunk_cell -net $root_net \
-  -location [list [expr {$mux_x + 6.0}] $mux_y] -buffer_name clk_core_root -net_name clk_core_root]
-lappend trunk_buffers [get_full_name $root_buffer]
-lappend trunk_nets $root_net
-puts "cts: root buffer [get_full_name $root_buffer] after $root_net"
-
-# Route the trunk on a wide, spaced rule
-# Twice the width and spacing halves the trunk's resistance and keeps
-# coupling off the longest clock wires of the block.
-create_ndr -name clock_trunk -width {met1:met4 *2} -spacing {met1:met4 *2}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $net
+# Buffer the decoder and front-end ports at their pins
+foreach port {clk_dec clk_fe} {
+  lassign [port_place $port] x y
+  set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets $port] \
+    -location [list $x [expr {$y + 12.0}]] -buffer_name ${port}_port -net_name ${port}_port]
+  lappend created_cells [get_full_name $buffer]
 }
 
-# Keep the trunk and the root cells as built
-set_dont_touch [concat $trunk_buffers [lmap inst [dict values $muxes] {$inst getName}]]
-puts "cts: [llength $trunk_buffers] trunk and root buffers, [llength $trunk_nets] nets on the trunk rule"
+# Build the front-end tree
+build_tree [output_net [get_pins -of_objects $frontend_mux -filter "lib_pin_name == A0"]] 2 clk_fe_tree
+
+# Build the decoder tree, with its read gate and registers side by side
+set decoder_root [output_net [get_pins -of_objects $decoder_mux -filter "lib_pin_name == A0"]]
+set decoder_sinks [dict create]
+foreach pin [hang_registers $decoder_root clk_dec_registers] {
+  set name clk_dec_[regsub -all {[^A-Za-z0-9]+} [regsub {[./]u_cell/CLK$|/A$} [get_full_name $pin] ""] _]
+  dict set decoder_sinks $pin [net_loads [output_net $pin]]
+  build_tree [output_net $pin] 1 $name
+}
+
+# Buffer the scan clock to the three root muxes
+foreach mux [list $decoder_mux $frontend_mux] {
+  set pin [get_pins -of_objects $mux -filter "lib_pin_name == A1"]
+  lassign [pin_place $pin] x y
+  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name clk_scan_branch -net_name clk_scan_branch]
+  lappend created_cells [get_full_name $buffer]
+}
+lassign [port_place clk_scan] x y
+set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets clk_scan] \
+  -location [list $x [expr {$y + 12.0}]] -buffer_name clk_scan_port -net_name clk_scan_port]
+lappend created_cells [get_full_name $buffer]
+
+# Legalize the tree
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+set_propagated_clock [all_clocks]
+
+# Return the latest rising core arrival at some clock pins at the slow corner
+proc late_arrival {pins {clock clk_core}} {
+  set latest 0.0
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {[regexp "\\($clock \\^\\) r \\S+:(\\S+)" $text -> late] && $late ne "---"} {
+      set latest [expr {max($latest, $late)}]
+    }
+  }
+  return $latest
+}
+
+# Pad early parts of the core tree with delay cells
+# Small branches have as many cells as large ones but lighter loads, so
+# they arrive up to a nanosecond early. Each round measures every input on
+# estimated wires after legalization, and puts one delay cell ahead of each
+# input that is early by more than that cell's delay, so that no input is
+# ever padded past the latest one. The gates' inputs come first, then the
+# leaf buffers' inputs take up what is left.
+proc pad_inputs {groups name target {clock clk_core}} {
+  global created_cells
+  set pad_cells {
+    {sky130_fd_sc_hd__clkdlybuf4s50_1 1.15}
+    {sky130_fd_sc_hd__clkdlybuf4s25_1 0.80}
+    {sky130_fd_sc_hd__clkdlybuf4s15_1 0.55}
+    {sky130_fd_sc_hd__clkbuf_1 0.30}
+  }
+  set padded 0
+  dict for {pin late} [measure_inputs $groups $clock] {
+    set pad [expr {$target - $late}]
+    foreach entry $pad_cells {
+      lassign $entry cell delay
+      if {$pad > $delay} {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [pin_place $pin] \
+          -buffer_name $name -net_name $name]
+        lappend created_cells [get_full_name $buffer]
+        incr padded
+        break
+      }
+    }
+  }
+  detailed_placement
+  return $padded
+}
+
+# Return the latest arrival behind each input of a group
+proc measure_inputs {groups {clock clk_core}} {
+  estimate_parasitics -placement
+  set lates [dict create]
+  dict for {pin sinks} $groups {
+    dict set lates $pin [late_arrival $sinks $clock]
+  }
+  return $lates
+}
+
+# Pad the gates, then the leaves
+set lates [measure_inputs $branch_sinks]
+set target [tcl::mathfunc::max {*}[dict values $lates]]
+puts [format "cts: branches %.3f to %.3f ns at slow before padding" [tcl::mathfunc::min {*}[dict values $lates]] $target]
+for {set round 1} {$round <= 4} {incr round} {
+  set padded [pad_inputs $branch_sinks clk_core_branch_pad $target]
+  set lates [measure_inputs $branch_sinks]
+  puts [format "cts: round %d, %d gate pads, branches %.3f to %.3f ns" $round $padded \
+    [tcl::mathfunc::min {*}[dict values $lates]] [tcl::mathfunc::max {*}[dict values $lates]]]
+  if {$padded == 0} break
+}
+set leaf_sinks [dict create]
+foreach leaf $core_leaves {
+  set input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
+  dict set leaf_sinks $input [net_loads [output_net $input]]
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set padded [pad_inputs $leaf_sinks clk_core_leaf_pad $target]
+  set lates [measure_inputs $leaf_sinks]
+  puts [format "cts: round %d, %d leaf pads, leaves %.3f to %.3f ns" $round $padded \
+    [tcl::mathfunc::min {*}[dict values $lates]] [tcl::mathfunc::max {*}[dict values $lates]]]
+  if {$padded == 0} break
+}
+
+# Pad the decoder's registers to its read gate's branch
+set lates [measure_inputs $decoder_sinks clk_dec]
+set target [tcl::mathfunc::max {*}[dict values $lates]]
+for {set round 1} {$round <= 4} {incr round} {
+  set padded [pad_inputs $decoder_sinks clk_dec_pad $target clk_dec]
+  set lates [measure_inputs $decoder_sinks clk_dec]
+  puts [format "cts: round %d, %d decoder pads, branches %.3f to %.3f ns" $round $padded \
+    [tcl::mathfunc::min {*}[dict values $lates]] [tcl::mathfunc::max {*}[dict values $lates]]]
+  if {$padded == 0} break
+}
+
+# Keep the tree as built
+set_dont_touch $created_cells
+puts "cts: [llength $created_cells] clock buffers"

@@ -134,12 +134,12 @@ if {[llength $gates] != 4} {
   error "floorplan: expected 4 root clock gates in u_clk_rst, found [llength $gates]"
 }
 
-# Fix the root in the middle of the band and the gates around it
+# Fix the root gates in the middle of the band
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set centre_x [on_site [expr {($core_lx + $core_ux) / 2}]]
 set centre_row [expr {($core_uy - $core_ly) / $row_height / 2}]
-set offsets [list {0 0} [list [um -20] 2] [list [um 20] 2] [list [um -20] -2] [list [um 20] -2]]
-foreach inst [concat [list $root] $gates] offset $offsets {
+set offsets [list [list [um -20] 2] [list [um 20] 2] [list [um -20] -2] [list [um 20] -2]]
+foreach inst $gates offset $offsets {
   lassign $offset dx drow
   set row [expr {$centre_row + $drow}]
   set y [expr {$core_ly + $row * $row_height}]

@@ -5,9 +5,10 @@
 # and the channels. The placer never reads these values, which keeps it from
 # inflating cells. The densest multiplier of the FFT overflows by one
 # horizontal track with more reserve on met1 or any on met3, and the detailed
-# router cleared that spot with no marker.
+# router cleared that spot with no marker. With the clock tree's delay cells
+# among its registers it overflowed by one vertical track at 0.3 on met2.
 set_global_routing_layer_adjustment met1 0.4
-set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.1
 

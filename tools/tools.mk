@@ -23,7 +23,6 @@ ci-equivalence: place
 	FLOW_BUILD=$(FLOW_BUILD) $(PROJECT_DIR)/tools/equivalence.sh $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/equivalence
 
 # Clock tree options of the router's own
-# The tree builder trades skew for slack unless it is bounded. The sink slew
-# bound keeps clock pins under sign-off's 150 ps at the typical corner; a
-# slew limit on the whole clock path instead made the core tree 3 ns deeper.
-export CTS_TOOL_ARGS = -max_skew 0.45 -max_sink_slew 0.19
+# flow/cts.tcl builds the trees in cells, and -keep_tree has the tree
+# builder keep them as they stand, with no skew bound for repair to chase.
+export CTS_TOOL_ARGS = -keep_tree

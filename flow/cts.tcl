@@ -368,40 +368,32 @@ proc measure_inputs {groups {clock clk_core}} {
   return $lates
 }
 
-# Pad the gates, then the leaves
-set lates [measure_inputs $branch_sinks]
-set target [tcl::mathfunc::max {*}[dict values $lates]]
-puts [format "cts: branches %.3f to %.3f ns at slow before padding" [tcl::mathfunc::min {*}[dict values $lates]] $target]
-for {set round 1} {$round <= 4} {incr round} {
-  set padded [pad_inputs $branch_sinks clk_core_branch_pad $target]
-  set lates [measure_inputs $branch_sinks]
-  puts [format "cts: round %d, %d gate pads, branches %.3f to %.3f ns" $round $padded \
-    [tcl::mathfunc::min {*}[dict values $lates]] [tcl::mathfunc::max {*}[dict values $lates]]]
-  if {$padded == 0} break
+# Pad a group of inputs in rounds until none is early by a delay cell
+proc pad_rounds {groups name target {clock clk_core}} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set padded [pad_inputs $groups $name $target $clock]
+    set lates [dict values [measure_inputs $groups $clock]]
+    puts [format "cts: %s round %d, %d delay cells, %.3f to %.3f ns" $name $round $padded \
+      [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates]]
+    if {$padded == 0} break
+  }
 }
+
+# Pad the gates, then the leaves, to the latest branch
+set lates [dict values [measure_inputs $branch_sinks]]
+set target [tcl::mathfunc::max {*}$lates]
+puts [format "cts: branches %.3f to %.3f ns at slow before padding" [tcl::mathfunc::min {*}$lates] $target]
+pad_rounds $branch_sinks clk_core_branch_pad $target
 set leaf_sinks [dict create]
 foreach leaf $core_leaves {
   set input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
   dict set leaf_sinks $input [net_loads [output_net $input]]
 }
-for {set round 1} {$round <= 4} {incr round} {
-  set padded [pad_inputs $leaf_sinks clk_core_leaf_pad $target]
-  set lates [measure_inputs $leaf_sinks]
-  puts [format "cts: round %d, %d leaf pads, leaves %.3f to %.3f ns" $round $padded \
-    [tcl::mathfunc::min {*}[dict values $lates]] [tcl::mathfunc::max {*}[dict values $lates]]]
-  if {$padded == 0} break
-}
+pad_rounds $leaf_sinks clk_core_leaf_pad $target
 
 # Pad the decoder's registers to its read gate's branch
-set lates [measure_inputs $decoder_sinks clk_dec]
-set target [tcl::mathfunc::max {*}[dict values $lates]]
-for {set round 1} {$round <= 4} {incr round} {
-  set padded [pad_inputs $decoder_sinks clk_dec_pad $target clk_dec]
-  set lates [measure_inputs $decoder_sinks clk_dec]
-  puts [format "cts: round %d, %d decoder pads, branches %.3f to %.3f ns" $round $padded \
-    [tcl::mathfunc::min {*}[dict values $lates]] [tcl::mathfunc::max {*}[dict values $lates]]]
-  if {$padded == 0} break
-}
+set target [tcl::mathfunc::max {*}[dict values [measure_inputs $decoder_sinks clk_dec]]]
+pad_rounds $decoder_sinks clk_dec_pad $target clk_dec
 
 # Keep the tree as built
 set_dont_touch $created_cells

@@ -55,10 +55,9 @@ whole sign-off wrote it, so the file did not change.
      - +17.537
      - +0.092
 
-The shift setup slack at ss reads +15.434 ns, where ``second_signoff.rst``
-gives +11.529 ns for the same netlist and constraints. The earlier record was
-not kept beyond that line, so the difference is not explained. Every other
-figure matches.
+The shift setup column gives the command's ``setup`` items, which leave out
+the recovery checks. ``second_signoff.rst`` gives the setup figures instead,
+as the section on shift setup slack below explains.
 
 Mutants caught 26 of 30 (86.7%, at least 85%) and 19 of 20 in control logic
 (95%, at least 70%), with the same five survivors as before
@@ -74,3 +73,72 @@ to 4.641 ns) at ss against 3.5 ns. Skew, hold buffers (0.19%), utilization
 reset check and the idle ratio (4.600 mW in search over 38.918 mW in decode,
 11.8% against 18%, on the routed netlist with typical parasitics) pass.
 ``make checks`` therefore ends with an error, from the insertion delay alone.
+
+Shift setup slack
+-----------------
+
+The shift setup slack at ss reads +15.434 ns in the table above and +11.529
+ns in ``second_signoff.rst`` because the two tables quote different lines of
+the report, not because the layouts differ. The command times recovery checks
+together with setup checks and lists them as separate items
+(``setup/shift/ss_100C_1v60`` and ``recovery/shift/ss_100C_1v60``). Its
+figure ``setup_slack_shift_ss_100C_1v60_ns`` is the worst of both. The second
+record took the figures, and this record took the ``setup`` items. Both
+records agree in functional mode because the worst path there is a setup
+check at every corner. In shift the worst path at every corner is a recovery
+check from ``rst_fe_n``.
+
+.. list-table:: Shift slack in this run's ``report.json`` (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``setup`` item
+     - ``recovery`` item
+     - Setup figure
+     - Second run's record
+   * - ss_100C_1v60
+     - +15.434
+     - +11.529
+     - +11.529
+     - +11.529
+   * - tt_025C_1v80
+     - +17.019
+     - +15.542
+     - +15.542
+     - +15.542
+   * - ff_n40C_1v95
+     - +17.537
+     - +16.934
+     - +16.934
+     - +16.934
+
+.. code-block:: text
+
+   recovery/shift/ss_100C_1v60  11.529 ns, rst_fe_n to u_fe_rx.error_toggle$_DFF_PP0_/RESET_B
+   setup/shift/ss_100C_1v60     15.434 ns, rst_fe_n to u_frame.u_fe_reset_sync.stage1$_DFF_PP1_/D
+
+Both paths start at ``rst_fe_n`` and are bounded by the 20 ns
+``set_max_delay -ignore_clock_latency`` on the reset ports in the shift
+constraints. No clock edge enters them. With ``test_mode`` high the reset
+reaches the front-end receiver's flip-flops through a mux and six hold delay
+cells (``hold6668`` to ``hold6673``, 6.4 ns), and arrives at 8.680 ns against
+20.209 ns required. The branch to the reset synchronizer carries
+one delay cell and arrives at 3.935 ns against 19.369 ns. At tt and ff the
+worst ``setup`` item is an SRAM read into ``u_split_lower.u_buffer``, which
+rests on the typical-only SRAM model and is an estimate.
+
+The layouts do not differ in anything that was compared. The shift
+constraints have not changed since commit 32a8cf1, and the hash that
+``report.json`` gives for them matches the committed file. The flow scripts
+changed only by the one-engine synthesis target, and all 18 figures in
+``signoff.csv`` came out the same, among them the cell area (721,912 um2),
+the wire length (2,812,082 um) and the 10,074 excepted endpoints. The order
+of the scan chains does not enter, because neither path is a scan shift path.
+
+The two ss paths were timed again with OpenROAD outside sign-off, on this
+run's routed layout, its slow-corner SPEF and the shift constraints, and gave
+the same cells and slacks. The second run's report and layout no longer
+exist, so its ``setup`` items and its scan chain order could not be read.
+That they match this run rests on the identical figures. The README's shift
+setup slack row quotes the ``setup`` item (+15.434 ns) and was not changed
+with this record.

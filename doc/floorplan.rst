@@ -43,11 +43,12 @@ files is kept beside the database).
      - global and detailed routing, antenna repair
    * - ``make final``
      - fill, ``build/flow/final/`` with the routed DEF, ODB, netlist and GDS
-   * - ``make views``
-     - hand-off views in ``build/flow/views/``: LEF, Liberty per corner,
-       netlist, SPEF per corner, SDC per mode
    * - ``make eco``
      - the scripted ECO round on the routed layout, ``build/flow/eco/``
+   * - ``make views``
+     - hand-off views of the ECO round's layout in ``build/flow/views/``:
+       LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, GDS
+       (:doc:`handoff`)
    * - ``make flow-branches``
      - flip-flops behind each root gate
    * - ``make flow-picture``

@@ -191,36 +191,11 @@ final: route
 	    PICTURE=$(PROJECT_DIR)/runs/pennon_ofdm_routed.png ADDITIONAL_LEFS="$(filter %.lef,$(VIEWS))" \
 	    $(PICTURE_TOOL) -exit -no_init $(PROJECT_DIR)/flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1)
 
-# Hand-off views: abstract, timing model and parasitics per corner,
-# constraints per mode, netlist and GDS
-# Each corner runs in a session of its own, so that no view takes another
-# corner's delays. Extraction uses the PDK's rules for each corner.
-VIEW_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
-RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-SRAM_LIBS = $(filter %.lib,$(VIEWS))
-VIEW_RUN = VIEW_DIR=$(FLOW_BUILD)/views VIEW_DB=$(FINAL_DIR)/pennon_ofdm.odb DESIGN_NAME=pennon_ofdm \
-  $(OPENROAD_EXE) -exit -threads 8 $(PROJECT_DIR)/flow/views.tcl
-views: final
-	$(call stage,views,$(FLOW_BUILD)/final.hash $(PROJECT_DIR)/flow/views.tcl $(MODE_SDC),\
-	  sed '/set_driving_cell/d' $(PROJECT_DIR)/constraints/pennon_ofdm_func.sdc > $(FLOW_BUILD)/views/model.sdc && \
-	  for entry in $(VIEW_CORNERS); do \
-	    corner=$${entry%%:*}; \
-	    abstract=$$([ $$corner = tt_025C_1v80 ] && echo 1); \
-	    VIEW_CORNER=$$corner VIEW_RC_RULES=$(RC_RULES).$${entry##*:}.calibre VIEW_SDC=$(FLOW_BUILD)/views/model.sdc \
-	    VIEW_LIBS="$(dir $(SLOW_LIB))sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" VIEW_ABSTRACT=$$abstract \
-	      $(VIEW_RUN) > $(FLOW_BUILD)/views/$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/views/$$corner.log; exit 1; }; \
-	    grep '^views:' $(FLOW_BUILD)/views/$$corner.log; \
-	  done && \
-	  for mode in func shift; do \
-	    VIEW_MODE=$$mode VIEW_SDC=$(PROJECT_DIR)/constraints/pennon_ofdm_$$mode.sdc VIEW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
-	      $(VIEW_RUN) > $(FLOW_BUILD)/views/$$mode.log 2>&1 || { tail -20 $(FLOW_BUILD)/views/$$mode.log; exit 1; }; \
-	    grep '^views:' $(FLOW_BUILD)/views/$$mode.log; \
-	  done && \
-	  cp $(FINAL_DIR)/pennon_ofdm.v $(FINAL_DIR)/pennon_ofdm.gds $(FLOW_BUILD)/views/)
-
 # ECO round on the routed database
 # It repairs what extraction still shows failing, routes the change and
 # streams the layout again, and runs even when nothing needs repair.
+RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+SRAM_LIBS = $(filter %.lib,$(VIEWS))
 ECO_RESULTS = $(FLOW_BUILD)/work/results/sky130hd/pennon_ofdm/eco
 ECO_DIR = $(FLOW_BUILD)/eco
 ECO_SETUP_MARGIN ?= 0.0
@@ -242,3 +217,31 @@ eco: final
 	  cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/pennon_ofdm.v && \
 	  cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/pennon_ofdm.odb && \
 	  python3 $(PROJECT_DIR)/flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/pennon_ofdm.gds)
+
+# Hand-off views: abstract, timing model and parasitics per corner,
+# constraints per mode, netlist and GDS
+# They are written from the ECO round's database, the one that sign-off
+# judges. Each corner runs in a session of its own, so that no view takes
+# another corner's delays. Extraction uses the PDK's rules for each
+# corner.
+VIEW_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+VIEW_RUN = VIEW_DIR=$(FLOW_BUILD)/views VIEW_DB=$(ECO_DIR)/pennon_ofdm.odb DESIGN_NAME=pennon_ofdm \
+  $(OPENROAD_EXE) -exit -threads 8 $(PROJECT_DIR)/flow/views.tcl
+views: eco
+	$(call stage,views,$(FLOW_BUILD)/eco.hash $(PROJECT_DIR)/flow/views.tcl $(MODE_SDC),\
+	  sed '/set_driving_cell/d' $(PROJECT_DIR)/constraints/pennon_ofdm_func.sdc > $(FLOW_BUILD)/views/model.sdc && \
+	  for entry in $(VIEW_CORNERS); do \
+	    corner=$${entry%%:*}; \
+	    abstract=$$([ $$corner = tt_025C_1v80 ] && echo 1); \
+	    VIEW_CORNER=$$corner VIEW_RC_RULES=$(RC_RULES).$${entry##*:}.calibre VIEW_SDC=$(FLOW_BUILD)/views/model.sdc \
+	    VIEW_LIBS="$(dir $(SLOW_LIB))sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" VIEW_ABSTRACT=$$abstract \
+	      $(VIEW_RUN) > $(FLOW_BUILD)/views/$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/views/$$corner.log; exit 1; }; \
+	    grep '^views:' $(FLOW_BUILD)/views/$$corner.log; \
+	  done && \
+	  for mode in func shift; do \
+	    VIEW_MODE=$$mode VIEW_SDC=$(PROJECT_DIR)/constraints/pennon_ofdm_$$mode.sdc VIEW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
+	    VIEW_SPEF=$(FLOW_BUILD)/views/pennon_ofdm_ss_100C_1v60.spef \
+	      $(VIEW_RUN) > $(FLOW_BUILD)/views/$$mode.log 2>&1 || { tail -20 $(FLOW_BUILD)/views/$$mode.log; exit 1; }; \
+	    grep '^views:' $(FLOW_BUILD)/views/$$mode.log; \
+	  done && \
+	  cp $(ECO_DIR)/pennon_ofdm.gds $(FLOW_BUILD)/views/)

@@ -5,7 +5,7 @@ PYTHON ?= python3
 CONFIG := signoff/pennon_ofdm.toml
 BUILD := build
 
-.PHONY: all test unit model one-engine ci ci-signoff ci-early signoff checks help
+.PHONY: all test unit model one-engine ci ci-signoff ci-early signoff checks handoff help
 all: test
 
 help:
@@ -17,6 +17,7 @@ help:
 	@echo "make synth | floorplan | place | ci-flow | cts | route | final | views | eco"
 	@echo "make signoff      rebuild through the ECO, whole sign-off, then the own checks"
 	@echo "make checks       the own checks on the layout after the ECO"
+	@echo "make handoff RUN=... COMMIT=...  open the views, write the hand-off figures"
 
 # Run the design and bench checks
 test:
@@ -61,12 +62,23 @@ checks:
 	$(PYTHON) scripts/check_routed.py --def $(LAYOUT)/pennon_ofdm.def || status=1; \
 	$(PYTHON) scripts/clock_report.py --def $(LAYOUT)/pennon_ofdm.def \
 	  --spef '$(SIGNOFF_OUT)/parasitics/{corner}.spef' || status=1; \
-	$(PYTHON) scripts/hold_buffers.py --def $(LAYOUT)/pennon_ofdm.def --signoff $(SIGNOFF_OUT) || status=1; \
+	mkdir -p $(BUILD)/measure; \
+	$(PYTHON) scripts/hold_buffers.py --def $(LAYOUT)/pennon_ofdm.def --signoff $(SIGNOFF_OUT) \
+	  | tee $(BUILD)/measure/hold_buffers.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(LAYOUT)/pennon_ofdm.v \
 	  --chains $(FLOW_REPORTS)/scan_chains.rpt --build $(BUILD)/scan_shift_final || status=1; \
 	$(PYTHON) scripts/xprop_check.py || status=1; \
 	$(PYTHON) scripts/idle_power.py --netlist $(LAYOUT)/pennon_ofdm.v \
 	  --spef $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef || status=1; \
 	exit $$status
+
+# Open the hand-off views and write the figures of the hand-off and
+# integration pages, naming the run and its commit
+RUN ?=
+COMMIT ?=
+handoff:
+	@[ -n "$(RUN)" ] && [ -n "$(COMMIT)" ] || { echo "handoff: give RUN=\"...\" and COMMIT=..."; exit 1; }
+	$(PYTHON) scripts/open_views.py
+	$(PYTHON) scripts/handoff_figures.py --run "$(RUN)" --commit $(COMMIT)
 
 include flow/flow.mk

@@ -442,4 +442,6 @@ Unit pages
    model
    verification
    measurements
+   integration
+   handoff
    design_review

@@ -199,3 +199,12 @@ reach.
      - 0
      - 0.722
      - ``third_signoff.rst``
+   * - Hand-off views of the third sign-off's layout, written again
+     - views
+     - +0.890 (views, ``func``)
+     - -
+     - +0.093 (views)
+     - -
+     - 0 (test top)
+     - -
+     - ``handoff_views.rst``

@@ -1,0 +1,160 @@
+Hand-off
+========
+
+``pennon_ofdm`` goes to chip integration as the views below, together with
+:doc:`integration`. ``make views`` writes them from the database of the ECO
+round (``build/flow/eco``), which is the layout that sign-off judges, into
+``build/flow/views``. ``make signoff`` builds them on its way to the sign-off
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/flow/views``
+     - Written by
+   * - GDS, with the SRAM layouts merged and the pins on drawn metal
+     - ``pennon_ofdm.gds``
+     - ``make eco``, copied by ``make views``
+   * - Abstract
+     - ``pennon_ofdm.lef``
+     - ``make views``, typical-corner session
+   * - Timing model per corner
+     - ``pennon_ofdm_ss_100C_1v60.lib``, ``pennon_ofdm_tt_025C_1v80.lib``,
+       ``pennon_ofdm_ff_n40C_1v95.lib``
+     - ``make views``, one session per corner
+   * - Parasitics per corner
+     - ``pennon_ofdm_CORNER.spef``
+     - ``make views``, one session per corner
+   * - Netlist
+     - ``pennon_ofdm.v``
+     - ``make views``, typical-corner session
+   * - Constraints per mode
+     - ``pennon_ofdm_func.sdc``, ``pennon_ofdm_shift.sdc``
+     - ``make views``, one session per mode
+   * - SRAM views that the layout used
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8.lib`` and ``.lef``,
+       ``sky130_sram_1kbyte_1rw1r_32x256_8.lib`` and ``.lef``
+     - ``make flow-views``
+
+How the views are written
+-------------------------
+
+Each timing model is written in a session that loads one corner's cell
+library and the SRAMs' typical views, and nothing else, so that no model
+takes another corner's delays. Its constraints are the functional ones
+without the ``set_driving_cell`` line (``model.sdc``), because the model
+would otherwise count the clock port's driver into every arc. The clocks are
+propagated, so the model's clock pins carry the block's insertion delays as
+minimum and maximum clock tree paths.
+
+The constraints per mode are the sign-off constraints, read on the layout with
+the slow corner's parasitics and written back as plain SDC. The port budgets
+are then fixed to the register nearest the mean clock arrival at ss, so the
+files need nothing from the sign-off installation. Sign-off resolves the same
+budgets at each corner by itself and may pick another register near the same
+mean.
+
+The netlist is written from the same database with every cell that has a
+signal pin, the antenna diodes included, so that it names every instance
+that the parasitics and the GDS hold. The parasitics are extracted at each
+corner with the PDK's rules for that corner.
+
+Figures for the hand-off
+------------------------
+
+.. include:: handoff_figures.rst
+
+How the views were opened
+-------------------------
+
+``scripts/open_views.py`` opens the views as the chip would and writes its
+session logs to ``build/measure/views``. ``scripts/handoff_figures.py`` then
+reads those logs, the sign-off output, the project's own checks and the views
+themselves, and writes the figures above and those of :doc:`integration`. It
+fails when an input is missing or cannot be read, and also when a timing model
+was written with more than one corner loaded or from constraints with driving
+cells, when the views come from another database than the ECO round's, when a
+pin is off its side, or when the GDS is not the file that sign-off judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Opened with
+     - How
+   * - LEF
+     - OpenROAD, Python
+     - read with the kit's LEFs, placed in a test top 400 um larger than the
+       block with a port for each pin, routed on met1 to met4, and every net
+       checked for wire. Pin sides, layers and obstructions read from the
+       text.
+   * - Liberty
+     - OpenSTA, Python
+     - each file read alone. Corner, voltage, temperature and clock tree
+       paths read from the text, and the session that wrote it from its log.
+   * - Netlist, SPEF, SDC
+     - OpenSTA, Python
+     - the netlist linked with each corner's cell library, that corner's
+       SPEF read, then each mode's SDC. Worst slack overall, at each group of
+       ports and between ``clk_core`` and ``clk_dec``, and drivers with loads
+       but no parasitics. Every instance that a SPEF names looked up in the
+       netlist.
+   * - GDS
+     - Python, KLayout
+     - SHA-256 against the GDS that sign-off judged. Once, by hand, KLayout's
+       layout comparison of the final and the ECO round's GDS, and the met5
+       shapes in the 14.72 um margins west and east of the core (none).
+
+These were not opened or tried:
+
+* the abstract with a chip's power grid joined to its met5 straps,
+* the timing models against the flat netlist in a chip-level timing run,
+  which sign-off does not judge either,
+* the GDS in a chip layout, or in any DRC or LVS beyond sign-off's own run
+  on the same file,
+* a timing model for the shift mode, which is not written,
+* the hand-off netlist in simulation. The shift simulation ran on the ECO
+  round's netlist, which differs from it only by the antenna diodes.
+
+With the driving cells taken out, the sessions that write the timing models
+report a worst hold of -0.01 ns at ff and 0.01 ns at tt, on ``scan_in`` to
+the first flip-flop of a chain with an ideal input edge. With the hand-off
+constraints, whose inputs are driven by ``sky130_fd_sc_hd__buf_4``, the same
+paths have +0.150 ns at ff. ``scan_in`` matters only while shifting.
+
+Faults found in the views
+-------------------------
+
+The first opening of the views of the third whole sign-off (commit f669653)
+found three faults in how they were written. The Hand-off views record in
+the run records gives the figures before and after.
+
+* They were written from the final database, not from the ECO round's that
+  sign-off judges. Here the ECO round changed nothing, and the two GDS files
+  hold the same layout, but the GDS handed over was not the file that sign-off
+  judged, and any ECO repair would have been missing from every view.
+* The netlist was the flow's, which leaves out the 73 antenna diodes. Each
+  SPEF names them, so netlist and parasitics did not match.
+* The mode constraints chose their reference registers on the layout without
+  parasitics. The register then stands only near the mean of the unwired
+  tree. At ss every ``clk_dec`` register lies within 9 ps of the others, so
+  the decoder port's budgets moved by less than that.
+
+Writing the figures again
+-------------------------
+
+After a release run, with the views built and the own checks run, write the
+figures of both pages again, naming the run and its commit::
+
+   make handoff RUN="release sign-off" COMMIT=abc1234
+
+The target runs ``scripts/open_views.py`` and then::
+
+   python3 scripts/handoff_figures.py --run "release sign-off" --commit abc1234
+
+To see the generator fail, give it the broken sign-off report in
+``tests/cases/handoff_figures_bad``::
+
+   python3 scripts/handoff_figures.py --run test --commit none \
+     --signoff tests/cases/handoff_figures_bad/signoff --out build/handoff_bad

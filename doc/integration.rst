@@ -1,0 +1,309 @@
+Integration notes
+=================
+
+``pennon_ofdm`` is one flat sky130hd block with eight SRAM macros, placed once
+on the receiver chip. It takes frames from the tuner's digital front end on
+its west edge, sends soft decisions to the Layer 1 decoder from its east edge,
+and takes its clocks, resets and test controls on its south edge. You get it
+as a GDS, an abstract, a Liberty model per corner, a netlist with parasitics
+per corner, and constraints for the functional and the scan shift modes
+(:doc:`handoff`). The figures that depend on the layout (pin positions,
+insertion delays, chains, power, slack) stand in `Figures of the current
+layout`_ at the end of this page, each with the run that made it.
+
+Outline, pins and layers
+------------------------
+
+The outline is 2881.44 by 1925.76 um. Signal pins lie on the outline, on met2
+along the south edge and on met3 along the west and east edges, each centred
+on a routing track. No pin lies on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Connect to
+   * - ``fe_data[3:0]``, ``fe_strobe``
+     - west
+     - the front end's data and strobe, beside ``clk_fe``
+   * - ``clk_fe``, ``rst_fe_n``
+     - south, west end
+     - the front end's forwarded clock, and the chip's reset of the front-end
+       domain
+   * - ``rst_core_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``
+     - south, middle channel
+     - the chip's core reset, and the test controller
+   * - ``clk_core``, ``clk_scan``
+     - south, middle channel
+     - the chip clock unit's 81.86 MHz output, and the test controller's
+       shift clock
+   * - ``scan_out[7:0]``
+     - south, middle channel
+     - the test controller
+   * - ``rst_dec_n``, ``clk_dec``
+     - south, east end
+     - the decoder's reset, and the chip clock unit's 40.93 MHz output
+   * - ``dec_data[31:0]``, ``dec_valid``, ``dec_last``, ``dec_ready``
+     - east
+     - the Layer 1 decoder's input stream
+   * - ``VDD``, ``VSS``
+     - met5 straps over the core
+     - the chip's grid
+
+The abstract reserves the layers below. You can route nothing over the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use inside the block
+     - In the abstract
+   * - li1 to met3
+     - cells and signal wires
+     - obstructed over the whole outline
+   * - met4
+     - signal wires, vertical grid straps over the cell rows, the SRAMs' own
+       supply straps
+     - obstructed over the whole outline
+   * - met5
+     - horizontal grid straps across the core, 1.6 um wide, 27.2 um pitch, no
+       signal
+     - obstructed over the whole outline, with the straps as ``VDD`` and
+       ``VSS`` pins
+
+The supply straps run between the core edges, 14.72 um inside the outline on
+the west and east sides, and the GDS holds no met5 in those margins. Join
+your grid to the ends of the straps there. The abstract marks those margins as
+obstructed too, so your router must be allowed to reach a pin through an
+obstruction of its own net. A join of this kind was not tried.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - What the block assumes at its pins
+   * - ``clk_core``
+     - 81.86 MHz (12.215 ns)
+     - chip clock unit
+     - rising edges aligned with those of ``clk_dec``
+   * - ``clk_dec``
+     - 40.93 MHz (24.43 ns)
+     - chip clock unit, ``clk_core`` divided by two
+     - rising edges aligned with every second ``clk_core`` edge
+   * - ``clk_fe``
+     - 11.91 MHz (83.96 ns)
+     - forwarded by the front end with its data
+     - no relation with ``clk_core``
+   * - ``clk_scan``
+     - 25 MHz (40 ns)
+     - test controller, in scan shift only
+     - drives every tree while ``test_mode`` is high
+
+The block times the paths between ``clk_core`` and ``clk_dec`` both ways, with
+both clocks at its pins at the same time. Any skew that your tree leaves
+between the two pins comes off the slack of those paths. A late ``clk_dec``
+takes it off the hold slack of the paths from ``clk_core`` to ``clk_dec`` and
+off the setup slack of the paths back, and an early one the other way round.
+Keep the skew at the pins below the smallest of those slacks in `Figures of
+the current layout`_, in this layout a hold slack at ff.
+
+The decoder port is timed against the mean arrival of ``clk_dec`` at the
+block's port registers (`Figures of the current layout`_), not against the
+pin. Balance your tree so that the decoder's registers see ``clk_dec`` at
+that mean arrival, and the 11 ns output budget and the 0.3 ns hold at the
+decoder hold as specified. The Liberty carries the block's insertion delays
+as clock tree paths on ``clk_core``, ``clk_dec`` and ``clk_fe``, so a
+latency-aware tree builder can balance against them directly.
+
+The front-end port is timed at the pins: the data must change 0.5 to 30 ns
+after the rising edge of ``clk_fe`` as seen at the block's ``clk_fe`` pin.
+Route ``clk_fe`` and ``fe_*`` from the front end with matched delay, because
+any lead of the data over the clock at the pins eats into the 0.5 ns. The
+block's own ``clk_fe`` tree is covered by its hold repair.
+
+The insertion delay of ``clk_core`` and ``clk_dec`` at ss is above the
+specification's 3.5 ns (the block is not signed off for it). Tt and ff, and
+``clk_fe`` at every corner, are inside their limits. ``clk_scan`` has no
+insertion figure of its own, and its mean arrival at the port registers
+stands with the other clocks' in `Figures of the current layout`_.
+
+Resets
+------
+
+Each reset is active low and asserted asynchronously. Each domain releases
+through a two-stage synchronizer on its own clock, so the clock must run when
+you release it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_fe_n``
+     - Clears the front-end receiver and loses the frame in progress. The
+       core ignores frames from the moment it sees the reset until 16 core
+       cycles after it sees the release. A receiver that decodes drops the
+       current window and returns to search.
+   * - ``rst_core_n``
+     - Returns every core unit and register to its reset state, and the
+       receiver starts again in search. The output port is held too, and a
+       packet in flight is lost. The first frame taken after the release is the first one that
+       completes after it.
+   * - ``rst_dec_n``
+     - Holds and empties the output port with ``dec_valid`` low. Decisions
+       and status packets are dropped until the next decision header after
+       the release, so the stream resumes with a whole packet. Decoding goes
+       on.
+
+No port takes a transfer while the logic behind it is in reset: beats on
+``fe_*`` are ignored while ``rst_fe_n`` or ``rst_core_n`` is low, and
+``dec_valid`` stays low while the output port is held. :doc:`interface`
+gives the frames near a reset edge that may or may not be taken.
+
+At power-up, assert all three resets together. They need no clock to take
+effect. Start ``clk_core``, ``clk_dec`` and ``clk_fe``, then release
+``rst_core_n``, then ``rst_dec_n``, then ``rst_fe_n``. This is the order that
+the testbench uses, and other orders were not simulated. Let the front end send
+idle beats for at least 32 ``clk_fe`` cycles after ``rst_fe_n`` rises, since
+the first frame after the release can be lost while its synchronizer settles.
+
+Hold each reset low for at least three frames (48 ``clk_fe`` cycles, about
+4.0 us). That is the shortest pulse that the top-level testbench applies, to
+each reset alone and in mid-traffic. The unit testbenches also pass with core
+resets of 20 core cycles and a front-end reset of 3 ns, but shorter pulses
+than three frames are not covered at the block level.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional
+     - Scan shift
+   * - ``test_mode``
+     - 0, static
+     - 1: selects ``clk_scan`` at the three root muxes, bypasses the reset
+       synchronizers and holds every SRAM chip select off
+   * - ``scan_en``
+     - 0
+     - 1: selects the scan input of every flip-flop and opens every clock
+       gate
+   * - ``rst_core_n``, ``rst_dec_n``, ``rst_fe_n``
+     - as above
+     - 1, reaching the flip-flops directly
+   * - ``clk_core``, ``clk_dec``, ``clk_fe``, ``fe_*``, ``dec_ready``
+     - as above
+     - held steady
+
+The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``, with a
+lockup latch wherever a chain passes from one clock tree to another. Their
+lengths and the trees that they cross are in `Figures of the current
+layout`_. Shift at 25 MHz: apply ``scan_in`` at the falling edge of
+``clk_scan`` and sample ``scan_out`` at the next falling edge, as the shift
+simulation does. Capture and test patterns are not generated for the block,
+so only shift is verified.
+
+In functional operation each ``scan_out`` is driven by the last flip-flop of
+its chain and toggles with it, so whatever you connect to it must ignore it
+outside scan test.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.8 V nominal (timed at 1.60, 1.80 and
+1.95 V), and ``VSS``. The SRAM macros take their ``vccd1`` and ``vssd1`` from
+the block's grid. `Figures of the current layout`_ gives the power of the
+testbench's workload at the typical corner, and the standard-cell power of
+the search and decode states, which are the two functional states that
+matter for the standby budget. The SRAM macros are counted as 4 mW for each
+512x32 and 2.5 mW for each 256x32, 23 mW for the eight, on top of what their
+Liberty gives. These are assumed figures, so every power and drop figure that
+includes the macros is an estimate. Scan shift power was not measured.
+
+The specification allows 2% static drop on each rail, and your grid's drop
+adds to the block's. The block takes 0.5% of it (9 mV at 1.8 V), from its met5
+pins to the cells, which is about twenty times its measured drop with ideal
+supplies at the pins. Your grid may drop up to 1.5% at the block's met5 pins.
+
+Timing at the ports
+-------------------
+
+The constraints that you get per mode (:doc:`handoff`) hold these budgets.
+"Mean" means the mean arrival of the clock at the block's port registers,
+and "pin" the clock edge at the block's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock, from
+     - Input or output delay (ns)
+   * - ``func``
+     - ``fe_data``, ``fe_strobe``
+     - ``clk_fe``, pin
+     - input 0.5 to 30.0
+   * - ``func``
+     - ``dec_ready``
+     - ``clk_dec``, mean
+     - input 0.0 to 12.0
+   * - ``func``
+     - ``dec_data``, ``dec_valid``, ``dec_last``
+     - ``clk_dec``, mean
+     - output -0.3 to 11.0, 15 fF load
+   * - ``func``
+     - ``scan_in``, ``scan_out``
+     - ``clk_core``, mean
+     - 0.0 to 2.4, idle in this mode
+   * - ``func``
+     - ``rst_*``
+     - asynchronous
+     - at most 12.215 ns to the synchronizers, no removal check
+   * - ``shift``
+     - ``scan_in``, ``scan_out``
+     - ``clk_scan``, mean
+     - 0.0 to 8.0
+   * - ``shift``
+     - functional inputs and outputs
+     - ``clk_scan``, mean
+     - 0.0 to 8.0, held steady by the tester
+   * - ``shift``
+     - ``rst_*``
+     - asynchronous
+     - at most 20 ns, released half a shift cycle before the next edge
+
+Every input is driven by a ``sky130_fd_sc_hd__buf_4`` in these constraints,
+and every output loaded with 15 fF. The worst slack of each group of ports is
+in `Figures of the current layout`_.
+
+The Liberty model is written from the functional constraints only, so use the
+netlist and parasitics for the shift mode at the chip level. The model leaves
+out path exceptions that name ``-to`` or ``-through`` points, so it can be
+tighter than the block.
+
+Estimates
+~~~~~~~~~
+
+The SRAM macros have a typical timing view only, which is used at every
+corner with twice the cell derate. These figures therefore rest on it and are
+estimates:
+
+* every path into or out of a macro at ss and ff,
+* the margin by which the macros' read data outlasts the capture edge,
+* macro power, and with it the workload's total power and the static drop.
+
+The port paths start and end at flip-flops, so their slack does not depend on
+the macro views.
+
+Figures of the current layout
+-----------------------------
+
+.. include:: integration_figures.rst

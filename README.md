@@ -14,7 +14,9 @@ modes `func` and `shift`.
 
 The sign-off command passes, but the block is **not signed off**: the clock
 insertion delay target is missed (see below). The specification is in [doc/specification.rst](doc/specification.rst),
-the port-level behaviour in [doc/interface.rst](doc/interface.rst), the run
+the port-level behaviour in [doc/interface.rst](doc/interface.rst), what the
+chip needs in the [integration notes](doc/integration.rst) and the
+[hand-off page](doc/handoff.rst), the run
 records in [runs/](runs/runs.rst) and the open items in
 [signoff/pending](signoff/pending).
 

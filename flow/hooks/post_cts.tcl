@@ -22,26 +22,28 @@ proc mean_latency {clock pins corner} {
 
 # Delay the decoder tree to the core tree at the output port
 # The two domains exchange data both ways without synchronizers, so clk_dec
-# gets clock buffers ahead of its root mux until its registers lag the core
-# side of the output port by less than one buffer. The buffers sit on the
-# clk_dec input of the mux, so that clk_scan, which the tree builder already
-# balanced at the muxes, keeps its own timing. They scale with the corner as
-# the core tree does, which keeps the match at the fast corner too.
+# gets clock buffers behind its root mux until its registers lag the core
+# side of the output port by less than one buffer. Behind the mux they delay
+# clk_scan too, which keeps the decoder registers in step with the core ones
+# in shift, where the output port counts from the scan clock's mean arrival.
+# They scale with the corner as the core tree does, which keeps the match
+# at the fast corner too.
 set core_pins [lsearch -all -inline [lmap pin [all_registers -clock clk_core -clock_pins] {get_full_name $pin}] u_output.*]
 set decoder_pins [lmap pin [all_registers -clock clk_dec -clock_pins] {get_full_name $pin}]
 set decoder_mux [[ord::get_db_block] findInst u_clk_rst.u_dec_mux.u_cell]
 set location [lmap value [$decoder_mux getLocation] {expr {$value / 1000.0}}]
 set pad_cell sky130_fd_sc_hd__clkbuf_2
 set pads 0
-unset_dont_touch u_clk_rst.u_dec_mux.u_cell
 while {1} {
   set gap [expr {[mean_latency clk_core $core_pins slow] - [mean_latency clk_dec $decoder_pins slow]}]
   puts [format "cts: core side of the output port %.3f ns later than clk_dec after %d pads" $gap $pads]
   if {$gap < 0.15 || $pads >= 16} {
     break
   }
-  insert_buffer -buffer_cell $pad_cell -load_pins [get_pins u_clk_rst.u_dec_mux.u_cell/A0] -location $location \
-    -buffer_name clk_dec_pad_$pads -net_name clk_dec_pad_$pads
+  set mux_output [get_nets -of_objects [get_pins u_clk_rst.u_dec_mux.u_cell/X]]
+  set pad [insert_buffer -buffer_cell $pad_cell -net $mux_output -location $location \
+    -buffer_name clk_dec_pad_$pads -net_name clk_dec_pad_$pads]
+  set_dont_touch $pad
   estimate_parasitics -placement
   incr pads
 }

@@ -51,8 +51,10 @@ ci: model unit one-engine ci-signoff ci-flow ci-equivalence ci-early
 # project's own checks of the targets that sign-off does not measure
 SIGNOFF_OUT := $(BUILD)/signoff/pennon_ofdm
 LAYOUT := $(BUILD)/flow/eco
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command.
+SIGNOFF_FLAGS ?=
 signoff: eco views
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

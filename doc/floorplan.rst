@@ -220,12 +220,16 @@ Clock root
 ~~~~~~~~~~
 
 The core clock mux in ``u_clk_rst`` (the cell whose input is ``clk_core``)
-is fixed in the middle of the core, and the four root gates (the
-``sky130_fd_sc_hd__sdlclkp`` cells of ``u_clk_rst``) are fixed 20 um to
-either side of it, one row pair above and below. All five lie within 25 um
-of the core centre, well inside the 150 um allowed. The trunk from the
-``clk_core`` pin in the south channel to the root is about 1.4 mm of
-Manhattan wire, which the insertion-delay budget has to carry.
+is fixed in the first row beside the ``clk_core`` pin in the south channel,
+and the four root gates (the ``sky130_fd_sc_hd__sdlclkp`` cells of
+``u_clk_rst``) are fixed 20 um to either side of the core centre, one row
+pair above and below. The mux is placed by the tap hook after the rows are
+cut, because ``cut_rows`` leaves a row that holds a placed cell whole. Four
+trunk buffers beside the mux carry the clock about 1.4 mm to the gates on a
+rule of twice the width and spacing, so the root gates stay one buffer from
+the root of the core tree. The decoder and front-end muxes are moved by the
+clock tree script to the centre of their registers, with a buffer at each
+pin. The clock tree budget is in :doc:`specification`.
 
 Pins
 ----

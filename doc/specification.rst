@@ -90,6 +90,57 @@ works. The splitter and correlator arithmetic run behind local gates
 behind gates, and the output port's core side is clocked on its write enable.
 The idle-power budget that follows from this is derived in :doc:`power`.
 
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The insertion delay limit is 3.5 ns at ss (3.0 ns for ``clk_fe``). A clock
+cell costs 0.25 to 0.55 ns there, most of it its own delay and the input
+slew, so the budget is a count of cells rather than a length of wire. Every
+core register and SRAM clock pin sits behind the same cells, and the trees
+are built by the flow's clock tree script to this budget. The delays below
+are the late arrivals at ss with sign-off extraction on the layout of the
+run record ``runs/clock_tree_cells.rst``.
+
+.. list-table:: Cells from pin to register at ss (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Cells
+     - Delay
+     - Wire
+   * - ``clk_core``, gated branches and local gates
+     - root mux at the pin, trunk buffer, gate, three buffer stages
+     - 0.37, 0.47 to 0.59, 0.31 to 0.75, 0.26 to 0.53 each
+     - trunk 1.4 mm on a wide rule, then at most about 0.15 pF a stage
+   * - ``clk_core``, always-on registers
+     - as above, with a buffer in place of the gate
+     - as above
+     - as above
+   * - ``clk_core``, SRAM clock pins
+     - as for the registers of their branch, as leaf loads
+     - as above
+     - as above
+   * - ``clk_dec``
+     - port buffer, root mux, up to 16 ``clkbuf_2`` to match the core
+       side of the output port, read gate or stand-in buffer, leaf
+     - 0.37, 0.38, 0.15 each, 0.5, 0.41
+     - about 1.2 mm from the pin to the decoder mux
+   * - ``clk_fe``
+     - port buffer, root mux, two buffer stages
+     - 0.43, 0.55, 0.34, 0.54
+     - about 1.8 mm from the pin to the front-end mux
+   * - ``clk_scan`` (shift only)
+     - port buffer, a buffer at each distant root mux, then the tree of
+       each clock
+     - not balanced across the trees
+     - along the south edge
+
+Branches with light loads arrive early, so delay cells (``clkdlybuf4s``,
+``clkbuf_1``) pad the early gates and leaf buffers toward the latest branch.
+They take up to about 1 ns on the smallest branches and add no cell to the
+latest one. The scan clock is not balanced across the three trees, because
+lockup latches join the chains where they cross.
+
 Each domain has one reset input, asserted asynchronously and released through
 ``reset_sync`` on its own clock. In test mode the synchronizers are bypassed.
 

@@ -208,3 +208,30 @@ reach.
      - 0 (test top)
      - -
      - ``handoff_views.rst``
+   * - Clock trees in cells, met2 at 0.3
+     - global route, stopped by the gate
+     - +0.52 (clock tree)
+     - 0
+     - +0.10
+     - 1
+     - -
+     - -
+     - ``clock_tree_cells.rst``
+   * - Clock trees in cells, met2 at 0.25, decoder pads ahead of the mux
+     - GDS, views, ECO
+     - +0.794 (sign-off ``slack``)
+     - 0
+     - -0.068 (sign-off, ``shift`` output hold)
+     - 0
+     - -
+     - -
+     - ``clock_tree_cells.rst``
+   * - Clock trees in cells, decoder pads behind the mux
+     - GDS, views, ECO
+     - +0.765 (sign-off ``slack``)
+     - 0
+     - +0.080 (sign-off ``slack``)
+     - 0
+     - -
+     - -
+     - ``clock_tree_cells.rst``

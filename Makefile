@@ -5,7 +5,7 @@ PYTHON ?= python3
 CONFIG := signoff/pennon_ofdm.toml
 BUILD := build
 
-.PHONY: all test unit model one-engine ci ci-signoff ci-early signoff checks handoff help
+.PHONY: all test unit model one-engine mutant-tests ci ci-signoff ci-early signoff checks handoff help
 all: test
 
 help:
@@ -14,10 +14,15 @@ help:
 	@echo "make unit         unit testbenches against the model"
 	@echo "make model        model self-test and case regeneration check"
 	@echo "make one-engine   bench runs with one FFT engine in the simulator"
+	@echo "make mutant-tests unit tests on RTL copies that carry the bench's surviving mutants"
 	@echo "make synth | floorplan | place | ci-flow | cts | route | final | views | eco"
 	@echo "make signoff      rebuild through the ECO, whole sign-off, then the own checks"
 	@echo "make checks       the own checks on the layout after the ECO"
 	@echo "make handoff RUN=... COMMIT=...  open the views, write the hand-off figures"
+
+# Run the unit tests written for the bench's surviving mutants on RTL copies
+mutant-tests:
+	$(PYTHON) scripts/mutant_tests.py --build $(BUILD)/mutant_tests
 
 # Run the design and bench checks
 test:

@@ -217,3 +217,31 @@ close-down timing and the ``restart`` pulses. You run it with::
      - lock lost, then ``fe_reset_seen`` and an acquired symbol end during
        the close-down
      - close-down 8,192 + 4 cycles, no ``restart``, decode only after it
+
+The testbench ``tb/unit/config_regs_tb.sv`` drives ``config_regs`` with
+framing errors, reserved frames and truncated packets, reads the three
+counters by status requests and checks every answer against its own count at
+the cycle of the request. You run it with::
+
+    python3 scripts/unit_config.py
+
+The lint waives one warning in ``tb/unit/config_regs.vlt``: bits [23:12] of
+the side word's data are unused, because no register is wider than 12 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Result
+   * - lint
+     - all warnings on, the one waiver above
+     - passed
+   * - ``counters``
+     - 3,000 cycles of random events, with a request in one cycle of eight
+     - 984 framing errors, 965 reserved frames and 789 truncated packets
+       counted, 407 answers as expected
+   * - ``saturation``
+     - all three events in every cycle until each count passes 0xFFFF by 8,
+       the counters read every 2,048 events and at every count from 0xFFFD
+     - 126 answers as expected, each counter holding at 0xFFFF

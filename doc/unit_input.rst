@@ -139,11 +139,13 @@ different edges.
 ``fe_reset_seen`` is built from a ``reset_sync`` clocked by ``clk_core`` and
 cleared directly by the raw ``rst_fe_n``, so a reset pulse shorter than a core
 cycle is still caught. Its output passes a ``sync_2ff`` so that no core logic
-sees an unsynchronized edge. The flag then rises one cycle later and stays
-high for 16 cycles after the synchronizer shows the release. The toggle path
-is two registers longer than this flag path, so the flag always covers the
-toggle flips that the front-end reset itself causes (its clear of
-``frame_toggle`` and ``error_toggle``). The frame in progress when the front
+sees an unsynchronized edge. The flag is high from the third ``clk_core``
+edge after ``rst_fe_n`` falls, whatever the pulse's length, and stays high for
+16 cycles after the synchronizer shows the release. A toggle flip that the
+front-end reset itself causes (its clear of ``frame_toggle`` and
+``error_toggle``) can be taken on the fourth edge at the earliest, so the flag
+covers it with one edge to spare, which either synchronizer may take by
+resolving a cycle late. The frame in progress when the front
 end is reset is lost, and so can be a frame that finished less than about six
 core cycles before the reset.
 
@@ -187,7 +189,8 @@ be taken. You run it with::
      - no frame from before the release taken, no duplicate
    * - ``fe_reset``
      - six front-end resets, in mid-frame and just after a frame, one of 3 ns
-     - no duplicate, flag held 16 cycles after the release
+     - no duplicate, flag high from the third core edge after each fall and
+       held 16 cycles after the release
    * - ``reset_values``
      - outputs in reset, front end held past the core reset
      - passed

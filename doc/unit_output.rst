@@ -174,7 +174,12 @@ expected list: header, every payload word, trailer with its truncated bit,
 ``dec_last`` on the last word only, status address and value. It also checks
 that the outputs hold while ``dec_ready`` is low, that ``dec_valid`` is low
 and never unknown while the port is held, and that a packet cut by a port
-reset on its way to the decoder is not counted. You run it with::
+reset on its way to the decoder is not counted. The channel-side inputs
+change 1 ps after each rising edge of ``clk_core``, except in ``late_inputs``,
+where they change three quarters into the cycle, after the falling edge. A
+register or clock gate of the port that samples them on the falling edge then
+takes the previous values, which the other cases cannot show in a simulation
+without delays. You run it with::
 
     python3 scripts/unit_output.py
 
@@ -209,3 +214,8 @@ reset on its way to the decoder is not counted. You run it with::
    * - ``status_queue``
      - five requests during a stalled packet
      - four status packets after the packet, the fifth dropped
+   * - ``late_inputs``
+     - the ``packets`` case with random ``dec_ready``, then a lower packet
+       aborted after 20 words, all channel-side inputs and requests changed
+       9.2 ns after each rising edge
+     - 11 packets as expected, 1 truncated

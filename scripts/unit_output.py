@@ -11,5 +11,5 @@ RTL = ["rtl/output_port.sv", "rtl/output_tracker.sv", "rtl/output_fifo.sv", "rtl
 if __name__ == "__main__":
     sys.exit(main(__doc__, "output", RTL, "tb/unit/output_port_tb.sv", "output_port_tb",
                   ["packets", "backpressure", "truncation", "decoder_reset", "core_reset",
-                   "status_queue"],
+                   "status_queue", "late_inputs"],
                   [("output_port", RTL, True)]))

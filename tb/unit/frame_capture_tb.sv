@@ -139,6 +139,34 @@ module frame_capture_tb;
     end
   end
 
+  // Time the flag from each front-end reset
+  // It must be high by the third core edge after rst_fe_n falls. A toggle flip
+  // made by the reset can be taken from the fourth, so the edge between lets
+  // either synchronizer resolve a cycle late.
+  int flag_edges = -1;
+  int flag_rise = -1;
+
+  always @(negedge rst_fe_n) begin
+    if (rst_core_sync_n && !fe_reset_seen) begin
+      flag_edges = 0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (flag_edges >= 0) begin
+      flag_edges++;
+      #1;
+      if (fe_reset_seen) begin
+        flag_rise = flag_edges;
+        flag_edges = -1;
+      end else if (flag_edges == 3) begin
+        fail("fe_reset_seen still low on the third core edge after rst_fe_n fell");
+      end else if (flag_edges == 40) begin
+        flag_edges = -1;
+      end
+    end
+  end
+
   // Check every sample against the frames sent
   always @(posedge clk_core) begin
     if (sample_valid) begin
@@ -320,6 +348,7 @@ module frame_capture_tb;
       int falls;
       lead  = round;
       falls = seen_falls;
+      flag_rise = -1;
       send_frames(2 + round % 2);
       // Reset in mid-frame or just after a frame completes
       fork
@@ -348,7 +377,11 @@ module frame_capture_tb;
       if (seen_fall_cycle - fe_release_cycle < 16) begin
         fail($sformatf("fe_reset_seen fell %0d cycles after the release was seen", seen_fall_cycle - fe_release_cycle));
       end
-      $display("round %0d: fe_reset_seen fell %0d cycles after the release was seen", round, seen_fall_cycle - fe_release_cycle);
+      $display("round %0d: fe_reset_seen rose on core edge %0d after the reset, fell %0d cycles after the release was seen",
+               round, flag_rise, seen_fall_cycle - fe_release_cycle);
+      if (flag_rise < 0) begin
+        fail("no rise of fe_reset_seen timed");
+      end
       idle_beats(1);
     end
     send_frames(3);

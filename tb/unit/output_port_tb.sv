@@ -92,6 +92,9 @@ module output_port_tb;
   string       test_name;
   string       ready_mode = "always";
 
+  // The channel-side inputs change this long after each rising edge of clk_core
+  int          drive_delay = 1;
+
   task automatic fail(input string message);
     failures++;
     $display("FAIL %s at %0t ps: %s", test_name, $time, message);
@@ -211,43 +214,53 @@ module output_port_tb;
   endtask
 
   // Channel unit models
+  task automatic next_cycle();
+    @(posedge clk_core);
+    #(drive_delay);
+  endtask
+
+  // Sample ready at the falling edge, or at once when the inputs already changed after it
+  task automatic ready_point();
+    if (drive_delay < CORE_PERIOD / 2) begin
+      @(negedge clk_core);
+    end
+  endtask
+
   task automatic send_packet(input int side, input int symbol, input int abort_after = -1, input int gap = 3);
     for (int index = 0; index < PAYLOAD; index++) begin
       payload[side][symbol][index] = $urandom;
     end
-    @(posedge clk_core);
-    #1;
+    next_cycle();
     accepted[side] = 0;
     for (int index = 0; index <= PAYLOAD; index++) begin
       if ((abort_after >= 0 && index == abort_after + 1) || give_up[side]) begin
         valid[side] = 1'b0;
         last[side]  = 1'b0;
         abort[side] = 1'b1;
-        @(posedge clk_core);
-        #1;
+        next_cycle();
         abort[side] = 1'b0;
         return;
       end
       valid[side] = 1'b1;
       data[side]  = index == 0 ? {2'b01, 1'(side), 13'd0, 16'(symbol)} : payload[side][symbol][index - 1];
       last[side]  = index == PAYLOAD;
-      do begin
-        @(negedge clk_core);
-      end while (!ready[side] && !kill[side] && !give_up[side]);
+      ready_point();
+      while (!ready[side] && !kill[side] && !give_up[side]) begin
+        next_cycle();
+        ready_point();
+      end
       if (give_up[side] && !ready[side]) begin
         index--;
         continue;
       end
-      @(posedge clk_core);
-      #1;
+      next_cycle();
       valid[side] = 1'b0;
       last[side]  = 1'b0;
       if (kill[side]) begin
         return;
       end
       accepted[side]++;
-      repeat ($urandom % (gap + 1)) @(posedge clk_core);
-      #1;
+      repeat ($urandom % (gap + 1)) next_cycle();
     end
   endtask
 
@@ -259,13 +272,11 @@ module output_port_tb;
   endtask
 
   task automatic request(input logic [5:0] address, input logic [23:0] value);
-    @(posedge clk_core);
-    #1;
+    next_cycle();
     status_request = 1'b1;
     status_address = address;
     status_value   = value;
-    @(posedge clk_core);
-    #1;
+    next_cycle();
     status_request = 1'b0;
   endtask
 
@@ -518,6 +529,22 @@ module output_port_tb;
     drain();
   endtask
 
+  // Inputs that settle late in the cycle, as the channel units' words do
+  // after the clock tree. Every register of the port must take them on the
+  // rising edge. One clocked on the falling edge sees the previous values.
+  task automatic test_late_inputs();
+    drive_delay = CORE_PERIOD * 3 / 4;
+    ready_mode = "random";
+    test_packets();
+    expected.push_back(decision(0, 5, 1, 20));
+    expected.push_back(decision(1, 5, 0, PAYLOAD));
+    send_symbol(5, 20, -1);
+    drain();
+    if (truncated_pulses != 1) begin
+      fail($sformatf("%0d truncated pulses, 1 expected", truncated_pulses));
+    end
+  endtask
+
   // Stop a run that hangs
   initial begin
     #(200_000_000);
@@ -544,6 +571,7 @@ module output_port_tb;
       "decoder_reset": test_decoder_reset();
       "core_reset":    test_core_reset();
       "status_queue":  test_status_queue();
+      "late_inputs":   test_late_inputs();
       default:         fail("unknown test");
     endcase
     $display("%s: %0d packets checked, %0d truncated", test_name, packets_seen, truncated_seen);

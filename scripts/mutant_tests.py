@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+# Unit tests against the bench's surviving mutants
+
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FOLDERS = ["rtl", "tb", "scripts", "model"]
+
+# Each mutant: the change that sign-off drew, made by text edits on a copy of
+# the RTL, the unit test that must fail on it, and whether it is expected to
+# fail. An edit either replaces text in a file, or appends a renamed copy of a
+# module so that one instance alone carries the change.
+MUTANTS = [
+    dict(name="frame_errors_saturation",
+         change="FRAME_ERRORS saturates at 0xF7FF (rtl/config_regs.sv:155)",
+         edits=[("rtl/config_regs.sv", None,
+                 [("frame_error_pulse && frame_errors != 16'hFFFF", "frame_error_pulse && frame_errors != 16'hF7FF")])],
+         test=["scripts/unit_config.py", "saturation"], caught=True),
+    dict(name="fe_reset_catch",
+         change="u_frame.u_fe_reset_catch.stage2 never reset (rtl/reset_sync.sv:14)",
+         edits=[("rtl/frame_capture.sv", None,
+                 [("  reset_sync u_fe_reset_catch (", "  reset_sync_catch u_fe_reset_catch (")]),
+                ("rtl/frame_capture.sv", "rtl/reset_sync.sv",
+                 [("module reset_sync (", "module reset_sync_catch ("),
+                  ("      stage1 <= 1'b0;\n      stage2 <= 1'b0;\n    end else begin\n      stage1 <= 1'b1;\n"
+                   "      stage2 <= stage1;\n    end\n  end\n",
+                   "      stage1 <= 1'b0;\n    end else begin\n      stage1 <= 1'b1;\n    end\n  end\n\n"
+                   "  always_ff @(posedge clk) begin\n    stage2 <= stage1;\n  end\n")])],
+         test=["scripts/unit_input.py", "fe_reset"], caught=True),
+    dict(name="reliability_step",
+         change="u_chan_upper.u_tracker.reliability_step[1] stuck at 0 (rtl/channel_tracker.sv:421)",
+         edits=[("rtl/channel_tracker.sv", None,
+                 [("2'b00, old_reliability})) >>> 3;", "2'b00, old_reliability})) >>> 3 & ~10'sd2;")])],
+         test=["scripts/unit_channel.py", "--case", "fading_offset_slips", "--case", "backpressure"],
+         caught=True),
+    dict(name="symbol_gate_clock",
+         change="clock inverted at pin CLK of u_output.u_symbol_gate.u_cell (rtl/clock_gate.sv:10)",
+         edits=[("rtl/output_port.sv", None,
+                 [("  clock_gate u_symbol_gate (", "  clock_gate_inverted u_symbol_gate (")]),
+                ("rtl/output_port.sv", "rtl/clock_gate.sv",
+                 [("module clock_gate (", "module clock_gate_inverted ("),
+                  (".CLK  (clk),", ".CLK  (~clk),")])],
+         test=["scripts/unit_output.py", "late_inputs"], caught=True),
+    dict(name="steep_clear",
+         change="u_chan_upper.steep not cleared at a symbol start (rtl/channel_unit.sv:245)",
+         edits=[("rtl/channel_unit.sv", None,
+                 [("            correction <= '0;\n            steep <= 1'b0;\n",
+                   "            correction <= '0;\n")])],
+         test=["scripts/unit_channel.py"], caught=False),
+]
+
+
+def copy_tree(folder):
+    if os.path.exists(folder):
+        shutil.rmtree(folder)
+    for name in FOLDERS:
+        shutil.copytree(os.path.join(ROOT, name), os.path.join(folder, name),
+                        ignore=shutil.ignore_patterns("__pycache__"))
+
+
+def apply_edits(folder, edits):
+    for target, source, replacements in edits:
+        text = open(os.path.join(folder, source or target)).read()
+        for old, new in replacements:
+            if text.count(old) != 1:
+                raise SystemExit("edit for %s does not match exactly once: %r" % (target, old))
+            text = text.replace(old, new)
+        if source:
+            text = open(os.path.join(folder, target)).read() + "\n" + text
+        with open(os.path.join(folder, target), "w") as handle:
+            handle.write(text)
+
+
+def run_test(folder, test):
+    command = [sys.executable, test[0], "--build", os.path.join(folder, "build"), *test[1:]]
+    result = subprocess.run(command, cwd=folder, capture_output=True, text=True)
+    lines = (result.stdout + result.stderr).splitlines()
+    failing = [line for line in lines if "FAIL" in line or line.lstrip().startswith("symbol ")]
+    return result.returncode == 0, failing, lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "mutant_tests"))
+    parser.add_argument("names", nargs="*", help="mutants to try (all by default)")
+    arguments = parser.parse_args()
+    selected = [m for m in MUTANTS if not arguments.names or m["name"] in arguments.names]
+    rtl_failures = 0
+    as_expected = 0
+
+    # Check each test on the unchanged RTL first
+    clean = os.path.join(arguments.build, "rtl")
+    copy_tree(clean)
+    for test in sorted({tuple(m["test"]) for m in selected}):
+        print("RTL      running %s" % " ".join(test), flush=True)
+        passed, failing, _ = run_test(clean, list(test))
+        print("RTL      %-40s %s" % (" ".join(test[:2]), "passes" if passed else "FAILS"), flush=True)
+        for line in failing[:5]:
+            print("    " + line)
+        rtl_failures += 0 if passed else 1
+
+    # Make each mutant on a copy and run its test
+    for mutant in selected:
+        print("mutant   %-40s running %s" % (mutant["name"], " ".join(mutant["test"])), flush=True)
+        folder = os.path.join(arguments.build, mutant["name"])
+        copy_tree(folder)
+        apply_edits(folder, mutant["edits"])
+        passed, failing, lines = run_test(folder, mutant["test"])
+        verdict = "caught" if not passed else "not caught"
+        print("mutant   %-40s %s: %s" % (mutant["name"], verdict, mutant["change"]), flush=True)
+        for line in failing[:5]:
+            print("    " + line)
+        if passed != mutant["caught"]:
+            as_expected += 1
+        else:
+            print("    expected %s" % ("caught" if mutant["caught"] else "not caught"))
+            for line in lines[-10:]:
+                print("    | " + line)
+
+    print("%d of %d mutants as expected, %d tests failing on the RTL" % (as_expected, len(selected), rtl_failures))
+    return 0 if as_expected == len(selected) and rtl_failures == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -52,7 +52,9 @@ Stimulus
    * - ``clk_fe``
      - 83.96 ns, free of the core's phase; held low for a stop command
    * - ``clk_scan``
-     - 40.0 ns in every run, with ``test_mode`` and ``scan_en`` at 0
+     - 40.0 ns for the first 50 us of every run, then low, with ``test_mode``
+       and ``scan_en`` at 0. While ``test_mode`` is low it reaches only the
+       root muxes, and each of its edges costs the simulator a time step.
    * - ``rst_core_n``, ``rst_dec_n``, ``rst_fe_n``
      - high at time 0, asserted at 1 ns, ``rst_core_n`` and ``rst_dec_n``
        pulsed high from 60 to 150 ns, then released at 200, 231 and 279 ns.

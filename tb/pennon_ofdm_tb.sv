@@ -28,6 +28,7 @@ module pennon_ofdm_tb;
   localparam real FeHalf         = 41.98;
   localparam real DriveDelay     = 5.0;
   localparam real ScanHalf       = 20.0;
+  localparam int  ScanEdges      = 2500;
   localparam logic [23:0] ChipId = 24'h504F01;
 
   // Longest decoder stalls without loss, in clk_dec cycles from the lower packet. The lower
@@ -1324,8 +1325,12 @@ module pennon_ofdm_tb;
     end
   end
 
+  // The scan clock reaches only the root muxes while test_mode is low. It runs
+  // through the resets and the first frames, long enough to show its period,
+  // and then stays low, because each of its edges costs the simulator a time
+  // step.
   initial begin : scan_clock
-    forever begin
+    repeat (ScanEdges) begin
       #(ScanHalf);
       clk_scan = ~clk_scan;
     end

@@ -25,8 +25,11 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   logic        csb1_reg;
   logic [7:0]  addr1_reg;
 
-  // Register requests on the rising edge, lose read data 1 ns later, and
-  // write or read on the falling edge, as the macro does
+  // Register requests on the rising edge, and write or read on the falling edge
+  // The macro loses read data 1 ns after the next rising edge. The model loses
+  // it at the next falling edge without a read, which no rising-edge register
+  // can tell apart, because a delayed assignment would cost the simulator a
+  // time step after every rising edge.
   always @(posedge clk0 or negedge clk0) begin
     if (clk0) begin
       csb0_reg   <= csb0;
@@ -34,7 +37,6 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
       wmask0_reg <= wmask0;
       addr0_reg  <= addr0;
       din0_reg   <= din0;
-      dout0      <= #1 'x;
     end else begin
       if (!csb0_reg && !web0_reg) begin
         for (int lane = 0; lane < 4; lane++) begin
@@ -45,6 +47,8 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
       end
       if (!csb0_reg && web0_reg) begin
         dout0 <= memory[addr0_reg];
+      end else begin
+        dout0 <= 'x;
       end
     end
   end

@@ -313,11 +313,10 @@ Limits of the bench
 Results
 -------
 
-All twelve runs were made on the RTL with the cases of ``tests/cases/``, one
-after another on one core. Run time is Verilator's wall-clock time. The
-``reset_fe`` figure comes from a later run of all twelve, six at a time on a
-loaded machine, after its second pulse was moved onto a correlator burst. That
-change leaves the simulated time as it was.
+All twelve runs were made by ``signoff run signoff/pennon_ofdm.toml --only
+bench`` on the RTL and bench of commit 4d55621 with the cases of
+``tests/cases/``, four at a time on a loaded machine. Run time is the run's
+processor time as Verilator reports it.
 
 .. list-table::
    :header-rows: 1
@@ -329,58 +328,61 @@ change leaves the simulated time as it was.
    * - ``workload``
      - pass, latency 2,665 cycles, symbols 237,785 cycles apart on average
      - 15 ms
-     - 11.1 s
+     - 7.7 s
    * - ``offset``
      - pass
      - 21 ms
-     - 13.1 s
+     - 10.2 s
    * - ``drift_plus``
      - pass
      - 12 ms
-     - 8.0 s
+     - 6.0 s
    * - ``drift_minus``
      - pass
      - 12 ms
-     - 6.9 s
+     - 5.1 s
    * - ``framing``
      - pass
      - 12 ms
-     - 6.1 s
+     - 6.0 s
    * - ``fe_stop``
      - pass
      - 21 ms
-     - 11.6 s
+     - 8.2 s
    * - ``mode_change``
      - pass
      - 18 ms
-     - 8.8 s
+     - 8.5 s
    * - ``config_status``
      - pass
      - 18 ms
-     - 9.3 s
+     - 7.5 s
    * - ``backpressure``
      - pass, one packet truncated after 20 payload words
      - 12 ms
-     - 6.2 s
+     - 5.7 s
    * - ``reset_fe``
      - pass, reacquired after both pulses, the open upper packet truncated
        after 21 payload words 138 core cycles after the second pulse
      - 21 ms
-     - 12.7 s
+     - 8.0 s
    * - ``reset_core``
      - pass, reacquired after both pulses
      - 23 ms
-     - 15.3 s
+     - 9.3 s
    * - ``reset_dec``
      - pass, decisions resumed after both pulses
      - 15 ms
-     - 10.3 s
+     - 6.4 s
 
-The twelve runs take about 118 s together, against the 40 s that sign-off
-allows for the bench. About a third of that is the bench's own clock and
-frame generation, and the rest is the design. The cases hold 4 to 8 symbols
-each, and the first 2 are spent in search, so the budget can only be met with
-shorter cases or fewer runs.
+The twelve runs take 77 to 90 s of processor time together (128 to 163 s
+before commit 4d55621, see the run record Bench time), against the 40 s that
+sign-off aims at for the bench. The port checks and the comparison with the
+model take no measurable part of that. A run spends about 1 s on each symbol
+of frames in search and 1.7 s on each decoded symbol, and every run sends
+three symbols before its first decision. The cases hold 4 to 8 symbols each,
+so the budget can only be met with shorter cases or fewer runs, which would
+leave checks out.
 
 One FFT engine
 --------------
@@ -548,28 +550,80 @@ Limits of the one-engine runs
 Coverage and mutants
 --------------------
 
-In the second whole sign-off (``runs/second_signoff.rst``) the twelve runs
-covered 98.2% of the RTL's lines and 97.8% of its branches. Of the drawn
-mutants, 26 of 30 over all modules and 19 of 20 in control logic were caught.
-The survivors are listed here. The reasons given are reasoning about the
-design and were not shown by a run, except the first, which follows from the
-counter's width.
+In the sign-off checks of continuous integration on commit 4d55621
+(``signoff run signoff/pennon_ofdm.toml --only
+lock,design,bench,mutants,coverage``) the twelve runs covered 98.2% of the
+RTL's lines and 97.8% of its branches. Of the drawn mutants, 26 of 30 over
+all modules and 19 of 20 in control logic were caught. The draw and the five
+survivors are the same as in the whole sign-offs before. The command counts
+only runs of the top-level bench, so it still lists all five.
+
+Four of the five now fail a unit test. Each mutant was made on a copy of the
+RTL by the change that sign-off describes, on the named instance alone, and
+each test passes on the RTL itself. You repeat this with:
+
+.. code-block:: sh
+
+   make mutant-tests
+
+The target runs ``scripts/mutant_tests.py``. It copies ``rtl/``, ``tb/``,
+``scripts/`` and ``model/`` into ``build/mutant_tests``, runs each test on an
+unchanged copy, then makes each change in a copy of its own and runs its test
+there. A change to one instance goes into a renamed copy of its module. The
+script exits with 1 unless every test passes on the RTL, each of the four
+fails on its mutant and the channel unit bench passes on the ``steep``
+mutant.
 
 .. list-table::
    :header-rows: 1
+   :widths: 26 32 42
 
    * - Survivor
-     - Likely reason that no run catches it
+     - Test that fails on it
+     - Line seen on the mutant
    * - ``FRAME_ERRORS`` saturates at 0xF7FF instead of 0xFFFF
-     - a run would need about 63,000 framing errors
+     - ``saturation`` of the ``config_regs`` bench (:doc:`unit_control`)
+     - ``FRAME_ERRORS reads 00f7ff at address 12, expected 00f800``
    * - ``u_frame.u_fe_reset_catch.stage2`` never reset
-     - the toggle path's two extra stages cover the one cycle that it loses
+     - ``fe_reset`` of the input path bench (:doc:`unit_input`), which times
+       ``fe_reset_seen`` from each reset
+     - ``fe_reset_seen still low on the third core edge after rst_fe_n
+       fell``, in all six rounds, with the flag high from the fourth
    * - reliability step of the upper channel unit stuck in one bit
-     - it first changes a soft value after several decoded symbols with
-       misses on the upper sideband, longer than any case
+     - ``fading_offset_slips`` and ``backpressure`` of the channel unit bench
+       (:doc:`unit_channel`), unchanged
+     - ``symbol 6: 46 words, first difference at word 12``, and symbol 4 of
+       ``backpressure``
    * - clock inverted at the output port's symbol gate
-     - the registers behind it still settle within the half cycle in a
-       simulation without delays
-   * - the upper channel unit's ``steep`` flag never set at a symbol start
-     - no case gives the upper sideband a frequency step above the threshold
-       in a symbol where the lower one stays under it
+     - ``late_inputs`` of the output port bench (:doc:`unit_output`)
+     - ``trailer c0000000, expected sideband 0 symbol 1 truncated 0``, and
+       the previous symbol in every later trailer
+   * - the upper channel unit's ``steep`` flag not cleared at a symbol start
+     - none
+     - every case of the channel unit bench passes
+
+The top-level bench misses the first four for these reasons. The counter
+needs 63,488 framing errors before the mutant shows. The reset catch without
+its reset raises ``fe_reset_seen`` one core edge later, which the ports show
+only through a frame that completes one to two core cycles before
+``rst_fe_n`` falls, and the bench accepts either outcome for such a frame
+(Requests at a reset edge). The reliability step changes a soft value only
+after missed decisions on the upper sideband have been tracked for some
+symbols. The unit bench first sees it in the fifth symbol of a 14 dB
+multipath case, and no top-level case has that much noise and that many
+decoded symbols. The registers behind the symbol gate take their inputs half
+a cycle early, which a simulation without delays shows only when the inputs
+change after the falling edge. Inside the design they come from rising-edge
+registers, so only the unit bench's late inputs show it.
+
+The ``steep`` survivor changes no output. The flag is cleared when a symbol
+starts and loaded again from the frequency angle before the second pass,
+which is the only pass that reads it. Without the clear it stays high through
+the first pass of the symbol after a steep one. A copy of the channel unit
+bench with a monitor of the flag, made for this and not kept, ran every case
+on the RTL and on the mutant. In ``saturation`` and ``fading_offset_slips``
+the mutant held the flag high for 87 and 166 cycles of the following first
+passes, every second pass read the same flag on both, and every packet
+matched the model. The clear is redundant, so no test at the unit's ports
+can fail on it. The sign-off command's proof of this did not finish within
+its time, and the mutant stays listed as a survivor.

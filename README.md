@@ -74,9 +74,10 @@ Open:
 * The one-engine setting (`FFT_ENGINES` = 1) is built in the RTL and
   simulated by `make one-engine` (runs/one_engine.rst), but not laid out, so
   its timing and power are unmeasured.
-* The bench's twelve runs take about 156 s together on the current machine
-  (120 s on the previous one), against the 40 s that the sign-off command
-  aims at. This is a note of the command, not a failed check.
+* The bench's twelve runs take 77 to 90 s of processor time together since
+  commit 4d55621, down from 128 to 163 s (run record
+  [Bench time](runs/bench_time.rst)), against the 40 s that the sign-off
+  command aims at. This is a note of the command, not a failed check.
 
 ## Building and testing
 

@@ -1,12 +1,13 @@
 # Pennon-OFDM clock trees
 
-global buffer_cell gate_cell mux_cell leaf_size stage_load gate_load trunk_load wire_cap created_cells leaf_buffers
+global buffer_cell gate_cell mux_cell leaf_size leaf_load stage_load gate_load trunk_load wire_cap created_cells leaf_buffers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_cell sky130_fd_sc_hd__clkbuf_16
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set mux_cell sky130_fd_sc_hd__mux2_4
 set leaf_size 24
+set leaf_load 0.13
 set stage_load 0.15
 set gate_load 0.2
 set trunk_load 0.3
@@ -110,14 +111,15 @@ proc group_load {group {place {}}} {
   return [expr {$wire * $::wire_cap + $pins}]
 }
 
-# Halve groups of items until each stays under a load, within a group count
-proc fit_split {items limit place most} {
+# Halve groups of items until each stays under a load and a size, within a
+# group count
+proc fit_split {items limit place most {size 0}} {
   set done {}
   set waiting [list $items]
   while {[llength $waiting] > 0} {
     set group [lindex $waiting 0]
     set waiting [lrange $waiting 1 end]
-    if {[llength $group] > 1 && [group_load $group $place] > $limit
+    if {[llength $group] > 1 && ([group_load $group $place] > $limit || ($size > 0 && [llength $group] > $size))
         && [llength $done] + [llength $waiting] + 2 <= $most} {
       lappend waiting {*}[halve $group]
     } else {
@@ -134,20 +136,22 @@ proc load_item {pin} {
   if {[string match *clkbuf_16 $master]} {
     set capacitance 0.0075
   } elseif {[string match *sram* $master]} {
-    set capacitance 0.02
+    set capacitance 0.007
   } else {
-    set capacitance 0.0025
+    set capacitance 0.0018
   }
   return [concat [pin_place $pin] [list $pin $capacitance]]
 }
 
 # Build a tree of exactly levels buffer stages below a net
-# Leaves take at most leaf_size loads, and every stage is split until each
+# Leaves take at most leaf_size loads, and a leaf spread so far that it
+# drives over leaf_load is halved again, which keeps the clock pins' slew
+# under sign-off's 150 ps at tt. The middle stages are split until each
 # buffer drives under stage_load. The first stage stands beside the driver,
 # because a clock gate drives a spread load slowly. Every load sees the same
 # number of cells.
 proc build_tree {net levels name} {
-  global buffer_cell leaf_size stage_load gate_load
+  global buffer_cell leaf_size leaf_load stage_load gate_load
   set items [lmap pin [net_loads $net] {load_item $pin}]
   set count [llength $items]
   set driver [pin_place [get_pins -of_objects $net -filter "direction == output"]]
@@ -159,7 +163,10 @@ proc build_tree {net levels name} {
       while {([llength $items] + (1 << $depth) - 1) / (1 << $depth) > $leaf_size} {
         incr depth
       }
-      set groups [split_groups $items $depth]
+      set groups {}
+      foreach group [split_groups $items $depth] {
+        lappend groups {*}[fit_split $group $leaf_load {} 8]
+      }
     } elseif {$level == 1} {
       set groups [fit_split $items $gate_load $driver 8]
       set places [lrepeat [llength $groups] $driver]
@@ -313,13 +320,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 set_propagated_clock [all_clocks]
 
-# Return the latest rising core arrival at some clock pins at the slow corner
-proc late_arrival {pins {clock clk_core}} {
+# Return the latest rising arrival of a clock at some clock pins at the slow
+# corner, late or early
+proc late_arrival {pins {clock clk_core} {side late}} {
   set latest 0.0
   foreach pin $pins {
     with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-    if {[regexp "\\($clock \\^\\) r \\S+:(\\S+)" $text -> late] && $late ne "---"} {
-      set latest [expr {max($latest, $late)}]
+    if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] && [set $side] ne "---"} {
+      set latest [expr {max($latest, [set $side])}]
     }
   }
   return $latest
@@ -332,7 +340,7 @@ proc late_arrival {pins {clock clk_core}} {
 # input that is early by more than that cell's delay, so that no input is
 # ever padded past the latest one. The gates' inputs come first, then the
 # leaf buffers' inputs take up what is left.
-proc pad_inputs {groups name target {clock clk_core}} {
+proc pad_inputs {groups name target {clock clk_core} {side late}} {
   global created_cells
   set pad_cells {
     {sky130_fd_sc_hd__clkdlybuf4s50_1 1.15}
@@ -341,7 +349,7 @@ proc pad_inputs {groups name target {clock clk_core}} {
     {sky130_fd_sc_hd__clkbuf_1 0.30}
   }
   set padded 0
-  dict for {pin late} [measure_inputs $groups $clock] {
+  dict for {pin late} [measure_inputs $groups $clock $side] {
     set pad [expr {$target - $late}]
     foreach entry $pad_cells {
       lassign $entry cell delay
@@ -359,20 +367,20 @@ proc pad_inputs {groups name target {clock clk_core}} {
 }
 
 # Return the latest arrival behind each input of a group
-proc measure_inputs {groups {clock clk_core}} {
+proc measure_inputs {groups {clock clk_core} {side late}} {
   estimate_parasitics -placement
   set lates [dict create]
   dict for {pin sinks} $groups {
-    dict set lates $pin [late_arrival $sinks $clock]
+    dict set lates $pin [late_arrival $sinks $clock $side]
   }
   return $lates
 }
 
 # Pad a group of inputs in rounds until none is early by a delay cell
-proc pad_rounds {groups name target {clock clk_core}} {
+proc pad_rounds {groups name target {clock clk_core} {side late}} {
   for {set round 1} {$round <= 4} {incr round} {
-    set padded [pad_inputs $groups $name $target $clock]
-    set lates [dict values [measure_inputs $groups $clock]]
+    set padded [pad_inputs $groups $name $target $clock $side]
+    set lates [dict values [measure_inputs $groups $clock $side]]
     puts [format "cts: %s round %d, %d delay cells, %.3f to %.3f ns" $name $round $padded \
       [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates]]
     if {$padded == 0} break
@@ -380,7 +388,11 @@ proc pad_rounds {groups name target {clock clk_core}} {
 }
 
 # Pad the gates, then the leaves, to the latest branch
-set lates [dict values [measure_inputs $branch_sinks]]
+set branch_lates [measure_inputs $branch_sinks]
+dict for {pin late} $branch_lates {
+  puts [format "cts: branch %-48s %.3f ns before padding" [get_full_name $pin] $late]
+}
+set lates [dict values $branch_lates]
 set target [tcl::mathfunc::max {*}$lates]
 puts [format "cts: branches %.3f to %.3f ns at slow before padding" [tcl::mathfunc::min {*}$lates] $target]
 pad_rounds $branch_sinks clk_core_branch_pad $target
@@ -394,6 +406,19 @@ pad_rounds $leaf_sinks clk_core_leaf_pad $target
 # Pad the decoder's registers to its read gate's branch
 set target [tcl::mathfunc::max {*}[dict values [measure_inputs $decoder_sinks clk_dec]]]
 pad_rounds $decoder_sinks clk_dec_pad $target clk_dec
+
+# Pad the scan clock into the front-end tree
+# In shift every port counts from the scan clock's mean arrival, which the
+# core registers set, and the front-end tree is about 1.5 ns shallower than
+# the core's. Delay cells on the mux's scan input close that gap to within
+# 0.3 ns of the latest core register and leave clk_fe as it is. The early
+# arrivals serve here, because the scan clock's late ones also take the
+# paths through the root muxes' select inputs.
+set core_sinks [concat {*}[dict values $branch_sinks]]
+set frontend_input [get_pins -of_objects $frontend_mux -filter "lib_pin_name == A1"]
+set frontend_sinks [dict create $frontend_input [all_registers -clock clk_fe -clock_pins]]
+set target [expr {[late_arrival $core_sinks clk_scan early] - 0.3}]
+pad_rounds $frontend_sinks clk_scan_pad $target clk_scan early
 
 # Keep the tree as built
 set_dont_touch $created_cells

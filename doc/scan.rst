@@ -240,6 +240,9 @@ The simulation covers shift only. Capture, stuck-at coverage and test
 patterns are not generated. Shift timing between the trees rests on the
 flow's hold repair, which times ``clk_scan`` because the flow constraints
 leave ``scan_en`` and ``test_mode`` free, and on the ``shift`` mode in
-sign-off. The first-stage pattern depends on the register names of
+sign-off. The flow constraints give the decoder and front-end ports no shift
+budget, so their shift timing rests on the clock tree script alone, which
+keeps the decoder and front-end trees within 0.3 ns of the core tree on
+``clk_scan``, and on sign-off's ``shift`` checks. The first-stage pattern depends on the register names of
 ``sync_2ff`` and ``reset_sync``. If they change, update ``first_stage_pattern``
 in ``scan_stitch.tcl``.

@@ -1,18 +1,19 @@
 # Pennon-OFDM clock trees
 
-global buffer_cell gate_cell mux_cell leaf_size leaf_load stage_load gate_load trunk_load wire_cap created_cells leaf_buffers
+global buffer_cell gate_cell mux_cell leaf_size leaf_load stage_load gate_load trunk_load wire_cap pad_margin created_cells leaf_buffers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_cell sky130_fd_sc_hd__clkbuf_16
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set mux_cell sky130_fd_sc_hd__mux2_4
 set leaf_size 24
-set leaf_load 0.13
+set leaf_load 0.18
 set stage_load 0.15
 set gate_load 0.2
 set trunk_load 0.3
 set leaf_buffers {}
 set wire_cap 0.0002
+set pad_margin 0.1
 set created_cells {}
 
 # Return the place of a pin in microns
@@ -387,14 +388,18 @@ proc pad_rounds {groups name target {clock clk_core} {side late}} {
   }
 }
 
-# Pad the gates, then the leaves, to the latest branch
+# Pad the gates, then the leaves, to just short of the latest branch
+# Delay cells read up to 0.12 ns slower on extracted wires than on these
+# estimates, against the clock buffers, so the padded branches aim 0.1 ns
+# short of the latest one and land near it after routing.
 set branch_lates [measure_inputs $branch_sinks]
 dict for {pin late} $branch_lates {
   puts [format "cts: branch %-48s %.3f ns before padding" [get_full_name $pin] $late]
 }
 set lates [dict values $branch_lates]
-set target [tcl::mathfunc::max {*}$lates]
-puts [format "cts: branches %.3f to %.3f ns at slow before padding" [tcl::mathfunc::min {*}$lates] $target]
+set target [expr {[tcl::mathfunc::max {*}$lates] - $pad_margin}]
+puts [format "cts: branches %.3f to %.3f ns at slow before padding" [tcl::mathfunc::min {*}$lates] \
+  [tcl::mathfunc::max {*}$lates]]
 pad_rounds $branch_sinks clk_core_branch_pad $target
 set leaf_sinks [dict create]
 foreach leaf $core_leaves {

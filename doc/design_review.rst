@@ -183,3 +183,86 @@ Bench runs are named as in :doc:`verification`.
        header.
      - run ``reset_dec`` (release while decisions are sent); the output port's
        unit test
+
+Clock trees in cells
+--------------------
+
+When the clock trees were rebuilt in cells to meet the insertion delay
+limit (``runs/clock_tree_cells.rst``), a reader who had no part in the change
+worked cases through the new structure on its first routed layouts. The
+root mux moved to the ``clk_core`` pin, the local gates moved up to the
+root gates' stage, every gate and root mux was resized by the flow, and delay
+cells came to balance the branches. Each row gives the case as it failed, and
+the fix that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With the decoder's pads ahead of its root mux only ``clk_dec`` was
+       delayed. In shift the decoder registers saw ``clk_scan`` at 2.46 ns
+       against the scan clock's mean of 4.01 ns at ss, and the decoder
+       port's output hold failed by 0.049 ns at tt and 0.068 ns at ff.
+     - serious
+     - The pads stand behind the mux, so that they delay both clocks.
+     - sign-off ``slack``, ``output_hold/shift`` at tt and ff
+   * - C2
+     - The front-end registers saw ``clk_scan`` 1.68 ns before its mean
+       arrival at ss, over the 1.2 ns bound for port registers in shift.
+     - serious
+     - Delay cells on the front-end mux's scan input bring that tree to within
+       0.3 ns of the latest core register on ``clk_scan``, and leave
+       ``clk_fe`` as it was (pads behind the mux would have pushed it past
+       3.0 ns).
+     - sign-off ``clocks``, ``port_skew/shift/ss_100C_1v60/clk_scan``
+   * - C3
+     - Leaves were split by count alone. Leaves spread wide (the front end's,
+       those with SRAM clock pins, the always-on stand-in's) drove up to
+       0.27 pF, and 198 register clock pins exceeded 150 ps of slew at tt
+       (283 ps at ``u_fe_rx.locked``).
+     - serious
+     - A leaf estimated over 0.18 pF is halved again.
+     - sign-off ``clocks``, ``slew/func/tt_025C_1v80``
+   * - C4
+     - The floorplan page, the scan page's limits, the pending list and the
+       integration notes still described the old tree and its miss.
+     - minor
+     - Updated with the tree. The plan's rule that the root gates lie within
+       150 um of the tree root now reads as one trunk buffer from the root
+       mux: the gates stay together in the middle of the band, and the trunk
+       drives them directly.
+     - :doc:`floorplan`, :doc:`scan`, :doc:`specification`
+   * - C5
+     - The insertion delay is measured as the midway arrival at ss. With the
+       5% late derate the latest register read 3.54 ns on the first routed
+       layout, and the padding could end past the latest unpadded branch.
+     - minor
+     - Padded branches aim 0.1 ns short of the latest one. The midway figure
+       stays the measure, as in every earlier record, and the run records
+       give both.
+     - ``scripts/clock_report.py`` on each routed layout
+   * - C6
+     - The flow constraints give the decoder and front-end ports no shift
+       budget, so the flow's hold repair cannot see a shift miss there (C1
+       escaped the flow that way).
+     - minor
+     - Not changed. The clock tree script keeps those trees in step with the
+       core on ``clk_scan``, and sign-off times the ports in shift.
+     - sign-off ``slack`` and ``clocks`` in ``shift``
+
+Cases that did not fail on those layouts: the idle ratio (about 10.7% at tt
+against 18%, on the earlier run's activity), clock-gating setup and hold on
+every gate's enable (+2.99 ns and +0.53 ns at worst), hold at ff between
+branches padded differently (+0.079 ns at worst, with ``clk_core`` skew
+0.126 ns at ff), shift hold through the lockup latches (+0.28 ns at ff), the
+SRAM read-data margin (+0.86 ns at worst), ``clk_core`` to ``clk_dec`` skew
+at the output port (0.31 ns at ss at worst), the front-end input hold
+(+0.84 ns at ff) and the hold-buffer share (0.33%). The resizing of the
+frozen RTL's gate and mux cells keeps their function, which sign-off's
+equivalence, RTL and gate-level checks test on the routed netlist.

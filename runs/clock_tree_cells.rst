@@ -7,9 +7,10 @@ pin (``runs/third_signoff.rst``), and every earlier attempt
 (``runs/first_clock_tree.rst``, ``runs/insertion_delay.rst``) changed a
 setting of the tree builder and kept 13 to 16 cells on the core path. This
 attempt changes the structure. ``flow/cts.tcl`` builds every tree in cells,
-and the tree builder only keeps it. The result was first judged on a copy of
-the flow in its own build folder, then rebuilt from the scripts of commit 3f25194 and
-timed by the sign-off command's ``slack`` and ``electrical`` checks.
+and the tree builder only keeps it. Each version was first judged on a copy
+of the flow in its own build folder, then rebuilt on main and timed by the
+sign-off command's ``slack``, ``electrical`` and, from the third version on,
+``clocks`` checks. The final version is that of commit 3ea5721.
 
 Cause
 -----
@@ -48,15 +49,22 @@ sized to ``sdlclkp_4`` and every root mux to ``mux2_4`` by the flow. The
 decoder and front-end muxes move to the centre of their registers, and a
 ``clkbuf_16`` at each pin drives the wire to them.
 
-Small branches have the same cells as large ones but lighter loads, so they
-arrive up to 1.4 ns early. After legalization the script measures every
-branch on estimated wires, puts delay cells ahead of early gates and then
-ahead of early leaf buffers, in rounds, and never pads an input past the
-latest one. On this layout that took 31 cells at the gates and 437 at the
-leaves.
+A leaf estimated over 0.18 pF (the front end's, those with SRAM clock pins,
+the always-on stand-in's) is halved again, to keep clock pins under 150 ps
+of slew at tt.
 
-.. list-table:: Latest core register, ss_100C_1v60, sign-off extraction,
-   late derate (ns)
+Small branches have the same cells as large ones but lighter loads, so they
+arrive up to 1.5 ns early. After legalization the script measures every
+branch on estimated wires, puts delay cells ahead of early gates and then
+ahead of early leaf buffers, in rounds. Padded branches aim 0.1 ns short of
+the latest one, because delay cells read slower on extracted wires than on
+the estimates. The same rounds pad the decoder's registers to its read gate,
+and the scan clock's input of the front-end mux to within 0.3 ns of the
+latest core register on ``clk_scan``, which keeps the front-end registers
+near the scan clock's mean arrival in shift.
+
+.. list-table:: Latest core register on the layout of commit 3f25194,
+   ss_100C_1v60, sign-off extraction, early derate of a capture path (ns)
    :header-rows: 1
 
    * - Cell
@@ -128,20 +136,43 @@ Results
      - 3.191 to 3.450
      - 2.003 to 2.316
      - 0.298
-   * - Cells, routed
+   * - Cells, routed, commit 3f25194
      - sign-off extraction
      - 3.045 to 3.370
      - 2.923 to 3.106
      - 1.737 to 2.019
      - 0.325
+   * - Cells, leaves bounded at 0.13 pF, commit 9bdbe27
+     - sign-off extraction
+     - 3.076 to 3.566
+     - 3.066 to 3.244
+     - 1.820 to 2.024
+     - 0.489
+   * - Cells, final, commit 3ea5721
+     - sign-off extraction
+     - 3.019 to 3.379
+     - 2.918 to 3.101
+     - 1.811 to 2.004
+     - 0.360
 
-The sign-off command's ``slack`` and ``electrical`` checks on the routed
-layout passed (45 of 45 and 19 of 19 items), with setup slack +0.765 ns and
-hold slack +0.080 ns over both modes and every corner. The project's clock
-report passed all 45 of its checks at ss, tt and ff, including skew between
-``clk_core`` and ``clk_dec`` at the output port (0.309 ns at ss) and the SRAM
-read-data margin. The whole sign-off and the remaining own checks run in the
-release run (``runs/release_run.rst``).
+On the final layout the sign-off command's ``clocks``, ``slack`` and
+``electrical`` checks passed (16 of 16, 45 of 45 and 19 of 19 items), with
+setup slack +0.871 ns and hold slack +0.102 ns over both modes and every
+corner, and clock-pin slew 124 ps at tt at worst. The project's clock report
+passed all 45 of its checks at ss, tt and ff, including skew between
+``clk_core`` and ``clk_dec`` at the output port (0.331 ns at ss) and the SRAM
+read-data margin. The insertion figures are midway arrivals between the
+early and late derates. Taken with the 5% late derate, the latest core
+register reads about 5% more. The whole sign-off and the remaining own checks
+run in the release run (``runs/release_run.rst``).
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 323 s
+   PASS  slack        45 of 45 items passed, 198 s
+   PASS  electrical   19 of 19 items passed, 197 s
+   figures: period_ns=12.215 setup_slack_ns=0.87074 hold_slack_ns=0.10168
+   clock_report: ss_100C_1v60 clk_core insertion: pass (3.019 to 3.379 ns, limit 3.5)
 
 Steps that failed on the way
 ----------------------------
@@ -170,6 +201,18 @@ Steps that failed on the way
   decoder port failed at tt and ff (-0.049 and -0.068 ns), because only
   ``clk_dec`` was delayed and the port counts from the scan clock's mean
   arrival. The pads now stand behind the mux.
+* The review of the change (:doc:`design_review`, cases C1 to C6) found two
+  more sign-off misses on the first routed layouts. 198 register clock pins
+  broke 150 ps of slew at tt (283 ps at worst), because leaves were split by
+  count alone, and the front-end registers saw ``clk_scan`` 1.68 ns before its
+  mean arrival in shift, over the 1.2 ns port bound. Bounding every leaf at
+  0.13 pF fixed the slew but slowed the channel branch through its middle
+  stage, and the padded branches then ended at 3.566 ns. Only leaves over
+  0.18 pF are halved now, and the padding aims 0.1 ns short of the latest
+  branch.
+* A trunk rule of double spacing at single width read 0.09 ns later on the
+  estimates and left +0.009 ns of setup after routing on the flow's own
+  extraction, so the trunk keeps double width and spacing.
 
 The front-end clock
 -------------------

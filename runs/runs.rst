@@ -235,3 +235,30 @@ reach.
      - -
      - -
      - ``clock_tree_cells.rst``
+   * - Clock trees in cells, leaves bounded at 0.13 pF, scan pads on the front end
+     - GDS, views, ECO
+     - +0.697 (sign-off ``slack``)
+     - 0
+     - +0.111 (sign-off ``slack``)
+     - 0
+     - -
+     - -
+     - ``clock_tree_cells.rst``
+   * - Clock trees in cells, trunk rule at single width
+     - ECO
+     - +0.009 (extracted)
+     - 0
+     - +0.052 (extracted)
+     - 0
+     - -
+     - -
+     - ``clock_tree_cells.rst``
+   * - Clock trees in cells, leaves over 0.18 pF halved, padding 0.1 ns short
+     - GDS, views, ECO
+     - +0.871 (sign-off ``slack``)
+     - 0
+     - +0.102 (sign-off ``slack``)
+     - 0
+     - -
+     - -
+     - ``clock_tree_cells.rst``

@@ -85,7 +85,9 @@ spread.
        ``clk_core`` register in their fan-in or fan-out, and those
        ``clk_core`` registers
    * - insertion delay
-     - latest arrival of the clock, from its port to a register clock pin
+     - arrival of the clock from its port at the latest register clock pin,
+       midway between the early and late derates (the late arrival is about
+       5% more)
    * - SRAM read-data margin
      - for the worst read-data capture register of each wrapper: early
        arrival at the macro's ``clk0`` + 1 ns x 0.95 - (late arrival at the

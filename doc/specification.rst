@@ -495,4 +495,5 @@ Unit pages
    measurements
    integration
    handoff
+   release_notes
    design_review

@@ -118,10 +118,13 @@ These were not opened or tried:
   round's netlist, which differs from it only by the antenna diodes.
 
 With the driving cells taken out, the sessions that write the timing models
-report a worst hold of -0.01 ns at ff and 0.01 ns at tt, on ``scan_in`` to
-the first flip-flop of a chain with an ideal input edge. With the hand-off
-constraints, whose inputs are driven by ``sky130_fd_sc_hd__buf_4``, the same
-paths have +0.150 ns at ff. ``scan_in`` matters only while shifting.
+report a worst hold of +0.02 ns at ff, +0.07 ns at tt and +0.22 ns at ss on
+the layout of the release run (commit fead288), with ideal input edges. On
+the views of the third whole sign-off they reported -0.01 ns at ff and
+0.01 ns at tt, on ``scan_in`` to the first flip-flop of a chain. With the
+hand-off constraints, whose inputs are driven by ``sky130_fd_sc_hd__buf_4``,
+the release run's views time at +0.101 ns of hold at ff at worst in both
+modes (``open_views.py``).
 
 Faults found in the views
 -------------------------

@@ -314,7 +314,7 @@ Results
 -------
 
 All twelve runs were made by ``signoff run signoff/pennon_ofdm.toml --only
-bench`` on the RTL and bench of commit 4d55621 with the cases of
+bench`` on the RTL and bench of commit e374b36 with the cases of
 ``tests/cases/``, four at a time on a loaded machine. Run time is the run's
 processor time as Verilator reports it.
 
@@ -376,7 +376,7 @@ processor time as Verilator reports it.
      - 6.4 s
 
 The twelve runs take 77 to 90 s of processor time together (128 to 163 s
-before commit 4d55621, see the run record Bench time), against the 40 s that
+before commit e374b36, see the run record Bench time), against the 40 s that
 sign-off aims at for the bench. The port checks and the comparison with the
 model take no measurable part of that. A run spends about 1 s on each symbol
 of frames in search and 1.7 s on each decoded symbol, and every run sends
@@ -550,7 +550,7 @@ Limits of the one-engine runs
 Coverage and mutants
 --------------------
 
-In the sign-off checks of continuous integration on commit 4d55621
+In the sign-off checks of continuous integration on commit e374b36
 (``signoff run signoff/pennon_ofdm.toml --only
 lock,design,bench,mutants,coverage``) the twelve runs covered 98.2% of the
 RTL's lines and 97.8% of its branches. Of the drawn mutants, 26 of 30 over

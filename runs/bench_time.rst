@@ -73,10 +73,10 @@ runs at once, two rounds):
      - 8.8, 9.5
    * - scan clock only
      - 10.2, 10.4
-   * - both (commit 4d55621)
+   * - both (commit e374b36)
      - 7.3, 7.5
 
-On the bench of commit 4d55621 ``workload`` spends 1.1 and 1.0 s on its
+On the bench of commit e374b36 ``workload`` spends 1.1 and 1.0 s on its
 search symbols and 1.7 s on each decoded symbol. All twelve runs print the
 same number of checks, the same latencies, truncations and figures as before,
 with no error.
@@ -86,7 +86,7 @@ Before and after
 
 Processor time of each run in the sign-off command, from two runs of
 ``signoff run signoff/pennon_ofdm.toml --only bench`` taken one after the
-other, on commit 4d55621 and on a copy of commit 07b8542:
+other, on commit e374b36 and on a copy of commit 07b8542:
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,7 @@ once on each commit, one after the other on the loaded machine:
 
    * - Check
      - Commit 07b8542
-     - Commit 4d55621
+     - Commit e374b36
    * - bench, sum of the runs
      - 153 s
      - 96 s

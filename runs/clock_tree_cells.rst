@@ -201,7 +201,7 @@ Steps that failed on the way
   decoder port failed at tt and ff (-0.049 and -0.068 ns), because only
   ``clk_dec`` was delayed and the port counts from the scan clock's mean
   arrival. The pads now stand behind the mux.
-* The review of the change (:doc:`design_review`, cases C1 to C6) found two
+* The review of the change (design review, cases C1 to C6) found two
   more sign-off misses on the first routed layouts. 198 register clock pins
   broke 150 ps of slew at tt (283 ps at worst), because leaves were split by
   count alone, and the front-end registers saw ``clk_scan`` 1.68 ns before its

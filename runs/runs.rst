@@ -262,3 +262,21 @@ reach.
      - -
      - -
      - ``clock_tree_cells.rst``
+   * - Whole sign-off with ``--record``, clock trees in cells
+     - sign-off, SIGNOFF PASS
+     - +0.871 (sign-off, ``func``)
+     - 0
+     - +0.102 (sign-off)
+     - 0
+     - 0
+     - 0.729
+     - ``release_run.rst``
+   * - Release run from a clean clone, ``--release``, own checks
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.871 (sign-off, ``func``)
+     - 0
+     - +0.102 (sign-off)
+     - 0
+     - 0
+     - 0.729
+     - ``release_run.rst``

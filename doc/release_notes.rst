@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the tag ``v1.0``. Its design, flow
+Release 1.0 is the tag ``v1.0``, on commit 4b71a3a. Its design, flow
 and sign-off configuration are those of commit fead288, on which the release
 run was made. The commits between add only documents, run records and the
 figures that the release run produced.

@@ -21,7 +21,8 @@ every own check passed. The block is signed off. The specification is in
 [doc/integration.rst](doc/integration.rst) and
 [doc/handoff.rst](doc/handoff.rst), the release notes in
 [doc/release_notes.rst](doc/release_notes.rst), the run records in
-[runs/](runs/runs.rst) and the open items in [signoff/pending](signoff/pending).
+[runs/](runs/runs.rst). The pending list [signoff/pending](signoff/pending) is
+empty, and what is still open is listed below.
 
 ## Targets and results
 

@@ -112,15 +112,14 @@ proc group_load {group {place {}}} {
   return [expr {$wire * $::wire_cap + $pins}]
 }
 
-# Halve groups of items until each stays under a load and a size, within a
-# group count
-proc fit_split {items limit place most {size 0}} {
+# Halve groups of items until each stays under a load, within a group count
+proc fit_split {items limit place most} {
   set done {}
   set waiting [list $items]
   while {[llength $waiting] > 0} {
     set group [lindex $waiting 0]
     set waiting [lrange $waiting 1 end]
-    if {[llength $group] > 1 && ([group_load $group $place] > $limit || ($size > 0 && [llength $group] > $size))
+    if {[llength $group] > 1 && [group_load $group $place] > $limit
         && [llength $done] + [llength $waiting] + 2 <= $most} {
       lappend waiting {*}[halve $group]
     } else {
@@ -322,8 +321,8 @@ detailed_placement
 set_propagated_clock [all_clocks]
 
 # Return the latest rising arrival of a clock at some clock pins at the slow
-# corner, late or early
-proc late_arrival {pins {clock clk_core} {side late}} {
+# corner, taking the late or the early value of each
+proc latest_arrival {pins {clock clk_core} {side late}} {
   set latest 0.0
   foreach pin $pins {
     with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
@@ -372,7 +371,7 @@ proc measure_inputs {groups {clock clk_core} {side late}} {
   estimate_parasitics -placement
   set lates [dict create]
   dict for {pin sinks} $groups {
-    dict set lates $pin [late_arrival $sinks $clock $side]
+    dict set lates $pin [latest_arrival $sinks $clock $side]
   }
   return $lates
 }
@@ -422,7 +421,7 @@ pad_rounds $decoder_sinks clk_dec_pad $target clk_dec
 set core_sinks [concat {*}[dict values $branch_sinks]]
 set frontend_input [get_pins -of_objects $frontend_mux -filter "lib_pin_name == A1"]
 set frontend_sinks [dict create $frontend_input [all_registers -clock clk_fe -clock_pins]]
-set target [expr {[late_arrival $core_sinks clk_scan early] - 0.3}]
+set target [expr {[latest_arrival $core_sinks clk_scan early] - 0.3}]
 pad_rounds $frontend_sinks clk_scan_pad $target clk_scan early
 
 # Keep the tree as built

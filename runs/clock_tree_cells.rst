@@ -196,18 +196,21 @@ Steps that failed on the way
   The decoder and front-end muxes now move to their registers.
 * Global routing overflowed one vertical edge by one track in the FFT
   multiplier (1359, 849), where the delay cells added to the density. The
-  met2 reserve went from 0.3 to 0.25, and no edge overflowed.
+  met2 reserve went from 0.3 to 0.25, and no edge overflowed. The stopped
+  run had +0.52 ns of setup after the tree.
 * With the decoder's pads ahead of its mux, shift-mode output hold at the
   decoder port failed at tt and ff (-0.049 and -0.068 ns), because only
   ``clk_dec`` was delayed and the port counts from the scan clock's mean
-  arrival. The pads now stand behind the mux.
+  arrival. That layout had +0.794 ns of setup in the same run. The pads now
+  stand behind the mux.
 * The review of the change (design review, cases C1 to C6) found two
   more sign-off misses on the first routed layouts. 198 register clock pins
   broke 150 ps of slew at tt (283 ps at worst), because leaves were split by
   count alone, and the front-end registers saw ``clk_scan`` 1.68 ns before its
   mean arrival in shift, over the 1.2 ns port bound. Bounding every leaf at
   0.13 pF fixed the slew but slowed the channel branch through its middle
-  stage, and the padded branches then ended at 3.566 ns. Only leaves over
+  stage, and the padded branches then ended at 3.566 ns (sign-off
+  ``slack`` on that layout: setup +0.697 ns, hold +0.111 ns). Only leaves over
   0.18 pF are halved now, and the padding aims 0.1 ns short of the latest
   branch.
 * A trunk rule of double spacing at single width read 0.09 ns later on the

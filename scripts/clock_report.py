@@ -12,15 +12,17 @@ ROOT = Path(__file__).resolve().parent.parent
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 DOMAINS = ["clk_core", "clk_dec", "clk_fe"]
+SCAN_CLOCK = "clk_scan"
 SKEW_LIMIT = 0.6
-INSERTION_LIMIT = {"clk_core": 3.5, "clk_dec": 3.5, "clk_fe": 3.0}
+INSERTION_LIMIT = {"clk_core": 3.5, "clk_dec": 3.5, "clk_fe": 3.0, "clk_scan": 3.5}
 SRAM_HOLD_NS = 1.0
 SRAM_DERATE = 0.95
 
 
 def parse_results(text):
     """Collect the result lines of one session."""
-    results = {"domain": {}, "branch": {}, "exchange": {}, "sram": {}, "parasitics": None}
+    results = {"domain": {}, "branch": {}, "exchange": {}, "tree": {}, "sram": {}, "path": {},
+               "parasitics": None}
     for line in text.splitlines():
         words = line.split()
         if len(words) < 3 or words[0] != "result":
@@ -28,11 +30,13 @@ def parse_results(text):
         kind, name = words[1], words[2]
         if kind == "parasitics":
             results["parasitics"] = (name, " ".join(words[3:]))
-        elif kind in ("domain", "branch", "exchange"):
+        elif kind in ("domain", "branch", "exchange", "tree"):
             count = int(words[3])
             results[kind][name] = None if count == 0 else {
                 "count": count, "first": float(words[4]), "last": float(words[5]),
                 "first_pin": words[6], "last_pin": words[7]}
+        elif kind == "path":
+            results["path"][name] = {"pin": words[3], "cells": [cell.split(":") for cell in words[4:]]}
         elif kind == "sram":
             if len(words) < 9:
                 results["sram"][name] = None
@@ -41,6 +45,40 @@ def parse_results(text):
                     "count": int(words[3]), "margin": float(words[4]), "pin": words[5],
                     "macro": float(words[6]), "capture": float(words[7]), "hold": float(words[8])}
     return results
+
+
+def judge_domain(corner, clock, domain, check, where):
+    """Hold a domain's skew and latest arrival to their limits."""
+    if not domain:
+        check(f"{corner} {clock} skew", False, "no register clock pins found")
+        check(f"{corner} {clock} insertion", False, "no register clock pins found")
+        return
+    skew = domain["last"] - domain["first"]
+    check(f"{corner} {clock} skew", skew <= SKEW_LIMIT,
+          f"{skew:.3f} ns over {domain['count']} sinks{where}, {domain['first_pin']} to {domain['last_pin']}, "
+          f"limit {SKEW_LIMIT}")
+    check(f"{corner} {clock} insertion", domain["last"] <= INSERTION_LIMIT[clock],
+          f"{domain['first']:.3f} to {domain['last']:.3f} ns, limit {INSERTION_LIMIT[clock]}")
+
+
+def judge_scan(corner, found, check):
+    """Judge the scan clock over every tree in shift, and show its latest path."""
+    for tree in ("core", "dec", "fe"):
+        group = found["tree"].get(tree)
+        if group:
+            print(f"clock_report: {corner} shift: {tree} tree: {group['count']} sinks, "
+                  f"{group['first']:.3f} to {group['last']:.3f} ns", flush=True)
+        else:
+            print(f"clock_report: {corner} shift: {tree} tree: no sinks", flush=True)
+    for kind in ("latest", "earliest"):
+        path = found["path"].get(kind)
+        if not path or any(master == "none" for _, master, _ in path["cells"]):
+            check(f"{corner} {SCAN_CLOCK} {kind} path", False, "the path back to the port was not found")
+            continue
+        cells = ", ".join(f"{master.replace('sky130_fd_sc_hd__', '')} {float(value):.3f}"
+                          for _, master, value in path["cells"][1:])
+        print(f"clock_report: {corner} shift: {kind} sink {path['pin']}: {cells}", flush=True)
+    judge_domain(corner, SCAN_CLOCK, found["domain"].get(SCAN_CLOCK), check, " in every tree")
 
 
 def main():
@@ -52,6 +90,9 @@ def main():
     parser.add_argument("--spef", default="build/signoff/pennon_ofdm/parasitics/{corner}.spef",
                         help="extracted parasitics for each corner; estimated where the file is missing")
     parser.add_argument("--sdc", action="append", help="functional constraints")
+    parser.add_argument("--shift-sdc", action="append", help="scan shift constraints")
+    parser.add_argument("--mode", action="append", choices=["func", "shift"],
+                        help="mode to measure (repeat; default both)")
     parser.add_argument("--extra-sdc", action="append", default=[],
                         help="constraints read after the others, for fault runs")
     parser.add_argument("--root-gates", default="u_clk_rst.u_gate_*", help="root clock gate instances")
@@ -60,7 +101,9 @@ def main():
 
     os.chdir(ROOT)
     corners = arguments.corner or CORNERS
-    sdc = arguments.sdc or ["constraints/pennon_ofdm_func.sdc"]
+    modes = arguments.mode or ["func", "shift"]
+    mode_sdc = {"func": arguments.sdc or ["constraints/pennon_ofdm_func.sdc"],
+                "shift": arguments.shift_sdc or ["constraints/pennon_ofdm_shift.sdc"]}
     flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A" / "libs.ref"
     platform = flow_home / "platforms" / "sky130hd"
@@ -86,7 +129,8 @@ def main():
     lefs = [platform / "lef" / "sky130_fd_sc_hd.tlef", platform / "lef" / "sky130_fd_sc_hd_merged.lef"]
     lefs += [kit / "sky130_sram_macros" / "lef" / f"{macro}.lef" for macro in MACROS]
 
-    for corner in corners:
+    def session(corner, mode):
+        """Run one timing session and return its results, or None where it failed."""
         # The SRAMs have a typical view only, so it stands in at every corner
         libraries = [kit / "sky130_fd_sc_hd" / "lib" / f"sky130_fd_sc_hd__{corner}.lib"]
         libraries += [kit / "sky130_sram_macros" / "lib" / f"{macro}_TT_1p8V_25C.lib" for macro in MACROS]
@@ -95,33 +139,45 @@ def main():
                            CLOCK_DEF=str(Path(arguments.def_file).resolve()),
                            CLOCK_LEFS=" ".join(str(path) for path in lefs),
                            CLOCK_LIBS=" ".join(str(path) for path in libraries),
-                           CLOCK_SDC=" ".join(str(Path(path).resolve()) for path in sdc),
+                           CLOCK_SDC=" ".join(str(Path(path).resolve()) for path in mode_sdc[mode]),
                            CLOCK_EXTRA_SDC=" ".join(str(Path(path).resolve()) for path in arguments.extra_sdc),
                            CLOCK_SPEF=str(spef.resolve()) if spef.is_file() else "",
                            CLOCK_RC=str(platform / "setRC.tcl"),
-                           CLOCK_ROOT_GATES=arguments.root_gates)
+                           CLOCK_ROOT_GATES=arguments.root_gates,
+                           CLOCK_MODE=mode)
         if not arguments.extra_sdc:
             del environment["CLOCK_EXTRA_SDC"]
 
-        # Run one timing session for the corner
-        print(f"clock_report: {corner}: timing {arguments.def_file}", flush=True)
-        log = out / f"{corner}.log"
+        print(f"clock_report: {corner} {mode}: timing {arguments.def_file}", flush=True)
+        log = out / (f"{corner}.log" if mode == "func" else f"{corner}_{mode}.log")
         command = [timer, "-exit", "-no_init", str(ROOT / "scripts" / "clock_report.tcl")]
         with open(log, "w") as handle:
             status = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT).returncode
         text = log.read_text()
         if status != 0 or "clock_report: done" not in text:
             tail = [line for line in text.splitlines() if line.strip()][-3:]
-            check(f"{corner} session", False, f"exit {status}, see {log}: {' / '.join(tail)}")
-            continue
+            check(f"{corner} {mode} session", False, f"exit {status}, see {log}: {' / '.join(tail)}")
+            return None
         found = parse_results(text)
 
         source, path = found["parasitics"] or ("none", "")
         if source == "spef":
-            print(f"clock_report: {corner}: parasitics from {path}", flush=True)
+            print(f"clock_report: {corner} {mode}: parasitics from {path}", flush=True)
         else:
-            print(f"clock_report: {corner}: no SPEF at {spef}, parasitics estimated from placement "
+            print(f"clock_report: {corner} {mode}: no SPEF at {spef}, parasitics estimated from placement "
                   f"with the platform RC, so the figures are estimates", flush=True)
+        return found
+
+    for corner in corners:
+        if "shift" in modes:
+            found = session(corner, "shift")
+            if found:
+                judge_scan(corner, found, check)
+        if "func" not in modes:
+            continue
+        found = session(corner, "func")
+        if not found:
+            continue
 
         # Show the core branches
         for name, branch in sorted(found["branch"].items()):
@@ -133,17 +189,7 @@ def main():
 
         # Judge skew and insertion delay in each domain
         for clock in DOMAINS:
-            domain = found["domain"].get(clock)
-            if not domain:
-                check(f"{corner} {clock} skew", False, "no register clock pins found")
-                check(f"{corner} {clock} insertion", False, "no register clock pins found")
-                continue
-            skew = domain["last"] - domain["first"]
-            check(f"{corner} {clock} skew", skew <= SKEW_LIMIT,
-                  f"{skew:.3f} ns over {domain['count']} sinks, {domain['first_pin']} to {domain['last_pin']}, "
-                  f"limit {SKEW_LIMIT}")
-            check(f"{corner} {clock} insertion", domain["last"] <= INSERTION_LIMIT[clock],
-                  f"{domain['first']:.3f} to {domain['last']:.3f} ns, limit {INSERTION_LIMIT[clock]}")
+            judge_domain(corner, clock, found["domain"].get(clock), check, "")
 
         # Judge the registers that cross between clk_core and clk_dec
         exchange = found["exchange"].get("clk_core_clk_dec")

@@ -122,6 +122,87 @@ foreach clock $clock_names {
   }
 }
 
+# Return the cells from the clock port to a clock pin, each as cell:master:arrival
+# A clock gate is followed through its clock input, every other cell through
+# the latest input that carries the clock. In shift the functional clock
+# ports are data inputs, so their root mux inputs carry arrivals too.
+proc clock_path {pin clock} {
+  set cells {}
+  set current [get_pins $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [get_nets -of_objects $current]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      set port [get_ports -quiet -of_objects $net]
+      if {[llength $port] == 1} {
+        return [linsert $cells 0 [get_full_name $port]:port:0.0000]
+      }
+      return [linsert $cells 0 unknown:none:0.0000]
+    }
+    set cell [$driver instance]
+    set master [get_property $cell ref_name]
+    set times [arrival $driver $clock]
+    set value [expr {[llength $times] == 2 ? ([lindex $times 0] + [lindex $times 1]) / 2.0 : -1.0}]
+    set cells [linsert $cells 0 [format "%s:%s:%.4f" [get_full_name $cell] $master $value]]
+    if {[string match "*dlclkp*" $master]} {
+      set current [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+      continue
+    }
+    set current ""
+    set latest ""
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      set clocks [lmap item [get_property $input clocks] {get_name $item}]
+      set times [arrival $input $clock]
+      if {$clock in $clocks && [llength $times] == 2 && ($latest eq "" || [lindex $times 1] > $latest)} {
+        set current $input
+        set latest [lindex $times 1]
+      }
+    }
+    if {$current eq ""} {
+      return [linsert $cells 0 unknown:none:0.0000]
+    }
+  }
+  return [linsert $cells 0 unknown:none:0.0000]
+}
+
+# Report the scan clock's trees and its latest path in shift
+# Every tree takes clk_scan through its root mux, so the sinks are split by
+# the mux that they sit behind.
+if {[info exists ::env(CLOCK_MODE)] && $::env(CLOCK_MODE) eq "shift"} {
+  set scan_sinks [expr {[dict exists $sinks clk_scan] ? [dict get $sinks clk_scan] : {}}]
+  foreach {tree mux} {core u_clk_rst.u_core_mux.u_cell dec u_clk_rst.u_dec_mux.u_cell fe u_clk_rst.u_fe_mux.u_cell} {
+    set group [dict create]
+    set output [get_pins -quiet $mux/X]
+    if {[llength $output] == 1} {
+      foreach pin [get_fanout -from $output -endpoints_only -flat] {
+        set name [get_full_name $pin]
+        if {[dict exists $scan_sinks $name]} {
+          dict set group $name [dict get $scan_sinks $name]
+        }
+      }
+    }
+    report_group tree $tree $group
+  }
+  set latest ""
+  set earliest ""
+  foreach {pin times} $scan_sinks {
+    set value [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+    if {$latest eq "" || $value > [lindex $latest 1]} {
+      set latest [list $pin $value]
+    }
+    if {$earliest eq "" || $value < [lindex $earliest 1]} {
+      set earliest [list $pin $value]
+    }
+  }
+  foreach {kind entry} [list latest $latest earliest $earliest] {
+    if {$entry ne ""} {
+      puts "result path $kind [lindex $entry 0] [join [clock_path [lindex $entry 0] clk_scan] { }]"
+    }
+  }
+  puts "clock_report: done"
+  exit 0
+}
+
 # Split the core domain by root gate
 set root_gates [get_cells -quiet [require CLOCK_ROOT_GATES]]
 set gated [dict create]

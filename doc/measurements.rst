@@ -17,7 +17,8 @@ cannot run never passes.
      - Reads
    * - ``scripts/clock_report.py``
      - skew in each clock domain and between ``clk_core`` and ``clk_dec``
-       registers that exchange data, insertion delay, SRAM read-data margin
+       registers that exchange data, insertion delay, SRAM read-data margin,
+       and ``clk_scan`` over all three trees in shift
      - 0.6 ns skew, 3.5 ns insertion (``clk_fe`` 3.0 ns), margin above 0, at
        every corner
      - routed DEF, SPEF per corner
@@ -56,10 +57,11 @@ Clock report
    python3 scripts/clock_report.py
    python3 scripts/clock_report.py --corner ff_n40C_1v95 --def build/flow/final/pennon_ofdm.def
 
-For each corner the script starts one timing session
-(``scripts/clock_report.tcl``) that reads the platform LEFs, the routed DEF,
-the corner's cell Liberty, the SRAM Liberty and the functional constraints,
-with clocks propagated. It reads the SPEF of the corner that sign-off
+For each corner the script starts two timing sessions
+(``scripts/clock_report.tcl``) that read the platform LEFs, the routed DEF,
+the corner's cell Liberty and the SRAM Liberty, one with the functional
+constraints and one with the shift constraints, with clocks propagated.
+``--mode func`` or ``--mode shift`` runs one of them. It reads the SPEF of the corner that sign-off
 extracted (``build/signoff/pennon_ofdm/parasitics/CORNER.spef``). Where that
 file is missing, it estimates parasitics from the placement with the
 platform's RC values and says so, and you must treat the figures as
@@ -94,6 +96,13 @@ spread.
        capture register + its library hold time). The macro keeps its read
        data for 1 ns after its next rising edge, taken with a 5% derate.
 
+In shift ``clk_scan`` is the only clock, and it reaches every register
+through the root muxes. Its skew is taken over all its register and SRAM
+clock pins in the core, decoder and front-end trees together, and its
+insertion delay is held to 3.5 ns. The script prints the span of each tree
+and the cells, with their output arrivals, from the port to the latest and
+the earliest register.
+
 Capture registers are the registers in the fan-out of the macro's
 ``dout0`` pins. Root gates are found by the instance pattern
 ``u_clk_rst.u_gate_*`` (``--root-gates``).
@@ -103,7 +112,8 @@ To see the script fail, add late clock sources::
    python3 scripts/clock_report.py --extra-sdc tests/cases/clock_report_bad/late_sources.sdc
 
 ``clk_fe`` then misses its insertion limit and the ``clk_core`` to
-``clk_dec`` skew misses its limit.
+``clk_dec`` skew misses its limit. The layout of release 1.0 fails the
+``clk_scan`` checks at ss (run record ``runs/scan_clock.rst``).
 
 Hold buffers
 ------------
@@ -146,8 +156,12 @@ netlist and reads the search and decode windows from its
 under a harness top (``power_window``) that dumps the netlist's nets to a
 VCD from the window's start, and stops the run at its end. Each window is
 cut to one symbol (``--window-ns``), which holds one FFT and channel burst,
-to keep the VCD small. The power session (``scripts/idle_power.tcl``) reads
-the typical-corner Liberty, annotates the VCD and reports power. The SRAM
+to keep the VCD small. A counter written in C (``scripts/vcd_activity.c``),
+which the script compiles with ``gcc -O2`` into its work folder at each run,
+reads the VCD once and writes the toggle rate and high time of every bit. It
+fails on any line that it cannot read, and a missing compiler or a failed
+count fails the window. The power session (``scripts/idle_power.tcl``) reads
+the typical-corner Liberty, annotates that activity and reports power. The SRAM
 macros are left out of both windows, because their power is an assumed
 4 mW and 2.5 mW, so the ratio is standard-cell power only.
 

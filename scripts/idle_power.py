@@ -7,6 +7,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -37,71 +38,6 @@ module power_window;
 
 endmodule
 """
-
-
-def write_activity(vcd, path, start_ns, end_ns, period_ns):
-    """Count the toggles and high time of every dumped bit, per clock period."""
-    names = {}
-    scale = 1.0
-    with open(vcd) as handle:
-        for line in handle:
-            words = line.split()
-            if words[:1] == ["$timescale"]:
-                unit = " ".join(words[1:-1]) if len(words) > 2 else next(handle).strip()
-                number, suffix = re.match(r"(\d+)\s*(\w+)", unit).groups()
-                scale = int(number) * {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}[suffix]
-            elif words[:1] == ["$var"]:
-                width, code, name = int(words[2]), words[3], words[4].lstrip("\\")
-                if width == 1:
-                    names[code] = [name]
-                else:
-                    match = re.match(r"\[(\d+):(\d+)\]", words[5]) if len(words) > 6 else None
-                    first, last = (int(match.group(1)), int(match.group(2))) if match else (width - 1, 0)
-                    step = -1 if first >= last else 1
-                    names[code] = [f"{name}[{bit}]" for bit in range(first, last + step, step)]
-            elif words[:1] == ["$enddefinitions"]:
-                break
-
-        state = {}
-        toggles = {}
-        high = {}
-        now = start_ns
-
-        def change(key, value):
-            last = state.get(key)
-            if last is not None:
-                if last[0] == "1":
-                    high[key] = high.get(key, 0.0) + now - last[1]
-                if last[0] in "01" and value in "01" and last[0] != value:
-                    toggles[key] = toggles.get(key, 0) + 1
-            state[key] = (value, now)
-
-        for line in handle:
-            head = line[:1]
-            if head == "#":
-                now = int(line[1:]) * scale
-            elif head in "01xzXZ":
-                code = line[1:].strip()
-                if code in names:
-                    change((code, 0), head.lower())
-            elif head in "bB":
-                bits, code = line[1:].split()
-                if code in names:
-                    bits = bits.lower().rjust(len(names[code]), "0")
-                    for index, value in enumerate(bits[-len(names[code]):]):
-                        change((code, index), value)
-
-    duration = end_ns - start_ns
-    with open(path, "w") as handle:
-        for code, bits in names.items():
-            for index, name in enumerate(bits):
-                key = (code, index)
-                last = state.get(key)
-                if last is None:
-                    continue
-                high_time = high.get(key, 0.0) + (end_ns - last[1] if last[0] == "1" else 0.0)
-                handle.write(f"{{{name}}} {toggles.get(key, 0) * period_ns / duration:.6g} "
-                             f"{min(max(high_time / duration, 0.0), 1.0):.4f}\n")
 
 
 def simulate(top, sources, out, name, plusargs):
@@ -157,6 +93,23 @@ def main():
         return finish()
     print(f"idle_power: netlist {netlist}", flush=True)
 
+    # Build the activity counter
+    # It is compiled on every run, because a binary is never kept with the sources.
+    print("idle_power: compiling the activity counter", flush=True)
+    counter = out / "vcd_activity"
+    log = out / "vcd_activity.log"
+    compiler = shutil.which("gcc")
+    if compiler:
+        with open(log, "w") as handle:
+            status = subprocess.run([compiler, "-O2", "-ffp-contract=off", "-o", str(counter),
+                                     str(ROOT / "scripts" / "vcd_activity.c")],
+                                    stdout=handle, stderr=subprocess.STDOUT).returncode
+    if not compiler or status != 0:
+        reason = f"gcc failed, see {log}" if compiler else "no gcc to build the activity counter"
+        for window in WINDOWS:
+            check(f"{window} count", False, reason)
+        return finish()
+
     # Find the windows in a plain workload run
     if arguments.windows_ns:
         log = "the command line"
@@ -204,7 +157,15 @@ def main():
                            POWER_ROOT_GATES="u_clk_rst.u_gate_*",
                            POWER_ACTIVITY=str(activity))
         print(f"idle_power: {window}: counting {vcd.stat().st_size / 1e6:.0f} MB of activity", flush=True)
-        write_activity(vcd, activity, start, end, CORE_PERIOD_NS)
+        activity.unlink(missing_ok=True)
+        begin = time.monotonic()
+        counted = subprocess.run([str(counter), str(vcd), str(activity), repr(float(start)), repr(float(end)),
+                                  repr(CORE_PERIOD_NS)], stderr=subprocess.PIPE, text=True)
+        if counted.returncode != 0 or not activity.is_file():
+            message = counted.stderr.strip().splitlines()[-1:] or ["no message"]
+            check(f"{window} count", False, f"exit {counted.returncode}, {message[0]}")
+            continue
+        print(f"idle_power: {window}: counted in {time.monotonic() - begin:.0f} s", flush=True)
         log = out / f"{window}_power.log"
         with open(log, "w") as handle:
             status = subprocess.run([timer, "-exit", "-no_init", str(ROOT / "scripts" / "idle_power.tcl")],

@@ -60,6 +60,21 @@ signal pin, the antenna diodes included, so that it names every instance
 that the parasitics and the GDS hold. The parasitics are extracted at each
 corner with the PDK's rules for that corner.
 
+The SRAM LEFs differ from the PDK's own only in ``ANTENNAGATEAREA 0.06 ;``
+on every input pin, which antenna repair needs to see the macro inputs. The
+PDK's LEF and Liberty views of the macros give no antenna data, and neither
+does the OpenRAM compiler that generated them, so 0.06 um2 is an assumption
+chosen below every real value. In the transistor netlist that the PDK ships
+with each macro, every address, data, write-mask, chip-select and
+write-enable pin drives the two gates of one input flip-flop (W = 1 um and
+3 um, L = 0.15 um, 0.60 um2), and each clock pin drives the first inverter of
+the clock buffer (W = 0.36 um and 1.12 um, L = 0.15 um, 0.222 um2). Magic's
+extraction of the GDS gives the same devices for the flip-flop and for the
+clock, chip-select and write-enable pins of the control logic. Because the
+assumed area is at least 3.7 times smaller than the real one, the router
+computes a higher antenna ratio than the chip has, and its repair can only
+add diodes that are not needed.
+
 Figures for the hand-off
 ------------------------
 

@@ -229,7 +229,11 @@ trunk buffers beside the mux carry the clock about 1.4 mm to the gates on a
 rule of twice the width and spacing, so the root gates stay one buffer from
 the root of the core tree. The decoder and front-end muxes are moved by the
 clock tree script to the centre of their registers, with a buffer at each
-pin. The clock tree budget is in :doc:`specification`.
+pin. The ``clk_scan`` pin lies 10 um from the ``clk_core`` pin and drives
+the core mux's scan input with no cell between, as ``clk_core`` drives its
+functional input. A buffer beside the scan pin carries ``clk_scan`` along
+the south edge to the decoder mux and, through a second buffer beside it, to
+the front-end mux. The clock tree budget is in :doc:`specification`.
 
 Pins
 ----

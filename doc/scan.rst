@@ -99,6 +99,10 @@ Three rules override the ordering:
   the flow put behind it, and the port is driven from the last flop through
   ``sky130_fd_sc_hd__buf_2`` (``scan_out[k]_buffer``).
 
+Each ``scan_in`` pin gets a ``sky130_fd_sc_hd__buf_2`` (``scan_in_buffer_k``)
+when the clock trees are built, because the chains are stitched after the
+flow has buffered its ports.
+
 The step writes ``scan_chains.rpt`` to the flow's report folder, with one line
 a chain: index, length, lockup latches, trees in chain order, first flop and
 last flop. The shift simulation reads that file.

@@ -129,17 +129,43 @@ run record ``runs/clock_tree_cells.rst``.
      - port buffer, root mux, two buffer stages
      - 0.43, 0.55, 0.34, 0.54
      - about 1.8 mm from the pin to the front-end mux
-   * - ``clk_scan`` (shift only)
-     - port buffer, a buffer at each distant root mux, then the tree of
-       each clock
-     - not balanced across the trees
-     - along the south edge
+   * - ``clk_scan`` (shift only), core registers
+     - root mux at the pin, then as ``clk_core``
+     - as ``clk_core``, the mux about 0.1 ns slower from the scan pin
+     - 10 um from the pin to the core root mux
+   * - ``clk_scan``, decoder registers
+     - buffer beside the pin, root mux, then as ``clk_dec``
+     - 0.5, then as ``clk_dec``
+     - about 1.9 mm along the south edge to the decoder mux
+   * - ``clk_scan``, front-end registers
+     - two buffers beside the pin, delay cells to the core's latest less
+       0.1 ns, root mux, then as ``clk_fe``
+     - 0.5, 0.2, about 1.1 of delay cells, then as ``clk_fe``
+     - about 1 mm along the south edge to the front-end mux
 
 Branches with light loads arrive early, so delay cells (``clkdlybuf4s``,
 ``clkbuf_1``) pad the early gates and leaf buffers toward the latest branch.
 They take up to about 1 ns on the smallest branches and add no cell to the
-latest one. The scan clock is not balanced across the three trees, because
-lockup latches join the chains where they cross.
+latest one.
+
+In shift ``clk_scan`` drives all three trees, and it is held to the same
+limits as the functional clocks: 3.5 ns of insertion delay and 0.6 ns of
+skew over every register that it reaches. The core root mux takes it
+straight from its pin, as it takes ``clk_core``, so the core registers see
+the same cells in both modes. The decoder tree follows the core in shift
+because its pads, which match it to the core side of the output port, sit
+behind its root mux and delay both clocks. The front-end tree is about
+1.3 ns shallower, so delay cells on its mux's scan input bring it to within
+the padding margin of the core's latest register. The skew of the scan
+domain is then set by the core tree's own spread, about 0.4 ns at ss.
+
+The lockup latches stay where a chain passes from one tree to another. A
+latch passes the last bit of one tree only while that tree's clock is low,
+so the first flip-flop of the next tree has half a shift period (20 ns) of
+hold margin against the skew between them, and the chains do not depend on
+the balance above. That balance serves the ports, whose budgets in shift
+count from the mean arrival of ``clk_scan``, and keeps the port registers
+of all three trees near that mean.
 
 Each domain has one reset input, asserted asynchronously and released through
 ``reset_sync`` on its own clock. In test mode the synchronizers are bypassed.

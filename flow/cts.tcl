@@ -1,6 +1,6 @@
 # Pennon-OFDM clock trees
 
-global buffer_cell gate_cell mux_cell leaf_size leaf_load stage_load gate_load trunk_load wire_cap pad_margin created_cells leaf_buffers
+global buffer_cell gate_cell mux_cell leaf_size leaf_load stage_load gate_load trunk_load wire_cap pad_margin created_cells leaf_buffers pad_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_cell sky130_fd_sc_hd__clkbuf_16
@@ -302,17 +302,22 @@ foreach pin [hang_registers $decoder_root clk_dec_registers] {
   build_tree [output_net $pin] 1 $name
 }
 
-# Buffer the scan clock to the three root muxes
-foreach mux [list $decoder_mux $frontend_mux] {
-  set pin [get_pins -of_objects $mux -filter "lib_pin_name == A1"]
-  lassign [pin_place $pin] x y
-  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [list $x $y] \
-    -buffer_name clk_scan_branch -net_name clk_scan_branch]
-  lappend created_cells [get_full_name $buffer]
-}
+# Drive the distant root muxes' scan inputs from a buffer at the scan pin
+# The core root mux takes clk_scan straight from its pin, 10 um away, as it
+# takes clk_core, so that every core register sees the same cells in shift
+# as in func. One buffer beside the pin drives the long wire to the decoder
+# mux and a second buffer beside it, which drives the wire to the
+# front-end mux. The pin then carries one buffer input besides the mux, and
+# the front-end branch, which is padded anyway, takes the extra cell.
 lassign [port_place clk_scan] x y
-set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets clk_scan] \
-  -location [list $x [expr {$y + 12.0}]] -buffer_name clk_scan_port -net_name clk_scan_port]
+set frontend_scan [get_pins -of_objects $frontend_mux -filter "lib_pin_name == A1"]
+set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $frontend_scan] \
+  -location [list [expr {$x - 6.0}] [expr {$y + 12.0}]] -buffer_name clk_scan_fe -net_name clk_scan_fe]
+lappend created_cells [get_full_name $buffer]
+set decoder_scan [get_pins -of_objects $decoder_mux -filter "lib_pin_name == A1"]
+set frontend_buffer [get_pins -of_objects $buffer -filter "direction == input"]
+set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $decoder_scan $frontend_buffer] \
+  -location [list [expr {$x + 6.0}] [expr {$y + 12.0}]] -buffer_name clk_scan_dec -net_name clk_scan_dec]
 lappend created_cells [get_full_name $buffer]
 
 # Legalize the tree
@@ -340,14 +345,14 @@ proc latest_arrival {pins {clock clk_core} {side late}} {
 # input that is early by more than that cell's delay, so that no input is
 # ever padded past the latest one. The gates' inputs come first, then the
 # leaf buffers' inputs take up what is left.
+set pad_cells {
+  {sky130_fd_sc_hd__clkdlybuf4s50_1 1.15}
+  {sky130_fd_sc_hd__clkdlybuf4s25_1 0.80}
+  {sky130_fd_sc_hd__clkdlybuf4s15_1 0.55}
+  {sky130_fd_sc_hd__clkbuf_1 0.30}
+}
 proc pad_inputs {groups name target {clock clk_core} {side late}} {
-  global created_cells
-  set pad_cells {
-    {sky130_fd_sc_hd__clkdlybuf4s50_1 1.15}
-    {sky130_fd_sc_hd__clkdlybuf4s25_1 0.80}
-    {sky130_fd_sc_hd__clkdlybuf4s15_1 0.55}
-    {sky130_fd_sc_hd__clkbuf_1 0.30}
-  }
+  global created_cells pad_cells
   set padded 0
   dict for {pin late} [measure_inputs $groups $clock $side] {
     set pad [expr {$target - $late}]
@@ -412,16 +417,27 @@ set target [tcl::mathfunc::max {*}[dict values [measure_inputs $decoder_sinks cl
 pad_rounds $decoder_sinks clk_dec_pad $target clk_dec
 
 # Pad the scan clock into the front-end tree
-# In shift every port counts from the scan clock's mean arrival, which the
-# core registers set, and the front-end tree is about 1.5 ns shallower than
-# the core's. Delay cells on the mux's scan input close that gap to within
-# 0.3 ns of the latest core register and leave clk_fe as it is. The early
-# arrivals serve here, because the scan clock's late ones also take the
-# paths through the root muxes' select inputs.
+# The front-end tree is about 1.3 ns shallower than the core's, and in shift
+# the scan domain's skew spans all three trees. Delay cells on the mux's scan
+# input bring its latest register to the core's latest less the padding
+# margin, and leave clk_fe as it is. The early arrivals serve here, because
+# the scan clock's late ones also take the paths through the root muxes'
+# select inputs.
 set core_sinks [concat {*}[dict values $branch_sinks]]
 set frontend_input [get_pins -of_objects $frontend_mux -filter "lib_pin_name == A1"]
 set frontend_sinks [dict create $frontend_input [all_registers -clock clk_fe -clock_pins]]
-set target [expr {[latest_arrival $core_sinks clk_scan early] - 0.3}]
+set target [expr {[latest_arrival $core_sinks clk_scan early] - $pad_margin}]
+puts [format "cts: scan clock target %.3f ns at the front-end registers" $target]
+
+# Pad with the delays that the cells add in place on extracted wires
+# A single input takes one cell a round, so the steps must be fine enough
+# to land within 0.15 ns of the target in four rounds.
+set pad_cells {
+  {sky130_fd_sc_hd__clkdlybuf4s50_1 0.90}
+  {sky130_fd_sc_hd__clkdlybuf4s25_1 0.60}
+  {sky130_fd_sc_hd__clkdlybuf4s15_1 0.40}
+  {sky130_fd_sc_hd__clkbuf_1 0.15}
+}
 pad_rounds $frontend_sinks clk_scan_pad $target clk_scan early
 
 # Keep the tree as built

@@ -120,6 +120,12 @@ def read_clock_logs(folder):
         for clock in CLOCKS:
             found = search(rf"^result domain {clock} (\d+) (\S+) (\S+)", text, f"clock report {corner}")
             insertion[(clock, corner)] = (int(found.group(1)), float(found.group(2)), float(found.group(3)))
+
+        # Read the scan clock from the shift session
+        text = need(Path(folder) / f"{corner}_shift.log", "clock report in shift").read_text(errors="replace")
+        search(r"^clock_report: done", text, f"clock report {corner} shift")
+        found = search(r"^result domain clk_scan (\d+) (\S+) (\S+)", text, f"clock report {corner} shift")
+        insertion[("clk_scan", corner)] = (int(found.group(1)), float(found.group(2)), float(found.group(3)))
     return insertion
 
 
@@ -392,6 +398,10 @@ def write_integration(arguments, report, insertion, chains, power, lef, liberty,
             _, _, latency = liberty[corner]
             rows.append([f"``{clock}``", corner, str(count), f"{first:.2f} to {last:.2f}",
                          f"{latency[(clock, 'min')]:.2f} to {latency[(clock, 'max')]:.2f}"])
+    for corner in CORNERS:
+        count, first, last = insertion[("clk_scan", corner)]
+        rows.append(["``clk_scan`` (shift)", corner, str(count), f"{first:.2f} to {last:.2f}",
+                     "not in the functional model"])
     text += table(["Clock", "Corner", "Sinks", "Clock report", "Liberty"], rows)
 
     text += ("\nWorst slack of the paths between ``clk_core`` and ``clk_dec``, setup and hold in ns, from the "

@@ -60,6 +60,21 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Buffer the scan inputs at their pins
+# The chains are stitched after the flow buffers its ports, so without this
+# the first flip-flop of a chain can take its scan input straight from the
+# pin.
+foreach port [get_ports scan_in*] {
+  set name [get_full_name $port]
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {[$box yMax] / 1000.0 + 12.0}]
+  set suffix [regsub -all {[^0-9]} $name ""]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets $name] -location [list $x $y] \
+    -buffer_name scan_in_buffer_$suffix -net_name scan_in_buffered_$suffix
+}
+estimate_parasitics -placement
+
 # Report the trees before repair
 set clock_report $::env(REPORTS_DIR)/4_cts_clocks.rpt
 file delete $clock_report

@@ -266,3 +266,72 @@ at the output port (0.31 ns at ss at worst), the front-end input hold
 (+0.84 ns at ff) and the hold-buffer share (0.33%). The resizing of the
 frozen RTL's gate and mux cells keeps their function, which sign-off's
 equivalence, RTL and gate-level checks test on the routed netlist.
+
+Scan clock in shift
+-------------------
+
+When ``clk_scan`` was brought within the insertion delay and skew limits
+(``runs/scan_clock.rst``), a reader who had no part in the change worked
+cases through the routed layout of commit e7b0ba2 in shift and func, at ss
+and ff. The core root mux now takes the scan clock from its pin, one buffer
+beside the pin drives the decoder branch and a second one the front-end
+branch, and every ``scan_in`` pin gets a buffer. The first two rows are
+cases that failed during the change, the others came from the reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Nothing measured ``clk_scan``. On the 1.0 layout it reached its
+       registers 3.007 to 4.193 ns after the pin at ss, with a skew of
+       1.186 ns over the three trees, because the port buffer that fed the
+       core mux also drove about 3 mm of wire to the distant muxes.
+     - serious
+     - The core mux takes the scan pin directly, and the distant muxes get
+       buffers of their own beside the pin.
+     - ``scripts/clock_report.py``, shift session at every corner, in
+       ``make checks``
+   * - K2
+     - The ``scan_in`` ports were never buffered on purpose. In the third
+       attempt the first flip-flop of chain 1 took ``scan_in[1]`` straight
+       from the pin.
+     - serious
+     - A ``buf_2`` is put at each ``scan_in`` pin after the tree is built.
+     - sign-off ``electrical``, ``port_buffers``
+   * - K3
+     - The decoder's pads are sized in func against ``clk_core`` at the
+       output port, and nothing sizes its scan branch. In shift the decoder
+       mux's output comes 0.69 ns after the core mux's (0.42 ns in func),
+       through 2.2 mm of unbuffered wire. The decoder registers then end
+       0.079 ns inside the insertion limit at ss on the routed layout, and
+       after the tree, on estimated wires, 0.15 ns after the core's latest.
+       In the second attempt they missed the limit (3.576 ns).
+     - minor
+     - Not changed. A check at the tree stage would read the estimated
+       wires, which put the decoder past the core where the extracted ones
+       do not. The routed figure is held to the limit at every corner.
+     - ``scripts/clock_report.py``, shift session, decoder tree
+   * - K4
+     - The clock tree budget in the specification and the floorplan page
+       gave the first version's wire lengths and delays (1.9 mm to the
+       decoder mux, 0.5 ns at the buffer, "along the south edge").
+     - minor
+     - The budget now gives the routed layout's output arrivals, and the
+       wire lengths from the placed muxes (2.2 mm and 0.9 mm, partly
+       northward).
+     - :doc:`specification`, :doc:`floorplan`
+
+Cases that did not fail: hold into and out of the two lockup latches
+(+0.209 ns into the latch and +20.3 ns out of it at ff, the half period
+that the specification gives), hold at ``scan_in`` against the scan
+clock's mean arrival (+0.162 ns at ff) and at ``scan_out`` (+0.352 ns),
+every hold path in shift (+0.101 ns at ff) and in func (+0.102 ns), the
+root muxes' functional inputs, whose arrivals did not move, and the clock
+report's sinks (11,452 = 11,434 scan flip-flops, 2 lockup latches and 16
+SRAM clock pins, each behind one of the three muxes).

@@ -231,9 +231,9 @@ the root of the core tree. The decoder and front-end muxes are moved by the
 clock tree script to the centre of their registers, with a buffer at each
 pin. The ``clk_scan`` pin lies 10 um from the ``clk_core`` pin and drives
 the core mux's scan input with no cell between, as ``clk_core`` drives its
-functional input. A buffer beside the scan pin carries ``clk_scan`` along
-the south edge to the decoder mux and, through a second buffer beside it, to
-the front-end mux. The clock tree budget is in :doc:`specification`.
+functional input. A buffer beside the scan pin carries ``clk_scan`` about
+2.2 mm to the decoder mux, and a second buffer beside it about 0.9 mm to
+the front-end mux, which both stand well inside the band. The clock tree budget is in :doc:`specification`.
 
 Pins
 ----

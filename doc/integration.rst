@@ -128,11 +128,17 @@ any lead of the data over the clock at the pins eats into the 0.5 ns. The
 block's own ``clk_fe`` tree is covered by its hold repair.
 
 The insertion delay of every clock is inside the specification's limits at
-every corner: 3.5 ns for ``clk_core`` and ``clk_dec``, 3.0 ns for ``clk_fe``.
-The figures are midway arrivals between the early and late derates, and the
-late arrival reads about 5% more. ``clk_scan`` has no
-insertion figure of its own, and its mean arrival at the port registers
-stands with the other clocks' in `Figures of the current layout`_.
+every corner: 3.5 ns for ``clk_core``, ``clk_dec`` and ``clk_scan``, 3.0 ns
+for ``clk_fe``. The figures are midway arrivals between the early and late
+derates, and the late arrival reads about 5% more.
+
+In shift ``clk_scan`` reaches the registers of all three trees within 0.6 ns
+of each other, and its insertion delay at each corner stands with the other
+clocks' in `Figures of the current layout`_. Balance the chip's scan clock
+tree against those figures. The Liberty views model the functional mode
+only and carry no clock tree path for ``clk_scan``. The scan ports are
+timed against the scan clock's mean arrival at the port registers, which
+is given there too.
 
 Resets
 ------

@@ -131,17 +131,17 @@ run record ``runs/clock_tree_cells.rst``.
      - about 1.8 mm from the pin to the front-end mux
    * - ``clk_scan`` (shift only), core registers
      - root mux at the pin, then as ``clk_core``
-     - as ``clk_core``, the mux about 0.1 ns slower from the scan pin
+     - 0.47 at the mux output (0.41 from ``clk_core``), then as ``clk_core``
      - 10 um from the pin to the core root mux
    * - ``clk_scan``, decoder registers
      - buffer beside the pin, root mux, then as ``clk_dec``
-     - 0.5, then as ``clk_dec``
-     - about 1.9 mm along the south edge to the decoder mux
+     - 0.60, 0.55, then as ``clk_dec``
+     - about 2.2 mm from the pin to the decoder mux
    * - ``clk_scan``, front-end registers
-     - two buffers beside the pin, delay cells to the core's latest less
-       0.1 ns, root mux, then as ``clk_fe``
-     - 0.5, 0.2, about 1.1 of delay cells, then as ``clk_fe``
-     - about 1 mm along the south edge to the front-end mux
+     - the decoder's buffer, a second buffer beside it, delay cells to the
+       core's latest less 0.1 ns, root mux, then as ``clk_fe``
+     - 0.60, 0.57, 0.89 in three delay cells, 0.46, then as ``clk_fe``
+     - about 0.9 mm from the pin to the front-end mux
 
 Branches with light loads arrive early, so delay cells (``clkdlybuf4s``,
 ``clkbuf_1``) pad the early gates and leaf buffers toward the latest branch.
@@ -157,7 +157,9 @@ because its pads, which match it to the core side of the output port, sit
 behind its root mux and delay both clocks. The front-end tree is about
 1.3 ns shallower, so delay cells on its mux's scan input bring it to within
 the padding margin of the core's latest register. The skew of the scan
-domain is then set by the core tree's own spread, about 0.4 ns at ss.
+domain is then set by the core tree's own spread, 0.34 ns at ss on the
+layout of ``runs/scan_clock.rst``, whose output arrivals (midway between the
+derates) the ``clk_scan`` rows above give.
 
 The lockup latches stay where a chain passes from one tree to another. A
 latch passes the last bit of one tree only while that tree's clock is low,

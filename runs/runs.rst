@@ -280,3 +280,39 @@ reach.
      - 0
      - 0.729
      - ``release_run.rst``
+   * - Scan clock 1: core mux from the pin, a buffer per distant mux
+     - GDS, ECO, sign-off timing
+     - +0.859 (sign-off ``slack``)
+     - 0
+     - +0.103 (sign-off ``slack``)
+     - -
+     - -
+     - -
+     - ``scan_clock.rst``
+   * - Scan clock 2: small front-end buffer, wide rule, fine front-end pads
+     - GDS, ECO, sign-off timing
+     - +0.824 (sign-off ``slack``)
+     - 0
+     - +0.096 (sign-off ``slack``)
+     - -
+     - -
+     - -
+     - ``scan_clock.rst``
+   * - Scan clock 3: as 2 without the wide rule
+     - GDS, ECO, sign-off timing (``electrical`` fails)
+     - +0.837 (sign-off ``slack``)
+     - 0
+     - +0.097 (sign-off ``slack``)
+     - -
+     - -
+     - -
+     - ``scan_clock.rst``
+   * - Scan clock 4: front-end buffer behind the decoder's, ``scan_in`` buffers
+     - GDS, ECO, sign-off timing
+     - +0.814 (sign-off ``slack``)
+     - 0
+     - +0.101 (sign-off ``slack``)
+     - -
+     - 0
+     - -
+     - ``scan_clock.rst``

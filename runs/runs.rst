@@ -5,7 +5,7 @@ Each row is one run of the flow on 8 threads. Setup slack (WNS) is at the
 slow corner with the layout constraints unless the row says sign-off, and
 hold is the worse of the slow and fast corners. Area is the standard-cell
 area without fill, decap or taps. A dash marks a figure that the run did not
-reach.
+reach or that was not read from it.
 
 .. list-table::
    :header-rows: 1
@@ -316,3 +316,21 @@ reach.
      - 0
      - -
      - ``scan_clock.rst``
+   * - Whole sign-off with ``--record``, scan clock 4, own checks
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.814 (sign-off, ``func``)
+     - 0
+     - +0.101 (sign-off)
+     - 0
+     - 0
+     - 0.725
+     - ``scan_clock.rst``
+   * - Release run of 1.1 from a clean clone, ``--release``, own checks
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.814 (sign-off, ``func``)
+     - 0
+     - +0.101 (sign-off)
+     - 0
+     - 0
+     - 0.725
+     - ``release_run_1_1.rst``

@@ -209,5 +209,35 @@ ss (0.331 in 1.0). The insertion limit of 3.5 ns leaves 0.06 ns for
 scan input still sees a slower edge than its functional input (the pin
 drives the mux and one buffer).
 
-Not checked in these attempts: DRC, LVS and the rest of the sign-off,
-which the whole sign-off of the fourth version covers (``runs/runs.rst``).
+Whole sign-off
+--------------
+
+The whole sign-off with ``--record`` judged the fourth version's layout from
+the project folder (``make signoff SIGNOFF_FLAGS=--record`` on commit
+e7b0ba2, 00:52 to 01:47 for the command) and renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed, 3327 s
+   PASS  lvs          11 of 11 items passed
+   figures: ... setup_slack_ns=0.81405 hold_slack_ns=0.10126 clock_latency_ns=3.2659
+            clock_skew_ns=0.34261 port_skew_ns=0.17291 clock_slew_ps=143.43 ...
+   SIGNOFF PASS pennon_ofdm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Against the record of 1.0 the sign-off's own ``clock_latency_ns`` (the mean
+``clk_scan`` arrival at the port registers in shift) fell from 4.003 to
+3.266 ns, ``clock_skew_ns`` from 1.186 to 0.343 ns and ``port_skew_ns`` from
+0.993 to 0.173 ns. The clock-pin slew at tt rose from 136.2 to 143.4 ps
+(limit 150). The worst pin is ``u_select.use_canceller`` on the always-on
+leaf ``clk_clk_core_always_on4797_3_1``, which drives four registers spread
+over about 0.6 mm. Its wire capacitance rose from 0.112 to 0.119 pF with the
+routing around the new cells. The same pin was the worst in 1.0. The own
+checks on the same layout passed, with the clock report's figures within
+0.002 ns of the table above, which came from the separate timing run's
+extraction.
+
+Not checked in these attempts: DRC, LVS and the rest of the sign-off on
+versions 1 to 3, which only the fourth reached.

@@ -12,10 +12,12 @@ modes `func` and `shift`.
 
 ![Routed layout](runs/pennon_ofdm_routed.png)
 
-This is release 1.0 (tag `v1.0`). The release run rebuilt the block from a
-clean checkout of commit fead288 and ran the whole sign-off with the release
-bars and the project's own checks: **SIGNOFF PASS** with nothing open, and
-every own check passed. The block is signed off. The specification is in
+This is release 1.1 (tag `v1.1`). The release run rebuilt the block from a
+clean checkout of commit ffba592, with the locked limits beside it, and ran
+the whole sign-off with the release bars and the project's own checks:
+**SIGNOFF PASS** with nothing open, `lock` included, and every own check
+passed, `clk_scan`'s insertion delay and skew in shift among them. The block
+is signed off at every target of the specification. The specification is in
 [doc/specification.rst](doc/specification.rst), the port-level behaviour in
 [doc/interface.rst](doc/interface.rst), the chip team's notes in
 [doc/integration.rst](doc/integration.rst) and
@@ -26,34 +28,36 @@ empty, and what is still open is listed below.
 
 ## Targets and results
 
-Figures are from the release run on commit fead288
-([runs/release_run.rst](runs/release_run.rst)); the whole sign-off of the
-same layout that recorded runs/signoff.csv gave the same figures. Targets
-that the command does not judge come from the project's own scripts
-(doc/measurements.rst).
+Figures are from the release run of 1.1 on commit ffba592
+([runs/release_run_1_1.rst](runs/release_run_1_1.rst)); the whole sign-off
+that recorded runs/signoff.csv judged the same routed DEF and gave the same
+figures. Targets that the command does not judge come from the project's
+own scripts (doc/measurements.rst).
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Setup slack, ss, `func` / `shift` | 0 ns, 3% uncertainty, 5% OCV | +0.871 / +10.484 ns | sign-off, slack |
-| Hold slack, `func`, ss / tt / ff | 0 ns, 50 ps uncertainty | +0.422 / +0.205 / +0.102 ns | sign-off, slack |
-| Hold slack, `shift`, ss / tt / ff | 0 ns | +0.441 / +0.205 / +0.102 ns | sign-off, slack |
+| Setup slack, ss, `func` / `shift` | 0 ns, 3% uncertainty, 5% OCV | +0.814 / +9.291 ns | sign-off, slack |
+| Hold slack, `func`, ss / tt / ff | 0 ns, 50 ps uncertainty | +0.415 / +0.205 / +0.102 ns | sign-off, slack |
+| Hold slack, `shift`, ss / tt / ff | 0 ns | +0.432 / +0.201 / +0.101 ns | sign-off, slack |
 | Decision latency, two FFT engines | 4,000 core cycles | 2,665 | sign-off, bench `workload` |
 | Decision latency, one FFT engine (RTL only) | 7,000 core cycles | 5,343 | `make one-engine`, run `workload` (runs/one_engine.rst) |
-| Insertion delay at ss, `clk_core` / `clk_dec` | 3.5 ns | 3.020 to 3.380 / 2.919 to 3.103 ns | scripts/clock_report.py |
-| Insertion delay at ss, `clk_fe` | 3.0 ns | 1.812 to 2.004 ns | scripts/clock_report.py |
-| Insertion delay at tt and ff, every clock | 3.5 ns (`clk_fe` 3.0) | at most 1.837 ns | scripts/clock_report.py |
-| Skew in each domain, ss | 0.6 ns | `clk_core` 0.360, `clk_dec` 0.183, `clk_fe` 0.193 ns | scripts/clock_report.py |
-| Skew between `clk_core` and `clk_dec` at the output port, ss | 0.6 ns | 0.331 ns | scripts/clock_report.py |
-| SRAM read data held past the capture edge | above 0 | 0.818 ns or more at every corner | scripts/clock_report.py |
-| Clock-pin slew at tt | 150 ps | 136 ps | sign-off, clocks |
-| Hold buffers | 8% of standard-cell area | 0.23% (264 cells, 1,665 um2) | scripts/hold_buffers.py |
-| Idle power, search over decode | 18% | 11.0% (4.445 mW over 40.287 mW, routed netlist, tt parasitics) | scripts/idle_power.py |
+| Insertion delay at ss, `clk_core` / `clk_dec` | 3.5 ns | 3.049 to 3.384 / 2.907 to 3.095 ns | scripts/clock_report.py |
+| Insertion delay at ss, `clk_fe` | 3.0 ns | 1.812 to 2.005 ns | scripts/clock_report.py |
+| Insertion delay at ss, `clk_scan` in `shift` | 3.5 ns | 3.107 to 3.441 ns | scripts/clock_report.py |
+| Insertion delay at tt and ff, every clock | 3.5 ns (`clk_fe` 3.0) | at most 1.885 ns | scripts/clock_report.py |
+| Skew in each functional domain, ss | 0.6 ns | `clk_core` 0.335, `clk_dec` 0.189, `clk_fe` 0.194 ns | scripts/clock_report.py |
+| Skew of `clk_scan` over the three trees in `shift`, ss / tt / ff | 0.6 ns | 0.335 / 0.198 / 0.138 ns | scripts/clock_report.py |
+| Skew between `clk_core` and `clk_dec` at the output port, ss | 0.6 ns | 0.369 ns | scripts/clock_report.py |
+| SRAM read data held past the capture edge | above 0 | 0.830 ns or more at every corner | scripts/clock_report.py |
+| Clock-pin slew at tt | 150 ps | 143 ps | sign-off, clocks |
+| Hold buffers | 8% of standard-cell area | 0.11% (165 cells, 798 um2) | scripts/hold_buffers.py |
+| Idle power, search over decode | 18% | 11.0% (4.445 mW over 40.280 mW, routed netlist, tt parasitics) | scripts/idle_power.py |
 | Static IR drop per rail | 2% | 0.023% (4 mW and 2.5 mW per macro assumed) | sign-off, ir |
 | Utilization, aspect | 45%, 3:2 | 46.1%, 2852 x 1901 um core | scripts/check_routed.py |
 | Outline | 5,680,000 um2 | 5,548,960 um2 | sign-off, goals |
 | Signals on met1 to met4, grid on met4 and met5 | | no signal on met5 | sign-off, routing |
 | DRC, LVS | clean | 0 markers, clean | sign-off, drc and lvs |
-| Cells | 114,000 synthesized (1.5 x 76,000) | 55,362 synthesized, 60,306 placed | sign-off, size and placement |
+| Cells | 114,000 synthesized (1.5 x 76,000) | 55,362 synthesized, 60,194 placed | sign-off, size and placement |
 | Coverage, mutants | 90%, 85% and 70% | 98.2% lines, 97.8% branches; 86.7% and 95.0% | sign-off, coverage and mutants |
 
 The insertion delays are midway arrivals between the early and late 5%
@@ -67,27 +71,34 @@ Closed: the RTL of every unit, each against a bit-exact Python model in its
 own unit bench; the twelve runs of the top-level bench; scan insertion with
 eight chains and the shift simulation on the routed netlist; the layout from
 synthesis through clock trees built in cells, routing, GDS, hand-off views
-and the ECO stage; timing in both modes at ss, tt and ff; the project's
-checks of insertion delay, skew, hold buffers, idle power, utilization and
-the four-state reset; the one-engine setting of design review R6, simulated
-with its own make target; unit tests that fail on four of the five mutants
-that the bench leaves alive.
+and the ECO stage; timing in both modes at ss, tt and ff; the insertion
+delay and skew of every clock, `clk_scan` in shift included
+(runs/scan_clock.rst); the project's checks of hold buffers, idle power,
+utilization and the four-state reset; the one-engine setting of design
+review R6, simulated with its own make target; unit tests that fail on four
+of the five mutants that the bench leaves alive.
 
 Open:
 
-* `clk_scan` is not held to the insertion limit. In shift its mean arrival at
-  ss is 4.00 ns (sign-off's `clock_latency_ns`), mainly because the scan clock
-  passes a buffer at its pin before the core mux.
+* The clock-pin slew at tt is 143 ps against 136 ps in release 1.0 (limit
+  150 ps). The worst pin, `u_select.use_canceller`, sits on an always-on
+  leaf of four registers spread over about 0.6 mm, whose wire capacitance
+  rose 6% when the scan clock's cells changed the routing. Two extractions
+  of one layout differ by 1 to 2 ps, so this growth is the layout's, not
+  noise.
+* `clk_scan` leaves 0.06 ns of the 3.5 ns insertion limit at ss, and the
+  decoder's scan branch, which no step of the flow sizes, 0.08 ns (design
+  review K3). The routed figure is checked at every corner by `make checks`.
 * The one-engine setting (`FFT_ENGINES` = 1) is built in the RTL and
   simulated by `make one-engine` (runs/one_engine.rst), but not laid out, so
   its timing and power are unmeasured.
 * The upper channel unit's `steep` flag mutant survives every test
   (doc/verification.rst), and the sign-off command, which counts only the
   top-level bench, still lists all five survivors.
-* The bench's twelve runs take 77 to 90 s of processor time together since
-  commit e374b36, down from 128 to 163 s (run record
-  [Bench time](runs/bench_time.rst)), against the 40 s that the sign-off
-  command aims at. This is a note of the command, not a failed check.
+* The bench's twelve runs take 77 to 90 s of processor time together
+  (run record [Bench time](runs/bench_time.rst)), and 79 to 94 s in the two
+  whole sign-offs of 1.1, against the 40 s that the sign-off command aims at. This is
+  a note of the command, not a failed check.
 
 ## Building and testing
 
@@ -110,7 +121,7 @@ checks. Other targets are listed by `make help`.
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the sky130hd platform, the sky130A PDK with its
 SRAM macros, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with
-NumPy, and the synthesis, place-and-route, simulation and equivalence tools
+NumPy, gcc (for the idle-power check's activity counter), and the synthesis, place-and-route, simulation and equivalence tools
 named in [tools/README.rst](tools/README.rst), which also gives their versions
 and the step that each runs.
 

@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 is the tag ``v1.1``. Its design, flow and
+Release 1.1 is the tag ``v1.1``, on commit baf838e. Its design, flow and
 sign-off configuration are those of commit ffba592, on which the release
 run was made. The commits between add only documents, run records and the
 figures that the release run produced. The RTL and the function are those

@@ -91,6 +91,7 @@ foreach pin [all_registers -clock_pins] {
 puts "clock_report: $skipped clock gate pins left out of the sinks"
 
 # Report a group of sinks as count, earliest and latest midway arrival
+# It returns the earliest and the latest sink, each as {pin arrival}.
 proc report_group {kind name group} {
   set values {}
   set first ""
@@ -107,16 +108,18 @@ proc report_group {kind name group} {
   }
   if {![llength $values]} {
     puts "result $kind $name 0"
-    return
+    return {}
   }
   puts [format "result %s %s %d %.4f %.4f %s %s" $kind $name [llength $values] \
           [lindex $first 1] [lindex $last 1] [lindex $first 0] [lindex $last 0]]
+  return [list $first $last]
 }
 
 # Report each domain
+set extremes [dict create]
 foreach clock $clock_names {
   if {[dict exists $sinks $clock]} {
-    report_group domain $clock [dict get $sinks $clock]
+    dict set extremes $clock [report_group domain $clock [dict get $sinks $clock]]
   } else {
     report_group domain $clock {}
   }
@@ -183,19 +186,9 @@ if {[info exists ::env(CLOCK_MODE)] && $::env(CLOCK_MODE) eq "shift"} {
     }
     report_group tree $tree $group
   }
-  set latest ""
-  set earliest ""
-  foreach {pin times} $scan_sinks {
-    set value [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
-    if {$latest eq "" || $value > [lindex $latest 1]} {
-      set latest [list $pin $value]
-    }
-    if {$earliest eq "" || $value < [lindex $earliest 1]} {
-      set earliest [list $pin $value]
-    }
-  }
-  foreach {kind entry} [list latest $latest earliest $earliest] {
-    if {$entry ne ""} {
+  if {[dict exists $extremes clk_scan]} {
+    lassign [dict get $extremes clk_scan] earliest latest
+    foreach {kind entry} [list latest $latest earliest $earliest] {
       puts "result path $kind [lindex $entry 0] [join [clock_path [lindex $entry 0] clk_scan] { }]"
     }
   }

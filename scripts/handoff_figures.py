@@ -115,17 +115,14 @@ def items(report, check):
 def read_clock_logs(folder):
     insertion = {}
     for corner in CORNERS:
-        text = need(Path(folder) / f"{corner}.log", "clock report").read_text(errors="replace")
-        search(r"^clock_report: done", text, f"clock report {corner}")
-        for clock in CLOCKS:
-            found = search(rf"^result domain {clock} (\d+) (\S+) (\S+)", text, f"clock report {corner}")
-            insertion[(clock, corner)] = (int(found.group(1)), float(found.group(2)), float(found.group(3)))
-
-        # Read the scan clock from the shift session
-        text = need(Path(folder) / f"{corner}_shift.log", "clock report in shift").read_text(errors="replace")
-        search(r"^clock_report: done", text, f"clock report {corner} shift")
-        found = search(r"^result domain clk_scan (\d+) (\S+) (\S+)", text, f"clock report {corner} shift")
-        insertion[("clk_scan", corner)] = (int(found.group(1)), float(found.group(2)), float(found.group(3)))
+        # Read the functional clocks, then the scan clock from the shift session
+        for session, clocks in ((corner, CLOCKS), (f"{corner}_shift", ["clk_scan"])):
+            what = f"clock report {session.replace('_shift', ' shift')}"
+            text = need(Path(folder) / f"{session}.log", what).read_text(errors="replace")
+            search(r"^clock_report: done", text, what)
+            for clock in clocks:
+                found = search(rf"^result domain {clock} (\d+) (\S+) (\S+)", text, what)
+                insertion[(clock, corner)] = (int(found.group(1)), float(found.group(2)), float(found.group(3)))
     return insertion
 
 

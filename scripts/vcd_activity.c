@@ -349,6 +349,14 @@ static char lower(char c) {
   return c >= 'A' && c <= 'Z' ? c + 32 : c;
 }
 
+static double number_argument(const char *text, const char *what) {
+  char *end;
+  double value = strtod(text, &end);
+  if (*end)
+    fail("bad %s '%s'", what, text);
+  return value;
+}
+
 int main(int argc, char **argv) {
   if (argc != 6) {
     fprintf(stderr, "usage: vcd_activity VCD ACTIVITY START_NS END_NS PERIOD_NS\n");
@@ -358,16 +366,9 @@ int main(int argc, char **argv) {
   for (int c = 0x20; c < 0x7f; c++)
     allowed[c] = 1;
   allowed['\t'] = 1;
-  char *end;
-  double start_ns = strtod(argv[3], &end);
-  if (*end)
-    fail("bad start '%s'", argv[3]);
-  double end_ns = strtod(argv[4], &end);
-  if (*end)
-    fail("bad end '%s'", argv[4]);
-  double period_ns = strtod(argv[5], &end);
-  if (*end)
-    fail("bad period '%s'", argv[5]);
+  double start_ns = number_argument(argv[3], "start");
+  double end_ns = number_argument(argv[4], "end");
+  double period_ns = number_argument(argv[5], "period");
   if (!(end_ns > start_ns))
     fail("empty window");
 

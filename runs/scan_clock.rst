@@ -235,9 +235,10 @@ Against the record of 1.0 the sign-off's own ``clock_latency_ns`` (the mean
 leaf ``clk_clk_core_always_on4797_3_1``, which drives four registers spread
 over about 0.6 mm. Its wire capacitance rose from 0.112 to 0.119 pF with the
 routing around the new cells. The same pin was the worst in 1.0. The own
-checks on the same layout passed, with the clock report's figures within
-0.002 ns of the table above, which came from the separate timing run's
-extraction.
+checks on the same layout passed. Their clock report figures lie within
+0.002 ns of the table above, because ``make checks`` times with the
+router's timer and the table was timed with OpenROAD. The SPEF of the
+separate timing run and of this one are the same but for their date line.
 
 Not checked in these attempts: DRC, LVS and the rest of the sign-off on
 versions 1 to 3, which only the fourth reached.

@@ -83,9 +83,9 @@ Open:
 * The clock-pin slew at tt is 143 ps against 136 ps in release 1.0 (limit
   150 ps). The worst pin, `u_select.use_canceller`, sits on an always-on
   leaf of four registers spread over about 0.6 mm, whose wire capacitance
-  rose 6% when the scan clock's cells changed the routing. Two extractions
-  of one layout differ by 1 to 2 ps, so this growth is the layout's, not
-  noise.
+  rose 6% when the scan clock's cells changed the routing. Extraction of
+  one layout repeats exactly (three sign-off runs of this layout wrote the
+  same SPEF and read 143.4 ps), so this growth is the layout's, not noise.
 * `clk_scan` leaves 0.06 ns of the 3.5 ns insertion limit at ss, and the
   decoder's scan branch, which no step of the flow sizes, 0.08 ns (design
   review K3). The routed figure is checked at every corner by `make checks`.

@@ -12,6 +12,7 @@ module clock_reset (
   input  logic       gate_canceller,
   input  logic [1:0] gate_fft,
   input  logic       gate_channel,
+  input  logic [1:0] request_fft,
   output logic       clk_core_free,
   output logic       clk_canceller,
   output logic       clk_fft0,
@@ -46,6 +47,7 @@ module clock_reset (
   );
 
   // Gate the core branches
+  // In decode the FFT branches run only while their engines ask for the clock.
   clock_gate u_gate_canceller (
     .clk         (clk_core_free),
     .enable      (gate_canceller),
@@ -55,14 +57,14 @@ module clock_reset (
 
   clock_gate u_gate_fft0 (
     .clk         (clk_core_free),
-    .enable      (gate_fft[0]),
+    .enable      (gate_fft[0] & request_fft[0]),
     .test_enable (scan_en),
     .gated_clk   (clk_fft0)
   );
 
   clock_gate u_gate_fft1 (
     .clk         (clk_core_free),
-    .enable      (gate_fft[1]),
+    .enable      (gate_fft[1] & request_fft[1]),
     .test_enable (scan_en),
     .gated_clk   (clk_fft1)
   );

@@ -23,6 +23,7 @@ module fft_engine #(
   output logic [15:0] bin_i,
   output logic [15:0] bin_q,
   input  logic        lower_done,
+  input  logic        reader_done,
   input  logic        source_held,
   output logic        source_active,
   output logic        source_done,
@@ -31,7 +32,8 @@ module fft_engine #(
   input  logic [31:0] source_data,
   output logic        second,
   output logic        bin_upper,
-  output logic        bins_lost
+  output logic        bins_lost,
+  output logic        clock_request
 );
 
   // Five stages of 128 frames, each frame two reads and then two writes
@@ -41,6 +43,7 @@ module fft_engine #(
   localparam logic [11:0] LastStep       = 12'd2571;
   localparam logic [11:0] StageSteps     = 12'd512;
   localparam logic [11:0] SourceLastStep = 12'd520;
+  localparam logic [2:0]  HoldCycles     = 3'd4;
 
   function automatic logic [7:0] operand_word(
     input logic [2:0] stage,
@@ -151,6 +154,8 @@ module fft_engine #(
   logic [31:0]        butterfly1;
   logic [31:0]        butterfly2;
   logic [31:0]        butterfly3;
+  logic               busy;
+  logic [2:0]         hold_count;
 
   // Start the second transform once the lower channel unit has read its bins,
   // or give it up if the splitter no longer holds the upper window
@@ -524,5 +529,25 @@ module fft_engine #(
       end
     endcase
   end
+
+  // Ask for the clock while the engine works
+  // A load needs its own edge and the next, which writes the bank and drops
+  // the select. After the transform and the bin reads, the clock runs four
+  // more edges, so that the last read's data returns and the pipelines settle.
+  assign busy = clear || running || waiting || (bins_ready && !reader_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+    end else if (busy) begin
+      hold_count <= HoldCycles;
+    end else if (load_valid && hold_count < 3'd2) begin
+      hold_count <= 3'd1;
+    end else if (hold_count != 3'd0) begin
+      hold_count <= hold_count - 3'd1;
+    end
+  end
+
+  assign clock_request = busy || load_valid || (hold_count != 3'd0);
 
 endmodule

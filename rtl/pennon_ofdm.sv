@@ -41,6 +41,7 @@ module pennon_ofdm #(
   logic        gate_canceller;
   logic [1:0]  gate_fft;
   logic        gate_channel;
+  logic [1:0]  request_fft;
 
   // Front end and frames
   logic [63:0] frame_data;
@@ -128,6 +129,7 @@ module pennon_ofdm #(
   logic        engine_source_read [FFT_ENGINES];
   logic [8:0]  engine_position [FFT_ENGINES];
   logic        engine_lost [FFT_ENGINES];
+  logic        engine_request [FFT_ENGINES];
   logic        upper_lost;
   logic        lower_done;
   logic        upper_done;
@@ -169,6 +171,7 @@ module pennon_ofdm #(
     .gate_canceller  (gate_canceller),
     .gate_fft        (gate_fft),
     .gate_channel    (gate_channel),
+    .request_fft     (request_fft),
     .clk_core_free   (clk_core_free),
     .clk_canceller   (clk_canceller),
     .clk_fft0        (clk_fft0),
@@ -392,6 +395,7 @@ module pennon_ofdm #(
       .bin_i           (engine_i[e]),
       .bin_q           (engine_q[e]),
       .lower_done      (lower_done),
+      .reader_done     (FFT_ENGINES == 1 ? (engine_second[e] ? upper_done : lower_done) : (e == 0 ? lower_done : upper_done)),
       .source_held     (source_held),
       .source_active   (engine_active[e]),
       .source_done     (engine_done[e]),
@@ -400,8 +404,16 @@ module pennon_ofdm #(
       .source_data     (source_data),
       .second          (engine_second[e]),
       .bin_upper       (engine_upper[e]),
-      .bins_lost       (engine_lost[e])
+      .bins_lost       (engine_lost[e]),
+      .clock_request   (engine_request[e])
     );
+  end
+
+  // The second root gate has nothing behind it with one engine
+  if (FFT_ENGINES == 1) begin : g_one_request
+    assign request_fft = {1'b0, engine_request[0]};
+  end else begin : g_two_requests
+    assign request_fft = {engine_request[1], engine_request[0]};
   end
 
   if (FFT_ENGINES == 1) begin : g_shared

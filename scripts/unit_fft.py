@@ -18,6 +18,10 @@ RTL = ["rtl/fft_engine.sv", "rtl/fft_butterfly.sv", "rtl/fft_multiplier.sv",
        "rtl/fft_twiddle_rom.sv", "rtl/sram_256x32.sv"]
 MACRO_MODEL = "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"
 BENCH = "tb/unit/fft_engine_tb.sv"
+GATE = ["rtl/clock_gate.sv"]
+CELLS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd", "verilog")
+CELL_MODELS = ["-DFUNCTIONAL", "-DUNIT_DELAY=", os.path.join(CELLS, "primitives.v"),
+               os.path.join(CELLS, "sky130_fd_sc_hd.v")]
 
 
 def tone(amplitude, index, phase=0.0):
@@ -101,7 +105,7 @@ def run(command, log):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--build", default="/var/cache/pennon/h_fft")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit", "fft"))
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     build = os.path.abspath(args.build)
@@ -132,8 +136,8 @@ def main():
     print("building the bench", flush=True)
     objects = os.path.join(build, "obj")
     run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal",
-         "--top-module", "fft_engine_tb", "-Mdir", objects, "-o", "fft_engine_tb",
-         BENCH, *RTL, MACRO_MODEL], os.path.join(build, "build.log"))
+         "-Wno-lint", "-Wno-style", "--top-module", "fft_engine_tb", "-Mdir", objects, "-o", "fft_engine_tb",
+         BENCH, *RTL, *GATE, MACRO_MODEL, *CELL_MODELS], os.path.join(build, "build.log"))
 
     # Run it
     print("running", flush=True)

@@ -40,10 +40,21 @@ module fft_engine_tb;
   int          bins_checked = 0;
   logic        ready_before = 1'b0;
 
+  logic        clk_engine;
+  logic        clock_request;
+
   always #5 clk = ~clk;
 
+  // Clock the engine only while it asks
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_request),
+    .test_enable (1'b0),
+    .gated_clk   (clk_engine)
+  );
+
   fft_engine dut (
-    .clk           (clk),
+    .clk           (clk_engine),
     .rst_n         (rst_n),
     .test_mode     (1'b0),
     .clear         (clear),
@@ -60,6 +71,7 @@ module fft_engine_tb;
     .bin_i         (bin_i),
     .bin_q         (bin_q),
     .lower_done      (1'b0),
+    .reader_done     (1'b0),
     .source_held     (1'b0),
     .source_active   (),
     .source_done     (),
@@ -68,7 +80,8 @@ module fft_engine_tb;
     .source_data     (32'd0),
     .second          (),
     .bin_upper       (),
-    .bins_lost       ()
+    .bins_lost       (),
+    .clock_request   (clock_request)
   );
 
   // Check every returned bin against its request

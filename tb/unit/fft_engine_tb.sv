@@ -42,6 +42,7 @@ module fft_engine_tb;
 
   logic        clk_engine;
   logic        clock_request;
+  logic        reader_done = 1'b0;
 
   always #5 clk = ~clk;
 
@@ -71,7 +72,7 @@ module fft_engine_tb;
     .bin_i         (bin_i),
     .bin_q         (bin_q),
     .lower_done      (1'b0),
-    .reader_done     (1'b0),
+    .reader_done     (reader_done),
     .source_held     (1'b0),
     .source_active   (),
     .source_done     (),
@@ -131,6 +132,7 @@ module fft_engine_tb;
 
   // Load a window, optionally with a bin request in the load_first cycle
   task automatic load_window(input int gap_limit, input bit collide);
+    int gap;
     for (int n = 0; n < Points; n++) begin
       load_valid    = 1'b1;
       load_position = 9'(n);
@@ -145,11 +147,21 @@ module fft_engine_tb;
       load_first = 1'b0;
       load_last  = 1'b0;
       bin_read   = 1'b0;
+      reader_done = 1'b0;
       if (n == 0 && bins_ready) begin
         errors++;
         $display("  error: bins_ready still high after load_first");
       end
-      repeat ($urandom_range(gap_limit)) tick();
+      gap = $urandom_range(gap_limit);
+      for (int step = 0; step < gap; step++) begin
+        tick();
+
+        // Check that a load keeps the clock for its own edge and the next only
+        if (step == 0 && n > 0 && n < Points - 1 && clock_request) begin
+          errors++;
+          $display("  error: clock still asked for two edges after load %0d", n);
+        end
+      end
     end
   endtask
 
@@ -187,7 +199,19 @@ module fft_engine_tb;
       bin_read = 1'b0;
       repeat ($urandom_range(gap_limit)) tick();
     end
+
+    // Tell the engine that every bin is asked for, before the last returns
+    reader_done = (count == Points);
     repeat (BinLatency + 2) tick();
+    check_idle(reader_done);
+  endtask
+
+  // Check that an idle engine lets its clock stop
+  task automatic check_idle(input bit idle);
+    if (idle && clock_request) begin
+      errors++;
+      $display("  error: clock still asked for %0d cycles after the reader is done", BinLatency + 2);
+    end
   endtask
 
   task automatic read_vectors(input string name);
@@ -248,6 +272,7 @@ module fft_engine_tb;
       errors++;
       $display("  error: bins_ready after clear");
     end
+    check_idle(1'b1);
     report("clear during transform");
 
     foreach (names[c]) begin

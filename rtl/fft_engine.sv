@@ -534,11 +534,13 @@ module fft_engine #(
   // A load needs its own edge and the next, which writes the bank and drops
   // the select. After the transform and the bin reads, the clock runs four
   // more edges, so that the last read's data returns and the pipelines settle.
+  // The count starts full after a reset, so that the first edges of decode
+  // also settle the registers that have no reset.
   assign busy = clear || running || waiting || (bins_ready && !reader_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_count <= '0;
+      hold_count <= HoldCycles;
     end else if (busy) begin
       hold_count <= HoldCycles;
     end else if (load_valid && hold_count < 3'd2) begin

@@ -185,14 +185,19 @@ foreach inst $scan_flops {
   dict incr tree_sizes $tree [llength $members]
 }
 
-# Sort the trees west to east
-set tree_order {}
+# Take the trees in the order of the data flow
+# The constraints time a chain's crossings from the front-end tree into the
+# core's and from the core's into the decoder's, as the data goes. An order
+# taken from placement put the front-end tree after the core's once, and the
+# core-to-front-end crossing then missed setup in func by 6.7 ns.
+set tree_order {clk_fe clk_core clk_dec}
 foreach tree [dict keys $trees] {
-  set xs [lmap unit [dict get $trees $tree] {lindex $unit 0}]
-  lappend tree_order [list $tree [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]]
+  if {$tree ni $tree_order} {
+    error "scan: clock tree $tree has no place in the chain order"
+  }
   puts "scan: tree $tree has [dict get $tree_sizes $tree] scan flip-flops"
 }
-set tree_order [lmap entry [lsort -real -index 1 $tree_order] {lindex $entry 0}]
+set tree_order [lmap tree $tree_order {expr {[dict exists $trees $tree] ? $tree : [continue]}}]
 
 # Cut the west-to-east sequence into balanced chains
 # Each tree is sorted by x, so every chain covers a strip of the core and

@@ -5,7 +5,7 @@ PYTHON ?= python3
 CONFIG := signoff/pennon_ofdm.toml
 BUILD := build
 
-.PHONY: all test unit model one-engine mutant-tests ci ci-signoff ci-early signoff checks handoff help
+.PHONY: all test unit model one-engine gate-check mutant-tests ci ci-signoff ci-early signoff checks handoff help
 all: test
 
 help:
@@ -14,6 +14,7 @@ help:
 	@echo "make unit         unit testbenches against the model"
 	@echo "make model        model self-test and case regeneration check"
 	@echo "make one-engine   bench runs with one FFT engine in the simulator"
+	@echo "make gate-check   bench runs with the root gates bypassed, checking that no closed edge was needed"
 	@echo "make mutant-tests unit tests on RTL copies that carry the bench's surviving mutants"
 	@echo "make synth | floorplan | place | ci-flow | cts | route | final | views | eco"
 	@echo "make signoff      rebuild through the ECO, whole sign-off, then the own checks"
@@ -41,6 +42,10 @@ model:
 one-engine:
 	$(PYTHON) scripts/one_engine.py --build $(BUILD)/one_engine
 
+# Run the bench with the root gated clocks forced to the free clock
+gate-check:
+	$(PYTHON) scripts/gate_check.py --build $(BUILD)/gate_check
+
 # Run the sign-off checks that need only the sources
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
@@ -50,7 +55,7 @@ ci-early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff-early
 
 # Run what continuous integration runs
-ci: model unit one-engine ci-signoff ci-flow ci-equivalence ci-early
+ci: model unit one-engine gate-check ci-signoff ci-flow ci-equivalence ci-early
 
 # Rebuild the layout through the ECO, run the whole sign-off, then the
 # project's own checks of the targets that sign-off does not measure

@@ -81,7 +81,8 @@ checks:
 	  --chains $(FLOW_REPORTS)/scan_chains.rpt --build $(BUILD)/scan_shift_final || status=1; \
 	$(PYTHON) scripts/xprop_check.py || status=1; \
 	$(PYTHON) scripts/idle_power.py --netlist $(LAYOUT)/pennon_ofdm.v \
-	  --spef $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef || status=1; \
+	  --spef $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
+	  --slow-spef $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || status=1; \
 	exit $$status
 
 # Open the hand-off views and write the figures of the hand-off and

@@ -170,6 +170,24 @@ The same session counts the flip-flops behind each clock branch of
 those clocked on every cycle. The specification budgets the last group at
 about 20% of the flip-flops behind the root gates.
 
+The session also breaks each window's power down. It walks every clock from
+its port through the root muxes, buffers and gates to the register and SRAM
+clock pins, and puts each cell's own power into one group of class (port
+buffer, root mux, trunk, gate, pad cell, stage buffer, leaf buffer,
+flip-flop, logic, macro), unit and clock branch. The script prints the
+groups as tables, writes them to ``power_breakdown.csv`` in its work folder,
+and fails the window's breakdown if the groups do not add up to the report's
+standard-cell power, and with the macros to its total, within 0.1%.
+``--activity SEARCH DECODE`` takes the activity files of an earlier run and
+skips the simulations, so a breakdown takes seconds.
+
+With ``--slow-spef`` the script measures both windows again from the same
+activity with the slow corner's Liberty (ss, 1.60 V, 100 C) and that
+corner's parasitics, and judges that ratio too. Leakage, about 0.5 mW of
+standard cells at ss against almost none at tt, adds to both windows. The
+SRAM views are typical only and stay out of both ratios. ``make checks``
+passes the typical and slow parasitics of the sign-off run.
+
 ``--windows-ns`` sets the four window edges by hand and skips the first
 workload run. To see the script fail, give both windows the same search
 interval, for which the ratio is 100%::

@@ -334,3 +334,12 @@ reach or that was not read from it.
      - 0
      - 0.725
      - ``release_run_1_1.rst``
+   * - Power breakdown of the release 1.1 layout by class, unit and branch
+     - own idle power check, groups equal to the totals
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_breakdown.rst``

@@ -143,6 +143,22 @@ proc load_item {pin} {
   return [concat [pin_place $pin] [list $pin $capacitance]]
 }
 
+# Return the smallest clock buffer whose drive covers a load in pF
+# A buffer's internal power on every edge grows with its size, and most
+# leaves drive well under what a clkbuf_16 is sized for. Each size takes up
+# to its share of the leaf load that keeps the clock pins' slew in limit,
+# less a fifth for the estimate, so a smaller buffer is no slower than a
+# clkbuf_16 at its own limit.
+proc buffer_for_load {load} {
+  global leaf_load
+  foreach {cell share} {sky130_fd_sc_hd__clkbuf_4 0.2 sky130_fd_sc_hd__clkbuf_8 0.4} {
+    if {$load <= $share * $leaf_load} {
+      return $cell
+    }
+  }
+  return $::buffer_cell
+}
+
 # Build a tree of exactly levels buffer stages below a net
 # Leaves take at most leaf_size loads, and a leaf spread so far that it
 # drives over leaf_load is halved again, which keeps the clock pins' slew
@@ -176,7 +192,8 @@ proc build_tree {net levels name} {
     set items {}
     set index 0
     foreach group $groups {
-      lappend items [concat [lrange [drive_group $group $buffer_cell ${name}_${level}_$index \
+      set cell [buffer_for_load [group_load $group [lindex $places $index]]]
+      lappend items [concat [lrange [drive_group $group $cell ${name}_${level}_$index \
         [lindex $places $index]] 0 2] 0.0075]
       if {$level == $levels} {
         lappend ::leaf_buffers [get_full_name [get_cells -of_objects [lindex $items end 2]]]

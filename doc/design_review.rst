@@ -335,3 +335,118 @@ every hold path in shift (+0.101 ns at ff) and in func (+0.102 ns), the
 root muxes' functional inputs, whose arrivals did not move, and the clock
 report's sinks (11,452 = 11,434 scan flip-flops, 2 lockup latches and 16
 SRAM clock pins, each behind one of the three muxes).
+
+Burst gating of the FFT branches
+--------------------------------
+
+Release 1.2 clocks the FFT branches in decode only while their engines ask
+for the clock (:doc:`power`). The changed plan was reviewed as the first one
+was, by a reader who had no part in it and got the requirements and the plan
+only. The reader worked bursts in the first cycle after each reset, state and
+mode changes in mid-symbol, the last bin reads, the one-engine setting, scan,
+the gate's enable timing at ss and ff and the idle ratio after the cut. The
+last two rows are cases that failed during the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The idle ratio was estimated at tt only. At ss (1.60 V, 100 C) leakage
+       adds about 0.3 mW to both states and the dynamic power falls to about
+       0.8 of tt, which takes the estimate from 16.5% to about 17.6%.
+     - serious
+     - The ratio is also computed from the same activity with the slow
+       Liberty and parasitics, and judged with the typical one. On the first
+       1.2 layout it read 18.0% at ss, a miss, so the clock tree's buffers
+       were sized to their loads, which gives 17.7%.
+     - ``scripts/idle_power.py`` in ``make checks``
+   * - G2
+     - The cut multiplies any ratio by about 1.49, so a layout whose ratio
+       before the cut is above 12.0% would miss 18% after it.
+     - minor
+     - The budget states the condition, and the release gives the measured
+       ratio of its own layout.
+     - ``scripts/idle_power.py``
+   * - G3
+     - The plan gave the gate's enable path 9.5 ns and its hold margin as
+       the same 2 ns at every corner. At ss the leaves trail the gate by up
+       to 2.45 ns, and at ff by only 0.7 to 0.9 ns.
+     - minor
+     - The figures are corrected. On the 1.2 layout the enable's setup slack
+       is +2.139 ns at ss and its hold slack +0.909 ns at ff.
+     - sign-off ``slack``, clock gating checks at ``u_gate_fft0`` and
+       ``u_gate_fft1``
+   * - G4
+     - The plan said that a decoder reset stalls the channel units. The
+       interface drops decisions and decoding goes on.
+     - minor
+     - The reason is corrected. The engine's terms do not depend on the port.
+     - run ``reset_dec``, clock gate check
+   * - G5
+     - The power page and the FFT page seemed to disagree on the cycle in
+       which a window sample is written, which would put a write and the
+       first transform read on bank 1 at one edge.
+     - minor
+     - The bank registers take the sample at the load's edge and the macro
+       takes the registered write at the next, so the first read reaches the
+       macro an edge later. The power page now says so.
+     - FFT unit test, bit for bit
+   * - G6
+     - ``clock_request`` and ``reader_done`` were in no port table, and the
+       plan did not say when ``bins_done`` falls, which ``hold_count`` wins
+       when a load and a longer term meet, or what drives ``fft1`` with one
+       engine. With the load's count winning, a ``load_first`` in mid-read
+       would leave the last bin's ``bin_valid`` high until the next load.
+     - minor
+     - :doc:`unit_fft` gives both ports and the request (Clock request). The
+       longer term wins, and ``fft1``'s request is held low with one engine.
+     - FFT unit bench (request low after the reader is done and after a
+       clear, two edges a load), clock gate check
+   * - G7
+     - Several figures disagreed with the tables (13.6 for 13.5 mW, 15.8 for
+       16.2 mW, 1.8 for 1.9 mW, 1.4% for 2%).
+     - minor
+     - Corrected. The conclusions do not change.
+     - :doc:`power`
+   * - G8
+     - The decoder tree may take up to 16 ``clkbuf_2`` pads, which would put
+       it past the 3.5 ns limit. This predates the change.
+     - minor
+     - Not changed. The pads stop at the measured gap (8 on the 1.2 layout),
+       and the routed insertion is held to the limit at every corner.
+     - ``scripts/clock_report.py``
+   * - G9
+     - With the request alone, the registers without reset (bank addresses,
+       bin parity, twiddle exponent, multiplier stages) would have settled
+       on the first three edges of the first decode after a reset, while
+       the gate was closed.
+     - minor
+     - ``hold_count`` is 4 after a reset, so the first four edges of decode
+       pass.
+     - clock gate check
+   * - G10
+     - The new placement put the front-end registers near the middle of the
+       core, and the scan stitch, which ordered the trees by their mean x,
+       ran chain 7 from the core tree into the front-end tree. The func
+       constraints time that crossing (-6.7 ns at ss), and the front-end scan
+       pads, which measure the front-end registers, took the core-clocked
+       lockup latch for one and overshot by 2.7 ns (shift hold -0.65 ns).
+     - serious
+     - The chains take the trees in the order of the data flow: front end,
+       core, decoder.
+     - sign-off ``slack`` in both modes, ``scripts/clock_report.py``
+
+Cases that did not fail: a burst after each reset and a load in the cycle of
+each reset release, the forced and graceful exits in mid-window,
+mid-transform and mid-read, the hand-over from the transform to the bin
+reads, ``load_first`` during the reads, the one-engine setting (waiting, the
+second transform, ``bins_lost``), scan shift with every gate open through
+its test enable, glitches on the request while the clock is high, and the
+claim that gating the channel and canceller branches as well would break the
+idle ratio (about 41% and 17.7%).

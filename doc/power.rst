@@ -9,18 +9,109 @@ the decode-state power, measured from the workload run's activity.
 Where the power goes
 --------------------
 
-In decode the FFT engines and channel units compute for about 1.4% of each
-symbol, so their power is mostly the clock on their flip-flops, which the root
-gates leave running for the whole decode state. The canceller works on every
-sample. In search the root gates are closed, and the power is that of the
-always-on branch: the trunk up to the root gates, the few flip-flops that see
-every edge, and the register groups behind local gates, which are clocked only
-for their burst.
+The figures below were measured on the release 1.1 layout with the typical
+corner's extracted parasitics and the workload's search and decode windows,
+one symbol each (``runs/power_breakdown.rst``). Every standard cell falls in
+exactly one group of class, unit and clock branch, and the groups add up to
+the standard-cell totals, 4.445 mW in search and 40.280 mW in decode. A
+branch is the part of a clock tree behind one gate. Free branches are ahead
+of every gate, or behind the stand-in buffers of the always-on, decoder and
+front-end registers, and see every edge of their clock.
 
-The ratio is therefore set by how many flip-flop clock events the always-on
-branch takes for each one behind the root gates. The plan's budget was that
-the always-on flip-flops, counted as clocked every cycle, stay under about
-20% of those behind the root gates.
+.. list-table:: Standard-cell power by class, mW
+   :header-rows: 1
+
+   * - Class
+     - Search
+     - Decode
+   * - Clock port buffers, root muxes and trunk
+     - 0.413
+     - 0.412
+   * - Root and local gates
+     - 0.050
+     - 0.141
+   * - Pad cells
+     - 0.207
+     - 0.943
+   * - Stage buffers
+     - 0.573
+     - 4.365
+   * - Leaf buffers
+     - 0.954
+     - 10.804
+   * - Flip-flops and latches
+     - 1.809
+     - 22.455
+   * - Logic
+     - 0.439
+     - 1.159
+   * - Standard cells
+     - 4.445
+     - 40.280
+
+In release 1.1 the root gates stay open on every edge of decode, although the
+FFT engines and channel units work for about 2% of each symbol. The four root
+branches therefore take 88.6% of the decode power, and nearly all of it is
+clock.
+
+.. list-table:: Decode power of the root branches, mW
+   :header-rows: 1
+
+   * - Branch
+     - Flip-flops
+     - Tree
+     - Flip-flops
+     - Logic
+     - Sum
+   * - Canceller
+     - 767
+     - 2.069
+     - 3.121
+     - 0.587
+     - 5.777
+   * - Channel
+     - 2,539
+     - 6.423
+     - 9.834
+     - 0.023
+     - 16.280
+   * - FFT 0
+     - 1,026
+     - 2.873
+     - 3.806
+     - 0.045
+     - 6.724
+   * - FFT 1
+     - 1,026
+     - 3.043
+     - 3.807
+     - 0.045
+     - 6.896
+
+A flip-flop clocked on every core edge costs 3.7 to 4.0 uW of its own
+internal power and 1.6 to 2.0 uW of leaf buffer and wire, about 5.6 uW, or
+6.4 to 6.7 uW with its share of the gate, pads and stage buffers. To
+estimate a branch whose gate is open for a share of the edges, multiply its
+tree and flip-flop power by that share and add 2.3 uW for the closed gate.
+The splitter branches, open on 19.1% of the edges, cost 1.13 uW a
+flip-flop, which fits that estimate.
+
+In search the root branches draw 13 uW in all. The splitters take
+2.325 mW, the always-on tree with its 74 flip-flops 1.270 mW (0.351 mW of
+it the trunk), the correlator 0.494 mW, and the front-end and decoder
+clocks 0.285 mW.
+
+Note that the ratio divides the search power by the decode power, so a
+change that lowers the decode power raises the ratio unless the search power
+falls with it. You can see the breakdown of any layout in a few seconds from
+the activity files of an earlier run::
+
+   python3 scripts/idle_power.py --netlist NETLIST --spef SPEF \
+     --activity build/measure/power/search.activity build/measure/power/decode.activity
+
+The script prints the tables by class, branch, flip-flop group and unit, and
+writes every group to ``power_breakdown.csv`` in its work folder. It fails
+when the groups do not add up to the report's totals within 0.1%.
 
 Budget from the first synthesis
 -------------------------------
@@ -65,6 +156,120 @@ behind the root gates, 7.8%, well inside the 20% budget. The correlator was
 later given a second delay line (:doc:`unit_correlator`), which adds 1,687
 flip-flops behind gates that open once a narrow sample, about 4 equivalents.
 
+Burst gating of the FFT branches
+--------------------------------
+
+From release 1.2 the root gates ``fft0`` and ``fft1`` pass the clock in
+decode only while their engine works. Each engine asks for its clock with
+``clock_request``, and the gate's enable is the decode-state enable
+``gate_fft`` ANDed with it in ``clock_reset``. The AND sits on the enable
+pin, so no cell is added to the clock tree, and the insertion delay, the
+skew and the tree budget of the specification are unchanged.
+
+.. list-table:: Terms of ``clock_request`` (``fft_engine``)
+   :header-rows: 1
+
+   * - Term
+     - Keeps the clock for
+   * - ``load_valid``
+     - the edge at which the bank registers take a window sample
+   * - ``hold_count`` of 1 after a load
+     - the next edge, at which the macro takes the registered write, which
+       it completes in that cycle, and the bank registers drop the select
+   * - ``running``
+     - the transform, 2,573 edges from ``load_last``
+   * - ``bins_ready`` while ``reader_done`` is low
+     - the bin reads, from the end of the transform until the channel unit
+       of the engine's sideband has asked for its last bin (``bins_done``)
+   * - ``waiting`` (one engine only)
+     - the wait for the lower reader, up to the second transform or to
+       ``bins_lost``
+   * - ``clear``
+     - the close-down clear at the end of each decode session
+   * - ``hold_count`` of 4 after any of the last four
+     - the return of the last bin (three edges) and one more edge for the
+       multiplier and result registers to settle
+
+``reader_done`` is the lower channel unit's ``bins_done`` for ``u_fft[0]``
+and the upper one's for ``u_fft[1]``. With one engine it is the upper unit's
+while ``second`` is high and the lower unit's otherwise, and the request of
+``fft1``, which has no load then, is held low. ``bins_done`` rises in the
+cycle after the unit has asked for its last bin and falls with the next
+``window_first`` (:doc:`unit_channel`). When a load and one of the longer
+terms meet, ``hold_count`` takes 4, so a ``load_first`` in the middle of the
+reads still lets the last requests return.
+Every term is high in the cycle whose closing edge makes the load, and the
+latch of the gate takes the enable while the clock is low in that cycle, so
+no term needs a cycle of warning.
+
+No load is lost in the following cases.
+
+* After a reset of the core the state enable is low, as before, until the
+  receiver enters decode. No window sample reaches the engine before that,
+  since ``window_write`` needs ``decode``, and ``decode`` is high only while
+  ``gate_fft`` is. A load in the first cycle after a reset ends would open
+  the gate in that cycle.
+* A reset of the front end or a timeout ends decode through the close-down.
+  ``gate_fft`` stays high until the clear has been taken, and ``clear``
+  opens the gate.
+* A reset of the decoder side drops decisions while decoding goes on
+  (:doc:`interface`). The channel units keep reading bins, and the engine's
+  terms do not depend on the port.
+* Search to decode: the first load comes at the earliest one narrow sample
+  (440 cycles) after ``gate_fft`` rises. Decode to search: the close-down
+  keeps the state enable high, as above.
+* A new window while the reader is still busy (``load_first``) is itself a
+  load, and the stopped reader's last requests are taken before it, because
+  ``bins_ready`` and ``reader_done`` hold the gate open until that cycle.
+* In scan shift ``scan_en`` opens every gate through the test enable. In
+  capture the enable works as in the functional mode.
+
+The enable is launched by registers at the leaves, which see the clock 2.0 to
+2.45 ns after the root gate does at ss. The path from those registers through
+the request and the AND to the gate therefore has about 9.1 ns for
+clock-to-output, logic and wire (12.215 ns less 0.367 ns of uncertainty,
+2.45 ns of clock skew and 0.3 ns of latch setup), against a few gates of
+logic. At ff the whole tree takes 1.05 to 1.20 ns, so the leaves trail the
+gate by 0.7 to 0.9 ns, which is the hold margin at the gate's enable pin
+before the clock-to-output and logic delay. Sign-off times both as clock
+gating checks at every corner.
+
+Power budget
+~~~~~~~~~~~~
+
+The engines work for about 4,700 of each symbol's 237,600 cycles (1,024 for
+the 512 loads, 2,573 for the transform and about 1,100 for the reads), 2% of
+the edges. The two FFT branches then take about 0.3 mW in decode instead of
+13.5 mW (tree and flip-flops, release 1.1), and the decode-state
+standard-cell power falls from 40.3 mW to about 27 mW. The search power does
+not change, so the idle ratio rises from 11.0% to about 16.5%, inside the
+limit of 18%. The cut multiplies any ratio by about 1.49, so it holds only
+for a layout whose ratio before the cut is at most 12.0%. The macros' own
+clock power in the FFT banks (6.3 mW for each engine in the Liberty's
+decode figure) falls with the clock as well.
+
+The ratio is measured with the typical Liberty and parasitics. At ss
+(1.60 V, 100 C) leakage adds about 0.3 mW to both states and the switching
+power falls to about 0.8 of its typical value, which takes the ratio to
+about 17.6%. ``scripts/idle_power.py`` therefore also reports the ratio
+from the same activity with the slow Liberty and parasitics.
+
+Branches left on the decode state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channel and canceller branches keep their decode-state enables. The idle
+limit divides the search power by the decode power, so the decode power must
+stay above 4.445 / 0.18 = 24.7 mW while the search power stays as it is.
+Gating the channel branch as well, whose units work for about 1,100 cycles
+of each symbol, would take 16.2 mW more and leave about 11 mW, a ratio of
+about 41%. The canceller works on 68 of every 110 cycles and would give
+about 1.9 mW, which leaves too little margin (17.7%). With all three branches
+gated for their bursts, the synthesized netlist without wires gave 2.165 mW
+in search and 5.015 mW in decode, 43.2%. The search power is set by the
+splitters (2.3 mW, behind their burst gates) and the always-on tree
+(1.3 mW), so more of the decode power can be recovered only after those
+fall, by about 0.18 mW of search power for each 1 mW of decode power.
+
 Measurement
 -----------
 
@@ -79,3 +284,52 @@ typical corner's extracted parasitics, it gave 4.60 mW in search and
 38.92 mW in decode, 11.8% (``runs/own_checks.rst``). The clock tree accounts
 for most of the rise: its trunk and the always-on branch's buffers toggle in
 search too.
+
+Release 1.2 measured
+~~~~~~~~~~~~~~~~~~~~
+
+The first layout of release 1.2, with the FFT branches gated for their
+bursts and the clock trees as in 1.1, gave 4.396 mW in search and 26.747 mW
+in decode at tt, 16.4%, and 3.954 mW over 21.956 mW at ss, 18.0%, which
+misses the limit by a hair. The tree's buffers were then sized to their
+loads (:doc:`specification`, Clock tree budget), which took off 0.13 mW in
+search and 0.36 mW in decode. The figures of the 1.2 layout are in the run
+record ``runs/burst_gating.rst`` and below.
+
+.. list-table:: Standard-cell power, routed netlist, workload windows (mW)
+   :header-rows: 1
+
+   * - Layout
+     - Search, tt
+     - Decode, tt
+     - Ratio, tt
+     - Search, ss
+     - Decode, ss
+     - Ratio, ss
+   * - release 1.1
+     - 4.445
+     - 40.280
+     - 11.0%
+     - 3.998
+     - 32.839
+     - 12.2%
+   * - 1.2, trees as in 1.1
+     - 4.396
+     - 26.747
+     - 16.4%
+     - 3.954
+     - 21.956
+     - 18.0%
+   * - release 1.2
+     - 4.267
+     - 26.383
+     - 16.2%
+     - 3.841
+     - 21.651
+     - 17.7%
+
+The two FFT branches take 0.36 mW of decode power instead of 13.6 mW. The
+decode window holds one symbol, and the gates of ``fft0`` and ``fft1`` were
+open on 1.7% and 1.9% of its edges. The idle ratio at ss leaves 0.3 points
+of margin, so any later change that lowers the decode power must first lower
+the search power.

@@ -84,6 +84,15 @@ root gate (``sky130_fd_sc_hd__sdlclkp``) in ``clock_reset``:
    * - ``channel``
      - both ``channel_unit``
 
+The canceller and channel branches are clocked for the whole decode state
+and its close-down. The FFT branches are clocked in that time only while
+their engine asks for the clock (``clock_request``), for each window sample
+and the edge after it, for the transform, and for the bin reads until the
+channel unit of the sideband has asked for its last bin, plus four edges.
+The request is ANDed with the state enable on the gate's enable pin, so the
+tree is the same in every branch. :doc:`power` gives the terms, the cases in
+which no load may be lost and the budget that keeps the idle ratio.
+
 Inside the always-on branch every register group is clocked only while it
 works. The splitter and correlator arithmetic run behind local gates
 (``clock_gate``) for their burst after each sample, the delay lines load
@@ -147,6 +156,17 @@ Branches with light loads arrive early, so delay cells (``clkdlybuf4s``,
 ``clkbuf_1``) pad the early gates and leaf buffers toward the latest branch.
 They take up to about 1 ns on the smallest branches and add no cell to the
 latest one.
+
+From release 1.2 each tree buffer is a ``clkbuf_4``, ``clkbuf_8`` or
+``clkbuf_16``, the smallest whose drive covers its estimated load. The
+clock-pin slew limit sets the largest load of a ``clkbuf_16`` leaf
+(0.18 pF), and a smaller buffer takes up to its share of that load less a
+fifth (0.036 pF for ``clkbuf_4``, 0.072 pF for ``clkbuf_8``), so it is no
+slower than a ``clkbuf_16`` at its own limit. A buffer's internal power is
+paid on every edge, and on the 1.2 layout 403 of the 886 tree buffers are
+smaller than ``clkbuf_16``, which saves 0.13 mW in search and 0.36 mW in
+decode at tt (:doc:`power`). The smaller buffers also arrive later on light
+branches, which then need fewer pads.
 
 In shift ``clk_scan`` drives all three trees, and it is held to the same
 limits as the functional clocks: 3.5 ns of insertion delay and 0.6 ns of

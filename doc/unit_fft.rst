@@ -59,6 +59,13 @@ Ports
      - out
      - shared engine only: the bins are the upper sideband's; the returned bin
        was requested for the upper sideband; the upper bins will not come
+   * - ``reader_done``
+     - in
+     - the channel unit that reads the bins has asked for its last bin
+       (its ``bins_done``)
+   * - ``clock_request``
+     - out
+     - the engine needs the next edge of its branch clock (Clock request)
 
 Banks and addresses
 -------------------
@@ -295,6 +302,27 @@ unit reports every bin requested (``bins_done``) for as long as the second
 transform holds the banks. Both were seen to fire when the start condition
 was changed to ignore ``lower_done``.
 
+Clock request
+-------------
+
+The engine's branch clock runs in decode only while ``clock_request`` is
+high, because the root gate's enable is the decode-state enable ANDed with
+it (:doc:`power`). The request is combinational and needs no warning. It is
+high in a cycle with ``load_valid``, ``clear`` or ``running``, while
+``bins_ready`` is high and ``reader_done`` low, with one engine while the
+engine waits for the lower reader, and while ``hold_count`` is not zero.
+``hold_count`` takes 4 in every cycle with one of the terms other than
+``load_valid``, takes 1 in a cycle with ``load_valid`` alone if it is below
+2, and otherwise counts down to zero. The four edges after a burst return
+the last bin, which needs three, and let the multiplier and result registers
+settle. The single edge after a load lets the bank write the registered
+sample and drop its select. ``hold_count`` is 4 after a reset, so the first
+four edges of each decode session settle the registers that have no reset.
+
+``bins_done`` of the reader rises in the cycle after its last bin request
+and stays high until the next ``window_first``, so the engine gets the three
+edges that return that bin from the hold.
+
 Unit test
 ---------
 
@@ -303,9 +331,13 @@ Run the unit test from the repository root::
    python3 scripts/unit_fft.py
 
 It lints the RTL, writes random, tone, impulse and saturation vectors from the
-model into ``/var/cache/pennon/h_fft/vectors`` (``--build`` changes the
+model into ``build/unit/fft/vectors`` (``--build`` changes the
 folder), builds ``tb/unit/fft_engine_tb.sv`` with Verilator and runs it. The
 testbench checks every bin bit for bit, the bin latency and the 2573 cycles to
 ``bins_ready``. It also clears a running transform, requests bins during a
 transform, and loads a new window over half-read bins with a request in the
-``load_first`` cycle. The last line reads ``N passed, M failed``.
+``load_first`` cycle. The engine is clocked through a clock gate driven by
+its own ``clock_request``, and the bench raises ``reader_done`` right after
+its last request, before that bin returns. It checks that the request is low
+five cycles later and after a clear, and that each load keeps the clock for
+two edges only. The last line reads ``N passed, M failed``.

@@ -547,6 +547,129 @@ Limits of the one-engine runs
   for as long as the second transform holds the banks. It fired on the engine
   copy whose start ignores ``lower_done`` and is silent in all fourteen runs.
 
+Clock gate check
+----------------
+
+In decode the root gates ``fft0`` and ``fft1`` pass only the edges that their
+engine asks for (:doc:`power`). Such a gate may close for an edge only if no
+register behind it would take a new value at that edge and no SRAM macro
+behind it is selected. The bench sees a lost edge only where it changes a
+decision, so a separate check runs the bench with each root gate's clock
+following its decode-state enable alone, as in release 1.1, and watches what
+the burst request removes:
+
+.. code-block:: sh
+
+   make gate-check
+
+The target runs ``scripts/gate_check.py`` with its work folder in
+``build/gate_check``, and continuous integration runs it. The script copies
+the RTL files of ``design.json`` into the work folder (or takes them from a
+commit with ``--revision``) and elaborates the copy in Yosys (``read_slang``,
+``hierarchy``, ``proc``, ``flatten``). Every flip-flop and memory word whose
+clock is the output of a ``sky130_fd_sc_hd__sdlclkp`` cell is placed in that
+gate's group, and every SRAM port clocked there is added with its chip
+select. The groups are written to ``registers.txt``, and the check fails if a
+gate has none or if a root gate has no known decode-state enable.
+
+The script then generates a monitor module that instantiates the bench as
+``pennon_ofdm_tb bench ()``, so the RTL and the bench stay untouched, and
+runs the twelve runs in the simulator, eight at a time. The monitor forces
+each root gate's output to the clock ANDed with a latch of the gate's
+decode-state enable (``gate_canceller``, ``gate_fft[0]``, ``gate_fft[1]``,
+``gate_channel``) or its test enable, and models the gate's own latch from
+its ``GATE`` and ``SCE`` pins. At every rising edge of a gate's input clock
+it sorts the edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Condition
+   * - held
+     - a reset of a unit behind the gate is asserted at the edge or was
+       asserted since the previous edge
+   * - open
+     - ``GATE`` or ``SCE`` high while the clock was low before the edge
+   * - stopped
+     - the decode-state enable and ``SCE`` low, as in release 1.1 (search,
+       idle), not judged
+   * - closed
+     - the decode-state enable high and ``GATE`` low, so the burst request
+       alone removes the edge
+   * - unknown
+     - anything else
+
+The value of each root gate's group just before a closed edge is compared
+with its value just before the next edge. A register that differs is a
+violation, reported with the time of the closed edge. At every closed or
+stopped edge, an SRAM port behind the gate whose chip select is low or
+unknown is also a violation, because its read or write would be lost. The
+check fails on a violation, on an unknown edge, on a run that does not
+finish and on a run whose bench verdict is ``BENCH FAIL``. The local gates
+are load enables of their registers, so they are not forced; for them only
+the SRAM selects are checked and the duty is reported.
+
+On commit 9e2dfdf the twelve runs took 77 s and passed with no violation.
+The duty is the share of edges outside reset at which the gate was open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Register bits
+     - SRAM ports
+     - Closed edges (12 runs)
+     - Duty, ``workload``
+     - Duty, decode window
+     - Violations
+   * - ``u_gate_canceller``
+     - 768
+     - 0
+     - 0
+     - 59.16%
+     - 100%
+     - 0
+   * - ``u_gate_channel``
+     - 2,618
+     - 2
+     - 0
+     - 59.16%
+     - 100%
+     - 0
+   * - ``u_gate_fft0``
+     - 1,034
+     - 2
+     - 7,871,480
+     - 1.01%
+     - 1.80%
+     - 0
+   * - ``u_gate_fft1``
+     - 1,034
+     - 2
+     - 7,860,220
+     - 1.10%
+     - 2.04%
+     - 0
+
+The check was seen to fail twice. Its first form forced every root gate to
+the free clock, which also clocks the canceller and channel units in search,
+where release 1.1 stops them by design; the bench then failed in eight runs,
+so the reference became the decode-state enable. On commit 7ffbc15, before
+the engine's hold count started full after a reset, it flagged the engines'
+address, bin-bank, exponent and multiplier registers on the first three edges
+of the first decode after each reset (6 edges a run), which the RTL fix
+removed. With ``--mutate early:fft_engine``, which shortens the engine's
+request by one edge after each load and each burst, it fails with 34,214
+violations on each FFT gate. ``--mutate delay:INSTANCE`` (enable one cycle
+late) and ``--mutate hole:INSTANCE`` (enable low on one edge in eight) are
+kept for any gate.
+
+The check covers only the bench's stimulus, with ``scan_en`` low throughout.
+SRAM contents are not compared, only chip selects. A register that changes
+behind a closed gate is flagged even if its new value is never read, so the
+check is stricter than the function needs.
+
 Coverage and mutants
 --------------------
 
@@ -570,9 +693,12 @@ The target runs ``scripts/mutant_tests.py``. It copies ``rtl/``, ``tb/``,
 ``scripts/`` and ``model/`` into ``build/mutant_tests``, runs each test on an
 unchanged copy, then makes each change in a copy of its own and runs its test
 there. A change to one instance goes into a renamed copy of its module. The
-script exits with 1 unless every test passes on the RTL, each of the four
+script exits with 1 unless every test passes on the RTL, each of the six
 fails on its mutant and the channel unit bench passes on the ``steep``
-mutant.
+mutant. The last two rows are mutants of the FFT engine's clock request,
+added in release 1.2, which only waste or lose clock edges. The top-level
+bench cannot see a request stuck at 1, which changes no output, so the unit
+bench measures the request itself.
 
 .. list-table::
    :header-rows: 1
@@ -601,6 +727,13 @@ mutant.
    * - the upper channel unit's ``steep`` flag not cleared at a symbol start
      - none
      - every case of the channel unit bench passes
+   * - the FFT engine's ``clock_request`` stuck at 1
+     - the FFT unit bench (:doc:`unit_fft`)
+     - ``clock still asked for two edges after load N`` on every load with a
+       gap
+   * - the FFT engine's hold of four edges cut to two
+     - the FFT unit bench
+     - bins that never return, in five cases
 
 The top-level bench misses the first four for these reasons. The counter
 needs 63,488 framing errors before the mutant shows. The reset catch without

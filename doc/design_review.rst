@@ -313,9 +313,19 @@ cases that failed during the change, the others came from the reading.
        after the tree, on estimated wires, 0.15 ns after the core's latest.
        In the second attempt they missed the limit (3.576 ns).
      - minor
-     - Not changed. A check at the tree stage would read the estimated
-       wires, which put the decoder past the core where the extracted ones
-       do not. The routed figure is held to the limit at every corner.
+     - Not changed in 1.1. A check at the tree stage would read the
+       estimated wires, which put the decoder past the core where the
+       extracted ones do not. The routed figure is held to the limit at
+       every corner. From 1.2 the flow measures the decoder's latest scan
+       register against the core's after the decoder's pads, and pads the
+       decoder mux's scan input when it is early, as the front end's; on
+       the 1.2 layout it is not early (0.01 ns after the core's latest on
+       estimated wires, 0.13 ns before it and 0.26 ns inside the limit on
+       extracted ones at ss). Moving the pads ahead of the mux and padding
+       the scan input alone was tried in 1.2: the decoder then came
+       0.39 ns before the scan clock's mean and the scan skew reached
+       0.639 ns (sign-off's ``clock_skew_ns``, limit 0.6), as C1 foresaw;
+       ``runs/burst_gating.rst``.
      - ``scripts/clock_report.py``, shift session, decoder tree
    * - K4
      - The clock tree budget in the specification and the floorplan page

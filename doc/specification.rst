@@ -168,13 +168,29 @@ smaller than ``clkbuf_16``, which saves 0.13 mW in search and 0.36 mW in
 decode at tt (:doc:`power`). The smaller buffers also arrive later on light
 branches, which then need fewer pads.
 
+A leaf whose loads span more than 0.5 mm (half perimeter of their box) is
+halved until each part is within it, beyond the eight leaves that the load
+bound may make from one group. A few registers spread that far, or a
+register and an SRAM clock pin on the macro's far edge, have a light load
+but see the wire's resistance: before this bound such leaves gave the
+slowest register clock pins at tt (141.0 ps and 139.0 ps, and 174 ps at a
+register and SRAM pin 0.6 mm apart once the first two were split). The
+bound adds about 150 cells to the trees, leaf buffers and the pads that the
+later branch they make asks for (1,453 tree cells on the 1.2 layout against
+1,299 without the bound).
+
 In shift ``clk_scan`` drives all three trees, and it is held to the same
 limits as the functional clocks: 3.5 ns of insertion delay and 0.6 ns of
 skew over every register that it reaches. The core root mux takes it
 straight from its pin, as it takes ``clk_core``, so the core registers see
 the same cells in both modes. The decoder tree follows the core in shift
 because its pads, which match it to the core side of the output port, sit
-behind its root mux and delay both clocks. The front-end tree is about
+behind its root mux and delay both clocks. After those pads the flow
+measures the decoder's latest register on ``clk_scan`` against the core's
+latest, and pads the decoder mux's scan input, as the front end's below, if
+the decoder comes earlier than the core's latest less the padding margin.
+On estimated wires it comes 0.01 ns after the core's latest and takes no
+pad; on extracted wires at ss it comes 0.13 ns before it (1.2 layout). The front-end tree is about
 1.3 ns shallower, so delay cells on its mux's scan input bring it to within
 the padding margin of the core's latest register. The skew of the scan
 domain is then set by the core tree's own spread, 0.34 ns at ss on the

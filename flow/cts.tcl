@@ -1,6 +1,6 @@
 # Pennon-OFDM clock trees
 
-global buffer_cell gate_cell mux_cell leaf_size leaf_load stage_load gate_load trunk_load wire_cap pad_margin created_cells leaf_buffers pad_cells
+global buffer_cell gate_cell mux_cell leaf_size leaf_load stage_load gate_load trunk_load wire_cap pad_margin created_cells leaf_buffers dbu leaf_span fine_pad_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_cell sky130_fd_sc_hd__clkbuf_16
@@ -8,6 +8,7 @@ set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set mux_cell sky130_fd_sc_hd__mux2_4
 set leaf_size 24
 set leaf_load 0.18
+set leaf_span 500.0
 set stage_load 0.15
 set gate_load 0.2
 set trunk_load 0.3
@@ -25,13 +26,14 @@ proc pin_place {pin} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
 
 # Return the place of a port's pin in microns
 proc port_place {name} {
   set box [[[ord::get_db_block] findBTerm $name] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+  return [list [expr {([$box xMin] + [$box xMax]) / (2.0 * $::dbu)}] \
+    [expr {([$box yMin] + [$box yMax]) / (2.0 * $::dbu)}]]
 }
 
 # Return the input pins that a net drives
@@ -112,6 +114,31 @@ proc group_load {group {place {}}} {
   return [expr {$wire * $::wire_cap + $pins}]
 }
 
+# Return the half perimeter in microns of the box around a group of items
+proc group_span {group} {
+  set xs [lmap item $group {lindex $item 0}]
+  set ys [lmap item $group {lindex $item 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Halve each group of items that spans more than a bound, with no limit on
+# the group count
+proc span_split {groups span} {
+  set done {}
+  set waiting $groups
+  while {[llength $waiting] > 0} {
+    set group [lindex $waiting 0]
+    set waiting [lrange $waiting 1 end]
+    if {[llength $group] > 1 && [group_span $group] > $span} {
+      lappend waiting {*}[halve $group]
+    } else {
+      lappend done $group
+    }
+  }
+  return $done
+}
+
 # Halve groups of items until each stays under a load, within a group count
 proc fit_split {items limit place most} {
   set done {}
@@ -162,12 +189,21 @@ proc buffer_for_load {load} {
 # Build a tree of exactly levels buffer stages below a net
 # Leaves take at most leaf_size loads, and a leaf spread so far that it
 # drives over leaf_load is halved again, which keeps the clock pins' slew
-# under sign-off's 150 ps at tt. The middle stages are split until each
+# under sign-off's 150 ps at tt. A leaf whose loads span more than
+# leaf_span (half perimeter) is halved too. On the routed layout before this
+# bound, the leaves that gave the slowest register clock pins at tt (141.0,
+# 139.0 ps) spanned 0.76 and 0.80 mm with two to four loads, and one of
+# 0.6 mm that joins a register to an SRAM's clock pin on the macro's far edge
+# gave 174 ps once the first two were split. The load bound stops at eight
+# leaves from each group, and the span bound does not. A bound of 0.4 mm,
+# within that count, split 123 more cells into the tree and put the core's
+# latest branch 0.09 ns later on estimated wires.
+# The middle stages are split until each
 # buffer drives under stage_load. The first stage stands beside the driver,
 # because a clock gate drives a spread load slowly. Every load sees the same
 # number of cells.
 proc build_tree {net levels name} {
-  global buffer_cell leaf_size leaf_load stage_load gate_load
+  global buffer_cell leaf_size leaf_load leaf_span stage_load gate_load
   set items [lmap pin [net_loads $net] {load_item $pin}]
   set count [llength $items]
   set driver [pin_place [get_pins -of_objects $net -filter "direction == output"]]
@@ -181,7 +217,7 @@ proc build_tree {net levels name} {
       }
       set groups {}
       foreach group [split_groups $items $depth] {
-        lappend groups {*}[fit_split $group $leaf_load {} 8]
+        lappend groups {*}[span_split [fit_split $group $leaf_load {} 8] $leaf_span]
       }
     } elseif {$level == 1} {
       set groups [fit_split $items $gate_load $driver 8]
@@ -362,14 +398,14 @@ proc latest_arrival {pins {clock clk_core} {side late}} {
 # input that is early by more than that cell's delay, so that no input is
 # ever padded past the latest one. The gates' inputs come first, then the
 # leaf buffers' inputs take up what is left.
-set pad_cells {
+set tree_pad_cells {
   {sky130_fd_sc_hd__clkdlybuf4s50_1 1.15}
   {sky130_fd_sc_hd__clkdlybuf4s25_1 0.80}
   {sky130_fd_sc_hd__clkdlybuf4s15_1 0.55}
   {sky130_fd_sc_hd__clkbuf_1 0.30}
 }
-proc pad_inputs {groups name target {clock clk_core} {side late}} {
-  global created_cells pad_cells
+proc pad_inputs {groups name target pad_cells clock side} {
+  global created_cells
   set padded 0
   dict for {pin late} [measure_inputs $groups $clock $side] {
     set pad [expr {$target - $late}]
@@ -399,9 +435,10 @@ proc measure_inputs {groups {clock clk_core} {side late}} {
 }
 
 # Pad a group of inputs in rounds until none is early by a delay cell
-proc pad_rounds {groups name target {clock clk_core} {side late}} {
+# Each entry of pad_cells is a cell and the delay that it is taken to add.
+proc pad_rounds {groups name target pad_cells {clock clk_core} {side late}} {
   for {set round 1} {$round <= 4} {incr round} {
-    set padded [pad_inputs $groups $name $target $clock $side]
+    set padded [pad_inputs $groups $name $target $pad_cells $clock $side]
     set lates [dict values [measure_inputs $groups $clock $side]]
     puts [format "cts: %s round %d, %d delay cells, %.3f to %.3f ns" $name $round $padded \
       [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates]]
@@ -421,17 +458,32 @@ set lates [dict values $branch_lates]
 set target [expr {[tcl::mathfunc::max {*}$lates] - $pad_margin}]
 puts [format "cts: branches %.3f to %.3f ns at slow before padding" [tcl::mathfunc::min {*}$lates] \
   [tcl::mathfunc::max {*}$lates]]
-pad_rounds $branch_sinks clk_core_branch_pad $target
+pad_rounds $branch_sinks clk_core_branch_pad $target $tree_pad_cells
 set leaf_sinks [dict create]
 foreach leaf $core_leaves {
   set input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
   dict set leaf_sinks $input [net_loads [output_net $input]]
 }
-pad_rounds $leaf_sinks clk_core_leaf_pad $target
+pad_rounds $leaf_sinks clk_core_leaf_pad $target $tree_pad_cells
+
+# Pad single inputs with the delays that the cells add in place on extracted
+# wires
+# A single input takes one cell a round, so the steps must be fine enough
+# to land within 0.15 ns of the target in four rounds.
+set fine_pad_cells {
+  {sky130_fd_sc_hd__clkdlybuf4s50_1 0.90}
+  {sky130_fd_sc_hd__clkdlybuf4s25_1 0.60}
+  {sky130_fd_sc_hd__clkdlybuf4s15_1 0.40}
+  {sky130_fd_sc_hd__clkbuf_1 0.15}
+}
 
 # Pad the decoder's registers to its read gate's branch
+# The registers' stand-in buffer comes about 0.2 ns before the read gate's
+# branch, under the coarse steps' smallest cell, and those registers were
+# then the earliest against the core's latest across the output port, so
+# they take the fine steps.
 set target [tcl::mathfunc::max {*}[dict values [measure_inputs $decoder_sinks clk_dec]]]
-pad_rounds $decoder_sinks clk_dec_pad $target clk_dec
+pad_rounds $decoder_sinks clk_dec_pad $target $fine_pad_cells clk_dec
 
 # Pad the scan clock into the front-end tree
 # The front-end tree is about 1.3 ns shallower than the core's, and in shift
@@ -441,21 +493,11 @@ pad_rounds $decoder_sinks clk_dec_pad $target clk_dec
 # the scan clock's late ones also take the paths through the root muxes'
 # select inputs.
 set core_sinks [concat {*}[dict values $branch_sinks]]
-set frontend_input [get_pins -of_objects $frontend_mux -filter "lib_pin_name == A1"]
-set frontend_sinks [dict create $frontend_input [all_registers -clock clk_fe -clock_pins]]
+set frontend_sinks [dict create $frontend_scan [all_registers -clock clk_fe -clock_pins]]
 set target [expr {[latest_arrival $core_sinks clk_scan early] - $pad_margin}]
 puts [format "cts: scan clock target %.3f ns at the front-end registers" $target]
 
-# Pad with the delays that the cells add in place on extracted wires
-# A single input takes one cell a round, so the steps must be fine enough
-# to land within 0.15 ns of the target in four rounds.
-set pad_cells {
-  {sky130_fd_sc_hd__clkdlybuf4s50_1 0.90}
-  {sky130_fd_sc_hd__clkdlybuf4s25_1 0.60}
-  {sky130_fd_sc_hd__clkdlybuf4s15_1 0.40}
-  {sky130_fd_sc_hd__clkbuf_1 0.15}
-}
-pad_rounds $frontend_sinks clk_scan_pad $target clk_scan early
+pad_rounds $frontend_sinks clk_scan_pad $target $fine_pad_cells clk_scan early
 
 # Keep the tree as built
 set_dont_touch $created_cells

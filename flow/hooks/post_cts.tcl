@@ -30,8 +30,9 @@ proc mean_latency {clock pins corner} {
 # at the fast corner too.
 set core_pins [lsearch -all -inline [lmap pin [all_registers -clock clk_core -clock_pins] {get_full_name $pin}] u_output.*]
 set decoder_pins [lmap pin [all_registers -clock clk_dec -clock_pins] {get_full_name $pin}]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set decoder_mux [[ord::get_db_block] findInst u_clk_rst.u_dec_mux.u_cell]
-set location [lmap value [$decoder_mux getLocation] {expr {$value / 1000.0}}]
+set location [lmap value [$decoder_mux getLocation] {expr {double($value) / $dbu}}]
 set pad_cell sky130_fd_sc_hd__clkbuf_2
 set pads 0
 while {1} {
@@ -47,11 +48,29 @@ while {1} {
   estimate_parasitics -placement
   incr pads
 }
-set_dont_touch u_clk_rst.u_dec_mux.u_cell
 foreach corner {slow fast} {
   puts [format "cts: at %s clk_core %.3f ns and clk_dec %.3f ns at the output port" $corner \
     [mean_latency clk_core $core_pins $corner] [mean_latency clk_dec $decoder_pins $corner]]
 }
+
+# Pad the scan clock into the decoder tree
+# The scan pin lies 2.2 mm from the decoder mux, whose scan input sees the
+# scan clock about 0.2 ns after its functional input sees clk_dec. The
+# decoder's latest register is measured against the core's latest, as for
+# the front-end tree, and delay cells on the scan input bring an early
+# decoder up to the core's latest less the padding margin. A later decoder
+# is reported and left as it is: the pads behind the mux serve clk_dec, and
+# the estimated wires put this branch about 0.2 ns later against the core
+# than the extracted ones do. The early arrivals serve, as there.
+set decoder_scan [get_pins u_clk_rst.u_dec_mux.u_cell/A1]
+set decoder_sinks [dict create $decoder_scan [all_registers -clock clk_dec -clock_pins]]
+set core_latest [latest_arrival [all_registers -clock clk_core -clock_pins] clk_scan early]
+set decoder_latest [latest_arrival [dict get $decoder_sinks $decoder_scan] clk_scan early]
+set target [expr {$core_latest - $::pad_margin}]
+puts [format "cts: scan clock at the latest register: core %.3f ns, decoder %.3f ns, target %.3f ns" \
+  $core_latest $decoder_latest $target]
+pad_rounds $decoder_sinks clk_scan_dec_pad $target $::fine_pad_cells clk_scan early
+set_dont_touch [concat $::created_cells [list u_clk_rst.u_dec_mux.u_cell]]
 
 # Read the constraints again against the built tree
 # Port budgets count from the mean clock arrival, which exists only now.
@@ -67,8 +86,8 @@ estimate_parasitics -placement
 foreach port [get_ports scan_in*] {
   set name [get_full_name $port]
   set box [[[ord::get_db_block] findBTerm $name] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-  set y [expr {[$box yMax] / 1000.0 + 12.0}]
+  set x [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+  set y [expr {double([$box yMax]) / $dbu + 12.0}]
   set suffix [regsub -all {[^0-9]} $name ""]
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets $name] -location [list $x $y] \
     -buffer_name scan_in_buffer_$suffix -net_name scan_in_buffered_$suffix

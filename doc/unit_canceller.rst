@@ -306,7 +306,7 @@ Run the unit test from the repository root::
     python3 scripts/unit_canceller.py
 
 It builds the testbench ``tb/unit/host_canceller_tb.sv`` with Verilator in
-``/var/cache/pennon/h_canc`` (``--build`` moves it). The testbench plays
+``build/unit/canceller`` (``--build`` moves it). The testbench plays
 6,220 samples through both units with a root clock gate in front of the
 canceller and copies the control's exit sequence (``decode`` falls, ``clear``
 after 128 cycles for 4 cycles, then the gate closes). The stimulus is an FM

@@ -365,7 +365,7 @@ bins and applying back-pressure, and compares every word taken and
 
    python3 scripts/unit_channel.py
 
-The build and case files go to ``/var/cache/pennon/h_chan``. ``--wrong``
+The build and case files go to ``build/unit/channel`` (``--build`` moves them). ``--wrong``
 corrupts one expected word to show that a difference fails.
 
 .. list-table::

@@ -216,7 +216,7 @@ def depth_db(reference, error):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", default="/var/cache/pennon/h_canc")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit", "canceller"))
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 

@@ -219,7 +219,7 @@ def check(case, expected, results, wrong):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", default="/var/cache/pennon/h_chan")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit", "channel"))
     parser.add_argument("--case", action="append", help="run only these cases")
     parser.add_argument("--wrong", action="store_true", help="corrupt one expected word to show a failure")
     arguments = parser.parse_args()

@@ -198,7 +198,7 @@ def check_prefix_peak(binary, build_dir, tally):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--build", default="/var/cache/pennon/h_split/unit_splitter")
+    parser.add_argument("--build", default=str(ROOT / "build" / "unit" / "splitter"))
     parser.add_argument("--samples", type=int, default=8400)
     args = parser.parse_args()
     build_dir = pathlib.Path(args.build)

@@ -293,8 +293,9 @@ bursts and the clock trees as in 1.1, gave 4.396 mW in search and 26.747 mW
 in decode at tt, 16.4%, and 3.954 mW over 21.956 mW at ss, 18.0%, which
 misses the limit by a hair. The tree's buffers were then sized to their
 loads (:doc:`specification`, Clock tree budget), which took off 0.13 mW in
-search and 0.36 mW in decode. The figures of the 1.2 layout are in the run
-record ``runs/burst_gating.rst`` and below.
+search and 0.36 mW in decode. The span bound on the leaves, which brought
+the clock-pin slew back under 136 ps, added 0.03 mW in search and 0.22 mW
+in decode. Each layout is in the run record ``runs/burst_gating.rst``.
 
 .. list-table:: Standard-cell power, routed netlist, workload windows (mW)
    :header-rows: 1
@@ -320,16 +321,26 @@ record ``runs/burst_gating.rst`` and below.
      - 3.954
      - 21.956
      - 18.0%
-   * - release 1.2
+   * - 1.2, sized buffers
      - 4.267
      - 26.383
      - 16.2%
      - 3.841
      - 21.651
      - 17.7%
+   * - release 1.2
+     - 4.295
+     - 26.598
+     - 16.1%
+     - 3.870
+     - 21.834
+     - 17.7%
 
-The two FFT branches take 0.36 mW of decode power instead of 13.6 mW. The
-decode window holds one symbol, and the gates of ``fft0`` and ``fft1`` were
-open on 1.7% and 1.9% of its edges. The idle ratio at ss leaves 0.3 points
-of margin, so any later change that lowers the decode power must first lower
-the search power.
+The clock cells (port buffers, muxes, trunk, gates, pads and tree buffers)
+take 2.053 mW in search and 10.457 mW in decode at tt on the release 1.2
+layout, against 2.196 mW and 16.666 mW in 1.1. The two FFT branches take
+about 0.36 mW of decode power instead of 13.6 mW. The decode window holds
+one symbol, and the gates of ``fft0`` and ``fft1`` were open on 1.7% and
+1.9% of its edges. The idle ratio at ss leaves 0.3 points of margin, so any
+later change that lowers the decode power must first lower the search
+power.

@@ -343,3 +343,21 @@ reach or that was not read from it.
      - -
      - -
      - ``power_breakdown.rst``
+   * - Release 1.2, versions 1 to 6: FFT burst gating, scan chain order, sized tree buffers, leaf span bound, decoder scan branch
+     - GDS, ECO, sign-off timing (versions 4 to 6 fail ``clocks`` or the clock report)
+     - see ``burst_gating.rst``
+     - 0
+     - see ``burst_gating.rst``
+     - 0
+     - -
+     - -
+     - ``burst_gating.rst``
+   * - Release 1.2, version 7: decoder registers padded in fine steps
+     - GDS, ECO, sign-off timing, clock report and idle power pass
+     - +0.670 (sign-off ``slack``)
+     - 0
+     - +0.121 (sign-off ``slack``)
+     - 0
+     - -
+     - -
+     - ``burst_gating.rst``

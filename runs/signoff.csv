@@ -4,16 +4,16 @@ pennon_ofdm,bench_decode_end_ns,1.45123e+07
 pennon_ofdm,bench_decode_start_ns,8.69376e+06
 pennon_ofdm,bench_search_end_ns,5.48459e+06
 pennon_ofdm,bench_search_start_ns,3683
-pennon_ofdm,cell_area_um2,725472
+pennon_ofdm,cell_area_um2,715032
 pennon_ofdm,core_area_um2,5.42245e+06
 pennon_ofdm,die_area_um2,5.54896e+06
-pennon_ofdm,excepted_endpoints,10080
+pennon_ofdm,excepted_endpoints,10086
 pennon_ofdm,exceptions,12
-pennon_ofdm,hold_slack_ns,0.101258
+pennon_ofdm,hold_slack_ns,0.120877
 pennon_ofdm,max_delays_ns,72.215
 pennon_ofdm,period_ns,12.215
-pennon_ofdm,power_mw,61.1511
-pennon_ofdm,setup_slack_ns,0.814054
-pennon_ofdm,synth_cells,55362
-pennon_ofdm,timed_endpoints,64585
-pennon_ofdm,wire_length_um,2.84205e+06
+pennon_ofdm,power_mw,45.8286
+pennon_ofdm,setup_slack_ns,0.66969
+pennon_ofdm,synth_cells,55415
+pennon_ofdm,timed_endpoints,64618
+pennon_ofdm,wire_length_um,2.85822e+06

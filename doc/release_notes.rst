@@ -1,6 +1,89 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the tag ``v1.2``. Its design,
+flow and sign-off configuration are those of commit 4a572d1, on
+which the release run was made. The commits between add only documents, run
+records and the figures that the release run produced. The function seen at
+the ports is that of release 1.1: the top-level bench, its SRAM models and
+its cases are locked and unchanged.
+
+Sign-off
+~~~~~~~~
+
+The release run rebuilt the block from a clean clone of commit 4a572d1 with
+an empty build folder and ran ``make signoff SIGNOFF_FLAGS=--release``
+(``runs/release_run_1_2.rst``). The sign-off command gave SIGNOFF PASS with
+30 checks, ``lock`` and ``record`` among them, and every own check of
+``make checks`` passed. The release run wrote the same routed DEF as the
+whole sign-off with ``--record`` (``runs/burst_gating.rst``), whose figures
+``runs/signoff.csv`` holds. The hand-off and integration figures are from
+the release run.
+
+What changed since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The two FFT branches are clocked only while their engine works. Each
+  engine asks for its clock (``clock_request``: loads, transform and bin
+  reads, and four more edges), and the request is ANDed with the
+  decode-state enable on the root gate's enable pin, so the tree gains no
+  cell. The decode-state standard-cell power at tt fell from 40.280 mW to
+  26.598 mW, and the search-state power from 4.445 to 4.295 mW; the idle
+  ratio is 16.1% at tt and 17.7% at ss (limit 18%), which the idle power
+  check now also reports at ss. The channel and canceller branches keep
+  their decode-state enables, because gating them as well would take the
+  ratio to about 43% (:doc:`power`).
+* ``make gate-check`` runs the bench's twelve runs with each root gate's
+  clock following its state enable alone and shows that no register behind
+  an FFT gate needed an edge that the gate closed; it is part of ``make
+  ci`` and fails on an enable that closes one cycle early
+  (:doc:`verification`).
+* The idle power check breaks both states down by clock class, unit and
+  branch (``runs/power_breakdown.rst``).
+* The scan chains pass through the clock trees in the fixed order front
+  end, core, decoder. With the FFT gating the placement-based order had
+  crossed from the core into the front end and broken timing.
+* Each clock tree buffer is the smallest of ``clkbuf_4``, ``clkbuf_8`` and
+  ``clkbuf_16`` that drives its load, and a leaf that spans more than
+  0.5 mm is halved. The clock-pin slew at tt is 134.5 ps (143.4 ps in 1.1).
+* The decoder's registers are padded to its read gate's branch in fine
+  steps, and the flow measures the decoder's scan branch against the core
+  and pads it when early (design review K3). ``clk_scan`` reaches its
+  registers 2.987 to 3.369 ns after the pin at ss, and the decoder's latest
+  3.240 ns.
+* Setup slack at ss is +0.670 ns (+0.814 in 1.1) and hold at ff
+  +0.121 ns.
+
+Correction to release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README at tag ``v1.1`` says that two extractions of one layout differ
+by 1 to 2 ps in the clock-pin slew. That is wrong. The two extractions of
+that layout gave the same SPEF but for its date line. The differences of up
+to 2 ps came from the two timers that read it, the router's timer in
+``make checks`` and OpenROAD (``runs/scan_clock.rst``). The growth of the
+slew from 136 to 143 ps was the layout's, as that README concludes.
+
+Known limits
+~~~~~~~~~~~~
+
+* The idle ratio at ss is 17.7%, 0.3 points inside the limit: a later cut
+  in decode power needs a cut in search power first.
+* The channel and canceller branches are clocked for the whole decode
+  state.
+* The SRAM macros have only a typical timing view and an assumed power, so
+  every figure through them is an estimate.
+* The one-engine setting (``FFT_ENGINES`` = 1) is simulated only, not laid
+  out.
+* The upper channel unit's ``steep`` flag mutant survives every test.
+* The bench's twelve runs take about 58 s of processor time, against the
+  40 s that the sign-off command aims at.
+* The abstract's join to a chip grid, the timing models in a chip-level
+  timing run and the hand-off netlist in simulation were not tried.
+
 Release 1.1
 -----------
 

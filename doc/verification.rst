@@ -673,12 +673,11 @@ check is stricter than the function needs.
 Coverage and mutants
 --------------------
 
-In the sign-off checks of continuous integration on commit e374b36
-(``signoff run signoff/pennon_ofdm.toml --only
-lock,design,bench,mutants,coverage``) the twelve runs covered 98.2% of the
-RTL's lines and 97.8% of its branches. Of the drawn mutants, 26 of 30 over
-all modules and 19 of 20 in control logic were caught. The draw and the five
-survivors are the same as in the whole sign-offs before. The command counts
+In the whole sign-off of release 1.2 on commit 82bf275
+(``runs/burst_gating.rst``) the twelve runs covered 98.2% of the RTL's
+lines and 97.7% of its branches. Of the drawn mutants, 26 of 30 over all
+modules and 19 of 20 in control logic were caught, and one more was proved
+equivalent. The five survivors are those of release 1.1. The command counts
 only runs of the top-level bench, so it still lists all five.
 
 Four of the five now fail a unit test. Each mutant was made on a copy of the

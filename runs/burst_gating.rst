@@ -251,4 +251,9 @@ Not checked here
 ----------------
 
 Versions 1 to 6 were not taken through DRC, LVS, IR drop, the goals, the
-hold buffer count or the scan shift simulation.
+hold buffer count or the scan shift simulation. The independent review of
+release 1.2 (design review, "Burst gating of the FFT branches") read the
+gating plan. The leaf span bound, the decoder's fine pads and the
+measurement of its scan branch came after it and had no reader of their own
+before the release run. They are recorded here, in the specification's
+clock tree budget and in design review row K3.

@@ -361,3 +361,21 @@ reach or that was not read from it.
      - -
      - -
      - ``burst_gating.rst``
+   * - Release 1.2, version 7, whole sign-off with ``--record``
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.670 (sign-off, ``func``)
+     - 0
+     - +0.121 (sign-off)
+     - 0
+     - 0
+     - 0.715
+     - ``burst_gating.rst``
+   * - Release run of 1.2 from a clean clone, ``--release``, own checks
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.670 (sign-off, ``func``)
+     - 0
+     - +0.121 (sign-off)
+     - 0
+     - 0
+     - 0.715
+     - ``release_run_1_2.rst``

@@ -4,7 +4,7 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is the tag ``v1.2``. Its design,
+Release 1.2 is the tag ``v1.2``, on commit 9c82387. Its design,
 flow and sign-off configuration are those of commit 4a572d1, on
 which the release run was made. The commits between add only documents, run
 records and the figures that the release run produced. The function seen at

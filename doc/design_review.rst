@@ -318,7 +318,8 @@ cases that failed during the change, the others came from the reading.
        extracted ones do not. The routed figure is held to the limit at
        every corner. From 1.2 the flow measures the decoder's latest scan
        register against the core's after the decoder's pads, and pads the
-       decoder mux's scan input when it is early, as the front end's; on
+       decoder mux's scan input when it is early, as the front end's, to the
+       core's latest rounded to the nearest step (row F2); on
        the 1.2 layout it is not early (0.01 ns after the core's latest on
        estimated wires, 0.13 ns before it and 0.26 ns inside the limit on
        extracted ones at ss). Moving the pads ahead of the mux and padding
@@ -428,7 +429,7 @@ last two rows are cases that failed during the change.
      - The decoder tree may take up to 16 ``clkbuf_2`` pads, which would put
        it past the 3.5 ns limit. This predates the change.
      - minor
-     - Not changed. The pads stop at the measured gap (8 on the 1.2 layout),
+     - Not changed. The pads stop at the measured gap (5 on the 1.2 layout),
        and the routed insertion is held to the limit at every corner.
      - ``scripts/clock_report.py``
    * - G9
@@ -460,3 +461,105 @@ second transform, ``bins_lost``), scan shift with every gate open through
 its test enable, glitches on the request while the clock is high, and the
 claim that gating the channel and canceller branches as well would break the
 idle ratio (about 41% and 17.7%).
+
+Clock tree flow of release 1.2
+------------------------------
+
+The leaf span bound, the decoder registers' fine pads and the measurement of
+the decoder's scan branch came after the gating plan was reviewed. A reader
+who had no part in them read the clock tree script of commit 82bf275
+against the specification's clock tree budget and worked cases through its
+padding rules with the figures of the 1.2 layout. A second reader then
+worked cases through the fixes and found F4 to F6. The fixes of F4 and F5
+had no reader of their own. None of the rows failed
+on the 1.2 layout. They are cases that the rules would allow on another
+placement. The fixes leave the 1.2 layout as it was: the flow with them
+wrote the same routed DEF (``runs/burst_gating.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The always-on registers' stand-in buffer was padded only when it came
+       more than a whole fine step (0.15 ns) before the read gate's branch,
+       and the ``clkbuf_2`` pads behind the decoder mux stopped only at a
+       gap under 0.15 ns. Both errors fall on the same side, so the decoder
+       could end up to about 0.3 ns early against the core side of the
+       output port, on top of the trees' own spread, which takes the
+       ``clk_core`` to ``clk_dec`` skew toward its 0.6 ns limit.
+     - serious
+     - The stand-in's target is the read gate's branch plus half the
+       smallest step, so each pad rounds to the nearest step, and the mux
+       pads stop at a gap under half a pad's delay (0.075 ns at first, then
+       as in F4). On the 1.2 layout the stand-in
+       stays 0.036 ns early after one pad and the last gap is 0.066 ns, so
+       nothing changes.
+     - ``scripts/clock_report.py``, skew between ``clk_core`` and
+       ``clk_dec`` at the output port at every corner
+   * - F2
+     - The decoder's scan input was padded only when the decoder came more
+       than 0.25 ns before the core's latest scan arrival (a margin of
+       0.1 ns and a whole step), although the estimated wires put the
+       decoder about 0.14 ns later against the core than the extracted ones
+       do. The specification and row K3 said the margin alone.
+     - minor
+     - The target is the core's latest plus half the smallest step, and the
+       specification and K3 say so. On the 1.2 layout the decoder comes
+       0.009 ns after the core's latest on estimated wires and takes no
+       pad, as before.
+     - ``scripts/clock_report.py``, shift session, decoder tree
+   * - F3
+     - The specification's clock tree budget left out the delay cells ahead
+       of the decoder's stand-in buffer and on its mux's scan input, and
+       row G8 gave 8 mux pads for the 5 of the 1.2 layout.
+     - minor
+     - The ``clk_dec`` and ``clk_scan`` decoder rows list them, with their
+       counts on the 1.2 layout, and G8 is corrected.
+     - :doc:`specification`, Clock tree budget
+   * - F4
+     - The first ``clkbuf_2`` behind the decoder mux adds 0.293 ns at ss on
+       the 1.2 layout and each later one about 0.152 ns, because the first
+       also takes the long wire off the mux. With a stop at a gap under
+       0.075 ns, a first gap of 0.10 ns would take one pad and end at
+       -0.19 ns.
+     - minor
+     - The loop stops at a gap under half the next pad's delay, taken as
+       0.3 ns for the first pad and as the last pad's measured delay after
+       it. On the 1.2 layout the pads and the last gap are as before.
+     - ``scripts/clock_report.py``, skew between ``clk_core`` and
+       ``clk_dec`` at the output port
+   * - F5
+     - The mux pads were measured, and the decoder's scan branch after them,
+       while the pads stood unlegalized on the mux's site. Legalizing them
+       moved the decoder's scan arrival from 3.155 to 3.174 ns and its
+       functional one by 0.02 ns.
+     - minor
+     - The pads are legalized before the scan branch is measured. The pads'
+       own loop still measures them unlegalized, which leaves the last gap
+       0.047 ns after legalization instead of 0.066 ns.
+     - flow's clock tree log, ``scripts/clock_report.py``
+   * - F6
+     - The scan clock's latest core register reads 3.351 ns where the front
+       end's target is set (3.251 ns with the margin) and 3.146 ns where the
+       decoder's is set, after the decoder's pads. The cause was not found.
+       The arrivals of the SRAM clock pins do not explain it: on the tree
+       stage's database their latest is 0.08 ns before the latest register.
+     - minor
+     - Open. The routed skew of ``clk_scan`` over the three trees (0.381 ns
+       at ss) is set by the core tree's own spread, and the front-end and
+       decoder registers lie inside it on the 1.2 layout.
+     - ``scripts/clock_report.py``, shift session at every corner
+
+Cases that did not fail, with the fixed rules: the stand-in buffer early by
+0.05, 0.08, 0.2 and 0.5 ns (no pad, or one that ends within 0.075 ns of the
+read gate's branch, which is never padded itself), the mux pads' last gaps of
+0.16, 0.08 and 0.07 ns, the decoder's scan branch 0.3 and 0.1 ns early and
+0.01 ns late, the order of the three padding steps, and the limits with
+them (about 3.30 ns of insertion at worst, 3.46 ns if the 0.14 ns between
+estimated and extracted wires vanished, and about 0.44 ns of scan skew).

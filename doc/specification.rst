@@ -131,8 +131,11 @@ run record ``runs/clock_tree_cells.rst``.
      - as above
    * - ``clk_dec``
      - port buffer, root mux, up to 16 ``clkbuf_2`` to match the core
-       side of the output port, read gate or stand-in buffer, leaf
-     - 0.37, 0.38, 0.15 each, 0.5, 0.41
+       side of the output port (5 on the 1.2 layout), read gate or
+       stand-in buffer, leaf; delay cells ahead of the stand-in buffer
+       bring the always-on registers to the read gate's branch (one on the
+       1.2 layout)
+     - 0.37, 0.38, 0.15 each, 0.5, 0.41; 0.15 to 0.9 a delay cell
      - about 1.2 mm from the pin to the decoder mux
    * - ``clk_fe``
      - port buffer, root mux, two buffer stages
@@ -143,8 +146,10 @@ run record ``runs/clock_tree_cells.rst``.
      - 0.47 at the mux output (0.41 from ``clk_core``), then as ``clk_core``
      - 10 um from the pin to the core root mux
    * - ``clk_scan``, decoder registers
-     - buffer beside the pin, root mux, then as ``clk_dec``
-     - 0.60, 0.55, then as ``clk_dec``
+     - buffer beside the pin, delay cells on the mux's scan input when the
+       decoder is early (none on the 1.2 layout), root mux, then as
+       ``clk_dec``
+     - 0.60, 0.15 to 0.9 a delay cell, 0.55, then as ``clk_dec``
      - about 2.2 mm from the pin to the decoder mux
    * - ``clk_scan``, front-end registers
      - the decoder's buffer, a second buffer beside it, delay cells to the
@@ -187,10 +192,12 @@ the same cells in both modes. The decoder tree follows the core in shift
 because its pads, which match it to the core side of the output port, sit
 behind its root mux and delay both clocks. After those pads the flow
 measures the decoder's latest register on ``clk_scan`` against the core's
-latest, and pads the decoder mux's scan input, as the front end's below, if
-the decoder comes earlier than the core's latest less the padding margin.
-On estimated wires it comes 0.01 ns after the core's latest and takes no
-pad; on extracted wires at ss it comes 0.13 ns before it (1.2 layout). The front-end tree is about
+latest, and pads the decoder mux's scan input, as the front end's below, to
+the core's latest, each pad rounded to the nearest step. No margin is taken
+off this target, because the estimated wires put the decoder about 0.14 ns
+later against the core than the extracted ones do. On estimated wires it
+comes 0.01 ns after the core's latest and takes no pad; on extracted wires
+at ss it comes 0.13 ns before it (1.2 layout). The front-end tree is about
 1.3 ns shallower, so delay cells on its mux's scan input bring it to within
 the padding margin of the core's latest register. The skew of the scan
 domain is then set by the core tree's own spread, 0.34 ns at ss on the

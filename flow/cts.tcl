@@ -477,12 +477,21 @@ set fine_pad_cells {
   {sky130_fd_sc_hd__clkbuf_1 0.15}
 }
 
+# Return half the smallest step of a pad list
+# A target raised by this much makes pad_inputs round each pad to the
+# nearest step, so that an input ends within half a step of the target on
+# either side, instead of up to a whole step short of it.
+proc half_step {pad_cells} {
+  return [expr {[tcl::mathfunc::min {*}[lmap entry $pad_cells {lindex $entry 1}]] / 2.0}]
+}
+
 # Pad the decoder's registers to its read gate's branch
 # The registers' stand-in buffer comes about 0.2 ns before the read gate's
 # branch, under the coarse steps' smallest cell, and those registers were
 # then the earliest against the core's latest across the output port, so
-# they take the fine steps.
-set target [tcl::mathfunc::max {*}[dict values [measure_inputs $decoder_sinks clk_dec]]]
+# they take the fine steps, rounded to the nearest one.
+set target [expr {[tcl::mathfunc::max {*}[dict values [measure_inputs $decoder_sinks clk_dec]]] \
+  + [half_step $fine_pad_cells]}]
 pad_rounds $decoder_sinks clk_dec_pad $target $fine_pad_cells clk_dec
 
 # Pad the scan clock into the front-end tree

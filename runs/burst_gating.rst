@@ -255,5 +255,31 @@ hold buffer count or the scan shift simulation. The independent review of
 release 1.2 (design review, "Burst gating of the FFT branches") read the
 gating plan. The leaf span bound, the decoder's fine pads and the
 measurement of its scan branch came after it and had no reader of their own
-before the release run. They are recorded here, in the specification's
-clock tree budget and in design review row K3.
+before the release run. Two readings after it are in the design review
+("Clock tree flow of release 1.2") and below.
+
+After the release
+-----------------
+
+Two readings of the clock tree script after the release run (design review,
+"Clock tree flow of release 1.2") found padding rules that could leave the
+decoder tree up to about 0.3 ns off the core side of the output port, or
+its scan branch early, on another placement (F1, F2, F4, F5). The fixes
+round each of the decoder's pads to the nearest step, stop the mux pads at
+half the next pad's delay, aim the scan branch at the core's latest
+register, and legalize the mux pads before the scan branch is measured.
+``make eco`` with them wrote the same routed DEF as the release run
+(SHA-256 ``cf24386e961df95c...``), so every figure above stands. The tree
+stage's log with the fixes:
+
+.. code-block:: text
+
+   cts: clk_dec_pad round 1, 1 delay cells, 2.335 to 2.371 ns
+   cts: clk_dec_pad round 2, 0 delay cells, 2.335 to 2.371 ns
+   cts: core side of the output port 0.066 ns later than clk_dec after 5 pads
+   cts: at slow clk_core 3.060 ns and clk_dec 3.013 ns at the output port
+   cts: scan clock at the latest register: core 3.146 ns, decoder 3.174 ns, target 3.221 ns
+   cts: clk_scan_dec_pad round 1, 0 delay cells, 3.174 to 3.174 ns
+
+The sign-off was not run again on the fixed flow, because its layout is
+the same file.

@@ -23,7 +23,12 @@ proc mean_latency {clock pins corner} {
 # Delay the decoder tree to the core tree at the output port
 # The two domains exchange data both ways without synchronizers, so clk_dec
 # gets clock buffers behind its root mux until its registers lag the core
-# side of the output port by less than one buffer. Behind the mux they delay
+# side of the output port by less than half the delay that the next buffer
+# adds, so that the last pad leaves them within half a step of it on either
+# side. The first buffer adds about twice a later one's delay (0.29 against
+# 0.15 ns at ss on the 1.2 layout), because it also takes the long wire off
+# the mux, so it is taken as 0.3 ns and each later one as the last one
+# measured. Behind the mux they delay
 # clk_scan too, which keeps the decoder registers in step with the core ones
 # in shift, where the output port counts from the scan clock's mean arrival.
 # They scale with the corner as the core tree does, which keeps the match
@@ -35,12 +40,17 @@ set decoder_mux [[ord::get_db_block] findInst u_clk_rst.u_dec_mux.u_cell]
 set location [lmap value [$decoder_mux getLocation] {expr {double($value) / $dbu}}]
 set pad_cell sky130_fd_sc_hd__clkbuf_2
 set pads 0
+set step 0.3
 while {1} {
   set gap [expr {[mean_latency clk_core $core_pins slow] - [mean_latency clk_dec $decoder_pins slow]}]
   puts [format "cts: core side of the output port %.3f ns later than clk_dec after %d pads" $gap $pads]
-  if {$gap < 0.15 || $pads >= 16} {
+  if {$pads > 0} {
+    set step [expr {$last_gap - $gap}]
+  }
+  if {$gap < $step / 2.0 || $pads >= 16} {
     break
   }
+  set last_gap $gap
   set mux_output [get_nets -of_objects [get_pins u_clk_rst.u_dec_mux.u_cell/X]]
   set pad [insert_buffer -buffer_cell $pad_cell -net $mux_output -location $location \
     -buffer_name clk_dec_pad_$pads -net_name clk_dec_pad_$pads]
@@ -48,6 +58,13 @@ while {1} {
   estimate_parasitics -placement
   incr pads
 }
+
+# Legalize the pads before the scan branch is measured
+# The pads stand on the mux's own site until then, and legalizing them moves
+# the decoder's scan arrival by about 0.02 ns.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
 foreach corner {slow fast} {
   puts [format "cts: at %s clk_core %.3f ns and clk_dec %.3f ns at the output port" $corner \
     [mean_latency clk_core $core_pins $corner] [mean_latency clk_dec $decoder_pins $corner]]
@@ -58,15 +75,17 @@ foreach corner {slow fast} {
 # scan clock about 0.2 ns after its functional input sees clk_dec. The
 # decoder's latest register is measured against the core's latest, as for
 # the front-end tree, and delay cells on the scan input bring an early
-# decoder up to the core's latest less the padding margin. A later decoder
-# is reported and left as it is: the pads behind the mux serve clk_dec, and
-# the estimated wires put this branch about 0.2 ns later against the core
-# than the extracted ones do. The early arrivals serve, as there.
+# decoder to the core's latest, each pad rounded to the nearest step. The
+# padding margin is not taken off here: the estimated wires put this branch
+# about 0.14 ns later against the core than the extracted ones do, so a
+# target short of the core's latest would leave the routed decoder earlier
+# still. A later decoder is reported and left as it is: the pads behind the
+# mux serve clk_dec. The early arrivals serve, as there.
 set decoder_scan [get_pins u_clk_rst.u_dec_mux.u_cell/A1]
 set decoder_sinks [dict create $decoder_scan [all_registers -clock clk_dec -clock_pins]]
 set core_latest [latest_arrival [all_registers -clock clk_core -clock_pins] clk_scan early]
 set decoder_latest [latest_arrival [dict get $decoder_sinks $decoder_scan] clk_scan early]
-set target [expr {$core_latest - $::pad_margin}]
+set target [expr {$core_latest + [half_step $::fine_pad_cells]}]
 puts [format "cts: scan clock at the latest register: core %.3f ns, decoder %.3f ns, target %.3f ns" \
   $core_latest $decoder_latest $target]
 pad_rounds $decoder_sinks clk_scan_dec_pad $target $::fine_pad_cells clk_scan early

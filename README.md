@@ -26,7 +26,10 @@ notes in [doc/integration.rst](doc/integration.rst) and
 [doc/handoff.rst](doc/handoff.rst), the release notes in
 [doc/release_notes.rst](doc/release_notes.rst), the run records in
 [runs/](runs/runs.rst). The pending list [signoff/pending](signoff/pending)
-is empty, and what is still open is listed below.
+is empty, and what is still open is listed below. After the tag, main
+mends four padding rules of the clock tree script that a reading of it
+found (design review, "Clock tree flow of release 1.2"). The flow with them
+builds the same routed layout, so the figures below stand for it too.
 
 ## Targets and results
 
@@ -110,6 +113,11 @@ Open:
   `u_gate_fft0._04_` and `u_gate_fft1._02_`: they are the cells of the
   enable's AND, which synthesis names under the gates' instances, not clock
   branches.
+* The clock tree script reads the core's latest scan arrival 0.2 ns apart
+  where it sets the front end's scan target and where it sets the
+  decoder's, and the cause was not found (design review F6). The routed
+  scan skew is set by the core tree's own spread, inside which both
+  branches lie.
 * The one-engine setting (`FFT_ENGINES` = 1) is built in the RTL and
   simulated by `make one-engine` (runs/one_engine.rst), but not laid out, so
   its timing and power are unmeasured.

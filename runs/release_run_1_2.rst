@@ -9,8 +9,11 @@ checks (``make checks``). The clone lay beside the locked limits, as the
 project folder does, so the ``lock`` check ran. The run started at 08:37
 and ended at 09:49, 72 minutes in all, on 8 threads for the flow. The flow
 took 4 minutes, the sign-off command 56 and the own checks
-11. The project's CI ran on a second clean clone of the same commit from
-09:57.
+11. The project's CI (``.ci/run``, with an empty home folder) then ran on a
+second clean clone of the same commit from 09:54 to 10:13 and passed: the
+clock gate check passed 32 of 32, the sign-off runs of CI and the early run
+passed every check that they ran, and the placed netlist proved equal to
+the RTL.
 
 The figures of ``runs/signoff.csv`` were recorded by a whole sign-off of
 the same layout from the project folder (``runs/burst_gating.rst``),

@@ -470,8 +470,9 @@ the decoder's scan branch came after the gating plan was reviewed. A reader
 who had no part in them read the clock tree script of commit 82bf275
 against the specification's clock tree budget and worked cases through its
 padding rules with the figures of the 1.2 layout. A second reader then
-worked cases through the fixes and found F4 to F6. The fixes of F4 and F5
-had no reader of their own. None of the rows failed
+worked cases through the fixes and found F4 to F6, and a third read the
+fixes of F4 and F5 and found F7 to F11. The last fix of the mux pads
+(F4, F7, F9) had no reader of its own. None of the rows failed
 on the 1.2 layout. They are cases that the rules would allow on another
 placement. The fixes leave the 1.2 layout as it was: the flow with them
 wrote the same routed DEF (``runs/burst_gating.rst``).
@@ -495,9 +496,9 @@ wrote the same routed DEF (``runs/burst_gating.rst``).
        ``clk_core`` to ``clk_dec`` skew toward its 0.6 ns limit.
      - serious
      - The stand-in's target is the read gate's branch plus half the
-       smallest step, so each pad rounds to the nearest step, and the mux
-       pads stop at a gap under half a pad's delay (0.075 ns at first, then
-       as in F4). On the 1.2 layout the stand-in
+       smallest step, so each pad rounds to the nearest step, and a mux pad
+       is kept only if it brings the gap closer to zero (F4, F7, F9). On the
+       1.2 layout the stand-in
        stays 0.036 ns early after one pad and the last gap is 0.066 ns, so
        nothing changes.
      - ``scripts/clock_report.py``, skew between ``clk_core`` and
@@ -529,9 +530,12 @@ wrote the same routed DEF (``runs/burst_gating.rst``).
        0.075 ns, a first gap of 0.10 ns would take one pad and end at
        -0.19 ns.
      - minor
-     - The loop stops at a gap under half the next pad's delay, taken as
-       0.3 ns for the first pad and as the last pad's measured delay after
-       it. On the 1.2 layout the pads and the last gap are as before.
+     - First fixed by a stop at half the next pad's delay, taken as 0.3 ns
+       for the first pad and as the last pad's measured delay after it,
+       which F7 and F9 found wanting. Each pad is now measured and kept only
+       if it brings the gap closer to zero, and taken out again otherwise.
+       On the 1.2 layout a sixth pad would leave -0.086 ns and is taken
+       out, so the pads and the last gap are as before.
      - ``scripts/clock_report.py``, skew between ``clk_core`` and
        ``clk_dec`` at the output port
    * - F5
@@ -555,6 +559,45 @@ wrote the same routed DEF (``runs/burst_gating.rst``).
        at ss) is set by the core tree's own spread, and the front-end and
        decoder registers lie inside it on the 1.2 layout.
      - ``scripts/clock_report.py``, shift session at every corner
+   * - F7
+     - With the first fix of F4, the second mux pad was judged against the
+       first pad's measured delay (0.293 ns), not its own (0.152 ns). A
+       first gap of 0.40 ns would stop after one pad at +0.107 ns, where a
+       second pad gives -0.045 ns.
+     - minor
+     - Each pad is measured and kept only if it brings the gap closer to
+       zero (F4).
+     - flow's clock tree log, ``scripts/clock_report.py``
+   * - F8
+     - Row F1 said that the mux pads first stopped at a gap under 0.075 ns,
+       where that code stopped at 0.15 ns.
+     - minor
+     - Row F1 gives the rule that the code now has.
+     - this page
+   * - F9
+     - The first fix of F4 took the first pad's delay as a fixed 0.3 ns. On
+       a placement where it adds 0.40 ns, a first gap of 0.16 ns would end
+       at -0.24 ns, worse than no pad.
+     - minor
+     - No delay is assumed: each pad is measured and taken out again if it
+       leaves the gap further from zero (F4).
+     - flow's clock tree log, ``scripts/clock_report.py``
+   * - F10
+     - The specification's clock tree budget gave the mux pads 0.15 ns
+       each, where the first adds about 0.29 ns.
+     - minor
+     - The ``clk_dec`` row gives both delays.
+     - :doc:`specification`, Clock tree budget
+   * - F11
+     - The mux pads are measured while they stand unlegalized on the mux's
+       site, about 0.02 ns off their legalized delay, so a gap within about
+       0.02 ns of the turning point can keep one pad too many or too few.
+     - minor
+     - Open. The error is 0.02 ns against the 0.6 ns skew limit, and
+       legalizing after each pad would move the pads in another order and
+       change the layout.
+     - ``scripts/clock_report.py``, skew between ``clk_core`` and
+       ``clk_dec`` at the output port
 
 Cases that did not fail, with the fixed rules: the stand-in buffer early by
 0.05, 0.08, 0.2 and 0.5 ns (no pad, or one that ends within 0.075 ns of the

@@ -135,7 +135,8 @@ run record ``runs/clock_tree_cells.rst``.
        stand-in buffer, leaf; delay cells ahead of the stand-in buffer
        bring the always-on registers to the read gate's branch (one on the
        1.2 layout)
-     - 0.37, 0.38, 0.15 each, 0.5, 0.41; 0.15 to 0.9 a delay cell
+     - 0.37, 0.38, 0.29 for the first pad and 0.15 for each later one,
+       0.5, 0.41; 0.15 to 0.9 a delay cell
      - about 1.2 mm from the pin to the decoder mux
    * - ``clk_fe``
      - port buffer, root mux, two buffer stages

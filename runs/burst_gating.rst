@@ -261,25 +261,53 @@ before the release run. Two readings after it are in the design review
 After the release
 -----------------
 
-Two readings of the clock tree script after the release run (design review,
-"Clock tree flow of release 1.2") found padding rules that could leave the
-decoder tree up to about 0.3 ns off the core side of the output port, or
-its scan branch early, on another placement (F1, F2, F4, F5). The fixes
-round each of the decoder's pads to the nearest step, stop the mux pads at
-half the next pad's delay, aim the scan branch at the core's latest
-register, and legalize the mux pads before the scan branch is measured.
-``make eco`` with them wrote the same routed DEF as the release run
-(SHA-256 ``cf24386e961df95c...``), so every figure above stands. The tree
-stage's log with the fixes:
+Three readings of the clock tree script after the release run (design
+review, "Clock tree flow of release 1.2") found padding rules that could
+leave the decoder tree up to about 0.3 ns off the core side of the output
+port, or its scan branch early, on another placement (F1, F2, F4, F5, F7,
+F9). The fixes round each of the decoder registers' pads to the nearest
+step, aim the scan branch at the core's latest register, keep a mux pad
+only if it brings the gap closer to zero, and legalize the mux pads before
+the scan branch is measured. The tree stage's log with the last fix:
 
 .. code-block:: text
 
    cts: clk_dec_pad round 1, 1 delay cells, 2.335 to 2.371 ns
    cts: clk_dec_pad round 2, 0 delay cells, 2.335 to 2.371 ns
    cts: core side of the output port 0.066 ns later than clk_dec after 5 pads
+   cts: pad 5 would leave -0.086 ns, taken out
    cts: at slow clk_core 3.060 ns and clk_dec 3.013 ns at the output port
    cts: scan clock at the latest register: core 3.146 ns, decoder 3.174 ns, target 3.221 ns
    cts: clk_scan_dec_pad round 1, 0 delay cells, 3.174 to 3.174 ns
 
-The sign-off was not run again on the fixed flow, because its layout is
-the same file.
+The first fixes (commit dd45207) wrote the same routed DEF as the release
+run (SHA-256 ``cf24386e961df95c...``). The trial pad that the last fix puts
+in and takes out again uses up one number of the tool's name counters, so
+every cell and net made after it has a name one higher, and the DEF's hash
+differs. ``scripts/compare_def.py``, which matches cells by master, place
+and orientation and then compares every net's pins and wires, special nets
+included, under the matched names, reads the two as the same layout:
+
+.. code-block:: text
+
+   compare_def: cells: pass (487276 cells matched, 1116 under another name)
+   compare_def: nets: pass (63772 nets with the same pins and wires)
+
+It fails on a copy with one cell moved or one power wire on another layer.
+It does not compare the DEF's pins, rows or via definitions.
+
+A whole sign-off of the layout with the last fix (``make signoff`` in the
+project folder, 63 minutes) gave SIGNOFF PASS with 30 checks, its
+``record`` check passed its 20 items against ``runs/signoff.csv``, and every
+own check passed. Its figures are those of the release run: setup
++0.670 ns, hold +0.121 ns, clock-pin slew 134.5 ps, workload power
+45.83 mW, and 4.295 and 26.598 mW in search and decode.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 420 s
+   PASS  clocks       16 of 16 items passed, 749 s
+   PASS  drc          3 of 3 items passed, 3029 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pennon_ofdm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   idle_power: idle ratio at ss: pass (search 3.870 mW over decode 21.834 mW, 17.7%, limit 18%)

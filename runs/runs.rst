@@ -379,3 +379,12 @@ reach or that was not read from it.
      - 0
      - 0.715
      - ``release_run_1_2.rst``
+   * - Release 1.2 layout with the clock tree script's padding fixes, whole sign-off
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.670 (sign-off, ``func``)
+     - 0
+     - +0.121 (sign-off)
+     - 0
+     - 0
+     - 0.715
+     - ``burst_gating.rst``

@@ -22,13 +22,12 @@ proc mean_latency {clock pins corner} {
 
 # Delay the decoder tree to the core tree at the output port
 # The two domains exchange data both ways without synchronizers, so clk_dec
-# gets clock buffers behind its root mux until its registers lag the core
-# side of the output port by less than half the delay that the next buffer
-# adds, so that the last pad leaves them within half a step of it on either
-# side. The first buffer adds about twice a later one's delay (0.29 against
-# 0.15 ns at ss on the 1.2 layout), because it also takes the long wire off
-# the mux, so it is taken as 0.3 ns and each later one as the last one
-# measured. Behind the mux they delay
+# gets clock buffers behind its root mux while each one brings its registers
+# closer to the core side of the output port. A buffer that would leave them
+# further off, early or late, is taken out again. Its delay is measured, not
+# assumed, because the first buffer also takes the long wire off the mux and
+# adds about twice a later one's delay (0.29 against 0.15 ns at ss on the
+# 1.2 layout). Behind the mux they delay
 # clk_scan too, which keeps the decoder registers in step with the core ones
 # in shift, where the output port counts from the scan clock's mean arrival.
 # They scale with the corner as the core tree does, which keeps the match
@@ -39,24 +38,55 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set decoder_mux [[ord::get_db_block] findInst u_clk_rst.u_dec_mux.u_cell]
 set location [lmap value [$decoder_mux getLocation] {expr {double($value) / $dbu}}]
 set pad_cell sky130_fd_sc_hd__clkbuf_2
-set pads 0
-set step 0.3
-while {1} {
-  set gap [expr {[mean_latency clk_core $core_pins slow] - [mean_latency clk_dec $decoder_pins slow]}]
-  puts [format "cts: core side of the output port %.3f ns later than clk_dec after %d pads" $gap $pads]
-  if {$pads > 0} {
-    set step [expr {$last_gap - $gap}]
+
+# Return how much later the core side of the output port is clocked at ss
+proc port_gap {core_pins decoder_pins} {
+  return [expr {[mean_latency clk_core $core_pins slow] - [mean_latency clk_dec $decoder_pins slow]}]
+}
+
+# Take a pad out and join its two nets again under the mux's net name
+proc remove_pad {name mux_net} {
+  set pad [[ord::get_db_block] findInst $name]
+  set nets [list [[$pad findITerm A] getNet] [[$pad findITerm X] getNet]]
+  set kept ""
+  foreach net $nets {
+    if {[$net getName] eq $mux_net} {
+      set kept $net
+    }
   }
-  if {$gap < $step / 2.0 || $pads >= 16} {
+  if {$kept eq ""} {
+    error "cts: neither net of $name is $mux_net"
+  }
+  odb::dbInst_destroy $pad
+  foreach net $nets {
+    if {$net ne $kept} {
+      foreach iterm [$net getITerms] {
+        $iterm connect $kept
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+set pads 0
+set gap [port_gap $core_pins $decoder_pins]
+puts [format "cts: core side of the output port %.3f ns later than clk_dec after %d pads" $gap $pads]
+while {$gap > 0.0 && $pads < 16} {
+  set mux_net [get_full_name [get_nets -of_objects [get_pins u_clk_rst.u_dec_mux.u_cell/X]]]
+  set pad [insert_buffer -buffer_cell $pad_cell -net [get_nets $mux_net] -location $location \
+    -buffer_name clk_dec_pad_$pads -net_name clk_dec_pad_$pads]
+  estimate_parasitics -placement
+  set next_gap [port_gap $core_pins $decoder_pins]
+  if {abs($next_gap) >= abs($gap)} {
+    puts [format "cts: pad %d would leave %.3f ns, taken out" $pads $next_gap]
+    remove_pad [get_full_name $pad] $mux_net
+    estimate_parasitics -placement
     break
   }
-  set last_gap $gap
-  set mux_output [get_nets -of_objects [get_pins u_clk_rst.u_dec_mux.u_cell/X]]
-  set pad [insert_buffer -buffer_cell $pad_cell -net $mux_output -location $location \
-    -buffer_name clk_dec_pad_$pads -net_name clk_dec_pad_$pads]
   set_dont_touch $pad
-  estimate_parasitics -placement
   incr pads
+  set gap $next_gap
+  puts [format "cts: core side of the output port %.3f ns later than clk_dec after %d pads" $gap $pads]
 }
 
 # Legalize the pads before the scan branch is measured

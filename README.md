@@ -27,9 +27,12 @@ notes in [doc/integration.rst](doc/integration.rst) and
 [doc/release_notes.rst](doc/release_notes.rst), the run records in
 [runs/](runs/runs.rst). The pending list [signoff/pending](signoff/pending)
 is empty, and what is still open is listed below. After the tag, main
-mends four padding rules of the clock tree script that a reading of it
+mends the padding rules of the clock tree script that three readings of it
 found (design review, "Clock tree flow of release 1.2"). The flow with them
-builds the same routed layout, so the figures below stand for it too.
+builds the same layout but for the names of the cells made after a trial
+pad, and a whole sign-off of it gave SIGNOFF PASS with the same figures
+([runs/burst_gating.rst](runs/burst_gating.rst)), so the figures below
+stand for main too.
 
 ## Targets and results
 
@@ -118,6 +121,9 @@ Open:
   decoder's, and the cause was not found (design review F6). The routed
   scan skew is set by the core tree's own spread, inside which both
   branches lie.
+* The decoder's mux pads are measured before they are legalized, about
+  0.02 ns off their legalized delay (design review F11). The last fix of
+  those pads had no independent reader.
 * The one-engine setting (`FFT_ENGINES` = 1) is built in the RTL and
   simulated by `make one-engine` (runs/one_engine.rst), but not laid out, so
   its timing and power are unmeasured.

@@ -79,8 +79,9 @@ Known limits
 * The one-engine setting (``FFT_ENGINES`` = 1) is simulated only, not laid
   out.
 * The upper channel unit's ``steep`` flag mutant survives every test.
-* The bench's twelve runs take about 58 s of processor time, against the
-  40 s that the sign-off command aims at.
+* The bench's twelve runs took 58 s in the whole sign-off with
+  ``--record`` and 91 s in the release run, against the 40 s that the
+  sign-off command aims at.
 * The abstract's join to a chip grid, the timing models in a chip-level
   timing run and the hand-off netlist in simulation were not tried.
 

@@ -255,7 +255,7 @@ hold buffer count or the scan shift simulation. The independent review of
 release 1.2 (design review, "Burst gating of the FFT branches") read the
 gating plan. The leaf span bound, the decoder's fine pads and the
 measurement of its scan branch came after it and had no reader of their own
-before the release run. Two readings after it are in the design review
+before the release run. Three readings after it are in the design review
 ("Clock tree flow of release 1.2") and below.
 
 After the release

@@ -130,9 +130,10 @@ Open:
 * The upper channel unit's `steep` flag mutant survives every test
   (doc/verification.rst), and the sign-off command, which counts only the
   top-level bench, still lists all five survivors.
-* The bench's twelve runs take 58 s of processor time together in the
-  whole sign-off of 1.2, against the 40 s that the sign-off command aims at.
-  This is a note of the command, not a failed check.
+* The bench's twelve runs took 58 s together in the whole sign-off with
+  `--record`, 91 s in the release run and 83 s in the sign-off of main's
+  layout, against the 40 s that the sign-off command aims at. This is a
+  note of the command, not a failed check.
 
 ## Building and testing
 

@@ -46,7 +46,11 @@ lib_flags=(--lib "$slow_lib")
 for lib in "${sram_libs[@]}"; do
   lib_flags+=(--lib "$lib")
 done
-gatesyn ref --top pennon_ofdm "${lib_flags[@]}" --remove-port scan_out \
+define_flags=()
+for define in ${SYNTH_DEFINES:-}; do
+  define_flags+=(-D "$define")
+done
+gatesyn ref --top pennon_ofdm "${lib_flags[@]}" "${define_flags[@]}" --remove-port scan_out \
   --findings in/ref.findings -o in/ref.v "${rtl[@]}" > in/ref.log 2>&1
 
 # Write the job

@@ -38,7 +38,11 @@ set_keep_hierarchy -all -across
 
 # Read the RTL
 puts "synth: reading [llength $sources] RTL files"
-read_rtl -top $::env(DESIGN_NAME) {*}$sources
+set defines {}
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}] {
+  lappend defines -define $define
+}
+read_rtl -top $::env(DESIGN_NAME) {*}$defines {*}$sources
 link_design $::env(DESIGN_NAME)
 
 # Keep the instantiated kit cells

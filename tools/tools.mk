@@ -20,7 +20,7 @@ PICTURE_TOOL = openroad
 # Equivalence of the placed netlist with the RTL
 .PHONY: ci-equivalence
 ci-equivalence: place
-	FLOW_BUILD=$(FLOW_BUILD) $(PROJECT_DIR)/tools/equivalence.sh $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/equivalence
+	FLOW_BUILD=$(FLOW_BUILD) SYNTH_DEFINES="$(SYNTH_DEFINES)" $(PROJECT_DIR)/tools/equivalence.sh $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/equivalence
 
 # Clock tree options of the router's own
 # flow/cts.tcl builds the trees in cells, and -keep_tree has the tree

@@ -2,8 +2,11 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
-CONFIG := signoff/pennon_ofdm.toml
 BUILD := build
+
+# Configuration: the block (default) or CONFIG=pennon_ofdm_one_engine
+CONFIG ?= pennon_ofdm
+SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 
 .PHONY: all test unit model one-engine gate-check mutant-tests ci ci-signoff ci-early signoff checks handoff help
 all: test
@@ -27,7 +30,7 @@ mutant-tests:
 
 # Run the design and bench checks
 test:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-test/$(CONFIG)
 
 # Run the unit benches
 unit:
@@ -48,23 +51,23 @@ gate-check:
 
 # Run the sign-off checks that need only the sources
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci/$(CONFIG)
 
 # Hold the placed design's constraints and taps to the limits
 ci-early: place
-	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff-early/$(CONFIG)
 
 # Run what continuous integration runs
 ci: model unit one-engine gate-check ci-signoff ci-flow ci-equivalence ci-early
 
 # Rebuild the layout through the ECO, run the whole sign-off, then the
 # project's own checks of the targets that sign-off does not measure
-SIGNOFF_OUT := $(BUILD)/signoff/pennon_ofdm
-LAYOUT := $(BUILD)/flow/eco
+SIGNOFF_OUT = $(BUILD)/signoff/$(CONFIG)
+LAYOUT = $(FLOW_BUILD)/eco
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 SIGNOFF_FLAGS ?=
 signoff: eco views
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
@@ -73,13 +76,14 @@ checks:
 	@status=0; \
 	$(PYTHON) scripts/check_routed.py --def $(LAYOUT)/pennon_ofdm.def || status=1; \
 	$(PYTHON) scripts/clock_report.py --def $(LAYOUT)/pennon_ofdm.def \
-	  --spef '$(SIGNOFF_OUT)/parasitics/{corner}.spef' || status=1; \
-	mkdir -p $(BUILD)/measure; \
+	  --spef '$(SIGNOFF_OUT)/parasitics/{corner}.spef' --out $(MEASURE_DIR)/clock || status=1; \
+	mkdir -p $(MEASURE_DIR); \
 	$(PYTHON) scripts/hold_buffers.py --def $(LAYOUT)/pennon_ofdm.def --signoff $(SIGNOFF_OUT) \
-	  | tee $(BUILD)/measure/hold_buffers.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	  --logs $(FLOW_BUILD)/work/logs/sky130hd/pennon_ofdm/base \
+	  | tee $(MEASURE_DIR)/hold_buffers.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(LAYOUT)/pennon_ofdm.v \
-	  --chains $(FLOW_REPORTS)/scan_chains.rpt --build $(BUILD)/scan_shift_final || status=1; \
-	$(PYTHON) scripts/xprop_check.py || status=1; \
+	  --chains $(FLOW_REPORTS)/scan_chains.rpt --build $(MEASURE_DIR)/scan_shift_final || status=1; \
+	$(PYTHON) scripts/xprop_check.py --out $(MEASURE_DIR)/xprop || status=1; \
 	$(PYTHON) scripts/idle_power.py --netlist $(LAYOUT)/pennon_ofdm.v \
 	  --spef $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
 	  --slow-spef $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || status=1; \

@@ -15,7 +15,7 @@ gates are fixed in the middle of the band.
 
 The scripts that build it are ``flow/floorplan.tcl`` (macros, blockages and
 clock root), ``flow/pins.tcl``, ``flow/pdn.tcl`` and
-``flow/hooks/tapcell.tcl``. Sizes are set in ``flow/config.mk``.
+``flow/hooks/tapcell.tcl``. Sizes are set in ``flow/settings/pennon_ofdm.mk``.
 
 Running the flow
 ----------------
@@ -313,8 +313,8 @@ views are typical-only.
 Floorplan checks
 ----------------
 
-``scripts/check_floorplan.py`` holds a placed DEF and ``flow/config.mk`` to
-the rules below, prints each check and ends with ``N passed, M failed``. It
+``scripts/check_floorplan.py`` holds a placed DEF, ``flow/config.mk`` and
+the configuration's settings to the rules below, prints each check and ends with ``N passed, M failed``. It
 exits with 1 on any failure. ``tests/cases/floorplan_bad/`` holds a small DEF
 that breaks most rules, on which it must fail.
 
@@ -330,8 +330,8 @@ that breaks most rules, on which it must fail.
    * - Aspect
      - core width over height within 1% of 1.5
    * - Macros
-     - eight SRAMs, fixed, R0 in the north row and MX in the south row, upper
-       sideband north
+     - as many SRAMs as the settings' rows name, fixed, R0 in the north row
+       and MX in the south row, each in the row that the settings give
    * - Halos
      - no standard cell within ``MACRO_PLACE_HALO`` of a macro
    * - Channels
@@ -344,6 +344,117 @@ that breaks most rules, on which it must fail.
    * - Layers
      - ``MAX_ROUTING_LAYER`` is met4, and no pin or wire of a signal is on
        met5
+
+One-engine derivative
+---------------------
+
+The derivative ``pennon_ofdm_one_engine`` has one FFT engine that transforms
+both sidebands in turn, and six SRAM macros: the two 512x32 circular
+buffers, the engine's two 256x32 banks and the two 256x32 channel stores.
+It has its own outline, sized the same way as the block's. Its settings are
+in ``flow/settings/pennon_ofdm_one_engine.mk``, and every script of the flow
+is shared with the block (``make ... CONFIG=pennon_ofdm_one_engine``).
+
+.. image:: ../runs/pennon_ofdm_one_engine_placed.png
+   :width: 600
+
+The core is sized from the specification's estimate for the derivative:
+0.722 mm2 of cells and taps and 1.332 mm2 of macros at 45%, which is
+4.564 mm2. At 3:2 that gives 641 rows and 5,685 sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+     - Size
+   * - Die
+     - 0, 0
+     - 2644.54, 1768.00
+     - 4.676 mm2, within the die goal of 4.770 mm2
+   * - Core
+     - 14.72, 10.88
+     - 2629.82, 1754.40
+     - 2615.10 x 1743.52 um, 5,685 sites by 641 rows, 4.559 mm2
+
+The die margins are the block's. The core top at 1754.40 um is 1.8 um
+above 254 x 6.9 um, outside the 0.8 to 1.5 um that routed, and no row count
+near the area puts it inside. The floorplan script therefore lowers the
+north row by 0.3 um, so that its top edges sit 1.5 um above the grid line.
+The strip above them lies inside the macro halo, where the rows are cut
+anyway, so no short row is left. For the block the script leaves the row
+flush, because its core top already sits 0.86 um above the grid.
+
+The macros stand in two rows of three, which the data flow sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+     - Reason
+   * - ``u_split_upper.u_buffer``
+     - R0
+     - 395.14, 1337.56
+     - beside the upper splitter and the correlator, which write and read it
+   * - ``u_chan_upper.u_store``
+     - R0
+     - 1178.52, 1356.60
+     - beside the upper channel unit in the east half of the band
+   * - ``u_chan_lower.u_store``
+     - R0
+     - 1738.34, 1356.60
+     - beside the lower channel unit, next to the upper one
+   * - ``u_split_lower.u_buffer``
+     - MX
+     - 395.14, 10.88
+     - beside the lower splitter and the correlator
+   * - ``u_fft[0].u_engine.u_bank0``
+     - MX
+     - 1178.52, 10.88
+     - under the engine, beside bank 1
+   * - ``u_fft[0].u_engine.u_bank1``
+     - MX
+     - 1738.34, 10.88
+     - under the engine, beside bank 0
+
+The engine reads one bank and writes the other in every butterfly stage, so
+both banks stand side by side in the south row, with the engine's logic
+above them, as each engine of the block stands over its own banks. Bins
+leave the engine once a symbol for each sideband, so the channel units and
+their stores can sit further from it, in the north-east, next to each other
+and to the output port in the east column. The two buffers stay at the west
+end of their rows, next to the splitters, the correlator and the front end.
+Every macro faces its port-0 pins into the band, as in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Width (um)
+     - Use
+   * - West column
+     - 380
+     - front-end receiver, host canceller, splitters and correlator
+   * - Buffer to next macro
+     - 100
+     - south pins for the core clock, scan and reset
+   * - Between the other two macros
+     - 80
+     - address and control pins on the west face of the east macro
+   * - East column
+     - 412
+     - output port, channel units and the decoder pins
+
+The west column is wider than the block's 280 um, since the band is
+shorter and the front end, canceller and splitters need the same area. The
+pins, keep-outs, clock root and power grid follow the block's rules, with
+the south channel east of the lower buffer taking the clock, scan and reset
+pins. The three root gates of the derivative (the canceller, channel and
+FFT gates; the second FFT gate has no registers and synthesis removes it)
+are fixed around the core centre as in the block.
 
 Known limits
 ------------

@@ -48,7 +48,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-verdict "macro count" [expr {[llength $macros] == 8}] "([llength $macros] found)"
+set planned [expr {[llength $::env(FLOORPLAN_NORTH)] + [llength $::env(FLOORPLAN_SOUTH)]}]
+verdict "macro count" [expr {[llength $macros] == $planned}] "([llength $macros] found, $planned in the settings' rows)"
 foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]

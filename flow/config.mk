@@ -1,7 +1,11 @@
 # Pennon-OFDM layout settings
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+
+# Configuration: the block or its one-engine derivative
+CONFIG ?= pennon_ofdm
+include $(PROJECT_DIR)/flow/settings/$(CONFIG).mk
+
 VIEWS_DIR = $(FLOW_BUILD)/views
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -29,11 +33,9 @@ export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).li
 export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
 # Floorplan
-# Sizes are derived in doc/floorplan.rst.
-export DIE_AREA = 0 0 2881.44 1925.76
-export CORE_AREA = 14.72 10.88 2866.72 1912.16
-# The macro and pin script runs as the footprint step, right after the rows
-# and tracks exist, so that the stock pin placer leaves the pins alone.
+# The outline and the macro rows are in the configuration's settings. The
+# macro and pin script runs as the footprint step, right after the rows and
+# tracks exist, so that the stock pin placer leaves the pins alone.
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/hooks/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl

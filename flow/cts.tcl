@@ -255,11 +255,11 @@ set core_mux [root_mux clk_core]
 set decoder_mux [root_mux clk_dec]
 set frontend_mux [root_mux clk_fe]
 set root_gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" u_clk_rst.u_gate_*]
-if {[llength $root_gates] != 4} {
-  error "cts: expected 4 root clock gates, found [llength $root_gates]"
+if {[llength $root_gates] == 0} {
+  error "cts: no root clock gate in u_clk_rst"
 }
 set all_gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
-puts "cts: [llength $all_gates] clock gates, 4 of them at the root"
+puts "cts: [llength $all_gates] clock gates, [llength $root_gates] of them at the root"
 
 # Size the clock gates and root muxes for their trees
 foreach gate $all_gates {

@@ -38,23 +38,50 @@ proc find_macro {unit memory} {
   return [lindex $found 0]
 }
 
-# Rows in data-flow order, west to east
-set upper_row [list \
-  [find_macro u_split_upper u_buffer] \
-  [find_macro {u_fft[1]} u_bank0] \
-  [find_macro {u_fft[1]} u_bank1] \
-  [find_macro u_chan_upper u_store]]
-set lower_row [list \
-  [find_macro u_split_lower u_buffer] \
-  [find_macro {u_fft[0]} u_bank0] \
-  [find_macro {u_fft[0]} u_bank1] \
-  [find_macro u_chan_lower u_store]]
+# Rows in data-flow order, west to east, from the settings
+proc macro_row {entries} {
+  set row {}
+  foreach entry $entries {
+    lassign [split $entry :] unit memory
+    lappend row [find_macro $unit $memory]
+  }
+  return $row
+}
+set upper_row [macro_row $::env(FLOORPLAN_NORTH)]
+set lower_row [macro_row $::env(FLOORPLAN_SOUTH)]
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
+}
+if {$macro_count != [llength $upper_row] + [llength $lower_row]} {
+  error "floorplan: $macro_count macros, but the rows name [expr {[llength $upper_row] + [llength $lower_row]}]"
+}
 
 # West column and channels
 # The first channel is wider because the south pins for the core clock, scan
 # and reset enter the band through it.
-set west_column [um 280]
-set channels [list [um 100] [um 80] [um 80]]
+set west_column [um $::env(FLOORPLAN_WEST)]
+set channels [lmap width $::env(FLOORPLAN_CHANNELS) {um $width}]
+if {[llength $channels] != [llength $upper_row] - 1 || [llength $channels] != [llength $lower_row] - 1} {
+  error "floorplan: [llength $channels] channels for rows of [llength $upper_row] and [llength $lower_row] macros"
+}
+
+# Put the upper row's top edges 0.8 to 1.5 um above a multiple of 6.9 um
+# SRAM rows whose top edges sat there routed, and rows 2.5 or 3.6 um above
+# overflowed. The edge stays within the core and the halo, so no row is cut
+# short by it.
+set grid [um 6.9]
+set above [expr {$core_uy % $grid}]
+if {$above < [um 0.8]} {
+  set upper_top [expr {$core_uy - $above - $grid + [um 1.5]}]
+} elseif {$above > [um 1.5]} {
+  set upper_top [expr {$core_uy - $above + [um 1.5]}]
+} else {
+  set upper_top $core_uy
+}
+set upper_top [expr {$upper_top / [um 0.005] * [um 0.005]}]
 
 # Place the upper row flush with the north edge and the lower row mirrored flush with the south edge
 set row_edges {}
@@ -65,7 +92,7 @@ foreach row [list $upper_row $lower_row] orient {R0 MX} {
     set master [$inst getMaster]
     set x [on_site $x]
     if {$orient eq "R0"} {
-      set y [expr {$core_uy - [$master getHeight]}]
+      set y [expr {$upper_top - [$master getHeight]}]
     } else {
       set y $core_ly
     }
@@ -130,8 +157,8 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-if {[llength $gates] != 4} {
-  error "floorplan: expected 4 root clock gates in u_clk_rst, found [llength $gates]"
+if {[llength $gates] < 1 || [llength $gates] > 4} {
+  error "floorplan: expected 1 to 4 root clock gates in u_clk_rst, found [llength $gates]"
 }
 
 # Fix the root gates in the middle of the band
@@ -139,7 +166,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set centre_x [on_site [expr {($core_lx + $core_ux) / 2}]]
 set centre_row [expr {($core_uy - $core_ly) / $row_height / 2}]
 set offsets [list [list [um -20] 2] [list [um 20] 2] [list [um -20] -2] [list [um 20] -2]]
-foreach inst $gates offset $offsets {
+foreach inst $gates offset [lrange $offsets 0 [expr {[llength $gates] - 1}]] {
   lassign $offset dx drow
   set row [expr {$centre_row + $drow}]
   set y [expr {$core_ly + $row * $row_height}]

@@ -3,8 +3,13 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(PROJECT_DIR)/tools/tools.mk
 
+# Configuration: the block (default) or CONFIG=pennon_ofdm_one_engine
+CONFIG ?= pennon_ofdm
+export CONFIG
+FLOW_SETTINGS = $(PROJECT_DIR)/flow/settings/$(CONFIG).mk
+include $(FLOW_SETTINGS)
+
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 FLOW_CONFIG = $(PROJECT_DIR)/flow/config.mk
 FLOW_RESULTS = $(FLOW_BUILD)/work/results/sky130hd/pennon_ofdm/base
 FLOW_REPORTS = $(FLOW_BUILD)/work/reports/sky130hd/pennon_ofdm/base
@@ -42,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place ci-flow flow-views flow-branches flow-picture one-engine-synth
+.PHONY: synth floorplan place ci-flow flow-views flow-branches flow-picture
 
 # SRAM views for the flow
 # The address and mask pins of the SRAM Liberty carry a 0.04 ns transition
@@ -60,11 +65,11 @@ $(FLOW_BUILD)/views/%.lef: $(SRAM_DIR)/lef/%.lef
 flow-views: $(VIEWS)
 
 # Synthesis
-SYNTH_INPUTS = $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(PROJECT_DIR)/tools/tools.mk $(VIEWS)
+SYNTH_INPUTS = $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(PROJECT_DIR)/tools/tools.mk $(VIEWS) $(FLOW_SETTINGS)
 synth: $(VIEWS)
 	$(call stage,synth,$(SYNTH_INPUTS),\
 	  mkdir -p $(FLOW_BUILD)/synth $(FLOW_RESULTS) && \
-	  env NUM_CORES=8 DESIGN_NAME=pennon_ofdm PLATFORM_DIR=$(PLATFORM_DIR) \
+	  env NUM_CORES=8 DESIGN_NAME=pennon_ofdm PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DEFINES="$(SYNTH_DEFINES)" \
 	    SLOW_LIB_FILES="$(SLOW_LIB) $(filter %.lib,$(VIEWS))" \
 	    TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 	    SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
@@ -77,7 +82,7 @@ synth: $(VIEWS)
 	  grep -v '^type' $(FLOW_BUILD)/synth/synth_cells.txt)
 
 # Floorplan, macros, pins, taps and power grid
-FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.hash $(FLOW_CONFIG) $(PROJECT_DIR)/flow/floorplan.tcl \
+FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.hash $(FLOW_CONFIG) $(FLOW_SETTINGS) $(PROJECT_DIR)/flow/floorplan.tcl \
   $(PROJECT_DIR)/flow/pins.tcl $(PROJECT_DIR)/flow/pdn.tcl $(PROJECT_DIR)/flow/hooks/tapcell.tcl \
   $(PROJECT_DIR)/flow/hooks/post_pdn.tcl $(PROJECT_DIR)/flow/scan_replace.tcl
 floorplan: synth
@@ -114,21 +119,9 @@ ci-flow: place
 	  fi; \
 	done; \
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def \
-	  --config $(FLOW_CONFIG) || status=1; \
+	  --config $(FLOW_CONFIG) --settings $(FLOW_SETTINGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "ci-flow: FAIL"; else echo "ci-flow: pass"; fi; \
 	exit $$status
-
-# Synthesis of the one-engine setting, for its cell count
-# The RTL copy differs from the sources only in the default of FFT_ENGINES.
-ONE_ENGINE_BUILD = $(PROJECT_DIR)/build/one_engine_synth
-one-engine-synth:
-	@mkdir -p $(ONE_ENGINE_BUILD)/rtl
-	cp $(RTL_FILES) $(ONE_ENGINE_BUILD)/rtl/
-	sed -i 's/parameter int FFT_ENGINES = 2/parameter int FFT_ENGINES = 1/' $(ONE_ENGINE_BUILD)/rtl/pennon_ofdm.sv
-	grep -q 'parameter int FFT_ENGINES = 1' $(ONE_ENGINE_BUILD)/rtl/pennon_ofdm.sv
-	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile synth FLOW_BUILD=$(ONE_ENGINE_BUILD)/flow \
-	  RTL_FILES="$(addprefix $(ONE_ENGINE_BUILD)/rtl/,$(notdir $(RTL_FILES)))"
-	grep -E '^(cells|area|unit)' $(ONE_ENGINE_BUILD)/flow/synth/synth_cells.txt
 
 # Flip-flops on each clock branch
 flow-branches: floorplan
@@ -138,7 +131,7 @@ flow-branches: floorplan
 # Picture of the placed layout
 flow-picture: place
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/place.def PLATFORM_DIR=$(PLATFORM_DIR) \
-	  PICTURE=$(PROJECT_DIR)/runs/pennon_ofdm_placed.png \
+	  PICTURE=$(PROJECT_DIR)/runs/$(CONFIG)_placed.png \
 	  ADDITIONAL_LEFS="$(filter %.lef,$(VIEWS))" \
 	  $(PICTURE_TOOL) -exit -no_init $(PROJECT_DIR)/flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
@@ -188,7 +181,7 @@ final: route
 	  cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_DIR)/pennon_ofdm_flow.sdc && \
 	  python3 $(PROJECT_DIR)/flow/gds_pins.py $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/pennon_ofdm.gds && \
 	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/pennon_ofdm.def PLATFORM_DIR=$(PLATFORM_DIR) \
-	    PICTURE=$(PROJECT_DIR)/runs/pennon_ofdm_routed.png ADDITIONAL_LEFS="$(filter %.lef,$(VIEWS))" \
+	    PICTURE=$(PROJECT_DIR)/runs/$(CONFIG)_routed.png ADDITIONAL_LEFS="$(filter %.lef,$(VIEWS))" \
 	    $(PICTURE_TOOL) -exit -no_init $(PROJECT_DIR)/flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1)
 
 # ECO round on the routed database

@@ -42,11 +42,9 @@ set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
-# Find the south channel between the lower buffer and the lower FFT bank 0
-set lower_buffer [find_macro u_split_lower u_buffer]
-set lower_bank [find_macro {u_fft[0]} u_bank0]
-set channel_lx [expr {[[$lower_buffer getBBox] xMax] / double($dbu)}]
-set channel_ux [expr {[[$lower_bank getBBox] xMin] / double($dbu)}]
+# Find the south channel east of the lower buffer
+set channel_lx [expr {[[[lindex $lower_row 0] getBBox] xMax] / double($dbu)}]
+set channel_ux [expr {[[[lindex $lower_row 1] getBBox] xMin] / double($dbu)}]
 set channel_centre [expr {($channel_lx + $channel_ux) / 2}]
 
 # Front end on the west edge, beside the south-west corner

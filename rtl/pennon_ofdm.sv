@@ -1,7 +1,13 @@
 // Pennon-OFDM top level
 
 module pennon_ofdm #(
+  // The one-engine derivative sets the default through PENNON_FFT_ENGINES,
+  // so that synthesis, the netlists and the bench all see the same count.
+`ifdef PENNON_FFT_ENGINES
+  parameter int FFT_ENGINES = `PENNON_FFT_ENGINES
+`else
   parameter int FFT_ENGINES = 2
+`endif
 ) (
   input  logic        clk_core,
   input  logic        clk_dec,

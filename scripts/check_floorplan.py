@@ -98,6 +98,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--settings", help="the configuration's settings (outline and macro rows), if not in --config")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files")
     arguments = parser.parse_args()
 
@@ -109,6 +110,8 @@ def main():
 
     print(f"check_floorplan: reading {arguments.def_file}", flush=True)
     settings = read_config(arguments.config)
+    if arguments.settings:
+        settings |= read_config(arguments.settings)
     design = read_def(arguments.def_file)
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -149,12 +152,16 @@ def main():
 
     # Macro orientation: north row R0, south row mirrored
     centre_y = (core[1] + core[3]) / 2
-    check("macro count", len(macros) == 8, f"{len(macros)} SRAM macros")
+    north_units = settings.get("FLOORPLAN_NORTH", "").split()
+    planned = len(north_units) + len(settings.get("FLOORPLAN_SOUTH", "").split())
+    check("macro count", len(macros) == planned, f"{len(macros)} SRAM macros, {planned} in the settings' rows")
     for part in macros:
         width, height = sizes[part["master"]]
         north = part["y"] + height / 2 > centre_y
         wanted = "N" if north else "FS"
-        upper = re.search(r"upper|u_fft\\?\[1\\?\]", part["name"]) is not None
+        path = part["name"].replace("\\", "")
+        upper = any(path.startswith(unit.split(":")[0] + ".") and f".{unit.split(':')[1]}." in path
+                    for unit in north_units)
         check(f"macro {part['name']}",
               part["orient"] == wanted and north == upper and part["status"] in ("FIXED", "FIRM"),
               f"{part['orient']} {part['status']} in the {'north' if north else 'south'} row")

@@ -109,14 +109,9 @@ module pennon_ofdm_tb;
   logic [7:0]  scan_in    = 8'h00;
   logic [7:0]  scan_out;
 
-  // A make target builds the design with one FFT engine through this define
-`ifdef PENNON_FFT_ENGINES
-  pennon_ofdm #(
-    .FFT_ENGINES (`PENNON_FFT_ENGINES)
-  ) dut (
-`else
+  // The design reads PENNON_FFT_ENGINES for its engine count, and the bench
+  // reads the same define for its expectations (FftEngines)
   pennon_ofdm dut (
-`endif
     .clk_core   (clk_core),
     .clk_dec    (clk_dec),
     .clk_fe     (clk_fe),

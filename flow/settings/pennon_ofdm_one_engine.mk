@@ -1,0 +1,18 @@
+# One-engine derivative of pennon_ofdm
+
+FLOW_BUILD ?= $(PROJECT_DIR)/build/pennon_ofdm_one_engine/flow
+MEASURE_DIR ?= $(PROJECT_DIR)/build/pennon_ofdm_one_engine/measure
+SYNTH_DEFINES = PENNON_FFT_ENGINES=1
+
+# Outline
+# Sizes are derived in doc/floorplan.rst.
+export DIE_AREA = 0 0 2644.54 1768.00
+export CORE_AREA = 14.72 10.88 2629.82 1754.40
+
+# Macro rows, west to east, as unit:memory
+# The engine's banks stand side by side in the south row, and both channel
+# stores share the north row.
+export FLOORPLAN_NORTH = u_split_upper:u_buffer u_chan_upper:u_store u_chan_lower:u_store
+export FLOORPLAN_SOUTH = u_split_lower:u_buffer u_fft[0]:u_bank0 u_fft[0]:u_bank1
+export FLOORPLAN_WEST = 380
+export FLOORPLAN_CHANNELS = 100 80

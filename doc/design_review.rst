@@ -471,8 +471,9 @@ who had no part in them read the clock tree script of commit 82bf275
 against the specification's clock tree budget and worked cases through its
 padding rules with the figures of the 1.2 layout. A second reader then
 worked cases through the fixes and found F4 to F6, and a third read the
-fixes of F4 and F5 and found F7 to F11. The last fix of the mux pads
-(F4, F7, F9) had no reader of its own. None of the rows failed
+fixes of F4 and F5 and found F7 to F11. For release 1.3 a fourth reader
+took F6 and F11, found the cause of F6 and changed the mux pads' loop to
+measure each pad after legalization (F11). None of the rows failed
 on the 1.2 layout. They are cases that the rules would allow on another
 placement. The fixes leave the 1.2 layout as it was: the flow with them
 wrote the same routed DEF (``runs/burst_gating.rst``).
@@ -545,8 +546,7 @@ wrote the same routed DEF (``runs/burst_gating.rst``).
        functional one by 0.02 ns.
      - minor
      - The pads are legalized before the scan branch is measured. The pads'
-       own loop still measures them unlegalized, which leaves the last gap
-       0.047 ns after legalization instead of 0.066 ns.
+       own loop measures them legalized too (F11).
      - flow's clock tree log, ``scripts/clock_report.py``
    * - F6
      - The scan clock's latest core register reads 3.351 ns where the front
@@ -555,9 +555,22 @@ wrote the same routed DEF (``runs/burst_gating.rst``).
        The arrivals of the SRAM clock pins do not explain it: on the tree
        stage's database their latest is 0.08 ns before the latest register.
      - minor
-     - Open. The routed skew of ``clk_scan`` over the three trees (0.381 ns
-       at ss) is set by the core tree's own spread, and the front-end and
-       decoder registers lie inside it on the 1.2 layout.
+     - The cause is the parasitic estimate. The clock tree script reads
+       its arrivals before the tree builder runs, while the tree's nets are
+       signal nets, so their estimated wires take the signal layers' RC.
+       The builder types the 1,478 tree nets as clock nets, and every later
+       estimate gives them the clock layers' RC. Both reads take the same
+       11,284 pins and the early arrival at ss. On the tree stage's
+       database the core's latest reads 3.351 ns on the signal RC and
+       3.146 ns on the clock RC, and typing the nets back as signal nets
+       gives 3.351 ns again. Each target is compared with a branch read on
+       the same wires. On the 1.2 tree the decoder comes 0.021 ns (signal
+       RC) and 0.027 ns (clock RC) after the core's latest and takes no pad
+       either way. The front end's pads depend on the model: read on the
+       clock RC it took three pads instead of two, and its registers ended
+       0.288 ns before the core's latest on the routed layout instead of
+       0.124 ns. The front-end step stays on the signal RC, and both scripts
+       say which RC each target reads.
      - ``scripts/clock_report.py``, shift session at every corner
    * - F7
      - With the first fix of F4, the second mux pad was judged against the
@@ -593,9 +606,18 @@ wrote the same routed DEF (``runs/burst_gating.rst``).
        site, about 0.02 ns off their legalized delay, so a gap within about
        0.02 ns of the turning point can keep one pad too many or too few.
      - minor
-     - Open. The error is 0.02 ns against the 0.6 ns skew limit, and
-       legalizing after each pad would move the pads in another order and
-       change the layout.
+     - Each pad is measured on the legalized placement. The script
+       legalizes after inserting it, reads the gap, and puts every instance
+       back, and the kept pads are legalized together after the loop.
+       Legalizing the same stacked pads from the same placement gives the
+       same result, so the gap that decides a pad count is the gap of the
+       placement that the flow keeps. On the 1.2 placement the gaps read
+       0.672, 0.515, 0.358, 0.202 and 0.046 ns after one to five pads. A
+       sixth pad would leave -0.114 ns and is taken out. The clock tree
+       stage writes the same database as before, and the routed DEF is that
+       of the release but for names (``scripts/compare_def.py``).
+       Legalizing each pad where it stands was tried first: the pads took
+       other sites, and the routed layout differed in 133 to 5,060 cells.
      - ``scripts/clock_report.py``, skew between ``clk_core`` and
        ``clk_dec`` at the output port
 

@@ -104,8 +104,14 @@ and the cells, with their output arrivals, from the port to the latest and
 the earliest register.
 
 Capture registers are the registers in the fan-out of the macro's
-``dout0`` pins. Root gates are found by the instance pattern
-``u_clk_rst.u_gate_*`` (``--root-gates``).
+``dout0`` pins. Root gates are the cells that match the instance pattern
+``u_clk_rst.u_gate_*`` (``--root-gates``) and take ``clk_core`` at an input.
+The enable logic in the gate wrappers takes no clock, so it is listed as
+such and left out of the branches. A root gate with no sink behind it
+fails, and so does a pattern that matches no clocked cell. To see it fail,
+cut a gate's clock arc::
+
+   python3 scripts/clock_report.py --corner ss_100C_1v60 --mode func --extra-sdc tests/cases/clock_report_bad/closed_gate.sdc
 
 To see the script fail, add late clock sources::
 

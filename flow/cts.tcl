@@ -500,7 +500,10 @@ pad_rounds $decoder_sinks clk_dec_pad $target $fine_pad_cells clk_dec
 # input bring its latest register to the core's latest less the padding
 # margin, and leave clk_fe as it is. The early arrivals serve here, because
 # the scan clock's late ones also take the paths through the root muxes'
-# select inputs.
+# select inputs. Note that the tree's nets are still signal nets here, so
+# the estimated wires take the signal layers' RC and the core's latest reads
+# about 0.2 ns later than behind the tree builder, which types them as clock
+# nets. The target and the front-end registers are read on the same wires.
 set core_sinks [concat {*}[dict values $branch_sinks]]
 set frontend_sinks [dict create $frontend_scan [all_registers -clock clk_fe -clock_pins]]
 set target [expr {[latest_arrival $core_sinks clk_scan early] - $pad_margin}]

@@ -22,7 +22,7 @@ SRAM_DERATE = 0.95
 def parse_results(text):
     """Collect the result lines of one session."""
     results = {"domain": {}, "branch": {}, "exchange": {}, "tree": {}, "sram": {}, "path": {},
-               "parasitics": None}
+               "enable": {}, "parasitics": None}
     for line in text.splitlines():
         words = line.split()
         if len(words) < 3 or words[0] != "result":
@@ -30,6 +30,8 @@ def parse_results(text):
         kind, name = words[1], words[2]
         if kind == "parasitics":
             results["parasitics"] = (name, " ".join(words[3:]))
+        elif kind == "enable":
+            results["enable"][name] = words[3]
         elif kind in ("domain", "branch", "exchange", "tree"):
             count = int(words[3])
             results[kind][name] = None if count == 0 else {
@@ -179,13 +181,19 @@ def main():
         if not found:
             continue
 
-        # Show the core branches
+        # Show the core branches, and fail a gate that clocks nothing
+        for name, master in sorted(found["enable"].items()):
+            print(f"clock_report: {corner}: {name} ({master.replace('sky130_fd_sc_hd__', '')}) "
+                  f"takes no clock, enable logic", flush=True)
+        gates = [name for name in found["branch"] if name != "always_on"]
+        if not gates:
+            check(f"{corner} root gates", False, f"no clocked cell matches {arguments.root_gates}")
         for name, branch in sorted(found["branch"].items()):
             if branch:
                 print(f"clock_report: {corner}: branch {name}: {branch['count']} sinks, "
                       f"{branch['first']:.3f} to {branch['last']:.3f} ns", flush=True)
             else:
-                print(f"clock_report: {corner}: branch {name}: no sinks", flush=True)
+                check(f"{corner} branch {name}", False, "clk_core reaches the cell but no sink behind it")
 
         # Judge skew and insertion delay in each domain
         for clock in DOMAINS:

@@ -197,9 +197,21 @@ if {[info exists ::env(CLOCK_MODE)] && $::env(CLOCK_MODE) eq "shift"} {
 }
 
 # Split the core domain by root gate
-set root_gates [get_cells -quiet [require CLOCK_ROOT_GATES]]
+# The gate wrappers also hold the gates' enable logic, so a cell that the
+# pattern names counts as a branch only when clk_core reaches one of its
+# inputs. A gate that passes no clock on is still a branch, without sinks.
 set gated [dict create]
-foreach gate $root_gates {
+foreach gate [get_cells -quiet [require CLOCK_ROOT_GATES]] {
+  set clocked 0
+  foreach input [get_pins -of_objects $gate -filter "direction == input"] {
+    if {"clk_core" in [lmap clock [get_property $input clocks] {get_name $clock}]} {
+      set clocked 1
+    }
+  }
+  if {!$clocked} {
+    puts "result enable [get_full_name $gate] [get_property $gate ref_name]"
+    continue
+  }
   set output [get_pins -of_objects $gate -filter "direction == output"]
   set branch [dict create]
   foreach pin [get_fanout -from $output -endpoints_only -flat] {

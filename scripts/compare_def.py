@@ -5,6 +5,8 @@ import collections
 import re
 import sys
 
+PHYSICAL = re.compile(r"__(fill|decap|tapvpwrvgnd|diode)_")
+
 
 def read_def(path):
     components = {}
@@ -39,6 +41,14 @@ def read_def(path):
     return components, nets
 
 
+def describe(cell):
+    master, place = cell
+    if not place:
+        return f"{master} unplaced"
+    x, y, orientation = place
+    return f"{master} at ({x} {y}) {orientation}"
+
+
 def net_key(net, rename):
     pins = tuple(sorted((rename.get(inst, inst), pin) for inst, pin in net["pins"]))
     return pins, tuple(sorted(net["wires"]))
@@ -51,10 +61,19 @@ def main():
     args = parser.parse_args()
 
     # Read both layouts
-    print(f"compare_def: reading {args.reference}")
-    old_cells, old_nets = read_def(args.reference)
-    print(f"compare_def: reading {args.candidate}")
-    new_cells, new_nets = read_def(args.candidate)
+    layouts = []
+    for path in (args.reference, args.candidate):
+        print(f"compare_def: reading {path}")
+        try:
+            cells, nets = read_def(path)
+        except OSError as error:
+            print(f"compare_def: layout: fail ({error})")
+            return 1
+        if not cells or not nets:
+            print(f"compare_def: layout: fail ({path} has {len(cells)} components and {len(nets)} nets)")
+            return 1
+        layouts.append((cells, nets))
+    (old_cells, old_nets), (new_cells, new_nets) = layouts
 
     # Match cells by master, place and orientation
     by_place = {value: name for name, value in new_cells.items()}
@@ -74,6 +93,19 @@ def main():
         print(f"compare_def: cells: fail ({len(unmatched)} reference cells without a match, "
               f"{extra} candidate cells left over, first {unmatched[:3]})")
         failed = True
+
+        # Show where unmatched cells went, by name, logic cells first
+        logic = [name for name in unmatched if not PHYSICAL.search(old_cells[name][0])]
+        physical = [name for name in unmatched if PHYSICAL.search(old_cells[name][0])]
+        print(f"compare_def:   {len(logic)} of them logic or clock cells, "
+              f"{len(physical)} fill, decap, tap or antenna cells")
+        for name in (logic + physical)[:10]:
+            if name in new_cells:
+                print(f"compare_def:   {name}: {describe(old_cells[name])} in the reference, "
+                      f"{describe(new_cells[name])} in the candidate")
+            else:
+                print(f"compare_def:   {name}: {describe(old_cells[name])} in the reference, "
+                      f"no cell of that name in the candidate")
     else:
         renamed = sum(1 for old, new in rename.items() if old != new)
         print(f"compare_def: cells: pass ({len(old_cells)} cells matched, {renamed} under another name)")
@@ -86,6 +118,10 @@ def main():
     if missing or added:
         print(f"compare_def: nets: fail ({missing} reference nets differ, {added} candidate nets differ)")
         failed = True
+        for pins, wires in list((old_keys - new_keys).keys())[:5]:
+            shown = " ".join(f"{inst}/{pin}" for inst, pin in pins[:3])
+            print(f"compare_def:   reference net on {shown} ({len(pins)} pins, {len(wires)} wires) "
+                  f"has no equal in the candidate")
     else:
         print(f"compare_def: nets: pass ({len(old_nets)} nets with the same pins and wires)")
     return 1 if failed else 0

@@ -68,19 +68,47 @@ proc remove_pad {name mux_net} {
   }
 }
 
+# Return the place and orientation of every instance
+proc instance_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend places $inst [$inst getLocation] [$inst getOrient]
+  }
+  return $places
+}
+
+# Put instances back where they were
+proc restore_places {places} {
+  foreach {inst location orient} $places {
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+    }
+  }
+}
+
+# Measure each pad on the legalized placement, then undo the legalization
+# The pads are inserted on the mux's own site, where they read about
+# 0.02 ns off their legal delay. Legalizing the stacked pads from the same
+# start gives the same placement each time, so the placement that a pad
+# count is judged on is the one that the legalization after the loop
+# writes.
 set pads 0
 set gap [port_gap $core_pins $decoder_pins]
 puts [format "cts: core side of the output port %.3f ns later than clk_dec after %d pads" $gap $pads]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 while {$gap > 0.0 && $pads < 16} {
   set mux_net [get_full_name [get_nets -of_objects [get_pins u_clk_rst.u_dec_mux.u_cell/X]]]
   set pad [insert_buffer -buffer_cell $pad_cell -net [get_nets $mux_net] -location $location \
     -buffer_name clk_dec_pad_$pads -net_name clk_dec_pad_$pads]
+  set places [instance_places]
+  detailed_placement
   estimate_parasitics -placement
   set next_gap [port_gap $core_pins $decoder_pins]
+  restore_places $places
   if {abs($next_gap) >= abs($gap)} {
     puts [format "cts: pad %d would leave %.3f ns, taken out" $pads $next_gap]
     remove_pad [get_full_name $pad] $mux_net
-    estimate_parasitics -placement
     break
   }
   set_dont_touch $pad
@@ -89,10 +117,7 @@ while {$gap > 0.0 && $pads < 16} {
   puts [format "cts: core side of the output port %.3f ns later than clk_dec after %d pads" $gap $pads]
 }
 
-# Legalize the pads before the scan branch is measured
-# The pads stand on the mux's own site until then, and legalizing them moves
-# the decoder's scan arrival by about 0.02 ns.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Legalize the kept pads
 detailed_placement
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -111,6 +136,11 @@ foreach corner {slow fast} {
 # target short of the core's latest would leave the routed decoder earlier
 # still. A later decoder is reported and left as it is: the pads behind the
 # mux serve clk_dec. The early arrivals serve, as there.
+# Note that the tree builder has typed the tree's nets as clock nets by now,
+# so the estimated wires take the clock layers' RC, where the tree script
+# read the signal layers'. The core's latest therefore reads about 0.2 ns
+# earlier here than where the front end's target is set, and each target is
+# compared with a branch read on the same wires.
 set decoder_scan [get_pins u_clk_rst.u_dec_mux.u_cell/A1]
 set decoder_sinks [dict create $decoder_scan [all_registers -clock clk_dec -clock_pins]]
 set core_latest [latest_arrival [all_registers -clock clk_core -clock_pins] clk_scan early]

@@ -344,3 +344,225 @@ one symbol, and the gates of ``fft0`` and ``fft1`` were open on 1.7% and
 1.9% of its edges. The idle ratio at ss leaves 0.3 points of margin, so any
 later change that lowers the decode power must first lower the search
 power.
+
+One-engine derivative
+---------------------
+
+With ``FFT_ENGINES`` = 1 the derivative has no ``u_fft[1]``, and three groups
+of flip-flops are new (:doc:`specification`, One engine). The shared
+engine's operand and steering registers (113) sit on ``fft0`` and are never
+clocked in search. The upper splitter's queue with its pointers (535) and
+the second port's read registers (33) sat on the splitter's burst gate,
+which opens on 19.1% of the core edges in both states. Those 568
+flip-flops therefore added the same power to search and decode, and the
+first layout of the derivative missed the limit at both corners.
+
+The figures below come from ``scripts/idle_power.py`` with the derivative's
+design description (``--design design_one_engine.json``), so that the
+bench is built with the same define as the netlist. Synthesized netlists
+have no wires or clock tree, so their ratios are lower than a layout's. The
+record ``runs/one_engine_power.rst`` names each netlist and command.
+
+.. list-table:: Standard-cell power, workload windows (mW)
+   :header-rows: 1
+
+   * - Netlist
+     - Search, tt
+     - Decode, tt
+     - Ratio, tt
+     - Search, ss
+     - Decode, ss
+     - Ratio, ss
+   * - block, synthesized
+     - 2.144
+     - 16.349
+     - 13.1%
+     - 2.024
+     - 13.256
+     - 15.3%
+   * - derivative, synthesized, one splitter gate
+     - 2.604
+     - 16.809
+     - 15.5%
+     - 2.366
+     - 13.594
+     - 17.4%
+   * - derivative, synthesized, queue gate
+     - 2.189
+     - 16.389
+     - 13.4%
+     - 2.042
+     - 13.266
+     - 15.4%
+   * - derivative, synthesized, queue and accumulator gates
+     - 2.065
+     - 16.273
+     - 12.7%
+     - 1.942
+     - 13.173
+     - 14.7%
+   * - derivative, synthesized, queue, accumulator and sample gates
+     - 1.980
+     - 16.180
+     - 12.2%
+     - 1.874
+     - 13.099
+     - 14.3%
+   * - block, release 1.2 layout
+     - 4.295
+     - 26.598
+     - 16.1%
+     - 3.870
+     - 21.834
+     - 17.7%
+   * - derivative, first layout, one splitter gate
+     - 5.015
+     - 27.018
+     - 18.6%
+     - 4.450
+     - 22.171
+     - 20.1%
+   * - derivative, layout with the three gates (estimate)
+     - 4.00
+     - 25.99
+     - 15.4%
+     - 3.65
+     - 21.36
+     - 17.1%
+
+The first layout's figures use the flow's own extraction, which gives the
+block the same ratios as sign-off's (16.1% and 17.7%). The last row is an
+estimate. It takes the first layout and removes the change that synthesis
+measured, multiplied by 1.63, the ratio of the upper splitter's clock and
+flip-flop power on that layout to the same figure in its synthesized netlist
+(1.677 mW against 1.028 mW in search at tt).
+
+.. list-table:: Flip-flop groups of the upper splitter and the engine, synthesized netlist at tt (mW)
+   :header-rows: 1
+
+   * - Group
+     - Flip-flops
+     - Clock
+     - Search before
+     - Search after
+     - Decode before
+     - Decode after
+   * - queue (``queue``)
+     - 512
+     - ``u_gate``, then ``u_queue_gate``
+     - 0.370
+     - 0.005
+     - 0.374
+     - 0.005
+   * - queue pointers and hold flag
+     - 23
+     - ``u_gate``, then ``u_queue_gate``
+     - 0.015
+     - 0.000
+     - 0.015
+     - 0.000
+   * - second port read registers (``read1_data``, ``read1_pending``)
+     - 33
+     - ``u_gate``
+     - 0.024
+     - 0.024
+     - 0.024
+     - 0.024
+   * - engine operands (``source0`` to ``source2``, ``source_position``,
+       ``source_read``)
+     - 106
+     - ``fft0``
+     - 0.000
+     - 0.000
+     - 0.011
+     - 0.011
+   * - engine steering (``second``, ``waiting``, ``lost``, ``data_source``,
+       ``bin_owner``)
+     - 7
+     - ``fft0``
+     - 0.000
+     - 0.000
+     - 0.001
+     - 0.001
+   * - accumulators (not new)
+     - 264
+     - ``u_gate``, then ``u_accumulator_gate``
+     - 0.173
+     - 0.067
+     - 0.174
+     - 0.067
+   * - sample, phase and fine step registers (not new)
+     - 120
+     - ``u_gate``, then ``u_sample_gate``
+     - 0.083
+     - 0.005
+     - 0.084
+     - 0.005
+   * - the splitter's gates and their outputs
+     - 
+     - 
+     - 0.122
+     - 0.055
+     - 0.124
+     - 0.055
+
+The flip-flop figures are each group's own power. The last row is the
+power of the gates and of their outputs into the clock pins, which become
+the leaf trees on a layout. In decode the engine holds ``u_gate`` open for
+its 521 reads of the held window each symbol, 0.2% of the edges, which adds
+about 5 uW to the splitter in decode and nothing in search.
+
+Gating plan
+~~~~~~~~~~~
+
+The plan gates the new groups only where they cost search power, and keeps
+the decode power where it is, since a lower decode power raises the ratio.
+
+* The queue and its pointers move to ``u_queue_gate``, which opens only on
+  the edges that change them. No window is held in search, so the gate
+  opens once for each narrow sample (1 of 440 edges) to advance the write
+  address.
+* The engine's operand and steering registers stay on ``fft0``, which is
+  closed in search. Gating them further would lower only the decode power.
+* The second port and its read registers stay on ``u_gate``, because the
+  SRAM wrapper clocks both ports from one pin. They cost 0.024 mW in search
+  on the synthesized netlist, about 0.04 mW on a layout.
+* The upper splitter's accumulators move to ``u_accumulator_gate``, open on
+  8 of 110 edges instead of 21, and its sample, phase and fine step
+  registers to ``u_sample_gate``, open on 1 of 110. Together they take back
+  about twice what the second port and the new gates cost, so the upper
+  splitter draws less in search than either splitter of the block.
+
+The queue gate alone brings the synthesized ratio back to that of the block
+(13.4% and 15.4% against 13.1% and 15.3%). With the three gates the
+derivative's layout is estimated at 15.4% at tt and 17.1% at ss. The margin
+at ss (0.9 points) is set by the rest of the derivative, whose decode power
+is lower than the block's without the second engine's tree. Without the
+upper splitter's new groups the first layout would give about 4.30 mW over
+26.30 mW at tt, 16.3% against the block's 16.1%.
+
+If the derivative's layout comes out above about 17.5% at ss, two more steps
+are open, each for the derivative only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Search saved at ss on a layout (estimate)
+     - Ratio at ss
+   * - Accumulator gate in the lower splitter as well (a parameter set by
+       ``FFT_ENGINES`` on ``u_split_lower``)
+     - 0.15 mW
+     - about 0.6 points lower
+   * - A gate in the SRAM wrapper for the second port's read registers
+     - 0.03 mW
+     - about 0.1 points lower
+
+You can measure the derivative's layout with the same script::
+
+   python3 scripts/idle_power.py --design design_one_engine.json \
+     --netlist build/pennon_ofdm_one_engine/flow/eco/pennon_ofdm.v \
+     --spef SPEF_TT --slow-spef SPEF_SS --out build/pennon_ofdm_one_engine/measure/power
+
+For a synthesized netlist, ``--slow`` gives the ratio at ss without
+parasitics.

@@ -99,6 +99,62 @@ works. The splitter and correlator arithmetic run behind local gates
 behind gates, and the output port's core side is clocked on its write enable.
 The idle-power budget that follows from this is derived in :doc:`power`.
 
+One engine
+~~~~~~~~~~
+
+With ``FFT_ENGINES`` = 1 the root gate ``fft1`` has no load, and the layout
+has only the other three. The shared engine's operand registers (``source0`` to
+``source2``, ``source_position``, ``source_read``) and its steering
+registers (``second``, ``waiting``, ``lost``, ``data_source``,
+``bin_owner``) are on ``fft0``, which is closed in search and opens in
+decode on the engine's request for both transforms. The steering tags
+``bin_owner`` shift only while bin reads are in flight, so no register of
+``fft0`` takes a new value after the request ends.
+
+The upper splitter holds the upper window in its buffer for the second
+transform, and its registers are split over four local gates. All four
+take the splitter's input clock, so every register still sees one gate
+below the trunk.
+
+.. list-table:: Local gates of the upper splitter with one engine
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+     - Open edges
+   * - ``u_gate``
+     - the sequencer, mixer, filter and output registers (352 flip-flops),
+       both ports of the buffer and the second port's read registers
+     - ``split_valid``, a burst (``step`` not 0), ``window_first``, and
+       the engine's reads of the held window (``source_active`` or
+       ``source_read``)
+     - 21 of 110 in search, and 521 more for each symbol in decode
+   * - ``u_queue_gate``
+     - the 16-entry queue (512) with its pointers and hold flag (23)
+     - a buffer write (``port_write``), a queued sample (``enqueue``),
+       ``hold_start`` and ``source_done``
+     - one for each narrow sample, 1 of 440
+   * - ``u_sample_gate``
+     - the input sample, mixer phase and fine step (``sample_i``,
+       ``sample_q``, ``phase``, ``whole_phase``, ``angle``,
+       ``whole_sample``, ``fine_held``, 120)
+     - ``split_valid`` at ``step`` 0, ``window_first``
+     - 1 of 110
+   * - ``u_accumulator_gate``
+     - the eight filter accumulators (264)
+     - ``step`` 13 to 20
+     - 8 of 110
+
+The queue gate leaves the queue's 512 flip-flops unclocked in search, where
+no window is held. The sample and accumulator gates take back more search
+power than the queue gate and the second port's 33 read registers still
+draw, so the derivative's search power stays below the block's
+(:doc:`power`, One-engine derivative). The lower splitter, and both
+splitters of the two-engine block, keep the single burst gate, so that the
+block's netlist stays as released. The buffer's second port stays on
+``u_gate`` because the SRAM wrapper clocks both ports from one pin.
+
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
 

@@ -407,11 +407,15 @@ module fft_engine #(
   end
 
   // Tag each returned bin with its sideband
+  // The tags shift only with reads in flight, so that they never need an
+  // edge after the clock request has ended.
   if (SHARED) begin : g_owner
     logic [2:0] bin_owner;
 
     always_ff @(posedge clk) begin
-      bin_owner <= {bin_owner[1:0], second};
+      if (bin_accept || bin_pending != 3'd0) begin
+        bin_owner <= {bin_owner[1:0], second};
+      end
     end
 
     assign bin_upper = bin_owner[2];

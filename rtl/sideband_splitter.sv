@@ -48,6 +48,8 @@ module sideband_splitter #(
   localparam logic [4:0] STEP_LAST         = 5'd20;
 
   logic        gated_clk;
+  logic        sample_clk;
+  logic        accumulator_clk;
   logic [4:0]  step;
   logic [3:0]  sample_count;
   logic [1:0]  position;
@@ -103,7 +105,7 @@ module sideband_splitter #(
   // Clock the whole unit only for the burst after each sample
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (split_valid | (step != 5'd0) | window_first | (HOLD & source_active)),
+    .enable      (split_valid | (step != 5'd0) | window_first | (HOLD & (source_active | source_read))),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -124,11 +126,26 @@ module sideband_splitter #(
   assign position = sample_count[1:0];
   assign group    = sample_count[3:2];
 
+  // Clock the holding splitter's sample registers only when they load
+  // The holding splitter also gates its accumulators and its queue apart,
+  // which takes back the search power of its queue and second port. The
+  // other splitter keeps the single burst gate.
+  if (HOLD) begin : g_sample_gate
+    clock_gate u_sample_gate (
+      .clk         (clk),
+      .enable      ((split_valid && (step == 5'd0)) || window_first),
+      .test_enable (scan_en),
+      .gated_clk   (sample_clk)
+    );
+  end else begin : g_sample_clock
+    assign sample_clk = gated_clk;
+  end
+
   // Advance the mixer phase with the shift and fine step held now
   assign whole_step = UPPER ? shift : 11'd0 - shift;
   assign phase_step = {whole_step, 21'd0} + {{8{fine_held[23]}}, fine_held};
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase       <= 32'd0;
       whole_phase <= 11'd0;
@@ -138,7 +155,7 @@ module sideband_splitter #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge sample_clk) begin
     if (split_valid && step == 5'd0) begin
       sample_i     <= split_i;
       sample_q     <= split_q;
@@ -148,7 +165,7 @@ module sideband_splitter #(
   end
 
   // Take a new frequency correction at the start of each window
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       fine_held <= 24'd0;
     end else if (window_first) begin
@@ -266,7 +283,19 @@ module sideband_splitter #(
   assign slot             = group + accumulate_index;
   assign slot_load        = (position == 2'd1) && (accumulate_index == 2'd3);
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // Clock the holding splitter's accumulators only for their eight steps
+  if (HOLD) begin : g_accumulator_gate
+    clock_gate u_accumulator_gate (
+      .clk         (clk),
+      .enable      ((step >= STEP_ACC_I_FIRST) && (step <= STEP_ACC_Q_LAST)),
+      .test_enable (scan_en),
+      .gated_clk   (accumulator_clk)
+    );
+  end else begin : g_accumulator_clock
+    assign accumulator_clk = gated_clk;
+  end
+
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 4; index++) begin
         accumulator_i[index] <= 33'sd0;
@@ -335,6 +364,7 @@ module sideband_splitter #(
     logic        hold;
     logic        enqueue;
     logic        drain;
+    logic        queue_clk;
 
     // A sample joins the queue while the window is held or older samples wait;
     // the queue drains one sample a burst, in a cycle that the slot leaves free
@@ -346,10 +376,20 @@ module sideband_splitter #(
     assign port_write_data = drain ? queue[queue_head] : {narrow_i, narrow_q};
     assign held            = hold;
 
+    // Clock the queue and its pointers only on the edges that change them
+    // The gate takes the unit's input clock, beside u_gate rather than behind
+    // it, so that no register sees two gates below the trunk.
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (port_write | enqueue | hold_start | source_done),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
     // Hold from the window's last sample until the engine has read the window.
     // If the engine has not started by the thirteenth queued sample, the window
     // is given up, so that the queue never overflows.
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge queue_clk or negedge rst_n) begin
       if (!rst_n) begin
         hold <= 1'b0;
       end else if (hold_start) begin
@@ -359,7 +399,7 @@ module sideband_splitter #(
       end
     end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge queue_clk or negedge rst_n) begin
       if (!rst_n) begin
         write_address <= 9'd0;
         queue_head    <= 4'd0;
@@ -379,7 +419,7 @@ module sideband_splitter #(
       end
     end
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge queue_clk) begin
       if (enqueue) begin
         queue[queue_tail] <= {narrow_i, narrow_q};
       end

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import os
 import re
 import shutil
@@ -55,10 +56,11 @@ endmodule
 """
 
 
-def simulate(top, sources, out, name, plusargs):
+def simulate(top, sources, out, name, plusargs, defines):
     """Run the simulator on a file list and return its log text."""
     file_list = out / f"{name}.f"
-    file_list.write_text("-DFUNCTIONAL\n-DUNIT_DELAY=\n" + "".join(f"{path}\n" for path in sources))
+    lines = ["-DFUNCTIONAL", "-DUNIT_DELAY="] + [f"-D{key}={value}" for key, value in defines.items()]
+    file_list.write_text("".join(f"{line}\n" for line in lines + [str(path) for path in sources]))
     simulator = os.environ.get("SIMULATE", str(ROOT / "tools" / "simulate.sh"))
     log = out / f"{name}.log"
     with open(log, "w") as handle:
@@ -271,7 +273,7 @@ def count_windows(arguments, sources, out, check):
         figures = dict(zip(names, arguments.windows_ns))
     else:
         print("idle_power: running the workload to find the windows", flush=True)
-        text, log = simulate("pennon_ofdm_tb", sources, out, "workload", ["+test=workload"])
+        text, log = simulate("pennon_ofdm_tb", sources, out, "workload", ["+test=workload"], arguments.defines)
         figures = {key: int(value) for key, value in re.findall(r"^FIGURE (\w+_ns) (-?\d+)", text, re.M)}
     print(f"idle_power: bench figures {' '.join(f'{key} {value}' for key, value in sorted(figures.items()))}",
           flush=True)
@@ -294,7 +296,8 @@ def count_windows(arguments, sources, out, check):
         harness = out / f"{window}_window.sv"
         harness.write_text(HARNESS.format(start=start, length=end - start, vcd=vcd))
         print(f"idle_power: {window}: dumping {start / 1000:.1f} to {end / 1000:.1f} us", flush=True)
-        text, log = simulate("power_window", sources + [harness], out, f"{window}_dump", ["+test=workload"])
+        text, log = simulate("power_window", sources + [harness], out, f"{window}_dump", ["+test=workload"],
+                             arguments.defines)
         if "POWER dump to" not in text or not vcd.is_file():
             check(f"{window} dump", False, f"the run ended before the window did, see {log}")
             continue
@@ -344,6 +347,10 @@ def main():
                         help="activity files of an earlier run, read instead of simulating")
     parser.add_argument("--slow-spef", default="",
                         help="parasitics of the slow corner, to give the ratio at ss from the same activity")
+    parser.add_argument("--slow", action="store_true",
+                        help="give the ratio at ss without parasitics as well (a synthesized netlist)")
+    parser.add_argument("--design", default="design.json",
+                        help="design description whose defines the bench and the netlist were built with")
     parser.add_argument("--out", default="build/measure/power", help="work folder")
     arguments = parser.parse_args()
     os.chdir(ROOT)
@@ -375,10 +382,23 @@ def main():
     missing = [str(path) for path in needed if not path.is_file()]
     if not shutil.which(timer):
         missing.append(timer)
+    if not Path(arguments.design).is_file():
+        missing.append(arguments.design)
     if missing:
         check("inputs", False, f"missing {', '.join(missing)}")
         return finish()
     print(f"idle_power: netlist {netlist}", flush=True)
+
+    # Take the configuration's defines for the bench
+    # The bench reads the same defines as the RTL for its own expectations, so
+    # a netlist of the derivative needs the derivative's description.
+    try:
+        arguments.defines = json.loads(Path(arguments.design).read_text()).get("defines", {})
+    except ValueError as error:
+        check("inputs", False, f"{arguments.design} is not valid JSON: {error}")
+        return finish()
+    print(f"idle_power: design {arguments.design}, defines "
+          f"{' '.join(f'{key}={value}' for key, value in arguments.defines.items()) or 'none'}", flush=True)
 
     # Take the activity of each window
     if arguments.activity:
@@ -462,7 +482,7 @@ def main():
     # Judge the ratio again with the slow corner's cells and parasitics
     # Leakage, which is far larger at ss, adds to both windows. The SRAM views
     # are typical only, and their power is left out as above.
-    if arguments.slow_spef and len(activities) == len(WINDOWS):
+    if (arguments.slow or arguments.slow_spef) and len(activities) == len(WINDOWS):
         slow_libraries = [kit / "sky130_fd_sc_hd" / "lib" / "sky130_fd_sc_hd__ss_100C_1v60.lib"] + libraries[1:]
         slow = {}
         for window, activity in activities.items():

@@ -33,7 +33,8 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 }
 
 # Count the flip-flops behind each clock branch
-# Root gates are found by name, local gates by cell. Macros are left out.
+# Root gates are found by name and cell, so that the enable logic beside
+# them is not taken for a gate, and local gates by cell. Macros are left out.
 set core_pins {}
 foreach pin [all_registers -clock_pins] {
   set cell [$pin instance]
@@ -45,7 +46,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set claimed [dict create]
-set root_gates [get_cells -quiet [require POWER_ROOT_GATES]]
+set root_gates [get_cells -quiet -filter "ref_name =~ *dlclkp*" [require POWER_ROOT_GATES]]
 foreach gate $root_gates {
   set count 0
   foreach pin [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -endpoints_only -flat] {

@@ -387,18 +387,27 @@ leave checks out.
 One FFT engine
 --------------
 
-The layout is built with two FFT engines, and the setting ``FFT_ENGINES`` = 1
-(:doc:`latency`, One engine) is only simulated. The sign-off command cannot
-set a parameter, so this setting has a make target of its own:
+The one-engine derivative ``pennon_ofdm_one_engine`` is the same RTL with
+``FFT_ENGINES`` = 1 (:doc:`latency`, One engine). Its design description
+``design_one_engine.json`` sets the define ``PENNON_FFT_ENGINES`` to 1, which
+gives the parameter its default, and the bench reads the same define for its
+own expectations. The bench never overrides the parameter, so the sign-off
+command runs the twelve runs on the derivative as it does on the block:
+
+.. code-block:: sh
+
+   signoff run signoff/pennon_ofdm_one_engine.toml --only lock,design,bench
+
+The simulator runs the same build and two more stalls with:
 
 .. code-block:: sh
 
    make one-engine
 
 The target runs ``scripts/one_engine.py``, which builds the RTL files of
-``design.json``, the SRAM models, the kit's cell models and the bench with
-``-DPENNON_FFT_ENGINES=1`` and runs them in the simulator, one run after
-another. A run passes only when its last ``BENCH`` line is ``BENCH PASS``, no
+``design_one_engine.json`` with its defines, the SRAM models, the kit's cell
+models and the bench, and runs them in the simulator, one run after another.
+A description that does not define ``PENNON_FFT_ENGINES`` as 1 fails. A run passes only when its last ``BENCH`` line is ``BENCH PASS``, no
 line reports an error, the bench counts no failed check and the simulator
 exits with 0, so a failed assertion in the design also fails the run. The
 ``workload`` run must print ``FIGURE decision_latency_cycles`` within the
@@ -547,6 +556,25 @@ Limits of the one-engine runs
   for as long as the second transform holds the banks. It fired on the engine
   copy whose start ignores ``lower_done`` and is silent in all fourteen runs.
 
+Unit runs of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two units differ with one engine, and ``make unit`` runs each in both
+settings. The FFT unit bench runs the shared engine (``SHARED`` = 1) on every
+case, with the next case's window as the upper one held in a 512x32 buffer,
+and checks the lower bins, the upper bins, ``bin_upper``, the 512 source reads
+and a window given up. The splitter bench runs a holding upper splitter
+(``HOLD`` = 1) beside the plain one, requires the same outputs from both, and
+reads or gives up three held windows in each long case. The top level's
+steering holds only wires and the R6 assertion, so the bench runs above cover
+it. The results are in the run record Checks of the one-engine derivative.
+
+To check the derivative's clock gates, run:
+
+.. code-block:: sh
+
+   python3 scripts/gate_check.py --design design_one_engine.json --build build/gate_check_one_engine
+
 Clock gate check
 ----------------
 
@@ -566,11 +594,26 @@ The target runs ``scripts/gate_check.py`` with its work folder in
 ``build/gate_check``, and continuous integration runs it. The script copies
 the RTL files of ``design.json`` into the work folder (or takes them from a
 commit with ``--revision``) and elaborates the copy in Yosys (``read_slang``,
-``hierarchy``, ``proc``, ``flatten``). Every flip-flop and memory word whose
+``hierarchy``, ``proc``, ``flatten``) with the defines of the description.
+``--design design_one_engine.json`` checks the one-engine derivative, and
+``--defines NAME=VALUE`` adds defines. Every flip-flop and memory word whose
 clock is the output of a ``sky130_fd_sc_hd__sdlclkp`` cell is placed in that
 gate's group, and every SRAM port clocked there is added with its chip
 select. The groups are written to ``registers.txt``, and the check fails if a
-gate has none or if a root gate has no known decode-state enable.
+gate whose clock reaches any cell has none. A gate whose clock reaches no cell
+(``u_gate_fft1`` with one engine, when the netlist keeps it) is listed and not
+judged.
+
+The state enable of each root gate is found in the netlist, not from a list of
+names. The enable is split at its AND cells, and a term is the gate's own
+request when a register or SRAM clocked behind the gate reaches it through
+logic. The other terms, ANDed, form the state enable (``gate_fft[0]`` for
+``u_gate_fft0``). An enable that no register behind the gate reaches is the
+state enable itself, as at the canceller and channel gates. The check fails if
+every term is a request. ``--force INSTANCE`` also forces a local gate to its
+input clock and judges its registers as a root gate's. This suits a gate that
+only saves power, whose registers hold on their own when it is closed, and
+not a gate that serves as a load enable.
 
 The script then generates a monitor module that instantiates the bench as
 ``pennon_ofdm_tb bench ()``, so the RTL and the bench stay untouched, and

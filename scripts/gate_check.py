@@ -28,16 +28,7 @@ SNAPSHOT_NS = 1000
 PRINTED_CHANGES = 3
 MONITOR_TOP = "gate_check_monitor"
 
-# The decode-state enable of each root gate, which the burst request is ANDed
-# with. The forced clock follows this enable alone, so the bench runs the
-# design as the state gating clocks it, and only edges that the burst request
-# closes while the state holds the gate open are judged.
-STATE_ENABLES = {
-    "u_clk_rst.u_gate_canceller": "u_clk_rst.gate_canceller",
-    "u_clk_rst.u_gate_channel": "u_clk_rst.gate_channel",
-    "u_clk_rst.u_gate_fft0": "u_clk_rst.gate_fft[0]",
-    "u_clk_rst.u_gate_fft1": "u_clk_rst.gate_fft[1]",
-}
+AND_TYPES = {"$and", "$logic_and", "$reduce_and"}
 
 
 def log_tail(path, lines=12):
@@ -153,14 +144,15 @@ def early_request(copies):
 
 # Registers behind each gate, from the elaborated RTL
 
-def elaborate(design, copies, out):
+def elaborate(design, copies, out, defines):
     """Read the RTL copy into Yosys, flatten it and return the netlist as JSON."""
     folder = out / "elaborate"
     folder.mkdir(parents=True, exist_ok=True)
     script = folder / "elaborate.ys"
     lines = [f"read_liberty -lib {CELL_LIBERTY}"]
     lines += [f"read_liberty -lib {str(MACRO_LIBERTY).format(macro)}" for macro in design.get("macros", [])]
-    lines += [f"read_slang --top {design['top']} " + " ".join(str(path) for path in copies),
+    flags = "".join(f"-D {name}={value} " for name, value in defines.items())
+    lines += [f"read_slang {flags}--top {design['top']} " + " ".join(str(path) for path in copies),
               f"hierarchy -top {design['top']}",
               "proc",
               "flatten",
@@ -196,6 +188,23 @@ class Netlist:
             found = [name for name in found if name.startswith(prefix) and "." not in name[len(prefix):]]
         return sorted(found, key=lambda name: (name.count("."), len(name), name))
 
+    def reference(self, bit, scope=None):
+        """A name of one bit that the simulator takes, with its index where the net is wider."""
+        found = [(name, index) for name, index in self.names.get(bit, []) if not name.startswith("$")]
+        if scope is not None:
+            prefix = scope + "." if scope else ""
+            found = [entry for entry in found if entry[0].startswith(prefix) and "." not in entry[0][len(prefix):]]
+        if not found:
+            return None
+        name, index = min(found, key=lambda entry: (entry[0].count("."), len(entry[0]), entry[0]))
+        net = self.top["netnames"][name]
+        if len(net["bits"]) == 1:
+            return name
+        offset = net.get("offset", 0)
+        if net.get("upto", 0):
+            return f"{name}[{offset + len(net['bits']) - 1 - index}]"
+        return f"{name}[{offset + index}]"
+
     def pins(self, cell_type):
         module = self.modules.get(cell_type, {})
         return {pin: port["direction"] for pin, port in module.get("ports", {}).items()}
@@ -229,7 +238,93 @@ def register_reference(netlist, cell_name, cell):
     raise RuntimeError(f"cannot name the register of cell {cell_name}")
 
 
-def find_gates(design, netlist):
+def number(value):
+    """A parameter of the netlist, which Yosys writes as binary digits or as an integer."""
+    text = str(value)
+    return int(text, 2) if text and set(text) <= {"0", "1"} else int(text)
+
+
+def cone_clocks(netlist, macros):
+    """Return a function that gives the clock bits of the registers, memories and macros that reach a bit."""
+    top = netlist.top
+    drivers = {}
+    write_clocks = {}
+    for name, cell in top["cells"].items():
+        directions = cell.get("port_directions") or netlist.pins(cell["type"])
+        for pin, bits in cell["connections"].items():
+            if directions.get(pin) == "output":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        drivers[bit] = cell
+        if cell["type"].startswith("$memwr"):
+            write_clocks.setdefault(cell["parameters"]["MEMID"], set()).add(cell["connections"]["CLK"][0])
+    found = {}
+
+    def walk(start):
+        if start in found:
+            return found[start]
+        clocks = set()
+        seen = {start}
+        pending = [start]
+        while pending:
+            bit = pending.pop()
+            cell = drivers.get(bit)
+            if cell is None:
+                continue
+            kind = cell["type"]
+            connections = cell["connections"]
+            if kind in FLOP_TYPES:
+                clocks.add(connections["CLK"][0])
+                continue
+            if kind in macros:
+                clocks.update(bits[0] for pin, bits in connections.items() if re.fullmatch(r"clk\d+", pin))
+                continue
+            if netlist.pins(kind).get("GCLK") == "output":
+                continue
+            inputs = []
+            if kind.startswith("$memrd"):
+                clocks.update(write_clocks.get(cell["parameters"]["MEMID"], set()))
+                if number(cell["parameters"].get("CLK_ENABLE", 0)):
+                    clocks.add(connections["CLK"][0])
+            directions = cell.get("port_directions") or netlist.pins(kind)
+            for pin, bits in connections.items():
+                if directions.get(pin) == "input":
+                    inputs += [entry for entry in bits if isinstance(entry, int)]
+            for entry in inputs:
+                if entry not in seen:
+                    seen.add(entry)
+                    pending.append(entry)
+        found[start] = clocks
+        return clocks
+
+    return walk, drivers
+
+
+def state_terms(netlist, walk, drivers, enable_bit, behind):
+    """Split a gate's enable into the AND terms whose inputs come from registers behind the gate (its
+    own request) and the rest (the state enable). Return the state terms, and whether any term was a
+    request."""
+    if not behind & walk(enable_bit):
+        return [enable_bit], False
+    cell = drivers.get(enable_bit)
+    if cell is None or cell["type"] not in AND_TYPES:
+        return [], True
+    terms = []
+    for pin in ("A", "B"):
+        bits = cell["connections"].get(pin, [])
+        if cell["type"] == "$and" and len(bits) != 1:
+            return [], True
+        for bit in bits:
+            if isinstance(bit, str):
+                if bit != "1":
+                    return [], True
+                continue
+            found, _ = state_terms(netlist, walk, drivers, bit, behind)
+            terms += found
+    return terms, True
+
+
+def find_gates(design, netlist, forced_local=()):
     """Find the clock gates and the registers and macros behind each one."""
     top = netlist.top
     gates = []
@@ -259,8 +354,10 @@ def find_gates(design, netlist):
                     registers=[], macros=[], resets=set(), bits=0)
         # A root gate's output leaves its own unit and is named at the top level
         gate["root"] = any("." not in entry for entry in netlist.public(connections["GCLK"][0]))
-        gate["forced"] = gate["root"]
-        gate["state"] = STATE_ENABLES.get(gate["name"], "")
+        gate["forced"] = gate["root"] or gate["name"] in forced_local
+        gate["state"] = None
+        gate["enable_bit"] = connections["GATE"][0]
+        gate["output_bit"] = connections["GCLK"][0]
         output_gate[connections["GCLK"][0]] = len(gates)
         gates.append(gate)
     if not gates:
@@ -333,6 +430,46 @@ def find_gates(design, netlist):
         gate["parent"] = gates[output_gate[gate["clock_bit"]]]["name"] if gate["clock_bit"] in output_gate else ""
         for unit in {entry["unit"] for entry in gate["registers"] + gate["macros"]}:
             gate["resets"].update(unit_resets.get(unit, set()))
+
+    # Note gates whose clock reaches no cell, as the second FFT gate with one engine
+    loads = set()
+    for name, cell in top["cells"].items():
+        directions = cell.get("port_directions") or netlist.pins(cell["type"])
+        for pin, bits in cell["connections"].items():
+            if directions.get(pin) == "input":
+                loads.update(bit for bit in bits if isinstance(bit, int))
+    for port in top["ports"].values():
+        if port["direction"] == "output":
+            loads.update(bit for bit in port["bits"] if isinstance(bit, int))
+    for gate in gates:
+        gate["unloaded"] = gate["output_bit"] not in loads
+        if gate["unloaded"]:
+            gate["forced"] = False
+
+    # Find each forced gate's state enable: the AND terms of its enable that no register behind
+    # the gate reaches. A local gate forced on request is compared with its free input clock.
+    walk, drivers = cone_clocks(netlist, set(design.get("macros", [])))
+    for gate in gates:
+        if not gate["forced"]:
+            continue
+        if not gate["root"]:
+            gate["state"] = []
+            continue
+        behind = {gate["output_bit"]}
+        grown = True
+        while grown:
+            grown = False
+            for other in gates:
+                if other["clock_bit"] in behind and other["output_bit"] not in behind:
+                    behind.add(other["output_bit"])
+                    grown = True
+        terms, split = state_terms(netlist, walk, drivers, gate["enable_bit"], behind)
+        if not terms and split:
+            continue
+        names = [netlist.reference(bit) for bit in terms]
+        if None in names:
+            raise RuntimeError(f"a term of the enable of {gate['name']} has no name")
+        gate["state"] = names
     gates.sort(key=lambda gate: (not gate["root"], gate["name"]))
     return gates, other_clocks
 
@@ -393,14 +530,15 @@ def generate_monitor(gates, bench_top, dut, path):
                   f"  byte previous{suffix} = 0;",
                   f"  bit reset_seen{suffix} = 1'b1;"]
         if gate["forced"]:
-            state = ref(gate["state"])
+            terms = [ref(name) for name in gate["state"]]
+            state = " & ".join(terms) or "1'b1"
             lines += [f"  logic [{width - 1}:0] now{suffix};",
                       f"  logic [{width - 1}:0] last{suffix};",
                       f"  realtime previous_time{suffix};",
                       f"  logic state_open{suffix};",
                       "",
-                      "  // Model the latch of the decode-state enable alone",
-                      f"  always @({ref(gate['clock'])} or {state} or {test_enable}) begin",
+                      "  // Model the latch of the state enable alone",
+                      f"  always @({' or '.join([ref(gate['clock']), *terms, test_enable])}) begin",
                       f"    if ({ref(gate['clock'])} === 1'b0) begin",
                       f"      state_open{suffix} = {state} | {test_enable};",
                       "    end",
@@ -442,7 +580,7 @@ def generate_monitor(gates, bench_top, dut, path):
                 register_index += 1
             lines += ["  endtask", ""]
 
-        stopped = f"state_open{suffix} !== 1'b1" if gate["forced"] else "1'b0"
+        stopped = f"state_open{suffix} !== 1'b1" if gate["forced"] and gate["state"] else "1'b0"
         lines.append(f"  always @(posedge {ref(gate['clock'])}) begin")
         if gate["forced"]:
             lines += [f"    now{suffix} = {{{', '.join(references)}}};",
@@ -603,7 +741,13 @@ def percent(value):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/gate_check", help="work folder")
-    parser.add_argument("--design", default="design.json", help="design description with the bench's runs")
+    parser.add_argument("--design", default="design.json",
+                        help="design description with the bench's runs and defines (design_one_engine.json for "
+                             "the one-engine derivative)")
+    parser.add_argument("--defines", nargs="*", default=[], metavar="NAME=VALUE",
+                        help="defines added to those of the design description, as PENNON_FFT_ENGINES=1")
+    parser.add_argument("--force", nargs="*", default=[], metavar="INSTANCE",
+                        help="local gates to force to their input clock and judge as the root gates are")
     parser.add_argument("--revision", help="take the RTL from this git revision instead of the work tree")
     parser.add_argument("--mutate", metavar="KIND:INSTANCE",
                         help="change one clock gate's enable in the RTL copy to see the check fail: delay (one "
@@ -634,9 +778,17 @@ def main():
         design = json.loads(Path(arguments.design).read_text())
         bench = design["bench"]
         runs = [(argument.split("=", 1)[1], [argument]) for argument in bench["plusargs"]]
+        defines = {**(design.get("defines") or {}), **(bench.get("defines") or {})}
+        for entry in arguments.defines:
+            name, equals, value = entry.partition("=")
+            if not re.fullmatch(r"[A-Za-z_]\w*", name):
+                raise ValueError(f"bad define {entry}")
+            defines[name] = value if equals else "1"
     except (OSError, ValueError, KeyError) as problem:
         check("design", False, f"cannot read the bench runs from {arguments.design}: {problem}")
         return finish()
+    print(f"gate_check: design {arguments.design}, defines "
+          f"{' '.join(f'{name}={value}' for name, value in defines.items()) or 'none'}", flush=True)
     if arguments.only:
         unknown = sorted(set(arguments.only) - {name for name, _ in runs})
         if unknown:
@@ -661,15 +813,20 @@ def main():
     # Find the registers behind each gate
     print("gate_check: elaborating the RTL copy", flush=True)
     try:
-        top, modules = elaborate(design, copies, out)
-        gates, other_clocks = find_gates(design, Netlist(top, modules))
+        top, modules = elaborate(design, copies, out, defines)
+        gates, other_clocks = find_gates(design, Netlist(top, modules), set(arguments.force))
     except (RuntimeError, KeyError, ValueError) as problem:
         check("elaboration", False, str(problem))
         return finish()
 
     listing = []
+    missing = sorted(set(arguments.force) - {gate["name"] for gate in gates if not gate["root"]})
+    if missing:
+        check("gates to force", False, f"no local gate named {', '.join(missing)}")
+        return finish()
     for gate in gates:
-        kind = "root, forced" if gate["root"] else f"local{', behind ' + gate['parent'] if gate['parent'] else ''}"
+        kind = "root" if gate["root"] else f"local{', behind ' + gate['parent'] if gate['parent'] else ''}"
+        kind += ", forced" if gate["forced"] else ", drives nothing" if gate["unloaded"] else ""
         print(f"gate_check: {gate['name']} ({kind}): {gate['bits']} register bits in {len(gate['registers'])} "
               f"registers, {len(gate['macros'])} macro ports, enable {gate['enable']}", flush=True)
         listing.append(f"{gate['name']} enable={gate['enable']} clock={gate['clock']} "
@@ -679,13 +836,14 @@ def main():
     for label, bits in sorted(other_clocks.items()):
         print(f"gate_check: on {label}, not gated: {bits} register bits", flush=True)
     (out / "registers.txt").write_text("\n".join(listing) + "\n")
-    unknown = [gate["name"] for gate in gates if gate["forced"] and not gate["state"]]
-    check("decode-state enable of every root gate", not unknown,
-          f"none known for {', '.join(unknown)}" if unknown else ", ".join(
-              f"{gate['name']} {gate['state']}" for gate in gates if gate["forced"]))
+    unknown = [gate["name"] for gate in gates if gate["forced"] and gate["state"] is None]
+    check("state enable of every forced gate", not unknown,
+          f"no term of the enable is free of the gate's own registers for {', '.join(unknown)}" if unknown
+          else ", ".join(f"{gate['name']} {' & '.join(gate['state']) or 'always'}" for gate in gates
+                         if gate["forced"]))
     if unknown:
         return finish()
-    empty = [gate["name"] for gate in gates if not gate["registers"] and not gate["macros"]]
+    empty = [gate["name"] for gate in gates if not gate["registers"] and not gate["macros"] and not gate["unloaded"]]
     check("registers behind every gate", not empty,
           f"none behind {', '.join(empty)}" if empty else f"{len(gates)} gates, list in {out / 'registers.txt'}")
     if empty:
@@ -707,9 +865,9 @@ def main():
         check("inputs", False, f"missing {', '.join(missing)}")
         return finish()
     file_list = out / "gate_check.f"
-    defines = ["-DFUNCTIONAL", "-DUNIT_DELAY="]
-    defines += [f"+incdir+{ROOT / path}" for path in design.get("inc", []) + bench.get("inc", [])]
-    file_list.write_text("\n".join(defines + [str(path) for path in sources]) + "\n")
+    options = ["-DFUNCTIONAL", "-DUNIT_DELAY="] + [f"-D{name}={value}" for name, value in defines.items()]
+    options += [f"+incdir+{ROOT / path}" for path in design.get("inc", []) + bench.get("inc", [])]
+    file_list.write_text("\n".join(options + [str(path) for path in sources]) + "\n")
 
     # Run the bench cases side by side
     jobs = max(1, min(arguments.jobs, 8, len(runs)))

@@ -30,13 +30,21 @@ def file_list(design, out):
     sources += [ROOT / path for path in design["bench"]["files"]]
     includes = [ROOT / path for path in design.get("inc", []) + design["bench"].get("inc", [])]
 
-    lines = ["-DFUNCTIONAL", "-DUNIT_DELAY=", "-DPENNON_FFT_ENGINES=1"]
+    lines = ["-DFUNCTIONAL", "-DUNIT_DELAY="]
+    lines += [f"-D{name}={value}" for name, value in design_defines(design).items()]
     lines += [f"+incdir+{path}" for path in includes]
     lines += [str(path) for path in sources]
     path = out / "one_engine.f"
     path.write_text("\n".join(lines) + "\n")
     missing = [str(source) for source in sources if not source.is_file()]
     return path, missing
+
+
+def design_defines(design):
+    """Defines of the design and of its bench, the bench's last."""
+    defines = dict(design.get("defines") or {})
+    defines.update(design["bench"].get("defines") or {})
+    return defines
 
 
 def judge(name, text, status, limit):
@@ -76,7 +84,8 @@ def judge(name, text, status, limit):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/one_engine", help="work folder")
-    parser.add_argument("--design", default="design.json", help="design description with the bench's runs")
+    parser.add_argument("--design", default="design_one_engine.json",
+                        help="design description of the one-engine derivative, with the bench's runs")
     parser.add_argument("--limit", type=int, default=LATENCY_LIMIT,
                         help="decision latency limit in core cycles (default %(default)s)")
     parser.add_argument("--only", nargs="*", help="run only these runs")
@@ -95,6 +104,12 @@ def main():
         top = design["bench"]["top"]
     except (OSError, ValueError, KeyError) as problem:
         print(f"one_engine: cannot read the runs from {arguments.design}: {problem}", flush=True)
+        print("0 passed, 1 failed", flush=True)
+        return 1
+    engines = str(design_defines(design).get("PENNON_FFT_ENGINES", ""))
+    if engines != "1":
+        print(f"one_engine: {arguments.design} does not define PENNON_FFT_ENGINES as 1 "
+              f"({engines or 'not defined'})", flush=True)
         print("0 passed, 1 failed", flush=True)
         return 1
     runs = [(argument.split("=", 1)[1], [argument]) for argument in plusargs]

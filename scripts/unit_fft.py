@@ -19,6 +19,14 @@ RTL = ["rtl/fft_engine.sv", "rtl/fft_butterfly.sv", "rtl/fft_multiplier.sv",
 MACRO_MODEL = "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"
 BENCH = "tb/unit/fft_engine_tb.sv"
 GATE = ["rtl/clock_gate.sv"]
+# Each setting: name, parameters, more sources and the number of cases that must pass. The shared
+# engine of FFT_ENGINES = 1 pairs each window with the next as the upper window, read from a buffer,
+# and runs the R6 assertions.
+SETTINGS = [
+    ("dedicated", [], lambda cases: cases + 1),
+    ("shared", ["-GSHARED=1", "--assert"], lambda cases: cases + 2),
+]
+BUFFER = ["rtl/sram_512x32.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 CELLS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd", "verilog")
 CELL_MODELS = ["-DFUNCTIONAL", "-DUNIT_DELAY=", os.path.join(CELLS, "primitives.v"),
                os.path.join(CELLS, "sky130_fd_sc_hd.v")]
@@ -107,6 +115,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit", "fft"))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--setting", choices=[setting[0] for setting in SETTINGS],
+                        help="run one setting of the engine only")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
@@ -132,30 +142,37 @@ def main():
     print(f"writing {len(cases)} cases to {vectors}", flush=True)
     write_vectors(vectors, cases)
 
-    # Build the bench
-    print("building the bench", flush=True)
-    objects = os.path.join(build, "obj")
-    run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal",
-         "-Wno-lint", "-Wno-style", "--top-module", "fft_engine_tb", "-Mdir", objects, "-o", "fft_engine_tb",
-         BENCH, *RTL, *GATE, MACRO_MODEL, *CELL_MODELS], os.path.join(build, "build.log"))
+    # Build and run the bench for each setting
+    failures = 0
+    for setting, parameters, expected in SETTINGS:
+        if args.setting not in (None, setting):
+            continue
+        print(f"building the bench, {setting}", flush=True)
+        objects = os.path.join(build, "obj" if setting == "dedicated" else f"obj_{setting}")
+        run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal",
+             "-Wno-lint", "-Wno-style", *parameters, "--top-module", "fft_engine_tb", "-Mdir", objects,
+             "-o", "fft_engine_tb", BENCH, *RTL, *BUFFER, *GATE, MACRO_MODEL, *CELL_MODELS],
+            os.path.join(build, f"build_{setting}.log"))
 
-    # Run it
-    print("running", flush=True)
-    process = subprocess.Popen([os.path.join(objects, "fft_engine_tb"), f"+vectors={vectors}",
-                                f"+verilator+seed+{args.seed}"], cwd=build,
-                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    summary = None
-    for line in process.stdout:
-        sys.stdout.write(line)
-        sys.stdout.flush()
-        match = re.match(r"(\d+) passed, (\d+) failed", line)
-        if match:
-            summary = (int(match.group(1)), int(match.group(2)))
-    process.wait()
-    if summary is None:
-        print(f"0 passed, {len(cases) + 1} failed")
-        return 1
-    return 0 if summary[1] == 0 and summary[0] == len(cases) + 1 else 1
+        print(f"running, {setting}", flush=True)
+        process = subprocess.Popen([os.path.join(objects, "fft_engine_tb"), f"+vectors={vectors}",
+                                    f"+verilator+seed+{args.seed}"], cwd=build,
+                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        summary = None
+        assertion = False
+        for line in process.stdout:
+            sys.stdout.write(line)
+            sys.stdout.flush()
+            assertion = assertion or "%Error" in line or "Assertion failed" in line
+            match = re.match(r"(\d+) passed, (\d+) failed", line)
+            if match:
+                summary = (int(match.group(1)), int(match.group(2)))
+        status = process.wait()
+        count = expected(len(cases))
+        if summary is None or summary[1] != 0 or summary[0] != count or status != 0 or assertion:
+            print(f"{setting}: FAIL, {summary or 'no summary'} of {count} cases, exit {status}", flush=True)
+            failures += 1
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

@@ -7,6 +7,7 @@ import math
 import os
 import pathlib
 import random
+import re
 import subprocess
 import sys
 
@@ -34,6 +35,9 @@ SOURCES = [
 SYMBOL = 2160
 PREFIX = 112
 NARROW_SYMBOL = 540
+
+# Windows held by the holding splitter of each case: read by the engine, given up
+HOLDS = {}
 
 
 class Tally:
@@ -78,6 +82,12 @@ def run(binary, build_dir, name, lines):
     if result.returncode != 0 or "%Error" in result.stdout or "%Error" in result.stderr:
         print(result.stderr[-2000:])
         return None
+    done = re.search(r"^tb: done, \d+ narrow samples, (\d+) errors$", result.stdout, re.M)
+    holds = re.search(r"^tb: holds read (\d+), given up (\d+)$", result.stdout, re.M)
+    if not done or not holds or int(done.group(1)) != 0:
+        print(f"  the bench reports {done.group(1) if done else 'no count of'} errors")
+        return None
+    HOLDS[name] = (int(holds.group(1)), int(holds.group(2)))
     return [[int(field) for field in text.split()] for text in results.read_text().splitlines()]
 
 
@@ -218,6 +228,12 @@ def main():
 
     check_tones(binary, build_dir, tally)
     check_prefix_peak(binary, build_dir, tally)
+
+    # The holding splitter of the one-engine derivative held and released its windows
+    for name in ("random", "prefix_peak"):
+        tally.check(HOLDS.get(name) == (2, 1), f"{name}: holding splitter windows read and given up "
+                                               f"{HOLDS.get(name)}, expected (2, 1)")
+        print(f"  {name}: holding splitter windows read and given up: {HOLDS.get(name)}")
 
     print(f"{tally.passed} passed, {tally.failed} failed")
     return 1 if tally.failed else 0

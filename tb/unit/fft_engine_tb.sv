@@ -2,12 +2,16 @@
 
 `timescale 1ns / 1ps
 
-module fft_engine_tb;
+module fft_engine_tb #(
+  parameter bit SHARED = 1'b0
+);
 
   localparam int Points      = 512;
   localparam int ReadyCycles = 2573;
   localparam int BinLatency  = 3;
   localparam int Timeout     = 4000;
+  localparam int LowerBins   = 191;
+  localparam int SecondCycles = 2573;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -44,6 +48,29 @@ module fft_engine_tb;
   logic        clock_request;
   logic        reader_done = 1'b0;
 
+  // Shared engine: the upper window waits in a buffer as in the upper splitter
+  logic [31:0] upper_window [Points];
+  logic [31:0] upper_expected [Points];
+  logic        lower_done = 1'b0;
+  logic        upper_done = 1'b0;
+  logic        source_held = 1'b0;
+  logic        source_active;
+  logic        source_done;
+  logic        source_read;
+  logic [8:0]  source_position;
+  logic [31:0] source_data;
+  logic        second;
+  logic        bin_upper;
+  logic        bins_lost;
+  logic        reading_upper = 1'b0;
+  logic        buffer_select = 1'b0;
+  logic [8:0]  buffer_address = '0;
+  logic [31:0] buffer_data = '0;
+  int          second_cycle = 0;
+  int          source_reads = 0;
+  int          active_cycles = 0;
+  int          done_pulses = 0;
+
   always #5 clk = ~clk;
 
   // Clock the engine only while it asks
@@ -54,7 +81,9 @@ module fft_engine_tb;
     .gated_clk   (clk_engine)
   );
 
-  fft_engine dut (
+  fft_engine #(
+    .SHARED (SHARED)
+  ) dut (
     .clk           (clk_engine),
     .rst_n         (rst_n),
     .test_mode     (1'b0),
@@ -71,18 +100,35 @@ module fft_engine_tb;
     .bin_valid     (bin_valid),
     .bin_i         (bin_i),
     .bin_q         (bin_q),
-    .lower_done      (1'b0),
-    .reader_done     (reader_done),
-    .source_held     (1'b0),
-    .source_active   (),
-    .source_done     (),
-    .source_read     (),
-    .source_position (),
-    .source_data     (32'd0),
-    .second          (),
-    .bin_upper       (),
-    .bins_lost       (),
+    .lower_done      (lower_done),
+    .reader_done     (SHARED ? (second ? upper_done : lower_done) : reader_done),
+    .source_held     (source_held),
+    .source_active   (source_active),
+    .source_done     (source_done),
+    .source_read     (source_read),
+    .source_position (source_position),
+    .source_data     (source_data),
+    .second          (second),
+    .bin_upper       (bin_upper),
+    .bins_lost       (bins_lost),
     .clock_request   (clock_request)
+  );
+
+  // Hold the upper window in a buffer that the engine reads through port 1
+  sram_512x32 #(
+    .READ_PORT (1'b1)
+  ) u_buffer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (1'b0),
+    .select        (buffer_select),
+    .write         (buffer_select),
+    .address       (buffer_address),
+    .write_data    (buffer_data),
+    .read_data     (),
+    .read1_select  (source_read),
+    .read1_address (source_position),
+    .read1_data    (source_data)
   );
 
   // Check every returned bin against its request
@@ -102,13 +148,19 @@ module fft_engine_tb;
           errors++;
           $display("  error: bin %0d returned after %0d cycles", index, cycle - requested);
         end
-        if ({bin_i, bin_q} !== expected[index]) begin
+        if ({bin_i, bin_q} !== (reading_upper ? upper_expected[index] : expected[index])) begin
           errors++;
           if (errors <= 5) begin
-            $display("  error: bin %0d is (%0d, %0d), expected (%0d, %0d)", index,
-                     $signed(bin_i), $signed(bin_q),
-                     $signed(expected[index][31:16]), $signed(expected[index][15:0]));
+            $display("  error: %s bin %0d is (%0d, %0d), expected (%0d, %0d)", reading_upper ? "upper" : "lower",
+                     index, $signed(bin_i), $signed(bin_q),
+                     $signed(reading_upper ? upper_expected[index][31:16] : expected[index][31:16]),
+                     $signed(reading_upper ? upper_expected[index][15:0] : expected[index][15:0]));
           end
+        end
+        if (SHARED && bin_upper !== reading_upper) begin
+          errors++;
+          $display("  error: bin %0d returned with bin_upper %b while the %s bins are read", index, bin_upper,
+                   reading_upper ? "upper" : "lower");
         end
       end
     end
@@ -123,6 +175,21 @@ module fft_engine_tb;
       ready_cycle = cycle;
     end
     ready_before = bins_ready;
+
+    // Count the source reads of the second transform
+    if (source_read) begin
+      source_reads++;
+    end
+    if (source_active) begin
+      active_cycles++;
+    end
+    if (source_done) begin
+      done_pulses++;
+    end
+    if (source_read && !source_active) begin
+      errors++;
+      $display("  error: source read in cycle %0d outside source_active", cycle);
+    end
   end
 
   task automatic tick();
@@ -148,6 +215,12 @@ module fft_engine_tb;
       load_last  = 1'b0;
       bin_read   = 1'b0;
       reader_done = 1'b0;
+
+      // The channel units keep their done flags until a new window starts
+      if (n == 0) begin
+        lower_done = 1'b0;
+        upper_done = 1'b0;
+      end
       if (n == 0 && bins_ready) begin
         errors++;
         $display("  error: bins_ready still high after load_first");
@@ -201,9 +274,10 @@ module fft_engine_tb;
     end
 
     // Tell the engine that every bin is asked for, before the last returns
+    // (the shared engine hears it through lower_done and upper_done)
     reader_done = (count == Points);
     repeat (BinLatency + 2) tick();
-    check_idle(reader_done);
+    check_idle(reader_done && !SHARED);
   endtask
 
   // Check that an idle engine lets its clock stop
@@ -214,6 +288,96 @@ module fft_engine_tb;
     end
   endtask
 
+  // Write the upper window into the buffer while the engine is idle
+  task automatic fill_buffer();
+    for (int n = 0; n < Points; n++) begin
+      buffer_select  = 1'b1;
+      buffer_address = 9'(n);
+      buffer_data    = upper_window[n];
+      tick();
+    end
+    buffer_select = 1'b0;
+    tick();
+  endtask
+
+  // Lower transform, its bins, then the upper transform from the buffer and its bins
+  task automatic shared_case(input string name, input int gap_limit);
+    int waited;
+
+    fill_buffer();
+    load_window(gap_limit, 1'b0);
+    source_held = 1'b1;
+    wait_ready(1'b0);
+    if (second || source_active) begin
+      errors++;
+      $display("  error: second transform marked before the lower bins are read");
+    end
+
+    // The lower channel unit reads its active bins only, which the engine's assertion counts
+    read_bins(LowerBins, gap_limit);
+
+    // The lower channel unit is done: the engine starts the upper transform
+    source_reads  = 0;
+    active_cycles = 0;
+    done_pulses   = 0;
+    lower_done    = 1'b1;
+    second_cycle  = cycle;
+    reading_upper = 1'b1;
+    waited = 0;
+    while (!(bins_ready && second) && waited < Timeout) begin
+      tick();
+      waited++;
+    end
+    if (!(bins_ready && second)) begin
+      errors++;
+      $display("  error: no upper bins within %0d cycles of lower_done", Timeout);
+    end else if (waited != SecondCycles) begin
+      errors++;
+      $display("  error: upper bins ready %0d cycles after lower_done", waited);
+    end
+    $display("  upper bins ready %0d cycles after lower_done, %0d source reads in %0d source_active cycles",
+             waited, source_reads, active_cycles);
+    if (source_reads != Points || done_pulses != 1) begin
+      errors++;
+      $display("  error: %0d source reads and %0d source_done pulses, expected %0d and 1", source_reads,
+               done_pulses, Points);
+    end
+    source_held = 1'b0;
+    read_bins(Points, gap_limit);
+    upper_done = 1'b1;
+    repeat (BinLatency + 2) tick();
+    check_idle(1'b1);
+    reading_upper = 1'b0;
+    report(name);
+  endtask
+
+  // The buffer gives the window up before the lower bins are read: the upper bins are lost
+  task automatic lost_case(input string name);
+    fill_buffer();
+    load_window(0, 1'b0);
+    source_held = 1'b1;
+    wait_ready(1'b0);
+    source_held = 1'b0;
+    read_bins(LowerBins, 0);
+    lower_done = 1'b1;
+    repeat (20) tick();
+    if (!bins_lost || bins_ready || second || source_reads != 0) begin
+      errors++;
+      $display("  error: bins_lost %b, bins_ready %b, second %b, %0d source reads after the window was given up",
+               bins_lost, bins_ready, second, source_reads);
+    end
+    check_idle(1'b1);
+    lower_done = 1'b0;
+
+    // The next load clears the loss
+    load_window(0, 1'b0);
+    if (bins_lost) begin
+      errors++;
+      $display("  error: bins_lost still high after the next load");
+    end
+    report(name);
+  endtask
+
   task automatic read_vectors(input string name);
     $readmemh({vector_folder, "/", name, ".in"}, window);
     $readmemh({vector_folder, "/", name, ".out"}, expected);
@@ -222,7 +386,7 @@ module fft_engine_tb;
   task automatic report(input string name);
     if (errors == 0 && request_index.size() == 0) begin
       passed++;
-      if (bins_checked > 0) begin
+      if (bins_checked > 0 && ready_cycle > last_cycle) begin
         $display("%s: passed (%0d bins, ready %0d cycles after load_last)", name, bins_checked,
                  ready_cycle - last_cycle);
       end else begin
@@ -274,6 +438,21 @@ module fft_engine_tb;
     end
     check_idle(1'b1);
     report("clear during transform");
+
+    // With one engine for both sidebands, pair each case with the next as the upper window
+    if (SHARED) begin
+      foreach (names[c]) begin
+        $readmemh({vector_folder, "/", names[(c + 1) % names.size()], ".in"}, upper_window);
+        $readmemh({vector_folder, "/", names[(c + 1) % names.size()], ".out"}, upper_expected);
+        read_vectors(names[c]);
+        shared_case({names[c], " then ", names[(c + 1) % names.size()]}, c % 2 == 0 ? 0 : 3);
+      end
+      read_vectors(names[0]);
+      source_reads = 0;
+      lost_case("upper window given up");
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     foreach (names[c]) begin
       read_vectors(names[c]);

@@ -41,6 +41,41 @@ module sideband_splitter_tb;
 
   assign window_first = lower_valid & first_flag;
 
+  // Upper splitter of the one-engine derivative, which holds each window for
+  // the engine in its buffer and queues newer samples meanwhile
+  localparam int HoldCount  = 3;
+  localparam int Points     = 512;
+  localparam int ReadCycles = 522;
+
+  // The window is given up when a fourteenth sample joins the queue (Latency,
+  // Longest decoder stall with one engine)
+  localparam int GiveUpSample = 14;
+  localparam int HoldAt [HoldCount]    = '{600, 1200, 1800};
+  localparam int ReadAfter [HoldCount] = '{6, -1, 11};
+
+  logic        hold_valid;
+  logic [15:0] hold_i, hold_q, hold_old_i, hold_old_q;
+  logic [10:0] hold_phase;
+  logic        hold_start;
+  logic        source_active = 1'b0;
+  logic        source_done = 1'b0;
+  logic        source_read = 1'b0;
+  logic [8:0]  source_position = '0;
+  logic [31:0] source_data;
+  logic        held;
+  logic [31:0] upper_history [8192];
+  int          hold_index = 0;
+  int          hold_base = 0;
+  int          holds_read = 0;
+  int          holds_given_up = 0;
+  int          source_checked = 0;
+  logic        stage1_valid = 1'b0;
+  logic        stage2_valid = 1'b0;
+  logic [8:0]  stage1_position;
+  logic [8:0]  stage2_position;
+
+  assign hold_start = upper_valid && hold_index < HoldCount && narrow_count == HoldAt[hold_index];
+
   sideband_splitter #(.UPPER(1'b0)) u_lower (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -92,6 +127,121 @@ module sideband_splitter_tb;
     .source_data     (),
     .held            ()
   );
+
+  sideband_splitter #(.UPPER(1'b1), .HOLD(1'b1)) u_hold (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .split_valid     (split_valid),
+    .split_i         (split_i),
+    .split_q         (split_q),
+    .shift           (shift_upper),
+    .fine_step       (fine_upper),
+    .window_first    (window_first),
+    .narrow_valid    (hold_valid),
+    .narrow_i        (hold_i),
+    .narrow_q        (hold_q),
+    .narrow_old_i    (hold_old_i),
+    .narrow_old_q    (hold_old_q),
+    .narrow_phase    (hold_phase),
+    .hold_start      (hold_start),
+    .source_active   (source_active),
+    .source_done     (source_done),
+    .source_read     (source_read),
+    .source_position (source_position),
+    .source_data     (source_data),
+    .held            (held)
+  );
+
+  // The holding splitter must give the plain one's outputs, older samples included
+  always @(posedge clk) begin
+    if ({hold_valid, hold_i, hold_q, hold_old_i, hold_old_q, hold_phase} !==
+        {upper_valid, upper_i, upper_q, upper_old_i, upper_old_q, upper_phase}) begin
+      errors++;
+      if (errors <= 10) begin
+        $error("holding splitter differs from the upper splitter at cycle %0d, narrow sample %0d", cycle,
+               narrow_count);
+      end
+    end
+    if (upper_valid === 1'b1) begin
+      upper_history[narrow_count % 8192] <= {upper_i, upper_q};
+    end
+  end
+
+  // Check each window read against the narrow samples up to the hold, two edges after the read
+  always @(posedge clk) begin
+    if (stage2_valid) begin
+      source_checked++;
+      if (source_data !== upper_history[(hold_base + int'(stage2_position)) % 8192]) begin
+        errors++;
+        if (errors <= 10) begin
+          $error("window position %0d reads %h, narrow sample %0d was %h", stage2_position, source_data,
+                 hold_base + int'(stage2_position), upper_history[(hold_base + int'(stage2_position)) % 8192]);
+        end
+      end
+    end
+    stage2_valid    <= stage1_valid;
+    stage2_position <= stage1_position;
+    stage1_valid    <= source_read;
+    stage1_position <= source_position;
+  end
+
+  // Read each held window as the engine does, or let the splitter give it up
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (hold_start) begin
+        hold_base = narrow_count - Points + 1;
+        @(negedge clk);
+        if (held !== 1'b1) begin
+          errors++;
+          $error("held not raised after hold_start at narrow sample %0d", narrow_count);
+        end
+        if (ReadAfter[hold_index] < 0) begin
+          while (held === 1'b1) begin
+            @(negedge clk);
+          end
+          $display("tb: hold %0d given up at narrow sample %0d, %0d after the hold", hold_index, narrow_count,
+                   narrow_count - HoldAt[hold_index]);
+          if (narrow_count - HoldAt[hold_index] != GiveUpSample) begin
+            errors++;
+            $error("window given up %0d narrow samples after the hold, expected %0d",
+                   narrow_count - HoldAt[hold_index], GiveUpSample);
+          end
+          holds_given_up++;
+        end else begin
+          while (narrow_count < HoldAt[hold_index] + ReadAfter[hold_index]) begin
+            @(negedge clk);
+          end
+          source_checked = 0;
+          for (int step = 0; step < ReadCycles; step++) begin
+            source_active   = 1'b1;
+            source_read     = step < Points;
+            source_position = 9'((step * 7) % Points);
+            source_done     = step == ReadCycles - 1;
+            @(negedge clk);
+            if (held !== (step < ReadCycles - 1)) begin
+              errors++;
+              $error("held is %b after read cycle %0d of the window", held, step);
+            end
+          end
+          source_active = 1'b0;
+          source_read   = 1'b0;
+          source_done   = 1'b0;
+          repeat (3) @(negedge clk);
+          if (source_checked != Points) begin
+            errors++;
+            $error("%0d of %0d window reads returned", source_checked, Points);
+          end
+          $display("tb: hold %0d read at narrow sample %0d, %0d samples queued", hold_index, narrow_count,
+                   narrow_count - HoldAt[hold_index]);
+          holds_read++;
+        end
+        hold_index++;
+      end
+    end
+  end
 
   // Record every narrow sample with its delay from the newest input sample
   always @(posedge clk) begin
@@ -148,6 +298,7 @@ module sideband_splitter_tb;
 
     repeat (60) @(negedge clk);
     $fclose(results_file);
+    $display("tb: holds read %0d, given up %0d", holds_read, holds_given_up);
     $display("tb: done, %0d narrow samples, %0d errors", narrow_count, errors);
     $finish;
   end

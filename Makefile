@@ -8,7 +8,7 @@ BUILD := build
 CONFIG ?= pennon_ofdm
 SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 
-.PHONY: all test unit model one-engine gate-check mutant-tests ci ci-signoff ci-early signoff checks handoff help
+.PHONY: all test unit model one-engine gate-check mutant-tests ci ci-signoff ci-early ci-derivative signoff checks handoff compare-def compare-release help
 all: test
 
 help:
@@ -23,6 +23,10 @@ help:
 	@echo "make signoff      rebuild through the ECO, whole sign-off, then the own checks"
 	@echo "make checks       the own checks on the layout after the ECO"
 	@echo "make handoff RUN=... COMMIT=...  open the views, write the hand-off figures"
+	@echo "make compare-def REFERENCE=DEF  compare the routed layout with a reference DEF"
+	@echo "make compare-release RELEASE=v1.2  build a release's layout and compare the current one with it"
+	@echo "make ci-derivative  the derivative's bench runs, flow through placement and early sign-off"
+	@echo "Add CONFIG=pennon_ofdm_one_engine to a flow, sign-off or check target for the one-engine derivative."
 
 # Run the unit tests written for the bench's surviving mutants on RTL copies
 mutant-tests:
@@ -47,7 +51,7 @@ one-engine:
 
 # Run the bench with the root gated clocks forced to the free clock
 gate-check:
-	$(PYTHON) scripts/gate_check.py --build $(BUILD)/gate_check
+	$(PYTHON) scripts/gate_check.py --design $(DESIGN_FILE) --build $(BUILD)/$(CONFIG)/gate_check --jobs 3
 
 # Run the sign-off checks that need only the sources
 ci-signoff:
@@ -57,8 +61,13 @@ ci-signoff:
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff-early/$(CONFIG)
 
+# Run the derivative's bench runs, its flow through placement and the early
+# sign-off on its placed layout
+ci-derivative:
+	$(MAKE) --no-print-directory test ci-flow ci-early CONFIG=pennon_ofdm_one_engine
+
 # Run what continuous integration runs
-ci: model unit one-engine gate-check ci-signoff ci-flow ci-equivalence ci-early
+ci: model unit one-engine gate-check ci-signoff ci-flow ci-equivalence ci-early ci-derivative
 
 # Rebuild the layout through the ECO, run the whole sign-off, then the
 # project's own checks of the targets that sign-off does not measure
@@ -83,11 +92,29 @@ checks:
 	  | tee $(MEASURE_DIR)/hold_buffers.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(LAYOUT)/pennon_ofdm.v \
 	  --chains $(FLOW_REPORTS)/scan_chains.rpt --build $(MEASURE_DIR)/scan_shift_final || status=1; \
-	$(PYTHON) scripts/xprop_check.py --out $(MEASURE_DIR)/xprop || status=1; \
-	$(PYTHON) scripts/idle_power.py --netlist $(LAYOUT)/pennon_ofdm.v \
-	  --spef $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
+	$(PYTHON) scripts/xprop_check.py --out $(MEASURE_DIR)/xprop $(addprefix --define ,$(SYNTH_DEFINES)) || status=1; \
+	$(PYTHON) scripts/idle_power.py --netlist $(LAYOUT)/pennon_ofdm.v --design $(DESIGN_FILE) \
+	  --out $(MEASURE_DIR)/power --spef $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
 	  --slow-spef $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || status=1; \
 	exit $$status
+
+# Compare the routed layout with a reference DEF, cell by cell and net by net
+REFERENCE ?=
+CANDIDATE ?= $(LAYOUT)/pennon_ofdm.def
+compare-def:
+	@[ -n "$(REFERENCE)" ] || { echo "compare-def: give REFERENCE=DEF, for example a release's routed DEF"; exit 1; }
+	$(PYTHON) scripts/compare_def.py $(REFERENCE) $(CANDIDATE)
+
+# Build a tagged release's layout in a folder of its own and compare this
+# configuration's routed layout with it, cell by cell and net by net
+RELEASE ?= v1.2
+RELEASE_DIR = $(abspath $(BUILD))/release/$(RELEASE)
+compare-release: eco
+	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/source
+	git archive $(RELEASE) | tar -x -C $(RELEASE_DIR)/source
+	$(MAKE) --no-print-directory -C $(RELEASE_DIR)/source eco FLOW_BUILD=$(RELEASE_DIR)/flow \
+	  > $(RELEASE_DIR)/flow.log 2>&1 || { tail -20 $(RELEASE_DIR)/flow.log; exit 1; }
+	$(PYTHON) scripts/compare_def.py $(RELEASE_DIR)/flow/eco/pennon_ofdm.def $(LAYOUT)/pennon_ofdm.def
 
 # Open the hand-off views and write the figures of the hand-off and
 # integration pages, naming the run and its commit
@@ -95,7 +122,9 @@ RUN ?=
 COMMIT ?=
 handoff:
 	@[ -n "$(RUN)" ] && [ -n "$(COMMIT)" ] || { echo "handoff: give RUN=\"...\" and COMMIT=..."; exit 1; }
-	$(PYTHON) scripts/open_views.py
-	$(PYTHON) scripts/handoff_figures.py --run "$(RUN)" --commit $(COMMIT)
+	$(PYTHON) scripts/open_views.py --views $(FLOW_BUILD)/views --out $(MEASURE_DIR)/views
+	$(PYTHON) scripts/handoff_figures.py --run "$(RUN)" --commit $(COMMIT) --signoff $(SIGNOFF_OUT) \
+	  --measure $(MEASURE_DIR) --views $(FLOW_BUILD)/views --chains $(FLOW_REPORTS)/scan_chains.rpt \
+	  --out $(HANDOFF_PAGES)
 
 include flow/flow.mk

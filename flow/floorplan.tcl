@@ -68,18 +68,26 @@ if {[llength $channels] != [llength $upper_row] - 1 || [llength $channels] != [l
   error "floorplan: [llength $channels] channels for rows of [llength $upper_row] and [llength $lower_row] macros"
 }
 
+# Leave rows above the upper row where its port-1 pins are used
+# Those pins face north, and their buffers must stand beside them.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set upper_limit $core_uy
+if {$::env(FLOORPLAN_NORTH_ROWS) > 0} {
+  set upper_limit [expr {$core_uy - [um [lindex $::env(MACRO_PLACE_HALO) 1]] \
+    - $::env(FLOORPLAN_NORTH_ROWS) * $row_height}]
+}
+
 # Put the upper row's top edges 0.8 to 1.5 um above a multiple of 6.9 um
 # SRAM rows whose top edges sat there routed, and rows 2.5 or 3.6 um above
-# overflowed. The edge stays within the core and the halo, so no row is cut
-# short by it.
+# overflowed.
 set grid [um 6.9]
-set above [expr {$core_uy % $grid}]
+set above [expr {$upper_limit % $grid}]
 if {$above < [um 0.8]} {
-  set upper_top [expr {$core_uy - $above - $grid + [um 1.5]}]
+  set upper_top [expr {$upper_limit - $above - $grid + [um 1.5]}]
 } elseif {$above > [um 1.5]} {
-  set upper_top [expr {$core_uy - $above + [um 1.5]}]
+  set upper_top [expr {$upper_limit - $above + [um 1.5]}]
 } else {
-  set upper_top $core_uy
+  set upper_top $upper_limit
 }
 set upper_top [expr {$upper_top / [um 0.005] * [um 0.005]}]
 
@@ -126,7 +134,7 @@ foreach {orient edges} $row_edges {
     lassign [lindex $edges [expr {$i + 1}]] east_lx east_ux east_height
     set depth [expr {max($west_height, $east_height)}]
     if {$orient eq "R0"} {
-      set blockage [odb::dbBlockage_create $block $west_ux [expr {$core_uy - $depth}] $east_lx $core_uy]
+      set blockage [odb::dbBlockage_create $block $west_ux [expr {$upper_top - $depth}] $east_lx $core_uy]
     } else {
       set blockage [odb::dbBlockage_create $block $west_ux $core_ly $east_lx [expr {$core_ly + $depth}]]
     }
@@ -162,7 +170,6 @@ if {[llength $gates] < 1 || [llength $gates] > 4} {
 }
 
 # Fix the root gates in the middle of the band
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set centre_x [on_site [expr {($core_lx + $core_ux) / 2}]]
 set centre_row [expr {($core_uy - $core_ly) / $row_height / 2}]
 set offsets [list [list [um -20] 2] [list [um 20] 2] [list [um -20] -2] [list [um 20] -2]]

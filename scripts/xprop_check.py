@@ -120,6 +120,8 @@ def main():
     parser.add_argument("--undriven-reset", choices=sorted(RESETS), help="leave this reset undriven (fault run)")
     parser.add_argument("--unknown-input", choices=INPUTS, help="drive this input unknown (fault run)")
     parser.add_argument("--out", default="build/measure/xprop", help="work folder")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define of the configuration, such as PENNON_FFT_ENGINES=1 (repeat)")
     arguments = parser.parse_args()
     os.chdir(ROOT)
 
@@ -159,7 +161,8 @@ def main():
         check("sources", False, f"missing {', '.join(missing) or 'rtl/pennon_ofdm.sv'}")
         return finish()
     file_list = out / "sources.f"
-    file_list.write_text("-DFUNCTIONAL\n-DUNIT_DELAY=\n" + "".join(f"{path}\n" for path in sources))
+    defines = "".join(f"-D{define}\n" for define in arguments.define)
+    file_list.write_text("-DFUNCTIONAL\n-DUNIT_DELAY=\n" + defines + "".join(f"{path}\n" for path in sources))
 
     # Simulate from reset
     print(f"xprop_check: simulating {arguments.cycles} core cycles after reset", flush=True)

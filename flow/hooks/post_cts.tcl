@@ -94,6 +94,7 @@ proc restore_places {places} {
 # count is judged on is the one that the legalization after the loop
 # writes.
 set pads 0
+set pad_names {}
 set gap [port_gap $core_pins $decoder_pins]
 puts [format "cts: core side of the output port %.3f ns later than clk_dec after %d pads" $gap $pads]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -112,6 +113,7 @@ while {$gap > 0.0 && $pads < 16} {
     break
   }
   set_dont_touch $pad
+  lappend pad_names [get_full_name $pad]
   incr pads
   set gap $next_gap
   puts [format "cts: core side of the output port %.3f ns later than clk_dec after %d pads" $gap $pads]
@@ -134,8 +136,8 @@ foreach corner {slow fast} {
 # padding margin is not taken off here: the estimated wires put this branch
 # about 0.14 ns later against the core than the extracted ones do, so a
 # target short of the core's latest would leave the routed decoder earlier
-# still. A later decoder is reported and left as it is: the pads behind the
-# mux serve clk_dec. The early arrivals serve, as there.
+# still. A decoder later than the target moves pads ahead of the mux
+# instead. The early arrivals serve, as there.
 # Note that the tree builder has typed the tree's nets as clock nets by now,
 # so the estimated wires take the clock layers' RC, where the tree script
 # read the signal layers'. The core's latest therefore reads about 0.2 ns
@@ -148,6 +150,33 @@ set decoder_latest [latest_arrival [dict get $decoder_sinks $decoder_scan] clk_s
 set target [expr {$core_latest + [half_step $::fine_pad_cells]}]
 puts [format "cts: scan clock at the latest register: core %.3f ns, decoder %.3f ns, target %.3f ns" \
   $core_latest $decoder_latest $target]
+
+# Move mux pads ahead of the mux's clk_dec input while the scan clock is late
+# Behind the mux a pad delays clk_scan as well. Where the decoder mux lies
+# far from the scan pin, the pads that clk_dec needs take the decoder's scan
+# arrival past the core's latest, so each pad that the scan branch cannot
+# take is moved, nearest the mux first, ahead of the functional input.
+set moved 0
+while {$decoder_latest > $target && $moved < $pads} {
+  set mux_net [get_full_name [get_nets -of_objects [get_pins u_clk_rst.u_dec_mux.u_cell/X]]]
+  foreach name $pad_names {
+    [[ord::get_db_block] findInst $name] setDoNotTouch 0
+  }
+  remove_pad [lindex $pad_names end] $mux_net
+  set pad_names [lrange $pad_names 0 end-1]
+  foreach name $pad_names {
+    [[ord::get_db_block] findInst $name] setDoNotTouch 1
+  }
+  set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins u_clk_rst.u_dec_mux.u_cell/A0] \
+    -location $location -buffer_name clk_dec_input_pad_$moved -net_name clk_dec_input_pad_$moved]
+  set_dont_touch $pad
+  incr moved
+  detailed_placement
+  estimate_parasitics -placement
+  set decoder_latest [latest_arrival [dict get $decoder_sinks $decoder_scan] clk_scan early]
+  puts [format "cts: %d pads ahead of the mux, decoder scan %.3f ns, core side of the output port %.3f ns later" \
+    $moved $decoder_latest [port_gap $core_pins $decoder_pins]]
+}
 pad_rounds $decoder_sinks clk_scan_dec_pad $target $::fine_pad_cells clk_scan early
 set_dont_touch [concat $::created_cells [list u_clk_rst.u_dec_mux.u_cell]]
 

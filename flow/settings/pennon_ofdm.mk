@@ -2,7 +2,9 @@
 
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 MEASURE_DIR ?= $(PROJECT_DIR)/build/measure
+HANDOFF_PAGES = $(PROJECT_DIR)/doc
 SYNTH_DEFINES =
+DESIGN_FILE = design.json
 
 # Outline
 # Sizes are derived in doc/floorplan.rst.
@@ -14,3 +16,7 @@ export FLOORPLAN_NORTH = u_split_upper:u_buffer u_fft[1]:u_bank0 u_fft[1]:u_bank
 export FLOORPLAN_SOUTH = u_split_lower:u_buffer u_fft[0]:u_bank0 u_fft[0]:u_bank1 u_chan_lower:u_store
 export FLOORPLAN_WEST = 280
 export FLOORPLAN_CHANNELS = 100 80 80
+export FLOORPLAN_NORTH_ROWS = 0
+
+# Placement
+export PLACE_DENSITY = 0.35

@@ -2,7 +2,9 @@
 
 FLOW_BUILD ?= $(PROJECT_DIR)/build/pennon_ofdm_one_engine/flow
 MEASURE_DIR ?= $(PROJECT_DIR)/build/pennon_ofdm_one_engine/measure
+HANDOFF_PAGES = $(PROJECT_DIR)/doc/one_engine
 SYNTH_DEFINES = PENNON_FFT_ENGINES=1
+DESIGN_FILE = design_one_engine.json
 
 # Outline
 # Sizes are derived in doc/floorplan.rst.
@@ -16,3 +18,12 @@ export FLOORPLAN_NORTH = u_split_upper:u_buffer u_chan_upper:u_store u_chan_lowe
 export FLOORPLAN_SOUTH = u_split_lower:u_buffer u_fft[0]:u_bank0 u_fft[0]:u_bank1
 export FLOORPLAN_WEST = 380
 export FLOORPLAN_CHANNELS = 100 80
+# Rows above the north row take the buffers of the upper buffer's port 1,
+# which the engine reads and whose pins face north
+export FLOORPLAN_NORTH_ROWS = 6
+
+# Placement
+# The band holds 7% more cell area per free um2 than the block's, and at
+# 0.35 single gcells in the channel units and the engine's multiplier
+# reached their global-route capacity.
+export PLACE_DENSITY = 0.30

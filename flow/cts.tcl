@@ -380,13 +380,23 @@ set_propagated_clock [all_clocks]
 
 # Return the latest rising arrival of a clock at some clock pins at the slow
 # corner, taking the late or the early value of each
+# The scan clock is read with test_mode held at 1, as in shift. The layout
+# constraints time test_mode against clk_scan, so its arrival at the root
+# muxes' select inputs also reaches the registers, and in the derivative's
+# front end it came earlier than the scan input and hid every pad.
 proc latest_arrival {pins {clock clk_core} {side late}} {
+  if {$clock eq "clk_scan"} {
+    set_case_analysis 1 [get_ports test_mode]
+  }
   set latest 0.0
   foreach pin $pins {
     with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
     if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] && [set $side] ne "---"} {
       set latest [expr {max($latest, [set $side])}]
     }
+  }
+  if {$clock eq "clk_scan"} {
+    unset_case_analysis [get_ports test_mode]
   }
   return $latest
 }
@@ -498,12 +508,12 @@ pad_rounds $decoder_sinks clk_dec_pad $target $fine_pad_cells clk_dec
 # The front-end tree is about 1.3 ns shallower than the core's, and in shift
 # the scan domain's skew spans all three trees. Delay cells on the mux's scan
 # input bring its latest register to the core's latest less the padding
-# margin, and leave clk_fe as it is. The early arrivals serve here, because
-# the scan clock's late ones also take the paths through the root muxes'
-# select inputs. Note that the tree's nets are still signal nets here, so
-# the estimated wires take the signal layers' RC and the core's latest reads
-# about 0.2 ns later than behind the tree builder, which types them as clock
-# nets. The target and the front-end registers are read on the same wires.
+# margin, and leave clk_fe as it is. The early arrivals serve here, as they
+# did before the select inputs were held. Note that the tree's nets are
+# still signal nets here, so the estimated wires take the signal layers' RC
+# and the core's latest reads about 0.2 ns later than behind the tree
+# builder, which types them as clock nets. The target and the front-end
+# registers are read on the same wires.
 set core_sinks [concat {*}[dict values $branch_sinks]]
 set frontend_sinks [dict create $frontend_scan [all_registers -clock clk_fe -clock_pins]]
 set target [expr {[latest_arrival $core_sinks clk_scan early] - $pad_margin}]

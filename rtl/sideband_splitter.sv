@@ -48,6 +48,7 @@ module sideband_splitter #(
   localparam logic [4:0] STEP_LAST         = 5'd20;
 
   logic        gated_clk;
+  logic        source_returning;
   logic        sample_clk;
   logic        accumulator_clk;
   logic [4:0]  step;
@@ -105,7 +106,8 @@ module sideband_splitter #(
   // Clock the whole unit only for the burst after each sample
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (split_valid | (step != 5'd0) | window_first | (HOLD & (source_active | source_read))),
+    .enable      (split_valid | (step != 5'd0) | window_first
+                  | (HOLD & (source_active | source_read | source_returning))),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -386,6 +388,17 @@ module sideband_splitter #(
       .gated_clk   (queue_clk)
     );
 
+    // Keep the clock for the edge that returns the engine's last read
+    // A forced exit clears source_active one edge before the last read
+    // returns, so the read's own edge opens the gate for the next one.
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        source_returning <= 1'b0;
+      end else begin
+        source_returning <= source_read;
+      end
+    end
+
     // Hold from the window's last sample until the engine has read the window.
     // If the engine has not started by the thirteenth queued sample, the window
     // is given up, so that the queue never overflows.
@@ -441,6 +454,7 @@ module sideband_splitter #(
     end
 `endif
   end else begin : g_direct
+    assign source_returning = 1'b0;
     assign port_write      = buffer_write;
     assign port_address    = buffer_address;
     assign port_write_data = {narrow_i, narrow_q};

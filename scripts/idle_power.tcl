@@ -175,7 +175,10 @@ set status [catch {
 
   # Walk every clock from its port to the register clock pins
   # A branch is named by the last gate that its clock passed, or is free
-  # before any gate. Registers and macros are the sinks.
+  # before any gate. Registers and macros are the sinks. The scan clock is
+  # walked only after the functional clocks, so that it finds every root mux
+  # already classed, however many pads stand ahead of a mux's functional
+  # input.
   set work {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -183,7 +186,12 @@ set status [catch {
     }
   }
   set scan_ports {}
-  while {[llength $work] > 0} {
+  set scan_work {}
+  while {[llength $work] > 0 || [llength $scan_work] > 0} {
+    if {[llength $work] == 0} {
+      set work $scan_work
+      set scan_work {}
+    }
     set work [lassign $work item]
     lassign $item net branch stage period
     foreach pin [net_loads $net] {
@@ -238,7 +246,7 @@ set status [catch {
           foreach port [get_ports -quiet -of_objects $source_net] {
             if {[get_full_name $port] ni $scan_ports} {
               lappend scan_ports [get_full_name $port]
-              lappend work [list $source_net scan/[get_full_name $port] scan $period]
+              lappend scan_work [list $source_net scan/[get_full_name $port] scan $period]
             }
           }
         }

@@ -458,14 +458,16 @@ proc pad_rounds {groups name target pad_cells {clock clk_core} {side late}} {
 
 # Pad the gates, then the leaves, to just short of the latest branch
 # Delay cells read up to 0.12 ns slower on extracted wires than on these
-# estimates, against the clock buffers, so the padded branches aim 0.1 ns
-# short of the latest one and land near it after routing.
+# estimates, against the clock buffers, so the padded branches aim
+# CTS_BRANCH_MARGIN short of the latest one and land near it after routing.
+# A latest branch with long wires comes down further once extracted, so the
+# margin is set for each configuration.
 set branch_lates [measure_inputs $branch_sinks]
 dict for {pin late} $branch_lates {
   puts [format "cts: branch %-48s %.3f ns before padding" [get_full_name $pin] $late]
 }
 set lates [dict values $branch_lates]
-set target [expr {[tcl::mathfunc::max {*}$lates] - $pad_margin}]
+set target [expr {[tcl::mathfunc::max {*}$lates] - $::env(CTS_BRANCH_MARGIN)}]
 puts [format "cts: branches %.3f to %.3f ns at slow before padding" [tcl::mathfunc::min {*}$lates] \
   [tcl::mathfunc::max {*}$lates]]
 pad_rounds $branch_sinks clk_core_branch_pad $target $tree_pad_cells

@@ -170,11 +170,24 @@ if {[llength $gates] < 1 || [llength $gates] > 4} {
 }
 
 # Fix the root gates in the middle of the band
+# A gate named in FLOORPLAN_ROOT_SHIFT (instance=um) moves east by that much,
+# toward registers that lie off the centre.
 set centre_x [on_site [expr {($core_lx + $core_ux) / 2}]]
 set centre_row [expr {($core_uy - $core_ly) / $row_height / 2}]
 set offsets [list [list [um -20] 2] [list [um 20] 2] [list [um -20] -2] [list [um 20] -2]]
+set shifts [dict create]
+foreach entry $::env(FLOORPLAN_ROOT_SHIFT) {
+  lassign [split $entry =] name shift
+  if {[$block findInst $name] eq "NULL"} {
+    error "floorplan: FLOORPLAN_ROOT_SHIFT names $name, which is no instance"
+  }
+  dict set shifts $name [um $shift]
+}
 foreach inst $gates offset [lrange $offsets 0 [expr {[llength $gates] - 1}]] {
   lassign $offset dx drow
+  if {[dict exists $shifts [$inst getName]]} {
+    set dx [expr {$dx + [dict get $shifts [$inst getName]]}]
+  }
   set row [expr {$centre_row + $drow}]
   set y [expr {$core_ly + $row * $row_height}]
   $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]

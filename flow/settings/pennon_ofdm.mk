@@ -17,6 +17,10 @@ export FLOORPLAN_SOUTH = u_split_lower:u_buffer u_fft[0]:u_bank0 u_fft[0]:u_bank
 export FLOORPLAN_WEST = 280
 export FLOORPLAN_CHANNELS = 100 80 80
 export FLOORPLAN_NORTH_ROWS = 0
+export FLOORPLAN_ROOT_SHIFT =
 
 # Placement
 export PLACE_DENSITY = 0.35
+
+# Clock trees
+export CTS_BRANCH_MARGIN = 0.1

@@ -510,7 +510,9 @@ pad_rounds $decoder_sinks clk_dec_pad $target $fine_pad_cells clk_dec
 # The front-end tree is about 1.3 ns shallower than the core's, and in shift
 # the scan domain's skew spans all three trees. Delay cells on the mux's scan
 # input bring its latest register to the core's latest less the padding
-# margin, and leave clk_fe as it is. The early arrivals serve here, as they
+# margin, each pad rounded to the nearest step, and leave clk_fe as it is.
+# Rounded down, the derivative's front end stopped 0.11 ns short and its
+# earliest register set the scan skew (0.608 ns at ss). The early arrivals serve here, as they
 # did before the select inputs were held. Note that the tree's nets are
 # still signal nets here, so the estimated wires take the signal layers' RC
 # and the core's latest reads about 0.2 ns later than behind the tree
@@ -518,7 +520,7 @@ pad_rounds $decoder_sinks clk_dec_pad $target $fine_pad_cells clk_dec
 # registers are read on the same wires.
 set core_sinks [concat {*}[dict values $branch_sinks]]
 set frontend_sinks [dict create $frontend_scan [all_registers -clock clk_fe -clock_pins]]
-set target [expr {[latest_arrival $core_sinks clk_scan early] - $pad_margin}]
+set target [expr {[latest_arrival $core_sinks clk_scan early] - $pad_margin + [half_step $fine_pad_cells]}]
 puts [format "cts: scan clock target %.3f ns at the front-end registers" $target]
 
 pad_rounds $frontend_sinks clk_scan_pad $target $fine_pad_cells clk_scan early

@@ -628,3 +628,223 @@ read gate's branch, which is never padded itself), the mux pads' last gaps of
 0.01 ns late, the order of the three padding steps, and the limits with
 them (about 3.30 ns of insertion at worst, 3.46 ns if the 0.14 ns between
 estimated and extracted wires vanished, and about 0.44 ns of scan skew).
+
+One-engine derivative of release 1.3
+------------------------------------
+
+The derivative ``pennon_ofdm_one_engine`` shares one FFT engine between the
+sidebands, keeps the upper window in the upper splitter's buffer for the
+second transform, and splits the upper splitter's registers over four local
+gates (:doc:`specification`, One engine). A reader who had no part in the
+derivative got the requirements, the specification with its clocking
+section, :doc:`latency`, :doc:`power` and :doc:`floorplan`, and worked five
+cases through them and through the RTL of commit 2da800c, which 2f8c37e
+leaves as it is: the longest decoder stall, search to decode and back with
+the upper splitter's new gates, each reset in the middle of the second
+transform, shift with every gate transparent, and hold at ff across the
+upper splitter's gates. The reader also read the change of F11 (commit
+aacf2cb) and the loop that moves decoder mux pads ahead of the mux (commit
+2f8c37e) in ``flow/hooks/post_cts.tcl``, with the clock tree logs of both
+layouts built with 2f8c37e and the derivative's clock report and netlists.
+The layout flow and sign-off were not run.
+
+The gate check judges a local gate by its SRAM selects only, so the reader
+ran it with the four gates of the upper splitter forced to their input
+clock (``scripts/gate_check.py --design design_one_engine.json --force``
+with the four instances), which judges every register behind them as the
+root gates' registers are judged. Where a row names a copy, the run used a
+copy of the RTL or of the bench outside the repository, changed as the row
+says. Nothing committed was changed for these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A forced exit whose ``clear_gated`` falls in the second transform's
+       first stage leaves the buffer's port-1 read without its returning
+       edge. ``source_read`` is a register, so it is still high on the edge
+       after the clear and the macro takes that read. ``read1_pending`` then
+       needs the next edge, but ``source_active`` has fallen with
+       ``second``, so ``u_gate`` stays closed and ``read1_pending`` and
+       ``read1_data`` change only at the next burst. No output changes. The
+       forced gate check finds it in ``reset_fe`` at 11,593.067 us, 135
+       core cycles after ``rst_fe_n`` falls. The splitter's hold flag also
+       stays set into search, because ``source_done`` never comes, until
+       the fourteenth queued sample gives the window up.
+     - minor
+     - Fixed in commit 3e99360. A register on ``gated_clk``
+       (``source_returning``) follows ``source_read`` under ``HOLD`` and
+       holds the enable of ``u_gate`` for the returning edge. With it the
+       forced gate check passed 34 of 34 over the twelve runs. Clearing
+       ``source_read`` with ``clear`` in the engine alone had only moved the
+       violation one edge earlier. The block's synthesized netlist is
+       unchanged. The two-engine block has
+       no port 1. The held flag costs nothing measurable, because the queue
+       gate opens once a narrow sample either way, and no window starts
+       before the correlator has acquired again.
+     - gate check with the four gates forced, run ``reset_fe`` (fails on
+       commit 2f8c37e, passes on 3e99360); ``make gate-check`` does not
+       force them
+   * - D2
+     - A core reset in the middle of a transform leaves the engine's
+       registers without reset (the multiplier's stages and the result
+       registers) holding the transform's values. ``hold_count`` is 4 after
+       a reset (G9), but the path from the twiddle exponent to ``result2``
+       is six registers deep, so ``sum_i``, ``sum_q`` and ``result2`` still
+       take new values on closed edges of ``fft0`` in the decode that
+       follows. No output changes, because every transform refills the
+       pipeline before it writes. The bench does not show it in either
+       setting, because ``reset_core`` puts its second pulse on an upper
+       packet, after the transforms.
+     - minor
+     - Open. With the second pulse moved to step 312 of the second
+       transform (copy of the bench, window held, a port-1 read in flight),
+       the bench passes and the forced gate check fails on ``u_gate_fft0``.
+       The block fails the same way on both engines with the pulse at step
+       1,208 of a transform. A reset value of 7 for ``hold_count`` removed
+       the violations on a copy of the derivative's RTL. The block's
+       netlist stays as released, so the change waits for the derivative
+       only or for a later release.
+     - none in the bench; gate check on the copied bench, ``reset_core``
+   * - D3
+     - The front-end step of the derivative's clock tree did not see its
+       own pads. Each of its four rounds put a delay cell on the front-end
+       mux's scan input and read the front-end registers at 2.759 ns on
+       ``clk_scan`` against a target of 3.346 ns, so the routed netlist
+       holds one ``clkdlybuf4s25`` and three ``clkdlybuf4s15`` there. The
+       flow's clock report at the same stage gives ``clk_scan`` 2.87 to
+       4.38 ns at ss with the derates, latest at
+       ``u_clk_rst.u_fe_reset.stage1``, a skew of 1.51 ns, against limits
+       of 3.5 ns and 0.6 ns. This fits the layout constraints, which time
+       ``test_mode`` against ``clk_scan``. The reading takes the earliest
+       arrival, and the path through the mux's select input, which no pad
+       delays, can set it. In the block the same step moved with its two
+       pads (3.056 and 3.189 ns).
+     - serious
+     - Fixed in commit c5a8176, which reads every ``clk_scan`` arrival in
+       the tree script with ``test_mode`` held at 1. The derivative's front
+       end then took two pads and read 3.228 ns against 3.348 ns, and the
+       block's layout did not change. The rounds were not made to stop on
+       an unmoved reading. Rounded down, the front end then stopped 0.11 ns
+       short and set the scan skew at 0.608 ns at ss, so commit 467bae8
+       rounds its pads to the nearest step (``runs/one_engine_layout.rst``).
+     - ``scripts/clock_report.py``, shift session, in ``make checks`` on
+       each layout of the derivative (``runs/one_engine_layout.rst``)
+   * - D4
+     - The loop that moves decoder mux pads ahead of the mux judges the
+       scan arrival only. A move also changes the ``clk_dec`` path, since
+       the new pad drives the mux's functional input alone, and the loop
+       prints the port gap without acting on it. With a single pad the one
+       moved is the first, which takes the long wire off the mux (0.29 ns
+       against 0.15 ns for a later pad, F4), so the gap could move by about
+       0.15 ns with nothing to take the move back. The slow and fast port
+       figures in the log come before the loop and are stale after a move.
+       The loop also reads estimated wires, which put the decoder about
+       0.14 ns later against the core than extracted ones (F2), so the
+       derivative's move (3.438 to 3.291 ns against a target of 3.338 ns)
+       probably leaves the routed decoder about 0.1 ns before the core's
+       latest, inside the core's own spread.
+     - minor
+     - Open. Take a move back when it leaves the port gap further from
+       zero by more than half the smallest step, as the pad loop takes a
+       pad out, and print both corners after the loop. The derivative's
+       move took the gap from -0.039 to -0.049 ns and needs nothing.
+     - flow's clock tree log; ``scripts/clock_report.py``, skew between
+       ``clk_core`` and ``clk_dec`` at the output port (not yet run on the
+       derivative)
+   * - D5
+     - The specification still says that every decoder pad stands behind
+       the root mux and delays both clocks (Clock tree budget, the
+       ``clk_dec`` and decoder ``clk_scan`` rows and the paragraph on
+       shift), and row K3 gives pads ahead of the mux as a failed attempt.
+       The derivative's layout has one pad ahead of the mux and six behind
+       it.
+     - minor
+     - Fixed in the specification's clock tree budget and its paragraph on
+       shift, which give the pads ahead of the mux and the rule that moves
+       them. K3 stands as written: its failed attempt put every pad ahead
+       of the mux, where the loop moves one pad of seven.
+     - :doc:`specification`
+   * - D6
+     - No recorded run times the derivative's routed layout at ff across
+       the upper splitter's gates. The paths that cross them are short:
+       ``narrow_i`` into the queue, the queue into the buffer's write data,
+       ``step`` and the product into the accumulators, ``write_address``
+       and the engine's ``source_position`` and ``source_read`` into port
+       1, and ``read1_data`` into the engine. ``u_gate``'s enable now also
+       comes from the channel branch, through ``lower_done`` and
+       ``start_second``.
+     - minor
+     - Open until the derivative's sign-off is recorded. The structure
+       gives no reason to expect a miss (see below), and the flow reports a
+       worst hold of +0.11 ns at ff after its ECO.
+     - sign-off ``slack`` in both modes at ff, with the clock gating checks
+       at the four gates
+
+Cases that did not fail, on commit 2f8c37e, follow. For the longest stall,
+the upper splitter gives the window up when a fourteenth sample joins the
+queue, 14 x 440 = 6,160 core cycles after the window's last sample, and the
+lower channel unit asks for its last bin about 3,020 cycles after it, so a
+stall of about 3,140 cycles loses nothing before the 17 words of the port
+and the unit's four words of read-ahead are counted. The figure of about
+3,100 cycles (1,550 ``clk_dec`` cycles) in :doc:`latency` is therefore a
+safe bound. Beyond it the engine sets ``lost`` once the lower unit has asked
+for its bins, the upper unit gives up before its turn with ``word_abort``
+and no packet open, and the port's tracker marks the upper packet done, so
+the next symbol's packets follow in order. Runs of ``backpressure`` with
+``+stall_edges`` at 1,550 and 1,600 lost nothing and at 1,650 lost the upper
+packet with the next symbol whole, as before the gating change. Their stall
+starts at the lower packet's fourth word, where the port is empty and the
+unit still has more than 21 words to write, which is as bad as any start. A
+stall that starts with fewer words left cannot delay the unit's last
+request, and one that starts before the packet opens leaves the unit more
+time.
+
+From search to decode and back, the forced gate check ran the twelve runs
+(acquisition, graceful and forced exits, mode change, enable cleared in
+decode, a lost upper window, each reset) and found no register behind
+``u_queue_gate``, ``u_accumulator_gate`` or ``u_sample_gate`` that needs an
+edge while its gate is closed, and behind ``u_gate`` only D1. The gates
+opened on 0.23%, 7.27% and 0.91% of the edges in search, and ``u_gate`` on
+19.09% in search and 19.36% in decode, as the specification's table gives.
+A decoder reset at step 544 of the second transform (copy of the bench,
+second pulse 10 us later) passed the bench and the forced gate check,
+because that reset reaches only the port. After the core reset of D2 the
+bench passed, and decoding resumed with whole packets.
+
+In shift, the test enable of each of the four gates in the derivative's
+routed netlist is ``scan_en`` through buffers and an even number of
+inverters. All 11,091 flip-flops, the queue's 512 included, are scan
+flip-flops in the eight chains, and ``scripts/scan_shift_sim.py`` passed 16
+of 16 on that netlist.
+
+For hold at ff, as far as the structure shows it, the four gates hang on
+trunk buffers beside the root and local gates, each behind one or two
+branch pads, with three buffer stages below (3/6/33 buffers for the queue's
+535 loads), as the clocking section says. Their branches read 2.72 to
+3.08 ns before padding and the padded core branches 3.41 to 3.79 ns on
+estimated wires at ss. Their enables are launched by leaf registers, which
+trail a gate by a branch's depth, so the gating hold checks should keep
+about the margin that G3 gives for the FFT gates at ff (+0.909 ns). D6
+leaves the figures to sign-off.
+
+Of the pad loops, the change of F11 does what its comment says. In both
+tree logs the gap that decided the pad count is the gap after the
+legalization that the flow keeps. The block's loop judged 0.046 ns after
+five pads and took a sixth out at -0.114 ns, and the legalized tree then
+read 3.060 and 3.013 ns at the output port. The derivative's loop judged
+-0.039 ns after seven pads, and the tree then read 3.175 and 3.214 ns. The
+bound of 16 pads, a first gap that is not positive (no pad) and the
+estimate dropped before the last legalization, which estimates again, need
+nothing. The new loop is bounded by the pads kept and does nothing without
+one. It takes out the pad nearest the mux, which is the last one inserted,
+clears ``dont_touch`` on the pads so that their pins can be joined again
+and sets it after, and names its pads apart from those behind the mux. In
+the block the decoder reads 3.174 ns against a target of 3.221 ns, and no
+pad moves.

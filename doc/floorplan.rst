@@ -378,13 +378,17 @@ The core is sized from the specification's estimate for the derivative:
      - 2629.82, 1754.40
      - 2615.10 x 1743.52 um, 5,685 sites by 641 rows, 4.559 mm2
 
-The die margins are the block's. The core top at 1754.40 um is 1.8 um
-above 254 x 6.9 um, outside the 0.8 to 1.5 um that routed, and no row count
-near the area puts it inside. The floorplan script therefore lowers the
-north row by 0.3 um, so that its top edges sit 1.5 um above the grid line.
-The strip above them lies inside the macro halo, where the rows are cut
-anyway, so no short row is left. For the block the script leaves the row
-flush, because its core top already sits 0.86 um above the grid.
+The die margins are the block's. The north row does not stand flush with
+the core top as the block's does. The upper buffer's second port, which the
+engine reads, has its output pins on the macro's north edge, and in the
+first layout their buffers stood beyond the macro's halo, so 32 of those
+pins carried up to 62 fF against their limit of 27.56 fF. The settings
+therefore leave the halo and six rows (16.32 um) above the north row
+(``FLOORPLAN_NORTH_ROWS``), where the placer puts those buffers, at
+y = 1738.08 um. The script then lowers the row so that its top edges sit
+0.8 to 1.5 um above a multiple of 6.9 um, here at 1726.50 um, 1.5 um above
+250 x 6.9 um. For the block the row stays flush, because its core top
+already sits 0.86 um above the grid.
 
 The macros stand in two rows of three, which the data flow sets:
 
@@ -397,15 +401,15 @@ The macros stand in two rows of three, which the data flow sets:
      - Reason
    * - ``u_split_upper.u_buffer``
      - R0
-     - 395.14, 1337.56
+     - 395.14, 1309.96
      - beside the upper splitter and the correlator, which write and read it
    * - ``u_chan_upper.u_store``
      - R0
-     - 1178.52, 1356.60
+     - 1178.52, 1329.00
      - beside the upper channel unit in the east half of the band
    * - ``u_chan_lower.u_store``
      - R0
-     - 1738.34, 1356.60
+     - 1738.34, 1329.00
      - beside the lower channel unit, next to the upper one
    * - ``u_split_lower.u_buffer``
      - MX
@@ -452,14 +456,25 @@ The west column is wider than the block's 280 um, since the band is
 shorter and the front end, canceller and splitters need the same area. The
 pins, keep-outs, clock root and power grid follow the block's rules, with
 the south channel east of the lower buffer taking the clock, scan and reset
-pins. The three root gates of the derivative (the canceller, channel and
-FFT gates; the second FFT gate has no registers and synthesis removes it)
-are fixed around the core centre as in the block.
+pins. The derivative has three root gates (the canceller, channel and FFT
+gates), because the second FFT gate has no registers and synthesis removes
+it. The canceller and FFT gates are fixed at the core centre as in the
+block. The channel units fill the east half, with their registers' mean
+about 770 um east of the centre, so the channel gate stands 560 um east of
+the others (``FLOORPLAN_ROOT_SHIFT``). That branch is the latest of the
+core tree, and the move brought it from 3.807 to 3.579 ns on the tree
+script's estimates (``runs/one_engine_layout.rst``).
+
+The band holds 7% more cell area per free um2 than the block's. At the
+block's placement density of 0.35, single gcells in the channel units and
+in the engine's multiplier reached their global-route capacity, so the
+derivative places at 0.30 (``PLACE_DENSITY`` in its settings).
 
 Known limits
 ------------
 
 The lower row cannot meet the 6.9 um offset as well: its two macro heights
 put their top edges at different offsets, and its bottom edges sit on the
-core edge, which is on the row grid. Watch global-route congestion at the
-south row in the first routed run.
+core edge, which is on the row grid. Every routed layout of the derivative
+at a density of 0.30 had no overflowing gcell edge. A trial with the north
+rows at 0.35 overflowed on one edge.

@@ -128,7 +128,8 @@ below the trunk.
        both ports of the buffer and the second port's read registers
      - ``split_valid``, a burst (``step`` not 0), ``window_first``, and
        the engine's reads of the held window (``source_active`` or
-       ``source_read``)
+       ``source_read``, and ``source_returning`` for the edge that returns
+       the last read after a forced exit)
      - 21 of 110 in search, and 521 more for each symbol in decode
    * - ``u_queue_gate``
      - the 16-entry queue (512) with its pointers and hold flag (23)
@@ -187,7 +188,8 @@ run record ``runs/clock_tree_cells.rst``.
      - as above
    * - ``clk_dec``
      - port buffer, root mux, up to 16 ``clkbuf_2`` to match the core
-       side of the output port (5 on the 1.2 layout), read gate or
+       side of the output port (5 on the 1.2 layout, 7 on the derivative's,
+       of which one moved ahead of the mux, as below), read gate or
        stand-in buffer, leaf; delay cells ahead of the stand-in buffer
        bring the always-on registers to the read gate's branch (one on the
        1.2 layout)
@@ -250,7 +252,15 @@ because its pads, which match it to the core side of the output port, sit
 behind its root mux and delay both clocks. After those pads the flow
 measures the decoder's latest register on ``clk_scan`` against the core's
 latest, and pads the decoder mux's scan input, as the front end's below, to
-the core's latest, each pad rounded to the nearest step. No margin is taken
+the core's latest, each pad rounded to the nearest step. Where the decoder
+is later than the core's latest by more than half a step, the pads nearest
+the mux move one at a time ahead of its ``clk_dec`` input, where they delay
+``clk_dec`` alone. The derivative's decoder mux lies far from the scan pin,
+and one of its seven pads moved (3.443 to 3.296 ns on estimated wires); the
+block's moves none. The flow reads every ``clk_scan`` arrival with
+``test_mode`` held at 1, as in shift, because the layout constraints time
+``test_mode`` against ``clk_scan`` and its arrival at a mux's select input
+would otherwise stand in for the scan input's. No margin is taken
 off this target, because the estimated wires put the decoder about 0.14 ns
 later against the core than the extracted ones do. On estimated wires it
 comes 0.01 ns after the core's latest and takes no pad; on extracted wires

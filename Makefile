@@ -125,6 +125,6 @@ handoff:
 	$(PYTHON) scripts/open_views.py --views $(FLOW_BUILD)/views --out $(MEASURE_DIR)/views
 	$(PYTHON) scripts/handoff_figures.py --run "$(RUN)" --commit $(COMMIT) --signoff $(SIGNOFF_OUT) \
 	  --measure $(MEASURE_DIR) --views $(FLOW_BUILD)/views --chains $(FLOW_REPORTS)/scan_chains.rpt \
-	  --out $(HANDOFF_PAGES)
+	  --out $(HANDOFF_PAGES) --label $(HANDOFF_LABEL)
 
 include flow/flow.mk

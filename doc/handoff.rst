@@ -80,6 +80,19 @@ Figures for the hand-off
 
 .. include:: handoff_figures.rst
 
+Views of the one-engine derivative
+----------------------------------
+
+``make views CONFIG=pennon_ofdm_one_engine`` writes the derivative's views,
+with the same names and by the same sessions, into
+``build/pennon_ofdm_one_engine/flow/views``. Its timing models describe the
+cell ``pennon_ofdm`` as the block's do, so a chip takes one or the other and
+never both. The SRAM views are the two kinds above, six macros in all.
+``make handoff CONFIG=pennon_ofdm_one_engine`` opens them and writes the
+figures below and those of the derivative in :doc:`integration`.
+
+.. include:: one_engine/handoff_figures.rst
+
 How the views were opened
 -------------------------
 

@@ -321,7 +321,55 @@ estimates:
 The port paths start and end at flip-flops, so their slack does not depend on
 the macro views.
 
+One-engine derivative
+---------------------
+
+``pennon_ofdm_one_engine`` is the same block with one FFT engine that serves
+both sidebands in turn, built from the same RTL with the define
+``PENNON_FFT_ENGINES`` = 1 (:doc:`latency`, One engine). Take it where the
+chip needs less area or has no room for the second engine's two 256x32
+banks. Its top module is ``pennon_ofdm`` with the same ports, port prefixes,
+clocks, resets and modes, and its constraints hold the same port budgets as
+the table above, so everything on this page applies to it except the
+outline, the pin positions, the macros and the figures. Its views have the
+same names in ``build/pennon_ofdm_one_engine/flow/views`` (:doc:`handoff`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block
+     - Derivative
+   * - Outline (um)
+     - 2881.44 x 1925.76
+     - 2644.54 x 1768.00
+   * - SRAM macros
+     - two 512x32, six 256x32
+     - two 512x32, four 256x32
+   * - Decision latency, worst of the ``workload`` run
+     - 2,665 core cycles (limit 4,000)
+     - 5,343 core cycles (limit 7,000)
+   * - Longest ``dec_ready`` stall that loses nothing
+     - as :doc:`unit_output` derives it
+     - about 1,550 ``clk_dec`` cycles in the lower packet; a longer one
+       loses that symbol's upper packet
+   * - Assumed SRAM power on top of Liberty
+     - 23 mW
+     - 18 mW
+
+The pins keep their sides and layers, and the south pins keep their order.
+Only their positions along the edges differ, which `Figures of the
+derivative's layout`_ gives with the insertion delays, chains, power and
+slack. Budget a stall of ``dec_ready`` against the derivative's shorter
+figure. Beyond it the block sends no upper packet for that symbol, and the
+symbol numbers of the next packets show the gap (:doc:`interface`).
+
 Figures of the current layout
 -----------------------------
 
 .. include:: integration_figures.rst
+
+Figures of the derivative's layout
+----------------------------------
+
+.. include:: one_engine/integration_figures.rst

@@ -356,7 +356,7 @@ def write_integration(arguments, report, insertion, chains, power, lef, liberty,
     text = header(arguments, "Included by the integration notes.")
 
     # Outline and pins
-    text += ".. _integration-outline:\n\n"
+    text += f".. _{arguments.label}-outline:\n\n"
     text += f"Outline and pins as placed in the abstract of the {run}:\n\n"
     rows = [["Outline", "", "", f"{width} x {height}"]]
     for group in PIN_GROUPS:
@@ -384,7 +384,7 @@ def write_integration(arguments, report, insertion, chains, power, lef, liberty,
     text += f"\nThe abstract obstructs {', '.join(blocked)} over the whole outline.\n\n"
 
     # Clocks
-    text += ".. _integration-clocks:\n\n"
+    text += f".. _{arguments.label}-clocks:\n\n"
     text += (f"Insertion delay from the pin to the register clock pins, in ns, from ``clock_report.py`` on the "
              f"layout of the {run}, and the clock tree paths that each Liberty carries (rising edge, "
              f"no input slew):\n\n")
@@ -420,14 +420,14 @@ def write_integration(arguments, report, insertion, chains, power, lef, liberty,
     text += table(["Clock", "Mode"] + CORNERS, rows)
 
     # Scan
-    text += "\n.. _integration-chains:\n\n"
+    text += f"\n.. _{arguments.label}-chains:\n\n"
     text += f"Scan chains as stitched in the layout of the {run}:\n\n"
     rows = [[str(chain["index"]), f"``scan_in[{chain['index']}]``", f"``scan_out[{chain['index']}]``",
              f"{chain['length']:,}", str(chain["lockups"]), chain["trees"]] for chain in chains]
     text += table(["Chain", "Input", "Output", "Flip-flops", "Lockup latches", "Trees"], rows)
 
     # Power and drop
-    text += "\n.. _integration-power:\n\n"
+    text += f"\n.. _{arguments.label}-power:\n\n"
     ir = items(report, "ir")
     split = report["power_split"]
     total = figure(figures, "power_mw")
@@ -446,7 +446,7 @@ def write_integration(arguments, report, insertion, chains, power, lef, liberty,
     text += table(["Item", "mW", "Note"], rows)
 
     # Port slack
-    text += "\n.. _integration-ports:\n\n"
+    text += f"\n.. _{arguments.label}-ports:\n\n"
     text += (f"Worst slack at each group of ports, setup and hold in ns, from the hand-off netlist, SPEF and "
              f"constraints of the {run}:\n\n")
     rows = []
@@ -471,6 +471,8 @@ def main():
     parser.add_argument("--chains", default="build/flow/work/reports/sky130hd/pennon_ofdm/base/scan_chains.rpt",
                         help="scan chain report of the layout flow")
     parser.add_argument("--out", default="doc", help="folder for the generated pages")
+    parser.add_argument("--label", default="integration",
+                        help="prefix of the integration page's labels, which each configuration keeps apart")
     arguments = parser.parse_args()
 
     try:

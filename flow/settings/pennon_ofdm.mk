@@ -3,6 +3,7 @@
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 MEASURE_DIR ?= $(PROJECT_DIR)/build/measure
 HANDOFF_PAGES = $(PROJECT_DIR)/doc
+HANDOFF_LABEL = integration
 SYNTH_DEFINES =
 DESIGN_FILE = design.json
 

@@ -3,6 +3,7 @@
 FLOW_BUILD ?= $(PROJECT_DIR)/build/pennon_ofdm_one_engine/flow
 MEASURE_DIR ?= $(PROJECT_DIR)/build/pennon_ofdm_one_engine/measure
 HANDOFF_PAGES = $(PROJECT_DIR)/doc/one_engine
+HANDOFF_LABEL = one-engine
 SYNTH_DEFINES = PENNON_FFT_ENGINES=1
 DESIGN_FILE = design_one_engine.json
 

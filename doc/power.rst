@@ -429,13 +429,33 @@ record ``runs/one_engine_power.rst`` names each netlist and command.
      - 3.65
      - 21.36
      - 17.1%
+   * - derivative, third layout (three gates)
+     - 4.023
+     - 26.166
+     - 15.4%
+     - 3.627
+     - 21.451
+     - 16.9%
+   * - derivative, fifth layout (release 1.3)
+     - 4.250
+     - 26.386
+     - 16.1%
+     - 3.823
+     - 21.649
+     - 17.7%
 
 The first layout's figures use the flow's own extraction, which gives the
-block the same ratios as sign-off's (16.1% and 17.7%). The last row is an
-estimate. It takes the first layout and removes the change that synthesis
-measured, multiplied by 1.63, the ratio of the upper splitter's clock and
-flip-flop power on that layout to the same figure in its synthesized netlist
-(1.677 mW against 1.028 mW in search at tt).
+block the same ratios as sign-off's (16.1% and 17.7%). The estimate takes
+the first layout and removes the change that synthesis measured, multiplied
+by 1.63, the ratio of the upper splitter's clock and flip-flop power on that
+layout to the same figure in its synthesized netlist (1.677 mW against
+1.028 mW in search at tt). The third and fifth layouts were measured with
+the sign-off command's extraction (``runs/one_engine_layout.rst``). The
+third met the estimate. The fifth moved the channel root gate east to meet
+the insertion delay limit, and the new placement lengthened the wires of
+the always-on branch's stage buffers, which run in both states: search rose
+by 0.23 mW and decode by 0.22 mW, so the ratio at ss is 17.7%, as the
+block's.
 
 .. list-table:: Flip-flop groups of the upper splitter and the engine, synthesized netlist at tt (mW)
    :header-rows: 1
@@ -535,14 +555,16 @@ the decode power where it is, since a lower decode power raises the ratio.
 
 The queue gate alone brings the synthesized ratio back to that of the block
 (13.4% and 15.4% against 13.1% and 15.3%). With the three gates the
-derivative's layout is estimated at 15.4% at tt and 17.1% at ss. The margin
+derivative's layout was estimated at 15.4% at tt and 17.1% at ss, and the
+released layout gives 16.1% and 17.7%. The margin
 at ss (0.9 points) is set by the rest of the derivative, whose decode power
 is lower than the block's without the second engine's tree. Without the
 upper splitter's new groups the first layout would give about 4.30 mW over
 26.30 mW at tt, 16.3% against the block's 16.1%.
 
-If the derivative's layout comes out above about 17.5% at ss, two more steps
-are open, each for the derivative only:
+The released layout comes out above 17.5% at ss, and still inside the
+limit, so neither of the two further steps below was taken. Each is for the
+derivative only:
 
 .. list-table::
    :header-rows: 1

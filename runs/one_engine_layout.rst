@@ -255,5 +255,40 @@ Open
 * The decoder mux pad loop judges the scan arrival only (design review
   D4). On layout 5 the gap at the output port moved from 0.014 to
   -0.003 ns with the one move.
-* Layouts 1 to 5 were judged by the checks above and not by the whole
-  sign-off, which follows in the record of the whole run below.
+
+Whole sign-off with ``--record``
+--------------------------------
+
+``make signoff CONFIG=pennon_ofdm_one_engine SIGNOFF_FLAGS=--record`` ran
+on commit 3f19a13 from 15:59 to 16:44 UTC. The flow's stages were up to
+date with layout 5 (routed DEF SHA-256 ``1b7ae5d8a2468a74...``, written
+again the same by the flow after the settings file gained a hand-off line),
+so only the views were written before the sign-off command ran. It wrote
+the derivative's 18 figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  size         2 of 2 items passed, 19 s
+   PASS  bench        18 of 18 items passed, 71 s
+   PASS  equiv        6 of 6 items passed, 198 s
+   PASS  coverage     3 of 3 items passed, 199 s
+   PASS  slack        45 of 45 items passed, 386 s
+   PASS  clocks       16 of 16 items passed, 640 s
+   PASS  power        6 of 6 items passed, 848 s
+   PASS  mutants      2 of 2 items passed, 1020 s
+   PASS  lvs          11 of 11 items passed, 1470 s
+   PASS  rtl          7 of 7 items passed, 1545 s
+   PASS  drc          3 of 3 items passed, 2256 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pennon_ofdm_one_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are those of layout 5 above: setup +0.673 ns, hold +0.096 ns,
+clock-pin slew 140.8 ps, static drop 0.024%, no DRC marker, 50,014
+synthesized and 55,079 placed cells, an outline of 4,675,547 um2 against
+the goal of 4,770,000, and coverage of 98.0% of lines, 97.6% of branches,
+86.7% of mutants and 95.0% of control mutants. The bench's runs took 45 s.
+``make checks`` then passed every own check with the figures of layout 5
+(clock report 45 of 45, hold buffers, scan shift 16 of 16, unknowns after
+reset, idle ratio 16.1% and 17.7%).

@@ -388,3 +388,66 @@ reach or that was not read from it.
      - 0
      - 0.715
      - ``burst_gating.rst``
+   * - Derivative, layout 1: first floorplan, RTL before the splitter's gates
+     - sign-off timing, ``electrical`` fails (port-1 pins)
+     - +0.676 (sign-off ``slack``)
+     - 0
+     - +0.040 (sign-off ``slack``)
+     - 0
+     - -
+     - -
+     - ``one_engine_layout.rst``
+   * - Derivative, layout 2: north rows, density 0.30, splitter gates, mux pad move
+     - sign-off timing pass, clock report fails (front-end scan)
+     - +0.460 (sign-off ``slack``)
+     - 0
+     - +0.098 (sign-off ``slack``)
+     - 0
+     - -
+     - -
+     - ``one_engine_layout.rst``
+   * - Derivative, layout 3: scan read with ``test_mode`` held
+     - sign-off timing pass, clock report fails (insertion)
+     - +0.462 (sign-off ``slack``)
+     - 0
+     - +0.107 (sign-off ``slack``)
+     - 0
+     - -
+     - -
+     - ``one_engine_layout.rst``
+   * - Derivative, layout 4: channel gate moved east, branch margin 0.2 ns
+     - sign-off timing pass, clock report fails (scan skew)
+     - +0.445 (sign-off ``slack``)
+     - 0
+     - +0.087 (sign-off ``slack``)
+     - 0
+     - -
+     - -
+     - ``one_engine_layout.rst``
+   * - Derivative, layout 5: front-end scan pads rounded to the nearest step
+     - sign-off timing, clock report and idle power pass
+     - +0.673 (sign-off ``slack``)
+     - 0
+     - +0.096 (sign-off ``slack``)
+     - 0
+     - -
+     - 0.677
+     - ``one_engine_layout.rst``
+   * - Derivative, layout 5, whole sign-off with ``--record``
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.673 (sign-off, ``func``)
+     - 0
+     - +0.096 (sign-off)
+     - 0
+     - 0
+     - 0.677
+     - ``one_engine_layout.rst``
+   * - Release run of 1.3, block, from a clean clone, ``--release``, own checks
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.670 (sign-off, ``func``)
+     - 0
+     - +0.121 (sign-off)
+     - 0
+     - 0
+     - 0.715
+     - ``release_run_1_3.rst``

@@ -245,3 +245,26 @@ east of it.
 The bad input in ``tests/cases/check_routed_bad`` fails every check::
 
    python3 scripts/check_routed.py --def tests/cases/check_routed_bad/routed.def
+
+Layout comparison
+-----------------
+
+::
+
+   make compare-def REFERENCE=DEF [CANDIDATE=DEF]
+   make compare-release RELEASE=v1.2
+
+``scripts/compare_def.py`` matches every cell of two routed DEFs by master,
+place and orientation, then by name, and every net by its pins and wires,
+so a layout that differs only in the names of cells that the flow created
+passes and says how many cells changed name. ``make compare-release``
+builds a tagged release's layout from ``git archive`` in
+``build/release/TAG`` and compares the current configuration's routed DEF
+with it. The check fails on any cell without a match, and names the first
+ones with their places in both layouts.
+
+The bad input in ``tests/cases/compare_def_bad`` holds a reference, a copy
+with one inverter moved by 0.46 um, which fails the cell match, and a copy
+with one cell renamed, which passes with one cell under another name::
+
+   make compare-def REFERENCE=tests/cases/compare_def_bad/reference.def CANDIDATE=tests/cases/compare_def_bad/moved.def

@@ -254,10 +254,11 @@ Layout comparison
    make compare-def REFERENCE=DEF [CANDIDATE=DEF]
    make compare-release RELEASE=v1.2
 
-``scripts/compare_def.py`` matches every cell of two routed DEFs by master,
-place and orientation, then by name, and every net by its pins and wires,
-so a layout that differs only in the names of cells that the flow created
-passes and says how many cells changed name. ``make compare-release``
+``scripts/compare_def.py`` matches every cell of two routed DEFs by its
+master, place and orientation, whatever its name, and every net by its pins,
+under the matched names, and its wires. A layout that differs only in the
+names of cells that the flow created therefore passes, and the script says
+how many cells changed name. ``make compare-release``
 builds a tagged release's layout from ``git archive`` in
 ``build/release/TAG`` and compares the current configuration's routed DEF
 with it. The check fails on any cell without a match, and names the first

@@ -392,11 +392,12 @@ The one-engine derivative ``pennon_ofdm_one_engine`` is the same RTL with
 ``design_one_engine.json`` sets the define ``PENNON_FFT_ENGINES`` to 1, which
 gives the parameter its default, and the bench reads the same define for its
 own expectations. The bench never overrides the parameter, so the sign-off
-command runs the twelve runs on the derivative as it does on the block:
+command runs the twelve runs, coverage and mutants on the derivative as it
+does on the block:
 
 .. code-block:: sh
 
-   signoff run signoff/pennon_ofdm_one_engine.toml --only lock,design,bench
+   signoff run signoff/pennon_ofdm_one_engine.toml --only lock,design,bench,mutants,coverage
 
 The simulator runs the same build and two more stalls with:
 
@@ -407,8 +408,9 @@ The simulator runs the same build and two more stalls with:
 The target runs ``scripts/one_engine.py``, which builds the RTL files of
 ``design_one_engine.json`` with its defines, the SRAM models, the kit's cell
 models and the bench, and runs them in the simulator, one run after another.
-A description that does not define ``PENNON_FFT_ENGINES`` as 1 fails. A run passes only when its last ``BENCH`` line is ``BENCH PASS``, no
-line reports an error, the bench counts no failed check and the simulator
+A description that does not define ``PENNON_FFT_ENGINES`` as 1 fails. A run
+passes only when its last ``BENCH`` line is ``BENCH PASS``, no line reports an
+error, the bench counts no failed check and the simulator
 exits with 0, so a failed assertion in the design also fails the run. The
 ``workload`` run must print ``FIGURE decision_latency_cycles`` within the
 one-engine limit of :doc:`latency` (``--limit``, 7,000 core cycles by
@@ -472,9 +474,10 @@ allows it.
 Results with one engine
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-All fourteen runs were made by ``make one-engine`` on the RTL with the cases
-of ``tests/cases/``. The simulator runs in four states on four threads, and the
-fourteen runs took 122 s together on a loaded machine.
+All fourteen runs were made by ``make one-engine`` on commit 24ac1ea, whose
+RTL is that of 3e99360, with the cases of ``tests/cases/``. The simulator
+runs in four states on four threads, and the fourteen runs took 63 s
+together.
 
 .. list-table::
    :header-rows: 1
@@ -484,46 +487,46 @@ fourteen runs took 122 s together on a loaded machine.
      - Run time
    * - ``workload``
      - pass, latency 4,839, 4,904 and 5,343 core cycles
-     - 8.6 s
+     - 3.5 s
    * - ``offset``
      - pass
-     - 12.0 s
+     - 4.7 s
    * - ``drift_plus``
      - pass
-     - 6.3 s
+     - 3.0 s
    * - ``drift_minus``
      - pass
-     - 6.7 s
+     - 3.7 s
    * - ``framing``
      - pass
-     - 7.0 s
+     - 4.0 s
    * - ``fe_stop``
      - pass
-     - 10.3 s
+     - 5.8 s
    * - ``mode_change``
      - pass
-     - 9.4 s
+     - 3.6 s
    * - ``config_status``
      - pass
-     - 10.4 s
+     - 5.6 s
    * - ``backpressure``
      - pass, lower packet truncated after 20 payload words, no upper packet
-     - 6.8 s
+     - 3.6 s
    * - ``reset_fe``
      - pass
-     - 10.8 s
+     - 6.1 s
    * - ``reset_core``
      - pass
-     - 13.8 s
+     - 6.5 s
    * - ``reset_dec``
      - pass
-     - 8.8 s
+     - 5.4 s
    * - ``backpressure_1200``
      - pass, every packet whole and equal to the model's
-     - 5.4 s
+     - 3.0 s
    * - ``backpressure_3200``
      - pass, lower packet whole, no upper packet
-     - 5.9 s
+     - 4.0 s
 
 Stalls set by hand with the same bench lost nothing at 1,550 and 1,600
 cycles and lost the upper window at 1,650. The lower packet was still whole
@@ -565,15 +568,60 @@ case, with the next case's window as the upper one held in a 512x32 buffer,
 and checks the lower bins, the upper bins, ``bin_upper``, the 512 source reads
 and a window given up. The splitter bench runs a holding upper splitter
 (``HOLD`` = 1) beside the plain one, requires the same outputs from both, and
-reads or gives up three held windows in each long case. The top level's
+reads or gives up four held windows in each long case. The top level's
 steering holds only wires and the R6 assertion, so the bench runs above cover
-it. The results are in the run record Checks of the one-engine derivative.
+it.
 
-To check the derivative's clock gates, run:
+The shared engine's bench raises ``lower_done`` and ``upper_done`` right
+after its last request, as the channel units raise ``bins_done`` with their
+last reads in flight, so that the engine's hold after the reads is needed.
+It tags each request with its sideband, so the lower bins still in flight
+when the second transform starts are checked as lower bins. The splitter
+bench's fourth hold ends its read early, as an engine clear does:
+``source_active`` falls while the last read is still issued, that read must
+return (design review D1), and the splitter then gives the window up.
 
-.. code-block:: sh
+On commit ea2a39f (the RTL of 3e99360) every unit script passed. The FFT
+bench passed 15 of 15 cases with the dedicated engine and 16 of 16 with the
+shared one, whose upper bins were ready 2,573 cycles after ``lower_done`` in
+every pair, after 512 source reads. The splitter bench passed 15,664 checks,
+and in both long cases the holding splitter read two windows and gave two up
+when the fourteenth sample joined its queue, one of them after an early exit
+(at 354 and 341 reads). The run record Checks of the one-engine derivative gives every
+script's count.
 
-   python3 scripts/gate_check.py --design design_one_engine.json --build build/gate_check_one_engine
+Coverage and mutants with one engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's coverage and mutants of the derivative, on commit
+8bc79e6 with the RTL of 3e99360 (``signoff run
+signoff/pennon_ofdm_one_engine.toml -j 4 --only
+lock,design,bench,mutants,coverage``), passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One engine
+   * - lines
+     - 98.0% (2,731 of 2,786)
+   * - branches
+     - 97.6% (1,833 of 1,878)
+   * - mutants over all modules
+     - 26 of 30 caught, one more proved equivalent
+   * - mutants in control logic
+     - 19 of 20 caught
+
+The five survivors are those of the block (Coverage and mutants below), with
+the same lines and changes, so the unit tests listed there answer them. Two
+drawn mutants lie in logic that only the derivative has, and the bench
+caught both. The twelve runs never reach ``lose_second`` in ``fft_engine``,
+the end of the engine's wait on a window that the splitter has given up. The
+FFT unit bench covers it in its case ``upper window given up``.
+
+A second draw (``--seed 2``) missed the bar over all modules with 25 of 30
+caught. Its six survivors also lie in shared logic, four now fail a unit
+test, and two stay misses (Coverage and mutants below).
 
 Clock gate check
 ----------------
@@ -590,8 +638,9 @@ the burst request removes:
 
    make gate-check
 
-The target runs ``scripts/gate_check.py`` with its work folder in
-``build/gate_check``, and continuous integration runs it. The script copies
+The target runs ``scripts/gate_check.py`` on the configuration's design
+description with its work folder in ``build/CONFIG/gate_check``, three runs at
+a time, and continuous integration runs it. The script copies
 the RTL files of ``design.json`` into the work folder (or takes them from a
 commit with ``--revision``) and elaborates the copy in Yosys (``read_slang``,
 ``hierarchy``, ``proc``, ``flatten``) with the defines of the description.
@@ -611,9 +660,24 @@ logic. The other terms, ANDed, form the state enable (``gate_fft[0]`` for
 ``u_gate_fft0``). An enable that no register behind the gate reaches is the
 state enable itself, as at the canceller and channel gates. The check fails if
 every term is a request. ``--force INSTANCE`` also forces a local gate to its
-input clock and judges its registers as a root gate's. This suits a gate that
-only saves power, whose registers hold on their own when it is closed, and
-not a gate that serves as a load enable.
+input clock and judges its registers as a root gate's, at every edge that the
+gate closes. This suits a gate that only saves power, whose registers hold on
+their own when it is closed, and not a gate that serves as a load enable.
+The option takes several instances and may be repeated.
+
+The derivative's upper splitter has three such gates under ``HOLD``, named
+by their generate blocks. Check the derivative with them forced (add
+``u_split_upper.u_gate`` to judge the burst gate's registers as well):
+
+.. code-block:: sh
+
+   python3 scripts/gate_check.py --design design_one_engine.json --build build/pennon_ofdm_one_engine/gate_check \
+     --jobs 3 --force u_split_upper.g_hold.u_queue_gate \
+     u_split_upper.g_accumulator_gate.u_accumulator_gate u_split_upper.g_sample_gate.u_sample_gate
+
+``make gate-check CONFIG=pennon_ofdm_one_engine`` does not yet pass these
+names, so it judges the three gates by their SRAM selects alone, of which
+they have none.
 
 The script then generates a monitor module that instantiates the bench as
 ``pennon_ofdm_tb bench ()``, so the RTL and the bench stay untouched, and
@@ -649,14 +713,19 @@ violation, reported with the time of the closed edge. At every closed or
 stopped edge, an SRAM port behind the gate whose chip select is low or
 unknown is also a violation, because its read or write would be lost. The
 check fails on a violation, on an unknown edge, on a run that does not
-finish and on a run whose bench verdict is ``BENCH FAIL``. The local gates
-are load enables of their registers, so they are not forced; for them only
-the SRAM selects are checked and the duty is reported.
+finish and on a run whose bench verdict is ``BENCH FAIL``. The other local
+gates are load enables of their registers, so they are not forced. For them
+only the SRAM selects are checked and the duty is reported.
 
-On commit 9e2dfdf the twelve runs took 77 s and passed with no violation.
-The duty is the share of edges outside reset at which the gate was open.
+On commit 8bc79e6, with ``--revision HEAD`` (the RTL of 3e99360), both
+configurations passed with no violation. The block gave 32 passed, 0 failed
+in 84 s, with the same figures as on commit 9e2dfdf. The derivative, with the
+three splitter gates forced, gave 34 passed, 0 failed in 125 s, over 20 gates
+(its elaborated netlist has no ``u_gate_fft1``). With ``u_split_upper.u_gate``
+forced as well it also gave 34 passed on 24ac1ea. The duty is the share of
+edges outside reset at which the gate was open.
 
-.. list-table::
+.. list-table:: Block
    :header-rows: 1
 
    * - Gate
@@ -695,6 +764,65 @@ The duty is the share of edges outside reset at which the gate was open.
      - 2.04%
      - 0
 
+.. list-table:: One-engine derivative
+   :header-rows: 1
+
+   * - Gate
+     - Register bits
+     - SRAM ports
+     - Closed edges (12 runs)
+     - Duty, ``workload``
+     - Duty, decode window
+     - Violations
+   * - ``u_gate_canceller``
+     - 768
+     - 0
+     - 0
+     - 59.16%
+     - 100%
+     - 0
+   * - ``u_gate_channel``
+     - 2,618
+     - 2
+     - 0
+     - 59.16%
+     - 100%
+     - 0
+   * - ``u_gate_fft0``
+     - 1,147
+     - 2
+     - 7,777,964
+     - 1.76%
+     - 3.69%
+     - 0
+   * - ``u_split_upper.g_hold.u_queue_gate``
+     - 535
+     - 0
+     - 16,153,531
+     - 0.23%
+     - 0.23%
+     - 0
+   * - ``u_split_upper.g_accumulator_gate.u_accumulator_gate``
+     - 264
+     - 0
+     - 15,038,642
+     - 7.15%
+     - 7.27%
+     - 0
+   * - ``u_split_upper.g_sample_gate.u_sample_gate``
+     - 120
+     - 0
+     - 16,045,943
+     - 0.89%
+     - 0.91%
+     - 0
+
+The forced splitter gates show that, over the twelve runs, none of them ever
+removes an edge at which one of its registers or queue words would take a
+new value, so the registers follow the same values as with a free clock.
+This is a simulation of the bench's stimulus and not a proof for every
+input, and it leaves out scan shift and the gates' timing.
+
 The check was seen to fail twice. Its first form forced every root gate to
 the free clock, which also clocks the canceller and channel units in search,
 where release 1.1 stops them by design; the bench then failed in eight runs,
@@ -706,7 +834,15 @@ removed. With ``--mutate early:fft_engine``, which shortens the engine's
 request by one edge after each load and each burst, it fails with 34,214
 violations on each FFT gate. ``--mutate delay:INSTANCE`` (enable one cycle
 late) and ``--mutate hole:INSTANCE`` (enable low on one edge in eight) are
-kept for any gate.
+kept for any gate. On the derivative with the three splitter gates forced,
+``delay:sideband_splitter.u_queue_gate``,
+``hole:sideband_splitter.u_accumulator_gate`` and
+``delay:sideband_splitter.u_sample_gate`` each failed that gate in the
+``workload`` run (2,739, 10,138 and 10,825 violations) while the bench
+passed, because the forced registers still got every edge. With
+``u_split_upper.u_gate`` also forced, the RTL of f87a3c1 failed in
+``reset_fe`` on ``read1_pending`` and ``read1_data`` of the upper buffer,
+the returning read that design review D1 fixed.
 
 The check covers only the bench's stimulus, with ``scan_en`` low throughout.
 SRAM contents are not compared, only chip selects. A register that changes
@@ -735,12 +871,19 @@ The target runs ``scripts/mutant_tests.py``. It copies ``rtl/``, ``tb/``,
 ``scripts/`` and ``model/`` into ``build/mutant_tests``, runs each test on an
 unchanged copy, then makes each change in a copy of its own and runs its test
 there. A change to one instance goes into a renamed copy of its module. The
-script exits with 1 unless every test passes on the RTL, each of the six
-fails on its mutant and the channel unit bench passes on the ``steep``
-mutant. The last two rows are mutants of the FFT engine's clock request,
-added in release 1.2, which only waste or lose clock edges. The top-level
-bench cannot see a request stuck at 1, which changes no output, so the unit
-bench measures the request itself.
+script exits with 1 unless every test passes on the RTL, each of the
+thirteen rows with a test fails on its mutant and the three misses pass
+their tests. The FFT engine's two clock-request mutants were added in release
+1.2. They only waste or lose clock edges, and the top-level bench cannot see
+a request stuck at 1, which changes no output, so the unit bench measures the
+request itself. Each is also tried on the shared engine of the one-engine
+derivative alone (``unit_fft.py --setting shared``), which caught the short
+hold only once its bench raised the done flags with reads in flight (Unit
+runs of the derivative). The last row takes the fix of design review D1 out
+of the upper splitter's gate.
+
+On commit 3f19a13 (the RTL of 3e99360) ``make mutant-tests`` gave ``16 of 16
+mutants as expected, 0 tests failing on the RTL`` in 446 s.
 
 .. list-table::
    :header-rows: 1
@@ -776,6 +919,40 @@ bench measures the request itself.
    * - the FFT engine's hold of four edges cut to two
      - the FFT unit bench
      - bins that never return, in five cases
+   * - the shared engine's ``clock_request`` stuck at 1
+     - the FFT unit bench, shared engine
+     - ``clock still asked for 5 cycles after the reader is done``, in
+       every case
+   * - the shared engine's hold of four edges cut to two
+     - the FFT unit bench, shared engine
+     - the last two upper bins never return in each pair read without gaps,
+       and ``bin_valid`` stays high while the clock is stopped
+   * - the upper splitter's gate closed on the edge that returns the
+       engine's last read after an early exit
+     - the splitter unit bench (:doc:`unit_splitter`), fourth hold
+     - ``window position 423 reads 4e781b50, narrow sample 1912 was
+       e406dcec``
+   * - ``u_fe_rx.beat_count[3]`` stuck at 0 in the misplaced strobe
+     - ``errors`` of the input path bench, with a strobe on beat 8
+     - ``4 framing errors counted, 5 expected``
+   * - ``~leave_decode`` stuck at 1 in ``u_control.decode``
+     - the receiver control bench (:doc:`unit_control`), unchanged
+     - ``decode still high``, and ``clear_gated`` one cycle early in four
+       tests
+   * - ``u_output.u_tracker.lower_open`` set by a clear
+     - ``truncation`` of the output port bench, with a decoder reset after
+       a clear
+     - ``header 60000005, expected sideband 0 symbol 5``, and the lower
+       packet of symbol 5 never arrives
+   * - bit 7 of the scaled soft value stuck at 0 in its upper limit
+     - ``fading_offset_slips`` of the channel unit bench, unchanged
+     - ``symbol 0: 46 words, first difference at word 30``
+   * - ``u_frame.u_fe_reset_sync.q`` never reset
+     - none
+     - ``core_reset`` and ``fe_reset`` of the input path bench pass
+   * - ``~test_mode`` stuck at 1 in the 256x32 wrapper's ``read_pending``
+     - none
+     - every case of the channel unit bench passes
 
 The top-level bench misses the first four for these reasons. The counter
 needs 63,488 framing errors before the mutant shows. The reset catch without
@@ -802,3 +979,26 @@ passes, every second pass read the same flag on both, and every packet
 matched the model. The clear is redundant, so no test at the unit's ports
 can fail on it. The sign-off command's proof of this did not finish within
 its time, and the mutant stays listed as a survivor.
+
+The rows from ``u_fe_rx.beat_count[3]`` on are the survivors of a second
+draw, ``signoff run signoff/pennon_ofdm_one_engine.toml -j 4 --only mutants
+--seed 2`` on commit 3f19a13 (RTL of 3e99360). It failed its bar with 25 of
+30 caught over all modules (at least 85%) and 19 of 20 in control logic,
+with three more proved equivalent and one set aside. All six survivors lie
+in logic that both configurations share. The top-level bench misses the
+four that a unit test now catches for these reasons. No case has a strobe
+on beat 8. The decode output falls one cycle late, which none of the twelve
+runs shows at the ports. No case resets the decoder
+between a clear and the next header. The soft value differs only when its
+scaled value is 128 to 135 (or the same above 384), where it gives 0
+instead of 7.
+
+Two stay misses. ``u_frame.u_fe_reset_sync.q`` feeds only the stretch count,
+which the same core reset holds, and the synchronized core reset lasts at
+least two core clock edges, at the first of which ``q`` takes the reset value
+of the stage before it, so with functional clocks no output should differ.
+This is reasoned from the RTL. Neither a test nor the sign-off command's
+proof shows it. The
+wrapper's ``read_pending`` differs only while ``test_mode`` is high, when the
+macro is deselected and its model drives unknown data, and no bench runs
+functional clocks with ``test_mode`` high.

@@ -746,8 +746,9 @@ def main():
                              "the one-engine derivative)")
     parser.add_argument("--defines", nargs="*", default=[], metavar="NAME=VALUE",
                         help="defines added to those of the design description, as PENNON_FFT_ENGINES=1")
-    parser.add_argument("--force", nargs="*", default=[], metavar="INSTANCE",
-                        help="local gates to force to their input clock and judge as the root gates are")
+    parser.add_argument("--force", nargs="*", action="extend", default=[], metavar="INSTANCE",
+                        help="local gates to force to their input clock and judge as the root gates are "
+                             "(repeat the option or list several)")
     parser.add_argument("--revision", help="take the RTL from this git revision instead of the work tree")
     parser.add_argument("--mutate", metavar="KIND:INSTANCE",
                         help="change one clock gate's enable in the RTL copy to see the check fail: delay (one "

@@ -36,7 +36,8 @@ SYMBOL = 2160
 PREFIX = 112
 NARROW_SYMBOL = 540
 
-# Windows held by the holding splitter of each case: read by the engine, given up
+# Windows held by the holding splitter of each case: read by the engine, given up (one of them
+# after an early exit of the read)
 HOLDS = {}
 
 
@@ -57,7 +58,7 @@ class Tally:
 def build(build_dir):
     cells = [PDK_CELLS / "primitives.v", PDK_CELLS / "sky130_fd_sc_hd.v"]
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-DFUNCTIONAL", "-DUNIT_DELAY=", "-j", "8", "--top-module", "sideband_splitter_tb",
+               "-DFUNCTIONAL", "-DUNIT_DELAY=", "-j", "4", "--top-module", "sideband_splitter_tb",
                "-Mdir", str(build_dir / "obj")] + [str(ROOT / name) for name in SOURCES] + [str(cell) for cell in cells]
     print("building the testbench")
     result = subprocess.run(command, capture_output=True, text=True)
@@ -231,8 +232,8 @@ def main():
 
     # The holding splitter of the one-engine derivative held and released its windows
     for name in ("random", "prefix_peak"):
-        tally.check(HOLDS.get(name) == (2, 1), f"{name}: holding splitter windows read and given up "
-                                               f"{HOLDS.get(name)}, expected (2, 1)")
+        tally.check(HOLDS.get(name) == (2, 2), f"{name}: holding splitter windows read and given up "
+                                               f"{HOLDS.get(name)}, expected (2, 2)")
         print(f"  {name}: holding splitter windows read and given up: {HOLDS.get(name)}")
 
     print(f"{tally.passed} passed, {tally.failed} failed")

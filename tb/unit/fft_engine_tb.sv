@@ -38,6 +38,7 @@ module fft_engine_tb #(
   int          passed = 0;
   int          failed = 0;
   int          request_index [$];
+  bit          request_upper [$];
   int          request_cycle [$];
   int          last_cycle = 0;
   int          ready_cycle = 0;
@@ -66,7 +67,7 @@ module fft_engine_tb #(
   logic        buffer_select = 1'b0;
   logic [8:0]  buffer_address = '0;
   logic [31:0] buffer_data = '0;
-  int          second_cycle = 0;
+  int          done_cycle = 0;
   int          source_reads = 0;
   int          active_cycles = 0;
   int          done_pulses = 0;
@@ -135,6 +136,7 @@ module fft_engine_tb #(
   always @(posedge clk) begin
     int index;
     int requested;
+    bit upper;
     cycle = cycle + 1;
     if (bin_valid) begin
       if (request_index.size() == 0) begin
@@ -143,29 +145,31 @@ module fft_engine_tb #(
       end else begin
         index     = request_index.pop_front();
         requested = request_cycle.pop_front();
+        upper     = request_upper.pop_front();
         bins_checked++;
         if (cycle - requested != BinLatency) begin
           errors++;
           $display("  error: bin %0d returned after %0d cycles", index, cycle - requested);
         end
-        if ({bin_i, bin_q} !== (reading_upper ? upper_expected[index] : expected[index])) begin
+        if ({bin_i, bin_q} !== (upper ? upper_expected[index] : expected[index])) begin
           errors++;
           if (errors <= 5) begin
-            $display("  error: %s bin %0d is (%0d, %0d), expected (%0d, %0d)", reading_upper ? "upper" : "lower",
+            $display("  error: %s bin %0d is (%0d, %0d), expected (%0d, %0d)", upper ? "upper" : "lower",
                      index, $signed(bin_i), $signed(bin_q),
-                     $signed(reading_upper ? upper_expected[index][31:16] : expected[index][31:16]),
-                     $signed(reading_upper ? upper_expected[index][15:0] : expected[index][15:0]));
+                     $signed(upper ? upper_expected[index][31:16] : expected[index][31:16]),
+                     $signed(upper ? upper_expected[index][15:0] : expected[index][15:0]));
           end
         end
-        if (SHARED && bin_upper !== reading_upper) begin
+        if (SHARED && bin_upper !== upper) begin
           errors++;
-          $display("  error: bin %0d returned with bin_upper %b while the %s bins are read", index, bin_upper,
-                   reading_upper ? "upper" : "lower");
+          $display("  error: bin %0d returned with bin_upper %b, asked for as a %s bin", index, bin_upper,
+                   upper ? "upper" : "lower");
         end
       end
     end
     if (bin_read && bins_ready && !load_valid) begin
       request_index.push_back(int'(bin_index));
+      request_upper.push_back(reading_upper);
       request_cycle.push_back(cycle);
     end
     if (load_valid && load_last) begin
@@ -274,10 +278,16 @@ module fft_engine_tb #(
     end
 
     // Tell the engine that every bin is asked for, before the last returns
-    // (the shared engine hears it through lower_done and upper_done)
+    // The shared engine hears it through lower_done or upper_done, which the
+    // channel units raise with their last reads still in flight.
     reader_done = (count == Points);
+    if (SHARED) begin
+      lower_done = lower_done || !reading_upper;
+      upper_done = upper_done || reading_upper;
+    end
+    done_cycle = cycle;
     repeat (BinLatency + 2) tick();
-    check_idle(reader_done && !SHARED);
+    check_idle(SHARED ? reading_upper : reader_done);
   endtask
 
   // Check that an idle engine lets its clock stop
@@ -313,21 +323,17 @@ module fft_engine_tb #(
       $display("  error: second transform marked before the lower bins are read");
     end
 
-    // The lower channel unit reads its active bins only, which the engine's assertion counts
-    read_bins(LowerBins, gap_limit);
-
-    // The lower channel unit is done: the engine starts the upper transform
+    // The lower channel unit reads its active bins only, which the engine's
+    // assertion counts, and its done flag starts the upper transform
     source_reads  = 0;
     active_cycles = 0;
     done_pulses   = 0;
-    lower_done    = 1'b1;
-    second_cycle  = cycle;
+    read_bins(LowerBins, gap_limit);
     reading_upper = 1'b1;
-    waited = 0;
-    while (!(bins_ready && second) && waited < Timeout) begin
+    while (!(bins_ready && second) && cycle - done_cycle < Timeout) begin
       tick();
-      waited++;
     end
+    waited = cycle - done_cycle;
     if (!(bins_ready && second)) begin
       errors++;
       $display("  error: no upper bins within %0d cycles of lower_done", Timeout);
@@ -344,9 +350,6 @@ module fft_engine_tb #(
     end
     source_held = 1'b0;
     read_bins(Points, gap_limit);
-    upper_done = 1'b1;
-    repeat (BinLatency + 2) tick();
-    check_idle(1'b1);
     reading_upper = 1'b0;
     report(name);
   endtask
@@ -399,6 +402,7 @@ module fft_engine_tb #(
     errors       = 0;
     bins_checked = 0;
     request_index.delete();
+    request_upper.delete();
     request_cycle.delete();
   endtask
 

@@ -280,11 +280,14 @@ module frame_capture_tb;
     // Strobe on the beat that should be beat 15
     send_frame({$urandom, $urandom}, 15);
     send_frames(2);
+    // Strobe again on beat 8, where only the count's top bit is set
+    send_frame({$urandom, $urandom}, 8);
+    send_frames(2);
     // The idle beats at the end count once more
     idle_beats(3);
     check_all_taken();
-    if (taken_count != 11) fail($sformatf("%0d of 11 frames taken", taken_count));
-    if (error_pulses != 4) fail($sformatf("%0d framing errors counted, 4 expected", error_pulses));
+    if (taken_count != 13) fail($sformatf("%0d of 13 frames taken", taken_count));
+    if (error_pulses != 5) fail($sformatf("%0d framing errors counted, 5 expected", error_pulses));
   endtask
 
   task automatic test_crossing();

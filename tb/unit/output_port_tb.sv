@@ -407,6 +407,21 @@ module output_port_tb;
     if (truncated_pulses != 3 || truncated_seen != 3) begin
       fail($sformatf("%0d truncated pulses and %0d truncated trailers, 3 expected", truncated_pulses, truncated_seen));
     end
+
+    // A decoder reset after a clear, before the next header, drops nothing
+    clear = 1'b1;
+    repeat (4) @(posedge clk_core);
+    #1;
+    clear = 1'b0;
+    rst_dec_n = 1'b0;
+    repeat (10) @(posedge clk_core);
+    #1;
+    rst_dec_n = 1'b1;
+    wait (!port_held);
+    expected.push_back(decision(0, 5, 0, PAYLOAD));
+    expected.push_back(decision(1, 5, 0, PAYLOAD));
+    send_symbol(5);
+    drain();
   endtask
 
   task automatic test_decoder_reset();

@@ -43,15 +43,21 @@ module sideband_splitter_tb;
 
   // Upper splitter of the one-engine derivative, which holds each window for
   // the engine in its buffer and queues newer samples meanwhile
-  localparam int HoldCount  = 3;
+  localparam int HoldCount  = 4;
   localparam int Points     = 512;
   localparam int ReadCycles = 522;
 
   // The window is given up when a fourteenth sample joins the queue (Latency,
   // Longest decoder stall with one engine)
   localparam int GiveUpSample = 14;
-  localparam int HoldAt [HoldCount]    = '{600, 1200, 1800};
-  localparam int ReadAfter [HoldCount] = '{6, -1, 11};
+  localparam int HoldAt [HoldCount]    = '{600, 1100, 1600, 2000};
+  localparam int ReadAfter [HoldCount] = '{6, -1, 11, 4};
+
+  // The last window's read stops early, as after a clear of the engine:
+  // source_active falls while the last read is still issued, between bursts
+  localparam int ExitAfter [HoldCount] = '{-1, -1, -1, 300};
+  localparam int ExitFrom  = 30;
+  localparam int ExitUntil = 80;
 
   logic        hold_valid;
   logic [15:0] hold_i, hold_q, hold_old_i, hold_old_q;
@@ -69,6 +75,8 @@ module sideband_splitter_tb;
   int          holds_read = 0;
   int          holds_given_up = 0;
   int          source_checked = 0;
+  int          source_issued = 0;
+  bit          leave = 1'b0;
   logic        stage1_valid = 1'b0;
   logic        stage2_valid = 1'b0;
   logic [8:0]  stage1_position;
@@ -187,6 +195,21 @@ module sideband_splitter_tb;
     stage1_position <= source_position;
   end
 
+  // Wait for the splitter to give the window up
+  task automatic wait_give_up();
+    while (held === 1'b1) begin
+      @(negedge clk);
+    end
+    $display("tb: hold %0d given up at narrow sample %0d, %0d after the hold", hold_index, narrow_count,
+             narrow_count - HoldAt[hold_index]);
+    if (narrow_count - HoldAt[hold_index] != GiveUpSample) begin
+      errors++;
+      $error("window given up %0d narrow samples after the hold, expected %0d",
+             narrow_count - HoldAt[hold_index], GiveUpSample);
+    end
+    holds_given_up++;
+  endtask
+
   // Read each held window as the engine does, or let the splitter give it up
   initial begin
     forever begin
@@ -199,28 +222,25 @@ module sideband_splitter_tb;
           $error("held not raised after hold_start at narrow sample %0d", narrow_count);
         end
         if (ReadAfter[hold_index] < 0) begin
-          while (held === 1'b1) begin
-            @(negedge clk);
-          end
-          $display("tb: hold %0d given up at narrow sample %0d, %0d after the hold", hold_index, narrow_count,
-                   narrow_count - HoldAt[hold_index]);
-          if (narrow_count - HoldAt[hold_index] != GiveUpSample) begin
-            errors++;
-            $error("window given up %0d narrow samples after the hold, expected %0d",
-                   narrow_count - HoldAt[hold_index], GiveUpSample);
-          end
-          holds_given_up++;
+          wait_give_up();
         end else begin
           while (narrow_count < HoldAt[hold_index] + ReadAfter[hold_index]) begin
             @(negedge clk);
           end
           source_checked = 0;
+          source_issued  = 0;
           for (int step = 0; step < ReadCycles; step++) begin
-            source_active   = 1'b1;
+            leave = ExitAfter[hold_index] >= 0 && step >= ExitAfter[hold_index] &&
+                    cycle - sample_cycle >= ExitFrom && cycle - sample_cycle < ExitUntil;
+            source_active   = !leave;
             source_read     = step < Points;
             source_position = 9'((step * 7) % Points);
             source_done     = step == ReadCycles - 1;
+            source_issued  += int'(source_read);
             @(negedge clk);
+            if (leave) begin
+              break;
+            end
             if (held !== (step < ReadCycles - 1)) begin
               errors++;
               $error("held is %b after read cycle %0d of the window", held, step);
@@ -230,13 +250,20 @@ module sideband_splitter_tb;
           source_read   = 1'b0;
           source_done   = 1'b0;
           repeat (3) @(negedge clk);
-          if (source_checked != Points) begin
+          if (source_checked != source_issued) begin
             errors++;
-            $error("%0d of %0d window reads returned", source_checked, Points);
+            $error("%0d of %0d window reads returned", source_checked, source_issued);
           end
-          $display("tb: hold %0d read at narrow sample %0d, %0d samples queued", hold_index, narrow_count,
-                   narrow_count - HoldAt[hold_index]);
-          holds_read++;
+
+          // No source_done follows an early exit, so the splitter gives the window up
+          if (leave) begin
+            $display("tb: hold %0d left after %0d reads", hold_index, source_issued);
+            wait_give_up();
+          end else begin
+            $display("tb: hold %0d read at narrow sample %0d, %0d samples queued", hold_index, narrow_count,
+                     narrow_count - HoldAt[hold_index]);
+            holds_read++;
+          end
         end
         hold_index++;
       end

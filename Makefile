@@ -51,7 +51,8 @@ one-engine:
 
 # Run the bench with the root gated clocks forced to the free clock
 gate-check:
-	$(PYTHON) scripts/gate_check.py --design $(DESIGN_FILE) --build $(BUILD)/$(CONFIG)/gate_check --jobs 3
+	$(PYTHON) scripts/gate_check.py --design $(DESIGN_FILE) --build $(BUILD)/$(CONFIG)/gate_check --jobs 3 \
+	  $(addprefix --force ,$(GATE_CHECK_FORCE))
 
 # Run the sign-off checks that need only the sources
 ci-signoff:

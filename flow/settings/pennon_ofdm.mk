@@ -6,6 +6,7 @@ HANDOFF_PAGES = $(PROJECT_DIR)/doc
 HANDOFF_LABEL = integration
 SYNTH_DEFINES =
 DESIGN_FILE = design.json
+GATE_CHECK_FORCE =
 
 # Outline
 # Sizes are derived in doc/floorplan.rst.

@@ -178,8 +178,8 @@ be taken. You run it with::
      - 40 frames back to back
      - 40 taken, 1 error for the idle beats at the end
    * - ``errors``
-     - strobe on beat 5 and on beat 15, missing strobe, idle beats
-     - 11 of 11 whole frames taken, 4 errors
+     - strobe on beat 5, 8 and 15, missing strobe, idle beats
+     - 13 of 13 whole frames taken, 5 errors
    * - ``crossing``
      - 72 frames, input change time swept over 0.5 to 29.5 ns
      - 72 taken

@@ -201,8 +201,9 @@ without delays. You run it with::
      - 14 packets as expected, outputs held
    * - ``truncation``
      - abort after 20 words, ``clear`` after 10, both units giving up during a
-       stall with the upper one before its header
-     - 7 packets, 3 truncated trailers and 3 pulses
+       stall with the upper one before its header, then a decoder reset
+       after a ``clear`` and before the next header
+     - 9 packets, 3 truncated trailers and 3 pulses
    * - ``decoder_reset``
      - ``rst_dec_n`` through a whole symbol, then released in mid-packet, with
        status requests in the hold and after the release

@@ -10,8 +10,10 @@ and ``u_split_upper`` (``UPPER`` = 1). Both take the same input and run the same
 pipeline, so they pulse ``narrow_valid`` in the same cycle.
 
 The unit is on the always-on branch. All of its registers and the buffer macro
-sit behind one local ``clock_gate``, which runs for the 21-cycle burst after
-each input sample and is closed otherwise.
+sit behind one local ``clock_gate`` (``u_gate``), which runs for the 21-cycle
+burst after each input sample and is closed otherwise. With ``HOLD`` = 1 three
+more gates beside it clock the parts that need fewer edges, as `Window hold`_
+gives.
 
 Ports
 -----
@@ -220,6 +222,33 @@ fourteenth sample joins the queue while the engine has not started
 overflows; ``held`` then falls and the engine skips the upper transform.
 Assertions check that the queue never overflows, that a window never ends with
 samples queued, and that the engine never reads the buffer after the hold.
+
+With ``HOLD`` = 1 the unit's clock is split so that the holding splitter
+draws no more than a plain one in search (:doc:`power`, One-engine
+derivative). Each gate takes the unit's input clock and has ``scan_en`` as
+its test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_gate``
+     - sequencer, mixer, filter outputs, the buffer's two ports and the
+       second port's read registers
+     - ``split_valid``, a burst, ``window_first``, ``source_active``,
+       ``source_read``, and ``source_returning``, which keeps the edge that
+       returns the engine's last read after a forced exit
+   * - ``u_queue_gate``
+     - the queue, its pointers, the write address and the hold flag
+     - a buffer write, a queued sample, ``hold_start`` and ``source_done``
+   * - ``u_accumulator_gate``
+     - the four accumulator pairs
+     - steps 13 to 20 of the burst, in which they add
+   * - ``u_sample_gate``
+     - the input sample, the mixer phase and the fine step
+     - ``split_valid`` in step 0, and ``window_first``
 
 Timing
 ------

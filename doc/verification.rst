@@ -570,7 +570,9 @@ and a window given up. The splitter bench runs a holding upper splitter
 (``HOLD`` = 1) beside the plain one, requires the same outputs from both, and
 reads or gives up four held windows in each long case. The top level's
 steering holds only wires and the R6 assertion, so the bench runs above cover
-it.
+it. Note that ``make unit`` leaves each unit bench in its own default folder
+under ``build/unit``, whatever ``BUILD`` is, because only five of the unit
+scripts take ``--build``.
 
 The shared engine's bench raises ``lower_done`` and ``upper_done`` right
 after its last request, as the channel units raise ``bins_done`` with their

@@ -1,6 +1,89 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the tag ``v1.3``. It adds the one-engine derivative
+``pennon_ofdm_one_engine`` and keeps the two-engine block ``pennon_ofdm`` as
+released in 1.2. The block's release run was made on commit 8bc79e6 and the
+derivative's on commit ea2a39f. The commits after ea2a39f add only
+documents, run records and the figures that the release runs produced, and
+the commits between 8bc79e6 and ea2a39f change the clock tree script's
+front-end scan rounding (467bae8) and the labels of the hand-off pages
+(3f19a13), add the derivative's record, and change documents. The block's
+flow at ea2a39f writes the same routed DEF as its release run
+(``runs/release_run_1_3.rst``).
+
+Sign-off
+~~~~~~~~
+
+Each configuration was rebuilt from a clean clone beside the locked limits
+with an empty build folder, and ``make signoff SIGNOFF_FLAGS=--release``
+(with ``CONFIG=pennon_ofdm_one_engine`` for the derivative) gave SIGNOFF
+PASS with the release bars, ``lock`` and ``record`` among the checks, and
+every own check of ``make checks`` passed. The derivative's figures in
+``runs/signoff.csv`` come from its whole sign-off with ``--record``
+(``runs/one_engine_layout.rst``), which built the same routed DEF. The
+block's release run built the routed layout of release 1.2 and gave its
+figures.
+
+What changed since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The one-engine derivative is laid out and signed off at its own limits:
+  six SRAM macros in an outline of 2644.54 by 1768.00 um (4,675,547 um2
+  against a goal of 4,770,000), 45.2% utilization on a 3:2 core, setup
+  +0.673 ns at ss and hold +0.096 ns at ff, decision latency 5,343 core
+  cycles against 7,000, and an idle ratio of 16.1% at tt and 17.7% at ss.
+  Its ports, port prefixes, clocks, modes and port budgets are the block's
+  (:doc:`integration`, One-engine derivative).
+* One flow builds both. ``CONFIG`` chooses a settings file
+  (``flow/settings/``) with the outline, macro rows, defines, root gates'
+  places, placement density and the clock tree's branch margin. The tree
+  script finds the root gates and the upper splitter's gates in the design.
+  ``make compare-def`` and ``make compare-release`` compare a routed layout
+  with a reference, cell by cell and net by net.
+* The design description ``design_one_engine.json`` sets
+  ``PENNON_FFT_ENGINES`` = 1, which gives ``FFT_ENGINES`` its default in the
+  RTL, and the bench reads the same define and no longer overrides the
+  parameter. The two-engine netlist is unchanged byte for byte.
+* The derivative's upper splitter gates its queue, accumulators and sample
+  registers in three parts, and keeps its burst gate open for the edge that
+  returns the engine's last buffer read (design review D1). The shared
+  engine shifts its bin tags only with reads in flight.
+* The clock tree script reads every ``clk_scan`` arrival with ``test_mode``
+  held at 1 (design review D3), rounds the front end's scan pads to the
+  nearest step, and moves decoder mux pads ahead of the mux while the
+  decoder's scan branch is late. The decoder's mux pads are measured after
+  legalization (F11), and F6 has its cause. None of these changes the
+  block's layout.
+* The clock report tells the FFT gates' enable cells from clock branches,
+  and the idle power breakdown walks the scan clock after the functional
+  clocks.
+* ``make ci`` also runs the derivative's bench runs, its flow through
+  placement and the early sign-off on its placed layout.
+* The README and the run records name the worst setup and hold path of
+  each mode for both configurations.
+
+Known limits
+~~~~~~~~~~~~
+
+* Both configurations leave 0.3 points of the 18% idle ratio at ss.
+* The derivative's ``clk_core`` and ``clk_scan`` skew at ss is 0.53 ns
+  against 0.6 ns.
+* A core reset in the middle of a transform lets the FFT pipeline's
+  registers without reset take values behind a closed gate (design review
+  D2), with no effect at the ports.
+* The decoder mux pad loop does not take a move back that worsens the port
+  gap (design review D4).
+* The SRAM macros have only a typical timing view and an assumed power, so
+  every figure through them is an estimate.
+* The upper channel unit's ``steep`` flag mutant survives every test.
+* The abstract's join to a chip grid, the timing models in a chip-level
+  timing run and the hand-off netlist in simulation were not tried, for
+  either configuration.
+
 Release 1.2
 -----------
 

@@ -451,3 +451,12 @@ reach or that was not read from it.
      - 0
      - 0.715
      - ``release_run_1_3.rst``
+   * - Release run of 1.3, derivative, from a clean clone, ``--release``, own checks
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.673 (sign-off, ``func``)
+     - 0
+     - +0.096 (sign-off)
+     - 0
+     - 0
+     - 0.677
+     - ``release_run_1_3.rst``

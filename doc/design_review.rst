@@ -781,11 +781,13 @@ says. Nothing committed was changed for these runs.
        comes from the channel branch, through ``lower_done`` and
        ``start_second``.
      - minor
-     - Open until the derivative's sign-off is recorded. The structure
-       gives no reason to expect a miss (see below), and the flow reports a
-       worst hold of +0.11 ns at ff after its ECO.
-     - sign-off ``slack`` in both modes at ff, with the clock gating checks
-       at the four gates
+     - Closed by the derivative's whole sign-off and release run (layout
+       5 of ``runs/one_engine_layout.rst``). Hold at ff is +0.096 ns in both
+       modes, on a path from the engine's bank read data into the upper
+       channel unit, and at ss +0.494 ns, on ``u_split_upper.narrow_i[11]``
+       into the queue's scan data pin. The worst hold is taken over every
+       hold check, those of the gate cells' enable pins included.
+     - sign-off ``slack`` in both modes at ss, tt and ff
 
 Cases that did not fail, on commit 2f8c37e, follow. For the longest stall,
 the upper splitter gives the window up when a fourteenth sample joins the

@@ -785,8 +785,10 @@ says. Nothing committed was changed for these runs.
        5 of ``runs/one_engine_layout.rst``). Hold at ff is +0.096 ns in both
        modes, on a path from the engine's bank read data into the upper
        channel unit, and at ss +0.494 ns, on ``u_split_upper.narrow_i[11]``
-       into the queue's scan data pin. The worst hold is taken over every
-       hold check, those of the gate cells' enable pins included.
+       into the queue's scan data pin. The enable pins of the four
+       splitter gates hold by +0.856 ns (``u_gate``), +0.946 ns (queue),
+       +0.909 ns (accumulators) and +1.238 ns (samples) at ff in ``func``,
+       from the release run's timing tables.
      - sign-off ``slack`` in both modes at ss, tt and ff
 
 Cases that did not fail, on commit 2f8c37e, follow. For the longest stall,

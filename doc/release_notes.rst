@@ -4,7 +4,7 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 is the tag ``v1.3``. It adds the one-engine derivative
+Release 1.3 is the tag ``v1.3``, on commit 55593cf. It adds the one-engine derivative
 ``pennon_ofdm_one_engine`` and keeps the two-engine block ``pennon_ofdm`` as
 released in 1.2. The block's release run was made on commit 8bc79e6 and the
 derivative's on commit ea2a39f. The commits after ea2a39f add only

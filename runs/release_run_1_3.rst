@@ -130,6 +130,9 @@ were copied into the repository. The block's figures are those of release
 Continuous integration
 ----------------------
 
-``.ci/run`` with an empty home folder on a clean clone of commit 3f19a13
-passed in 19 minutes, the derivative's bench runs, flow through placement
-and early sign-off included.
+``.ci/run`` with an empty home folder passed on a clean clone of commit
+3f19a13 in 19 minutes, and on a clean clone of the release commit 55593cf
+in 16 minutes (17:33 to 17:49 UTC), the derivative's bench runs, flow
+through placement and early sign-off included. On 55593cf the unit benches
+passed with the cases that they gained in this release, the block's gate
+check 32 of 32, and the placed netlist proved equal to the RTL.

@@ -80,6 +80,10 @@ Known limits
 * The SRAM macros have only a typical timing view and an assumed power, so
   every figure through them is an estimate.
 * The upper channel unit's ``steep`` flag mutant survives every test.
+* A second draw of mutants on the derivative (``--seed 2``) caught 25 of 30
+  with the top-level bench, under the 85% bar. After the tag, an SRAM
+  wrapper bench catches one of the two survivors that no unit test caught,
+  and ``u_frame.u_fe_reset_sync.q`` without its reset stays a miss.
 * The abstract's join to a chip grid, the timing models in a chip-level
   timing run and the hand-off netlist in simulation were not tried, for
   either configuration.

@@ -867,7 +867,7 @@ The target runs ``scripts/mutant_tests.py``. It copies ``rtl/``, ``tb/``,
 unchanged copy, then makes each change in a copy of its own and runs its test
 there. A change to one instance goes into a renamed copy of its module. The
 script exits with 1 unless every test passes on the RTL, each of the
-thirteen rows with a test fails on its mutant and the three misses pass
+fourteen rows with a test fails on its mutant and the two misses pass
 their tests. The FFT engine's two clock-request mutants were added in release
 1.2. They only waste or lose clock edges, and the top-level bench cannot see
 a request stuck at 1, which changes no output, so the unit bench measures the
@@ -878,7 +878,10 @@ runs of the derivative). The last row takes the fix of design review D1 out
 of the upper splitter's gate.
 
 On commit 3f19a13 (the RTL of 3e99360) ``make mutant-tests`` gave ``16 of 16
-mutants as expected, 0 tests failing on the RTL`` in 446 s.
+mutants as expected, 0 tests failing on the RTL`` in 446 s, with the wrapper's
+``test_mode`` row still a miss. With the SRAM wrapper bench that row is
+caught: ``scripts/mutant_tests.py store_read_test_mode`` gave ``1 of 1
+mutants as expected, 0 tests failing on the RTL``.
 
 .. list-table::
    :header-rows: 1
@@ -946,8 +949,8 @@ mutants as expected, 0 tests failing on the RTL`` in 446 s.
      - none
      - ``core_reset`` and ``fe_reset`` of the input path bench pass
    * - ``~test_mode`` stuck at 1 in the 256x32 wrapper's ``read_pending``
-     - none
-     - every case of the channel unit bench passes
+     - ``test_mode`` of the new SRAM wrapper bench (``scripts/unit_sram.py``)
+     - ``256x32 read data 00000000 changed in test mode``
 
 The top-level bench misses the first four for these reasons. The counter
 needs 63,488 framing errors before the mutant shows. The reset catch without
@@ -988,12 +991,16 @@ between a clear and the next header. The soft value differs only when its
 scaled value is 128 to 135 (or the same above 384), where it gives 0
 instead of 7.
 
-Two stay misses. ``u_frame.u_fe_reset_sync.q`` feeds only the stretch count,
+One stays a miss. ``u_frame.u_fe_reset_sync.q`` feeds only the stretch count,
 which the same core reset holds, and the synchronized core reset lasts at
 least two core clock edges, at the first of which ``q`` takes the reset value
 of the stage before it, so with functional clocks no output should differ.
 This is reasoned from the RTL. Neither a test nor the sign-off command's
-proof shows it. The
-wrapper's ``read_pending`` differs only while ``test_mode`` is high, when the
-macro is deselected and its model drives unknown data, and no bench runs
-functional clocks with ``test_mode`` high.
+proof shows it. The wrapper's ``read_pending`` differs only while
+``test_mode`` is high, which no top-level case runs with functional clocks.
+The SRAM wrapper bench (``scripts/unit_sram.py``, part of ``make unit``)
+writes and reads both wrappers, and in its ``test_mode`` case requires that
+a read in test mode leaves the read registers as they were, that port 1
+returns nothing and that a write in test mode does not reach the macro.
+The specification asks that test mode hold every chip select off, so the
+wrappers must not take read data then. It fails on the mutant.

@@ -317,12 +317,14 @@ survivors all lie in logic that both configurations share:
        functional clocks (reasoned from the RTL, not proved)
    * - 113: ``~test_mode`` stuck at 1 in the 256x32 wrapper's
        ``read_pending``
-     - miss: differs only with ``test_mode`` high, which no bench runs
-       with functional clocks
+     - miss on commit 3f19a13, where no bench ran ``test_mode`` high with
+       functional clocks. The SRAM wrapper bench added after this record
+       (``scripts/unit_sram.py``, case ``test_mode``) fails on it:
+       ``256x32 read data 00000000 changed in test mode``
 
-The reasons for the two misses are in the Verification page (Coverage and
-mutants). All six are rows of ``scripts/mutant_tests.py``, the two misses
-with the outcome ``not caught``. The bar of 85% is not met by this draw,
+The reason for the remaining miss is in the Verification page (Coverage and
+mutants). All six are rows of ``scripts/mutant_tests.py``, the miss with the
+outcome ``not caught``. The bar of 85% is not met by this draw,
 and the block's configuration was not drawn with ``--seed 2``.
 
 Not run

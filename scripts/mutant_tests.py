@@ -114,7 +114,7 @@ MUTANTS = [
          change="'~test_mode' stuck at 1 in read_pending of sram_256x32, on every instance (rtl/sram_256x32.sv:39)",
          edits=[("rtl/sram_256x32.sv", None,
                  [("read_pending <= select & ~write & ~test_mode;", "read_pending <= select & ~write;")])],
-         test=["scripts/unit_channel.py"], caught=False),
+         test=["scripts/unit_sram.py", "test_mode"], caught=True),
     dict(name="steep_clear",
          change="u_chan_upper.steep not cleared at a symbol start (rtl/channel_unit.sv:245)",
          edits=[("rtl/channel_unit.sv", None,

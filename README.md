@@ -149,6 +149,11 @@ Open:
 * The upper channel unit's `steep` flag mutant survives every test
   (doc/verification.rst), and the sign-off command, which counts only the
   top-level bench, lists its survivors.
+* A second draw of mutants (`--only mutants --seed 2`, derivative) caught
+  25 of 30 with the top-level bench, under the 85% bar. Unit tests now catch
+  five of its six survivors (`make mutant-tests`). The mutant that leaves
+  `u_frame.u_fe_reset_sync.q` without its reset is still a miss, reasoned to
+  change no output and not proved (runs/one_engine_checks.rst).
 * The bench's twelve runs took 57 s (block, release run) and 46 s
   (derivative, run with `--record`) of simulation, against the 40 s that the
   sign-off command aims at. This is a note of the command, not a failed

@@ -136,3 +136,5 @@ in 16 minutes (17:33 to 17:49 UTC), the derivative's bench runs, flow
 through placement and early sign-off included. On 55593cf the unit benches
 passed with the cases that they gained in this release, the block's gate
 check 32 of 32, and the placed netlist proved equal to the RTL.
+After the tag, ``.ci/run`` passed again on a clean clone of a2ba8c1, which
+adds the SRAM wrapper bench, in 17 minutes (17:51 to 18:08 UTC).

@@ -202,11 +202,14 @@ proc buffer_for_load {load} {
 # buffer drives under stage_load. The first stage stands beside the driver,
 # because a clock gate drives a spread load slowly. Every load sees the same
 # number of cells.
-proc build_tree {net levels name} {
+proc build_tree {net levels name {first_place {}}} {
   global buffer_cell leaf_size leaf_load leaf_span stage_load gate_load
   set items [lmap pin [net_loads $net] {load_item $pin}]
   set count [llength $items]
   set driver [pin_place [get_pins -of_objects $net -filter "direction == output"]]
+  if {$first_place ne {}} {
+    set driver $first_place
+  }
   set splits {}
   for {set level $levels} {$level >= 1} {incr level -1} {
     set places {}
@@ -315,11 +318,32 @@ foreach group [fit_split $gate_items $trunk_load [list $mux_x $mux_y] 4] {
 }
 
 # Build three stages below every gate
+# A gate named in CTS_TRUNK_STAGE drives a branch whose registers lie far
+# from the root. It keeps its place beside the root, so that the long wire
+# stops with the gate, and drives one buffer beside it on the trunk rule.
+# That buffer carries the wire to the branch's first stage, which stands at
+# the centre of the branch's registers instead of beside the gate.
 set branch_sinks [dict create]
 foreach pin $gate_pins {
   set name clk_[regsub -all {[^A-Za-z0-9]+} [regsub {[./]u_cell/CLK$|/A$} [get_full_name $pin] ""] _]
-  dict set branch_sinks $pin [net_loads [output_net $pin]]
-  build_tree [output_net $pin] 3 $name
+  set net [output_net $pin]
+  set loads [net_loads $net]
+  dict set branch_sinks $pin $loads
+  if {[get_full_name [get_cells -of_objects $pin]] ni $::env(CTS_TRUNK_STAGE)} {
+    build_tree $net 3 $name
+    continue
+  }
+  set items [lmap load $loads {load_item $load}]
+  set centre [list [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / [llength $items]}] \
+    [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]]
+  lassign [pin_place $pin] x y
+  set stage [insert_buffer -buffer_cell $buffer_cell -net $net -location [list [expr {$x + 6.0}] $y] \
+    -buffer_name ${name}_stage -net_name ${name}_stage]
+  lappend created_cells [get_full_name $stage]
+  set stage_net [output_net [get_pins -of_objects $stage -filter "direction == input"]]
+  assign_ndr -ndr clock_trunk -net [get_full_name $stage_net]
+  puts [format "cts: %s drives a trunk stage to its registers' centre at %.1f %.1f" [get_full_name $pin] {*}$centre]
+  build_tree $stage_net 3 $name $centre
 }
 set core_leaves $leaf_buffers
 
@@ -345,6 +369,7 @@ foreach port {clk_dec clk_fe} {
 
 # Build the front-end tree
 build_tree [output_net [get_pins -of_objects $frontend_mux -filter "lib_pin_name == A0"]] 2 clk_fe_tree
+set frontend_leaves [lrange $leaf_buffers [llength $core_leaves] end]
 
 # Build the decoder tree, with its read gate and registers side by side
 set decoder_root [output_net [get_pins -of_objects $decoder_mux -filter "lib_pin_name == A0"]]
@@ -385,8 +410,10 @@ set_propagated_clock [all_clocks]
 # muxes' select inputs also reaches the registers, and in the derivative's
 # front end it came earlier than the scan input and hid every pad.
 proc latest_arrival {pins {clock clk_core} {side late}} {
+  set test_mode [get_ports test_mode]
+  set held [sta::pin_case_logic_value [sta::get_port_pin $test_mode]]
   if {$clock eq "clk_scan"} {
-    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 $test_mode
   }
   set latest 0.0
   foreach pin $pins {
@@ -395,8 +422,14 @@ proc latest_arrival {pins {clock clk_core} {side late}} {
       set latest [expr {max($latest, [set $side])}]
     }
   }
+
+  # Restore the constraints' own case on test_mode, if they set one
   if {$clock eq "clk_scan"} {
-    unset_case_analysis [get_ports test_mode]
+    if {$held eq "0" || $held eq "1"} {
+      set_case_analysis $held $test_mode
+    } else {
+      unset_case_analysis $test_mode
+    }
   }
   return $latest
 }
@@ -496,6 +529,25 @@ set fine_pad_cells {
 proc half_step {pad_cells} {
   return [expr {[tcl::mathfunc::min {*}[lmap entry $pad_cells {lindex $entry 1}]] / 2.0}]
 }
+
+# Pad the front-end leaves to just short of the latest one
+# The front-end registers lie in clusters from the front-end pins to the
+# middle of the band, and the first stage stands beside the mux at their
+# centre, so the leaves' wires differ by up to a millimetre while every
+# register sees the same cells. The leaves far from the mux, which hold the
+# reset synchronizer and the registers by the pins, come last. The early
+# leaves stand less than the coarse steps' smallest cell short of the
+# target, so they take the fine steps, rounded to the nearest one.
+set frontend_leaf_sinks [dict create]
+foreach leaf $frontend_leaves {
+  set input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
+  dict set frontend_leaf_sinks $input [net_loads [output_net $input]]
+}
+set lates [dict values [measure_inputs $frontend_leaf_sinks clk_fe]]
+set target [expr {[tcl::mathfunc::max {*}$lates] - $::env(CTS_BRANCH_MARGIN) + [half_step $fine_pad_cells]}]
+puts [format "cts: front-end leaves %.3f to %.3f ns at slow before padding" [tcl::mathfunc::min {*}$lates] \
+  [tcl::mathfunc::max {*}$lates]]
+pad_rounds $frontend_leaf_sinks clk_fe_leaf_pad $target $fine_pad_cells clk_fe
 
 # Pad the decoder's registers to its read gate's branch
 # The registers' stand-in buffer comes about 0.2 ns before the read gate's

@@ -176,10 +176,14 @@ set centre_x [on_site [expr {($core_lx + $core_ux) / 2}]]
 set centre_row [expr {($core_uy - $core_ly) / $row_height / 2}]
 set offsets [list [list [um -20] 2] [list [um 20] 2] [list [um -20] -2] [list [um 20] -2]]
 set shifts [dict create]
+set gate_names [lmap inst $gates {$inst getName}]
 foreach entry $::env(FLOORPLAN_ROOT_SHIFT) {
   lassign [split $entry =] name shift
   if {[$block findInst $name] eq "NULL"} {
     error "floorplan: FLOORPLAN_ROOT_SHIFT names $name, which is no instance"
+  }
+  if {$name ni $gate_names} {
+    error "floorplan: FLOORPLAN_ROOT_SHIFT names $name, which is no root clock gate ([join $gate_names {, }])"
   }
   dict set shifts $name [um $shift]
 }

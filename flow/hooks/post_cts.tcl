@@ -156,29 +156,57 @@ puts [format "cts: scan clock at the latest register: core %.3f ns, decoder %.3f
 # far from the scan pin, the pads that clk_dec needs take the decoder's scan
 # arrival past the core's latest, so each pad that the scan branch cannot
 # take is moved, nearest the mux first, ahead of the functional input.
+# The moved pad drives the mux's functional input alone, so a move also
+# changes the clk_dec path. A move that leaves the output port's gap further
+# from zero by more than half the smallest step is taken back, and the loop
+# stops there.
 set moved 0
+set gap [port_gap $core_pins $decoder_pins]
+set move_bound [half_step $::fine_pad_cells]
 while {$decoder_latest > $target && $moved < $pads} {
   set mux_net [get_full_name [get_nets -of_objects [get_pins u_clk_rst.u_dec_mux.u_cell/X]]]
+  set input_net [get_full_name [get_nets -of_objects [get_pins u_clk_rst.u_dec_mux.u_cell/A0]]]
   foreach name $pad_names {
     [[ord::get_db_block] findInst $name] setDoNotTouch 0
   }
-  remove_pad [lindex $pad_names end] $mux_net
+  set pad_name [lindex $pad_names end]
+  remove_pad $pad_name $mux_net
   set pad_names [lrange $pad_names 0 end-1]
   foreach name $pad_names {
     [[ord::get_db_block] findInst $name] setDoNotTouch 1
   }
   set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins u_clk_rst.u_dec_mux.u_cell/A0] \
     -location $location -buffer_name clk_dec_input_pad_$moved -net_name clk_dec_input_pad_$moved]
-  set_dont_touch $pad
-  incr moved
   detailed_placement
   estimate_parasitics -placement
+  set next_gap [port_gap $core_pins $decoder_pins]
+  if {abs($next_gap) > abs($gap) + $move_bound} {
+    puts [format "cts: moving pad %s would leave the output port %.3f ns off (%.3f before), taken back" \
+      $pad_name $next_gap $gap]
+    remove_pad [get_full_name $pad] $input_net
+    set pad [insert_buffer -buffer_cell $pad_cell -net [get_nets $mux_net] -location $location \
+      -buffer_name $pad_name -net_name $pad_name]
+    set_dont_touch $pad
+    lappend pad_names [get_full_name $pad]
+    detailed_placement
+    estimate_parasitics -placement
+    break
+  }
+  set_dont_touch $pad
+  set gap $next_gap
+  incr moved
   set decoder_latest [latest_arrival [dict get $decoder_sinks $decoder_scan] clk_scan early]
   puts [format "cts: %d pads ahead of the mux, decoder scan %.3f ns, core side of the output port %.3f ns later" \
-    $moved $decoder_latest [port_gap $core_pins $decoder_pins]]
+    $moved $decoder_latest $gap]
 }
 pad_rounds $decoder_sinks clk_scan_dec_pad $target $::fine_pad_cells clk_scan early
 set_dont_touch [concat $::created_cells [list u_clk_rst.u_dec_mux.u_cell]]
+
+# Report the output port's gap at both corners on the final pads
+foreach corner {slow fast} {
+  puts [format "cts: at %s the core side of the output port is %.3f ns later than clk_dec, with %d pads ahead of the mux" \
+    $corner [expr {[mean_latency clk_core $core_pins $corner] - [mean_latency clk_dec $decoder_pins $corner]}] $moved]
+}
 
 # Read the constraints again against the built tree
 # Port budgets count from the mean clock arrival, which exists only now.

@@ -26,3 +26,4 @@ export PLACE_DENSITY = 0.35
 
 # Clock trees
 export CTS_BRANCH_MARGIN = 0.1
+export CTS_TRUNK_STAGE =

@@ -27,9 +27,7 @@ export FLOORPLAN_CHANNELS = 100 80
 # Rows above the north row take the buffers of the upper buffer's port 1,
 # which the engine reads and whose pins face north
 export FLOORPLAN_NORTH_ROWS = 6
-# The channel units lie in the east half, about 770 um east of the centre,
-# so their root gate stands 560 um east of the others.
-export FLOORPLAN_ROOT_SHIFT = u_clk_rst.u_gate_channel.u_cell=560
+export FLOORPLAN_ROOT_SHIFT =
 
 # Placement
 # The band holds 7% more cell area per free um2 than the block's, and at
@@ -42,3 +40,6 @@ export PLACE_DENSITY = 0.30
 # wires than on extracted ones, against the padded branches, so those aim
 # 0.2 ns short of it.
 export CTS_BRANCH_MARGIN = 0.2
+# The channel units lie in the east half, about 770 um east of the centre,
+# so their gate drives a trunk stage that carries the wire to them.
+export CTS_TRUNK_STAGE = u_clk_rst.u_gate_channel.u_cell

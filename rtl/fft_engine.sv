@@ -44,6 +44,7 @@ module fft_engine #(
   localparam logic [11:0] StageSteps     = 12'd512;
   localparam logic [11:0] SourceLastStep = 12'd520;
   localparam logic [2:0]  HoldCycles     = 3'd4;
+  localparam logic [2:0]  ResetHoldCycles = 3'd7;
 
   function automatic logic [7:0] operand_word(
     input logic [2:0] stage,
@@ -538,13 +539,14 @@ module fft_engine #(
   // A load needs its own edge and the next, which writes the bank and drops
   // the select. After the transform and the bin reads, the clock runs four
   // more edges, so that the last read's data returns and the pipelines settle.
-  // The count starts full after a reset, so that the first edges of decode
-  // also settle the registers that have no reset.
+  // After a reset the count starts at seven, one more than the six registers
+  // from the twiddle exponent to result2, so that a transform cut short by
+  // the reset drains its registers without reset before the gate closes.
   assign busy = clear || running || waiting || (bins_ready && !reader_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_count <= HoldCycles;
+      hold_count <= ResetHoldCycles;
     end else if (busy) begin
       hold_count <= HoldCycles;
     end else if (load_valid && hold_count < 3'd2) begin

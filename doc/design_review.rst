@@ -439,7 +439,8 @@ last two rows are cases that failed during the change.
        the gate was closed.
      - minor
      - ``hold_count`` is 4 after a reset, so the first four edges of decode
-       pass.
+       pass. Since commit a8d0bfe it is 7, which also drains a transform
+       cut short by a core reset (D2).
      - clock gate check
    * - G10
      - The new placement put the front-end registers near the middle of the
@@ -699,19 +700,26 @@ says. Nothing committed was changed for these runs.
        is six registers deep, so ``sum_i``, ``sum_q`` and ``result2`` still
        take new values on closed edges of ``fft0`` in the decode that
        follows. No output changes, because every transform refills the
-       pipeline before it writes. The bench does not show it in either
+       pipeline before it writes. The twelve runs do not show it in either
        setting, because ``reset_core`` puts its second pulse on an upper
        packet, after the transforms.
      - minor
-     - Open. With the second pulse moved to step 312 of the second
-       transform (copy of the bench, window held, a port-1 read in flight),
-       the bench passes and the forced gate check fails on ``u_gate_fft0``.
-       The block fails the same way on both engines with the pulse at step
-       1,208 of a transform. A reset value of 7 for ``hold_count`` removed
-       the violations on a copy of the derivative's RTL. The block's
-       netlist stays as released, so the change waits for the derivative
-       only or for a later release.
-     - none in the bench; gate check on the copied bench, ``reset_core``
+     - Fixed in commit a8d0bfe. ``hold_count`` starts at 7 after a reset
+       (``ResetHoldCycles``), one more than the six registers from the
+       twiddle exponent to ``result2``, so the first opening after a reset
+       drains a transform that the reset cut short. Both configurations
+       take the change. The bench run ``reset_transform`` puts the second
+       core pulse at step 1,208 of both transforms in the block and at step
+       312 of the second transform in the derivative, with the window held
+       and a port-1 read in flight (steps 1,209 and 280 were hit). With the
+       1.3 ``fft_engine.sv`` in a copy of the RTL of a8d0bfe the gate
+       check failed in that run alone, on ``result2``, ``sum_i`` and
+       ``sum_q`` behind ``u_gate_fft0`` and ``u_gate_fft1`` at 20,281.597 us
+       in the block and behind ``u_gate_fft0`` at 20,308.470 us in the
+       derivative, and with the fix it passed (``runs/reset_mid_transform.rst``).
+     - run ``reset_transform`` in ``make gate-check`` for both
+       configurations (not in the sign-off bench check, which takes at most
+       twelve runs)
    * - D3
      - The front-end step of the derivative's clock tree did not see its
        own pads. Each of its four rounds put a delay cell on the front-end
@@ -751,13 +759,17 @@ says. Nothing committed was changed for these runs.
        probably leaves the routed decoder about 0.1 ns before the core's
        latest, inside the core's own spread.
      - minor
-     - Open. Take a move back when it leaves the port gap further from
-       zero by more than half the smallest step, as the pad loop takes a
-       pad out, and print both corners after the loop. The derivative's
-       move took the gap from -0.039 to -0.049 ns and needs nothing.
+     - Fixed in commit c86ee93. The move loop reads the port gap after each
+       move and takes the move back, putting the pad behind the mux again,
+       when the gap ends further from zero than before by more than half
+       the fine steps' smallest cell (0.075 ns). It then prints the gap at
+       both corners on the final pads. The take-back branch has not been
+       seen to act: on every layout of release 1.4 the one move brought the
+       gap closer to zero or left it within the bound (layouts in
+       ``runs/layout_1_4.rst``).
      - flow's clock tree log; ``scripts/clock_report.py``, skew between
-       ``clk_core`` and ``clk_dec`` at the output port (not yet run on the
-       derivative)
+       ``clk_core`` and ``clk_dec`` at the output port, in ``make checks``
+       on both configurations
    * - D5
      - The specification still says that every decoder pad stands behind
        the root mux and delays both clocks (Clock tree budget, the

@@ -214,6 +214,12 @@ Runs
        reads 2 after it, symbol numbers continue) and later packets equal the
        model's.
      - R8, S5, Resets
+   * - ``reset_transform``
+     - property
+     - Two ``rst_core_n`` pulses as in ``reset_core``, except that the second
+       falls inside an FFT transform (Core reset in mid-transform below).
+       Every check of ``reset_core`` applies.
+     - D2, Resets
 
 Figures
 -------
@@ -236,6 +242,49 @@ The ``workload`` run prints these lines for sign-off:
    * - ``FIGURE decode_start_ns``, ``FIGURE decode_end_ns``
      - power window in decode, from the first decision header to the last
        upper trailer
+
+Core reset in mid-transform
+---------------------------
+
+The second ``rst_core_n`` pulse of ``reset_transform`` comes while the FFT
+engines run, with registers that have no reset (the multiplier's stages and
+the result registers) half way through the pipeline (design review D2). The
+bench cannot see a transform at the ports, so it times the pulse from the
+lower header of the first symbol decoded after the first pulse. One symbol of
+frames (2,160 frames) later the next lower header would be taken, and the
+transforms of that symbol lie at fixed distances from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Pulse, from the expected lower header
+     - Step aimed at
+   * - two engines
+     - 1,436 core cycles before it (the header comes 2,644 cycles after its
+       transform starts)
+     - 1,208 of both transforms
+   * - one engine
+     - 688 core cycles after it (the second transform starts 376 cycles
+       after the lower header)
+     - 312 of the second transform, whose first stage reads the upper
+       window from the splitter's buffer
+
+The two distances were read on the ``reset_core`` case with a monitor of the
+engines outside the bench. The transform lasts 2,573 cycles and the second
+transform's first stage 520, so the pulse stays inside them even if the
+header moves by 200 cycles. In the run on commit a8d0bfe the pulse
+fell at step 1,209 with two engines and at step 280 of the second transform
+with one. The case ``reset_transform`` holds nine symbols, so that
+reacquisition after the second pulse is seen with a symbol to spare.
+
+The sign-off command takes at most twelve runs of a bench, so
+``reset_transform`` is not in the plusargs of ``design.json`` and
+``design_one_engine.json``. ``make gate-check`` runs it beside the twelve
+(``MORE_RUNS`` in ``scripts/gate_check.py``) and fails on its bench verdict
+as on theirs. The gap stays open as a row of the project's own in
+``signoff/pending``, whose reason starts with ``tool:``. You run it alone as any other run, for example
+``build/tb/Vtb +test=reset_transform``.
 
 Forced exit by the front end's reset
 ------------------------------------
@@ -383,6 +432,11 @@ of frames in search and 1.7 s on each decoded symbol, and every run sends
 three symbols before its first decision. The cases hold 4 to 8 symbols each,
 so the budget can only be met with shorter cases or fewer runs, which would
 leave checks out.
+
+On commit a8d0bfe, ``signoff run --only lock,design,bench`` took 35 to
+38 s for the block's twelve runs (61 s of processor time) and 33 to 36 s for
+the derivative's (55 to 64 s). ``reset_transform`` takes 6 to 8.5 s of
+processor time in either configuration (``runs/reset_mid_transform.rst``).
 
 One FFT engine
 --------------
@@ -570,9 +624,9 @@ and a window given up. The splitter bench runs a holding upper splitter
 (``HOLD`` = 1) beside the plain one, requires the same outputs from both, and
 reads or gives up four held windows in each long case. The top level's
 steering holds only wires and the R6 assertion, so the bench runs above cover
-it. Note that ``make unit`` leaves each unit bench in its own default folder
-under ``build/unit``, whatever ``BUILD`` is, because only five of the unit
-scripts take ``--build``.
+it. ``make unit`` gives every unit script ``--build BUILD/unit/NAME``, where
+NAME is the script's name without ``unit_``, so each bench builds under the
+``BUILD`` folder that you give.
 
 The shared engine's bench raises ``lower_done`` and ``upper_done`` right
 after its last request, as the channel units raise ``bins_done`` with their
@@ -644,7 +698,8 @@ The target runs ``scripts/gate_check.py`` on the configuration's design
 description with its work folder in ``build/CONFIG/gate_check``, three runs at
 a time, and continuous integration runs it. The script copies
 the RTL files of ``design.json`` into the work folder (or takes them from a
-commit with ``--revision``) and elaborates the copy in Yosys (``read_slang``,
+commit with ``--revision``, or by name from another folder with ``--rtl``)
+and elaborates the copy in Yosys (``read_slang``,
 ``hierarchy``, ``proc``, ``flatten``) with the defines of the description.
 ``--design design_one_engine.json`` checks the one-engine derivative, and
 ``--defines NAME=VALUE`` adds defines. Every flip-flop and memory word whose
@@ -676,7 +731,8 @@ SRAM selects alone, and the three new gates have none.
 
 The script then generates a monitor module that instantiates the bench as
 ``pennon_ofdm_tb bench ()``, so the RTL and the bench stay untouched, and
-runs the twelve runs in the simulator, eight at a time. The monitor forces
+runs the description's runs and ``reset_transform`` in the simulator, three
+at a time under ``make``. The monitor forces
 each root gate's output to the clock ANDed with a latch of the gate's
 decode-state enable (``gate_canceller``, ``gate_fft[0]``, ``gate_fft[1]``,
 ``gate_channel``) or its test enable, and models the gate's own latch from
@@ -867,8 +923,8 @@ The target runs ``scripts/mutant_tests.py``. It copies ``rtl/``, ``tb/``,
 unchanged copy, then makes each change in a copy of its own and runs its test
 there. A change to one instance goes into a renamed copy of its module. The
 script exits with 1 unless every test passes on the RTL, each of the
-fourteen rows with a test fails on its mutant and the two misses pass
-their tests. The FFT engine's two clock-request mutants were added in release
+fifteen rows with a test fails on its mutant and the one miss passes its
+tests. The FFT engine's two clock-request mutants were added in release
 1.2. They only waste or lose clock edges, and the top-level bench cannot see
 a request stuck at 1, which changes no output, so the unit bench measures the
 request itself. Each is also tried on the shared engine of the one-engine
@@ -881,7 +937,10 @@ On commit 3f19a13 (the RTL of 3e99360) ``make mutant-tests`` gave ``16 of 16
 mutants as expected, 0 tests failing on the RTL`` in 446 s, with the wrapper's
 ``test_mode`` row still a miss. With the SRAM wrapper bench that row is
 caught: ``scripts/mutant_tests.py store_read_test_mode`` gave ``1 of 1
-mutants as expected, 0 tests failing on the RTL``.
+mutants as expected, 0 tests failing on the RTL``. On commit a8d0bfe, with
+the ``reset_state`` test below, ``make mutant-tests`` gave ``16 of 16 mutants
+as expected, 0 tests failing on the RTL`` in 523 s, with ``steep`` the only
+miss.
 
 .. list-table::
    :header-rows: 1
@@ -946,8 +1005,10 @@ mutants as expected, 0 tests failing on the RTL``.
      - ``fading_offset_slips`` of the channel unit bench, unchanged
      - ``symbol 0: 46 words, first difference at word 30``
    * - ``u_frame.u_fe_reset_sync.q`` never reset
-     - none
-     - ``core_reset`` and ``fe_reset`` of the input path bench pass
+     - ``reset_state`` in ``scripts/mutant_tests.py``, frame capture alone
+       with its clock stopped through a core reset
+     - ``fe_reset_seen 1 on core edge 1 after the core reset, with rst_fe_n
+       held``
    * - ``~test_mode`` stuck at 1 in the 256x32 wrapper's ``read_pending``
      - ``test_mode`` of the new SRAM wrapper bench (``scripts/unit_sram.py``)
      - ``256x32 read data 00000000 changed in test mode``
@@ -991,12 +1052,35 @@ between a clear and the next header. The soft value differs only when its
 scaled value is 128 to 135 (or the same above 384), where it gives 0
 instead of 7.
 
-One stays a miss. ``u_frame.u_fe_reset_sync.q`` feeds only the stretch count,
-which the same core reset holds, and the synchronized core reset lasts at
-least two core clock edges, at the first of which ``q`` takes the reset value
-of the stage before it, so with functional clocks no output should differ.
-This is reasoned from the RTL. Neither a test nor the sign-off command's
-proof shows it. The wrapper's ``read_pending`` differs only while
+``u_frame.u_fe_reset_sync`` passes the front end's reset, once
+``u_fe_reset_catch`` has caught it on the core clock, to the stretch count.
+Both run on ``clk_core_free``, not on ``clk_fe``, so the stop of ``clk_fe``
+in ``fe_stop`` does not reach them. Without its reset, ``q`` differs from
+the RTL only from the assertion of the unit's reset until the next core edge,
+at which it loads the first stage, held at 1 by the same reset. Its only
+load, the stretch count, is held by that reset meanwhile. With functional
+clocks the unit's reset comes from the core reset synchronizer, which
+releases it on the second core edge after ``rst_core_n`` rises, so that edge
+always comes, even if ``clk_core`` stood still during the reset, and no
+output of the block can differ. No top-level run can therefore catch it.
+
+The unit can see a reset with no clock edge in test mode, where the reset
+synchronizers are bypassed and the scan clock may stand still, and the
+specification asks that a core reset return every core unit to its reset
+state, registers included. The test ``reset_state`` in
+``scripts/mutant_tests.py`` holds frame capture alone to that. With
+``rst_fe_n`` held and seen, the unit gets a core reset while its clock is
+stopped. After the release the front end's reset must be seen again through
+both synchronizer stages, so ``fe_reset_seen`` must be low on the first two
+core edges and high from the third. The toggle flip that follows the front
+end's release must then be dropped, and the next frame taken. The test
+passes on the RTL and fails on the mutant with ``fe_reset_seen 1 on core
+edge 1 after the core reset, with rst_fe_n held``. A copy of the test that
+left the clock running through the reset, made for this and not kept,
+printed the same lines on the RTL and on the mutant, as the reasoning above
+expects.
+
+The wrapper's ``read_pending`` differs only while
 ``test_mode`` is high, which no top-level case runs with functional clocks.
 The SRAM wrapper bench (``scripts/unit_sram.py``, part of ``make unit``)
 writes and reads both wrappers, and in its ``test_mode`` case requires that

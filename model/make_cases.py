@@ -43,6 +43,7 @@ CASES = [
     dict(name="reset_fe", symbols=7, seed=24, snr_db=40, flags=PROPERTY),
     dict(name="reset_core", symbols=8, seed=11, snr_db=40, flags=PROPERTY),
     dict(name="reset_dec", symbols=5, seed=13, snr_db=40, flags=PROPERTY),
+    dict(name="reset_transform", symbols=9, seed=17, snr_db=40, flags=PROPERTY),
 ]
 
 

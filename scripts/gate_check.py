@@ -28,6 +28,9 @@ SNAPSHOT_NS = 1000
 PRINTED_CHANGES = 3
 MONITOR_TOP = "gate_check_monitor"
 
+# Bench runs beside the design description's list, which the sign-off command holds to twelve
+MORE_RUNS = ["+test=reset_transform"]
+
 AND_TYPES = {"$and", "$logic_and", "$reduce_and"}
 
 
@@ -39,9 +42,11 @@ def log_tail(path, lines=12):
 
 # RTL copy and mutation
 
-def copy_rtl(design, out, revision):
-    """Copy the design files into the build folder, from the work tree or a git revision."""
+def copy_rtl(design, out, revision, source_folder=None):
+    """Copy the design files into the build folder, from the work tree, another folder or a git revision."""
     folder = out / "rtl"
+    if source_folder and source_folder.resolve() == folder.resolve():
+        raise RuntimeError(f"{source_folder} is the work folder's own copy; give another folder")
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
@@ -53,6 +58,11 @@ def copy_rtl(design, out, revision):
             if shown.returncode != 0:
                 raise RuntimeError(f"{name} is not in {revision}: {shown.stderr.decode().strip()}")
             target.write_bytes(shown.stdout)
+        elif source_folder:
+            source = source_folder / Path(name).name
+            if not source.is_file():
+                raise RuntimeError(f"{name} has no copy {source}")
+            shutil.copyfile(source, target)
         else:
             shutil.copyfile(ROOT / name, target)
         copies.append(target)
@@ -749,7 +759,10 @@ def main():
     parser.add_argument("--force", nargs="*", action="extend", default=[], metavar="INSTANCE",
                         help="local gates to force to their input clock and judge as the root gates are "
                              "(repeat the option or list several)")
-    parser.add_argument("--revision", help="take the RTL from this git revision instead of the work tree")
+    origin = parser.add_mutually_exclusive_group()
+    origin.add_argument("--revision", help="take the RTL from this git revision instead of the work tree")
+    origin.add_argument("--rtl", metavar="FOLDER",
+                        help="take the design's RTL files by name from this folder instead of the work tree")
     parser.add_argument("--mutate", metavar="KIND:INSTANCE",
                         help="change one clock gate's enable in the RTL copy to see the check fail: delay (one "
                              "cycle late), hole (low on one edge in eight) or early:fft_engine (the engine's "
@@ -779,6 +792,8 @@ def main():
         design = json.loads(Path(arguments.design).read_text())
         bench = design["bench"]
         runs = [(argument.split("=", 1)[1], [argument]) for argument in bench["plusargs"]]
+        runs += [(argument.split("=", 1)[1], [argument]) for argument in MORE_RUNS
+                 if argument not in bench["plusargs"]]
         defines = {**(design.get("defines") or {}), **(bench.get("defines") or {})}
         for entry in arguments.defines:
             name, equals, value = entry.partition("=")
@@ -788,6 +803,9 @@ def main():
     except (OSError, ValueError, KeyError) as problem:
         check("design", False, f"cannot read the bench runs from {arguments.design}: {problem}")
         return finish()
+    more = [name for name, _ in runs[len(bench["plusargs"]):]]
+    print(f"gate_check: {len(bench['plusargs'])} runs of {arguments.design} and {len(more)} more "
+          f"({', '.join(more) or 'none'})", flush=True)
     print(f"gate_check: design {arguments.design}, defines "
           f"{' '.join(f'{name}={value}' for name, value in defines.items()) or 'none'}", flush=True)
     if arguments.only:
@@ -798,11 +816,15 @@ def main():
         runs = [run for run in runs if run[0] in arguments.only]
 
     # Copy the RTL, and mutate the copy when asked
-    source = f"revision {arguments.revision}" if arguments.revision else "the work tree"
+    source = "the work tree"
+    if arguments.revision:
+        source = f"revision {arguments.revision}"
+    elif arguments.rtl:
+        source = f"folder {Path(arguments.rtl).resolve()}"
     state = subprocess.run(["git", "describe", "--always", "--dirty"], cwd=ROOT, capture_output=True, text=True)
     print(f"gate_check: RTL from {source}, checkout {state.stdout.strip() or 'unknown'}", flush=True)
     try:
-        copies = copy_rtl(design, out, arguments.revision)
+        copies = copy_rtl(design, out, arguments.revision, Path(arguments.rtl) if arguments.rtl else None)
         digest = hashlib.sha1(b"".join(path.read_bytes() for path in copies)).hexdigest()[:12]
         print(f"gate_check: RTL digest {digest} over {len(copies)} files", flush=True)
         if arguments.mutate:

@@ -9,6 +9,143 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FOLDERS = ["rtl", "tb", "scripts", "model"]
+CELLS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd", "verilog")
+
+# Frame capture reset with its clock stopped
+# A reset with no clock edge must still leave every register at its reset
+# value, as in test mode, where the reset synchronizers are bypassed and the
+# scan clock may stand still. The front end's reset, still held, must then be
+# seen again through both synchronizer stages, from the third core edge on.
+RESET_STATE_BENCH = r"""// Frame capture reset with the core clock stopped
+
+`timescale 1ps / 1ps
+
+module frame_capture_reset_tb;
+
+  localparam int CorePeriod = 12215;
+
+  logic        clk = 1'b0;
+  logic        clock_on = 1'b1;
+  logic        rst_n = 1'b0;
+  logic        fe_rst_n = 1'b1;
+  logic        frame_toggle = 1'b0;
+  logic [63:0] frame_data = '0;
+  logic        sample_valid;
+  logic [15:0] sample_i;
+  logic [15:0] sample_q;
+  logic        side_valid;
+  logic [31:0] side_word;
+  logic        fe_reset_seen;
+  logic        frame_error_pulse;
+  int          taken = 0;
+  int          failures = 0;
+
+  frame_capture u_frame (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_mode         (1'b0),
+    .scan_en           (1'b0),
+    .frame_data        (frame_data),
+    .frame_toggle      (frame_toggle),
+    .fe_rst_n          (fe_rst_n),
+    .fe_error_toggle   (1'b0),
+    .sample_valid      (sample_valid),
+    .sample_i          (sample_i),
+    .sample_q          (sample_q),
+    .side_valid        (side_valid),
+    .side_word         (side_word),
+    .fe_reset_seen     (fe_reset_seen),
+    .frame_error_pulse (frame_error_pulse)
+  );
+
+  // Stop the clock only while it is low
+  always begin
+    #(CorePeriod / 2);
+    if (clock_on || clk) begin
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sample_valid) begin
+      taken++;
+    end
+  end
+
+  task automatic fail(input string message);
+    failures++;
+    $display("FAIL reset_state at %0t ps: %s", $time, message);
+  endtask
+
+  task automatic send_frame(input logic [63:0] word);
+    frame_data = word;
+    repeat (2) @(posedge clk);
+    frame_toggle = ~frame_toggle;
+  endtask
+
+  initial begin
+    // Start up and take one frame
+    repeat (3) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (30) @(posedge clk);
+    send_frame(64'h0123_4567_89AB_CDEF);
+    repeat (10) @(posedge clk);
+    if (taken != 1) fail($sformatf("%0d frames taken before the resets, 1 sent", taken));
+
+    // Hold the front end in reset until the core sees it
+    fe_rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    #1;
+    if (!fe_reset_seen) fail("fe_reset_seen low 8 core edges after rst_fe_n fell");
+
+    // Reset the core with its clock stopped
+    clock_on = 1'b0;
+    #(2 * CorePeriod);
+    rst_n = 1'b0;
+    #(CorePeriod);
+    if (fe_reset_seen) fail("fe_reset_seen high while the core is held");
+    rst_n = 1'b1;
+    #(CorePeriod);
+    clock_on = 1'b1;
+
+    // The reset state has no front-end reset until the synchronizer passes one
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge clk);
+      #1;
+      if (fe_reset_seen !== (edge_count == 3)) begin
+        fail($sformatf("fe_reset_seen %b on core edge %0d after the core reset, with rst_fe_n held",
+                       fe_reset_seen, edge_count));
+      end
+    end
+
+    // Flips while the front end's reset is seen are dropped
+    repeat (20) @(posedge clk);
+    fe_rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    send_frame(64'hFEDC_BA98_7654_3210);
+    repeat (10) @(posedge clk);
+    if (taken != 1) fail("a flip within 16 cycles of the front end's release was taken");
+    repeat (20) @(posedge clk);
+    #1;
+    if (fe_reset_seen) fail("fe_reset_seen still high 33 core edges after rst_fe_n rose");
+
+    // The next frame is taken
+    send_frame(64'h1111_2222_3333_4444);
+    repeat (10) @(posedge clk);
+    if (taken != 2 || {sample_i, sample_q, side_word} != 64'h1111_2222_3333_4444) begin
+      fail($sformatf("%0d frames taken, last %016h, after the front end's release", taken,
+                     {sample_i, sample_q, side_word}));
+    end
+
+    if (failures == 0) begin
+      $display("TEST PASS reset_state");
+    end
+    $finish;
+  end
+
+endmodule
+"""
+RESET_STATE_RTL = ["rtl/frame_capture.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv"]
 
 # Each mutant: the change that sign-off drew, made by text edits on a copy of
 # the RTL, the unit test that must fail on it, and whether it is expected to
@@ -109,7 +246,7 @@ MUTANTS = [
                    "      stage1 <= d;\n      q      <= stage1;\n    end\n  end\n",
                    "      stage1 <= RESET_VALUE;\n    end else begin\n      stage1 <= d;\n    end\n  end\n\n"
                    "  always_ff @(posedge clk) begin\n    q <= stage1;\n  end\n")])],
-         test=["scripts/unit_input.py", "core_reset", "fe_reset"], caught=False),
+         test=["reset_state"], caught=True),
     dict(name="store_read_test_mode",
          change="'~test_mode' stuck at 1 in read_pending of sram_256x32, on every instance (rtl/sram_256x32.sv:39)",
          edits=[("rtl/sram_256x32.sv", None,
@@ -145,7 +282,31 @@ def apply_edits(folder, edits):
             handle.write(text)
 
 
+def run_reset_state(folder):
+    """Build and run the frame capture reset bench on the copy in folder."""
+    build = os.path.join(folder, "build", "reset_state")
+    os.makedirs(build, exist_ok=True)
+    bench = os.path.join(build, "frame_capture_reset_tb.sv")
+    with open(bench, "w") as handle:
+        handle.write(RESET_STATE_BENCH)
+    command = ["verilator", "--binary", "--timing", "-j", "1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "frame_capture_reset_tb", "-Mdir", os.path.join(build, "obj"),
+               "-o", "frame_capture_reset_tb", "-DFUNCTIONAL", "-DUNIT_DELAY=",
+               "-v", os.path.join(CELLS, "primitives.v"), "-v", os.path.join(CELLS, "sky130_fd_sc_hd.v"),
+               bench, *RESET_STATE_RTL]
+    built = subprocess.run(command, cwd=folder, capture_output=True, text=True)
+    if built.returncode != 0:
+        return subprocess.CompletedProcess(command, built.returncode, built.stdout, built.stderr + "\nFAIL build")
+    binary = os.path.join(build, "obj", "frame_capture_reset_tb")
+    return subprocess.run([binary], cwd=build, capture_output=True, text=True, timeout=120)
+
+
 def run_test(folder, test):
+    if test[0] == "reset_state":
+        result = run_reset_state(folder)
+        passed = result.returncode == 0 and "TEST PASS reset_state" in result.stdout
+        lines = (result.stdout + result.stderr).splitlines()
+        return passed, [line for line in lines if "FAIL" in line], lines
     command = [sys.executable, test[0], "--build", os.path.join(folder, "build"), *test[1:]]
     result = subprocess.run(command, cwd=folder, capture_output=True, text=True)
     lines = (result.stdout + result.stderr).splitlines()

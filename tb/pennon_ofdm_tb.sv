@@ -62,6 +62,17 @@ module pennon_ofdm_tb;
   // sample, which the design must hold until the burst ends.
   localparam real BurstDelay     = 2600.0;
 
+  // The second rst_core_n pulse of reset_transform is timed from a lower header, one symbol of
+  // frames ahead. A lower header is taken about 2,644 core cycles after its transform starts, and
+  // with one engine the second transform starts about 376 cycles after that header (both read on
+  // the reset_core case). The pulse thus falls at step 1,208 of both transforms with two engines,
+  // and at step 312 of the second transform with one, while it reads the held upper window.
+  localparam int HeaderAfterTransform = 2644;
+  localparam int SecondAfterHeader    = 376;
+  localparam int TransformStep        = (FftEngines == 1) ? 312 : 1208;
+  localparam int TransformOffset      = (FftEngines == 1) ? SecondAfterHeader + TransformStep
+                                                          : TransformStep - HeaderAfterTransform;
+
   // Register map
   localparam logic [5:0] AddressControl   = 6'h00;
   localparam logic [5:0] AddressAveraging = 6'h03;
@@ -1430,7 +1441,7 @@ module pennon_ofdm_tb;
     end
   endtask
 
-  task automatic reset_run(int kind);
+  task automatic reset_run(int kind, bit in_transform = 1'b0);
     probes_on = 1'b1;
 
     // First pulse: rst_dec_n while packets flow, the others early in search
@@ -1451,9 +1462,10 @@ module pennon_ofdm_tb;
 
     // Second pulse while the next packets flow. For rst_core_n it comes on an upper packet so that
     // the lower one shows decoding after the first pulse, and for rst_fe_n it meets a correlator burst.
+    // In reset_transform it falls inside the next symbol's transform instead.
     trigger_any_sideband = (kind == ResetDec);
-    trigger_upper = (kind == ResetCore);
-    trigger_length = (kind == ResetFe) ? 2 : 11;
+    trigger_upper = (kind == ResetCore) && !in_transform;
+    trigger_length = (kind == ResetFe || in_transform) ? 2 : 11;
     trigger_armed = 1'b1;
     @(reset_trigger);
     if (kind == ResetFe) begin
@@ -1461,6 +1473,8 @@ module pennon_ofdm_tb;
         @(frame_started);
       end while (current_line % 4 != 0);
       #(BurstDelay);
+    end else if (in_transform) begin
+      wait_transform();
     end else begin
       #(3.3);
     end
@@ -1471,6 +1485,25 @@ module pennon_ofdm_tb;
     end else begin
       reset_pulse(kind, 3, 3);
     end
+  endtask
+
+  // Wait for the step of the next symbol's transform that TransformOffset names
+  task automatic wait_transform();
+    realtime target;
+    string   transform;
+
+    target = packet_header_time + SymbolLines * 16 * FePeriod + TransformOffset * core_period;
+    if (target <= $realtime) begin
+      fail("the transform for the core pulse has already begun");
+      return;
+    end
+    transform = "transforms";
+    if (FftEngines == 1) begin
+      transform = "second transform";
+    end
+    $display("[%0t] symbol %0d: lower header taken, rst_core_n will fall at about step %0d of the next symbol's %s",
+             $realtime, int'(packet_words[0][15:0]), TransformStep, transform);
+    #(target - $realtime);
   endtask
 
   // Requests stay out of the dropped stretch, and resume after the first header
@@ -1696,7 +1729,7 @@ module pennon_ofdm_tb;
         gap_longest = 12;
       end
       "offset", "drift_plus", "drift_minus", "framing", "fe_stop", "mode_change",
-      "config_status", "reset_fe", "reset_core", "reset_dec": ;
+      "config_status", "reset_fe", "reset_core", "reset_dec", "reset_transform": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1777,6 +1810,7 @@ module pennon_ofdm_tb;
       "reset_fe": fork reset_run(ResetFe); join_none
       "reset_core": fork reset_run(ResetCore); join_none
       "reset_dec": fork reset_run(ResetDec); join_none
+      "reset_transform": fork reset_run(ResetCore, 1'b1); join_none
       default: ;
     endcase
 
@@ -1834,7 +1868,7 @@ module pennon_ofdm_tb;
           judge_stall();
         end
       end
-      "reset_fe", "reset_core", "reset_dec": begin
+      "reset_fe", "reset_core", "reset_dec", "reset_transform": begin
         `CHECK(pulse_count == 2, $sformatf("%0d of 2 reset pulses ran", pulse_count));
         for (int pulse = 0; pulse < pulse_count; pulse++) begin
           if (pulse_kind[pulse] == ResetDec && pulse_observed[pulse]) begin

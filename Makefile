@@ -8,7 +8,7 @@ BUILD := build
 CONFIG ?= pennon_ofdm
 SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 
-.PHONY: all test unit model one-engine gate-check mutant-tests ci ci-signoff ci-early ci-derivative signoff checks handoff compare-def compare-release help
+.PHONY: spare-list-bad all test unit model one-engine gate-check mutant-tests ci ci-signoff ci-early ci-derivative signoff checks handoff compare-def compare-release help
 all: test
 
 help:
@@ -36,9 +36,10 @@ mutant-tests:
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-test/$(CONFIG)
 
-# Run the unit benches
+# Run the unit benches under BUILD, leaving no Python bytecode in the checkout
 unit:
-	@set -e; for script in scripts/unit_*.py; do echo "== $$script"; $(PYTHON) $$script; done
+	@set -e; for script in scripts/unit_*.py; do name=$${script#scripts/unit_}; name=$${name%.py}; \
+	  echo "== $$script"; PYTHONDONTWRITEBYTECODE=1 $(PYTHON) $$script --build $(BUILD)/unit/$$name; done
 
 # Check the model and the committed cases
 model:
@@ -98,6 +99,19 @@ checks:
 	  --out $(MEASURE_DIR)/power --spef $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
 	  --slow-spef $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || status=1; \
 	exit $$status
+
+# Show the spare list failing on a layout that lost one spare
+# The bad layout is the routed DEF with one spare inverter taken out.
+spare-list-bad:
+	@mkdir -p $(MEASURE_DIR)/spare_list_bad
+	grep -v '^ *- spare_5_inv_0 ' $(LAYOUT)/pennon_ofdm.def > $(MEASURE_DIR)/spare_list_bad/pennon_ofdm.def
+	@if $(PYTHON) scripts/spare_list.py --def $(MEASURE_DIR)/spare_list_bad/pennon_ofdm.def --settings $(FLOW_SETTINGS) \
+	  --out $(MEASURE_DIR)/spare_list_bad/spares.csv --unused > $(MEASURE_DIR)/spare_list_bad/spare_list.log 2>&1; then \
+	  echo "spare-list-bad: the spare list passed a layout without spare_5_inv_0: FAIL"; exit 1; \
+	else \
+	  grep -i 'fail\|short\|holds' $(MEASURE_DIR)/spare_list_bad/spare_list.log | head -3; \
+	  echo "spare-list-bad: the spare list failed on the bad layout: pass"; \
+	fi
 
 # Compare the routed layout with a reference DEF, cell by cell and net by net
 REFERENCE ?=

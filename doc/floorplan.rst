@@ -14,8 +14,8 @@ gates are fixed in the middle of the band.
    :width: 600
 
 The scripts that build it are ``flow/floorplan.tcl`` (macros, blockages and
-clock root), ``flow/pins.tcl``, ``flow/pdn.tcl`` and
-``flow/hooks/tapcell.tcl``. Sizes are set in ``flow/settings/pennon_ofdm.mk``.
+clock root), ``flow/pins.tcl``, ``flow/pdn.tcl``,
+``flow/hooks/tapcell.tcl`` and ``flow/spares.tcl`` (spare cells). Sizes are set in ``flow/settings/pennon_ofdm.mk``.
 
 Running the flow
 ----------------
@@ -44,11 +44,12 @@ files is kept beside the database).
    * - ``make final``
      - fill, ``build/flow/final/`` with the routed DEF, ODB, netlist and GDS
    * - ``make eco``
-     - the scripted ECO round on the routed layout, ``build/flow/eco/``
+     - the scripted ECO round on the routed layout, ``build/flow/eco/``, and
+       the list of spare cells, ``doc/spares_pennon_ofdm.csv``
    * - ``make views``
      - hand-off views of the ECO round's layout in ``build/flow/views/``:
-       LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, GDS
-       (:doc:`handoff`)
+       LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, GDS,
+       list of spares (:doc:`handoff`)
    * - ``make flow-branches``
      - flip-flops behind each root gate
    * - ``make flow-picture``
@@ -309,6 +310,138 @@ it, so its own share of the drop is small. The drop is dominated by the
 standard-cell current fed through the met4 and met5 mesh. Sign-off measures it
 on the routed database, and the macro figures are estimates because the SRAM
 views are typical-only.
+
+Spare cells
+-----------
+
+The spare clusters that :doc:`specification` plans (Spare cells) are added
+by ``flow/spares.tcl`` in the placement step. It runs as ``POST_RESIZE_TCL``,
+after global placement, the scan stitching and the repair that follows
+them, and before detailed placement, which legalizes the spares with the
+rest. The chains are stitched by then, so no chain can take a spare
+flip-flop, and the stitcher never sees a plain flip-flop, on which it would
+stop.
+
+The script places the clusters from the placed logic (the cells of LEF
+class ``CORE``), which it finds by query:
+
+1. A grid of square tiles at ``SPARE_PITCH`` covers the core, with every
+   second row of tiles shifted by half a tile. Each tile that holds logic
+   gets one cluster, at the logic cell nearest the centre of that logic. A
+   tile with less than a twentieth of the mean logic density gets none,
+   since it holds only a sliver of the band beside a macro halo or the
+   macros' tie cells in a channel. The clusters therefore follow the logic
+   and stand on free rows, never on a macro.
+2. Each unit in ``SPARE_UNITS``, found by its instance path, gets a grid of
+   its own at ``SPARE_UNIT_PITCH`` over its own cells, with a cluster in
+   each tile in the same way.
+3. Each cluster is set side by side in the row nearest its site, and
+   detailed placement moves it to legal sites nearby.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value, both configurations
+   * - ``SPARE_CLUSTER``
+     - the mix of one cluster as ``master:count``, as the specification gives
+   * - ``SPARE_PITCH``
+     - 180 um
+   * - ``SPARE_UNITS``
+     - ``u_split_lower``, ``u_split_upper``, ``u_chan_lower``,
+       ``u_chan_upper``, ``u_output``, ``u_config``
+   * - ``SPARE_UNIT_PITCH``
+     - 400 um
+
+Cluster ``n`` holds ``spare_n_inv_0``, ``spare_n_inv_1``,
+``spare_n_nand2_0`` and so on to ``spare_n_dfrtp_0``, named after their
+cells, and its tie cell ``spare_n_tie``, whose ``LO`` output drives the net
+``spare_n_low``. The gates, the tie cells and the tie nets are marked
+dont_touch, so that no repair resizes, buffers or removes them. The
+flip-flops are not, because a dont_touch flip-flop stops the tree builder
+(ODB-0370). They have no timing path, and no repair touched them in either
+layout below. The ECO round repaired nothing on those layouts, so it was
+also run on the block's routed database with a hold margin of 0.15 ns: it
+added 1,707 cells and rerouted 3,060 nets, and every spare kept its place
+and its tie. A metal-only change clears dont_touch on the spares and the
+tie net that it uses (:doc:`eco`).
+
+The pitch was chosen on the placed databases of the release 1.3 runs (block
+on 8bc79e6, derivative on ea2a39f), with the spares added and legalized in a session of their own and the reach
+counted by ``scripts/spare_list.py`` (the share of placed cells that find
+30 spare gates and 4 spare flip-flops within 200 um). At 180 um the reach
+is about 93%, and a coarser grid loses it fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pitch (um)
+     - Block: spares, share of cells, reach
+     - Derivative: spares, share of cells, reach
+   * - 180
+     - 1,134, 1.89%, 93.5%
+     - 1,188, 2.16%, 92.1%
+   * - 190
+     - 972, 1.63%, 79.4%
+     - 1,026, 1.87%, 79.1%
+   * - 200
+     - 918, 1.54%, 73.7%
+     - 981, 1.79%, 73.3%
+
+The derivative's share is higher because its logic covers as many tiles of
+the grid as the block's (103 in the layouts below) with about 9% fewer
+cells, and its units in ``SPARE_UNITS`` get more clusters of their own (26
+against 22).
+
+The layouts built for release 1.4 with the spares (``make eco`` of both
+configurations on the working tree over commit fa74e53, before the release
+runs) hold the spares below. ``make eco`` writes the figures with the list
+(``eco/spare_list.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Block
+     - Derivative
+   * - Clusters, on the grid and over the units
+     - 125 (103 and 22)
+     - 129 (103 and 26)
+   * - Spares, of them flip-flops
+     - 1,125, 125
+     - 1,161, 129
+   * - Share of the placed cells
+     - 1.83% of 61,375
+     - 2.07% of 56,016
+   * - Area of the spares and of their ties
+     - 9,697 and 469 um2
+     - 10,007 and 484 um2
+   * - Utilization added
+     - 0.19 points
+     - 0.23 points
+   * - Leakage of spares and ties (Liberty), tt and ss
+     - 4.7 nW and 6.1 uW
+     - 4.9 nW and 6.3 uW
+   * - Placed cells with 30 spare gates and 4 spare flip-flops within 200 um
+     - 90.8%
+     - 89.8%
+   * - The same, over the units in ``SPARE_UNITS``
+     - 97.4% to 100%
+     - 94.7% to 100%
+   * - The same, over the other units
+     - 83.5%
+     - 80.3%
+   * - Routed utilization (``scripts/check_routed.py``)
+     - 46.1% (45.9% in the 1.3 release run)
+     - 45.4% (45.2% in the 1.3 release run)
+
+The spares' leakage at ss is about 2% of the standard cells' 0.3 mW there
+(:doc:`power`), in proportion to their count, and negligible at tt. Both
+layouts keep their outlines and pass the routed utilization check of 45%
+plus or minus 2 points. Of the cells that the spares do not reach, about
+three quarters lie in the FFT engines, the correlator and the canceller,
+and most (92% in the block, 86% in the derivative) still find 20 spare
+gates and 3 spare flip-flops within 200 um.
 
 Floorplan checks
 ----------------

@@ -36,6 +36,9 @@ run.
      - ``sky130_sram_2kbyte_1rw1r_32x512_8.lib`` and ``.lef``,
        ``sky130_sram_1kbyte_1rw1r_32x256_8.lib`` and ``.lef``
      - ``make flow-views``
+   * - List of spare cells
+     - ``pennon_ofdm_spares.csv``
+     - ``make eco``, copied by ``make views``
 
 How the views are written
 -------------------------
@@ -75,6 +78,24 @@ assumed area is at least 3.7 times smaller than the real one, the router
 computes a higher antenna ratio than the chip has, and its repair can only
 add diodes that are not needed.
 
+Spare cells
+-----------
+
+The layout carries clusters of spare cells over its standard-cell area, so
+that a fault found after the base layers are made can be fixed in metal
+alone. :doc:`eco` says how such a change is made and signed off, and the
+specification gives the plan (:doc:`specification`, Spare cells). At the
+end of ``make eco``, ``scripts/spare_list.py`` reads the ECO round's DEF and
+writes the list of spares, one row per cell with its instance, cell,
+cluster, place (lower left corner in um), orientation and state (``tied``
+for an unused spare, ``tie`` for the cluster's tie cell). The list is
+committed as ``doc/spares_pennon_ofdm.csv`` and handed over as
+``pennon_ofdm_spares.csv``. The script fails, and with it ``make eco``,
+when a cluster lacks a cell of its planned mix or a spare is no longer
+tied. It also prints the spares' area and leakage and how many placed cells
+find 30 spare gates and 4 spare flip-flops within 200 um, which
+:doc:`floorplan` records.
+
 Figures for the hand-off
 ------------------------
 
@@ -85,7 +106,8 @@ Views of the one-engine derivative
 
 ``make views CONFIG=pennon_ofdm_one_engine`` writes the derivative's views,
 with the same names and by the same sessions, into
-``build/pennon_ofdm_one_engine/flow/views``. Its timing models describe the
+``build/pennon_ofdm_one_engine/flow/views``. Its list of spares is committed
+as ``doc/spares_pennon_ofdm_one_engine.csv``. Its timing models describe the
 cell ``pennon_ofdm`` as the block's do, so a chip takes one or the other and
 never both. The SRAM views are the two kinds above, six macros in all.
 ``make handoff CONFIG=pennon_ofdm_one_engine`` opens them and writes the

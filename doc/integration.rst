@@ -222,6 +222,27 @@ In functional operation each ``scan_out`` is driven by the last flip-flop of
 its chain and toggles with it, so whatever you connect to it must ignore it
 outside scan test.
 
+Spare cells
+-----------
+
+The block carries clusters of spare cells spread over its standard-cell
+area, so that a fault found after the base layers are made can be fixed in
+metal alone (:doc:`eco`). A cluster stands about every 180 um over the
+logic, with more over the splitters, the channel units, the output port and
+the configuration registers (:doc:`floorplan`, Spare cells). Each holds two inverters, two NAND and two
+NOR gates, an AND-OR-invert gate, a mux and a flip-flop with reset, beside
+its own tie cell. Their inputs are tied low and their outputs are open, so
+they do nothing at the ports and draw only leakage. They are in the
+netlist, the parasitics and the GDS like every other cell, and the hand-off
+lists each with its cell and place (``pennon_ofdm_spares.csv``,
+:doc:`handoff`), committed as ``doc/spares_pennon_ofdm.csv``. The layout
+built for release 1.4 before its release run holds 1,125 spares in 125
+clusters, and the derivative's 1,161 in 129
+(``doc/spares_pennon_ofdm_one_engine.csv``). A change made with them keeps
+the outline, the pins, the abstract and the base layers, so your floorplan
+and power grid stay as they are. You get a new netlist, new parasitics,
+timing models and constraints, and a new GDS.
+
 Power
 -----
 

@@ -6,7 +6,9 @@ chains, from ``scan_in[k]`` to ``scan_out[k]``. The RTL declares the scan ports
 and ties ``scan_out`` low. The layout flow swaps the flops for their scan twins
 after the floorplan and stitches the chains by location after global
 placement. The SRAM macros are not scanned, but the read data registers in
-their wrappers are.
+their wrappers are. The spare flip-flops (one in each spare cluster, see
+:doc:`floorplan`) are the only exception: they are placed after the chains
+are stitched, hold their clock, data and reset pins low, and join no chain.
 
 Ports and shift mode
 --------------------

@@ -601,6 +601,86 @@ ends its cycle. Read data is registered in the wrapper at the next rising
 edge, so it can be used two cycles after the request, and is held until the
 next read. Chip select is forced off while ``test_mode`` is high.
 
+Implementation
+--------------
+
+The block is laid out flat by the flow in ``flow/``, with the floorplan,
+power grid and spare cells of :doc:`floorplan`, the clock trees of the
+budget above and the scan chains of :doc:`scan`. The same flow and scripts
+lay out the one-engine derivative.
+
+Spare cells
+~~~~~~~~~~~
+
+Both configurations carry spare cells, so that a fault found after the base
+layers are made can be fixed in metal alone (:doc:`eco`). The spares stand
+in clusters, and every cluster holds the cells that a small fix asks for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Use in a fix
+   * - ``sky130_fd_sc_hd__inv_2``
+     - 2
+     - an inversion, or a pair as a buffer on a long new wire
+   * - ``sky130_fd_sc_hd__nand2_2``
+     - 2
+     - a gate put into a path; with the inverters, any two-input AND or OR
+   * - ``sky130_fd_sc_hd__nor2_2``
+     - 2
+     - as the NAND gates, with the other polarity
+   * - ``sky130_fd_sc_hd__a21oi_2``
+     - 1
+     - an enable with a clear, or the next-state term of a new state bit
+   * - ``sky130_fd_sc_hd__mux2_2``
+     - 1
+     - a mux in a data path, or with the flip-flop a register with an enable
+   * - ``sky130_fd_sc_hd__dfrtp_1``
+     - 1
+     - a state bit, with the asynchronous reset that the block's registers
+       use
+   * - ``sky130_fd_sc_hd__conb_1``
+     - 1
+     - the cluster's tie cell, not a spare
+
+The gates have twice the smallest drive, so that one spare can drive the
+few hundred micrometres of new wire that a fix between clusters needs.
+
+The spares are planned for a patch of about 30 gates and 4 flip-flops,
+which must find its spares within 200 um (centre to centre) of the logic
+that it changes. A cluster therefore holds 8 gates for each flip-flop.
+Spread evenly over the block's standard-cell area of about 3.6 mm2, such a
+patch needs about 240 spare gates and 32 spare flip-flops per mm2, some 860
+gates and 115 flip-flops in all. That is 1.6% of the placed cells, near the
+planning figure of 1.5%. A cell beside a macro row or at the core edge has
+spares on one side only, and a grid of clusters holds its mean density only
+on average, so the pitch of the grid is set by the reach and the count
+follows from it (about 1.8% of the placed cells in the block and 2.1% in
+the derivative, :doc:`floorplan`). The units most likely to change get
+clusters of their own on top of the grid: the sideband splitters, the
+channel units, the output port, and the configuration and status
+registers. They hold the functions that follow the details of the
+broadcast signal and of the decoder interface most closely.
+
+Every input of a spare, the flip-flop's ``D``, ``CLK`` and ``RESET_B``
+included, is tied low to the ``LO`` output of its cluster's tie cell, and
+every output is left open. A spare flip-flop is therefore held in reset,
+with its output low and no clock. No spare joins a scan chain or a clock
+tree, so the spare flip-flops are the only flip-flops of the layout that
+are not scan flip-flops. A spare has no path to a port or a register, and
+the function of the block does not depend on it.
+
+A fix that uses a spare disconnects the pins that it needs from the tie
+and connects them to the changed nets, in metal and vias only. A spare
+flip-flop used for a new state bit stays outside the chains unless the
+patch also stitches it in, and its ``RESET_B`` goes to the reset net of its
+domain, or to the tie cell's ``HI`` output for a bit without reset.
+
+The area, leakage and utilization that the spares take, measured on the
+layouts of both configurations, are in :doc:`floorplan` (Spare cells).
+
 RTL freeze
 ----------
 

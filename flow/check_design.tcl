@@ -14,6 +14,35 @@ proc verdict {name ok detail} {
   }
 }
 
+# Drop the spare flip-flops from the unclocked register pins
+# The spare script ties their clock pins low, so no clock reaches them by
+# design. Any other unclocked pin stays a finding.
+proc drop_spare_clocks {findings} {
+  set block [ord::get_db_block]
+  set kept {}
+  set dropped 0
+  foreach line [split $findings "\n"] {
+    if {[regexp {^\s+(spare_[0-9]+_[a-z0-9_]+)/CLK$} $line -> name]} {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"
+          && [string match spare_*_low [[[$inst findITerm CLK] getNet] getName]]} {
+        incr dropped
+        continue
+      }
+    }
+    lappend kept $line
+  }
+  if {$dropped > 0} {
+    puts "check: $dropped spare flip-flops with tied clock pins left out of the unclocked pins"
+  }
+  set findings [string trim [join $kept "\n"]]
+  if {[regexp {^Warning: There are ([0-9]+) unclocked register/latch pins\.$} $findings -> count]
+      && $count == $dropped} {
+    set findings ""
+  }
+  return $findings
+}
+
 # Load the libraries and the database
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
@@ -37,6 +66,7 @@ if {$::env(CHECK_SDC) ne ""} {
   set channel [open $report]
   set findings [string trim [read $channel]]
   close $channel
+  set findings [drop_spare_clocks $findings]
   verdict "$mode constrained" [expr {$findings eq ""}] "(see $report)"
 }
 

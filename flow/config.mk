@@ -55,6 +55,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/pre_detail_place.tcl
+# Spare cells join after the repair that follows global placement, once the
+# chains are stitched, so that no chain takes a spare flip-flop. Detailed
+# placement legalizes them with the rest.
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/post_detail_place.tcl
 
 # Clock tree

@@ -93,7 +93,8 @@ floorplan: synth
 
 # Global and detailed placement
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.hash $(FLOW_CONFIG) $(PROJECT_DIR)/flow/scan_stitch.tcl \
-  $(PROJECT_DIR)/flow/hooks/pre_detail_place.tcl $(PROJECT_DIR)/flow/hooks/post_detail_place.tcl
+  $(PROJECT_DIR)/flow/hooks/pre_detail_place.tcl $(PROJECT_DIR)/flow/hooks/post_detail_place.tcl \
+  $(PROJECT_DIR)/flow/spares.tcl
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),\
 	  $(ORFS) do-place && \
@@ -186,7 +187,11 @@ final: route
 
 # ECO round on the routed database
 # It repairs what extraction still shows failing, routes the change and
-# streams the layout again, and runs even when nothing needs repair.
+# streams the layout again, and runs even when nothing needs repair. The
+# list of spares is then written from its DEF, and the round fails when a
+# cluster is short of its plan or a spare is in use. The list is committed
+# as doc/spares_$(CONFIG).csv.
+SPARE_LIST = $(PROJECT_DIR)/doc/spares_$(CONFIG).csv
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 SRAM_LIBS = $(filter %.lib,$(VIEWS))
 ECO_RESULTS = $(FLOW_BUILD)/work/results/sky130hd/pennon_ofdm/eco
@@ -210,6 +215,12 @@ eco: final
 	  cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/pennon_ofdm.v && \
 	  cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/pennon_ofdm.odb && \
 	  python3 $(PROJECT_DIR)/flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/pennon_ofdm.gds)
+	python3 $(PROJECT_DIR)/scripts/spare_list.py --def $(ECO_DIR)/pennon_ofdm.def --settings $(FLOW_SETTINGS) \
+	  --out $(ECO_DIR)/pennon_ofdm_spares.csv --unused > $(ECO_DIR)/spare_list.log || { cat $(ECO_DIR)/spare_list.log; exit 1; }
+	grep -v '^spare_list:  ' $(ECO_DIR)/spare_list.log
+	cp $(ECO_DIR)/pennon_ofdm_spares.csv $(SPARE_LIST)
+	python3 $(PROJECT_DIR)/scripts/spare_picture.py --def $(ECO_DIR)/pennon_ofdm.def \
+	  --spares $(SPARE_LIST) --lef $(filter %.lef,$(VIEWS)) --out $(PROJECT_DIR)/runs/$(CONFIG)_spares.png
 
 # Hand-off views: abstract, timing model and parasitics per corner,
 # constraints per mode, netlist and GDS
@@ -237,4 +248,5 @@ views: eco
 	      $(VIEW_RUN) > $(FLOW_BUILD)/views/$$mode.log 2>&1 || { tail -20 $(FLOW_BUILD)/views/$$mode.log; exit 1; }; \
 	    grep '^views:' $(FLOW_BUILD)/views/$$mode.log; \
 	  done && \
-	  cp $(ECO_DIR)/pennon_ofdm.gds $(FLOW_BUILD)/views/)
+	  cp $(ECO_DIR)/pennon_ofdm.gds $(ECO_DIR)/pennon_ofdm_spares.csv $(FLOW_BUILD)/views/)
+

@@ -25,5 +25,18 @@ export FLOORPLAN_ROOT_SHIFT =
 export PLACE_DENSITY = 0.35
 
 # Clock trees
-export CTS_BRANCH_MARGIN = 0.1
+# The channel branch's long wires read about 0.45 ns later on estimated
+# wires than on extracted ones, and the padded branches about 0.24 ns, so
+# those aim 0.25 ns short of it.
+export CTS_BRANCH_MARGIN = 0.25
 export CTS_TRUNK_STAGE =
+
+# Spares
+# Mix of one cluster as master:count, the pitch of the grid over all logic
+# and of the grid over each unit most likely to change, in um. The plan is
+# in doc/floorplan.rst.
+export SPARE_CLUSTER = sky130_fd_sc_hd__inv_2:2 sky130_fd_sc_hd__nand2_2:2 sky130_fd_sc_hd__nor2_2:2 \
+  sky130_fd_sc_hd__a21oi_2:1 sky130_fd_sc_hd__mux2_2:1 sky130_fd_sc_hd__dfrtp_1:1
+export SPARE_PITCH = 180
+export SPARE_UNITS = u_split_lower u_split_upper u_chan_lower u_chan_upper u_output u_config
+export SPARE_UNIT_PITCH = 400

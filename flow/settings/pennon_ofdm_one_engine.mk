@@ -43,3 +43,13 @@ export CTS_BRANCH_MARGIN = 0.2
 # The channel units lie in the east half, about 770 um east of the centre,
 # so their gate drives a trunk stage that carries the wire to them.
 export CTS_TRUNK_STAGE = u_clk_rst.u_gate_channel.u_cell
+
+# Spares
+# Mix of one cluster as master:count, the pitch of the grid over all logic
+# and of the grid over each unit most likely to change, in um. The plan is
+# in doc/floorplan.rst.
+export SPARE_CLUSTER = sky130_fd_sc_hd__inv_2:2 sky130_fd_sc_hd__nand2_2:2 sky130_fd_sc_hd__nor2_2:2 \
+  sky130_fd_sc_hd__a21oi_2:1 sky130_fd_sc_hd__mux2_2:1 sky130_fd_sc_hd__dfrtp_1:1
+export SPARE_PITCH = 180
+export SPARE_UNITS = u_split_lower u_split_upper u_chan_lower u_chan_upper u_output u_config
+export SPARE_UNIT_PITCH = 400

@@ -250,3 +250,76 @@ views: eco
 	  done && \
 	  cp $(ECO_DIR)/pennon_ofdm.gds $(ECO_DIR)/pennon_ofdm_spares.csv $(FLOW_BUILD)/views/)
 
+# Metal-only change of a routed database
+# PATCH names the spares and the connections (doc/eco.rst). START is the
+# database to change, by default this build's ECO round, which stays as it
+# is. The changed layout, its final report, GDS, views and list of spares go
+# to a variant of their own. METAL_ECO_ALLOW_CELLS=1 lets a patch add cells, which changes
+# the base layers and fails the frozen sign-off.
+.PHONY: metal-eco
+PATCH ?=
+START ?= $(ECO_DIR)/pennon_ofdm.odb
+METAL_ECO_VARIANT ?= metal_eco
+METAL_ECO_ALLOW_CELLS ?= 0
+METAL_ECO_THREADS ?= 4
+METAL_ECO_DIR = $(FLOW_BUILD)/$(METAL_ECO_VARIANT)
+METAL_ECO_RESULTS = $(FLOW_BUILD)/work/results/sky130hd/pennon_ofdm/$(METAL_ECO_VARIANT)
+METAL_ECO_INPUTS = $(abspath $(START)) $(abspath $(PATCH)) $(PROJECT_DIR)/flow/metal_eco.tcl \
+  $(PROJECT_DIR)/flow/metal_eco_patch.tcl $(PROJECT_DIR)/flow/views.tcl $(PROJECT_DIR)/scripts/spare_list.py
+METAL_ECO_VIEW_RUN = VIEW_DIR=$(METAL_ECO_DIR)/views VIEW_DB=$(METAL_ECO_DIR)/pennon_ofdm.odb DESIGN_NAME=pennon_ofdm \
+  $(OPENROAD_EXE) -exit -threads $(METAL_ECO_THREADS) $(PROJECT_DIR)/flow/views.tcl
+metal-eco: $(VIEWS)
+	@[ -n "$(PATCH)" ] && [ -f "$(PATCH)" ] || { echo "metal-eco: give PATCH=FILE, for example eco/trial.patch"; exit 1; }
+	@[ -f "$(START)" ] || { echo "metal-eco: no start database $(START)"; exit 1; }
+	$(call stage,$(METAL_ECO_VARIANT),$(METAL_ECO_INPUTS),\
+	  rm -rf $(METAL_ECO_DIR) $(METAL_ECO_RESULTS) && mkdir -p $(METAL_ECO_DIR)/views && \
+	  METAL_ECO_START=$(abspath $(START)) METAL_ECO_PATCH=$(abspath $(PATCH)) METAL_ECO_RESULTS=$(METAL_ECO_RESULTS) \
+	  METAL_ECO_ALLOW_CELLS=$(METAL_ECO_ALLOW_CELLS) METAL_ECO_RC_RULES=$(RC_RULES) \
+	  FLOW_SDC_FILE=$(PROJECT_DIR)/constraints/pennon_ofdm_flow.sdc \
+	  SLOW_LIB_FILES="$(SLOW_LIB) $(SRAM_LIBS)" \
+	  FAST_LIB_FILES="$(dir $(SLOW_LIB))sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)" \
+	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	  $(OPENROAD_EXE) -exit -threads $(METAL_ECO_THREADS) $(PROJECT_DIR)/flow/metal_eco.tcl \
+	    > $(METAL_ECO_DIR)/metal_eco.log 2>&1 || { grep '^metal_eco:' $(METAL_ECO_DIR)/metal_eco.log; tail -5 $(METAL_ECO_DIR)/metal_eco.log; exit 1; }; \
+	  grep '^metal_eco:' $(METAL_ECO_DIR)/metal_eco.log && \
+	  $(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) NUM_CORES=$(METAL_ECO_THREADS) do-6_report && \
+	  $(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) NUM_CORES=$(METAL_ECO_THREADS) do-gds && \
+	  cp $(METAL_ECO_RESULTS)/6_final.def $(METAL_ECO_DIR)/pennon_ofdm.def && \
+	  cp $(METAL_ECO_RESULTS)/6_final.v $(METAL_ECO_DIR)/pennon_ofdm.v && \
+	  cp $(METAL_ECO_RESULTS)/6_final.odb $(METAL_ECO_DIR)/pennon_ofdm.odb && \
+	  python3 $(PROJECT_DIR)/flow/gds_pins.py $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO_DIR)/pennon_ofdm.gds && \
+	  sed '/set_driving_cell/d' $(PROJECT_DIR)/constraints/pennon_ofdm_func.sdc > $(METAL_ECO_DIR)/views/model.sdc && \
+	  for entry in $(VIEW_CORNERS); do \
+	    corner=$${entry%%:*}; \
+	    abstract=$$([ $$corner = tt_025C_1v80 ] && echo 1); \
+	    VIEW_CORNER=$$corner VIEW_RC_RULES=$(RC_RULES).$${entry##*:}.calibre VIEW_SDC=$(METAL_ECO_DIR)/views/model.sdc \
+	    VIEW_LIBS="$(dir $(SLOW_LIB))sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" VIEW_ABSTRACT=$$abstract \
+	      $(METAL_ECO_VIEW_RUN) > $(METAL_ECO_DIR)/views/$$corner.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/views/$$corner.log; exit 1; }; \
+	    grep '^views:' $(METAL_ECO_DIR)/views/$$corner.log; \
+	  done && \
+	  for mode in func shift; do \
+	    VIEW_MODE=$$mode VIEW_SDC=$(PROJECT_DIR)/constraints/pennon_ofdm_$$mode.sdc VIEW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
+	    VIEW_SPEF=$(METAL_ECO_DIR)/views/pennon_ofdm_ss_100C_1v60.spef \
+	      $(METAL_ECO_VIEW_RUN) > $(METAL_ECO_DIR)/views/$$mode.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/views/$$mode.log; exit 1; }; \
+	    grep '^views:' $(METAL_ECO_DIR)/views/$$mode.log; \
+	  done && \
+	  cp $(METAL_ECO_DIR)/pennon_ofdm.gds $(METAL_ECO_DIR)/views/ && \
+	  python3 $(PROJECT_DIR)/scripts/spare_list.py --def $(METAL_ECO_DIR)/pennon_ofdm.def --settings $(FLOW_SETTINGS) \
+	    --out $(METAL_ECO_DIR)/views/pennon_ofdm_spares.csv > $(METAL_ECO_DIR)/spare_list.log || { cat $(METAL_ECO_DIR)/spare_list.log; exit 1; }; \
+	  { grep 'no longer tied' $(METAL_ECO_DIR)/spare_list.log || echo "metal-eco: no spare in use"; })
+
+# Resynthesis of the RTL with a functional change
+# RTL_PATCH, as git diff writes it from the project root, is applied to a
+# copy of rtl/, which the synthesis step then reads in a build of its own.
+# The release's RTL stays as it is. A metal-only change of that fix is
+# proved equal to the netlist in $(ECO_SYNTH_BUILD)/synth.
+.PHONY: eco-synth
+RTL_PATCH ?=
+ECO_SYNTH_BUILD = $(FLOW_BUILD)/eco_synth
+eco-synth:
+	@[ -n "$(RTL_PATCH)" ] && [ -f "$(RTL_PATCH)" ] || { echo "eco-synth: give RTL_PATCH=FILE, for example eco/NAME.rtl.patch"; exit 1; }
+	rm -rf $(ECO_SYNTH_BUILD)/source && mkdir -p $(ECO_SYNTH_BUILD)/source
+	cp -r $(PROJECT_DIR)/rtl $(ECO_SYNTH_BUILD)/source/
+	patch -d $(ECO_SYNTH_BUILD)/source -p1 --no-backup-if-mismatch < $(RTL_PATCH)
+	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk synth FLOW_BUILD=$(ECO_SYNTH_BUILD) \
+	  RTL_FILES='$$(sort $$(wildcard $(ECO_SYNTH_BUILD)/source/rtl/*.sv))'

@@ -22,6 +22,7 @@ help:
 	@echo "make synth | floorplan | place | ci-flow | cts | route | final | views | eco"
 	@echo "make signoff      rebuild through the ECO, whole sign-off, then the own checks"
 	@echo "make checks       the own checks on the layout after the ECO"
+	@echo "make reset-report the reset trees of the layout after the ECO, with recovery and removal"
 	@echo "make handoff RUN=... COMMIT=...  open the views, write the hand-off figures"
 	@echo "make compare-def REFERENCE=DEF  compare the routed layout with a reference DEF"
 	@echo "make compare-release RELEASE=v1.2  build a release's layout and compare the current one with it"
@@ -99,6 +100,14 @@ checks:
 	  --out $(MEASURE_DIR)/power --spef $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef \
 	  --slow-spef $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || status=1; \
 	exit $$status
+
+# Measure the reset trees of the layout after the ECO, from each reset
+# synchronizer to the asynchronous pins, with recovery and removal at every
+# corner in both modes
+.PHONY: reset-report
+reset-report:
+	$(PYTHON) scripts/reset_report.py --def $(LAYOUT)/pennon_ofdm.def \
+	  --spef '$(SIGNOFF_OUT)/parasitics/{corner}.spef' --flow $(FLOW_BUILD) --out $(MEASURE_DIR)/reset
 
 # Show the spare list failing on a layout that lost one spare
 # The bad layout is the routed DEF with one spare inverter taken out.

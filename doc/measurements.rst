@@ -147,6 +147,37 @@ check::
    python3 scripts/hold_buffers.py --def tests/cases/hold_buffers_bad/final.def \
      --logs tests/cases/hold_buffers_bad/logs --signoff tests/cases/hold_buffers_bad/signoff
 
+Reset distribution
+------------------
+
+::
+
+   make reset-report [CONFIG=pennon_ofdm_one_engine]
+
+``scripts/reset_report.py`` follows the core, front-end and decoder resets
+from the last flop of each synchronizer through buffers, inverters and the
+test-mode bypass mux to the ``RESET_B`` and ``SET_B`` pins, and prints the
+cells by type, the depth in levels and the worst recovery and removal slack
+with its end point. Each corner is timed in a session of its own in each
+mode (``scripts/reset_report.tcl``) on the routed DEF with the sign-off
+SPEF, and a negative slack, or a pin left untimed in ``func``, fails. In
+``shift`` no removal check exists, because the constraints hold the resets
+steady. Design and timing repair name their cells alike, so each cell is
+given to a repair by the stage DEF in which it first appears and the repairs
+that the stage's logs show. Where the clock tree stage's hold repair left
+cells on a tree, the script times that stage's DEF again with its written
+constraints and estimated wires, with and without those cells, to show which
+check asked for them. A missing file, session or report section, or a result
+line that does not parse, fails. To see it fail, you can cut the core
+synchronizer out of a layout, or point the script at missing parasitics::
+
+   python3 tests/cases/reset_report_bad/cut_synchronizer.py build/flow/eco/pennon_ofdm.def build/reset_bad/pennon_ofdm.def
+   python3 scripts/reset_report.py --def build/reset_bad/pennon_ofdm.def --out build/reset_bad/reset
+   python3 scripts/reset_report.py --spef 'build/reset_bad/{corner}.spef' --out build/reset_bad/reset
+
+The first run fails on ``core synchronizer`` and the second on each missing
+SPEF. The figures of release 1.3 are in ``runs/reset_distribution.rst``.
+
 Idle power
 ----------
 

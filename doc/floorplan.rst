@@ -593,10 +593,12 @@ pins. The derivative has three root gates (the canceller, channel and FFT
 gates), because the second FFT gate has no registers and synthesis removes
 it. The canceller and FFT gates are fixed at the core centre as in the
 block. The channel units fill the east half, with their registers' mean
-about 770 um east of the centre, so the channel gate stands 560 um east of
-the others (``FLOORPLAN_ROOT_SHIFT``). That branch is the latest of the
-core tree, and the move brought it from 3.807 to 3.579 ns on the tree
-script's estimates (``runs/one_engine_layout.rst``).
+about 770 um east of the centre. The channel gate stands beside the others
+and drives a trunk stage that carries the clock east to the branch's first
+stage (``CTS_TRUNK_STAGE``, :doc:`specification`). Release 1.3 moved the
+gate 560 um east instead (``FLOORPLAN_ROOT_SHIFT``, now empty), which put
+that wire ahead of the gate, where it ran in search. ``FLOORPLAN_ROOT_SHIFT``
+stops on a name that is no root gate.
 
 The band holds 7% more cell area per free um2 than the block's. At the
 block's placement density of 0.35, single gcells in the channel units and

@@ -197,8 +197,9 @@ run record ``runs/clock_tree_cells.rst``.
        0.5, 0.41; 0.15 to 0.9 a delay cell
      - about 1.2 mm from the pin to the decoder mux
    * - ``clk_fe``
-     - port buffer, root mux, two buffer stages
-     - 0.43, 0.55, 0.34, 0.54
+     - port buffer, root mux, two buffer stages, delay cells ahead of the
+       early leaves
+     - 0.43, 0.55, 0.34, 0.54; 0.15 to 0.9 a delay cell
      - about 1.8 mm from the pin to the front-end mux
    * - ``clk_scan`` (shift only), core registers
      - root mux at the pin, then as ``clk_core``
@@ -219,7 +220,30 @@ run record ``runs/clock_tree_cells.rst``.
 Branches with light loads arrive early, so delay cells (``clkdlybuf4s``,
 ``clkbuf_1``) pad the early gates and leaf buffers toward the latest branch.
 They take up to about 1 ns on the smallest branches and add no cell to the
-latest one.
+latest one. The padded branches aim ``CTS_BRANCH_MARGIN`` short of the
+latest (0.25 ns in the block, 0.2 ns in the derivative), because the
+latest branch's long wires read later on the tree script's estimates than
+once extracted.
+
+A root gate whose registers lie far from the root may drive a trunk stage
+(``CTS_TRUNK_STAGE`` in a configuration's settings). A ``clkbuf_16``
+beside the gate, on the trunk's wide rule, carries the clock to the
+branch's first stage, which then stands at the centre of the branch's
+registers instead of beside the gate. The gate stays beside the root and
+the long wire runs behind it, where it is stopped in search. The
+derivative's channel gate drives one, since its channel units lie about
+770 um east of the centre. The block's channel branch is also its latest,
+but there the stage put it 0.1 ns later once extracted (3.465 against
+3.372 ns at ss), past the scan insertion limit, so the block has none
+(``runs/layout_1_4.rst``).
+
+The front-end registers lie in clusters between the front-end pins and the
+middle of the band, and the tree's first stage stands beside the mux at
+their centre. A leaf far from the mux comes last, so the front-end leaves
+are padded in the fine steps, rounded to the nearest one, to 0.2 ns short
+of the latest leaf. On release 1.3's derivative one leaf, 1.4 mm from the
+mux, held the front-end reset synchronizer and the registers by the pins,
+and set a ``clk_fe`` skew of 0.333 ns at ss.
 
 From release 1.2 each tree buffer is a ``clkbuf_4``, ``clkbuf_8`` or
 ``clkbuf_16``, the smallest whose drive covers its estimated load. The
@@ -255,9 +279,10 @@ latest, and pads the decoder mux's scan input, as the front end's below, to
 the core's latest, each pad rounded to the nearest step. Where the decoder
 is later than the core's latest by more than half a step, the pads nearest
 the mux move one at a time ahead of its ``clk_dec`` input, where they delay
-``clk_dec`` alone. The derivative's decoder mux lies far from the scan pin,
-and one of its seven pads moved (3.443 to 3.296 ns on estimated wires); the
-block's moves none. The flow reads every ``clk_scan`` arrival with
+``clk_dec`` alone. A move that leaves the output port's gap further from
+zero than before by more than half the fine steps' smallest cell is taken
+back, and the loop stops. On the layouts of release 1.4 one pad moved in
+each configuration. The flow reads every ``clk_scan`` arrival with
 ``test_mode`` held at 1, as in shift, because the layout constraints time
 ``test_mode`` against ``clk_scan`` and its arrival at a mux's select input
 would otherwise stand in for the scan input's. No margin is taken

@@ -537,14 +537,16 @@ proc half_step {pad_cells} {
 # register sees the same cells. The leaves far from the mux, which hold the
 # reset synchronizer and the registers by the pins, come last. The early
 # leaves stand less than the coarse steps' smallest cell short of the
-# target, so they take the fine steps, rounded to the nearest one.
+# target, so they take the fine steps, rounded to the nearest one. On
+# release 1.3's derivative the leaves spread 0.48 ns on these estimates and
+# 0.33 ns once extracted, so the target stays 0.2 ns short of the latest.
 set frontend_leaf_sinks [dict create]
 foreach leaf $frontend_leaves {
   set input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
   dict set frontend_leaf_sinks $input [net_loads [output_net $input]]
 }
 set lates [dict values [measure_inputs $frontend_leaf_sinks clk_fe]]
-set target [expr {[tcl::mathfunc::max {*}$lates] - $::env(CTS_BRANCH_MARGIN) + [half_step $fine_pad_cells]}]
+set target [expr {[tcl::mathfunc::max {*}$lates] - 0.2 + [half_step $fine_pad_cells]}]
 puts [format "cts: front-end leaves %.3f to %.3f ns at slow before padding" [tcl::mathfunc::min {*}$lates] \
   [tcl::mathfunc::max {*}$lates]]
 pad_rounds $frontend_leaf_sinks clk_fe_leaf_pad $target $fine_pad_cells clk_fe

@@ -84,6 +84,13 @@ the order of the file, and ``#`` begins a comment. Names are written as the
 database writes them, which is also how the DEF writes them, with a
 backslash before each bracket of a bus index.
 
+A patch is written for one layout. The names of gates and of the nets
+between them (``_0682_``) can change with any new synthesis, and the
+spares' places with any new placement, so check each name against the DEF
+of the start before you run the stage. Where the cut allows it, split a net
+that carries a register's name and move the pin of a register, because
+those names stay the same from one synthesis to the next.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -108,10 +115,10 @@ backslash before each bracket of a bus index.
      - Adds a new cell beside another one. This is not a metal-only change,
        and the stage refuses it unless ``METAL_ECO_ALLOW_CELLS=1`` is given.
 
-``eco/trial.patch`` is an example. It puts an inverter pair of spares into
-three nets: ``split`` moves one load of the net to a new net, and the four
-``connect`` lines put the two inverters between the two nets through a
-third, new net.
+``eco/trial.patch`` is an example. It puts an inverter pair of spares in
+front of the data input of three registers: ``split`` moves that input from
+the net to a new net, and the four ``connect`` lines put the two inverters
+between the two nets through a third, new net.
 
 Running the stage
 -----------------
@@ -168,10 +175,11 @@ The extraction of each corner, the router's report and the antenna report
 are in ``build/flow/work/results/sky130hd/pennon_ofdm/metal_eco``. The stage
 runs again only when the start, the patch or its scripts have changed.
 ``METAL_ECO_VARIANT`` gives the variant another name, so that two patches
-can stand side by side, and ``METAL_ECO_THREADS`` sets the threads (4). A
-second change on top of a first takes the first one's database as
-``START`` and another variant, because the stage empties its own variant
-folder before it runs. The stage takes ``CONFIG=pennon_ofdm_one_engine``
+can stand side by side, and ``METAL_ECO_THREADS`` sets the threads (4). The
+stage empties its variant folder before it reads the patch, even a patch
+that it then refuses, so give each patch a separate variant. A second
+change on top of a first takes the first one's database as ``START`` and
+another variant. The stage takes ``CONFIG=pennon_ofdm_one_engine``
 for the derivative, on which it has not been tried.
 
 Signing off the change
@@ -201,7 +209,15 @@ is the start because the sign-off tools cannot read the router's database.
 
 .. code-block:: sh
 
-   signoff run signoff/pennon_ofdm_metal_eco.toml
+   signoff run signoff/pennon_ofdm_metal_eco.toml --out build/signoff/pennon_ofdm_metal_eco
+
+Give ``--out`` each time. The configuration has the block's name, so
+without it the run would empty the block's sign-off folder
+(``build/signoff/pennon_ofdm``). For the same reason do not add
+``--record``, which would write the change's figures over the block's in
+``runs/signoff.csv``. The ``record`` check compares the change with the
+block's figures there, so run the whole sign-off of a change after the
+release's recorded run.
 
 For a functional change, give ``-D netlist=build/flow/eco_synth/synth``, so
 that ``equiv`` proves the changed layout equal to the resynthesized

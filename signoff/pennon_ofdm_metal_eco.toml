@@ -3,7 +3,9 @@
 include = ["signoff/pennon_ofdm.limits.toml", "signoff/pennon_ofdm_shared.toml"]
 design = "design.json"
 
-# The change keeps the block's name, which the lock check needs
+# The change keeps the block's name, which the lock check needs. The
+# default --out folder and the figures of --record are then the block's, so
+# run it with an --out folder of its own and without --record.
 name = "pennon_ofdm"
 
 # The start is the release's routed layout, and the change stands beside it

@@ -764,9 +764,10 @@ says. Nothing committed was changed for these runs.
        when the gap ends further from zero than before by more than half
        the fine steps' smallest cell (0.075 ns). It then prints the gap at
        both corners on the final pads. The take-back branch has not been
-       seen to act: on every layout of release 1.4 the one move brought the
-       gap closer to zero or left it within the bound (layouts in
-       ``runs/layout_1_4.rst``).
+       seen to act: on every layout of release 1.4 a move brought the gap
+       closer to zero or left it within the bound. The block's release
+       layout moved one pad (-0.034 to -0.050 ns at ss on the estimates),
+       the derivative's none (``runs/layout_1_4.rst``).
      - flow's clock tree log; ``scripts/clock_report.py``, skew between
        ``clk_core`` and ``clk_dec`` at the output port, in ``make checks``
        on both configurations

@@ -345,6 +345,54 @@ one symbol, and the gates of ``fft0`` and ``fft1`` were open on 1.7% and
 later change that lowers the decode power must first lower the search
 power.
 
+Release 1.4 measured
+--------------------
+
+Release 1.4 changes the clock trees of both configurations and adds spare
+cells (``runs/layout_1_4.rst``). The derivative's channel gate stands
+beside the root again and drives a trunk stage behind it, so the long wire
+to the channel units no longer runs in search. Its free ``clk_core`` tree
+took 1.076 mW in search at tt on the first such layout, against 1.211 mW
+on release 1.3, and the ratio at ss came back to 17.1%. The block's ratio
+at ss is 18.1%, over the limit. Its search power is within 0.03 mW of
+release 1.3's, but its decode power fell by 0.56 mW: with the new placement
+the canceller branch's stage buffers drive short wires (0.285 against
+0.629 mW in decode at tt) and the channel branch, now the latest, takes
+almost no pads (0.007 against 0.203 mW). The spares' inputs are tied and
+their leakage is 6 nW at tt and 6 uW at ss.
+
+.. list-table:: Standard-cell power, release 1.4 layouts, workload windows (mW)
+   :header-rows: 1
+
+   * - Layout
+     - Search, tt
+     - Decode, tt
+     - Ratio, tt
+     - Search, ss
+     - Decode, ss
+     - Ratio, ss
+   * - block, release 1.4
+     - 4.285
+     - 26.041
+     - 16.5%
+     - 3.865
+     - 21.373
+     - 18.1%
+   * - derivative, release 1.4
+     - 4.132
+     - 26.489
+     - 15.6%
+     - 3.727
+     - 21.748
+     - 17.1%
+
+The block's miss is open (``signoff/pending``). A wider padding margin, a
+trunk stage on its channel gate and the trunk on the default rule each
+moved the ratio by under 0.1 point, or broke an insertion or skew limit
+(``runs/layout_1_4.rst``). The steps that would take it back are in the
+RTL: an accumulator gate in both splitters, as the table below gives for
+the derivative's lower splitter, would save about 0.3 mW in search at ss.
+
 One-engine derivative
 ---------------------
 

@@ -281,8 +281,9 @@ is later than the core's latest by more than half a step, the pads nearest
 the mux move one at a time ahead of its ``clk_dec`` input, where they delay
 ``clk_dec`` alone. A move that leaves the output port's gap further from
 zero than before by more than half the fine steps' smallest cell is taken
-back, and the loop stops. On the layouts of release 1.4 one pad moved in
-each configuration. The flow reads every ``clk_scan`` arrival with
+back, and the loop stops. On the layouts of release 1.4 one pad of the
+block's eight moved (the gap went from -0.034 to -0.050 ns at ss on the
+estimates), and none of the derivative's four. The flow reads every ``clk_scan`` arrival with
 ``test_mode`` held at 1, as in shift, because the layout constraints time
 ``test_mode`` against ``clk_scan`` and its arrival at a mux's select input
 would otherwise stand in for the scan input's. No margin is taken

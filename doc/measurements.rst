@@ -176,7 +176,7 @@ synchronizer out of a layout, or point the script at missing parasitics::
    python3 scripts/reset_report.py --spef 'build/reset_bad/{corner}.spef' --out build/reset_bad/reset
 
 The first run fails on ``core synchronizer`` and the second on each missing
-SPEF. The figures of release 1.3 are in ``runs/reset_distribution.rst``.
+SPEF. The figures of releases 1.3 and 1.4 are in ``runs/reset_distribution.rst``.
 
 Idle power
 ----------

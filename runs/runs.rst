@@ -460,3 +460,48 @@ reach or that was not read from it.
      - 0
      - 0.677
      - ``release_run_1_3.rst``
+   * - Block, layout B1: spares and the D2 RTL with the 1.3 tree
+     - clock report and idle power
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``layout_1_4.rst``
+   * - Block, layouts B2 to B8: trunk stage, margins, trunk rule
+     - clock report and idle power
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``layout_1_4.rst``
+   * - Derivative, layout D2: channel gate beside the root with a trunk stage
+     - clock report and idle power
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``layout_1_4.rst``
+   * - Derivative, release 1.4 candidate (D4), whole sign-off with ``--record``
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.602 (sign-off, ``func``)
+     - 0
+     - +0.099 (sign-off)
+     - 0
+     - 0
+     - 0.684
+     - ``layout_1_4.rst``
+   * - Metal-only change trial on the block's release candidate
+     - sign-off ``frozen`` and ``slack``
+     - +0.809 (sign-off, ``func``)
+     - 0
+     - +0.109 (sign-off)
+     - 0
+     - -
+     - -
+     - ``metal_eco_trial.rst``

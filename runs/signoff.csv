@@ -4,34 +4,34 @@ pennon_ofdm,bench_decode_end_ns,1.45123e+07
 pennon_ofdm,bench_decode_start_ns,8.69376e+06
 pennon_ofdm,bench_search_end_ns,5.48459e+06
 pennon_ofdm,bench_search_start_ns,3683
-pennon_ofdm,cell_area_um2,715032
+pennon_ofdm,cell_area_um2,725545
 pennon_ofdm,core_area_um2,5.42245e+06
 pennon_ofdm,die_area_um2,5.54896e+06
-pennon_ofdm,excepted_endpoints,10086
+pennon_ofdm,excepted_endpoints,10090
 pennon_ofdm,exceptions,12
-pennon_ofdm,hold_slack_ns,0.120877
+pennon_ofdm,hold_slack_ns,0.108767
 pennon_ofdm,max_delays_ns,72.215
 pennon_ofdm,period_ns,12.215
-pennon_ofdm,power_mw,45.8286
-pennon_ofdm,setup_slack_ns,0.66969
-pennon_ofdm,synth_cells,55415
-pennon_ofdm,timed_endpoints,64618
-pennon_ofdm,wire_length_um,2.85822e+06
+pennon_ofdm,power_mw,45.4986
+pennon_ofdm,setup_slack_ns,0.808544
+pennon_ofdm,synth_cells,55191
+pennon_ofdm,timed_endpoints,64620
+pennon_ofdm,wire_length_um,2.83281e+06
 pennon_ofdm_one_engine,bench_decision_latency_cycles,5343
 pennon_ofdm_one_engine,bench_decode_end_ns,1.4545e+07
 pennon_ofdm_one_engine,bench_decode_start_ns,8.69376e+06
 pennon_ofdm_one_engine,bench_search_end_ns,5.48459e+06
 pennon_ofdm_one_engine,bench_search_start_ns,3683
-pennon_ofdm_one_engine,cell_area_um2,676588
+pennon_ofdm_one_engine,cell_area_um2,684076
 pennon_ofdm_one_engine,core_area_um2,4.55948e+06
 pennon_ofdm_one_engine,die_area_um2,4.67555e+06
-pennon_ofdm_one_engine,excepted_endpoints,10094
+pennon_ofdm_one_engine,excepted_endpoints,10090
 pennon_ofdm_one_engine,exceptions,12
-pennon_ofdm_one_engine,hold_slack_ns,0.095844
+pennon_ofdm_one_engine,hold_slack_ns,0.099064
 pennon_ofdm_one_engine,max_delays_ns,72.215
 pennon_ofdm_one_engine,period_ns,12.215
-pennon_ofdm_one_engine,power_mw,40.662
-pennon_ofdm_one_engine,setup_slack_ns,0.673065
-pennon_ofdm_one_engine,synth_cells,50014
-pennon_ofdm_one_engine,timed_endpoints,63274
-pennon_ofdm_one_engine,wire_length_um,2.90598e+06
+pennon_ofdm_one_engine,power_mw,40.6744
+pennon_ofdm_one_engine,setup_slack_ns,0.60176
+pennon_ofdm_one_engine,synth_cells,50002
+pennon_ofdm_one_engine,timed_endpoints,63272
+pennon_ofdm_one_engine,wire_length_um,2.9146e+06

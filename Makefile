@@ -23,6 +23,8 @@ help:
 	@echo "make signoff      rebuild through the ECO, whole sign-off, then the own checks"
 	@echo "make checks       the own checks on the layout after the ECO"
 	@echo "make reset-report the reset trees of the layout after the ECO, with recovery and removal"
+	@echo "make metal-eco PATCH=FILE  metal-only change of the routed layout on spares (doc/eco.rst)"
+	@echo "make spare-list-bad  the spare list failing on a layout without one spare"
 	@echo "make handoff RUN=... COMMIT=...  open the views, write the hand-off figures"
 	@echo "make compare-def REFERENCE=DEF  compare the routed layout with a reference DEF"
 	@echo "make compare-release RELEASE=v1.2  build a release's layout and compare the current one with it"

@@ -12,65 +12,66 @@ modes `func` and `shift`.
 
 ![Routed layout](runs/pennon_ofdm_routed.png)
 
-This is release 1.3 (tag `v1.3`). It adds the one-engine derivative
-`pennon_ofdm_one_engine`, the same RTL with one FFT engine that serves both
-sidebands in turn, six SRAM macros and its own outline, and keeps the
-two-engine block as released in 1.2. One flow builds both, chosen by
-`CONFIG` (the block is the default), with the differences in one settings
-file per configuration (flow/settings/). Each configuration had a release
-run from a clean clone with the locked limits beside it, and each gave
-SIGNOFF PASS with the release bars, `lock` among the checks, and passed
-every own check ([runs/release_run_1_3.rst](runs/release_run_1_3.rst)). The
+This is release 1.4 (tag `v1.4`). It adds spare cell clusters to both
+configurations, the two-engine block `pennon_ofdm` and the one-engine
+derivative `pennon_ofdm_one_engine`, a scripted metal-only change stage
+that uses them ([doc/eco.rst](doc/eco.rst)), a fix in the FFT engine's RTL
+for a core reset in mid-transform (design review D2), and clock tree
+changes. One flow builds both configurations, chosen by `CONFIG` (the
+block is the default), with the differences in one settings file per
+configuration (flow/settings/). Each configuration's whole sign-off with
+`--record` gave SIGNOFF PASS on commit ec80987's flow, and the release runs
+from clean clones are in [runs/release_run_1_4.rst](runs/release_run_1_4.rst).
+The block misses one target of its own checks: its idle ratio at ss is
+18.1% against 18% (below, and [signoff/pending](signoff/pending)). The
 specification is in [doc/specification.rst](doc/specification.rst), the
 port-level behaviour in [doc/interface.rst](doc/interface.rst), the power
 plan and measurements in [doc/power.rst](doc/power.rst), the chip team's
 notes in [doc/integration.rst](doc/integration.rst) and
 [doc/handoff.rst](doc/handoff.rst), the release notes in
 [doc/release_notes.rst](doc/release_notes.rst), the run records in
-[runs/](runs/runs.rst). The pending list [signoff/pending](signoff/pending)
-is empty, and what is still open is listed below.
+[runs/](runs/runs.rst).
 
 ![Routed layout of the derivative](runs/pennon_ofdm_one_engine_routed.png)
 
 ## Targets and results
 
-The block's figures are from its release run of 1.3 on commit 8bc79e6,
-which built the routed layout of release 1.2 (the same DEF as main's since
-1.2, and every cell and net matched with the layout that tag `v1.2` builds).
-The derivative's figures are from its release run of 1.3 on commit ea2a39f,
-which built the same routed DEF as its whole sign-off with `--record` on
-commit 3f19a13 ([runs/one_engine_layout.rst](runs/one_engine_layout.rst)).
-Targets that the command does not judge come from the project's own scripts
+Both configurations' figures are from their whole sign-offs with `--record`
+on the layouts that the flow of commit ec80987 builds (the records are in
+commit 9c6ab22), with the project's own checks (`make checks`) on the same
+layouts and extraction ([runs/layout_1_4.rst](runs/layout_1_4.rst)). Targets
+that the command does not judge come from the project's own scripts
 (doc/measurements.rst). The derivative's limits are the block's, with its
 own cell ceiling, latency and die goals.
 
 | Target | Limit | Block | Derivative | From |
 |---|---|---|---|---|
-| Setup slack, ss, `func` / `shift` | 0 ns, 3% uncertainty, 5% OCV | +0.670 / +12.050 ns | +0.673 / +9.490 ns | sign-off, slack |
-| Hold slack, `func`, ss / tt / ff | 0 ns, 50 ps uncertainty | +0.542 / +0.232 / +0.121 ns | +0.494 / +0.204 / +0.096 ns | sign-off, slack |
-| Hold slack, `shift`, ss / tt / ff | 0 ns | +0.507 / +0.232 / +0.121 ns | +0.480 / +0.204 / +0.096 ns | sign-off, slack |
+| Setup slack, ss, `func` / `shift` | 0 ns, 3% uncertainty, 5% OCV | +0.809 / +10.221 ns | +0.602 / +10.312 ns | sign-off, slack |
+| Hold slack, `func`, ss / tt / ff | 0 ns, 50 ps uncertainty | +0.441 / +0.216 / +0.109 ns | +0.370 / +0.201 / +0.099 ns | sign-off, slack |
+| Hold slack, `shift`, ss / tt / ff | 0 ns | +0.519 / +0.216 / +0.109 ns | +0.428 / +0.201 / +0.099 ns | sign-off, slack |
 | Decision latency | 4,000 (block), 7,000 (derivative) core cycles | 2,665 | 5,343 | sign-off, bench `workload` |
 | Canceller loop, residual to next sample | 110 core cycles | 64 | 64 (same RTL) | canceller unit bench, `make unit` |
 | Longest lossless `dec_ready` stall | recorded | as doc/unit_output.rst derives | about 1,550 `clk_dec` cycles | doc/latency.rst |
-| Insertion delay at ss, `clk_core` / `clk_dec` | 3.5 ns | 2.929 to 3.311 / 2.848 to 2.908 ns | 2.762 to 3.289 / 2.846 to 2.961 ns | scripts/clock_report.py |
-| Insertion delay at ss, `clk_fe` | 3.0 ns | 1.737 to 1.833 ns | 1.936 to 2.269 ns | scripts/clock_report.py |
-| Insertion delay at ss, `clk_scan` in `shift` | 3.5 ns | 2.987 to 3.369 ns | 2.818 to 3.345 ns | scripts/clock_report.py |
-| Insertion delay at tt and ff, every clock | 3.5 ns (`clk_fe` 3.0) | at most 1.846 ns | at most 1.839 ns | scripts/clock_report.py |
-| Skew in each functional domain, ss | 0.6 ns | `clk_core` 0.381, `clk_dec` 0.059, `clk_fe` 0.096 ns | `clk_core` 0.527, `clk_dec` 0.115, `clk_fe` 0.333 ns | scripts/clock_report.py |
-| Skew of `clk_scan` over the three trees in `shift`, ss / tt / ff | 0.6 ns | 0.381 / 0.223 / 0.162 ns | 0.528 / 0.298 / 0.208 ns | scripts/clock_report.py |
-| Skew between `clk_core` and `clk_dec` at the output port, ss | 0.6 ns | 0.459 ns | 0.240 ns | scripts/clock_report.py |
-| SRAM read data held past the capture edge | above 0 | 0.814 ns or more | 0.873 ns or more | scripts/clock_report.py |
-| Clock-pin slew at tt | 150 ps | 134.5 ps | 140.8 ps | sign-off, clocks |
-| Hold buffers | 8% of standard-cell area | 0.12% (826 um2) | 0.16% (1,104 um2) | scripts/hold_buffers.py |
-| Standard-cell power, search / decode, tt | | 4.295 / 26.598 mW | 4.250 / 26.386 mW | scripts/idle_power.py |
-| Idle power, search over decode, tt / ss | 18% | 16.1% / 17.7% | 16.1% / 17.7% | scripts/idle_power.py |
-| Workload power, tt, SRAMs' assumed power included | | 45.83 mW | 40.66 mW | sign-off, power |
+| Insertion delay at ss, `clk_core` / `clk_dec` | 3.5 ns | 2.940 to 3.315 / 3.024 to 3.083 ns | 2.743 to 3.285 / 2.658 to 2.727 ns | scripts/clock_report.py |
+| Insertion delay at ss, `clk_fe` | 3.0 ns | 1.732 to 1.945 ns | 1.657 to 1.710 ns | scripts/clock_report.py |
+| Insertion delay at ss, `clk_scan` in `shift` | 3.5 ns | 2.998 to 3.449 ns | 2.799 to 3.341 ns | scripts/clock_report.py |
+| Insertion delay at tt and ff, every clock | 3.5 ns (`clk_fe` 3.0) | at most 1.909 ns | at most 1.854 ns | scripts/clock_report.py |
+| Skew in each functional domain, ss | 0.6 ns | `clk_core` 0.375, `clk_dec` 0.058, `clk_fe` 0.213 ns | `clk_core` 0.542, `clk_dec` 0.069, `clk_fe` 0.053 ns | scripts/clock_report.py |
+| Skew of `clk_scan` over the three trees in `shift`, ss / tt / ff | 0.6 ns | 0.452 / 0.292 / 0.209 ns | 0.542 / 0.340 / 0.239 ns | scripts/clock_report.py |
+| Skew between `clk_core` and `clk_dec` at the output port, ss | 0.6 ns | 0.289 ns | 0.454 ns | scripts/clock_report.py |
+| SRAM read data held past the capture edge | above 0 | 0.766 ns or more | 0.885 ns or more | scripts/clock_report.py |
+| Clock-pin slew at tt | 150 ps | 139.9 ps | 134.7 ps | sign-off, clocks |
+| Hold buffers | 8% of standard-cell area | 0.14% (1,042 um2) | 0.19% (1,293 um2) | scripts/hold_buffers.py |
+| Standard-cell power, search / decode, tt | | 4.285 / 26.041 mW | 4.132 / 26.489 mW | scripts/idle_power.py |
+| Idle power, search over decode, tt / ss | 18% | 16.5% / **18.1% (miss)** | 15.6% / 17.1% | scripts/idle_power.py |
+| Workload power, tt, SRAMs' assumed power included | | 45.50 mW | 40.67 mW | sign-off, power |
 | Static IR drop per rail | 2% | 0.023% | 0.024% | sign-off, ir |
-| Utilization, aspect | 45%, 3:2 | 45.9%, 2852 x 1901 um core | 45.2%, 2615 x 1744 um core | scripts/check_routed.py |
+| Utilization, aspect | 45%, 3:2 | 46.1%, 2852 x 1901 um core | 45.4%, 2615 x 1744 um core | scripts/check_routed.py |
 | Outline | goal 5,680,000 (block), 4,770,000 (derivative) um2 | 5,548,960 um2 | 4,675,547 um2 | sign-off, goals |
 | Signals on met1 to met4, grid on met4 and met5 | | no signal on met5 | no signal on met5 | sign-off, routing |
 | DRC, LVS | clean | 0 markers, clean | 0 markers, clean | sign-off, drc and lvs |
-| Cells, synthesized / placed | ceiling of each configuration | 55,415 / 60,369 | 50,014 / 55,079 | sign-off, size and placement |
+| Cells, synthesized / placed | ceiling of each configuration | 55,191 / 61,003 | 50,002 / 56,016 | sign-off, size and placement |
+| Spare cells: clusters, spares, area of spares and ties | about 1.5% of the placed cells (plan) | 125, 1,125 (1.84%), 10,166 um2 | 129, 1,161 (2.07%), 10,491 um2 | scripts/spare_list.py |
 | Coverage: lines, branches; mutants, control mutants | 90%; 85% and 70% | 98.2%, 97.7%; 86.7%, 95.0% | 98.0%, 97.6%; 86.7%, 95.0% | sign-off, coverage and mutants |
 
 The insertion delays are midway arrivals between the early and late 5%
@@ -79,85 +80,110 @@ models are estimates: the macros have only a typical timing view, and their
 power is an assumed figure. The power figures are standard cells only,
 from the workload's search and decode windows of one symbol each, on the
 routed netlist with the sign-off's parasitics. The `shift` setup figure is
-the worst of setup and recovery, which is recovery from `rst_core_n`.
+the worst of setup and recovery, which is recovery from `rst_core_n`. The
+spares' places are listed in [doc/spares_pennon_ofdm.csv](doc/spares_pennon_ofdm.csv)
+and [doc/spares_pennon_ofdm_one_engine.csv](doc/spares_pennon_ofdm_one_engine.csv)
+and drawn in [runs/pennon_ofdm_spares.png](runs/pennon_ofdm_spares.png) and
+[runs/pennon_ofdm_one_engine_spares.png](runs/pennon_ofdm_one_engine_spares.png).
 
 ### Worst paths
 
 The worst setup and hold path of each mode, from the sign-off command's
-`slack` items of the release runs (slack in ns). Hold paths into `/SCD`
-end on a flip-flop's scan data pin, which both modes time.
+`slack` items of the whole sign-offs with `--record` (slack in ns). Hold
+paths into `/SCD` end on a flip-flop's scan data pin, which both modes time.
 
 | Configuration | Check | Slack | Start | End |
 |---|---|---|---|---|
-| block | setup `func` ss | +0.670 | `u_correlator.lower_smaller[1]` | `u_correlator.lower_magnitude[19]` |
-| block | hold `func` ss | +0.542 | `u_correlator.lower_re[6]` | `u_correlator.u_line.line[0][70]` |
-| block | hold `func` tt / ff | +0.232 / +0.121 | `u_chan_upper.u_tracker.u_dot.high1[0]` | `u_chan_upper.u_tracker.u_dot.high1[3]/SCD` |
-| block | setup `shift` ss | +16.098 | `rst_fe_n` | `u_frame.u_fe_reset_sync.stage1` |
-| block | recovery `shift` ss | +12.050 | `rst_core_n` | `u_split_lower.step[0]/RESET_B` |
-| block | hold `shift` ss | +0.507 | `u_fe_rx.frame_data[28]` | `u_frame.frame_core[28]` |
-| block | hold `shift` tt / ff | +0.232 / +0.121 | as `func` at tt and ff | |
-| derivative | setup `func` ss | +0.673 | `u_split_lower.u_multiplier.low_partial[8]` | `u_split_lower.u_multiplier.product[31]` |
-| derivative | hold `func` ss / tt | +0.494 / +0.204 | `u_split_upper.narrow_i[11]` | `u_split_upper.g_hold.queue[12][31]/SCD` |
-| derivative | hold `func` ff | +0.096 | `u_fft[0].u_engine.u_bank1.read_data[31]` | `u_chan_upper.u_tracker.u_rotator.cosine_base[9]/SCD` |
-| derivative | setup `shift` ss | +15.707 | `scan_lockup_0_0` | `u_correlator.u_line.line[12][33]/SCD` |
-| derivative | recovery `shift` ss | +9.490 | `rst_core_n` | `u_canceller.u_line.line[17][4]/RESET_B` |
-| derivative | hold `shift` ss | +0.480 | `dec_ready` | `u_output.u_fifo.dec_valid` |
-| derivative | hold `shift` tt / ff | +0.204 / +0.096 | as `func` at tt and ff | |
+| block | setup `func` ss | +0.809 | `u_correlator.u_line.line[27][16]` | `u_correlator.upper_sum_im[20]` |
+| block | hold `func` ss | +0.441 | `fe_strobe` | `u_fe_rx.beat_strobe` |
+| block | hold `func` tt / ff | +0.216 / +0.109 | `u_correlator.u_line.line[22][58]` | `u_correlator.u_line.line[23][58]` |
+| block | setup `shift` ss | +15.908 | `rst_fe_n` | `u_frame.u_fe_reset_sync.stage1` |
+| block | recovery `shift` ss | +10.221 | `rst_core_n` | `u_correlator.u_line.line[9][48]/RESET_B` |
+| block | hold `shift` ss | +0.519 | `u_correlator.u_line.line[22][58]` | `u_correlator.u_line.line[23][58]` |
+| block | hold `shift` tt / ff | +0.216 / +0.109 | as `func` at tt and ff | |
+| derivative | setup `func` ss | +0.602 | `u_correlator.lower_larger[0]` | `u_correlator.lower_magnitude[19]` |
+| derivative | hold `func` ss | +0.370 | `fe_data[1]` | `u_fe_rx.beat_data[1]` |
+| derivative | hold `func` tt | +0.201 | `u_chan_upper.u_tracker.store_write_data[3]` | `u_chan_upper.u_store.u_macro/din0[3]` |
+| derivative | hold `func` ff | +0.099 | `u_split_upper.u_multiplier.high_partial[15]` | `u_chan_upper.u_angle.sums[1][19]/SCD` |
+| derivative | setup `shift` ss | +15.284 | `scan_lockup_0_0` | `u_correlator.u_line.line[10][38]/SCD` |
+| derivative | recovery `shift` ss | +10.312 | `rst_core_n` | `u_split_lower.narrow_i[13]/RESET_B` |
+| derivative | hold `shift` ss | +0.428 | `u_chan_upper.u_tracker.store_write_data[3]` | `u_chan_upper.u_store.u_macro/din0[3]` |
+| derivative | hold `shift` tt / ff | +0.201 / +0.099 | as `func` at tt and ff | |
 
 ## What is closed and what is open
 
 Closed for both configurations: the RTL of every unit, each against a
 bit-exact Python model in its own unit bench, the one-engine parts
 (`SHARED` engine and `HOLD` splitter) included; the twelve runs of the
-top-level bench, which reads `PENNON_FFT_ENGINES` for its expectations and
-no longer overrides the parameter; the clock gate check over the twelve
-runs (`make gate-check`, and with the derivative's description and its
-upper splitter's four gates forced, 34 of 34); scan insertion with eight
-chains and the shift simulation on the routed netlist; the layout from
-synthesis through clock trees built in cells, routing, GDS, hand-off views
-and the ECO stage; timing in both modes at ss, tt and ff; the insertion
-delay and skew of every clock, `clk_scan` in shift included; the equivalence
-of each placed netlist with its RTL; the project's checks of hold buffers,
-idle power at tt and ss, utilization and the four-state reset; and the
-design review of the derivative (doc/design_review.rst, D1 to D6).
+top-level bench, which reads `PENNON_FFT_ENGINES` for its expectations; the
+clock gate check over the twelve runs and `reset_transform`, a core reset
+in mid-transform (`make gate-check`: 33 of 33 for the block, 35 of 35 for
+the derivative with its upper splitter's four gates forced); scan insertion
+with eight chains and the shift simulation on the routed netlist; the
+layout from synthesis through clock trees built in cells, spare cells,
+routing, GDS, hand-off views and the ECO stage; timing in both modes at ss,
+tt and ff; the insertion delay and skew of every clock, `clk_scan` in shift
+included; the equivalence of each placed netlist with its RTL; the
+project's checks of hold buffers, utilization, the four-state reset and the
+spare list; the reset distribution with recovery and removal at every corner
+([runs/reset_distribution.rst](runs/reset_distribution.rst)); and the
+design review rows D1 to D6 (doc/design_review.rst).
 
-Closed for the block in 1.3: its flow, after this release's changes, builds
-the routed layout of release 1.2 (`make compare-release RELEASE=v1.2`:
-every cell and net matched), and its figures are 1.2's. The clock report
-tells the FFT gates' enable cells from clock branches, the decoder's mux
-pads are measured after legalization (design review F11), and the cause of
-F6 is given (tree nets read on signal RC before the tree builder types them
-as clock nets).
+Closed in 1.4:
+
+* Design review D2: `hold_count` starts at seven after a reset. The gate
+  check fails on the 1.3 RTL in `reset_transform` and passes on a8d0bfe
+  ([runs/reset_mid_transform.rst](runs/reset_mid_transform.rst)).
+* Design review D4: the decoder mux pad loop takes back a move that leaves
+  the output port gap further from zero by more than half the smallest
+  step, and prints both corners.
+* The derivative's channel gate stands beside the root and drives a trunk
+  stage; its idle ratio at ss is 17.1% (17.7% in 1.3). Its `clk_fe` skew
+  came from one front-end leaf 1.4 mm from the mux, and the front-end leaves
+  are now padded (0.053 ns against 0.333 ns).
+* Spares in both configurations, and the metal-only change stage: on the
+  block's candidate a trial patch moved three nets onto spare inverter
+  pairs, rerouted 12 nets on mcon to met3 with no cell added or moved, and
+  passed `frozen` and `slack`; the same change with new cells fails
+  `frozen` ([runs/metal_eco_trial.rst](runs/metal_eco_trial.rst)).
+* `FLOORPLAN_ROOT_SHIFT` stops on a name that is no root gate; the tree
+  script restores the constraints' case on `test_mode`; `make unit` writes
+  only under `BUILD`; a unit test catches the mutant that leaves
+  `u_frame.u_fe_reset_sync.q` without its reset.
 
 Open:
 
-* Both configurations leave 0.3 points of the 18% idle ratio at ss
-  (17.7%). A later cut in decode power needs a cut in search power first
-  (doc/power.rst).
-* The derivative's `clk_core` skew at ss is 0.527 ns against 0.6 ns, and
-  its scan skew 0.528 ns, because its channel branch still arrives 0.3 ns
-  after the smallest padded branches on the tree script's estimates
-  (runs/one_engine_layout.rst).
-* A core reset in the middle of a transform leaves the FFT engine's
-  pipeline registers without reset taking values on a closed `fft0` edge
-  (design review D2). No output changes and no bench run covers it. The
-  fix changes the block's netlist and is left for a later release.
-* The decoder mux pad loop judges the scan arrival only and does not take a
-  move back when it worsens the port gap (design review D4). On the
-  derivative it moved the gap from 0.014 to -0.003 ns.
+* The block's idle ratio at ss is 18.1% (3.865 over 21.373 mW) against
+  18%. Its decode power fell 0.56 mW from 1.3 as the canceller branch's
+  wires shortened, and neither a trunk stage on its channel gate, nor the
+  trunk on the default rule, nor a wider padding margin met it with every
+  clock figure met ([runs/layout_1_4.rst](runs/layout_1_4.rst)). An
+  accumulator gate in both splitters (doc/power.rst) is the step that would
+  take it back, and it is an RTL change.
+* The sign-off command takes at most twelve bench runs, so
+  `reset_transform` runs in `make gate-check` and not in the command's bench
+  check (`signoff/pending`, a `tool:` row).
+* The layout constraints keep the pre-tree `clk_scan` input delay on
+  `test_mode` and `scan_en` beside the new one when they are read again
+  after the tree, and the hold repair puts delay cells on the core reset for
+  that check, which neither sign-off mode makes
+  ([runs/reset_distribution.rst](runs/reset_distribution.rst)).
+* The derivative's `clk_core` and `clk_scan` skew at ss is 0.542 ns against
+  0.6 ns, set by its channel branch against the smallest padded branches.
+* The metal-only change stage was tried on the block only; the derivative
+  has no metal-only sign-off configuration. Its stops on a moved cell, on
+  routing violations left over and on antennas that jumpers cannot cure
+  have not been seen to act.
+* The decoder mux pad loop's take-back branch has not been seen to act on
+  a layout.
 * The channel and canceller branches keep their decode-state enables.
 * The upper channel unit's `steep` flag mutant survives every test
   (doc/verification.rst), and the sign-off command, which counts only the
   top-level bench, lists its survivors.
-* A second draw of mutants (`--only mutants --seed 2`, derivative) caught
-  25 of 30 with the top-level bench, under the 85% bar. Unit tests now catch
-  five of its six survivors (`make mutant-tests`). The mutant that leaves
-  `u_frame.u_fe_reset_sync.q` without its reset is still a miss, reasoned to
-  change no output and not proved (runs/one_engine_checks.rst).
-* The bench's twelve runs took 57 s (block, release run) and 46 s
-  (derivative, run with `--record`) of simulation, against the 40 s that the
-  sign-off command aims at. This is a note of the command, not a failed
-  check.
+* A second draw of mutants on the derivative (`--seed 2`, release 1.3)
+  caught 25 of 30 with the top-level bench, under the 85% bar. The unit
+  tests of `make mutant-tests` now catch all six of its survivors (16 of 16
+  mutants as expected); the draw was not repeated with the top-level bench.
 
 ## Building and testing
 
@@ -178,6 +204,8 @@ Liberty per corner, netlist, SPEF, SDC per mode in `build/flow/views`), runs
 the whole sign-off and then the project's own checks. Add
 `CONFIG=pennon_ofdm_one_engine` to a flow, sign-off or check target for the
 derivative, whose build folders are under `build/pennon_ofdm_one_engine`.
+`make metal-eco PATCH=FILE` changes the routed layout in metal only, on
+spares (doc/eco.rst), and `make reset-report` measures the reset trees.
 Other targets are listed by `make help`.
 
 ## Tools

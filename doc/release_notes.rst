@@ -1,6 +1,107 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is the tag ``v1.4``, on commit TAGCOMMIT. It adds spare cell
+clusters to both configurations and a scripted metal-only change stage,
+changes the RTL of both (design review D2), and changes the clock tree
+stage. Both release runs were made on commit 9c6ab22
+(``runs/release_run_1_4.rst``). The commits after it add only documents,
+run records and the figures that the release runs produced.
+
+Sign-off
+~~~~~~~~
+
+Each configuration's whole sign-off with ``--record`` on the flow of commit
+ec80987 gave SIGNOFF PASS (29 checks), and its figures are in
+``runs/signoff.csv`` (commit 9c6ab22). Each configuration was then rebuilt
+from a clean clone of commit 9c6ab22 beside the locked limits with an empty
+build folder, and ``make signoff SIGNOFF_FLAGS=--release`` ran the whole
+sign-off with the release bars and the project's own checks
+(``runs/release_run_1_4.rst``). Both gave SIGNOFF PASS with the release
+bars (30 checks, ``lock`` and ``record`` among them) on the same routed
+DEFs as the whole sign-offs. The block's own idle-ratio check fails at ss
+(18.1%), which ``signoff/pending`` lists; every other own check of both
+configurations passes.
+
+What changed in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The FFT engine's clock hold count starts at seven after a reset instead of
+four (``ResetHoldCycles`` in ``rtl/fft_engine.sv``, commit a8d0bfe). The
+path from the twiddle exponent to ``result2`` is six registers deep and has
+no reset. A core reset in the middle of a transform left those registers
+holding the transform's values, and with four edges after the reset
+``sum_i``, ``sum_q`` and ``result2`` took new values on closed edges of the
+engine's root gate in the decode that followed (design review D2). No
+output changed, because every transform refills the pipeline before it
+writes, but the gate's proof that no register needs a closed edge did not
+hold. Seven edges drain them. Both configurations change, and the block's
+netlist is no longer that of release 1.2 and 1.3. Nothing else in the RTL
+changed, and the function at the ports is that of release 1.3.
+
+What else changed since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Spare cells: each configuration has one cluster (two
+  ``inv_2``, two ``nand2_2``, two ``nor2_2``, an ``a21oi_2``, a ``mux2_2``,
+  a ``dfrtp_1`` and a tie cell) at each 180 um of the standard-cell band and
+  more over the splitters, channel units, output port and configuration
+  registers: 1,125 spares in 125 clusters in the block (1.84% of the placed
+  cells) and 1,161 in 129 in the derivative (2.07%), about 0.2 points of
+  utilization. Their inputs are tied low, their outputs open, and they join
+  no chain or tree. The plan is in the specification's
+  implementation section and :doc:`floorplan`; the list of each
+  configuration is ``doc/spares_pennon_ofdm.csv`` and
+  ``doc/spares_pennon_ofdm_one_engine.csv``, written by the flow.
+* ``make metal-eco PATCH=FILE`` changes a routed release database in metal
+  only, in a flow variant of its own, and ``signoff/pennon_ofdm_metal_eco.toml``
+  judges the result against the release's layout with ``frozen`` keeping the
+  base layers, pins and outline (:doc:`eco`, ``runs/metal_eco_trial.rst``).
+* The bench has a run ``reset_transform``, a core reset in mid-transform,
+  which ``make gate-check`` runs beside the twelve. The sign-off command
+  takes at most twelve bench runs, so it is not among the bench check's
+  runs (``signoff/pending``).
+* The derivative's channel gate stands beside the root again and drives a
+  trunk stage to its registers (``CTS_TRUNK_STAGE``). The front-end leaves
+  are padded to 0.2 ns short of the latest. The decoder mux pad loop takes
+  back a move that widens the output port gap (D4), and prints both
+  corners. ``FLOORPLAN_ROOT_SHIFT`` stops on a name that is no root gate,
+  and the tree script restores the constraints' own case on ``test_mode``
+  after a scan reading. The block's padded branches aim 0.25 ns short of
+  the latest.
+* ``make reset-report`` measures each reset's distribution, with recovery
+  and removal at every corner in both modes (``runs/reset_distribution.rst``).
+* A unit test catches the mutant that leaves the front-end reset
+  synchronizer's last stage without its reset, and ``make unit`` writes only
+  under ``BUILD``.
+
+Known limits
+~~~~~~~~~~~~
+
+* The block's idle ratio at ss is 18.1% against 18% (``signoff/pending``).
+  Its decode power fell 0.56 mW with the new placement, and no change of
+  the clock tree met the ratio with every clock figure met
+  (``runs/layout_1_4.rst``). An accumulator gate in both splitters, an RTL
+  change, is the step that would take it back (:doc:`power`).
+* ``reset_transform`` is not among the sign-off command's bench runs, which
+  it limits to twelve (``signoff/pending``).
+* The layout constraints keep a stale ``clk_scan`` input delay on
+  ``test_mode`` and ``scan_en`` after the tree, and the hold repair puts
+  delay cells on the reset nets for it (``runs/reset_distribution.rst``).
+* The derivative's ``clk_core`` and ``clk_scan`` skew at ss is 0.54 ns
+  against 0.6 ns.
+* The metal-only change stage was tried on the block only, and the trial is
+  not released.
+* The SRAM macros have only a typical timing view and an assumed power, so
+  every figure through them is an estimate.
+* The upper channel unit's ``steep`` flag mutant survives every test.
+* The abstract's join to a chip grid, the timing models in a chip-level
+  timing run and the hand-off netlist in simulation were not tried, for
+  either configuration.
+
 Release 1.3
 -----------
 

@@ -505,3 +505,30 @@ reach or that was not read from it.
      - -
      - -
      - ``metal_eco_trial.rst``
+   * - Block, release 1.4 candidate (B9), whole sign-off with ``--record``
+     - sign-off, SIGNOFF PASS; own checks pass but the idle ratio at ss
+     - +0.809 (sign-off, ``func``)
+     - 0
+     - +0.109 (sign-off)
+     - 0
+     - 0
+     - 0.726
+     - ``layout_1_4.rst``
+   * - Release run of 1.4, block, from a clean clone, ``--release``, own checks
+     - sign-off, SIGNOFF PASS; own checks pass but the idle ratio at ss
+     - +0.809 (sign-off, ``func``)
+     - 0
+     - +0.109 (sign-off)
+     - 0
+     - 0
+     - 0.726
+     - ``release_run_1_4.rst``
+   * - Release run of 1.4, derivative, from a clean clone, ``--release``, own checks
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.602 (sign-off, ``func``)
+     - 0
+     - +0.099 (sign-off)
+     - 0
+     - 0
+     - 0.684
+     - ``release_run_1_4.rst``

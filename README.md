@@ -20,8 +20,10 @@ for a core reset in mid-transform (design review D2), and clock tree
 changes. One flow builds both configurations, chosen by `CONFIG` (the
 block is the default), with the differences in one settings file per
 configuration (flow/settings/). Each configuration's whole sign-off with
-`--record` gave SIGNOFF PASS on commit ec80987's flow, and the release runs
-from clean clones are in [runs/release_run_1_4.rst](runs/release_run_1_4.rst).
+`--record` gave SIGNOFF PASS on commit ec80987's flow, and each release run
+from a clean clone of commit 9c6ab22 beside the locked limits gave SIGNOFF
+PASS with the release bars, `lock` and `record` among the checks, on the
+same routed DEFs ([runs/release_run_1_4.rst](runs/release_run_1_4.rst)).
 The block misses one target of its own checks: its idle ratio at ss is
 18.1% against 18% (below, and [signoff/pending](signoff/pending)). The
 specification is in [doc/specification.rst](doc/specification.rst), the

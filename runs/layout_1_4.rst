@@ -55,6 +55,18 @@ Derivative
      - Every clock figure and the idle ratio pass (below).
      - ec80987
 
+The derivative's release layout (D4) gives an idle ratio of 15.6% at tt
+and 17.1% at ss (search 3.727 over decode 21.748 mW), against 16.9% on
+release 1.3's third layout, the last with the channel gate at the centre,
+and 17.7% on its fifth. The free ``clk_core`` tree (trunk, stage and leaf
+buffers, pads, root mux) takes 1.007 mW in search at tt, against 1.172 mW
+on the third layout and 1.361 mW on the fifth, so the channel wire no
+longer runs in search. The remaining 0.2 points lie outside the free tree:
+search at tt is 4.132 mW against the third layout's 4.023 mW with a smaller
+free tree, on an RTL and placement that have changed since (spares, D2).
+The third layout's breakdown by branch was not kept, so that difference is
+not split further.
+
 Release 1.3's ``clk_fe`` skew of 0.333 ns came from one front-end leaf.
 The tree's first stage stands beside the front-end mux, which the tree
 script moves to the centre of the front-end registers (1070, 767 um). The

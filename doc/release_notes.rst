@@ -59,7 +59,11 @@ What else changed since release 1.3
 * ``make metal-eco PATCH=FILE`` changes a routed release database in metal
   only, in a flow variant of its own, and ``signoff/pennon_ofdm_metal_eco.toml``
   judges the result against the release's layout with ``frozen`` keeping the
-  base layers, pins and outline (:doc:`eco`, ``runs/metal_eco_trial.rst``).
+  base layers, pins and outline (:doc:`eco`). A trial patch on the block's
+  release layout moved three nets onto spare inverter pairs, and its whole
+  sign-off gave SIGNOFF PASS with ``frozen`` and the equivalence checks
+  among its 31 checks; the same change with new cells fails ``frozen``
+  (``runs/metal_eco_trial.rst``). The trial is not released.
 * The bench has a run ``reset_transform``, a core reset in mid-transform,
   which ``make gate-check`` runs beside the twelve. The sign-off command
   takes at most twelve bench runs, so it is not among the bench check's

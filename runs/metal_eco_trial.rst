@@ -236,20 +236,37 @@ since the rest was left out):
    * - ``base_layers``, ``pins``, ``outline``, ``layer/met5``, ``layer/via4``
      - 0 changes each
 
-The whole sign-off of the changed layout has not been run in this trial.
-It is a separate run, made on a build folder whose ECO round is the start
-above (check the DEF's SHA-256). From the project root, with the default
-build folder:
+Whole sign-off
+--------------
+
+The stage was run again on the main build folder, whose ECO round is the
+start above, and gave the changed DEF's SHA-256 again
+(``ad5806677ad2eece...``, 86 s). The whole sign-off of the changed layout
+then ran from the project root on commit 42e7341 (22:29 to 22:57 UTC,
+1,660 s):
 
 .. code-block:: sh
 
-   make metal-eco PATCH=eco/trial.patch && signoff run signoff/pennon_ofdm_metal_eco.toml -j 4 -D flow=build/flow -D netlist=build/flow/synth -D layout=build/flow/metal_eco -D start=build/flow/eco/pennon_ofdm.def --out build/signoff/pennon_ofdm_metal_eco
+   make metal-eco PATCH=eco/trial.patch
+   signoff run signoff/pennon_ofdm_metal_eco.toml -j 8 -D flow=build/flow -D netlist=build/flow/synth -D layout=build/flow/metal_eco -D start=build/flow/eco/pennon_ofdm.def --out build/signoff/pennon_ofdm_metal_eco
 
-The stage then writes ``build/flow/metal_eco`` from
-``build/flow/eco/pennon_ofdm.odb`` and should give the changed DEF's
-SHA-256 above. The run needs its own ``--out`` and no ``--record``, and its
-``record`` check compares with the block's figures in ``runs/signoff.csv``
-(:doc:`../doc/eco`, Signing off the change).
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 271 s
+   PASS  equiv        6 of 6 items passed, 308 s
+   PASS  lvs          11 of 11 items passed, 1038 s
+   PASS  rtl          7 of 7 items passed, 1289 s
+   PASS  drc          3 of 3 items passed, 1650 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pennon_ofdm: 31 passed; not applicable: rebuilt, levels, faults
+
+``equiv`` proved 34 of 34 outputs and 11,445 of 11,445 registers' next
+states equal to the synthesized netlist. The ``record`` check compared the
+changed layout with the block's figures in ``runs/signoff.csv`` and found
+every one unchanged within its bar (setup +0.80854 ns and hold +0.10877 ns
+as recorded, wire length 2.8329e+06 against 2.8328e+06 um as the check prints them). The run had its
+own ``--out`` and no ``--record`` (:doc:`../doc/eco`, Signing off the
+change).
 
 New cells in place of spares
 ----------------------------
@@ -294,10 +311,8 @@ base-layer changes.
 Not run
 -------
 
-On this layout only ``frozen`` and ``slack`` were run. The equivalence
-checks, DRC, LVS and the rest of the whole sign-off are still open for the
-trial. The stage's stop on a cell that moved or was resized, on routing
+The stage's stop on a cell that moved or was resized, on routing
 violations and on antenna violations that bridges cannot cure was not seen
 to act. The GDS of the first repeated run differs from that of the first
-run byte for byte and was not compared further. The derivative was not tried, and it has no sign-off
-configuration for a metal-only change.
+run byte for byte and was not compared further. The derivative was not
+tried, and it has no sign-off configuration for a metal-only change.

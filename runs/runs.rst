@@ -496,8 +496,8 @@ reach or that was not read from it.
      - 0
      - 0.684
      - ``layout_1_4.rst``
-   * - Metal-only change trial on the block's release candidate
-     - sign-off ``frozen`` and ``slack``
+   * - Metal-only change trial on the block's release candidate, whole sign-off
+     - sign-off, SIGNOFF PASS (``frozen``, ``equiv``, ``record`` included)
      - +0.809 (sign-off, ``func``)
      - 0
      - +0.109 (sign-off)

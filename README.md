@@ -146,8 +146,9 @@ Closed in 1.4:
 * Spares in both configurations, and the metal-only change stage: on the
   block's candidate a trial patch moved three nets onto spare inverter
   pairs, rerouted 12 nets on mcon to met3 with no cell added or moved, and
-  passed `frozen` and `slack`; the same change with new cells fails
-  `frozen` ([runs/metal_eco_trial.rst](runs/metal_eco_trial.rst)).
+  its whole sign-off gave SIGNOFF PASS (31 checks, `frozen`, `equiv` and
+  `record` among them); the same change with new cells fails `frozen`
+  ([runs/metal_eco_trial.rst](runs/metal_eco_trial.rst)).
 * `FLOORPLAN_ROOT_SHIFT` stops on a name that is no root gate; the tree
   script restores the constraints' case on `test_mode`; `make unit` writes
   only under `BUILD`; a unit test catches the mutant that leaves

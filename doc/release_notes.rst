@@ -4,7 +4,7 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 is the tag ``v1.4``. It adds spare cell
+Release 1.4 is the tag ``v1.4``, on commit 20e5689. It adds spare cell
 clusters to both configurations and a scripted metal-only change stage,
 changes the RTL of both (design review D2), and changes the clock tree
 stage. Both release runs were made on commit 9c6ab22

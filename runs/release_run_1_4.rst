@@ -105,6 +105,7 @@ pages under ``doc/one_engine``.
 Continuous integration
 ----------------------
 
-``.ci/run`` with an empty ``HOME`` passed on a clean clone of commit 06eca9d
-in 15 minutes (899 s), outside the locked folder, where ``lock`` has
-nothing to compare.
+``.ci/run`` with an empty ``HOME`` passed on clean clones of commits 06eca9d
+(899 s) and 42e7341 (801 s), outside the locked folder, where ``lock`` has
+nothing to compare. The commits between 42e7341 and the tag ``v1.4``
+(20e5689) change only documents and run records.

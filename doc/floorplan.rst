@@ -393,9 +393,8 @@ the grid as the block's (103 in the layouts below) with about 9% fewer
 cells, and its units in ``SPARE_UNITS`` get more clusters of their own (26
 against 22).
 
-The layouts built for release 1.4 with the spares (``make eco`` of both
-configurations on the working tree over commit fa74e53, before the release
-runs) hold the spares below. ``make eco`` writes the figures with the list
+The release layouts of 1.4 (the flow of commit ec80987, the same routed
+DEFs as the release runs of commit 9c6ab22) hold the spares below. ``make eco`` writes the figures with the list
 (``eco/spare_list.log``).
 
 .. list-table::
@@ -411,7 +410,7 @@ runs) hold the spares below. ``make eco`` writes the figures with the list
      - 1,125, 125
      - 1,161, 129
    * - Share of the placed cells
-     - 1.83% of 61,375
+     - 1.84% of 61,003
      - 2.07% of 56,016
    * - Area of the spares and of their ties
      - 9,697 and 469 um2
@@ -429,14 +428,15 @@ runs) hold the spares below. ``make eco`` writes the figures with the list
      - 97.4% to 100%
      - 94.7% to 100%
    * - The same, over the other units
-     - 83.5%
+     - 83.4%
      - 80.3%
    * - Routed utilization (``scripts/check_routed.py``)
      - 46.1% (45.9% in the 1.3 release run)
      - 45.4% (45.2% in the 1.3 release run)
 
-The spares' leakage at ss is about 2% of the standard cells' 0.3 mW there
-(:doc:`power`), in proportion to their count, and negligible at tt. Both
+The spares' leakage at ss is about 1.3% of the block's standard-cell
+leakage there (0.47 mW in the search window, :doc:`power`), and negligible
+at tt. Both
 layouts keep their outlines and pass the routed utilization check of 45%
 plus or minus 2 points. Of the cells that the spares do not reach, about
 three quarters lie in the FFT engines, the correlator and the canceller,

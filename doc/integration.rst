@@ -235,9 +235,9 @@ its own tie cell. Their inputs are tied low and their outputs are open, so
 they do nothing at the ports and draw only leakage. They are in the
 netlist, the parasitics and the GDS like every other cell, and the hand-off
 lists each with its cell and place (``pennon_ofdm_spares.csv``,
-:doc:`handoff`), committed as ``doc/spares_pennon_ofdm.csv``. The layout
-built for release 1.4 before its release run holds 1,125 spares in 125
-clusters, and the derivative's 1,161 in 129
+:doc:`handoff`), committed as ``doc/spares_pennon_ofdm.csv``. The block's
+layout of release 1.4 holds 1,125 spares in 125 clusters, and the
+derivative's 1,161 in 129
 (``doc/spares_pennon_ofdm_one_engine.csv``). A change made with them keeps
 the outline, the pins, the abstract and the base layers, so your floorplan
 and power grid stay as they are. You get a new netlist, new parasitics,

@@ -388,8 +388,10 @@ their leakage is 6 nW at tt and 6 uW at ss.
 
 The block's miss is open (``signoff/pending``). A wider padding margin, a
 trunk stage on its channel gate and the trunk on the default rule each
-moved the ratio by under 0.1 point, or broke an insertion or skew limit
-(``runs/layout_1_4.rst``). The steps that would take it back are in the
+moved the ratio by under 0.1 point, or broke an insertion or skew limit.
+The trunk buffers moved to the gates, with one wire from the root mux
+instead of four, took 0.12 mW off search at tt (17.7% at ss) but put every
+``clk_core`` register past 3.5 ns (``runs/layout_1_4.rst``). The steps that would take it back are in the
 RTL: an accumulator gate in both splitters, as the table below gives for
 the derivative's lower splitter, would save about 0.3 mW in search at ss.
 

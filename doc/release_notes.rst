@@ -86,9 +86,9 @@ Known limits
 ~~~~~~~~~~~~
 
 * The block's idle ratio at ss is 18.1% against 18% (``signoff/pending``).
-  Its decode power fell 0.56 mW with the new placement, and no change of
-  the clock tree met the ratio with every clock figure met
-  (``runs/layout_1_4.rst``). An accumulator gate in both splitters, an RTL
+  Its decode power fell 0.56 mW with the new placement, and none of three
+  structural changes of the clock tree met the ratio with every clock
+  figure met (``runs/layout_1_4.rst``). An accumulator gate in both splitters, an RTL
   change, is the step that would take it back (:doc:`power`).
 * ``reset_transform`` is not among the sign-off command's bench runs, which
   it limits to twelve (``signoff/pending``).

@@ -130,6 +130,16 @@ Block
        overshot: ``clk_scan`` 3.615 ns and skew 0.624 ns fail. Idle ratio
        18.1% at ss.
      - ec80987 with the trunk rule taken off
+   * - B10
+     - Release candidate with the four trunk buffers at the centre of the
+       gates they drive, so that the root mux drives one wire there
+       instead of four trunk wires from the pin (structure)
+     - Search 4.168 mW at tt and idle ratio 16.1% and 17.7% at ss (3.763
+       over 21.250 mW): passes. But the mux drives the 0.9 mm wire itself:
+       branches 3.124 to 4.620 ns before padding, ``clk_core`` 3.599 to
+       4.047 ns, ``clk_dec`` 3.691 ns and ``clk_scan`` 4.254 ns at ss, all
+       past 3.5 ns. Routed setup +0.715 ns on the flow's extraction.
+     - b792568 with the trunk buffers moved (not committed)
    * - B9, release
      - Spares, no trunk stage, margin 0.25 ns, front-end leaves padded
        0.2 ns short of the latest
@@ -156,4 +166,11 @@ The free ``clk_core`` tree (trunk 0.348 mW, stages 0.239 mW, leaves
 (0.288 mW) are what search pays for the clock beyond the splitters and
 the correlator. Neither the trunk stage, nor the default rule on the
 trunk, nor a wider margin brought it under 18% with every clock figure
-met. The miss stays open in ``signoff/pending``.
+met. Three of these layouts changed the structure (B2, B8 and B10). B10
+shows where the search power goes: with one wire from the root mux to the
+trunk buffers instead of four, search fell by 0.12 mW at tt and the ratio
+at ss to 17.7%, but the mux, which drives the wire itself, put every
+``clk_core`` register past 3.5 ns. A buffer at the mux for that wire would
+add a stage to every branch, which the insertion budget does not have
+(:doc:`../doc/specification`, Clock tree budget). The miss stays open in
+``signoff/pending``.

@@ -158,9 +158,11 @@ Open:
 
 * The block's idle ratio at ss is 18.1% (3.865 over 21.373 mW) against
   18%. Its decode power fell 0.56 mW from 1.3 as the canceller branch's
-  wires shortened, and neither a trunk stage on its channel gate, nor the
-  trunk on the default rule, nor a wider padding margin met it with every
-  clock figure met ([runs/layout_1_4.rst](runs/layout_1_4.rst)). An
+  wires shortened. A trunk stage on its channel gate, the trunk on the
+  default rule and a wider padding margin did not meet it, and the trunk
+  buffers moved to the gates with one wire from the root mux met it (17.7%)
+  but put `clk_core` at 4.05 ns against 3.5
+  ([runs/layout_1_4.rst](runs/layout_1_4.rst)). An
   accumulator gate in both splitters (doc/power.rst) is the step that would
   take it back, and it is an RTL change.
 * The sign-off command takes at most twelve bench runs, so

@@ -229,25 +229,29 @@ eco: final
 # another corner's delays. Extraction uses the PDK's rules for each
 # corner.
 VIEW_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
-VIEW_RUN = VIEW_DIR=$(FLOW_BUILD)/views VIEW_DB=$(ECO_DIR)/pennon_ofdm.odb DESIGN_NAME=pennon_ofdm \
-  $(OPENROAD_EXE) -exit -threads 8 $(PROJECT_DIR)/flow/views.tcl
+# $(1) view folder, $(2) database, $(3) threads
+view_run = VIEW_DIR=$(1) VIEW_DB=$(2) DESIGN_NAME=pennon_ofdm \
+  $(OPENROAD_EXE) -exit -threads $(3) $(PROJECT_DIR)/flow/views.tcl
+define view_sessions
+sed '/set_driving_cell/d' $(PROJECT_DIR)/constraints/pennon_ofdm_func.sdc > $(1)/model.sdc && \
+  for entry in $(VIEW_CORNERS); do \
+    corner=$${entry%%:*}; \
+    abstract=$$([ $$corner = tt_025C_1v80 ] && echo 1); \
+    VIEW_CORNER=$$corner VIEW_RC_RULES=$(RC_RULES).$${entry##*:}.calibre VIEW_SDC=$(1)/model.sdc \
+    VIEW_LIBS="$(dir $(SLOW_LIB))sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" VIEW_ABSTRACT=$$abstract \
+      $(call view_run,$(1),$(2),$(3)) > $(1)/$$corner.log 2>&1 || { tail -20 $(1)/$$corner.log; exit 1; }; \
+    grep '^views:' $(1)/$$corner.log; \
+  done && \
+  for mode in func shift; do \
+    VIEW_MODE=$$mode VIEW_SDC=$(PROJECT_DIR)/constraints/pennon_ofdm_$$mode.sdc VIEW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
+    VIEW_SPEF=$(1)/pennon_ofdm_ss_100C_1v60.spef \
+      $(call view_run,$(1),$(2),$(3)) > $(1)/$$mode.log 2>&1 || { tail -20 $(1)/$$mode.log; exit 1; }; \
+    grep '^views:' $(1)/$$mode.log; \
+  done
+endef
 views: eco
 	$(call stage,views,$(FLOW_BUILD)/eco.hash $(PROJECT_DIR)/flow/views.tcl $(MODE_SDC),\
-	  sed '/set_driving_cell/d' $(PROJECT_DIR)/constraints/pennon_ofdm_func.sdc > $(FLOW_BUILD)/views/model.sdc && \
-	  for entry in $(VIEW_CORNERS); do \
-	    corner=$${entry%%:*}; \
-	    abstract=$$([ $$corner = tt_025C_1v80 ] && echo 1); \
-	    VIEW_CORNER=$$corner VIEW_RC_RULES=$(RC_RULES).$${entry##*:}.calibre VIEW_SDC=$(FLOW_BUILD)/views/model.sdc \
-	    VIEW_LIBS="$(dir $(SLOW_LIB))sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" VIEW_ABSTRACT=$$abstract \
-	      $(VIEW_RUN) > $(FLOW_BUILD)/views/$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/views/$$corner.log; exit 1; }; \
-	    grep '^views:' $(FLOW_BUILD)/views/$$corner.log; \
-	  done && \
-	  for mode in func shift; do \
-	    VIEW_MODE=$$mode VIEW_SDC=$(PROJECT_DIR)/constraints/pennon_ofdm_$$mode.sdc VIEW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
-	    VIEW_SPEF=$(FLOW_BUILD)/views/pennon_ofdm_ss_100C_1v60.spef \
-	      $(VIEW_RUN) > $(FLOW_BUILD)/views/$$mode.log 2>&1 || { tail -20 $(FLOW_BUILD)/views/$$mode.log; exit 1; }; \
-	    grep '^views:' $(FLOW_BUILD)/views/$$mode.log; \
-	  done && \
+	  $(call view_sessions,$(FLOW_BUILD)/views,$(ECO_DIR)/pennon_ofdm.odb,8) && \
 	  cp $(ECO_DIR)/pennon_ofdm.gds $(ECO_DIR)/pennon_ofdm_spares.csv $(FLOW_BUILD)/views/)
 
 # Metal-only change of a routed database
@@ -266,8 +270,6 @@ METAL_ECO_DIR = $(FLOW_BUILD)/$(METAL_ECO_VARIANT)
 METAL_ECO_RESULTS = $(FLOW_BUILD)/work/results/sky130hd/pennon_ofdm/$(METAL_ECO_VARIANT)
 METAL_ECO_INPUTS = $(abspath $(START)) $(abspath $(PATCH)) $(PROJECT_DIR)/flow/metal_eco.tcl \
   $(PROJECT_DIR)/flow/metal_eco_patch.tcl $(PROJECT_DIR)/flow/views.tcl $(PROJECT_DIR)/scripts/spare_list.py
-METAL_ECO_VIEW_RUN = VIEW_DIR=$(METAL_ECO_DIR)/views VIEW_DB=$(METAL_ECO_DIR)/pennon_ofdm.odb DESIGN_NAME=pennon_ofdm \
-  $(OPENROAD_EXE) -exit -threads $(METAL_ECO_THREADS) $(PROJECT_DIR)/flow/views.tcl
 metal-eco: $(VIEWS)
 	@[ -n "$(PATCH)" ] && [ -f "$(PATCH)" ] || { echo "metal-eco: give PATCH=FILE, for example eco/trial.patch"; exit 1; }
 	@[ -f "$(START)" ] || { echo "metal-eco: no start database $(START)"; exit 1; }
@@ -288,21 +290,7 @@ metal-eco: $(VIEWS)
 	  cp $(METAL_ECO_RESULTS)/6_final.v $(METAL_ECO_DIR)/pennon_ofdm.v && \
 	  cp $(METAL_ECO_RESULTS)/6_final.odb $(METAL_ECO_DIR)/pennon_ofdm.odb && \
 	  python3 $(PROJECT_DIR)/flow/gds_pins.py $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO_DIR)/pennon_ofdm.gds && \
-	  sed '/set_driving_cell/d' $(PROJECT_DIR)/constraints/pennon_ofdm_func.sdc > $(METAL_ECO_DIR)/views/model.sdc && \
-	  for entry in $(VIEW_CORNERS); do \
-	    corner=$${entry%%:*}; \
-	    abstract=$$([ $$corner = tt_025C_1v80 ] && echo 1); \
-	    VIEW_CORNER=$$corner VIEW_RC_RULES=$(RC_RULES).$${entry##*:}.calibre VIEW_SDC=$(METAL_ECO_DIR)/views/model.sdc \
-	    VIEW_LIBS="$(dir $(SLOW_LIB))sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" VIEW_ABSTRACT=$$abstract \
-	      $(METAL_ECO_VIEW_RUN) > $(METAL_ECO_DIR)/views/$$corner.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/views/$$corner.log; exit 1; }; \
-	    grep '^views:' $(METAL_ECO_DIR)/views/$$corner.log; \
-	  done && \
-	  for mode in func shift; do \
-	    VIEW_MODE=$$mode VIEW_SDC=$(PROJECT_DIR)/constraints/pennon_ofdm_$$mode.sdc VIEW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
-	    VIEW_SPEF=$(METAL_ECO_DIR)/views/pennon_ofdm_ss_100C_1v60.spef \
-	      $(METAL_ECO_VIEW_RUN) > $(METAL_ECO_DIR)/views/$$mode.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/views/$$mode.log; exit 1; }; \
-	    grep '^views:' $(METAL_ECO_DIR)/views/$$mode.log; \
-	  done && \
+	  $(call view_sessions,$(METAL_ECO_DIR)/views,$(METAL_ECO_DIR)/pennon_ofdm.odb,$(METAL_ECO_THREADS)) && \
 	  cp $(METAL_ECO_DIR)/pennon_ofdm.gds $(METAL_ECO_DIR)/views/ && \
 	  python3 $(PROJECT_DIR)/scripts/spare_list.py --def $(METAL_ECO_DIR)/pennon_ofdm.def --settings $(FLOW_SETTINGS) \
 	    --out $(METAL_ECO_DIR)/views/pennon_ofdm_spares.csv > $(METAL_ECO_DIR)/spare_list.log || { cat $(METAL_ECO_DIR)/spare_list.log; exit 1; }; \

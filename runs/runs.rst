@@ -469,7 +469,7 @@ reach or that was not read from it.
      - -
      - -
      - ``layout_1_4.rst``
-   * - Block, layouts B2 to B8: trunk stage, margins, trunk rule
+   * - Block, layouts B2 to B8 and B10: trunk stage, margins, trunk rule, trunk buffers at the gates
      - clock report and idle power
      - -
      - -

@@ -469,7 +469,9 @@ at a symbol end and only between windows.
    * - ``window_slip[8:0]``
      - same
      - the signed sum of all slips since acquisition, modulo 512: +1 for each
-       symbol shortened, -1 for each lengthened; held like the phases
+       symbol shortened, -1 for each lengthened; held like the phases. The
+       channel units take it plus A, modulo 512, because the window advance
+       turns the bins as that many slips do
    * - ``window_symbol[15:0]``
      - same
      - the symbol number of the window, held like the phases

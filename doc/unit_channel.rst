@@ -68,8 +68,9 @@ Ports
    * - ``window_phase``, ``window_slip``, ``window_symbol``
      - in
      - 11, 9, 16
-     - this sideband's mixer phase, the slip sum and the symbol number of
-       the window
+     - this sideband's mixer phase, the slip sum plus ``WINDOW_ADVANCE``
+       (modulo 512, added at the top level) and the symbol number of the
+       window
    * - ``track_shift``, ``freq_shift``, ``soft_scale``
      - in
      - 4 each
@@ -148,6 +149,12 @@ pass, by the common phase phi:
    theta = (window_phase + 4 x ((k x window_slip) mod 512) - phi) mod 2048
 
    Z = sat(round(Y x exp(+j 2 pi theta / 2048)), 14)
+
+Here ``window_slip`` is the correlator's slip sum plus the window advance A.
+A window that starts A narrow samples before the prefix end turns bin k by
+k A / 512 turn, which is the ramp of A slips, so both are removed together.
+Without A the references 19 subcarriers apart differ by 19 A / 512 turn, and
+from A = 12 the linear interpolation between them gives wrong signs.
 
 The products are rounded by adding 1024 and shifting right by 11. The table
 behind exp() holds T[m] = round(2047 x sin(2 pi m / 2048)) for m = 0 to 512

@@ -280,9 +280,12 @@ class Receiver:
         self.window = None
         symbol = events["window_symbol"] & 0xFFFF
         phases = (events["window_phase_lower"], events["window_phase_upper"])
+
+        # The window advance turns the bins as that many slips do
+        slip = (events["window_slip"] + (config["window_advance"] & 0xF)) % 512
         for sideband in (0, 1):
             bins = self.fft_engine(window[sideband])
-            result = self.channels[sideband].process_symbol(bins, phases[sideband], events["window_slip"], symbol, config)
+            result = self.channels[sideband].process_symbol(bins, phases[sideband], slip, symbol, config)
             self.held_fine_step[sideband] = result["fine_step"]
             header = result.get("header", (1 << 30) | (sideband << 29) | symbol)
             words = list(result["words"])

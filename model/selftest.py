@@ -13,6 +13,10 @@ import make_cases
 HIGH_SNR_DB = 30
 EDGE_K = 64
 
+# Window advances above the reset value, written while the receiver searches
+ADVANCE_CASES = [dict(name="advance_%d" % advance, symbols=5, seed=13 + advance, snr_db=40, setup=[(0x05, advance)])
+                 for advance in (0, 12, 13, 14, 15)]
+
 
 def subcarrier(value_index):
     return generator.DATA_INDICES[value_index // 2]
@@ -69,6 +73,10 @@ def main():
                                 % (name, result["symbol"], len(edge), EDGE_K))
     if len(directions) == 2 and directions["drift_plus"] == directions["drift_minus"]:
         failures.append("drift_plus and drift_minus slip the same way")
+
+    # Check every sign at the window advances
+    for case in ADVANCE_CASES:
+        check_case(case, failures)
 
     # Check four symbols of the noiseless flat channel
     flat = [r for r in results["config_status"] if r["checked"]]

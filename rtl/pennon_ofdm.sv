@@ -107,6 +107,7 @@ module pennon_ofdm #(
   logic [10:0] window_phase_lower;
   logic [10:0] window_phase_upper;
   logic [8:0]  window_slip;
+  logic [8:0]  channel_slip;
   logic [15:0] window_symbol;
   logic [9:0]  peak_position;
   logic [7:0]  drops;
@@ -465,6 +466,11 @@ module pennon_ofdm #(
     end
   end
 
+  // Add the window advance to the slip sum
+  // A window that starts A samples before the prefix end turns bin k by
+  // k x A / 512 turn, the same ramp as A slips, so the channel units remove both.
+  assign channel_slip = window_slip + 9'(window_advance);
+
   channel_unit #(
     .UPPER (0)
   ) u_chan_lower (
@@ -479,7 +485,7 @@ module pennon_ofdm #(
     .window_first (window_first),
     .window_last  (window_last),
     .window_phase (window_phase_lower),
-    .window_slip  (window_slip),
+    .window_slip  (channel_slip),
     .window_symbol(window_symbol),
     .track_shift  (track_shift),
     .freq_shift   (freq_shift),
@@ -510,7 +516,7 @@ module pennon_ofdm #(
     .window_first (window_first),
     .window_last  (window_last),
     .window_phase (window_phase_upper),
-    .window_slip  (window_slip),
+    .window_slip  (channel_slip),
     .window_symbol(window_symbol),
     .track_shift  (track_shift),
     .freq_shift   (freq_shift),

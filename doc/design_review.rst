@@ -865,3 +865,56 @@ clears ``dont_touch`` on the pads so that their pins can be joined again
 and sets it after, and names its pads apart from those behind the mux. In
 the block the decoder reads 3.174 ns against a target of 3.221 ns, and no
 pad moves.
+
+Faults of release 1.4
+---------------------
+
+Top-level simulation of release 1.4 from the documents and the ports, and a
+reading of its RTL, found the faults below after the release. Each was
+checked against the RTL and against the bit-exact model, and each repair
+changes the RTL, the model and the unit pages together. The tests named in
+the last column fail on the RTL and model of release 1.4 and pass on the
+repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T3
+     - The acquisition average takes peaks from two timings. With the
+       sidebands back inside a grid symbol after a fade, that symbol passed
+       with its peak at count 439 and the next at 539, and the grid landed
+       50 samples early (P = 489), so every window missed the prefix.
+       Samples lost to a front-end reset during the average were averaged
+       in the same way, because only a forced exit from decode pulsed
+       ``restart``, and the decisions came up to 8,350 cycles after their
+       symbol (10,996 with one engine).
+     - serious
+     - In search a passing peak more than 16 samples from the period's
+       first starts a new period, and while acquired it counts as failing,
+       so a timing jump in decode ends in a new search (:doc:`unit_correlator`,
+       Acquisition, tracking and loss, and Threshold and accuracy for the
+       bound). ``receiver_control`` pulses ``restart`` at every front-end
+       reset that follows a taken frame, in any state.
+     - correlator unit cases ``jump`` (1.4: averaged peak at count 1, the
+       prefix at 490) and ``jump_decode`` (1.4: acquisition never lost, 10
+       drops); control unit cases ``search_reset`` (1.4: no ``restart``)
+       and ``finish``
+   * - T4
+     - With the host cancelled and the sidebands gone, the narrow samples
+       are a few tens of LSB. Every energy entry rounded half up to 0 while
+       a few product parts rounded to 1, so Lambda stayed at +1 to +5 with
+       E near 30, every symbol passed for any threshold and decode was never
+       left. The random peaks of those symbols also slipped the grid.
+     - serious
+     - The pair energies are rounded up at 2^-16, so the energy term is
+       never below its exact value and noise gives a negative Lambda at
+       every level (:doc:`unit_correlator`, Threshold and accuracy). A clean
+       signal passes from about 250 LSB rms per sideband.
+     - correlator unit case ``noise`` (1.4: acquired through all 14 noise
+       symbols)

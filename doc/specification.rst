@@ -542,6 +542,10 @@ Control
    * - ``decode``
      - ``receiver_control`` to ``sample_select``, ``cp_correlator``
      - level, the receiver decodes
+   * - ``restart``
+     - ``receiver_control`` to ``cp_correlator``
+     - pulse at a forced exit from decode and at each front-end reset after
+       a taken frame; drops acquisition and empties the average
    * - ``clear_gated``
      - ``receiver_control`` to the gated units and ``output_port``
      - held for 4 cycles with the gates still on, before they close

@@ -24,6 +24,17 @@ the next cycle. In decode one 9-bit counter counts the cycles since the last
 ``restart`` to the correlator. Leaving decode at ``symbol_end`` gives no
 ``restart``.
 
+A front-end reset pulses ``restart`` in idle and search too, so that the
+samples that it loses never join the correlator's acquisition average
+(:doc:`unit_correlator`). One flip-flop (``frames_taken``) is set by
+``sample_valid`` and cleared while ``fe_reset_seen`` is high, and
+``restart`` pulses in the cycle after ``fe_reset_seen`` is seen with it set.
+Each reset that follows a taken frame therefore gives exactly one pulse,
+however long it lasts, and in decode that is the same pulse as the forced
+exit's. A reset before the first frame after a core reset, as at power-up,
+loses no sample and gives none, and neither does a second reset with no
+frame since the first.
+
 Every exit from decode starts a close-down, timed from the cycle after the
 exit. Its length W is 8,192 cycles after a graceful exit (``symbol_end`` with
 ``acquired`` low or ``enable`` 0) and 128 after a forced one (frame timeout
@@ -52,8 +63,9 @@ for each.
 
 A forced exit has priority when both kinds meet at one symbol end. Nothing
 ends a close-down early: a front-end reset or an acquired ``symbol_end``
-during it changes neither W nor the state, and decode can start again only
-at the first ``symbol_end`` after it.
+during it changes neither W nor the state (the reset still pulses
+``restart``), and decode can start again only at the first ``symbol_end``
+after it.
 
 The same 14-bit counter times the frame gaps and the close-down, because the
 close-down starts only when decode ends. The counter is clocked through a
@@ -216,7 +228,14 @@ close-down timing and the ``restart`` pulses. You run it with::
    * - ``finish``
      - lock lost, then ``fe_reset_seen`` and an acquired symbol end during
        the close-down
-     - close-down 8,192 + 4 cycles, no ``restart``, decode only after it
+     - close-down 8,192 + 4 cycles, one ``restart`` from the front-end
+       reset, decode only after it
+   * - ``search_reset``
+     - ``fe_reset_seen`` across the core reset's release before any frame,
+       for 300 cycles in search, twice with no frame between, and once in
+       idle
+     - no ``restart`` before the first frame, one for the long reset, one
+       for the pair, one in idle, state unchanged
 
 The testbench ``tb/unit/config_regs_tb.sv`` drives ``config_regs`` with
 framing errors, reserved frames and truncated packets, reads the three

@@ -116,7 +116,8 @@ saturated. The energy of the new and old samples of both sidebands,
 
    q[m] = abs(x_lower)^2 + abs(o_lower)^2 + abs(x_upper)^2 + abs(o_upper)^2
 
-is rounded at 2^-16, half up, and limited to 65,535. The delay line keeps the
+is rounded up at 2^-16 and limited to 65,535 (Threshold and accuracy gives the
+reason). The delay line keeps the
 last 28 values of the four product parts and of q (80 bits an entry), and the
 sums C_s[m] and Phi[m] over the line are updated as
 C[m] = C[m-1] + p[m] - p[m-28] (21 bits each, exact because the line and the
@@ -187,17 +188,30 @@ acquired, each limited to 4, and t = ``acq_threshold``.
 
 The symbol offset d is the peak position minus a reference, folded into
 -269 to 270. While searching the reference is the peak position of the first
-symbol of the period, and while acquired it is 539. Symbols are then counted
-as follows:
+symbol of the period, and while acquired it is 539. The offset is near when
+abs(d) <= W, with W = 16 (Threshold and accuracy), and far otherwise.
+Symbols are then counted as follows:
 
 * The symbol that was in progress at a restart or at acquisition is not
   counted.
-* While searching, a failing symbol empties the period. A passing symbol adds
-  d to the period's sum D.
-* While acquired, a passing symbol adds d to D and clears the failure count.
-  A failing symbol adds nothing and raises the failure count. At 8 failing
-  symbols in a row ``acquired`` falls, the period empties and the grid runs
-  on.
+* While searching, a failing symbol empties the period. A passing symbol with
+  a near offset adds d to the period's sum D. A passing symbol with a far
+  offset empties the period and starts a new one as its first symbol.
+* While acquired, a passing symbol with a near offset adds d to D and clears
+  the failure count. A failing symbol, or a passing one with a far offset,
+  adds nothing and raises the failure count. At 8 such symbols in a row
+  ``acquired`` falls, the period empties and the grid runs on.
+
+A peak more than W from the period's first does not belong to the same
+timing. It comes from a partial symbol where the sidebands start or stop,
+from noise, or from the other side of lost samples, and averaging it would
+move the grid by d / N. Starting the period again keeps every average on one
+timing. If the far peak was the false one, the next true symbol is far from
+it in turn and starts the period again, so one false peak delays acquisition
+by one or two symbols and does not move the grid. While acquired, a timing
+jump of more than W samples gives far peaks from then on, so acquisition is
+lost after 8 symbols and a new search finds the new timing. Averaged, the
+far peaks would only slip the grid by one sample a period.
 
 When the period holds N symbols, the averaged position is
 P = reference + ((D + N/2) >> L), folded into 0 to 539, and is shown on
@@ -230,6 +244,16 @@ and the next symbol is the first whole window. ``symbol_number`` counts symbol
 ends from acquisition, and ``window_symbol`` is ``symbol_number`` + 1 at
 ``window_last``, the number that the symbol will have when it ends. The first
 decoded window is therefore symbol 2.
+
+``receiver_control`` pulses ``restart`` when it leaves decode at once (frame
+timeout or front-end reset), and at every front-end reset that follows a
+taken frame, in any state (:doc:`unit_control`). Samples lost to a front-end
+reset therefore never join an average: the period is emptied and the symbol
+that holds the gap is not counted. A front-end reset in decode also leaves
+decode at once. A stop of ``clk_fe`` without a reset is
+not seen in search. A jump of more than W samples from it starts a new
+period as above, and a shorter one (a stop of up to 64 frames) is averaged
+as jitter is.
 
 A ``restart`` outside a burst takes effect in its own cycle. One during a
 burst (from the ``narrow_valid`` cycle to the burst's end) takes effect when
@@ -269,20 +293,78 @@ Threshold and accuracy
 For a clean signal the peak is about 28 e for the magnitudes and 21 e for the
 energy term, so Lambda is about 7 e against E = 540 e, and Lambda/E is about
 0.013. The acquisition test passes when Lambda/E > t/32768 (0.0020 at the
-reset value t = 64) and tracking when Lambda/E > t/65536. Noise alone, or the
-host alone, gives a negative Lambda at the peak (Lambda/E of -0.011 to
--0.026 in the model), so no setting of t accepts it, and t = 0 accepts any
-symbol whose peak is positive. The model's signals (host, both sidebands,
-20 to 40 dB, canceller bypassed, up to 700 ppm) gave Lambda/E of 0.0024 to
-0.019 per symbol, and a 12 dB signal with multipath fell to -0.0013 on some
-symbols.
+reset value t = 64) and tracking when Lambda/E > t/65536. For noise of sigma
+per part the exact energy term is about 84 sigma^2 and the two magnitudes
+about 20 sigma^2 at a peak, in steps of 2^-14, so noise gives a negative
+Lambda and no setting of t accepts it. The model's host alone gives
+Lambda/E of -0.024 to -0.029. t = 0 accepts any symbol whose peak is
+positive.
 
-The peak of a single symbol still moves by one or two samples from symbol to
-symbol, and by up to about 4 on a weak signal with multipath, because the data
-outside the prefix and the host add to C. The table gives the model's results
-on the generator's signals in the search path (no canceller), 12 runs each,
-with ``acq_average_log2`` = 1. The error is the first symbol end after
-acquisition minus the boundary, (last input sample + 1) / 4 in narrow samples.
+That holds after rounding only because the energies are rounded up. A product
+part is not zero only where its exact value is at least half a step
+(abs(x) abs(o) >= 2^13 in that sideband), but an energy entry rounds to at
+least 1 wherever a sample is not zero, so the energy term over a prefix of
+nonzero samples is at least 42. With the energies rounded half up, noise of a
+few tens of LSB, as in decode once the canceller has removed the host and the
+sidebands are gone, rounded every energy entry to 0 while a few product parts
+still rounded to 1, and Lambda came out at +1 to +5 for any t. The model gives
+these peaks of Lambda for noise alone, 10 symbols at each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Noise, LSB rms per part
+     - Largest Lambda, rounded up
+     - Largest Lambda, rounded half up
+   * - 2 to 20
+     - -42
+     - 0
+   * - 45
+     - -36
+     - +3 (every symbol passes)
+   * - 60
+     - -31
+     - +2
+   * - 200
+     - -107
+     - -84
+   * - 3,000
+     - -17,649
+     - -17,632
+
+Rounding up lowers Lambda by 21 on average (1.5 x 28 x 1/2), which matters
+only for weak signals. A clean signal passes on every symbol from about
+250 LSB rms per sideband in the narrow samples (some symbols from 160),
+16 dB below the generator's sidebands (about 1,570 LSB rms). The weaker
+signals that passed with half-up rounding passed through the same error
+that passed noise, and could not be told from it. At the generator's level
+the two roundings give Lambda/E within 0.0002 of each other.
+
+The model's signals in the search path (host, both sidebands, canceller
+bypassed) gave Lambda/E of 0.0024 to 0.015 per symbol at 40 dB, up to 0.021
+at 700 ppm, down to 0.0005 at 20 dB with three paths, and -0.0021 on some
+symbols at 12 dB with three paths.
+
+The peak of a single symbol moves from symbol to symbol, because the data
+outside the prefix and the host add to C. In the search path, 12 runs of 20
+symbols of each of those signals (40 dB flat, 20 and 12 dB with three paths,
+and 40 and 12 dB at +700 and -700 ppm) put 82 to 88% of the passing peaks
+within one sample of the median and all within 6.5 samples, and consecutive
+peaks at most 7 apart. Two peaks of one timing therefore differ by up to 13
+samples, and by 0.38 samples more for each symbol between them at 700 ppm.
+W = 16 covers that over a period of up to 8 symbols (13 + 7 x 0.38 = 15.7).
+With ``acq_average_log2`` = 4 at 700 ppm the two ends of a period can differ
+by up to 18.7 samples, so a period may start again, which costs time but not
+accuracy. While acquired, d adds the acquisition error (3 samples at most in
+the table below) and up to about 2 samples of tracking lag to the jitter,
+about 11.5 in all, inside W. A false peak at a random position lies within W
+of the true one with a probability of 33/540 (6%), and then moves an average
+of N symbols by at most 16/N.
+
+The table gives the model's results on the generator's signals in the search
+path (no canceller), 12 runs each, with ``acq_average_log2`` = 1. The error is
+the first symbol end after acquisition minus the boundary, (last input sample
++ 1) / 4 in narrow samples.
 
 .. list-table::
    :header-rows: 1
@@ -410,9 +492,26 @@ and that Phi never exceeds 28 saturated entries (1,834,980).
        acquisition, every symbol end within 2 samples of its boundary, and
        drops and repeats each at least 2 fewer than the samples lost and
        gained
+   * - ``jump``
+     - 8 random symbols whose peaks fall at count 50 of the free grid, with
+       100 samples lost after the first counted peak, so that the next one
+       falls at count 490: the averaged peak must be within one sample of
+       490 and every symbol end after acquisition on a boundary after the
+       loss
+   * - ``jump_decode``
+     - 26 random symbols, decoding, acquired, then 100 samples lost: the
+       acquisition must be lost within 9 symbol ends of the loss, and every
+       symbol end after the next acquisition must be on a new boundary
+   * - ``noise``
+     - 24 random symbols, decoding, with both sidebands replaced by noise of
+       45 LSB rms in each part for 14 symbols after acquisition: acquired
+       at the start of the noise, low after at most 8 of its symbol ends and
+       low to its end
    * - ``random``
      - 6,000 full-scale random samples with random settings and restarts
 
-All 99,053 checks pass. With abs(Re) + abs(Im) in place of the magnitude in
+All 162,673 checks pass. With abs(Re) + abs(Im) in place of the magnitude in
 the model, 33,804 of them fail, and with the earlier coherent sum the
-``clock`` case never acquires.
+``clock`` case never acquires. With the energies rounded half up the
+``noise`` case fails, and with far offsets averaged as near ones the
+``jump`` and ``jump_decode`` cases fail.

@@ -12,6 +12,7 @@ TRACK_SHIFT = 16
 PEAK_FLOOR = -(1 << 23)
 AVERAGE_LOG2_LIMIT = 4
 LOSS_SYMBOLS = 8
+OFFSET_LIMIT = 16
 
 
 def saturate(value, bits):
@@ -133,7 +134,7 @@ class PrefixCorrelator:
                       + upper["narrow_i"] ** 2 + upper["narrow_q"] ** 2)
         old_energy = (lower["old_i"] ** 2 + lower["old_q"] ** 2 + upper["old_i"] ** 2 + upper["old_q"] ** 2)
         energy = new_energy >> PRODUCT_SHIFT
-        pair_energy = min((new_energy + old_energy + (1 << (ENERGY_SHIFT - 1))) >> ENERGY_SHIFT, ENERGY_LIMIT)
+        pair_energy = min((new_energy + old_energy + (1 << ENERGY_SHIFT) - 1) >> ENERGY_SHIFT, ENERGY_LIMIT)
         reduced.append(pair_energy)
 
         # Slide the prefix-long sums
@@ -176,8 +177,18 @@ class PrefixCorrelator:
             self._clear_period()
             return
 
-        # A symbol whose peak fails the test restarts a search, and counts towards loss when tracking
-        if not passed:
+        # Measure the peak against the grid when acquired, else against the period's first peak
+        if self.acquired:
+            reference = SYMBOL_LAST
+        elif self.period_count == 0:
+            reference = peak_at
+        else:
+            reference = self.period_ref
+        offset = wrap_offset(peak_at - reference)
+        near = abs(offset) <= OFFSET_LIMIT
+
+        # A failing peak, or one far from the acquired grid, restarts a search or counts towards loss
+        if not passed or (self.acquired and not near):
             if not self.acquired:
                 self._clear_period()
             else:
@@ -189,15 +200,16 @@ class PrefixCorrelator:
             return
         self.fail_count = 0
 
-        # Add the symbol's peak offset to the period
-        if self.acquired:
-            reference = SYMBOL_LAST
-        elif self.period_count == 0:
+        # A peak far from the period's first starts a new period with itself as the first
+        if not near:
+            self._clear_period()
             reference = peak_at
-            self.period_ref = peak_at
-        else:
-            reference = self.period_ref
-        self.offset_sum += wrap_offset(peak_at - reference)
+            offset = 0
+
+        # Add the symbol's peak offset to the period
+        if not self.acquired:
+            self.period_ref = reference
+        self.offset_sum += offset
         self.period_count += 1
         size = 1 << log2
         if self.period_count < size:

@@ -58,6 +58,7 @@ module cp_correlator (
   localparam logic [5:0]  STEP_DECIDE      = 6'd40;
   localparam logic signed [23:0] PEAK_FLOOR = 24'sh800000;
   localparam logic [3:0] LOSS_SYMBOLS     = 4'd8;
+  localparam logic signed [10:0] OFFSET_LIMIT = 11'sd16;
 
   logic        gated_clk;
   logic [5:0]  step;
@@ -124,6 +125,7 @@ module cp_correlator (
   logic [9:0]  reference;
   logic signed [10:0] difference;
   logic signed [10:0] offset;
+  logic        near;
   logic signed [13:0] offset_sum;
   logic [2:0]  average_log2;
   logic [2:0]  selected_log2;
@@ -332,8 +334,8 @@ module cp_correlator (
     end
   end
 
-  // Round the sum of squares at 2^-16; it is never negative
-  assign energy_rounded = sum + 35'd32768;
+  // Round the sum of squares up at 2^-16, so that the energy term of a weak signal never rounds away
+  assign energy_rounded = sum + 35'd65535;
 
   // Keep the last 28 products and pair energies
   assign line_entry = {lower_re, lower_im, upper_re, upper_im, pair_energy};
@@ -404,6 +406,9 @@ module cp_correlator (
       offset = difference;
     end
   end
+
+  // Compare the offset with the peak jitter and drift of a period
+  assign near = (offset >= -OFFSET_LIMIT) && (offset <= OFFSET_LIMIT);
 
   // Scale the symbol's energy by the threshold, one bit a step, and test its peak
   assign threshold_bit    = 3'(STEP_SCALE_LAST - step);
@@ -521,7 +526,7 @@ module cp_correlator (
           skip         <= 1'b0;
           period_count <= 5'd0;
           offset_sum   <= 14'sd0;
-        end else if (!passed) begin
+        end else if (!passed || (acquired && !near)) begin
           if (!acquired) begin
             period_count <= 5'd0;
             offset_sum   <= 14'sd0;
@@ -533,6 +538,13 @@ module cp_correlator (
           end else begin
             fail_count <= fail_count + 4'd1;
           end
+        end else if (!near) begin
+          // Begin a new period at a far peak while searching
+          fail_count   <= 4'd0;
+          offset_sum   <= 14'sd0;
+          period_count <= 5'd1;
+          period_ref   <= peak_at;
+          period_done  <= (average_log2 == 3'd0);
         end else begin
           fail_count   <= 4'd0;
           offset_sum   <= offset_sum + 14'(offset);

@@ -38,6 +38,8 @@ module receiver_control (
   logic        leave_decode;
   logic        close_done;
   logic        gates_on;
+  logic        frames_taken;
+  logic        fe_reset_start;
 
   // Decide transitions
   assign timeout      = (state == STATE_DECODE) & (count == 14'(FRAME_TIMEOUT - 1)) & ~sample_valid;
@@ -46,6 +48,7 @@ module receiver_control (
   assign leave_decode = (state == STATE_DECODE) & (lose_lock | (symbol_end & ~(enable & acquired)));
   assign drain_end    = graceful ? 14'(FINISH_CYCLES - 1) : 14'(DRAIN_CYCLES - 1);
   assign close_done   = closing & (count == drain_end + 14'(CLEAR_CYCLES));
+  assign fe_reset_start = fe_reset_seen & frames_taken;
 
   // Step the state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -113,6 +116,20 @@ module receiver_control (
     end
   end
 
+  // Note a frame taken since the core reset or the last front-end reset
+  // A front-end reset then restarts the correlator in any state, because the
+  // samples that it loses would otherwise join an acquisition average. The
+  // reset that precedes the first frame loses none and restarts nothing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_taken <= 1'b0;
+    end else if (fe_reset_seen) begin
+      frames_taken <= 1'b0;
+    end else if (sample_valid) begin
+      frames_taken <= 1'b1;
+    end
+  end
+
   // Drive decode, clear, restart and the root gates
   assign gates_on = start_decode | (state == STATE_DECODE) | (closing & ~close_done);
 
@@ -126,7 +143,7 @@ module receiver_control (
       gate_channel   <= 1'b0;
     end else begin
       decode         <= start_decode | ((state == STATE_DECODE) & ~leave_decode);
-      restart        <= lose_lock;
+      restart        <= lose_lock | fe_reset_start;
       clear_gated    <= closing & (count >= drain_end) & ~close_done;
       gate_canceller <= gates_on;
       gate_fft       <= {2{gates_on}};

@@ -85,7 +85,7 @@ class Complex:
 def build(build_dir):
     cells = [PDK_CELLS / "primitives.v", PDK_CELLS / "sky130_fd_sc_hd.v"]
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-DFUNCTIONAL", "-DUNIT_DELAY=", "-j", "8", "--top-module", "cp_correlator_tb",
+               "-DFUNCTIONAL", "-DUNIT_DELAY=", "-j", "3", "--top-module", "cp_correlator_tb",
                "-Mdir", str(build_dir / "obj")] + [str(ROOT / name) for name in SOURCES] + [str(cell) for cell in cells]
     print("building the testbench")
     result = subprocess.run(command, capture_output=True, text=True)
@@ -157,7 +157,10 @@ def ofdm_symbol(generator, chirp=False):
 
 
 def quantize(signal, rms):
-    signal = signal * rms / np.sqrt(np.mean(np.abs(signal) ** 2))
+    return integers(signal * rms / np.sqrt(np.mean(np.abs(signal) ** 2)))
+
+
+def integers(signal):
     real = np.clip(np.round(signal.real), -32768, 32767).astype(int)
     imag = np.clip(np.round(signal.imag), -32768, 32767).astype(int)
     return [Complex(a, b) for a, b in zip(real, imag)]
@@ -321,6 +324,92 @@ def check_clock(binary, build_dir, tally):
     tally.check(drops >= expected[0] - 2 and repeats >= expected[1] - 2, "clock: slips do not follow the clock")
 
 
+def symbol_stream(generator, lead, symbols, cut=None):
+    """Random symbols at 1600 rms after a lead-in, with narrow samples removed at cut = (index, count)."""
+    parts = [ofdm_symbol(generator) for _ in range(symbols + 1)]
+    stream = np.concatenate(parts)[SYMBOL - lead:]
+    stream = stream * 1600 / np.sqrt(np.mean(np.abs(stream) ** 2))
+    boundaries = [lead - 1 + SYMBOL * k for k in range(symbols)]
+    if cut:
+        start, count = cut
+        stream = np.concatenate([stream[:start], stream[start + count:]])
+        boundaries = [end if end < start else end - count for end in boundaries if not start <= end < start + count]
+    return stream, boundaries
+
+
+def acquisitions(model):
+    return [index for index in range(1, len(model)) if model[index]["acquired"] and not model[index - 1]["acquired"]]
+
+
+def check_jump(binary, build_dir, tally):
+    # The period's first peak at count 50, then 100 samples lost after it, so the next peak lies at count 490
+    generator = np.random.default_rng(23)
+    lower, boundaries = symbol_stream(generator, 51, 8, cut=(800, 100))
+    upper, _ = symbol_stream(generator, 51, 8, cut=(800, 100))
+    config = dict(DEFAULTS)
+    samples = assemble(integers(lower), integers(upper), lambda index: False, lambda index: config)
+    model = compare("jump", samples, run(binary, build_dir, "jump", samples), tally)
+    if model is None:
+        return
+    acquired_at = acquisitions(model)
+    after = [end for end in boundaries if end > 800]
+    position = model[-1]["peak_position"]
+    print(f"  acquired at {acquired_at}, averaged peak at count {position}, "
+          f"boundaries after the cut at counts {sorted({end % SYMBOL for end in after})}")
+    tally.check(bool(acquired_at), "jump: never acquired")
+    tally.check(abs(correlator.wrap_offset(position - after[0] % SYMBOL)) <= 1,
+                f"jump: averaged peak at count {position}, prefix after the cut ends at count {after[0] % SYMBOL}")
+    ends = [index for index, row in enumerate(model) if row["symbol_end"] and acquired_at and index > acquired_at[0]]
+    tally.check(bool(ends) and all(min(abs(end - boundary) for boundary in after) <= 1 for end in ends),
+                f"jump: symbol ends {ends} off the boundaries {after}")
+
+
+def check_jump_decode(binary, build_dir, tally):
+    # Acquired and decoding, then 100 samples lost: the far peaks count as failing and a new search follows
+    generator = np.random.default_rng(29)
+    cut = SYMBOL * 6 + 200
+    lower, boundaries = symbol_stream(generator, 317, 26, cut=(cut, 100))
+    upper, _ = symbol_stream(generator, 317, 26, cut=(cut, 100))
+    config = dict(DEFAULTS, track_average_log2=1)
+    samples = assemble(integers(lower), integers(upper), lambda index: True, lambda index: config)
+    model = compare("jump_decode", samples, run(binary, build_dir, "jump_decode", samples), tally)
+    if model is None:
+        return
+    ends = [index for index, row in enumerate(model) if row["symbol_end"] and index > cut]
+    lost = next((number for number, end in enumerate(ends) if not model[end + 1]["acquired"]), None)
+    acquired_at = [index for index in acquisitions(model) if index > cut]
+    after = [end for end in boundaries if end > cut]
+    late = [index for index, row in enumerate(model) if row["symbol_end"] and acquired_at and index > acquired_at[0]]
+    print(f"  acquisition lost at the symbol end {lost} after the cut, acquired again at {acquired_at}, "
+          f"{model[-1]['drops']} drops and {model[-1]['repeats']} repeats")
+    tally.check(lost is not None and lost <= 9, f"jump_decode: acquisition kept for {lost} symbol ends after the cut")
+    tally.check(bool(acquired_at) and bool(late) and all(min(abs(end - boundary) for boundary in after) <= 1
+                                                         for end in late),
+                f"jump_decode: symbol ends {late} after the new acquisition off the boundaries")
+
+
+def check_noise(binary, build_dir, tally):
+    # Acquired and decoding, then both sidebands fall to noise of 45 LSB rms in each part for 14 symbols
+    generator = np.random.default_rng(31)
+    fade = (SYMBOL * 6 + 317, SYMBOL * 20 + 317)
+    streams = []
+    for _ in range(2):
+        stream, boundaries = symbol_stream(generator, 317, 24)
+        noise = 45 * (generator.standard_normal(fade[1] - fade[0]) + 1j * generator.standard_normal(fade[1] - fade[0]))
+        stream[fade[0]:fade[1]] = noise
+        streams.append(stream)
+    samples = assemble(integers(streams[0]), integers(streams[1]), lambda index: True, lambda index: DEFAULTS)
+    model = compare("noise", samples, run(binary, build_dir, "noise", samples), tally)
+    if model is None:
+        return
+    ends = [index for index, row in enumerate(model) if row["symbol_end"] and fade[0] <= index < fade[1]]
+    held = [number for number, end in enumerate(ends) if model[end + 1]["acquired"]]
+    print(f"  {len(ends)} symbol ends in the noise, acquired after {len(held)} of them")
+    tally.check(model[fade[0]]["acquired"], "noise: not acquired when the noise starts")
+    tally.check(len(held) <= 8 and held == list(range(len(held))),
+                f"noise: acquired after the noise's symbol ends {held}")
+
+
 def check_random(binary, build_dir, tally, count):
     # Full-scale random samples, random settings and restarts
     generator = random.Random(5)
@@ -355,6 +444,9 @@ def main():
     check_boundary(binary, build_dir, tally)
     check_tracking(binary, build_dir, tally)
     check_clock(binary, build_dir, tally)
+    check_jump(binary, build_dir, tally)
+    check_jump_decode(binary, build_dir, tally)
+    check_noise(binary, build_dir, tally)
     check_random(binary, build_dir, tally, args.samples)
 
     print(f"{tally.passed} passed, {tally.failed} failed")

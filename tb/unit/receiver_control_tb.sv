@@ -232,7 +232,67 @@ module receiver_control_tb;
     expect_state(2'd1, "at an acquired symbol end during the close-down");
     if (clear_first >= 0) fail("clear_gated before the close-down ended");
     check_close_down(GRACEFUL_DRAIN);
-    if (restarts != 0) fail($sformatf("%0d restarts during a graceful close-down", restarts));
+    if (restarts != 1) fail($sformatf("%0d restarts, 1 expected from the front-end reset", restarts));
+    enter_decode();
+  endtask
+
+  task automatic test_search_reset();
+    // A front-end reset that ends before the first frame restarts nothing
+    rst_n = 1'b0;
+    fe_reset_seen = 1'b1;
+    repeat (3) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    repeat (50) @(posedge clk);
+    #1;
+    fe_reset_seen = 1'b0;
+    repeat (20) @(posedge clk);
+    if (restarts != 0) fail($sformatf("%0d restarts before the first frame", restarts));
+    samples_on = 1'b1;
+    pulse_symbol_end(1'b0);
+    repeat (200) @(posedge clk);
+    // A long front-end reset in search restarts the correlator once
+    #1;
+    fe_reset_seen = 1'b1;
+    repeat (300) @(posedge clk);
+    #1;
+    fe_reset_seen = 1'b0;
+    repeat (50) @(posedge clk);
+    expect_state(2'd1, "after a front-end reset in search");
+    if (restarts != 1) fail($sformatf("%0d restarts in search, 1 expected", restarts));
+    // A second reset before the next frame restarts nothing
+    wait (sample_valid);
+    repeat (2) @(posedge clk);
+    #1;
+    fe_reset_seen = 1'b1;
+    repeat (20) @(posedge clk);
+    #1;
+    fe_reset_seen = 1'b0;
+    repeat (5) @(posedge clk);
+    #1;
+    fe_reset_seen = 1'b1;
+    repeat (20) @(posedge clk);
+    #1;
+    fe_reset_seen = 1'b0;
+    repeat (20) @(posedge clk);
+    if (restarts != 2) fail($sformatf("%0d restarts after two resets without a frame between, 2 expected", restarts));
+    // And once in idle
+    #1;
+    enable = 1'b0;
+    pulse_symbol_end(1'b0);
+    expect_state(2'd0, "after a symbol end with enable low");
+    repeat (200) @(posedge clk);
+    #1;
+    fe_reset_seen = 1'b1;
+    repeat (20) @(posedge clk);
+    #1;
+    fe_reset_seen = 1'b0;
+    repeat (20) @(posedge clk);
+    if (restarts != 3) fail($sformatf("%0d restarts after a reset in idle, 3 expected", restarts));
+    $display("%s: %0d restarts", test_name, restarts);
+    #1;
+    enable = 1'b1;
+    repeat (2) @(posedge clk);
     enter_decode();
   endtask
 
@@ -255,6 +315,7 @@ module receiver_control_tb;
       "fe_reset": test_fe_reset();
       "disable":  test_disable();
       "finish":   test_finish();
+      "search_reset": test_search_reset();
       default:    fail("unknown test");
     endcase
     if (failures == 0) begin

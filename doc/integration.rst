@@ -99,11 +99,20 @@ Clocks
    * - ``clk_fe``
      - 11.91 MHz (83.96 ns)
      - forwarded by the front end with its data
-     - no relation with ``clk_core``
+     - no phase relation with ``clk_core``, within 200 ppm of the
+       broadcast's sample rate and 1,000 ppm of ``clk_core``
    * - ``clk_scan``
      - 25 MHz (40 ns)
      - test controller, in scan shift only
      - drives every tree while ``test_mode`` is high
+
+``clk_fe`` sets the sample rate, so its error is an offset against the
+broadcast that the receiver must follow. Within 200 ppm the model decodes
+without error. The symbol timing follows up to about 230 ppm at the reset
+``AVERAGING`` (:doc:`unit_correlator`), but from 300 ppm the decisions carry
+errors, a few a packet at 300 ppm and 30 to 60 at 500 ppm (:doc:`model`).
+Against ``clk_core`` it may be 1,000 ppm off either way, for which the
+latency and stall figures of :doc:`latency` are derived.
 
 The block times the paths between ``clk_core`` and ``clk_dec`` both ways, with
 both clocks at its pins at the same time. Any skew that your tree leaves
@@ -160,8 +169,7 @@ you release it.
    * - ``rst_core_n``
      - Returns every core unit and register to its reset state, and the
        receiver starts again in search. The output port is held too, and a
-       packet in flight is lost. The first frame taken after the release is the first one that
-       completes after it.
+       packet in flight is lost.
    * - ``rst_dec_n``
      - Holds and empties the output port with ``dec_valid`` low. Decisions
        and status packets are dropped until the next decision header after
@@ -169,16 +177,19 @@ you release it.
        on.
 
 No port takes a transfer while the logic behind it is in reset: beats on
-``fe_*`` are ignored while ``rst_fe_n`` or ``rst_core_n`` is low, and
-``dec_valid`` stays low while the output port is held. :doc:`interface`
-gives the frames near a reset edge that may or may not be taken.
+``fe_*`` are ignored while ``rst_fe_n`` is low, no frame is taken while
+``rst_core_n`` is low, and ``dec_valid`` stays low while the output port is
+held. :doc:`interface` gives the frames near a reset edge that may or may
+not be taken.
 
 At power-up, assert all three resets together. They need no clock to take
 effect. Start ``clk_core``, ``clk_dec`` and ``clk_fe``, then release
 ``rst_core_n``, then ``rst_dec_n``, then ``rst_fe_n``. This is the order that
 the testbench uses, and other orders were not simulated. Let the front end send
-idle beats for at least 32 ``clk_fe`` cycles after ``rst_fe_n`` rises, since
-the first frame after the release can be lost while its synchronizer settles.
+no configuration write or status request for at least 32 ``clk_fe`` cycles
+after ``rst_fe_n`` rises, since the first frame after the release can be lost
+while its synchronizer settles. Beats without a strobe and idle frames are
+both allowed in that time.
 
 Hold each reset low for at least three frames (48 ``clk_fe`` cycles, about
 4.0 us). That is the shortest pulse that the top-level testbench applies, to
@@ -370,10 +381,10 @@ same names in ``build/pennon_ofdm_one_engine/flow/views`` (:doc:`handoff`).
    * - Decision latency, worst of the ``workload`` run
      - 2,665 core cycles (limit 4,000)
      - 5,343 core cycles (limit 7,000)
-   * - Longest ``dec_ready`` stall that loses nothing
-     - as :doc:`unit_output` derives it
-     - about 1,550 ``clk_dec`` cycles in the lower packet; a longer one
-       loses that symbol's upper packet
+   * - Longest ``dec_ready`` stall that loses nothing (:doc:`latency`)
+     - 4,350 ``clk_dec`` cycles
+     - 1,500 ``clk_dec`` cycles in the lower packet, 3,050 in the upper;
+       a longer one in the lower packet can lose that symbol's upper packet
    * - Assumed SRAM power on top of Liberty
      - 23 mW
      - 18 mW
@@ -382,8 +393,8 @@ The pins keep their sides and layers, and the south pins keep their order.
 Only their positions along the edges differ, which `Figures of the
 derivative's layout`_ gives with the insertion delays, chains, power and
 slack. Budget a stall of ``dec_ready`` against the derivative's shorter
-figure. Beyond it the block sends no upper packet for that symbol, and the
-symbol numbers of the next packets show the gap (:doc:`interface`).
+figure. Beyond it that symbol's upper packet can be lost, and the symbol
+numbers of the next packets then show the gap (:doc:`interface`).
 
 Figures of the current layout
 -----------------------------

@@ -30,7 +30,9 @@ Ports
      - in
      -
      - south, west end
-     - forwarded front-end clock, 11.907 MHz
+     - forwarded front-end clock, 11.907 MHz, asynchronous, within 200 ppm
+       of the broadcast's sample rate and 1,000 ppm of ``clk_core``
+       (:doc:`integration`, Clocks)
    * - ``clk_scan``
      - in
      -
@@ -108,6 +110,14 @@ next rising edge. Each frame is 16 beats. Beat b carries bits
    * - ``[31:0]``
      - side word
 
+I and Q carry the composite baseband of a hybrid signal: the FM host with both
+primary sidebands. Each reference subcarrier k = 19r - 95 (r = 0 to 10,
+counted from the sideband's centre) carries R_r (1 + j) at the amplitude of
+the data subcarriers, with R = +1, -1, +1, +1, -1, +1, -1, -1, +1, +1, -1.
+Without the host the decisions are not valid, because the canceller then
+subtracts a host that it builds from the sidebands' own phase, and in the
+model 40 to 84 of a packet's 360 decisions come out wrong.
+
 .. list-table::
    :header-rows: 1
 
@@ -139,7 +149,8 @@ symbol timing follows like clock drift.
 Configuration and status registers
 ----------------------------------
 
-Registers are 24 bits wide at 6-bit addresses. A configuration write to a
+Registers are 24 bits wide at 6-bit addresses. Bits outside a register's
+fields read 0, and a write ignores them. A configuration write to a
 read-only or unused address is ignored. A status request for any address
 returns the register's value in a status packet, and 0 for an unused address.
 A write and a request never meet, because each frame holds one side word. A
@@ -183,7 +194,9 @@ request in a later frame than a write returns the written value.
      - ``WINDOW_ADVANCE``
      - rw
      - 8
-     - ``[3:0]`` narrow samples between the window and the prefix's end
+     - ``[3:0]`` narrow samples between the window and the prefix's end.
+       The latency bound holds at 7 to 15, and with one FFT engine at 6 to
+       15 (:doc:`latency`, Window advance range)
    * - 0x06
      - ``CANCELLER_STEP``
      - rw
@@ -305,9 +318,9 @@ follows at once after the words already sent. This happens when
 
 With ``FFT_ENGINES`` = 1 the one engine serves the upper sideband only after
 the lower channel unit has read its bins, so a shorter stall already costs
-data: a stall of more than about 3,100 core cycles (1,550 ``clk_dec`` cycles)
-in the lower packet loses the upper window, and that symbol sends no upper
-packet at all (:doc:`latency`, One engine). The lower packet still leaves
+data: a stall of more than 1,500 ``clk_dec`` cycles in the lower packet can
+lose the upper window, and that symbol then sends no upper packet at all
+(:doc:`latency`, One engine). The lower packet still leaves
 whole unless the stall lasts until the next window starts.
 
 The symbol number counts symbol ends from acquisition, so a lost or truncated
@@ -317,8 +330,9 @@ Resets
 ------
 
 No port takes a transfer while the logic behind it is in reset: ``fe_*``
-beats are ignored while ``rst_fe_n`` or ``rst_core_n`` is low, and
-``dec_valid`` stays low while the output port is held.
+beats are ignored while ``rst_fe_n`` is low, no frame is taken while
+``rst_core_n`` is low, and ``dec_valid`` stays low while the output port is
+held.
 
 .. list-table::
    :header-rows: 1
@@ -335,11 +349,37 @@ beats are ignored while ``rst_fe_n`` or ``rst_core_n`` is low, and
    * - ``rst_core_n``
      - Every core unit returns to its reset state, registers included, and
        the receiver starts again in search. The output port is held too, and a
-       packet in flight on ``dec_data`` is lost. The first frame taken after
-       the release is the first that completes after it, never a frame from
-       before.
+       packet in flight on ``dec_data`` is lost. Frames that complete near
+       the release are taken as the table below gives. Every request among
+       them is answered, because ``port_held`` falls on the fourth or fifth
+       core edge after the release and the first frame is taken on the
+       seventh at the earliest.
    * - ``rst_dec_n``
      - The output port is held and emptied; ``dec_valid`` is low. Decisions
        and status packets are dropped while it is held, and after the release
        until the next decision header, so the stream resumes with a whole
        packet. Decoding goes on.
+
+A frame completes at the ``clk_fe`` edge that samples its last beat at the
+pins. For a frame that completes t core cycles before a reset edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset edge
+     - Lost
+     - Either
+     - Taken
+   * - ``rst_core_n`` rises
+     - t of 5.9 or more
+     - t of 4.8 to 5.9
+     - t below 4.8, and every frame that completes later
+   * - ``rst_fe_n`` falls
+     - t below 7.8, and the frame in progress
+     - t of 7.8 to 8.9
+     - t of 8.9 or more
+
+Between the two limits the phase of ``clk_core`` at the reset edge decides.
+The limits are those of the RTL. On the layout the reset wires and clock
+trees move them by their delays, which the constraints keep within a core
+period.

@@ -572,7 +572,8 @@ Receiver states
        come for 440 cycles or ``fe_reset_seen`` rises
    * - search, decode
      - idle
-     - at ``symbol_end`` when ``CONTROL.enable`` is 0
+     - at ``symbol_end`` when ``CONTROL.enable`` is 0, whatever ``acquired``
+       and the other rows give in that cycle
 
 ``decode`` rises with the gates. ``sample_select`` takes the new value at the
 second ``sample_valid`` after that, so that the canceller has run for a whole

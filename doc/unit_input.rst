@@ -129,12 +129,17 @@ Capture is blocked while either of these holds:
   counts down after the release, is not zero,
 * ``fe_reset_seen`` is high.
 
+A frame completes at the ``clk_fe`` edge that samples its last beat at the
+pins, and ``frame_toggle`` flips at the next ``clk_fe`` edge, 6.87 core
+cycles later. A flip is taken four core edges after it is first sampled.
+
 The hold counter covers flips that are still in the synchronizer and delay
-registers when the core reset ends. A frame that completes before the raw
-``rst_core_n`` rises is never taken, and every frame that completes more than
-two core cycles after it rises is taken. A frame that completes within those
-two cycles can go either way, because the two synchronizers can resolve on
-different edges.
+registers when the core reset ends. The synchronized reset rises on the
+second core edge after the raw ``rst_core_n``, 1 to 2 cycles after it, and a
+frame is taken when its flip comes after that edge. A frame that completes
+less than 4.8 core cycles before ``rst_core_n`` rises, or later, is therefore
+taken, and one that completes 5.9 cycles or more before it is never taken.
+In between the phase of ``clk_core`` at the release decides.
 
 ``fe_reset_seen`` is built from a ``reset_sync`` clocked by ``clk_core`` and
 cleared directly by the raw ``rst_fe_n``, so a reset pulse shorter than a core
@@ -145,9 +150,13 @@ edge after ``rst_fe_n`` falls, whatever the pulse's length, and stays high for
 front-end reset itself causes (its clear of ``frame_toggle`` and
 ``error_toggle``) can be taken on the fourth edge at the earliest, so the flag
 covers it with one edge to spare, which either synchronizer may take by
-resolving a cycle late. The frame in progress when the front
-end is reset is lost, and so can be a frame that finished less than about six
-core cycles before the reset.
+resolving a cycle late. The frame in progress when the front end is reset is
+lost, and so is a frame whose flip comes after the last but one core edge
+before ``rst_fe_n`` falls, 1 to 2 cycles before the fall, because the flag
+is high when that flip leaves the delay registers. A frame that completes
+less than 7.8 core cycles before the fall is therefore lost, and one that
+completes 8.9 cycles or more before it is taken. :doc:`interface` (Resets)
+gives both windows.
 
 The flag also reaches ``receiver_control``, which leaves decode when it rises
 (:doc:`unit_control`).
@@ -184,9 +193,9 @@ be taken. You run it with::
      - 72 frames, input change time swept over 0.5 to 29.5 ns
      - 72 taken
    * - ``core_reset``
-     - eight core resets of 20 or 250 cycles, with a frame completing 0.3 to
-       3.3 cycles after the release, after odd and even frame counts
-     - no frame from before the release taken, no duplicate
+     - eight core resets of 20 or 250 cycles, with a frame completing 3.5 to
+       6.5 cycles before the release, after odd and even frame counts
+     - no frame taken whose toggle flipped before the release, no duplicate
    * - ``fe_reset``
      - six front-end resets, in mid-frame and just after a frame, one of 3 ns
      - no duplicate, flag high from the third core edge after each fall and

@@ -146,24 +146,14 @@ must list the tracker as expected.
 Longest decoder stall
 ---------------------
 
-The channel units must request every bin of a symbol by 12,760 core cycles
-after the window ends (:doc:`latency`). The lower unit opens its packet about
-2,700 cycles after the window ends, so about 10,060 cycles remain. Its second
-pass reads a bin every 2 cycles, which is about 8.5 cycles a payload word
-with the references skipped, and it stops requesting bins when four words of
-its packet are untaken.
-
-Suppose the decoder holds ``dec_ready`` low from the moment the lower header
-is queued, which is the worst moment. The port then stores 17 words (16 in the
-FIFO and one in the output register), and the lower unit reads ahead by up to
-four more. The remaining 92 - 17 - 4 = 71 words of the two packets need about
-71 x 8.5 = 600 cycles of bin reads after the stall ends, because the upper
-unit cannot pass its header until the lower trailer is written. The longest
-stall without loss is therefore about 10,060 - 600 = 9,460 core cycles, or
-about 4,700 ``clk_dec`` cycles (115 us). A longer stall makes the unit whose
-bins are unread give up its packet, and the port closes it with a truncated
-trailer. A stall of up to about 17 x 8.5 = 145 cycles is absorbed by the FIFO
-alone and does not slow the channel units.
+The FIFO and the output register hold 17 words, and a channel unit makes one
+word in about 8.5 cycles, so a stall of ``dec_ready`` of up to about
+17 x 8.5 = 145 cycles is absorbed by the port and does not slow the channel
+units. A longer stall stops their bin requests until it ends. :doc:`latency`
+(Longest decoder stall) derives from this how long a stall can last before
+the next window's first sample aborts the unit whose bins are unread. That
+unit then gives up its packet, and the port closes it with a truncated
+trailer.
 
 Verification
 ------------

@@ -183,8 +183,8 @@ Runs
    * - ``backpressure``
      - property
      - Random stalls of up to 12 cycles lose nothing. One stall of 10,000
-       ``clk_dec`` cycles, about twice the longest stall without loss that
-       :doc:`unit_output` derives (4,700 ``clk_dec`` cycles), starts at the
+       ``clk_dec`` cycles, more than twice the stall that :doc:`latency`
+       shows to lose nothing (4,350 ``clk_dec`` cycles), starts at the
        third payload word of the first decision packet. It must close that
        packet with a truncated trailer, ``TRUNCATED`` must then read the
        number of truncated trailers, and later packets must be whole, in order
@@ -351,8 +351,8 @@ Limits of the bench
   the change are accepted, whole or truncated. The specification closes the
   gates 132 cycles after the receiver leaves decode, which would leave that
   symbol without packets, but the bench does not require it.
-* The specification leaves open what a read-write register returns in the
-  bits above its field. The bench accepts either 0 or the written bits there.
+* Bits outside a register's fields read 0 (:doc:`interface`), but the bench
+  accepts either 0 or the written bits there.
 * A soft value of 0 counts as a hard decision of bit 0, because the bench
   takes bit 3 as the decision.
 * Internal rules (gate enables, the splitter's sample spacing, the buffer's

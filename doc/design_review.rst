@@ -865,3 +865,90 @@ clears ``dont_touch`` on the pads so that their pins can be joined again
 and sets it after, and names its pads apart from those behind the mux. In
 the block the decoder reads 3.174 ns against a target of 3.221 ns, and no
 pad moves.
+
+Output port faults of release 1.4
+---------------------------------
+
+Top-level simulation of release 1.4 and a reading of its RTL found three
+faults at the output port. The two reset crossings cannot be seen in a
+simulation without delays, so their cases are cases of the output port's unit
+bench, which asserts the reset pins between clock edges and fails any change
+of a port output outside the time step of its own clock's edge
+(:doc:`unit_output`, Verification). Each case fails on the RTL of release 1.4
+and passes with the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``rst_dec_n`` alone on an analog-only station. The tracker set
+       ``resync`` when ``port_held`` rose and cleared it only when a decision
+       header was taken, and the port dropped every status request while it
+       was set. In search or idle no header comes, so a request for ``ID``
+       300,000 core cycles after the release gave no packet, and neither did
+       any later request until a core reset or an acquisition.
+     - serious
+     - The drop is removed. It was never needed, because a status header is
+       written only while no decision packet is open and a packet dropped by
+       the hold writes nothing. A request is answered from the first cycle
+       after ``port_held`` falls, after either reset.
+     - unit cases ``decoder_reset_status`` (on 1.4: two expected status
+       packets never arrive) and ``decoder_reset``; the top-level bench
+   * - P5
+     - ``rst_dec_n`` falls within the setup and hold window of a
+       ``clk_core`` edge while a channel unit holds a word with no slot. The
+       port reset set ``port_held`` at once, so ``lower_ready`` and
+       ``upper_ready`` rose between edges, and the take reached the unit's
+       ``queue_count``, ``words_taken``, ``packet_open`` and queue shift, the
+       tracker and the request gate of ``config_regs`` by different paths.
+       Some could capture it and others not, leaving a word sent twice or
+       lost, ``word_last`` a word late, or the lower and upper turns out of
+       step until a core reset.
+     - serious
+     - Both reset pins are caught on ``clk_dec`` (``u_port_reset``) and
+       synchronized again (``u_port_sync``), and ``port_held`` follows that
+       hold at the next ``clk_core`` edge. The core half's registers
+       (``port_held``, the open packet, the status queue, the FIFO's write
+       pointer) have no reset pin and are cleared while ``port_held`` is
+       high, so the ``ready`` outputs, ``port_held`` and the request gate
+       change on ``clk_core`` edges only, and the port's writes go on until
+       that edge.
+     - unit cases ``decoder_reset_edge`` (on 1.4: a core-side output
+       changes 1 ps to 12.214 ns after a ``clk_core`` edge, also with the
+       drop of P1 taken out of the 1.4 copy) and ``overlapping_resets``
+   * - P6
+     - The port reset also took ``rst_core_n``, so ``output_fifo`` cleared
+       ``dec_valid``, ``dec_last`` and ``dec_data`` at any instant of
+       ``clk_dec``, the ``clk_core`` edge between two ``clk_dec`` edges
+       included. The decoder could take a metastable ``dec_valid``, or a word
+       with some bits already cleared, as a transfer.
+     - serious
+     - ``rst_core_n`` reaches the decoder half only through the hold of P5,
+       which clears the read pointer and the outputs on ``clk_dec`` edges.
+       ``dec_valid`` falls at the third ``clk_dec`` edge after the fall.
+       Neither FIFO pointer has a reset pin, so neither half samples a
+       pointer that a reset changes between edges. ``rst_dec_n`` still
+       clears the outputs at once, through ``u_dec_reset``, because the
+       decoder is in reset itself then.
+     - unit cases ``core_reset_edge`` (on 1.4: the decoder outputs change
+       1 ps to 24.429 ns after a ``clk_dec`` edge, and held outputs change
+       under back-pressure) and ``overlapping_resets``
+
+Two cases are left to the port's neighbours. A core reset still clears the
+channel units and the tracker at once, and their ``word_valid`` and
+``word_last`` reach the FIFO's write enable and word. A word that a unit
+offers in the instant that ``rst_core_n`` falls can therefore be written or
+not, or with a wrong ``dec_last``. It belongs to the packet in flight, which
+is lost in any case, and the decoder half samples the write pointer one
+``clk_core`` cycle later at the earliest. In the same way the decoder half
+takes ``dec_ready`` on its edges until the hold begins, so a ``dec_ready``
+that the decoder's own reset changes between edges reaches the read pointer.
+The FIFO is emptied in the hold either way, and the core half sees the read
+pointer only through its own register. :doc:`integration` asks for
+``dec_ready`` to keep its timing through the decoder's reset.

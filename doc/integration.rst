@@ -145,7 +145,9 @@ Resets
 
 Each reset is active low and asserted asynchronously. Each domain releases
 through a two-stage synchronizer on its own clock, so the clock must run when
-you release it.
+you release it. The output port takes ``rst_core_n`` and ``rst_dec_n`` through
+a synchronizer on ``clk_dec`` for both edges, so ``clk_dec`` must also run when
+you assert either of them.
 
 .. list-table::
    :header-rows: 1
@@ -159,22 +161,37 @@ you release it.
        current window and returns to search.
    * - ``rst_core_n``
      - Returns every core unit and register to its reset state, and the
-       receiver starts again in search. The output port is held too, and a
-       packet in flight is lost. The first frame taken after the release is the first one that
+       receiver starts again in search. The output port is held and emptied
+       too, on ``clk_dec`` edges. ``dec_valid`` falls at the third
+       ``clk_dec`` edge after the fall, so you can still take words of the
+       packet in flight at the first three edges, and the rest of it is
+       lost. The first frame taken after the release is the first one that
        completes after it.
    * - ``rst_dec_n``
-     - Holds and empties the output port with ``dec_valid`` low. Decisions
-       and status packets are dropped until the next decision header after
-       the release, so the stream resumes with a whole packet. Decoding goes
-       on.
+     - Clears ``dec_valid``, ``dec_last`` and ``dec_data`` at once, and holds
+       and empties the output port. A decision packet offered during the hold
+       is dropped whole, so the stream resumes with a whole packet. Status
+       requests are answered from the end of the hold, whether or not a
+       decision packet follows. Decoding goes on.
 
 No port takes a transfer while the logic behind it is in reset: beats on
 ``fe_*`` are ignored while ``rst_fe_n`` or ``rst_core_n`` is low, and
 ``dec_valid`` stays low while the output port is held. :doc:`interface`
 gives the frames near a reset edge that may or may not be taken.
 
+The output port's hold ends at the fourth ``clk_dec`` edge after both
+``rst_core_n`` and ``rst_dec_n`` are high. Where the two overlap, the port
+stays held until then, whichever order they fall and rise in. A core reset
+inside a decoder hold restarts the receiver behind the held port, and a
+decoder release while a core reset inside its hold is still low changes
+nothing until the core reset ends. The port samples ``dec_ready`` on
+``clk_dec`` edges until the hold begins, also while ``rst_dec_n`` is low, so
+keep ``dec_ready`` to its timing through your own reset.
+
 At power-up, assert all three resets together. They need no clock to take
-effect. Start ``clk_core``, ``clk_dec`` and ``clk_fe``, then release
+effect, except the output port's hold, which needs two ``clk_dec`` edges.
+``rst_dec_n`` keeps ``dec_valid`` low until then.
+Start ``clk_core``, ``clk_dec`` and ``clk_fe``, then release
 ``rst_core_n``, then ``rst_dec_n``, then ``rst_fe_n``. This is the order that
 the testbench uses, and other orders were not simulated. Let the front end send
 idle beats for at least 32 ``clk_fe`` cycles after ``rst_fe_n`` rises, since

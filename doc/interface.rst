@@ -318,7 +318,13 @@ Resets
 
 No port takes a transfer while the logic behind it is in reset: ``fe_*``
 beats are ignored while ``rst_fe_n`` or ``rst_core_n`` is low, and
-``dec_valid`` stays low while the output port is held.
+``dec_valid`` stays low while the output port is held. Either ``rst_core_n``
+or ``rst_dec_n`` holds the output port. The hold begins at the second
+``clk_dec`` edge after the pin falls and ends at the fourth ``clk_dec`` edge
+after both pins are high again, and the decoder outputs change on ``clk_dec``
+edges only, except that ``rst_dec_n`` clears them at once. A status request
+that the receiver takes from the fall until one ``clk_core`` edge after the
+hold ends is dropped, and every later one is answered.
 
 .. list-table::
    :header-rows: 1
@@ -334,12 +340,26 @@ beats are ignored while ``rst_fe_n`` or ``rst_core_n`` is low, and
        that window.
    * - ``rst_core_n``
      - Every core unit returns to its reset state, registers included, and
-       the receiver starts again in search. The output port is held too, and a
-       packet in flight on ``dec_data`` is lost. The first frame taken after
-       the release is the first that completes after it, never a frame from
-       before.
+       the receiver starts again in search. The output port is held and
+       emptied too. ``dec_valid`` falls at the third ``clk_dec`` edge after
+       the fall, so the decoder can still take words of the packet in flight
+       at the first three edges, and the rest of that packet is lost. The
+       first frame taken after the release is the first that completes after
+       it, never a frame from before.
    * - ``rst_dec_n``
-     - The output port is held and emptied; ``dec_valid`` is low. Decisions
-       and status packets are dropped while it is held, and after the release
-       until the next decision header, so the stream resumes with a whole
-       packet. Decoding goes on.
+     - ``dec_valid``, ``dec_last`` and ``dec_data`` are low at once, and the
+       output port is held and emptied. A decision packet that is offered
+       while the port is held is dropped whole, including its words after the
+       release, so the decision stream resumes with a whole packet. Status
+       requests are answered from the end of the hold, whether or not a
+       decision packet follows. Decoding goes on.
+
+When ``rst_core_n`` and ``rst_dec_n`` overlap, the output port is held as
+the first to fall holds it alone, and stays held until the fourth ``clk_dec``
+edge after the later release. A core reset that falls and ends inside
+a decoder hold has its full effect on the core, and the port still waits for
+``rst_dec_n``. If ``rst_dec_n`` is released while a core reset that fell
+inside its hold is still low, nothing changes at the ports until
+``rst_core_n`` rises. In every order the decision stream then resumes with
+the first packet of the restarted receiver, and status requests are answered
+from the end of the hold.

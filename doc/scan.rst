@@ -158,10 +158,13 @@ flop on average.
      - 1
      - ``clk_core`` then ``clk_dec``
 
-The seven synchronizers (``u_clk_rst.u_core_reset``, ``u_clk_rst.u_fe_reset``,
+The synchronizers (``u_clk_rst.u_core_reset``, ``u_clk_rst.u_fe_reset``,
 ``u_frame.u_toggle_sync``, ``u_frame.u_error_sync``,
-``u_frame.u_fe_reset_catch``, ``u_frame.u_fe_reset_sync`` and
-``u_output.u_port_reset``) are each shifted as a pair.
+``u_frame.u_fe_reset_catch``, ``u_frame.u_fe_reset_sync``,
+``u_output.u_port_reset``, ``u_output.u_port_sync`` and
+``u_output.u_dec_reset``) are each shifted as a pair. The table above is of
+the layout of release 1.4, which had the first seven. ``u_output.u_port_sync``
+has no reset pin and needs no bypass.
 
 Sign-off configuration
 ----------------------

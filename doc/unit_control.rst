@@ -100,7 +100,8 @@ Configuration and status registers
 of that cycle, so it takes effect in the next one. A write to a read-only or
 unused address changes nothing. A status request registers
 ``status_address``, ``status_value`` and a one-cycle ``status_request`` to
-the output port, and is dropped while ``port_held`` is high. A reserved frame
+the output port, and is dropped while ``port_held`` is high. ``port_held`` follows the output
+port's hold one ``clk_core`` edge later (:doc:`unit_output`, Resets). A reserved frame
 counts in ``RESERVED_FRAMES``.
 
 The configuration registers, the three saturating counters and the status
@@ -134,8 +135,8 @@ Clocks and resets
      - ``reset_sync``
      - synchronized core and front-end resets
 
-The decoder domain has no synchronizer here, because ``output_port`` makes its
-own reset from both reset pins (:doc:`unit_output`). ``frame_capture`` has a
+The decoder domain has no synchronizer here, because ``output_port``
+synchronizes both reset pins on ``clk_dec`` itself (:doc:`unit_output`). ``frame_capture`` has a
 second ``reset_sync`` on ``clk_core`` that catches ``rst_fe_n``
 (:doc:`unit_input`).
 

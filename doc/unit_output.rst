@@ -37,7 +37,9 @@ when a decision packet stays open for more than about 440 cycles, which needs
 a decoder stall, because requests arrive at most once a frame.
 
 The FIFO storage, its write pointer, the status queue and the kept symbol
-number are clocked only when they load, through local clock gates.
+number are clocked only when they load, through local clock gates. The gates
+of the FIFO's two sides also stay open while the port is held, so that the
+pointers are cleared on clock edges (Resets).
 
 Decoder side
 ------------
@@ -46,7 +48,8 @@ Decoder side
 ``clk_dec``. A word is loaded when the FIFO holds one and either ``dec_valid``
 is low or ``dec_ready`` is high, and it is held while ``dec_ready`` is low.
 The read pointer and the output word load through a clock gate on
-``clk_dec``.
+``clk_dec``. Neither pointer has a reset pin, because the other half samples
+it.
 
 The two clocks are synchronous, so the pointers cross without synchronizers as
 timed paths. Each pointer is registered once on the other clock before it is
@@ -71,7 +74,7 @@ Ports
    * - ``rst_core_n``, ``rst_dec_n``
      - in
      - 1
-     - raw reset pins
+     - raw reset pins, caught on ``clk_dec``
    * - ``rst_n``
      - in
      - 1
@@ -79,7 +82,7 @@ Ports
    * - ``test_mode``, ``scan_en``
      - in
      - 1
-     - bypass of the port reset synchronizer, test enable of the clock gates
+     - bypass of the two reset catches, test enable of the clock gates
    * - ``clear``
      - in
      - 1
@@ -103,7 +106,8 @@ Ports
    * - ``port_held``
      - out
      - 1
-     - the port is held and drops what it is sent
+     - the core half is held and drops what it is sent, changes on
+       ``clk_core`` edges only
    * - ``truncated_pulse``
      - out
      - 1
@@ -120,28 +124,87 @@ Ports
 Resets
 ------
 
-The port makes its own reset from ``rst_core_n`` and ``rst_dec_n`` combined.
-It is asserted at once and released through a ``reset_sync`` on ``clk_dec``,
-so the whole port leaves reset on one ``clk_dec`` edge and both halves start
-with empty, equal pointers. ``port_held`` is a core register that is set by
-the port reset and cleared on the first core edge after the release. While it
-is high, both ``ready`` outputs are high and every word offered is dropped,
-and ``dec_valid`` is low.
+Either reset pin holds the whole port. ``u_port_reset``, a ``reset_sync`` on
+``clk_dec``, catches ``rst_core_n & rst_dec_n`` at once and releases on the
+second ``clk_dec`` edge after both pins are high, and ``u_port_sync``, a
+``sync_2ff`` without a reset, synchronizes the catch again. The hold that
+comes out of ``u_port_sync`` therefore starts and ends on ``clk_dec`` edges
+whatever the length of the pulse, and lasts at least two ``clk_dec`` cycles.
+Each half takes it on its own clock's edges.
+
+* The decoder half loads no word while it is held. At each ``clk_dec`` edge
+  of the hold it clears the read pointer, ``dec_valid``, ``dec_last`` and
+  ``dec_data``.
+* ``port_held`` is a core register that follows the hold one ``clk_core``
+  edge later. While it is high, both ``ready`` outputs are high, every word
+  offered is dropped, nothing is written into the FIFO and no status request
+  is queued. At each ``clk_core`` edge of the hold the write pointer, the
+  status queue, the open packet and its pending trailer are cleared.
+
+The hold reaches these registers through their data inputs and never through
+a reset pin. A reset therefore reaches a core register only on a
+``clk_core`` edge and a decoder register only on a ``clk_dec`` edge, both halves start again with empty, equal pointers, and
+every path between the halves stays a timed path. The write pointer is
+cleared after the decoder half has stopped loading, so the decoder is never
+offered a word from an emptied FIFO.
+
+``rst_dec_n`` also clears ``dec_valid``, ``dec_last`` and ``dec_data`` at once,
+without a clock, through ``u_dec_reset``, a ``reset_sync`` on ``clk_dec``. The
+decoder is in reset itself then, so the outputs need not wait for an edge,
+and its release comes two edges before the hold ends, when the outputs are
+still cleared. ``rst_core_n`` reaches the decoder outputs only through the
+hold, so they change on ``clk_dec`` edges only.
+
+The edges below count from the pin's change. A change that falls within the
+setup window of an edge can be taken one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Decoder half
+     - Core half
+   * - ``rst_dec_n`` falls
+     - ``dec_valid``, ``dec_last`` and ``dec_data`` low at once, hold from
+       the second ``clk_dec`` edge
+     - ``port_held`` rises at the next ``clk_core`` edge
+   * - ``rst_core_n`` falls
+     - hold from the second ``clk_dec`` edge. ``dec_valid`` falls at the
+       third, so a word can still be taken at the first three
+     - ``port_held`` rises at the next ``clk_core`` edge
+   * - the later of the two rises
+     - hold ends at the fourth ``clk_dec`` edge
+     - ``port_held`` falls at the next ``clk_core`` edge
 
 A small tracker (``output_tracker``) on the synchronized core reset follows
 each channel unit through its packets whatever the port does. A packet whose
-words were offered while the port was held is dropped whole, including the
-words that arrive after the release, so the stream resumes with the next
-header. After a hold that began while the core ran (``rst_dec_n`` alone),
-status requests are also dropped until the next decision header is written.
-After a core reset nothing is dropped, because the channel units start empty,
-and a status request is served from the first cycle after ``port_held``
-falls.
+words were offered while ``port_held`` was high is dropped whole, including
+the words that arrive after the release, so the decision stream resumes with
+the next header. A status request is served from the first cycle after
+``port_held`` falls, after either reset. Its packet never splits a decision
+packet, because its header is written only while no decision packet is open
+and a dropped packet writes nothing. After a core reset nothing else is
+dropped, because the channel units start empty.
 
-The tracker is the one part of the port with another reset. Its registers
-feed port registers, which is safe because a core reset always holds the port
-as well. A check for registers whose inputs come from another reset domain
-must list the tracker as expected.
+When the two resets overlap, the port stays held from the first fall until
+the hold ends after the later release. A core reset inside a decoder hold
+resets the channel units and the tracker while the port is held, and a
+decoder reset released inside a core reset changes nothing until the core
+reset is released. In both orders the stream resumes with the first packet
+that the units open after ``port_held`` falls, and a status request is
+served from the first cycle after it.
+
+The tracker is the one part of the port with a reset pin on the core side.
+It shares the channel units' reset so that it stays in step with them. Its
+registers feed port registers, which is safe because a core reset always
+holds the port as well. A check for registers whose inputs come from another
+reset domain must list the tracker as expected.
+
+While ``rst_dec_n`` is low and before the hold begins, the decoder half still
+takes ``dec_ready`` on ``clk_dec`` edges and moves words out of the FIFO that
+the cleared outputs do not show. They belong to the FIFO that the hold
+empties, and the core half sees the read pointer only through its own
+register on ``clk_core``.
 
 Longest decoder stall
 ---------------------
@@ -172,9 +235,17 @@ The testbench ``tb/unit/output_port_tb.sv`` models both channel units and the
 decoder. It parses the decoder stream into packets and checks each against an
 expected list: header, every payload word, trailer with its truncated bit,
 ``dec_last`` on the last word only, status address and value. It also checks
-that the outputs hold while ``dec_ready`` is low, that ``dec_valid`` is low
-and never unknown while the port is held, and that a packet cut by a port
-reset on its way to the decoder is not counted. The channel-side inputs
+that the outputs hold while ``dec_ready`` is low, that ``dec_valid`` is never
+unknown and is low from the second ``clk_dec`` edge of ``port_held`` and
+whenever ``rst_dec_n`` is low, and that a packet cut by a hold on its way to
+the decoder is a true prefix of its packet and is not counted. The clocks
+rise together, ``clk_dec`` on every second ``clk_core`` edge. In the reset
+cases that assert a pin between edges, the bench also fails any change of
+``lower_ready``, ``upper_ready``, ``port_held`` or ``truncated_pulse`` outside
+the time step of a ``clk_core`` edge (except while the synchronized core
+reset is low), and any change of ``dec_valid``, ``dec_last`` or ``dec_data``
+outside the time step of a ``clk_dec`` edge (except at the fall of
+``rst_dec_n``). The channel-side inputs
 change 1 ps after each rising edge of ``clk_core``, except in ``late_inputs``,
 where they change three quarters into the cycle, after the falling edge. A
 register or clock gate of the port that samples them on the falling edge then
@@ -207,7 +278,8 @@ without delays. You run it with::
    * - ``decoder_reset``
      - ``rst_dec_n`` through a whole symbol, then released in mid-packet, with
        status requests in the hold and after the release
-     - dropped packets and requests as above, 8 packets as expected
+     - dropped packets and requests as above, the requests after the release
+       served at once, 10 packets as expected
    * - ``core_reset``
      - ``rst_core_n`` in the upper packet, status request in the first cycle
        after the release
@@ -220,3 +292,33 @@ without delays. You run it with::
        aborted after 20 words, all channel-side inputs and requests changed
        9.2 ns after each rising edge
      - 11 packets as expected, 1 truncated
+   * - ``decoder_reset_status``
+     - ``rst_dec_n`` alone for 330 core cycles with no decision packet after
+       it, then requests for ``ID`` 300 cycles and ``STATE`` 800 cycles after
+       the release
+     - 4 packets as expected, the ``ID`` packet ``0x9F000000``,
+       ``0x00504F01`` among them
+   * - ``decoder_reset_edge``
+     - ten ``rst_dec_n`` pulses, asserted and released 1 ps, 3.05 ns, 6.11 ns,
+       9.16 ns and 12.21 ns after a ``clk_core`` edge while the lower unit
+       waits for a slot in a full FIFO, five held for 10 core cycles and five
+       through both packets of the symbol, each followed by a request in the
+       first cycle after ``port_held`` falls and a whole symbol
+     - no core-side or decoder-side change between edges, each cut symbol
+       dropped whole, 30 packets as expected
+   * - ``core_reset_edge``
+     - five ``rst_core_n`` pulses, asserted 1 ps, 6.11 ns, 12.22 ns (the
+       ``clk_core`` edge between two ``clk_dec`` edges), 18.32 ns and
+       24.43 ns after a ``clk_dec`` edge while ``dec_valid`` is high, each
+       followed by a request in the first cycle after ``port_held`` falls
+       and a whole symbol
+     - no decoder-side change between edges, ``dec_valid`` low after the
+       third ``clk_dec`` edge, each cut packet a true prefix, 15 packets as
+       expected
+   * - ``overlapping_resets``
+     - a core reset inside a decoder hold, a decoder release inside a core
+       reset that began inside the decoder hold, and a decoder reset inside a
+       core reset, each with a request in the first cycle after ``port_held``
+       falls and a whole symbol
+     - ``port_held`` high and ``dec_valid`` low before each pin change
+       inside an overlap, no change between edges, 9 packets as expected

@@ -33,14 +33,16 @@ module output_port (
   localparam int FIFO_DEPTH   = 16;
   localparam int STATUS_DEPTH = 4;
 
-  logic        port_rst_n;
+  logic        port_reset_n;
+  logic        port_running;
+  logic        dec_held;
+  logic        dec_rst_n;
   logic        lower_take;
   logic        upper_take;
   logic        lower_turn;
   logic        upper_turn;
   logic        lower_discard;
   logic        upper_discard;
-  logic        resync;
   logic        full;
   logic        word_slot;
   logic        lower_write;
@@ -70,24 +72,44 @@ module output_port (
   logic [29:0] status_entry;
 
   // Hold the whole port from either reset
-  // Both resets are combined and released on a clk_dec edge, so that every
-  // path between the two halves stays a timed path.
+  // Both resets are caught on clk_dec and synchronized again, so that the
+  // hold starts and ends on clk_dec edges. Each half takes it on its own
+  // clock's edges, and every path between the halves stays a timed path.
   reset_sync u_port_reset (
     .clk       (clk_dec),
     .rst_in_n  (rst_core_n & rst_dec_n),
     .test_mode (test_mode),
-    .rst_out_n (port_rst_n)
+    .rst_out_n (port_reset_n)
   );
 
-  // Release the hold on a core edge so that the core logic never sees it
-  // change in the same instant as a clk_dec edge
-  always_ff @(posedge clk_core or negedge port_rst_n) begin
-    if (!port_rst_n) begin
-      port_held <= 1'b1;
-    end else begin
-      port_held <= 1'b0;
-    end
+  // The stages have no reset, so that the hold never changes between edges.
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_port_sync (
+    .clk   (clk_dec),
+    .rst_n (1'b1),
+    .d     (port_reset_n),
+    .q     (port_running)
+  );
+
+  assign dec_held = ~port_running;
+
+  // Hold the core half one core edge later
+  // Its registers have no asynchronous reset and are cleared while the hold
+  // lasts, so that a decoder reset reaches the core only on a clk_core edge.
+  always_ff @(posedge clk_core) begin
+    port_held <= dec_held;
   end
+
+  // Clear the decoder outputs at once in a decoder reset
+  // The decoder is in reset itself then. A core reset clears them only
+  // through the hold, on a clk_dec edge.
+  reset_sync u_dec_reset (
+    .clk       (clk_dec),
+    .rst_in_n  (rst_dec_n),
+    .test_mode (test_mode),
+    .rst_out_n (dec_rst_n)
+  );
 
   // Track the channel units through resets
   assign lower_take = lower_valid & lower_ready;
@@ -107,8 +129,7 @@ module output_port (
     .lower_turn    (lower_turn),
     .upper_turn    (upper_turn),
     .lower_discard (lower_discard),
-    .upper_discard (upper_discard),
-    .resync        (resync)
+    .upper_discard (upper_discard)
   );
 
   // Offer a slot to the unit whose turn it is
@@ -125,9 +146,9 @@ module output_port (
   assign close_packet = packet_open & (clear | (packet_upper ? upper_abort : lower_abort));
 
   // Choose the word to write
-  assign write_trailer       = trailer_pending & ~full;
-  assign write_status_data   = ~trailer_pending & status_data_pending & ~full;
-  assign write_status_header = ~trailer_pending & ~status_data_pending & ~packet_open & (status_count != 3'd0) & ~full;
+  assign write_trailer       = ~port_held & trailer_pending & ~full;
+  assign write_status_data   = ~port_held & ~trailer_pending & status_data_pending & ~full;
+  assign write_status_header = ~port_held & ~trailer_pending & ~status_data_pending & ~packet_open & (status_count != 3'd0) & ~full;
   assign fifo_write          = write_trailer | write_status_data | write_status_header | word_write;
   assign status_entry        = status_queue[status_head];
 
@@ -146,22 +167,24 @@ module output_port (
   output_fifo #(
     .DEPTH (FIFO_DEPTH)
   ) u_fifo (
-    .clk_core   (clk_core),
-    .clk_dec    (clk_dec),
-    .rst_n      (port_rst_n),
-    .scan_en    (scan_en),
-    .write      (fifo_write),
-    .write_word (fifo_word),
-    .full       (full),
-    .dec_data   (dec_data),
-    .dec_valid  (dec_valid),
-    .dec_last   (dec_last),
-    .dec_ready  (dec_ready)
+    .clk_core    (clk_core),
+    .clk_dec     (clk_dec),
+    .write_flush (port_held),
+    .read_flush  (dec_held),
+    .rst_dec_n   (dec_rst_n),
+    .scan_en     (scan_en),
+    .write       (fifo_write),
+    .write_word  (fifo_word),
+    .full        (full),
+    .dec_data    (dec_data),
+    .dec_valid   (dec_valid),
+    .dec_last    (dec_last),
+    .dec_ready   (dec_ready)
   );
 
   // Follow the open packet
-  always_ff @(posedge clk_core or negedge port_rst_n) begin
-    if (!port_rst_n) begin
+  always_ff @(posedge clk_core) begin
+    if (port_held) begin
       packet_open       <= 1'b0;
       packet_upper      <= 1'b0;
       trailer_pending   <= 1'b0;
@@ -195,16 +218,12 @@ module output_port (
     packet_symbol <= word_data[15:0];
   end
 
-  always_ff @(posedge clk_core or negedge port_rst_n) begin
-    if (!port_rst_n) begin
-      truncated_pulse <= 1'b0;
-    end else begin
-      truncated_pulse <= write_trailer & trailer_truncated;
-    end
+  always_ff @(posedge clk_core) begin
+    truncated_pulse <= write_trailer & trailer_truncated;
   end
 
   // Queue status requests until a packet boundary
-  assign status_push = status_request & ~resync & (status_count != 3'(STATUS_DEPTH));
+  assign status_push = status_request & ~port_held & (status_count != 3'(STATUS_DEPTH));
 
   clock_gate u_status_gate (
     .clk         (clk_core),
@@ -217,8 +236,8 @@ module output_port (
     status_queue[status_tail] <= {status_address, status_value};
   end
 
-  always_ff @(posedge clk_core or negedge port_rst_n) begin
-    if (!port_rst_n) begin
+  always_ff @(posedge clk_core) begin
+    if (port_held) begin
       status_head         <= 2'd0;
       status_tail         <= 2'd0;
       status_count        <= 3'd0;

@@ -14,8 +14,7 @@ module output_tracker (
   output logic lower_turn,
   output logic upper_turn,
   output logic lower_discard,
-  output logic upper_discard,
-  output logic resync
+  output logic upper_discard
 );
 
   logic lower_open;
@@ -24,8 +23,6 @@ module output_tracker (
   logic upper_end;
   logic lower_done;
   logic upper_done;
-  logic held_previous;
-  logic header_taken;
 
   assign lower_end = lower_abort | (lower_take & lower_last);
   assign upper_end = upper_abort | (upper_take & upper_last);
@@ -67,22 +64,5 @@ module output_tracker (
 
   assign lower_turn = ~lower_done;
   assign upper_turn = lower_done & ~upper_done;
-
-  // Drop status after a decoder reset until a decision header is written
-  assign header_taken = ~port_held & ((lower_take & ~lower_open) | (upper_take & ~upper_open));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_previous <= 1'b1;
-      resync        <= 1'b0;
-    end else begin
-      held_previous <= port_held;
-      if (port_held && !held_previous) begin
-        resync <= 1'b1;
-      end else if (header_taken) begin
-        resync <= 1'b0;
-      end
-    end
-  end
 
 endmodule

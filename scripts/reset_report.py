@@ -15,7 +15,7 @@ CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 REPAIR_CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
 MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 SOURCES = ["core=u_clk_rst.u_core_reset.stage2*", "fe=u_clk_rst.u_fe_reset.stage2*",
-           "dec=u_output.u_port_reset.stage2*"]
+           "dec=u_output.u_dec_reset.stage2*"]
 ASYNC_PINS = ["RESET_B", "SET_B"]
 PREFIX = "sky130_fd_sc_hd__"
 DELAY_CELL = re.compile(r"^(dlygate|dlymetal|clkdlybuf|dlybuf)")

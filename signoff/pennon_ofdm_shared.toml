@@ -120,14 +120,14 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
 to = ["u_clk_rst.u_core_reset.stage1", "u_clk_rst.u_core_reset.stage2", "u_output.u_port_reset.stage1", "u_output.u_port_reset.stage2"]
-reason = "the core reset is released through its own synchronizer, and holds the output port through the port's synchronizer"
+reason = "the core reset is released through its own synchronizer; the output port catches it on clk_dec in u_port_reset and synchronizes the catch again in u_port_sync, so both halves of the port see it on their clock edges"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_dec_n"]
-to = ["u_output.u_port_reset.stage1", "u_output.u_port_reset.stage2"]
-reason = "the decoder reset holds the whole output port, released on a clk_dec edge"
+to = ["u_output.u_port_reset.stage1", "u_output.u_port_reset.stage2", "u_output.u_dec_reset.stage1", "u_output.u_dec_reset.stage2"]
+reason = "the decoder reset holds the output port through the catch u_port_reset and its second synchronizer u_port_sync, and clears the decoder outputs through u_dec_reset, which releases on a clk_dec edge"
 
 [[crossing]]
 scheme = "reset"

@@ -29,8 +29,17 @@ module output_port_tb;
   logic        dec_ready = 1'b1;
 
   // Clocks with aligned rising edges
-  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
-  always #(CORE_PERIOD) clk_dec = ~clk_dec;
+  // clk_dec toggles in the same step as every rising edge of clk_core, as the
+  // two clocks do at the block's pins.
+  initial begin
+    forever begin
+      #(CORE_PERIOD / 2);
+      clk_core = 1'b1;
+      clk_dec  = ~clk_dec;
+      #(CORE_PERIOD - CORE_PERIOD / 2);
+      clk_core = 1'b0;
+    end
+  end
 
   reset_sync u_core_reset (
     .clk       (clk_core),
@@ -120,7 +129,7 @@ module output_port_tb;
   logic        was_stalled = 1'b0;
 
   always @(posedge clk_dec) begin
-    if (was_stalled && (dec_valid !== 1'b1 || dec_data !== held_data || dec_last !== held_last)) begin
+    if (was_stalled && rst_dec_n && (dec_valid !== 1'b1 || dec_data !== held_data || dec_last !== held_last)) begin
       fail("output changed while the decoder held ready low");
     end
     was_stalled <= dec_valid & ~dec_ready & rst_dec_n & rst_core_n & ~port_held;
@@ -138,22 +147,69 @@ module output_port_tb;
   // Parse the decoder stream
   logic [31:0] current [$];
 
+  // The decoder half is held one core cycle before port_held rises, and
+  // dec_valid falls at the clk_dec edge after that. A word taken at an edge
+  // where port_held is already high belongs to the packet that the hold cuts.
+  bit held_before = 1'b0;
+
   always @(posedge clk_dec) begin
     if (dec_valid === 1'bx || dec_last === 1'bx) begin
       fail("unknown dec_valid or dec_last");
     end
-    if (port_held && dec_valid) begin
+    if (held_before && port_held && dec_valid) begin
       fail("dec_valid high while the port is held");
     end
+    held_before <= port_held;
     if (port_held) begin
+      check_cut_packet();
       current.delete();
-    end
-    if (dec_valid && dec_ready) begin
+    end else if (dec_valid && dec_ready) begin
       current.push_back(dec_data);
       if (dec_last) begin
         check_packet();
         current.delete();
       end
+    end
+  end
+
+  // Decoder outputs are low while rst_dec_n is
+  // The check waits a few steps, because the bench drives rst_dec_n 1 ps
+  // after an edge as well.
+  always @(negedge clk_dec or posedge clk_dec or negedge rst_dec_n) begin
+    #5;
+    if (!rst_dec_n && (dec_valid !== 1'b0 || dec_last !== 1'b0)) begin
+      fail("dec_valid or dec_last high while rst_dec_n is low");
+    end
+  end
+
+  // Outputs change only in the step of their own clock's rising edge
+  // A decoder reset clears the decoder outputs at once, and a core reset
+  // clears the stream tracker at once. Nothing else may change them between
+  // edges.
+  bit  check_edges = 1'b0;
+  time core_edge_time = 0;
+  time dec_edge_time = 0;
+  time dec_reset_time = -1;
+  int  core_edge_errors = 0;
+  int  dec_edge_errors = 0;
+
+  always @(posedge clk_core) core_edge_time = $time;
+  always @(posedge clk_dec) dec_edge_time = $time;
+  always @(negedge rst_dec_n) dec_reset_time = $time;
+
+  always @(ready[0] or ready[1] or port_held or truncated_pulse) begin
+    if (check_edges && rst_n && $time != core_edge_time) begin
+      core_edge_errors++;
+      fail($sformatf("core-side output changed %0d ps after a clk_core edge (ready %b%b, port_held %b)",
+                     $time - core_edge_time, ready[1], ready[0], port_held));
+    end
+  end
+
+  always @(dec_valid or dec_last or dec_data) begin
+    if (check_edges && $time != dec_edge_time && $time != dec_reset_time) begin
+      dec_edge_errors++;
+      fail($sformatf("decoder output changed %0d ps after a clk_dec edge (dec_valid %b)",
+                     $time - dec_edge_time, dec_valid));
     end
   end
 
@@ -167,6 +223,33 @@ module output_port_tb;
       truncated_pulses++;
     end
   end
+
+  // A packet cut by a hold must be a true prefix of its packet
+  task automatic check_cut_packet();
+    logic [31:0] header;
+    int          symbol;
+    bit          upper;
+    if (current.size() == 0) begin
+      return;
+    end
+    header = current[0];
+    if (header[31:30] == 2'b10 && current.size() == 1) begin
+      return;
+    end
+    symbol = int'(header[15:0]);
+    upper  = header[29];
+    if (header[31:30] != 2'b01 || !payload[upper].exists(symbol)) begin
+      fail($sformatf("cut packet begins with %08h, not a decision header", header));
+      return;
+    end
+    for (int index = 1; index < current.size(); index++) begin
+      if (index > PAYLOAD || current[index] !== payload[upper][symbol][index - 1]) begin
+        fail($sformatf("word %0d of the cut packet %08h is %08h", index, header, current[index]));
+        return;
+      end
+    end
+    $display("%s: packet %08h cut after %0d words", test_name, header, current.size());
+  endtask
 
   task automatic check_packet();
     packet_t     want;
@@ -239,6 +322,9 @@ module output_port_tb;
         abort[side] = 1'b1;
         next_cycle();
         abort[side] = 1'b0;
+        return;
+      end
+      if (kill[side]) begin
         return;
       end
       valid[side] = 1'b1;
@@ -444,8 +530,9 @@ module output_port_tb;
         rst_dec_n = 1'b1;
       end
     join
-    // Dropped until the next decision header
+    // Served at once after the release
     wait (!port_held);
+    expected.push_back(status(6'h13, 24'h222));
     request(6'h13, 24'h222);
     expected.push_back(decision(0, 3, 0, PAYLOAD));
     expected.push_back(status(6'h14, 24'h333));
@@ -459,8 +546,10 @@ module output_port_tb;
     join
     // Release in the middle of the lower packet
     // The upper unit offers its header during the hold, so its packet is
-    // dropped whole as well.
+    // dropped whole as well. The request after the release leaves while the
+    // rest of the lower packet is being dropped.
     wait (expected.size() == 0);
+    expected.push_back(status(6'h15, 24'h444));
     fork
       send_symbol(4);
       begin
@@ -560,6 +649,243 @@ module output_port_tb;
     end
   endtask
 
+  // Helpers of the reset cases
+  task automatic core_reset_fall();
+    rst_core_n = 1'b0;
+    for (int side = 0; side < 2; side++) begin
+      kill[side]  = 1'b1;
+      valid[side] = 1'b0;
+      last[side]  = 1'b0;
+    end
+  endtask
+
+  // Request in the first core cycle after port_held falls
+  task automatic first_cycle_request(input logic [5:0] address, input logic [23:0] value);
+    wait (!port_held);
+    expected.push_back(status(address, value));
+    #1;
+    status_request = 1'b1;
+    status_address = address;
+    status_value   = value;
+    @(posedge clk_core);
+    #1;
+    status_request = 1'b0;
+  endtask
+
+  task automatic expect_held(input string moment);
+    if (port_held !== 1'b1 || dec_valid !== 1'b0) begin
+      fail($sformatf("port_held %b and dec_valid %b %s", port_held, dec_valid, moment));
+    end
+  endtask
+
+  task automatic whole_symbol(input int symbol);
+    expected.push_back(decision(0, symbol, 0, PAYLOAD));
+    expected.push_back(decision(1, symbol, 0, PAYLOAD));
+    send_symbol(symbol);
+    wait (expected.size() == 0);
+  endtask
+
+  // A decoder reset alone with no decision packet after it
+  task automatic test_decoder_reset_status();
+    start_up();
+    whole_symbol(1);
+
+    // Hold for 48 front-end cycles, about 330 core cycles
+    @(posedge clk_core);
+    #(CORE_PERIOD / 3);
+    rst_dec_n = 1'b0;
+    repeat (330) @(posedge clk_core);
+    #(CORE_PERIOD / 2);
+    rst_dec_n = 1'b1;
+    wait (!port_held);
+
+    // Requests long after the release, with no decision header since
+    repeat (300) @(posedge clk_core);
+    expected.push_back(status(6'h1F, 24'h504F01));
+    request(6'h1F, 24'h504F01);
+    repeat (500) @(posedge clk_core);
+    expected.push_back(status(6'h10, 24'h000001));
+    request(6'h10, 24'h000001);
+    drain();
+  endtask
+
+  // Decoder resets between clk_core edges while a unit waits for a slot
+  task automatic test_decoder_reset_edge();
+    int offsets [5] = '{1, CORE_PERIOD / 4, CORE_PERIOD / 2 + 1, CORE_PERIOD * 3 / 4, CORE_PERIOD - 1};
+    int symbol;
+
+    start_up();
+    check_edges = 1'b1;
+    symbol = 1;
+    for (int trial = 0; trial < 10; trial++) begin
+      int assert_offset;
+      int release_offset;
+
+      assert_offset  = offsets[trial % 5];
+      release_offset = offsets[(trial + 2) % 5];
+      ready_mode = "stall";
+      fork
+        send_symbol(symbol);
+        begin
+          // Fill the FIFO so that the lower unit holds a word with no slot
+          wait (u_dut.full);
+          repeat (5) @(posedge clk_core);
+          if (!valid[0] || ready[0]) begin
+            fail("the lower unit does not wait for a slot");
+          end
+          @(posedge clk_core);
+          #(assert_offset);
+          rst_dec_n = 1'b0;
+          if (trial < 5) begin
+            repeat (10) @(posedge clk_core);
+          end else begin
+            wait (accepted[1] == PAYLOAD + 1);
+          end
+          @(posedge clk_core);
+          #(release_offset);
+          rst_dec_n = 1'b1;
+          ready_mode = "random";
+          first_cycle_request(6'h11, 24'(symbol));
+        end
+      join
+      $display("%s: decoder reset %0d ps and release %0d ps after a clk_core edge, symbol %0d dropped",
+               test_name, assert_offset, release_offset, symbol);
+
+      // The next symbol leaves whole and in order
+      whole_symbol(symbol + 1);
+      symbol += 2;
+    end
+    drain();
+    $display("%s: %0d core-side and %0d decoder-side changes between edges", test_name, core_edge_errors,
+             dec_edge_errors);
+  endtask
+
+  // Core resets between clk_dec edges while words leave
+  task automatic test_core_reset_edge();
+    int offsets [5] = '{1, CORE_PERIOD / 2, CORE_PERIOD, CORE_PERIOD * 3 / 2, 2 * CORE_PERIOD - 1};
+    int symbol;
+
+    start_up();
+    check_edges = 1'b1;
+    ready_mode = "random";
+    symbol = 1;
+    for (int trial = 0; trial < 5; trial++) begin
+      fork
+        send_symbol(symbol);
+        begin
+          // Fall while the decoder is offered a word
+          wait (accepted[0] == 25);
+          do begin
+            @(posedge clk_dec);
+            #1;
+          end while (dec_valid !== 1'b1);
+          // Skip a zero delay, because the simulator then acts on the reset
+          // only at the next time step.
+          if (offsets[trial] > 1) begin
+            #(offsets[trial] - 1);
+          end
+          if (dec_valid !== 1'b1) begin
+            fail("dec_valid is low when the core reset falls");
+          end
+          core_reset_fall();
+
+          // dec_valid falls at a clk_dec edge once the reset is seen
+          repeat (3) @(posedge clk_dec);
+          #1;
+          if (dec_valid !== 1'b0) begin
+            fail("dec_valid still high after the third clk_dec edge of the core reset");
+          end
+        end
+      join
+      kill[0] = 1'b0;
+      kill[1] = 1'b0;
+      repeat (20) @(posedge clk_core);
+      #(CORE_PERIOD / 3);
+      rst_core_n = 1'b1;
+      first_cycle_request(6'h1F, 24'h504F01);
+      $display("%s: core reset %0d ps after a clk_dec edge, lower packet of symbol %0d cut", test_name,
+               offsets[trial], symbol);
+      whole_symbol(symbol + 1);
+      symbol += 2;
+    end
+    drain();
+    $display("%s: %0d decoder-side changes between edges", test_name, dec_edge_errors);
+  endtask
+
+  // Both resets overlapping, in each order
+  task automatic test_overlapping_resets();
+    start_up();
+    check_edges = 1'b1;
+    ready_mode = "random";
+    for (int order = 0; order < 3; order++) begin
+      int symbol;
+
+      symbol = 10 * (order + 1);
+      fork
+        send_symbol(symbol);
+        begin
+          wait (accepted[0] == 10);
+          @(posedge clk_core);
+          #(CORE_PERIOD / 3);
+          case (order)
+            // A core reset inside a decoder hold
+            0: begin
+              rst_dec_n = 1'b0;
+              repeat (30) @(posedge clk_core);
+              #(CORE_PERIOD * 2 / 3);
+              expect_held("before the core reset");
+              core_reset_fall();
+              repeat (30) @(posedge clk_core);
+              #(CORE_PERIOD / 5);
+              expect_held("before the core release");
+              rst_core_n = 1'b1;
+              repeat (30) @(posedge clk_core);
+              #(CORE_PERIOD / 2);
+              expect_held("before the decoder release");
+              rst_dec_n = 1'b1;
+            end
+            // A decoder release after a core reset inside its hold
+            1: begin
+              rst_dec_n = 1'b0;
+              repeat (30) @(posedge clk_core);
+              #(CORE_PERIOD * 2 / 3);
+              core_reset_fall();
+              repeat (30) @(posedge clk_core);
+              #(CORE_PERIOD / 5);
+              expect_held("before the decoder release");
+              rst_dec_n = 1'b1;
+              repeat (30) @(posedge clk_core);
+              #(CORE_PERIOD / 2);
+              expect_held("before the core release");
+              rst_core_n = 1'b1;
+            end
+            // A decoder reset inside a core reset
+            default: begin
+              core_reset_fall();
+              repeat (30) @(posedge clk_core);
+              #(CORE_PERIOD * 2 / 3);
+              expect_held("before the decoder reset");
+              rst_dec_n = 1'b0;
+              repeat (30) @(posedge clk_core);
+              #(CORE_PERIOD / 5);
+              rst_dec_n = 1'b1;
+              repeat (30) @(posedge clk_core);
+              #(CORE_PERIOD / 2);
+              expect_held("before the core release");
+              rst_core_n = 1'b1;
+            end
+          endcase
+        end
+      join
+      kill[0] = 1'b0;
+      kill[1] = 1'b0;
+      first_cycle_request(6'h12, 24'(order));
+      $display("%s: overlap %0d released, symbol %0d dropped", test_name, order, symbol);
+      whole_symbol(symbol + 1);
+    end
+    drain();
+  endtask
+
   // Stop a run that hangs
   initial begin
     #(200_000_000);
@@ -587,6 +913,10 @@ module output_port_tb;
       "core_reset":    test_core_reset();
       "status_queue":  test_status_queue();
       "late_inputs":   test_late_inputs();
+      "decoder_reset_status": test_decoder_reset_status();
+      "decoder_reset_edge":   test_decoder_reset_edge();
+      "core_reset_edge":      test_core_reset_edge();
+      "overlapping_resets":   test_overlapping_resets();
       default:         fail("unknown test");
     endcase
     $display("%s: %0d packets checked, %0d truncated", test_name, packets_seen, truncated_seen);

@@ -871,10 +871,14 @@ Faults of release 1.4
 
 Top-level simulation of release 1.4 from the documents and the ports, and a
 reading of its RTL, found the faults below after the release. Each was
-checked against the RTL and against the bit-exact model, and each repair
-changes the RTL, the model and the unit pages together. The tests named in
-the last column fail on the RTL and model of release 1.4 and pass on the
-repair.
+checked against the RTL and, where the model is bit-exact, against the model,
+and each repair changes the RTL, the model and the unit pages together. The
+two reset crossings at the output port cannot be seen in a simulation
+without delays, so their cases are cases of the output port's unit bench,
+which asserts the reset pins between clock edges and fails any change of a
+port output outside the time step of its own clock's edge (:doc:`unit_output`,
+Verification). The tests named in the last column fail on release 1.4 and
+pass on the repair.
 
 .. list-table::
    :header-rows: 1
@@ -885,6 +889,33 @@ repair.
      - Severity
      - Fix
      - Covered by
+   * - T1
+     - ``rst_dec_n`` alone on an analog-only station. The tracker set
+       ``resync`` when ``port_held`` rose and cleared it only when a decision
+       header was taken, and the port dropped every status request while it
+       was set. In search or idle no header comes, so a request for ``ID``
+       300,000 core cycles after the release gave no packet, and neither did
+       any later request until a core reset or an acquisition.
+     - serious
+     - The drop is removed. It was never needed, because a status header is
+       written only while no decision packet is open and a packet dropped by
+       the hold writes nothing. A request is answered from the first cycle
+       after ``port_held`` falls, after either reset.
+     - unit cases ``decoder_reset_status`` (on 1.4: two expected status
+       packets never arrive) and ``decoder_reset``; the top-level bench
+   * - T2
+     - ``WINDOW_ADVANCE`` 12 to 15 on a clean signal. The channel units
+       turned each bin by the slips' phase ramp only, not by the ramp of the
+       window advance itself, A narrow samples before the prefix end, k x A /
+       512 turn at subcarrier k. References 19 subcarriers apart then differ
+       by 19 A / 512 turn, nearly half a turn at A = 13, and the linear
+       interpolation of the first symbol after acquisition and of every
+       steep symbol gave wrong signs, which decision feedback kept.
+     - serious
+     - The top level gives the channel units the slip sum plus A, modulo 512
+       (:doc:`unit_channel`, Rotation), and the model does the same.
+     - the model's self-test at A = 0, 12, 13, 14 and 15 (on the 1.4 model:
+       1 to 130 errors a packet at 12, 14 and 15); the top-level bench
    * - T3
      - The acquisition average takes peaks from two timings. With the
        sidebands back inside a grid symbol after a fade, that symbol passed
@@ -918,3 +949,55 @@ repair.
        signal passes from about 250 LSB rms per sideband.
      - correlator unit case ``noise`` (1.4: acquired through all 14 noise
        symbols)
+   * - T5
+     - ``rst_dec_n`` falls within the setup and hold window of a
+       ``clk_core`` edge while a channel unit holds a word with no slot. The
+       port reset set ``port_held`` at once, so ``lower_ready`` and
+       ``upper_ready`` rose between edges, and the take reached the unit's
+       ``queue_count``, ``words_taken``, ``packet_open`` and queue shift, the
+       tracker and the request gate of ``config_regs`` by different paths.
+       Some could capture it and others not, leaving a word sent twice or
+       lost, ``word_last`` a word late, or the lower and upper turns out of
+       step until a core reset.
+     - serious
+     - Both reset pins are caught on ``clk_dec`` (``u_port_reset``) and
+       synchronized again (``u_port_sync``), and ``port_held`` follows that
+       hold at the next ``clk_core`` edge. The core half's registers
+       (``port_held``, the open packet, the status queue, the FIFO's write
+       pointer) have no reset pin and are cleared while ``port_held`` is
+       high, so the ``ready`` outputs, ``port_held`` and the request gate
+       change on ``clk_core`` edges only, and the port's writes go on until
+       that edge.
+     - unit cases ``decoder_reset_edge`` (on 1.4: a core-side output
+       changes 1 ps to 12.214 ns after a ``clk_core`` edge, also with the
+       drop of T1 taken out of the 1.4 copy) and ``overlapping_resets``
+   * - T6
+     - The port reset also took ``rst_core_n``, so ``output_fifo`` cleared
+       ``dec_valid``, ``dec_last`` and ``dec_data`` at any instant of
+       ``clk_dec``, the ``clk_core`` edge between two ``clk_dec`` edges
+       included. The decoder could take a metastable ``dec_valid``, or a word
+       with some bits already cleared, as a transfer.
+     - serious
+     - ``rst_core_n`` reaches the decoder half only through the hold of T5,
+       which clears the read pointer and the outputs on ``clk_dec`` edges.
+       ``dec_valid`` falls at the third ``clk_dec`` edge after the fall.
+       Neither FIFO pointer has a reset pin, so neither half samples a
+       pointer that a reset changes between edges. ``rst_dec_n`` still
+       clears the outputs at once, through ``u_dec_reset``, because the
+       decoder is in reset itself then.
+     - unit cases ``core_reset_edge`` (on 1.4: the decoder outputs change
+       1 ps to 24.429 ns after a ``clk_dec`` edge, and held outputs change
+       under back-pressure) and ``overlapping_resets``
+
+Two cases are left to the port's neighbours. A core reset still clears the
+channel units and the tracker at once, and their ``word_valid`` and
+``word_last`` reach the FIFO's write enable and word. A word that a unit
+offers in the instant that ``rst_core_n`` falls can therefore be written or
+not, or with a wrong ``dec_last``. It belongs to the packet in flight, which
+is lost in any case, and the decoder half samples the write pointer one
+``clk_core`` cycle later at the earliest. In the same way the decoder half
+takes ``dec_ready`` on its edges until the hold begins, so a ``dec_ready``
+that the decoder's own reset changes between edges reaches the read pointer.
+The FIFO is emptied in the hold either way, and the core half sees the read
+pointer only through its own register. :doc:`integration` asks for
+``dec_ready`` to keep its timing through the decoder's reset.

@@ -527,7 +527,8 @@ Decisions and status
      - pulse with the register's value, sent as a status packet
    * - ``port_held``
      - ``output_port`` to ``config_regs``
-     - level, the port is in reset and drops what it is sent
+     - level, the port is held and drops what it is sent; a ``clk_core``
+       register that changes on core edges only
 
 Control
 ~~~~~~~

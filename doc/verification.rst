@@ -82,8 +82,9 @@ These checks hold in every run and on every ``clk_dec`` edge:
   high and ``dec_ready`` low.
 * ``dec_valid`` is known from the fourth edge after the resets are released,
   and ``dec_last`` and ``dec_data`` are known while it is high.
-* ``dec_valid`` is low on every edge while ``rst_dec_n`` or ``rst_core_n`` is
-  low, because the port's reset is asserted at once (:doc:`unit_output`).
+* ``dec_valid`` is low on every edge while ``rst_dec_n`` is low, and from the
+  fourth ``clk_dec`` edge after ``rst_core_n`` falls while it stays low
+  (:doc:`unit_output`, Resets).
 * Every packet is whole: a decision header with zero reserved bits, then
   payload words, then a trailer with ``dec_last`` whose sideband and symbol
   match the header, truncated exactly when fewer than 45 payload words came. A
@@ -209,10 +210,10 @@ Runs
      - property
      - Two pulses of ``rst_dec_n`` while decision packets are sent, 3 and 4
        frames long, with ``dec_ready`` high on the first edge after release.
-       The first word after release must be a decision header and its packet
-       whole, no status packet may come before it, decoding goes on (``STATE``
-       reads 2 after it, symbol numbers continue) and later packets equal the
-       model's.
+       The first decision packet after release must be whole, every status
+       request taken after the hold must be answered, decoding goes on
+       (``STATE`` reads 2 after it, symbol numbers continue) and later packets
+       equal the model's.
      - R8, S5, Resets
    * - ``reset_transform``
      - property
@@ -327,10 +328,11 @@ and judges each class at the end of the run.
        whose first beat is on the first or second ``clk_fe`` edge after it
        rises, which the front end's reset synchronizer may still hold
    * - ``rst_dec_n``
-     - frames that complete from its fall until 300 core cycles before the
-       first decision header after its release
-     - frames that complete up to 1,500 core cycles before it falls, or within
-       300 cycles before and 600 after that header
+     - frames that complete from its fall until 16 core cycles before its
+       release
+     - frames that complete up to 1,500 core cycles before it falls, or from
+       16 core cycles before its release until 16 after it, which the port's
+       hold may still cover
 
 Requests that the receiver takes from 1,000 core cycles before the long stall
 of ``backpressure`` until 1,000 after it may also be dropped, because the port

@@ -39,6 +39,14 @@ module pennon_ofdm_tb;
   localparam int LosslessStallEdges          = 4700;
   localparam int OneEngineLosslessStallEdges = 1550;
 
+  // Output port hold: it ends at the fourth clk_dec edge after a release, and
+  // after a core reset alone dec_valid may stay high for three clk_dec edges
+  localparam int DecHoldCycles       = 16;
+
+  // Core cycles from a frame's last beat at the pins to its side word in the core, with margin
+  localparam int FrameTakeCycles = 16;
+  localparam int CoreResetValidEdges = 3;
+
   // The default long stall is twice the lower packet's limit, so the next window surely starts
   // loading while the symbol's bins are still being read. +stall_edges overrides it.
   localparam int LongStallDefault = 10000;
@@ -285,6 +293,7 @@ module pennon_ofdm_tb;
   bit          trigger_any_sideband = 1'b0;
   bit          trigger_upper = 1'b0;
   int          hold_edges_in_reset = 0;
+  int          core_reset_edges = 0;
   bit          whole_expected_next = 1'b0;
   bit          acquisition_due = 1'b0;
   realtime     acquisition_after = -1.0;
@@ -801,16 +810,13 @@ module pennon_ofdm_tb;
           end
         end
         default: begin
-          if (header < 0) begin
-            header = 1.0e15;
-          end
-          if (moment >= asserted && moment < header - 300 * core_period) begin
+          if (moment >= asserted && moment < released - FrameTakeCycles * core_period) begin
             return Forbidden;
           end
           if (moment >= asserted - 1500 * core_period && moment < asserted) begin
             result = Optional;
           end
-          if (moment >= header - 300 * core_period && moment <= header + 600 * core_period) begin
+          if (moment >= released - FrameTakeCycles * core_period && moment <= released + DecHoldCycles * core_period) begin
             result = Optional;
           end
         end
@@ -1175,7 +1181,6 @@ module pennon_ofdm_tb;
           packet_header_time = taken;
           parse_state        = ParseDecision;
         end else if (data[31:30] == 2'b10) begin
-          `CHECK(!dec_release_pending, "status packet before the first decision header after rst_dec_n");
           `CHECK(data[23:0] == 24'h0, $sformatf("status header %08h has bits set in [23:0]", data));
           status_address = data[29:24];
           parse_state    = ParseStatus;
@@ -1237,6 +1242,7 @@ module pennon_ofdm_tb;
 
     rising = $realtime + core_period;
     port_reset = !rst_dec_n || !rst_core_n;
+    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
 
     // Skip idle edges quickly, since most edges carry no word
     if (!port_reset && dec_valid === 1'b0 && !previous_hold && hold_edges_in_reset == 0 &&
@@ -1261,8 +1267,8 @@ module pennon_ofdm_tb;
       edges_since_reset++;
     end
 
-    // Valid is low while the port is held
-    if (port_reset) begin
+    // Valid is low during a decoder reset, and from the third clk_dec edge of a core reset
+    if (!rst_dec_n || core_reset_edges > CoreResetValidEdges) begin
       `CHECK(dec_valid !== 1'b1, "dec_valid high while the output port is held");
     end
     hold_edges_in_reset = port_reset ? hold_edges_in_reset + 1 : 0;

@@ -243,9 +243,9 @@ the fix that followed.
        5% late derate the latest register read 3.54 ns on the first routed
        layout, and the padding could end past the latest unpadded branch.
      - minor
-     - Padded branches aim 0.1 ns short of the latest one. The midway figure
-       stays the measure, as in every earlier record, and the run records
-       give both.
+     - Padded branches aim short of the latest one. The clock report judges
+       the late arrival, and the trees are built to meet 3.5 ns with it
+       (run record *Insertion delay judged late*).
      - ``scripts/clock_report.py`` on each routed layout
    * - C6
      - The flow constraints give the decoder and front-end ports no shift

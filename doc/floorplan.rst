@@ -232,9 +232,12 @@ the root of the core tree. The decoder and front-end muxes are moved by the
 clock tree script to the centre of their registers, with a buffer at each
 pin. The ``clk_scan`` pin lies 10 um from the ``clk_core`` pin and drives
 the core mux's scan input with no cell between, as ``clk_core`` drives its
-functional input. A buffer beside the scan pin carries ``clk_scan`` about
-2.2 mm to the decoder mux, and a second buffer beside it about 0.9 mm to
-the front-end mux, which both stand well inside the band. The clock tree budget is in :doc:`specification`.
+functional input. A ``clkbuf_2`` at the scan pin drives a buffer beside it,
+which carries ``clk_scan`` about 2.2 mm to the decoder mux, and a second
+buffer beside that one carries it about 0.9 mm to the front-end mux, which
+both stand well inside the band. The small cell takes most of the
+buffer's load off the pin, so that the core mux sees ``clk_scan`` within
+0.03 ns of ``clk_core`` at ss. The clock tree budget is in :doc:`specification`.
 
 Pins
 ----

@@ -127,10 +127,14 @@ Route ``clk_fe`` and ``fe_*`` from the front end with matched delay, because
 any lead of the data over the clock at the pins eats into the 0.5 ns. The
 block's own ``clk_fe`` tree is covered by its hold repair.
 
-The insertion delay of every clock is inside the specification's limits at
-every corner: 3.5 ns for ``clk_core``, ``clk_dec`` and ``clk_scan``, 3.0 ns
-for ``clk_fe``. The figures are midway arrivals between the early and late
-derates, and the late arrival reads about 5% more.
+The insertion delay of every clock is judged as its late arrival with the
+5% derate, and the current flow keeps it inside the specification's limits
+at every corner: 3.5 ns for ``clk_core``, ``clk_dec`` and ``clk_scan``,
+3.0 ns for ``clk_fe``. At ss the latest is ``clk_scan`` in shift, 3.451 ns
+on the block and 3.350 ns on the derivative (run record *Insertion delay judged late*).
+The insertion delays in `Figures of the current layout`_ and `Figures of
+the derivative's layout`_ are midway arrivals on the release layouts, where
+``clk_scan`` reads 3.622 ns and 3.508 ns late, past the limit.
 
 In shift ``clk_scan`` reaches the registers of all three trees within 0.6 ns
 of each other, and its insertion delay at each corner stands with the other

@@ -17,8 +17,9 @@ cannot run never passes.
      - Reads
    * - ``scripts/clock_report.py``
      - skew in each clock domain and between ``clk_core`` and ``clk_dec``
-       registers that exchange data, insertion delay, SRAM read-data margin,
-       and ``clk_scan`` over all three trees in shift
+       registers that exchange data, insertion delay as the late derated
+       arrival, SRAM read-data margin, and ``clk_scan`` over all three trees
+       in shift
      - 0.6 ns skew, 3.5 ns insertion (``clk_fe`` 3.0 ns), margin above 0, at
        every corner
      - routed DEF, SPEF per corner
@@ -62,15 +63,17 @@ For each corner the script starts two timing sessions
 the corner's cell Liberty and the SRAM Liberty, one with the functional
 constraints and one with the shift constraints, with clocks propagated.
 ``--mode func`` or ``--mode shift`` runs one of them. It reads the SPEF of the corner that sign-off
-extracted (``build/signoff/pennon_ofdm/parasitics/CORNER.spef``). Where that
-file is missing, it estimates parasitics from the placement with the
-platform's RC values and says so, and you must treat the figures as
-estimates. The SRAM macros have a typical view only, which is used at every
+extracted (``build/signoff/pennon_ofdm/parasitics/CORNER.spef``), and a
+missing SPEF fails the session. With ``--estimate`` it estimates parasitics
+from the placement with the platform's RC values instead and says so, and
+you must treat the figures as estimates. The SRAM macros have a typical view only, which is used at every
 corner, so every figure that passes through a macro is an estimate.
 
-The arrival at a register clock pin is the midpoint of its early and late
-arrival of the rising source edge, so the 5% derates do not widen the
-spread.
+The constraints derate every cell and net by 5% early and late. The
+insertion delay is judged on the late arrival of the rising source edge,
+which is the figure that setup at ss sees, and the script prints the early
+arrival at the same pin beside it. Skew is taken on the midpoint of the
+early and late arrival of each pin, so the derates do not widen the spread.
 
 .. list-table::
    :header-rows: 1
@@ -87,9 +90,8 @@ spread.
        ``clk_core`` register in their fan-in or fan-out, and those
        ``clk_core`` registers
    * - insertion delay
-     - arrival of the clock from its port at the latest register clock pin,
-       midway between the early and late derates (the late arrival is about
-       5% more)
+     - late arrival of the clock from its port at the latest register clock
+       pin, with the 5% late derate
    * - SRAM read-data margin
      - for the worst read-data capture register of each wrapper: early
        arrival at the macro's ``clk0`` + 1 ns x 0.95 - (late arrival at the
@@ -99,9 +101,9 @@ spread.
 In shift ``clk_scan`` is the only clock, and it reaches every register
 through the root muxes. Its skew is taken over all its register and SRAM
 clock pins in the core, decoder and front-end trees together, and its
-insertion delay is held to 3.5 ns. The script prints the span of each tree
-and the cells, with their output arrivals, from the port to the latest and
-the earliest register.
+insertion delay is held to 3.5 ns. The script prints the late span of each
+tree and the cells, with their late output arrivals, from the port to the
+latest and the earliest register.
 
 Capture registers are the registers in the fan-out of the macro's
 ``dout0`` pins. Root gates are the cells that match the instance pattern
@@ -119,7 +121,24 @@ To see the script fail, add late clock sources::
 
 ``clk_fe`` then misses its insertion limit and the ``clk_core`` to
 ``clk_dec`` skew misses its limit. The layout of release 1.0 fails the
-``clk_scan`` checks at ss (run record ``runs/scan_clock.rst``).
+``clk_scan`` checks at ss (run record ``runs/scan_clock.rst``), and the
+layouts of release 1.4 fail the ``clk_scan`` insertion delay once it is
+judged late (run record *Insertion delay judged late*).
+
+A session whose log lacks a section, or holds a result line that does not
+parse, fails too. ``--from-logs FOLDER`` judges saved session logs instead
+of timing a layout. The logs in ``tests/cases/clock_report_bad/logs`` lack
+the front-end tree in shift and give ``clk_dec`` in the older midway form::
+
+   python3 scripts/clock_report.py --corner ss_100C_1v60 --from-logs tests/cases/clock_report_bad/logs
+
+It fails on the missing tree, on the line that does not parse and on the
+``clk_dec`` figures that are then missing. The logs come from the block's
+layout of release 1.4, so its ``clk_scan`` insertion delay of 3.622 ns
+fails as well. A SPEF that is not there fails each session before it
+starts::
+
+   python3 scripts/clock_report.py --spef 'build/none/{corner}.spef'
 
 Hold buffers
 ------------

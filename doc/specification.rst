@@ -165,7 +165,8 @@ slew, so the budget is a count of cells rather than a length of wire. Every
 core register and SRAM clock pin sits behind the same cells, and the trees
 are built by the flow's clock tree script to this budget. The delays below
 are the late arrivals at ss with sign-off extraction on the layout of the
-run record ``runs/clock_tree_cells.rst``.
+run record ``runs/clock_tree_cells.rst``, and for the core root mux and the
+scan clock's cells on layout L1 of the run record *Insertion delay judged late*.
 
 .. list-table:: Cells from pin to register at ss (ns)
    :header-rows: 1
@@ -175,8 +176,8 @@ run record ``runs/clock_tree_cells.rst``.
      - Delay
      - Wire
    * - ``clk_core``, gated branches and local gates
-     - root mux at the pin, trunk buffer, gate, three buffer stages
-     - 0.37, 0.47 to 0.59, 0.31 to 0.75, 0.26 to 0.53 each
+     - root mux (``mux2_8``) at the pin, trunk buffer, gate, three buffer stages
+     - 0.35, 0.47 to 0.59, 0.31 to 0.75, 0.26 to 0.53 each
      - trunk 1.4 mm on a wide rule, then at most about 0.15 pF a stage
    * - ``clk_core``, always-on registers
      - as above, with a buffer in place of the gate
@@ -203,27 +204,29 @@ run record ``runs/clock_tree_cells.rst``.
      - about 1.8 mm from the pin to the front-end mux
    * - ``clk_scan`` (shift only), core registers
      - root mux at the pin, then as ``clk_core``
-     - 0.47 at the mux output (0.41 from ``clk_core``), then as ``clk_core``
+     - 0.41 at the mux output (0.38 from ``clk_core``), then as ``clk_core``
      - 10 um from the pin to the core root mux
    * - ``clk_scan``, decoder registers
-     - buffer beside the pin, delay cells on the mux's scan input when the
-       decoder is early (none on the 1.2 layout), root mux, then as
+     - ``clkbuf_2`` at the pin, buffer beside it, delay cells on the mux's
+       scan input when the decoder is early (none on L1), root mux, then as
        ``clk_dec``
-     - 0.60, 0.15 to 0.9 a delay cell, 0.55, then as ``clk_dec``
+     - 0.22, 0.59, 0.15 to 0.9 a delay cell, 0.51, then as ``clk_dec``
      - about 2.2 mm from the pin to the decoder mux
    * - ``clk_scan``, front-end registers
-     - the decoder's buffer, a second buffer beside it, delay cells to the
-       core's latest less 0.1 ns, root mux, then as ``clk_fe``
-     - 0.60, 0.57, 0.89 in three delay cells, 0.46, then as ``clk_fe``
+     - the decoder's two cells, a second buffer beside them, delay cells to
+       the core's latest less 0.25 ns, root mux, then as ``clk_fe``
+     - 0.22, 0.59, 0.62, 0.59 in two delay cells, 0.38, then as ``clk_fe``
      - about 0.9 mm from the pin to the front-end mux
 
 Branches with light loads arrive early, so delay cells (``clkdlybuf4s``,
 ``clkbuf_1``) pad the early gates and leaf buffers toward the latest branch.
 They take up to about 1 ns on the smallest branches and add no cell to the
 latest one. The padded branches aim ``CTS_BRANCH_MARGIN`` short of the
-latest (0.25 ns in the block, 0.2 ns in the derivative), because the
+latest (0.35 ns in the block, 0.2 ns in the derivative), because the
 latest branch's long wires read later on the tree script's estimates than
-once extracted.
+once extracted. In the block a padded branch at the end of a long trunk
+landed past the channel branch at 0.25 ns, so the block keeps the wider
+margin and its channel branch alone sets the insertion delay.
 
 A root gate whose registers lie far from the root may drive a trunk stage
 (``CTS_TRUNK_STAGE`` in a configuration's settings). A ``clkbuf_16``
@@ -291,11 +294,11 @@ off this target, because the estimated wires put the decoder about 0.14 ns
 later against the core than the extracted ones do. On estimated wires it
 comes 0.01 ns after the core's latest and takes no pad; on extracted wires
 at ss it comes 0.13 ns before it (1.2 layout). The front-end tree is about
-1.3 ns shallower, so delay cells on its mux's scan input bring it to within
-the padding margin of the core's latest register. The skew of the scan
-domain is then set by the core tree's own spread, 0.34 ns at ss on the
-layout of ``runs/scan_clock.rst``, whose output arrivals (midway between the
-derates) the ``clk_scan`` rows above give.
+1.3 ns shallower, so delay cells on its mux's scan input bring it to 0.25 ns
+short of the core's latest register. Once extracted it lands up to 0.1 ns
+either side of that target, and the margin keeps the core tree the latest
+in shift. The skew of the scan domain is then set by the core tree's own
+spread, 0.50 ns at ss on layout L1 of the run record *Insertion delay judged late*.
 
 The lockup latches stay where a chain passes from one tree to another. A
 latch passes the last bit of one tree only while that tree's clock is low,

@@ -14,7 +14,7 @@ set gate_load 0.2
 set trunk_load 0.3
 set leaf_buffers {}
 set wire_cap 0.0002
-set pad_margin 0.1
+set pad_margin 0.25
 set created_cells {}
 
 # Return the place of a pin in microns
@@ -265,12 +265,16 @@ set all_gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
 puts "cts: [llength $all_gates] clock gates, [llength $root_gates] of them at the root"
 
 # Size the clock gates and root muxes for their trees
+# The core root mux drives the four trunk buffers (0.034 pF), which took a
+# mux2_4 0.41 ns at ss with a 0.19 ns edge into every trunk buffer, so it
+# is a mux2_8 (0.35 ns and 0.13 ns).
 foreach gate $all_gates {
   replace_cell $gate $gate_cell
 }
-foreach mux [list $core_mux $decoder_mux $frontend_mux] {
+foreach mux [list $decoder_mux $frontend_mux] {
   replace_cell $mux $mux_cell
 }
+replace_cell $core_mux sky130_fd_sc_hd__mux2_8
 
 # Put registers that share a net with clock gates behind a buffer
 # That buffer stands in for a gate, so that those registers see as many
@@ -380,13 +384,15 @@ foreach pin [hang_registers $decoder_root clk_dec_registers] {
   build_tree [output_net $pin] 1 $name
 }
 
-# Drive the distant root muxes' scan inputs from a buffer at the scan pin
+# Drive the distant root muxes' scan inputs from buffers at the scan pin
 # The core root mux takes clk_scan straight from its pin, 10 um away, as it
 # takes clk_core, so that every core register sees the same cells in shift
 # as in func. One buffer beside the pin drives the long wire to the decoder
 # mux and a second buffer beside it, which drives the wire to the
-# front-end mux. The pin then carries one buffer input besides the mux, and
-# the front-end branch, which is padded anyway, takes the extra cell.
+# front-end mux. A clkbuf_2 at the pin drives the first of them, because
+# that clkbuf_16's input and wire on the pin put the core mux's scan input
+# 0.06 ns behind its clk_core input at ss. The decoder and front-end
+# branches, which are padded, take the extra cells.
 lassign [port_place clk_scan] x y
 set frontend_scan [get_pins -of_objects $frontend_mux -filter "lib_pin_name == A1"]
 set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $frontend_scan] \
@@ -396,6 +402,10 @@ set decoder_scan [get_pins -of_objects $decoder_mux -filter "lib_pin_name == A1"
 set frontend_buffer [get_pins -of_objects $buffer -filter "direction == input"]
 set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $decoder_scan $frontend_buffer] \
   -location [list [expr {$x + 6.0}] [expr {$y + 12.0}]] -buffer_name clk_scan_dec -net_name clk_scan_dec]
+lappend created_cells [get_full_name $buffer]
+set decoder_buffer [get_pins -of_objects $buffer -filter "direction == input"]
+set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [list $decoder_buffer] \
+  -location [list [expr {$x + 2.0}] [expr {$y + 10.0}]] -buffer_name clk_scan_tap -net_name clk_scan_tap]
 lappend created_cells [get_full_name $buffer]
 
 # Legalize the tree
@@ -566,8 +576,12 @@ pad_rounds $decoder_sinks clk_dec_pad $target $fine_pad_cells clk_dec
 # input bring its latest register to the core's latest less the padding
 # margin, each pad rounded to the nearest step, and leave clk_fe as it is.
 # Rounded down, the derivative's front end stopped 0.11 ns short and its
-# earliest register set the scan skew (0.608 ns at ss). The early arrivals serve here, as they
-# did before the select inputs were held. Note that the tree's nets are
+# earliest register set the scan skew (0.608 ns at ss). Once extracted the
+# front end lands up to 0.1 ns either side of its target (0.08 ns after the
+# core's latest on the block's 1.4 layout with a 0.1 ns margin), so the
+# margin is 0.25 ns, which keeps the core tree the latest in shift. The
+# early arrivals serve here, as they did before the select inputs were
+# held. Note that the tree's nets are
 # still signal nets here, so the estimated wires take the signal layers' RC
 # and the core's latest reads about 0.2 ns later than behind the tree
 # builder, which types them as clock nets. The target and the front-end

@@ -532,3 +532,39 @@ reach or that was not read from it.
      - 0
      - 0.684
      - ``release_run_1_4.rst``
+   * - Block and derivative, L0 and L2: release 1.4 flow rebuilt, insertion judged late
+     - clock report, idle power
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``insertion_delay_late.rst``
+   * - Block, trials T1 to T4: root mux, scan pin buffer, margins, first and second stage
+     - clock report, idle power
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``insertion_delay_late.rst``
+   * - Block, L1: ``mux2_8`` root mux, scan pin buffer, margins 0.35 and 0.25 ns
+     - ``slack``, ``clocks``, ``electrical`` pass; own checks pass but the idle ratio at ss
+     - +0.942 (sign-off, ``func``)
+     - 0
+     - +0.104 (sign-off)
+     - 0
+     - -
+     - 0.725
+     - ``insertion_delay_late.rst``
+   * - Derivative, L3: the flow of L1
+     - ``slack``, ``clocks``, ``electrical`` pass; own checks pass
+     - +0.334 (sign-off, ``func``)
+     - 0
+     - +0.107 (sign-off)
+     - 0
+     - -
+     - 0.676
+     - ``insertion_delay_late.rst``

@@ -19,38 +19,56 @@ SRAM_HOLD_NS = 1.0
 SRAM_DERATE = 0.95
 
 
+def parse_group(words):
+    """Read a group line: count, midway span and its pins, late span, latest pin and its early arrival."""
+    count = int(words[3])
+    if count == 0 and len(words) == 4:
+        return None
+    if count < 1 or len(words) != 12:
+        raise ValueError("a group line needs a count, six figures and three pins")
+    return {"count": count, "first": float(words[4]), "last": float(words[5]),
+            "first_pin": words[6], "last_pin": words[7], "late_first": float(words[8]),
+            "late_last": float(words[9]), "late_pin": words[10], "early_at_late": float(words[11])}
+
+
 def parse_results(text):
-    """Collect the result lines of one session."""
+    """Collect the result lines of one session, and every result line that does not parse."""
     results = {"domain": {}, "branch": {}, "exchange": {}, "tree": {}, "sram": {}, "path": {},
-               "enable": {}, "parasitics": None}
+               "enable": {}, "parasitics": None, "unparsed": []}
     for line in text.splitlines():
         words = line.split()
-        if len(words) < 3 or words[0] != "result":
+        if not words or words[0] != "result":
             continue
-        kind, name = words[1], words[2]
-        if kind == "parasitics":
-            results["parasitics"] = (name, " ".join(words[3:]))
-        elif kind == "enable":
-            results["enable"][name] = words[3]
-        elif kind in ("domain", "branch", "exchange", "tree"):
-            count = int(words[3])
-            results[kind][name] = None if count == 0 else {
-                "count": count, "first": float(words[4]), "last": float(words[5]),
-                "first_pin": words[6], "last_pin": words[7]}
-        elif kind == "path":
-            results["path"][name] = {"pin": words[3], "cells": [cell.split(":") for cell in words[4:]]}
-        elif kind == "sram":
-            if len(words) < 9:
+        try:
+            kind, name = words[1], words[2]
+            if kind == "parasitics" and len(words) == 4:
+                results["parasitics"] = (name, words[3])
+            elif kind == "enable" and len(words) == 4:
+                results["enable"][name] = words[3]
+            elif kind in ("domain", "branch", "exchange", "tree"):
+                results[kind][name] = parse_group(words)
+            elif kind == "path" and len(words) > 4:
+                cells = [cell.split(":") for cell in words[4:]]
+                if any(len(cell) != 3 for cell in cells):
+                    raise ValueError("a path cell needs a name, a master and an arrival")
+                for cell in cells:
+                    float(cell[2])
+                results["path"][name] = {"pin": words[3], "cells": cells}
+            elif kind == "sram" and len(words) in (4, 5):
                 results["sram"][name] = None
-            else:
+            elif kind == "sram" and len(words) == 9:
                 results["sram"][name] = {
                     "count": int(words[3]), "margin": float(words[4]), "pin": words[5],
                     "macro": float(words[6]), "capture": float(words[7]), "hold": float(words[8])}
+            else:
+                raise ValueError("unknown kind or word count")
+        except (IndexError, ValueError) as error:
+            results["unparsed"].append(f"{line.strip()} ({error})")
     return results
 
 
 def judge_domain(corner, clock, domain, check, where):
-    """Hold a domain's skew and latest arrival to their limits."""
+    """Hold a domain's skew to its limit, and its latest late arrival to the insertion limit."""
     if not domain:
         check(f"{corner} {clock} skew", False, "no register clock pins found")
         check(f"{corner} {clock} insertion", False, "no register clock pins found")
@@ -59,8 +77,9 @@ def judge_domain(corner, clock, domain, check, where):
     check(f"{corner} {clock} skew", skew <= SKEW_LIMIT,
           f"{skew:.3f} ns over {domain['count']} sinks{where}, {domain['first_pin']} to {domain['last_pin']}, "
           f"limit {SKEW_LIMIT}")
-    check(f"{corner} {clock} insertion", domain["last"] <= INSERTION_LIMIT[clock],
-          f"{domain['first']:.3f} to {domain['last']:.3f} ns, limit {INSERTION_LIMIT[clock]}")
+    check(f"{corner} {clock} insertion", domain["late_last"] <= INSERTION_LIMIT[clock],
+          f"late {domain['late_first']:.3f} to {domain['late_last']:.3f} ns, limit {INSERTION_LIMIT[clock]}, "
+          f"latest {domain['late_pin']}, early {domain['early_at_late']:.3f} ns there")
 
 
 def judge_scan(corner, found, check):
@@ -69,9 +88,9 @@ def judge_scan(corner, found, check):
         group = found["tree"].get(tree)
         if group:
             print(f"clock_report: {corner} shift: {tree} tree: {group['count']} sinks, "
-                  f"{group['first']:.3f} to {group['last']:.3f} ns", flush=True)
+                  f"late {group['late_first']:.3f} to {group['late_last']:.3f} ns", flush=True)
         else:
-            print(f"clock_report: {corner} shift: {tree} tree: no sinks", flush=True)
+            check(f"{corner} {SCAN_CLOCK} {tree} tree", False, "no sinks behind its root mux")
     for kind in ("latest", "earliest"):
         path = found["path"].get(kind)
         if not path or any(master == "none" for _, master, _ in path["cells"]):
@@ -90,7 +109,9 @@ def main():
     parser.add_argument("--corner", action="append", choices=CORNERS,
                         help="corner to measure (repeat; default every corner)")
     parser.add_argument("--spef", default="build/signoff/pennon_ofdm/parasitics/{corner}.spef",
-                        help="extracted parasitics for each corner; estimated where the file is missing")
+                        help="extracted parasitics for each corner")
+    parser.add_argument("--estimate", action="store_true",
+                        help="estimate parasitics from the placement where the SPEF is missing")
     parser.add_argument("--sdc", action="append", help="functional constraints")
     parser.add_argument("--shift-sdc", action="append", help="scan shift constraints")
     parser.add_argument("--mode", action="append", choices=["func", "shift"],
@@ -99,6 +120,7 @@ def main():
                         help="constraints read after the others, for fault runs")
     parser.add_argument("--root-gates", default="u_clk_rst.u_gate_*", help="root clock gate instances")
     parser.add_argument("--out", default="build/measure/clock", help="folder for the session logs")
+    parser.add_argument("--from-logs", help="judge the session logs in this folder instead of timing the layout")
     arguments = parser.parse_args()
 
     os.chdir(ROOT)
@@ -119,11 +141,11 @@ def main():
         results.append(passed)
         print(f"clock_report: {name}: {'pass' if passed else 'FAIL'} ({detail})", flush=True)
 
-    if not shutil.which(timer):
+    if not arguments.from_logs and not shutil.which(timer):
         check("timer", False, f"{timer} not found")
         print("0 passed, 1 failed")
         return 1
-    if not Path(arguments.def_file).is_file():
+    if not arguments.from_logs and not Path(arguments.def_file).is_file():
         check("layout", False, f"{arguments.def_file} not found")
         print("0 passed, 1 failed")
         return 1
@@ -137,6 +159,9 @@ def main():
         libraries = [kit / "sky130_fd_sc_hd" / "lib" / f"sky130_fd_sc_hd__{corner}.lib"]
         libraries += [kit / "sky130_sram_macros" / "lib" / f"{macro}_TT_1p8V_25C.lib" for macro in MACROS]
         spef = Path(arguments.spef.format(corner=corner))
+        if not arguments.from_logs and not spef.is_file() and not arguments.estimate:
+            check(f"{corner} {mode} parasitics", False, f"{spef} not found (--estimate times the placement instead)")
+            return None
         environment = dict(os.environ,
                            CLOCK_DEF=str(Path(arguments.def_file).resolve()),
                            CLOCK_LEFS=" ".join(str(path) for path in lefs),
@@ -150,21 +175,35 @@ def main():
         if not arguments.extra_sdc:
             del environment["CLOCK_EXTRA_SDC"]
 
-        print(f"clock_report: {corner} {mode}: timing {arguments.def_file}", flush=True)
-        log = out / (f"{corner}.log" if mode == "func" else f"{corner}_{mode}.log")
-        command = [timer, "-exit", "-no_init", str(ROOT / "scripts" / "clock_report.tcl")]
-        with open(log, "w") as handle:
-            status = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT).returncode
-        text = log.read_text()
+        name = f"{corner}.log" if mode == "func" else f"{corner}_{mode}.log"
+        if arguments.from_logs:
+            log = Path(arguments.from_logs) / name
+            print(f"clock_report: {corner} {mode}: reading {log}", flush=True)
+            if not log.is_file():
+                check(f"{corner} {mode} session", False, f"{log} not found")
+                return None
+            status = 0
+        else:
+            print(f"clock_report: {corner} {mode}: timing {arguments.def_file}", flush=True)
+            log = out / name
+            command = [timer, "-exit", "-no_init", str(ROOT / "scripts" / "clock_report.tcl")]
+            with open(log, "w") as handle:
+                status = subprocess.run(command, env=environment, stdout=handle,
+                                        stderr=subprocess.STDOUT).returncode
+        text = log.read_text(errors="replace")
         if status != 0 or "clock_report: done" not in text:
             tail = [line for line in text.splitlines() if line.strip()][-3:]
             check(f"{corner} {mode} session", False, f"exit {status}, see {log}: {' / '.join(tail)}")
             return None
         found = parse_results(text)
+        for line in found["unparsed"]:
+            check(f"{corner} {mode} result line", False, f"does not parse: {line}")
 
-        source, path = found["parasitics"] or ("none", "")
-        if source == "spef":
-            print(f"clock_report: {corner} {mode}: parasitics from {path}", flush=True)
+        # Fail a session that names no parasitics, since its figures cannot be placed
+        if not found["parasitics"]:
+            check(f"{corner} {mode} parasitics", False, f"no parasitics line in {log}")
+        elif found["parasitics"][0] == "spef":
+            print(f"clock_report: {corner} {mode}: parasitics from {found['parasitics'][1]}", flush=True)
         else:
             print(f"clock_report: {corner} {mode}: no SPEF at {spef}, parasitics estimated from placement "
                   f"with the platform RC, so the figures are estimates", flush=True)
@@ -191,7 +230,7 @@ def main():
         for name, branch in sorted(found["branch"].items()):
             if branch:
                 print(f"clock_report: {corner}: branch {name}: {branch['count']} sinks, "
-                      f"{branch['first']:.3f} to {branch['last']:.3f} ns", flush=True)
+                      f"late {branch['late_first']:.3f} to {branch['late_last']:.3f} ns", flush=True)
             else:
                 check(f"{corner} branch {name}", False, "clk_core reaches the cell but no sink behind it")
 

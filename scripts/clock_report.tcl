@@ -50,7 +50,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
-# Return {early late} of the rising source edge at a clock pin, midway value first
+# Return {early late} of the rising source edge at a clock pin
 proc arrival {pin clock} {
   with_output_to_variable text [list report_arrival -digits 4 $pin]
   foreach line [split $text "\n"] {
@@ -90,28 +90,39 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "clock_report: $skipped clock gate pins left out of the sinks"
 
-# Report a group of sinks as count, earliest and latest midway arrival
-# It returns the earliest and the latest sink, each as {pin arrival}.
+# Report a group of sinks
+# The line gives the count, the midway span with its two pins, on which skew
+# is taken, then the late span, the latest pin and its early arrival. The
+# latest late arrival is the insertion delay. It returns the earliest and
+# the latest sink by midway arrival, each as {pin arrival}.
 proc report_group {kind name group} {
-  set values {}
   set first ""
   set last ""
+  set late_first ""
+  set late_last ""
   foreach {pin times} $group {
-    set value [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+    lassign $times early late
+    set value [expr {($early + $late) / 2.0}]
     if {$first eq "" || $value < [lindex $first 1]} {
       set first [list $pin $value]
     }
     if {$last eq "" || $value > [lindex $last 1]} {
       set last [list $pin $value]
     }
-    lappend values $value
+    if {$late_first eq "" || $late < $late_first} {
+      set late_first $late
+    }
+    if {$late_last eq "" || $late > [lindex $late_last 1]} {
+      set late_last [list $pin $late $early]
+    }
   }
-  if {![llength $values]} {
+  if {$first eq ""} {
     puts "result $kind $name 0"
     return {}
   }
-  puts [format "result %s %s %d %.4f %.4f %s %s" $kind $name [llength $values] \
-          [lindex $first 1] [lindex $last 1] [lindex $first 0] [lindex $last 0]]
+  puts [format "result %s %s %d %.4f %.4f %s %s %.4f %.4f %s %.4f" $kind $name [expr {[llength $group] / 2}] \
+          [lindex $first 1] [lindex $last 1] [lindex $first 0] [lindex $last 0] \
+          $late_first [lindex $late_last 1] [lindex $late_last 0] [lindex $late_last 2]]
   return [list $first $last]
 }
 
@@ -125,7 +136,8 @@ foreach clock $clock_names {
   }
 }
 
-# Return the cells from the clock port to a clock pin, each as cell:master:arrival
+# Return the cells from the clock port to a clock pin, each as
+# cell:master:late arrival at its output
 # A clock gate is followed through its clock input, every other cell through
 # the latest input that carries the clock. In shift the functional clock
 # ports are data inputs, so their root mux inputs carry arrivals too.
@@ -145,7 +157,7 @@ proc clock_path {pin clock} {
     set cell [$driver instance]
     set master [get_property $cell ref_name]
     set times [arrival $driver $clock]
-    set value [expr {[llength $times] == 2 ? ([lindex $times 0] + [lindex $times 1]) / 2.0 : -1.0}]
+    set value [expr {[llength $times] == 2 ? [lindex $times 1] : -1.0}]
     set cells [linsert $cells 0 [format "%s:%s:%.4f" [get_full_name $cell] $master $value]]
     if {[string match "*dlclkp*" $master]} {
       set current [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]

@@ -121,7 +121,8 @@ def read_clock_logs(folder):
             text = need(Path(folder) / f"{session}.log", what).read_text(errors="replace")
             search(r"^clock_report: done", text, what)
             for clock in clocks:
-                found = search(rf"^result domain {clock} (\d+) (\S+) (\S+)", text, what)
+                # Take the late derated span, the figure that the report judges
+                found = search(rf"^result domain {clock} (\d+) \S+ \S+ \S+ \S+ (\S+) (\S+) \S+ \S+$", text, what)
                 insertion[(clock, corner)] = (int(found.group(1)), float(found.group(2)), float(found.group(3)))
     return insertion
 
@@ -386,8 +387,8 @@ def write_integration(arguments, report, insertion, chains, power, lef, liberty,
     # Clocks
     text += f".. _{arguments.label}-clocks:\n\n"
     text += (f"Insertion delay from the pin to the register clock pins, in ns, from ``clock_report.py`` on the "
-             f"layout of the {run}, and the clock tree paths that each Liberty carries (rising edge, "
-             f"no input slew):\n\n")
+             f"layout of the {run}, as late arrivals with the 5% derate, and the clock tree paths that each "
+             f"Liberty carries (rising edge, no input slew):\n\n")
     rows = []
     for clock in CLOCKS:
         for corner in CORNERS:

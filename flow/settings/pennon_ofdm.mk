@@ -26,9 +26,11 @@ export PLACE_DENSITY = 0.35
 
 # Clock trees
 # The channel branch's long wires read about 0.45 ns later on estimated
-# wires than on extracted ones, and the padded branches about 0.24 ns, so
-# those aim 0.25 ns short of it.
-export CTS_BRANCH_MARGIN = 0.25
+# wires than on extracted ones, and the padded branches about 0.24 ns. At a
+# margin of 0.25 ns a padded branch at the end of a long trunk still landed
+# past the channel branch once extracted, so they aim 0.35 ns short of it
+# and the channel branch alone sets the insertion delay.
+export CTS_BRANCH_MARGIN = 0.35
 export CTS_TRUNK_STAGE =
 
 # Spares

@@ -54,10 +54,10 @@ own cell ceiling, latency and die goals.
 | Decision latency | 4,000 (block), 7,000 (derivative) core cycles | 2,665 | 5,343 | sign-off, bench `workload` |
 | Canceller loop, residual to next sample | 110 core cycles | 64 | 64 (same RTL) | canceller unit bench, `make unit` |
 | Longest lossless `dec_ready` stall | recorded | as doc/unit_output.rst derives | about 1,550 `clk_dec` cycles | doc/latency.rst |
-| Insertion delay at ss, `clk_core` / `clk_dec` | 3.5 ns | 2.940 to 3.315 / 3.024 to 3.083 ns | 2.743 to 3.285 / 2.658 to 2.727 ns | scripts/clock_report.py |
-| Insertion delay at ss, `clk_fe` | 3.0 ns | 1.732 to 1.945 ns | 1.657 to 1.710 ns | scripts/clock_report.py |
-| Insertion delay at ss, `clk_scan` in `shift` | 3.5 ns | 2.998 to 3.449 ns | 2.799 to 3.341 ns | scripts/clock_report.py |
-| Insertion delay at tt and ff, every clock | 3.5 ns (`clk_fe` 3.0) | at most 1.909 ns | at most 1.854 ns | scripts/clock_report.py |
+| Insertion delay at ss, late, `clk_core` / `clk_dec` | 3.5 ns, 5% OCV | 2.894 to 3.424 / 2.989 to 3.050 ns | 2.794 to 3.327 / 2.763 to 2.871 ns | scripts/clock_report.py |
+| Insertion delay at ss, late, `clk_fe` | 3.0 ns, 5% OCV | 1.812 to 2.045 ns | 1.746 to 1.800 ns | scripts/clock_report.py |
+| Insertion delay at ss, late, `clk_scan` in `shift` | 3.5 ns, 5% OCV | 2.921 to 3.451 ns | 2.817 to 3.350 ns | scripts/clock_report.py |
+| Insertion delay at tt and ff, late, every clock | 3.5 ns (`clk_fe` 3.0) | at most 1.903 ns | at most 1.877 ns | scripts/clock_report.py |
 | Skew in each functional domain, ss | 0.6 ns | `clk_core` 0.375, `clk_dec` 0.058, `clk_fe` 0.213 ns | `clk_core` 0.542, `clk_dec` 0.069, `clk_fe` 0.053 ns | scripts/clock_report.py |
 | Skew of `clk_scan` over the three trees in `shift`, ss / tt / ff | 0.6 ns | 0.452 / 0.292 / 0.209 ns | 0.542 / 0.340 / 0.239 ns | scripts/clock_report.py |
 | Skew between `clk_core` and `clk_dec` at the output port, ss | 0.6 ns | 0.289 ns | 0.454 ns | scripts/clock_report.py |
@@ -76,8 +76,12 @@ own cell ceiling, latency and die goals.
 | Spare cells: clusters, spares, area of spares and ties | about 1.5% of the placed cells (plan) | 125, 1,125 (1.84%), 10,166 um2 | 129, 1,161 (2.07%), 10,491 um2 | scripts/spare_list.py |
 | Coverage: lines, branches; mutants, control mutants | 90%; 85% and 70% | 98.2%, 97.7%; 86.7%, 95.0% | 98.0%, 97.6%; 86.7%, 95.0% | sign-off, coverage and mutants |
 
-The insertion delays are midway arrivals between the early and late 5%
-derates; the late arrival reads about 5% more. Figures that rest on the SRAM
+The insertion delays are the late arrivals with the constraints' 5% derate,
+which the clock report judges. They come from the layouts L1 and L3 that
+the current flow builds from the release RTL
+([runs/insertion_delay_late.rst](runs/insertion_delay_late.rst)), not from
+the release layouts of the other rows, on which `clk_scan` reads 3.622 ns
+(block) and 3.508 ns (derivative) late, past 3.5 ns. Figures that rest on the SRAM
 models are estimates: the macros have only a typical timing view, and their
 power is an assumed figure. The power figures are standard cells only,
 from the workload's search and decode windows of one symbol each, on the

@@ -359,8 +359,11 @@ answered.
        the fall, so the decoder can still take words of the packet in flight
        at the first three edges, and the rest of that packet is lost. Frames
        that complete near the release are taken as the table below gives.
-       Every request among them is answered, because ``port_held`` falls
-       before the first frame after the release can be taken.
+       A status request in a frame that the receiver takes before the port's
+       hold ends, one ``clk_core`` edge after the fourth ``clk_dec`` edge
+       after the release, is dropped, and every later one is answered. The
+       first frame can be taken on the seventh core edge after the release,
+       so a request in it may be dropped.
    * - ``rst_dec_n``
      - ``dec_valid``, ``dec_last`` and ``dec_data`` are low at once, and the
        output port is held and emptied. A decision packet that is offered

@@ -568,3 +568,30 @@ reach or that was not read from it.
      - -
      - 0.676
      - ``insertion_delay_late.rst``
+   * - Block, 1.5 sources before the clock tree changes (e0cea41)
+     - global route, stopped by the gate
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+     - ``layout_1_5.rst``
+   * - Block, 1.5 sources (d0a1044)
+     - ECO; ``slack``, ``clocks`` pass; own checks pass but the idle ratio at ss
+     - +0.287 (sign-off, ``func``)
+     - 0
+     - +0.102 (sign-off)
+     - 0
+     - -
+     - 0.717
+     - ``layout_1_5.rst``
+   * - Derivative, 1.5 sources (d0a1044)
+     - ECO; ``slack``, ``clocks`` pass; own checks pass but the ``clk_core`` and ``clk_scan`` skew at ss
+     - +0.431 (sign-off, ``func``)
+     - 0
+     - +0.102 (sign-off)
+     - 0
+     - -
+     - 0.688
+     - ``layout_1_5.rst``

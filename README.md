@@ -12,20 +12,22 @@ modes `func` and `shift`.
 
 ![Routed layout](runs/pennon_ofdm_routed.png)
 
-This is release 1.4 (tag `v1.4`). It adds spare cell clusters to both
-configurations, the two-engine block `pennon_ofdm` and the one-engine
-derivative `pennon_ofdm_one_engine`, a scripted metal-only change stage
-that uses them ([doc/eco.rst](doc/eco.rst)), a fix in the FFT engine's RTL
-for a core reset in mid-transform (design review D2), and clock tree
-changes. One flow builds both configurations, chosen by `CONFIG` (the
-block is the default), with the differences in one settings file per
-configuration (flow/settings/). Each configuration's whole sign-off with
-`--record` gave SIGNOFF PASS on commit ec80987's flow, and each release run
-from a clean clone of commit 9c6ab22 beside the locked limits gave SIGNOFF
-PASS with the release bars, `lock` and `record` among the checks, on the
-same routed DEFs ([runs/release_run_1_4.rst](runs/release_run_1_4.rst)).
-The block misses one target of its own checks: its idle ratio at ss is
-18.1% against 18% (below, and [signoff/pending](signoff/pending)). The
+The last release is 1.4 (tag `v1.4`, commit 20e5689; its release runs were
+made on commit 9c6ab22, [runs/release_run_1_4.rst](runs/release_run_1_4.rst)).
+Release 1.5 is under way on main and is not released. Its sources carry the
+repairs of six RTL faults found in 1.4 (design review T1 to T6: status after
+a decoder reset, `WINDOW_ADVANCE` 12 to 15, the acquisition average across a
+timing jump, loss of the sidebands in noise, and the two reset crossings at
+the output port), a clock report that judges the late derated arrival, and
+clock tree changes that bring `clk_scan` under 3.5 ns. Both configurations,
+the two-engine block `pennon_ofdm` and the one-engine derivative
+`pennon_ofdm_one_engine`, were laid out from the sources of commit d0a1044
+and measured with the sign-off command's `parasitics`, `slack` and `clocks`
+checks and the project's own checks ([runs/layout_1_5.rst](runs/layout_1_5.rst));
+their whole sign-off has not been run, so release 1.5 is not signed off.
+One flow builds both configurations, chosen by `CONFIG` (the block is the
+default), with the differences in one settings file per configuration
+(flow/settings/). The pictures above and below are of those layouts. The
 specification is in [doc/specification.rst](doc/specification.rst), the
 port-level behaviour in [doc/interface.rst](doc/interface.rst), the power
 plan and measurements in [doc/power.rst](doc/power.rst), the chip team's
@@ -54,10 +56,10 @@ own cell ceiling, latency and die goals.
 | Decision latency | 4,000 (block), 7,000 (derivative) core cycles | 2,665 | 5,343 | sign-off, bench `workload` |
 | Canceller loop, residual to next sample | 110 core cycles | 64 | 64 (same RTL) | canceller unit bench, `make unit` |
 | Longest lossless `dec_ready` stall | recorded | as doc/unit_output.rst derives | about 1,550 `clk_dec` cycles | doc/latency.rst |
-| Insertion delay at ss, late, `clk_core` / `clk_dec` | 3.5 ns, 5% OCV | 2.894 to 3.424 / 2.989 to 3.050 ns | 2.794 to 3.327 / 2.763 to 2.871 ns | scripts/clock_report.py |
-| Insertion delay at ss, late, `clk_fe` | 3.0 ns, 5% OCV | 1.812 to 2.045 ns | 1.746 to 1.800 ns | scripts/clock_report.py |
-| Insertion delay at ss, late, `clk_scan` in `shift` | 3.5 ns, 5% OCV | 2.921 to 3.451 ns | 2.817 to 3.350 ns | scripts/clock_report.py |
-| Insertion delay at tt and ff, late, every clock | 3.5 ns (`clk_fe` 3.0) | at most 1.903 ns | at most 1.877 ns | scripts/clock_report.py |
+| Insertion delay at ss, late, `clk_core` / `clk_dec` | 3.5 ns, 5% OCV | 3.087 to 3.480 / 3.176 to 3.237 ns | 2.880 to 3.449 / 2.791 to 2.864 ns | scripts/clock_report.py |
+| Insertion delay at ss, late, `clk_fe` | 3.0 ns, 5% OCV | 1.819 to 2.042 ns | 1.740 to 1.796 ns | scripts/clock_report.py |
+| Insertion delay at ss, late, `clk_scan` in `shift` | 3.5 ns, 5% OCV | **3.622 ns (miss)** | **3.508 ns (miss)** | scripts/clock_report.py |
+| Insertion delay at tt and ff, late, every clock | 3.5 ns (`clk_fe` 3.0) | at most 2.005 ns | at most 1.947 ns | scripts/clock_report.py |
 | Skew in each functional domain, ss | 0.6 ns | `clk_core` 0.375, `clk_dec` 0.058, `clk_fe` 0.213 ns | `clk_core` 0.542, `clk_dec` 0.069, `clk_fe` 0.053 ns | scripts/clock_report.py |
 | Skew of `clk_scan` over the three trees in `shift`, ss / tt / ff | 0.6 ns | 0.452 / 0.292 / 0.209 ns | 0.542 / 0.340 / 0.239 ns | scripts/clock_report.py |
 | Skew between `clk_core` and `clk_dec` at the output port, ss | 0.6 ns | 0.289 ns | 0.454 ns | scripts/clock_report.py |
@@ -77,11 +79,11 @@ own cell ceiling, latency and die goals.
 | Coverage: lines, branches; mutants, control mutants | 90%; 85% and 70% | 98.2%, 97.7%; 86.7%, 95.0% | 98.0%, 97.6%; 86.7%, 95.0% | sign-off, coverage and mutants |
 
 The insertion delays are the late arrivals with the constraints' 5% derate,
-which the clock report judges. They come from the layouts L1 and L3 that
-the current flow builds from the release RTL
-([runs/insertion_delay_late.rst](runs/insertion_delay_late.rst)), not from
-the release layouts of the other rows, on which `clk_scan` reads 3.622 ns
-(block) and 3.508 ns (derivative) late, past 3.5 ns. Figures that rest on the SRAM
+which the clock report now judges, on the same release layouts (the 1.4
+flow rebuilt, whose clock figures equal the release run's,
+[runs/insertion_delay_late.rst](runs/insertion_delay_late.rst)). On them
+`clk_scan` in shift misses 3.5 ns in both configurations. The layouts of
+the 1.5 sources meet it (below). Figures that rest on the SRAM
 models are estimates: the macros have only a typical timing view, and their
 power is an assumed figure. The power figures are standard cells only,
 from the workload's search and decode windows of one symbol each, on the
@@ -91,6 +93,26 @@ spares' places are listed in [doc/spares_pennon_ofdm.csv](doc/spares_pennon_ofdm
 and [doc/spares_pennon_ofdm_one_engine.csv](doc/spares_pennon_ofdm_one_engine.csv)
 and drawn in [runs/pennon_ofdm_spares.png](runs/pennon_ofdm_spares.png) and
 [runs/pennon_ofdm_one_engine_spares.png](runs/pennon_ofdm_one_engine_spares.png).
+
+### Layouts of the release 1.5 sources
+
+Both configurations laid out from commit d0a1044 and measured with the
+sign-off command's `parasitics`, `slack` and `clocks` checks and `make
+checks`; no whole sign-off was run on them
+([runs/layout_1_5.rst](runs/layout_1_5.rst)).
+
+| Target | Limit | Block | Derivative |
+|---|---|---|---|
+| Setup slack, ss, `func` / `shift` | 0 ns | +0.287 / +9.842 ns | +0.431 / +10.017 ns |
+| Hold slack, `func`, ss / tt / ff | 0 ns | +0.465 / +0.204 / +0.102 ns | +0.354 / +0.205 / +0.102 ns |
+| Insertion delay at ss, late, `clk_core` / `clk_dec` | 3.5 ns | 2.836 to 3.291 / 2.876 to 2.894 ns | 2.634 to 3.327 / 2.862 to 2.973 ns |
+| Insertion delay at ss, late, `clk_fe` | 3.0 ns | 2.191 to 2.421 ns | 1.956 to 2.042 ns |
+| Insertion delay at ss, late, `clk_scan` in `shift` | 3.5 ns | 2.861 to 3.329 ns | 2.657 to 3.350 ns |
+| Insertion delay at tt and ff, late, every clock | 3.5 ns (`clk_fe` 3.0) | at most 1.827 ns | at most 1.875 ns |
+| Skew at ss, `clk_core` / `clk_scan` in `shift` | 0.6 ns | 0.434 / 0.446 ns | **0.660 / 0.660 ns (miss)** |
+| Skew at ss, `clk_dec` / `clk_fe` / core to decoder at the port | 0.6 ns | 0.017 / 0.220 / 0.264 ns | 0.106 / 0.082 / 0.249 ns |
+| Clock-pin slew at tt | 150 ps | 131.3 ps | 133.1 ps |
+| Idle power, search over decode, tt / ss | 18% | 16.8% / **18.4% (miss)** | 15.9% / 17.5% |
 
 ### Worst paths
 
@@ -135,6 +157,33 @@ spare list; the reset distribution with recovery and removal at every corner
 ([runs/reset_distribution.rst](runs/reset_distribution.rst)); and the
 design review rows D1 to D6 (doc/design_review.rst).
 
+On main since 1.4 (release 1.5, not released):
+
+* Design review T1 to T6, the faults that top-level simulation and a
+  reading of the 1.4 RTL found. Status requests are answered after a
+  decoder reset alone (the drop until a decision header is gone); the
+  channel units take the slip sum plus `WINDOW_ADVANCE`, so 12 to 15 decode
+  right; a passing peak more than 16 samples from the period's reference
+  starts a new acquisition period, or counts as failing while acquired, and
+  a front-end reset restarts the acquisition; the correlator's pair energies
+  are rounded up, so noise after the loss of the sidebands ends decode; the
+  output port takes both resets on clock edges through synchronizers, and
+  its decoder outputs change on `clk_dec` edges only. Each has a test that
+  fails on 1.4: the model's self-test at `WINDOW_ADVANCE` 0 and 12 to 15,
+  the bench's `reset_dec` run (requests after a decoder release), and unit
+  cases of the correlator, control unit and output port. The twelve cases'
+  expected words are regenerated from the corrected model.
+* The clock report judges the late derated arrival at ss, and fails on an
+  unparsed line, a missing SPEF or a tree with no sinks; its bad inputs
+  still fail. The clock tree changes of
+  [runs/insertion_delay_late.rst](runs/insertion_delay_late.rst) bring
+  `clk_scan` under 3.5 ns in both configurations.
+* The interface and integration pages state the input that the decisions
+  assume, frame completion near reset edges, register bits outside a field,
+  the `WINDOW_ADVANCE` range of each latency bound, stall lengths that
+  always lose nothing, the `clk_fe` tolerance, the front-end reset's quiet
+  time, and the state priority at a symbol end.
+
 Closed in 1.4:
 
 * Design review D2: `hold_count` starts at seven after a reset. The gate
@@ -160,15 +209,38 @@ Closed in 1.4:
 
 Open:
 
-* The block's idle ratio at ss is 18.1% (3.865 over 21.373 mW) against
-  18%. Its decode power fell 0.56 mW from 1.3 as the canceller branch's
-  wires shortened. A trunk stage on its channel gate, the trunk on the
+* Release 1.5 is not signed off: the layouts of commit d0a1044 had no
+  whole sign-off, release run, hand-off views check or reset report
+  ([runs/layout_1_5.rst](runs/layout_1_5.rst)).
+* Top-level bench runs for faults T2 to T4 (a hybrid signal with
+  `WINDOW_ADVANCE` 13, the sidebands switched off and back, a front-end
+  reset during the acquisition average, the fade in noise) are not in the
+  bench; those faults are tested in the model's self-test and the units'
+  benches only.
+* After the port's hold was made to end at the fourth `clk_dec` edge after
+  a release (T5, T6), a status request in the first frame taken after a
+  core reset's release may meet `port_held` still high and be dropped; the
+  interface says every such request is answered. This was not settled by
+  simulation, and the bench's `reset_core` run puts its requests at the
+  release in the window where either outcome passes.
+* A core reset still clears the channel units at once, so a word offered in
+  that instant can reach the FIFO or not, at the end of a packet that is
+  lost anyway (design review, after T6).
+* The block's idle ratio at ss is 18.4% on the layout of the 1.5 sources
+  and 18.1% (3.865 over 21.373 mW) on the 1.4 release layout, against
+  18%. A trunk stage on its channel gate, the trunk on the
   default rule and a wider padding margin did not meet it, and the trunk
   buffers moved to the gates with one wire from the root mux met it (17.7%)
   but put `clk_core` at 4.05 ns against 3.5
   ([runs/layout_1_4.rst](runs/layout_1_4.rst)). An
   accumulator gate in both splitters (doc/power.rst) is the step that would
   take it back, and it is an RTL change.
+* On the layout of the 1.5 sources the derivative's `clk_core` and
+  `clk_scan` skew at ss is 0.660 ns against 0.6 ns, set by the front-end
+  reset catch against the lower channel unit (0.542 ns on the 1.4 release
+  layout).
+* On the 1.4 release layouts `clk_scan` in shift reads 3.622 ns (block) and
+  3.508 ns (derivative) late, against 3.5 ns.
 * The sign-off command takes at most twelve bench runs, so
   `reset_transform` runs in `make gate-check` and not in the command's bench
   check (`signoff/pending`, a `tool:` row).
@@ -177,8 +249,10 @@ Open:
   after the tree, and the hold repair puts delay cells on the core reset for
   that check, which neither sign-off mode makes
   ([runs/reset_distribution.rst](runs/reset_distribution.rst)).
-* The derivative's `clk_core` and `clk_scan` skew at ss is 0.542 ns against
-  0.6 ns, set by its channel branch against the smallest padded branches.
+* The trial patches `eco/trial.patch` and `eco/trial_new_cells.patch` name
+  spares and nets of the block's 1.4 release layout, so they run with
+  `make metal-eco` at commit 9c6ab22, not on later sources; neither CI nor
+  the build runs them.
 * The metal-only change stage was tried on the block only; the derivative
   has no metal-only sign-off configuration. Its stops on a moved cell, on
   routing violations left over and on antennas that jumpers cannot cure

@@ -55,7 +55,7 @@ own cell ceiling, latency and die goals.
 | Hold slack, `shift`, ss / tt / ff | 0 ns | +0.519 / +0.216 / +0.109 ns | +0.428 / +0.201 / +0.099 ns | sign-off, slack |
 | Decision latency | 4,000 (block), 7,000 (derivative) core cycles | 2,665 | 5,343 | sign-off, bench `workload` |
 | Canceller loop, residual to next sample | 110 core cycles | 64 | 64 (same RTL) | canceller unit bench, `make unit` |
-| Longest lossless `dec_ready` stall | recorded | as doc/unit_output.rst derives | about 1,550 `clk_dec` cycles | doc/latency.rst |
+| Longest lossless `dec_ready` stall, always held | recorded | 4,350 `clk_dec` cycles | 1,500 (lower packet), 3,050 (upper) `clk_dec` cycles | doc/latency.rst |
 | Insertion delay at ss, late, `clk_core` / `clk_dec` | 3.5 ns, 5% OCV | 3.087 to 3.480 / 3.176 to 3.237 ns | 2.880 to 3.449 / 2.791 to 2.864 ns | scripts/clock_report.py |
 | Insertion delay at ss, late, `clk_fe` | 3.0 ns, 5% OCV | 1.819 to 2.042 ns | 1.740 to 1.796 ns | scripts/clock_report.py |
 | Insertion delay at ss, late, `clk_scan` in `shift` | 3.5 ns, 5% OCV | **3.622 ns (miss)** | **3.508 ns (miss)** | scripts/clock_report.py |
@@ -219,10 +219,11 @@ Open:
   benches only.
 * After the port's hold was made to end at the fourth `clk_dec` edge after
   a release (T5, T6), a status request in the first frame taken after a
-  core reset's release may meet `port_held` still high and be dropped; the
-  interface says every such request is answered. This was not settled by
-  simulation, and the bench's `reset_core` run puts its requests at the
-  release in the window where either outcome passes.
+  core reset's release may meet `port_held` still high and be dropped, where
+  release 1.4 answered it; the interface now says that it may be dropped.
+  How often this happens was not measured, and the bench's `reset_core` run
+  puts its requests at the release in the window where either outcome
+  passes.
 * A core reset still clears the channel units at once, so a word offered in
   that instant can reach the FIFO or not, at the end of a packet that is
   lost anyway (design review, after T6).

@@ -899,8 +899,8 @@ pass on the repair.
      - serious
      - The drop is removed. It was never needed, because a status header is
        written only while no decision packet is open and a packet dropped by
-       the hold writes nothing. A request is answered from the first cycle
-       after ``port_held`` falls, after either reset.
+       the hold writes nothing. A request is answered once ``port_held``
+       falls, after either reset (T7).
      - unit cases ``decoder_reset_status`` (on 1.4: two expected status
        packets never arrive) and ``decoder_reset``; the top-level bench
    * - T2
@@ -963,11 +963,10 @@ pass on the repair.
      - Both reset pins are caught on ``clk_dec`` (``u_port_reset``) and
        synchronized again (``u_port_sync``), and ``port_held`` follows that
        hold at the next ``clk_core`` edge. The core half's registers
-       (``port_held``, the open packet, the status queue, the FIFO's write
-       pointer) have no reset pin and are cleared while ``port_held`` is
-       high, so the ``ready`` outputs, ``port_held`` and the request gate
-       change on ``clk_core`` edges only, and the port's writes go on until
-       that edge.
+       (``port_held``, the open packet, the FIFO's write pointer) have no
+       reset pin and are cleared while ``port_held`` is high, so the
+       ``ready`` outputs and ``port_held`` change on ``clk_core`` edges only,
+       and the port's writes go on until that edge.
      - unit cases ``decoder_reset_edge`` (on 1.4: a core-side output
        changes 1 ps to 12.214 ns after a ``clk_core`` edge, also with the
        drop of T1 taken out of the 1.4 copy) and ``overlapping_resets``
@@ -988,6 +987,20 @@ pass on the repair.
      - unit cases ``core_reset_edge`` (on 1.4: the decoder outputs change
        1 ps to 24.429 ns after a ``clk_dec`` edge, and held outputs change
        under back-pressure) and ``overlapping_resets``
+   * - T7
+     - With the hold of T5, ``port_held`` falls one ``clk_core`` edge after
+       the fourth ``clk_dec`` edge after a release, about the ninth core
+       edge, and the first frame after a core reset can be taken at the
+       seventh. The port and ``config_regs`` dropped every request while
+       ``port_held`` was high, so a request in that frame gave no packet,
+       where 1.4 answered it.
+     - moderate
+     - Requests are queued while the port is held and served after the
+       hold. Only the core reset clears the queue's pointers, and a hold
+       only marks an entry whose header was written to be sent again whole.
+     - unit case ``held_requests`` (on the T5 port: no packet for the
+       ``ID`` request in the first cycle after the core reset's release)
+       and ``decoder_reset``
 
 Two cases are left to the port's neighbours. A core reset still clears the
 channel units and the tracker at once, and their ``word_valid`` and

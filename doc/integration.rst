@@ -184,8 +184,8 @@ you assert either of them.
      - Clears ``dec_valid``, ``dec_last`` and ``dec_data`` at once, and holds
        and empties the output port. A decision packet offered during the hold
        is dropped whole, so the stream resumes with a whole packet. Status
-       requests are answered from the end of the hold, whether or not a
-       decision packet follows. Decoding goes on.
+       requests taken during the hold wait and are answered after it, whether or not a decision packet follows. Decoding
+       goes on.
 
 No port takes a transfer while the logic behind it is in reset: beats on
 ``fe_*`` are ignored while ``rst_fe_n`` is low, no frame is taken while

@@ -303,7 +303,8 @@ positive value means bit 0, and its size is the confidence.
 
 For each symbol the lower sideband's packet leaves before the upper's. Status
 packets leave between packets, in the order of their requests. Where a status
-packet and a decision packet are both waiting, the order is free.
+packet and a decision packet are both waiting, the order is free. Four
+requests can wait, and a request that finds four waiting is dropped.
 
 A truncated trailer closes a packet whose remaining payload was given up. It
 follows at once after the words already sent. This happens when
@@ -336,9 +337,9 @@ held. Either ``rst_core_n`` or ``rst_dec_n`` holds the output port. The hold
 begins at the second ``clk_dec`` edge after the pin falls and ends at the
 fourth ``clk_dec`` edge after both pins are high again, and the decoder
 outputs change on ``clk_dec`` edges only, except that ``rst_dec_n`` clears
-them at once. A status request that the receiver takes from the fall until
-one ``clk_core`` edge after the hold ends is dropped, and every later one is
-answered.
+them at once. A status request that the receiver takes while the port is
+held waits with the others, and is answered after the hold ends. Only a core
+reset clears the waiting requests.
 
 .. list-table::
    :header-rows: 1
@@ -358,19 +359,17 @@ answered.
        emptied too. ``dec_valid`` falls at the third ``clk_dec`` edge after
        the fall, so the decoder can still take words of the packet in flight
        at the first three edges, and the rest of that packet is lost. Frames
-       that complete near the release are taken as the table below gives.
-       A status request in a frame that the receiver takes before the port's
-       hold ends, one ``clk_core`` edge after the fourth ``clk_dec`` edge
-       after the release, is dropped, and every later one is answered. The
-       first frame can be taken on the seventh core edge after the release,
-       so a request in it may be dropped.
+       that complete near the release are taken as the table below gives,
+       and a status request in any frame taken after the release is
+       answered, also while the port's hold lasts.
    * - ``rst_dec_n``
      - ``dec_valid``, ``dec_last`` and ``dec_data`` are low at once, and the
        output port is held and emptied. A decision packet that is offered
        while the port is held is dropped whole, including its words after the
        release, so the decision stream resumes with a whole packet. Status
-       requests are answered from the end of the hold, whether or not a
-       decision packet follows. Decoding goes on.
+       requests taken during the hold are answered after it, whether or not
+       a decision packet follows. A status packet that the hold cuts on its
+       way to the decoder is lost. Decoding goes on.
 
 When ``rst_core_n`` and ``rst_dec_n`` overlap, the output port is held as
 the first to fall holds it alone, and stays held until the fourth ``clk_dec``
@@ -379,8 +378,8 @@ a decoder hold has its full effect on the core, and the port still waits for
 ``rst_dec_n``. If ``rst_dec_n`` is released while a core reset that fell
 inside its hold is still low, nothing changes at the ports until
 ``rst_core_n`` rises. In every order the decision stream then resumes with
-the first packet of the restarted receiver, and status requests are answered
-from the end of the hold.
+the first packet of the restarted receiver, and status requests taken after
+the core reset's release are answered once the hold ends.
 
 A frame completes at the ``clk_fe`` edge that samples its last beat at the
 pins. For a frame that completes t core cycles before a reset edge:

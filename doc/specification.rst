@@ -528,10 +528,6 @@ Decisions and status
    * - ``status_request``, ``status_address[5:0]``, ``status_value[23:0]``
      - ``config_regs`` to ``output_port``
      - pulse with the register's value, sent as a status packet
-   * - ``port_held``
-     - ``output_port`` to ``config_regs``
-     - level, the port is held and drops what it is sent; a ``clk_core``
-       register that changes on core edges only
 
 Control
 ~~~~~~~

@@ -112,8 +112,8 @@ Configuration and status registers
 of that cycle, so it takes effect in the next one. A write to a read-only or
 unused address changes nothing. A status request registers
 ``status_address``, ``status_value`` and a one-cycle ``status_request`` to
-the output port, and is dropped while ``port_held`` is high. ``port_held`` follows the output
-port's hold one ``clk_core`` edge later (:doc:`unit_output`, Resets). A reserved frame
+the output port, which queues it also while it is held (:doc:`unit_output`,
+Resets). A reserved frame
 counts in ``RESERVED_FRAMES``.
 
 The configuration registers, the three saturating counters and the status

@@ -137,9 +137,10 @@ Each half takes it on its own clock's edges.
   ``dec_data``.
 * ``port_held`` is a core register that follows the hold one ``clk_core``
   edge later. While it is high, both ``ready`` outputs are high, every word
-  offered is dropped, nothing is written into the FIFO and no status request
-  is queued. At each ``clk_core`` edge of the hold the write pointer, the
-  status queue, the open packet and its pending trailer are cleared.
+  offered is dropped and nothing is written into the FIFO. Status requests
+  are still queued. At each ``clk_core`` edge of the hold the write pointer,
+  the open packet and its pending trailer are cleared, and a status entry
+  whose header has been written is marked to be sent again whole.
 
 The hold reaches these registers through their data inputs and never through
 a reset pin. A reset therefore reaches a core register only on a
@@ -180,8 +181,9 @@ A small tracker (``output_tracker``) on the synchronized core reset follows
 each channel unit through its packets whatever the port does. A packet whose
 words were offered while ``port_held`` was high is dropped whole, including
 the words that arrive after the release, so the decision stream resumes with
-the next header. A status request is served from the first cycle after
-``port_held`` falls, after either reset. Its packet never splits a decision
+the next header. A status request that arrives while ``port_held`` is high
+is queued and served after it falls, after either reset. Its packet never
+splits a decision
 packet, because its header is written only while no decision packet is open
 and a dropped packet writes nothing. After a core reset nothing else is
 dropped, because the channel units start empty.
@@ -191,14 +193,15 @@ the hold ends after the later release. A core reset inside a decoder hold
 resets the channel units and the tracker while the port is held, and a
 decoder reset released inside a core reset changes nothing until the core
 reset is released. In both orders the stream resumes with the first packet
-that the units open after ``port_held`` falls, and a status request is
-served from the first cycle after it.
+that the units open after ``port_held`` falls, and status requests queued
+after the core reset's release are served once it falls.
 
-The tracker is the one part of the port with a reset pin on the core side.
-It shares the channel units' reset so that it stays in step with them. Its
-registers feed port registers, which is safe because a core reset always
-holds the port as well. A check for registers whose inputs come from another
-reset domain must list the tracker as expected.
+The tracker and the status queue's pointers are the parts of the port with a
+reset pin on the core side. They share the channel units' reset, the tracker
+so that it stays in step with the units and the queue so that a decoder
+reset keeps the waiting requests. Their registers feed port registers, which
+is safe because a core reset always holds the port as well. A check for registers whose inputs come from another
+reset domain must list the tracker and the queue pointers as expected.
 
 While ``rst_dec_n`` is low and before the hold begins, the decoder half still
 takes ``dec_ready`` on ``clk_dec`` edges and moves words out of the FIFO that
@@ -268,8 +271,8 @@ without delays. You run it with::
    * - ``decoder_reset``
      - ``rst_dec_n`` through a whole symbol, then released in mid-packet, with
        status requests in the hold and after the release
-     - dropped packets and requests as above, the requests after the release
-       served at once, 10 packets as expected
+     - dropped packets as above, the request in the hold served after it
+       and the requests after the release at once, 11 packets as expected
    * - ``core_reset``
      - ``rst_core_n`` in the upper packet, status request in the first cycle
        after the release
@@ -312,3 +315,10 @@ without delays. You run it with::
        falls and a whole symbol
      - ``port_held`` high and ``dec_valid`` low before each pin change
        inside an overlap, no change between edges, 9 packets as expected
+   * - ``held_requests``
+     - a status request in the first core cycle after the core reset's
+       release while ``port_held`` is still high, then one in a decoder hold
+       and one in the cycle after its release, each followed by a whole
+       symbol
+     - ``port_held`` still high at each request, all three requests served
+       after the hold, 9 packets as expected

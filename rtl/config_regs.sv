@@ -15,7 +15,6 @@ module config_regs (
   input  logic [23:0] fine_step_upper,
   input  logic        truncated_pulse,
   input  logic [9:0]  peak_position,
-  input  logic        port_held,
   output logic        enable,
   output logic [10:0] shift_lower,
   output logic [10:0] shift_upper,
@@ -77,7 +76,7 @@ module config_regs (
   assign side_address   = side_word[29:24];
   assign side_data      = side_word[23:0];
   assign write          = side_valid & (side_type == TYPE_WRITE);
-  assign request        = side_valid & (side_type == TYPE_REQUEST) & ~port_held;
+  assign request        = side_valid & (side_type == TYPE_REQUEST);
   assign reserved_pulse = side_valid & (side_type == TYPE_RESERVED);
 
   // Configuration registers

@@ -223,7 +223,9 @@ module output_port (
   end
 
   // Queue status requests until a packet boundary
-  assign status_push = status_request & ~port_held & (status_count != 3'(STATUS_DEPTH));
+  // Requests queue through a hold as well, so that one taken just after a
+  // reset is answered once the hold ends. Only a core reset empties the queue.
+  assign status_push = status_request & (status_count != 3'(STATUS_DEPTH));
 
   clock_gate u_status_gate (
     .clk         (clk_core),
@@ -236,8 +238,10 @@ module output_port (
     status_queue[status_tail] <= {status_address, status_value};
   end
 
-  always_ff @(posedge clk_core) begin
-    if (port_held) begin
+  // A hold empties the FIFO, so an entry whose header was written before it
+  // is sent again whole after it.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       status_head         <= 2'd0;
       status_tail         <= 2'd0;
       status_count        <= 3'd0;
@@ -250,7 +254,9 @@ module output_port (
         status_head <= status_head + 2'd1;
       end
       status_count <= status_count + 3'(status_push) - 3'(write_status_data);
-      if (write_status_header) begin
+      if (port_held) begin
+        status_data_pending <= 1'b0;
+      end else if (write_status_header) begin
         status_data_pending <= 1'b1;
       end else if (write_status_data) begin
         status_data_pending <= 1'b0;

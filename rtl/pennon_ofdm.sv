@@ -77,7 +77,6 @@ module pennon_ofdm #(
   logic        status_request;
   logic [5:0]  status_address;
   logic [23:0] status_value;
-  logic        port_held;
   logic        truncated_pulse;
 
   // Sample path
@@ -234,7 +233,6 @@ module pennon_ofdm #(
     .fine_step_upper    (fine_step_upper),
     .truncated_pulse    (truncated_pulse),
     .peak_position      (peak_position),
-    .port_held          (port_held),
     .enable             (enable),
     .shift_lower        (shift_lower),
     .shift_upper        (shift_upper),
@@ -555,7 +553,7 @@ module pennon_ofdm #(
     .status_value    (status_value),
     .lower_ready     (lower_ready),
     .upper_ready     (upper_ready),
-    .port_held       (port_held),
+    .port_held       (),
     .truncated_pulse (truncated_pulse),
     .dec_data        (dec_data),
     .dec_valid       (dec_valid),

@@ -12,5 +12,5 @@ if __name__ == "__main__":
     sys.exit(main(__doc__, "output", RTL, "tb/unit/output_port_tb.sv", "output_port_tb",
                   ["packets", "backpressure", "truncation", "decoder_reset", "core_reset",
                    "status_queue", "late_inputs", "decoder_reset_status", "decoder_reset_edge",
-                   "core_reset_edge", "overlapping_resets"],
+                   "core_reset_edge", "overlapping_resets", "held_requests"],
                   [("output_port", RTL, True)]))

@@ -791,13 +791,13 @@ module pennon_ofdm_tb;
       header   = pulse_header[pulse];
       case (pulse_kind[pulse])
         ResetCore: begin
-          if (moment >= asserted && moment < released) begin
+          if (moment >= asserted && moment < released - 6 * core_period) begin
             return Forbidden;
           end
-          if (moment >= asserted - 1500 * core_period && moment < asserted) begin
+          if (moment >= released - 6 * core_period && moment < released - 4.5 * core_period) begin
             result = Optional;
           end
-          if (moment >= released && moment <= released + 4 * core_period) begin
+          if (moment >= asserted - 1500 * core_period && moment < asserted) begin
             result = Optional;
           end
         end
@@ -809,14 +809,9 @@ module pennon_ofdm_tb;
             result = Optional;
           end
         end
+        // Requests queue through a decoder hold, four at most, with those already waiting
         default: begin
-          if (moment >= asserted && moment < released - FrameTakeCycles * core_period) begin
-            return Forbidden;
-          end
-          if (moment >= asserted - 1500 * core_period && moment < asserted) begin
-            result = Optional;
-          end
-          if (moment >= released - FrameTakeCycles * core_period && moment <= released + DecHoldCycles * core_period) begin
+          if (moment >= asserted - 1500 * core_period && moment <= released + DecHoldCycles * core_period) begin
             result = Optional;
           end
         end

@@ -37,7 +37,6 @@ module config_regs_tb;
     .fine_step_upper    (24'hFFFF00),
     .truncated_pulse    (truncated_pulse),
     .peak_position      (10'd77),
-    .port_held          (1'b0),
     .enable             (),
     .shift_lower        (),
     .shift_upper        (),

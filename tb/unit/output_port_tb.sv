@@ -530,8 +530,9 @@ module output_port_tb;
         rst_dec_n = 1'b1;
       end
     join
-    // Served at once after the release
+    // The request inside the hold first, then one served at once after the release
     wait (!port_held);
+    expected.push_back(status(6'h12, 24'h111));
     expected.push_back(status(6'h13, 24'h222));
     request(6'h13, 24'h222);
     expected.push_back(decision(0, 3, 0, PAYLOAD));
@@ -706,6 +707,49 @@ module output_port_tb;
     repeat (500) @(posedge clk_core);
     expected.push_back(status(6'h10, 24'h000001));
     request(6'h10, 24'h000001);
+    drain();
+  endtask
+
+  // Request in the next core cycle, which must still find the port held
+  task automatic held_request(input string after, input logic [5:0] address, input logic [23:0] value);
+    @(posedge clk_core);
+    if (!port_held) begin
+      fail($sformatf("port_held fell with %s", after));
+    end
+    expected.push_back(status(address, value));
+    request(address, value);
+    wait (!port_held);
+  endtask
+
+  // Requests while the port is held after each reset
+  task automatic test_held_requests();
+    start_up();
+    whole_symbol(1);
+
+    // First core cycle after the core reset's release, the port still held
+    core_reset_fall();
+    repeat (20) @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b1;
+    for (int side = 0; side < 2; side++) begin
+      kill[side] = 1'b0;
+    end
+    wait (rst_n);
+    held_request("the core reset's release", 6'h1F, 24'h504F01);
+    whole_symbol(2);
+
+    // Two requests inside a decoder hold
+    @(posedge clk_core);
+    #(CORE_PERIOD / 3);
+    rst_dec_n = 1'b0;
+    wait (port_held);
+    repeat (40) @(posedge clk_core);
+    expected.push_back(status(6'h10, 24'h000002));
+    request(6'h10, 24'h000002);
+    #(CORE_PERIOD / 2);
+    rst_dec_n = 1'b1;
+    held_request("the decoder reset's release", 6'h11, 24'h000003);
+    whole_symbol(3);
     drain();
   endtask
 
@@ -917,6 +961,7 @@ module output_port_tb;
       "decoder_reset_edge":   test_decoder_reset_edge();
       "core_reset_edge":      test_core_reset_edge();
       "overlapping_resets":   test_overlapping_resets();
+      "held_requests":        test_held_requests();
       default:         fail("unknown test");
     endcase
     $display("%s: %0d packets checked, %0d truncated", test_name, packets_seen, truncated_seen);

@@ -4,19 +4,19 @@ pennon_ofdm,bench_decode_end_ns,1.45123e+07
 pennon_ofdm,bench_decode_start_ns,8.69376e+06
 pennon_ofdm,bench_search_end_ns,5.48459e+06
 pennon_ofdm,bench_search_start_ns,3683
-pennon_ofdm,cell_area_um2,725545
+pennon_ofdm,cell_area_um2,720886
 pennon_ofdm,core_area_um2,5.42245e+06
 pennon_ofdm,die_area_um2,5.54896e+06
-pennon_ofdm,excepted_endpoints,10090
+pennon_ofdm,excepted_endpoints,10044
 pennon_ofdm,exceptions,12
-pennon_ofdm,hold_slack_ns,0.108767
+pennon_ofdm,hold_slack_ns,0.090968
 pennon_ofdm,max_delays_ns,72.215
 pennon_ofdm,period_ns,12.215
-pennon_ofdm,power_mw,45.4986
-pennon_ofdm,setup_slack_ns,0.808544
-pennon_ofdm,synth_cells,55191
-pennon_ofdm,timed_endpoints,64620
-pennon_ofdm,wire_length_um,2.83281e+06
+pennon_ofdm,power_mw,45.5135
+pennon_ofdm,setup_slack_ns,0.328823
+pennon_ofdm,synth_cells,55597
+pennon_ofdm,timed_endpoints,64581
+pennon_ofdm,wire_length_um,2.85579e+06
 pennon_ofdm_one_engine,bench_decision_latency_cycles,5343
 pennon_ofdm_one_engine,bench_decode_end_ns,1.4545e+07
 pennon_ofdm_one_engine,bench_decode_start_ns,8.69376e+06

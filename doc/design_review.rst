@@ -915,7 +915,9 @@ pass on the repair.
      - The top level gives the channel units the slip sum plus A, modulo 512
        (:doc:`unit_channel`, Rotation), and the model does the same.
      - the model's self-test at A = 0, 12, 13, 14 and 15 (on the 1.4 model:
-       1 to 130 errors a packet at 12, 14 and 15); the top-level bench
+       1 to 130 errors a packet at 12, 14 and 15); top-level run
+       ``window_advance`` (1.4: 20 to 43 hard-decision errors a packet at
+       A = 13)
    * - T3
      - The acquisition average takes peaks from two timings. With the
        sidebands back inside a grid symbol after a fade, that symbol passed
@@ -935,7 +937,10 @@ pass on the repair.
      - correlator unit cases ``jump`` (1.4: averaged peak at count 1, the
        prefix at 490) and ``jump_decode`` (1.4: acquisition never lost, 10
        drops); control unit cases ``search_reset`` (1.4: no ``restart``)
-       and ``finish``
+       and ``finish``; top-level runs ``fe_reset_search`` (1.4: trailers
+       9,196 to 9,593 core cycles after their symbol) and
+       ``sideband_return``, which does not reproduce the early grid
+       (:doc:`verification`, Limits of the bench)
    * - T4
      - With the host cancelled and the sidebands gone, the narrow samples
        are a few tens of LSB. Every energy entry rounded half up to 0 while
@@ -948,7 +953,8 @@ pass on the repair.
        every level (:doc:`unit_correlator`, Threshold and accuracy). A clean
        signal passes from about 250 LSB rms per sideband.
      - correlator unit case ``noise`` (1.4: acquired through all 14 noise
-       symbols)
+       symbols); top-level run ``noise_fade`` (1.4: ``STATE`` 2 through the
+       fade)
    * - T5
      - ``rst_dec_n`` falls within the setup and hold window of a
        ``clk_core`` edge while a channel unit holds a word with no slot. The

@@ -127,6 +127,17 @@ ends at its first packet that the long stall truncates or drops, because that
 sideband's channel unit then tracks from estimates that the model does not
 have. Length and hard decisions are still checked.
 
+The runs ``noise_fade``, ``sideband_return`` and ``fe_reset_search`` also
+judge every whole decision packet by the transmitted symbol that ended last
+before its trailer. Every symbol of these cases ends 2,160 frames after the
+one before, in step with the first line of ``symbols.hex``, so the bench needs
+neither the model's packets nor its symbol numbers. The trailer must come
+within the latency limit of that symbol's last frame (4,000 core cycles, or
+7,000 with one FFT engine). A window that lands early is therefore judged
+against the symbol before, and fails. In the property case
+``fe_reset_search`` the packet's hard decisions are also compared with the
+bits of that transmitted symbol wherever the model decoded it.
+
 Runs
 ----
 
@@ -221,6 +232,38 @@ Runs
        falls inside an FFT transform (Core reset in mid-transform below).
        Every check of ``reset_core`` applies.
      - D2, Resets
+   * - ``window_advance``
+     - exact
+     - ``WINDOW_ADVANCE`` is written as 13 in the second frame, while the
+       receiver searches, on the noiseless signal. Every decision of the four
+       decoded symbols must equal the model's and carry the sign of its
+       transmitted bit.
+     - T2
+   * - ``noise_fade``
+     - exact
+     - White noise of about one subcarrier's amplitude rms in each component
+       (32 dB in the case generator's terms), and the sidebands switched off
+       for 12 symbols while the host stays. ``STATE`` is read every 432
+       frames. It must read 2 until eight symbols of the fade have ended, 1
+       from the eleventh symbol of the fade until the sidebands return, and 2
+       from three symbols after their return. Decoding must resume.
+     - T4, Receiver states
+   * - ``sideband_return``
+     - exact
+     - The noiseless signal with the reset value of ``AVERAGING`` (two
+       symbols to acquire). The sidebands go at a symbol boundary and return
+       11.5 symbols later, inside a symbol, with their timing unchanged.
+       ``STATE`` is judged as in ``noise_fade``, with four symbols to
+       reacquire, and ``PEAK`` must lie within 16 of 539 from then on.
+     - T3
+   * - ``fe_reset_search``
+     - property
+     - ``rst_fe_n`` is held low for 62 frames (992 ``clk_fe`` cycles) from
+       frame 5,400, between the two symbols of the first acquisition average.
+       The checks of the ``rst_fe_n`` pulses of ``reset_fe`` apply, and every
+       decision packet must meet the latency limit with its hard decisions
+       right.
+     - T3, Resets
 
 Figures
 -------
@@ -280,9 +323,10 @@ with one. The case ``reset_transform`` holds nine symbols, so that
 reacquisition after the second pulse is seen with a symbol to spare.
 
 The sign-off command takes at most twelve runs of a bench, so
-``reset_transform`` is not in the plusargs of ``design.json`` and
-``design_one_engine.json``. ``make gate-check`` runs it beside the twelve
-(``MORE_RUNS`` in ``scripts/gate_check.py``) and fails on its bench verdict
+``reset_transform``, ``window_advance``, ``noise_fade``, ``sideband_return``
+and ``fe_reset_search`` are not in the plusargs of ``design.json`` and
+``design_one_engine.json``. ``make gate-check`` runs them beside the twelve
+(``MORE_RUNS`` in ``scripts/gate_check.py``) and fails on their bench verdicts
 as on theirs. The gap stays open as a row of the project's own in
 ``signoff/pending``, whose reason starts with ``tool:``. You run it alone as any other run, for example
 ``build/tb/Vtb +test=reset_transform``.
@@ -344,6 +388,13 @@ finds no outstanding request and fails.
 Limits of the bench
 -------------------
 
+* ``sideband_return`` does not make release 1.4 land its grid early (design
+  review T3). In the case generator's signal the host that leaks into the
+  sidebands while the canceller is stopped gives a negative metric, so a
+  symbol that the sidebands reach after its prefix never passes the search
+  test. On release 1.4 the run fails only where the missing window advance
+  of T2 changes the decision words. ``fe_reset_search`` is the top-level run
+  that shows T3.
 * Reacquisition after a ``rst_fe_n`` or ``rst_core_n`` pulse needs about
   three symbols of frames after the release, and the return of decisions after
   ``rst_dec_n`` one symbol. Where the case ends sooner the run prints a

@@ -103,12 +103,14 @@ def resample(signal, positions):
 
 
 def generate(symbols, start_offset=24, seed=1, snr_db=40.0, taps=((0, 0.0),),
-             doppler_hz=0.0, frequency_offset=0.0, clock_ppm=0.0):
+             doppler_hz=0.0, frequency_offset=0.0, clock_ppm=0.0, fade=None):
     """Return the received I and Q samples and a record of every symbol.
 
     The tuner offset is in subcarriers. A record's last_sample is the received
     sample that holds the symbol's last transmitted sample. With snr_db None
-    no noise is added.
+    no noise is added. A fade (first symbol, length in symbols, which may end
+    inside a symbol) switches the sidebands off while the host stays, and
+    the symbol timing runs on unchanged through it.
     """
     rng = np.random.default_rng(seed)
     prbs = Prbs23(seed * 7919 + 12345)
@@ -122,6 +124,13 @@ def generate(symbols, start_offset=24, seed=1, snr_db=40.0, taps=((0, 0.0),),
         bits.append((lower, upper))
         transmitted.append(ofdm_symbol(lower, upper))
     digital = np.concatenate(transmitted)
+
+    # Switch the sidebands off for the fade
+    faded = np.zeros(len(digital), dtype=bool)
+    if fade:
+        first, length = fade
+        faded[int(first * SYMBOL):int(round((first + length) * SYMBOL))] = True
+        digital[faded] = 0
 
     # Add the host and the channel
     host = fm_host(len(digital))
@@ -156,5 +165,6 @@ def generate(symbols, start_offset=24, seed=1, snr_db=40.0, taps=((0, 0.0),),
         last = (s + 1) * SYMBOL - 1
         records.append(dict(symbol=s,
                             last_sample=int(np.ceil((last - start_offset) / ratio)),
-                            lower_bits=bits[s][0], upper_bits=bits[s][1]))
+                            lower_bits=bits[s][0], upper_bits=bits[s][1],
+                            faded=bool(faded[s * SYMBOL:(s + 1) * SYMBOL].any())))
     return i_samples.tolist(), q_samples.tolist(), records

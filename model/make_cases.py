@@ -44,6 +44,12 @@ CASES = [
     dict(name="reset_core", symbols=8, seed=11, snr_db=40, flags=PROPERTY),
     dict(name="reset_dec", symbols=5, seed=13, snr_db=40, flags=PROPERTY),
     dict(name="reset_transform", symbols=9, seed=17, snr_db=40, flags=PROPERTY),
+    dict(name="window_advance", symbols=7, seed=31, snr_db=None, setup=[(0x05, 13)]),
+    dict(name="noise_fade", symbols=20, seed=41, snr_db=32, fade=(4, 12),
+         status=[(step / 5, 0x10) for step in range(1, 100)]),
+    dict(name="sideband_return", symbols=21, seed=61, snr_db=None, averaging=0x31, fade=(4, 11.5),
+         status=[(step / 5, 0x10) for step in range(1, 105)] + [(symbol + 0.7, 0x18) for symbol in range(17, 21)]),
+    dict(name="fe_reset_search", symbols=9, seed=52, snr_db=None, averaging=0x31, flags=PROPERTY),
 ]
 
 
@@ -60,7 +66,8 @@ def build(case):
     i_samples, q_samples, records = generator.generate(
         case["symbols"], seed=case["seed"], snr_db=case.get("snr_db"), taps=case.get("taps", ((0, 0.0),)),
         doppler_hz=case.get("doppler_hz", 0.0), frequency_offset=case.get("frequency_offset", 0.0),
-        clock_ppm=case.get("clock_ppm", 0.0))
+        clock_ppm=case.get("clock_ppm", 0.0), start_offset=case.get("start_offset", 24),
+        fade=case.get("fade"))
 
     # Place events by transmitted symbol and fraction of it
     def at(position):
@@ -104,7 +111,7 @@ def build(case):
         sent = next((r for r in records if r["last_sample"] - generator.SYMBOL < middle <= r["last_sample"]), None)
         last_line = next((n for n in range(len(lines)) if line_sample[n] is not None
                           and line_sample[n] >= sent["last_sample"]), len(lines) - 1) if sent else 0
-        checked = sent is not None and window["since_decode"] > case.get("settle", 0)
+        checked = sent is not None and not sent["faded"] and window["since_decode"] > case.get("settle", 0)
         symbols.append(dict(number=window["symbol"], sent=sent, checked=checked, last_line=last_line,
                             slip=window["slip"]))
     return dict(lines=lines, model=model, symbols=symbols, records=records)

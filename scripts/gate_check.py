@@ -28,8 +28,10 @@ SNAPSHOT_NS = 1000
 PRINTED_CHANGES = 3
 MONITOR_TOP = "gate_check_monitor"
 
-# Bench runs beside the design description's list, which the sign-off command holds to twelve
-MORE_RUNS = ["+test=reset_transform"]
+# Bench runs beside the design description's list, which the sign-off command holds to twelve:
+# the core reset in mid-transform and the runs of the release 1.4 faults T2, T4 and T3
+MORE_RUNS = ["+test=reset_transform", "+test=window_advance", "+test=noise_fade", "+test=sideband_return",
+             "+test=fe_reset_search"]
 
 AND_TYPES = {"$and", "$logic_and", "$reduce_and"}
 

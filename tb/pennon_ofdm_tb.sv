@@ -57,6 +57,25 @@ module pennon_ofdm_tb;
   localparam int FftEngines = 2;
 `endif
 
+  // Decision latency limit in core cycles, from a symbol's last frame to its trailers
+  localparam int LatencyLimit = (FftEngines == 1) ? 7000 : 4000;
+
+  // Fade runs. The case generator starts the signal 24 samples into its first
+  // symbol, so symbol s begins at line s x 2,160 - 24. Decode must be left by the
+  // 11th symbol end of a fade: one partial symbol that may still pass, eight
+  // failing ones, the symbol end that sees acquired low, and one of margin.
+  // After the fade PEAK must lie within the correlator's offset limit of 539.
+  localparam int CaseStartOffset = 24;
+  localparam int LeaveSymbols    = 11;
+  localparam int PeakNominal     = 539;
+  localparam int PeakTolerance   = 16;
+
+  // The rst_fe_n pulse of fe_reset_search falls between the two symbols of the
+  // case's first acquisition average (grid symbols ending at lines 4,319 and
+  // 6,479) and loses 62 frames, 992 clk_fe cycles.
+  localparam int SearchResetLine   = 5400;
+  localparam int SearchResetFrames = 62;
+
   // Outcomes of a decision packet after the long stall, as bits of a set
   localparam int OutcomeMissing   = 0;
   localparam int OutcomeWhole     = 1;
@@ -299,6 +318,15 @@ module pennon_ofdm_tb;
   realtime     acquisition_after = -1.0;
   realtime     forced_exit_time = -1.0;
   int          trigger_length = 11;
+
+  // Judging each packet by the transmitted symbol that ended last
+  bit          symbol_judged = 1'b0;
+  int          symbol_end_phase = -1;
+  int          worst_symbol_latency = 0;
+  int          judged_packets = 0;
+  int          fade_first_line = -1;
+  int          fade_end_line = -1;
+  int          return_symbols = 0;
 
   // Packets of the stalled symbol and the next, by sideband
   int          stall_symbol = -1;
@@ -1080,6 +1108,9 @@ module pennon_ofdm_tb;
     if (stall_start >= 0 && truncated) begin
       stall_exact[sideband] = 1'b0;
     end
+    if (symbol_judged && !truncated) begin
+      judge_by_symbol(symbol, sideband, taken);
+    end
 
     // Order of symbols and sidebands
     if (property_mode) begin
@@ -1143,6 +1174,11 @@ module pennon_ofdm_tb;
       fail($sformatf("symbols.hex names line %0d beyond the frames", line));
       return;
     end
+    if (line >= current_line) begin
+      $display("[%0t] symbol %0d: both packets match, before the symbol's last frame", $realtime,
+               expected_symbol[expected]);
+      return;
+    end
     cycles = core_cycles(taken - line_done_time[line]);
     latency_symbols++;
     if (cycles > worst_latency) begin
@@ -1150,6 +1186,60 @@ module pennon_ofdm_tb;
     end
     $display("[%0t] symbol %0d: both packets match, latency %0d core cycles", $realtime,
              expected_symbol[expected], cycles);
+  endfunction
+
+  // Last line of the latest transmitted symbol that ended before a time
+  function automatic int symbol_end_line(realtime taken);
+    int line;
+
+    line = current_line - ((current_line - symbol_end_phase) % SymbolLines + SymbolLines) % SymbolLines;
+    while (line >= 0 && !(line_done_time[line] > 0 && line_done_time[line] <= taken)) begin
+      line -= SymbolLines;
+    end
+    return line;
+  endfunction
+
+  // Latency and hard decisions of a packet against the transmitted symbol before it.
+  // This needs neither the model's packets nor its symbol numbers, so it also
+  // holds after a disturbance that the model does not see.
+  function automatic void judge_by_symbol(int symbol, int sideband, realtime taken);
+    int line;
+    int cycles;
+
+    line = symbol_end_line(taken);
+    if (line < 0) begin
+      fail($sformatf("symbol %0d sideband %0d came before any transmitted symbol ended", symbol, sideband));
+      return;
+    end
+    cycles = core_cycles(taken - line_done_time[line]);
+    judged_packets++;
+    if (cycles > worst_symbol_latency) begin
+      worst_symbol_latency = cycles;
+    end
+    `CHECK(cycles <= LatencyLimit,
+          $sformatf("symbol %0d sideband %0d: trailer %0d core cycles after the last frame (line %0d) of the symbol before it, limit %0d",
+                    symbol, sideband, cycles, line, LatencyLimit));
+
+    // Hard decisions, where the model decoded the same transmitted symbol
+    if (!exact_mode) begin
+      for (int index = 0; index < symbol_count; index++) begin
+        if (int'(symbol_lines[index][31:0]) != line || !symbol_lines[index][32]) begin
+          continue;
+        end
+        for (int packet = 0; packet < expected_packets; packet++) begin
+          int count;
+
+          if (expected_symbol_index[packet] != index || expected_sideband[packet] != sideband) begin
+            continue;
+          end
+          count = bit_errors(expected_payload_base[packet], PayloadWords);
+          `CHECK(count <= allowed_errors,
+                $sformatf("symbol %0d sideband %0d (transmitted symbol ending in line %0d): %0d hard-decision errors, at most %0d allowed",
+                          symbol, sideband, line, count, allowed_errors));
+        end
+        break;
+      end
+    end
   endfunction
 
   // Parse one word taken at a rising edge of clk_dec
@@ -1704,6 +1794,92 @@ module pennon_ofdm_tb;
     `CHECK(seen_decode, "STATE never read as decode");
   endfunction
 
+  // STATE through a fade: decode until the sidebands have been gone eight symbols,
+  // search before they return, decode again after reacquisition. With peaks set,
+  // PEAK after reacquisition must also show the grid on the prefix.
+  function automatic void judge_fade(bit peaks);
+    int searching;
+    int returned;
+    int peak_reads;
+
+    searching  = 0;
+    returned   = 0;
+    peak_reads = 0;
+    for (int index = 0; index < request_count; index++) begin
+      int          line;
+      logic [23:0] value;
+      bit          after;
+
+      if (!request_answered[index]) begin
+        continue;
+      end
+      line  = request_line[index];
+      value = request_value[index];
+      after = line >= fade_end_line + return_symbols * SymbolLines;
+
+      // Peak position
+      if (request_address[index] == AddressPeak && peaks && after) begin
+        peak_reads++;
+        `CHECK(int'(value) >= PeakNominal - PeakTolerance && int'(value) <= PeakNominal + PeakTolerance,
+              $sformatf("PEAK %0d in line %0d after the sidebands returned, expected %0d to %0d", value, line,
+                        PeakNominal - PeakTolerance, PeakNominal + PeakTolerance));
+      end
+      if (request_address[index] != AddressState) begin
+        continue;
+      end
+
+      // Receiver state
+      if (first_header_time >= 0 && request_time[index] > first_header_time && line < fade_first_line + 8 * SymbolLines) begin
+        `CHECK(value == 24'd2, $sformatf("STATE %0d in line %0d, before eight symbols of the fade had ended", value, line));
+      end
+      if (line >= fade_first_line + LeaveSymbols * SymbolLines && line < fade_end_line) begin
+        searching++;
+        `CHECK(value == 24'd1, $sformatf("STATE %0d in line %0d, %0.1f symbols into the fade", value, line,
+                                        real'(line - fade_first_line) / SymbolLines));
+      end
+      if (after) begin
+        returned++;
+        `CHECK(value == 24'd2, $sformatf("STATE %0d in line %0d, %0.1f symbols after the sidebands returned", value,
+                                        line, real'(line - fade_end_line) / SymbolLines));
+      end
+    end
+    `CHECK(searching > 0, "no STATE read-out late in the fade");
+    `CHECK(returned > 0, "no STATE read-out after the sidebands returned");
+    if (peaks) begin
+      `CHECK(peak_reads > 0, "no PEAK read-out after the sidebands returned");
+    end
+    $display("[%0t] fade: %0d STATE read-outs late in the fade, %0d after the return, %0d PEAK read-outs judged",
+             $realtime, searching, returned, peak_reads);
+  endfunction
+
+  // Fade span in lines, the symbols that reacquisition may take after it, and a
+  // disturbance that decoding must resume after
+  task automatic set_fade(real first_symbol, real symbols, int reacquire_symbols);
+    fade_first_line = int'(first_symbol * SymbolLines) - CaseStartOffset;
+    fade_end_line   = int'((first_symbol + symbols) * SymbolLines) - CaseStartOffset;
+    return_symbols  = reacquire_symbols;
+    $display("[%0t] sidebands off from line %0d to line %0d", $realtime, fade_first_line, fade_end_line);
+    fork
+      begin
+        while (current_line < fade_end_line) begin
+          @(frame_started);
+        end
+        disturbance_end = $realtime;
+        resumed_packets = 0;
+      end
+    join_none
+  endtask
+
+  // rst_fe_n inside the acquisition average
+  task automatic search_reset_run();
+    while (current_line < SearchResetLine) begin
+      @(frame_started);
+    end
+    #(7 * FePeriod + 3.3);
+    save_shadow();
+    reset_pulse(ResetFe, SearchResetFrames, 0);
+  endtask
+
   // Main sequence
   initial begin : main
     realtime limit;
@@ -1735,19 +1911,25 @@ module pennon_ofdm_tb;
         gap_longest = 12;
       end
       "offset", "drift_plus", "drift_minus", "framing", "fe_stop", "mode_change",
-      "config_status", "reset_fe", "reset_core", "reset_dec", "reset_transform": ;
+      "config_status", "reset_fe", "reset_core", "reset_dec", "reset_transform", "window_advance": ;
+      "noise_fade", "sideband_return", "fe_reset_search": symbol_judged = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
       end
     endcase
-    if (test_name == "config_status" || test_name == "backpressure" || test_name.substr(0, 5) == "reset_") begin
+    if (test_name == "config_status" || test_name == "backpressure" || test_name.substr(0, 5) == "reset_" ||
+        test_name == "fe_reset_search") begin
       if (!property_mode) begin
         fail($sformatf("case %s must be a property-check case, so that the bench may add side words", test_name));
         finish_run();
       end
     end
     match_allowed = property_mode && (test_name == "reset_dec" || test_name == "backpressure");
+    if (symbol_judged) begin
+      `CHECK(symbol_count > 0, "symbols.hex holds no symbol to place the transmitted symbols");
+      symbol_end_phase = int'(symbol_lines[0][31:0]) % SymbolLines;
+    end
 
     // Watchdog
     stop_total = 0;
@@ -1817,6 +1999,9 @@ module pennon_ofdm_tb;
       "reset_core": fork reset_run(ResetCore); join_none
       "reset_dec": fork reset_run(ResetDec); join_none
       "reset_transform": fork reset_run(ResetCore, 1'b1); join_none
+      "noise_fade": set_fade(4.0, 12.0, 3);
+      "sideband_return": set_fade(4.0, 11.5, 4);
+      "fe_reset_search": fork search_reset_run(); join_none
       default: ;
     endcase
 
@@ -1847,6 +2032,11 @@ module pennon_ofdm_tb;
     end
     `CHECK(whole_packets > 0, "no whole decision packet received");
     judge_requests();
+    if (symbol_judged) begin
+      `CHECK(judged_packets > 0, "no packet judged against the transmitted symbols");
+      $display("[%0t] %0d packets judged against the transmitted symbols, worst latency %0d core cycles",
+               $realtime, judged_packets, worst_symbol_latency);
+    end
 
     // Disturbed runs must decode again
     if (disturbance_end >= 0 || pulse_count > 0) begin
@@ -1868,11 +2058,16 @@ module pennon_ofdm_tb;
         end
       end
       "config_status": judge_state_sequence();
+      "noise_fade": judge_fade(1'b0);
+      "sideband_return": judge_fade(1'b1);
       "backpressure": begin
         `CHECK(stall_end >= 0, "the long stall never ran");
         if (stall_symbol >= 0) begin
           judge_stall();
         end
+      end
+      "fe_reset_search": begin
+        `CHECK(pulse_count == 1, "the rst_fe_n pulse did not run")
       end
       "reset_fe", "reset_core", "reset_dec", "reset_transform": begin
         `CHECK(pulse_count == 2, $sformatf("%0d of 2 reset pulses ran", pulse_count));

@@ -1,26 +1,23 @@
 Layouts of the release 1.5 sources
 ==================================
 
-Both configurations were laid out from the sources of commit e53a3a1, which
-carry the RTL repairs of design review T1 to T7 and the clock tree changes
-of ``runs/insertion_delay_late.rst``, with ``make eco`` on 8 threads (8 min
-31 s for the block, with the derivative's run beside it). Each layout was
-extracted and timed with ``signoff run ... --only parasitics,slack,clocks``
-and measured with ``make checks``, and then had a whole sign-off with
-``--record`` (``make signoff SIGNOFF_FLAGS=--record``): the block on commit
-f04c80f and the derivative on commit b8a3cb2, whose changes after f04c80f
-are the block's record and the top-level bench runs for T2 to T4, which the
-layout does not read. ``make reset-report`` measured both layouts.
+Both configurations were laid out once from the sources of commit d0a1044,
+which carry the RTL repairs of design review T1 to T6 and the clock tree
+changes of ``runs/insertion_delay_late.rst``, with ``make eco`` on 8
+threads (2 min 52 s for the block). Each layout was then extracted and timed
+with ``signoff run ... --only parasitics,slack,clocks`` and measured with
+``make checks``. The whole sign-off (DRC, LVS, equivalence, power and the
+rest) was not run on them, so they are working layouts, not signed off.
 
-Both routed with no overflowing gcell edge. Neither ECO round had a miss to
-repair:
+The first block run on commit e0cea41, before the clock tree changes were
+merged, stopped at the global route gate on one met2 edge in the upper
+channel unit's rotator (capacity 12, usage 13, with free tracks). The run on
+d0a1044 routed with no overflowing edge, so the reserves were not changed:
 
 .. code-block:: text
 
-   block       route: worst setup slack 0.189 ns on global routes, gate -0.250 ns
-   block       eco: routed setup 0.130 ns, hold 0.093 ns, margins 0.000 and 0.000 ns
-   derivative  route: worst setup slack 0.668 ns on global routes, gate -0.250 ns
-   derivative  eco: routed setup 0.512 ns, hold 0.041 ns, margins 0.000 and 0.000 ns
+   route: 0 overflowing gcell edges after global routing
+   route: worst setup slack 0.223 ns on global routes, gate -0.250 ns
 
 Results
 -------
@@ -31,75 +28,71 @@ Results
    * - Figure (limit)
      - Block
      - Derivative
-   * - Whole sign-off
-     - SIGNOFF PASS, 29 checks
-     - SIGNOFF PASS, 29 checks
    * - Setup, ss, ``func`` / ``shift`` (0 ns)
-     - +0.329 / +9.587 ns
-     - +0.642 / +10.844 ns
+     - +0.287 / +9.842 ns
+     - +0.431 / +10.017 ns
    * - Hold, ``func``, ss / tt / ff (0 ns)
-     - +0.488 / +0.196 / +0.091 ns
-     - +0.407 / +0.214 / +0.101 ns
+     - +0.465 / +0.204 / +0.102 ns
+     - +0.354 / +0.205 / +0.102 ns
+   * - Hold, ``shift``, ss / tt / ff (0 ns)
+     - +0.465 / +0.204 / +0.102 ns
+     - +0.507 / +0.227 / +0.115 ns
    * - Late insertion at ss, ``clk_core`` / ``clk_dec`` (3.5 ns)
-     - 2.818 to 3.283 / 2.865 to 2.986 ns
-     - 2.813 to 3.352 / 2.839 to 2.865 ns
+     - 2.836 to 3.291 / 2.876 to 2.894 ns
+     - 2.634 to 3.327 / 2.862 to 2.973 ns
    * - Late insertion at ss, ``clk_fe`` (3.0 ns)
-     - 1.886 to 2.111 ns
-     - 2.195 to 2.321 ns
+     - 2.191 to 2.421 ns
+     - 1.956 to 2.042 ns
    * - Late insertion at ss, ``clk_scan`` in ``shift`` (3.5 ns)
-     - 2.847 to 3.313 ns
-     - 2.836 to 3.376 ns
+     - 2.861 to 3.329 ns
+     - 2.657 to 3.350 ns
    * - Latest insertion at tt / ff, every clock
-     - 1.825 / 1.209 ns
-     - 1.887 / 1.260 ns
+     - 1.827 / 1.208 ns
+     - 1.875 / 1.254 ns
    * - Skew at ss, ``clk_core`` / ``clk_dec`` / ``clk_fe`` (0.6 ns)
-     - 0.443 / 0.115 / 0.214 ns
-     - 0.514 / 0.025 / 0.120 ns
+     - 0.434 / 0.017 / 0.220 ns
+     - **0.660 (miss)** / 0.106 / 0.082 ns
    * - Skew of ``clk_scan`` in ``shift`` at ss (0.6 ns)
-     - 0.443 ns
-     - 0.514 ns
+     - 0.446 ns
+     - **0.660 ns (miss)**
    * - Skew between ``clk_core`` and ``clk_dec`` at the output port, ss
-     - 0.398 ns
-     - 0.267 ns
+     - 0.264 ns
+     - 0.249 ns
    * - Clock-pin slew at tt (150 ps)
-     - 137.2 ps
-     - 134.8 ps
+     - 131.3 ps
+     - 133.1 ps
    * - Hold buffers (8% of cell area)
-     - 0.13% (940.9 um2)
-     - 0.14% (996.0 um2)
+     - 0.09% (676.9 um2)
+     - 0.18% (1,226.2 um2)
    * - Idle ratio, tt / ss (18%)
-     - 16.6% / **18.2% (miss)**
-     - 16.0% / 17.6%
+     - 16.8% / **18.4% (miss)**
+     - 15.9% / 17.5%
    * - Utilization (45% +- 2)
-     - 46.0%
-     - 45.5%
-   * - Reset report, every reset, corner and mode
-     - 27 of 27 pass
-     - 27 of 27 pass
+     - 45.9%
+     - 45.4%
 
-The block's idle ratio at ss stays over its limit:
+The derivative's ``clk_core`` skew at ss is set by the two stages of the
+front-end reset catch in ``frame_capture`` (``u_frame.u_fe_reset_catch``,
+2.634 ns) against the lower channel unit's dot product (3.327 ns):
 
 .. code-block:: text
 
-   idle_power: idle ratio: pass (search 4.315 mW over decode 26.041 mW, 16.6%, limit 18%)
-   idle_power: idle ratio at ss: FAIL (search 3.888 mW over decode 21.366 mW, 18.2%, limit 18%)
+   clock_report: ss_100C_1v60 clk_scan skew: FAIL (0.660 ns over 11109 sinks in every tree, u_frame.u_fe_reset_catch.stage2$_DFF_PN0_/CLK to u_chan_lower.u_tracker.u_dot.low1[12]$_DFF_P_/CLK, limit 0.6)
+   clock_report: ss_100C_1v60 clk_core skew: FAIL (0.660 ns over 10931 sinks, u_frame.u_fe_reset_catch.stage1$_DFF_PN0_/CLK to u_chan_lower.u_tracker.u_dot.low1[12]$_DFF_P_/CLK, limit 0.6)
+   idle_power: idle ratio at ss: FAIL (search 3.950 mW over decode 21.497 mW, 18.4%, limit 18%)
 
-The derivative's ``clk_core`` and ``clk_scan`` skew at ss was 0.660 ns on
-the layout of commit d0a1044, set by the front-end reset catch in
-``frame_capture`` against the lower channel unit. On this layout it is
-0.514 ns, from ``u_correlator.prefix_energy[11]`` to
-``u_chan_upper.u_tracker.store_write_data[23]``. The catch was not padded;
-the RTL change of T7 moved the placement, and the flow is unchanged since
-d0a1044.
-
-The reset report's worst removal margins at ff are 0.712 ns (core), 0.829 ns
-(front end) and 0.179 ns (decoder) on the block, and 0.286, 1.263 and
-0.187 ns on the derivative; its worst recovery at ss in ``func`` is 1.246 ns
-on the block and 3.113 ns on the derivative.
+On the same flow with the 1.4 RTL (``runs/insertion_delay_late.rst``) the
+derivative's skew was 0.508 ns, so the early catch comes with the new
+placement, not with a tree setting; it was not padded. The block's idle
+ratio at ss rose from 18.07% to 18.4% with the 1.5 RTL and was not
+analysed further. The block's setup slack fell from +0.942 ns on the 1.4 RTL
+to +0.287 ns; its worst path was not read.
 
 Not run
 -------
 
-The hand-off views' check and the release runs are recorded in
-``runs/release_run_1_5.rst``. The block's idle ratio at ss was not analysed
-further for this release (``signoff/pending``).
+The whole sign-off of either layout, the hand-off views' check, the reset
+report and the release runs. Whether a status request in the first frame
+taken after a core reset's release can meet ``port_held`` still high, now
+that the port's hold ends at the fourth ``clk_dec`` edge, was not settled
+for these sources (README, open items).

@@ -595,3 +595,21 @@ reach or that was not read from it.
      - -
      - 0.688
      - ``layout_1_5.rst``
+   * - Block, 1.5 sources (e53a3a1), whole sign-off with ``--record``
+     - sign-off, SIGNOFF PASS; own checks pass but the idle ratio at ss
+     - +0.329 (sign-off, ``func``)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0
+     - 0.721
+     - ``signoff_1_5.rst``
+   * - Derivative, 1.5 sources (e53a3a1), whole sign-off with ``--record``
+     - sign-off, SIGNOFF PASS; own checks pass
+     - +0.642 (sign-off, ``func``)
+     - 0
+     - +0.101 (sign-off)
+     - 0
+     - 0
+     - 0.690
+     - ``signoff_1_5.rst``

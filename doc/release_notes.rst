@@ -1,6 +1,107 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is the tag ``v1.5``. It repairs seven RTL
+faults (design review T1 to T7) in both configurations and changes the clock
+tree stage and the clock report. Both release runs were made on commit
+cfc066d (``runs/release_run_1_5.rst``). The commits after it add only
+documents, run records and the figures that the release runs produced.
+
+Sign-off
+~~~~~~~~
+
+Each configuration's whole sign-off with ``--record`` gave SIGNOFF PASS
+(29 checks) on the layouts of the sources of commit e53a3a1, and its figures
+are in ``runs/signoff.csv`` (commit cfc066d, ``runs/signoff_1_5.rst``). Each configuration
+was then rebuilt from a clean clone of commit cfc066d beside the
+locked limits with an empty build folder, and ``make signoff
+SIGNOFF_FLAGS=--release`` ran the whole sign-off with the release bars and
+the project's own checks (``runs/release_run_1_5.rst``). Both gave SIGNOFF
+PASS with the release bars (30 checks, ``lock`` and ``record`` among them)
+on the same routed DEFs as the whole sign-offs. The block's own idle-ratio
+check fails at ss (18.2%), which ``signoff/pending`` lists. Every other own
+check of both configurations passes.
+
+What changed in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The function at the ports changes where the 1.4 behaviour was wrong. Every
+repair is in the RTL, the model and the unit pages together, and each has a
+test that fails on 1.4 (design review, Faults of release 1.5).
+
+* T1: status requests are answered after a decoder reset alone. The port no
+  longer drops requests until the next decision header.
+* T2: the channel units take the slip sum plus ``WINDOW_ADVANCE``, so
+  ``WINDOW_ADVANCE`` 12 to 15 decode right.
+* T3: in search a passing peak more than 16 samples from the period's first
+  starts a new acquisition period, and while acquired it counts as failing.
+  A front-end reset after a taken frame restarts the acquisition.
+* T4: the correlator's pair energies are rounded up, so noise gives a
+  negative metric and the loss of the sidebands in noise ends decode.
+* T5 and T6: the output port takes both reset pins on ``clk_dec`` through a
+  catch and a second synchronizer. The core half follows the hold on a
+  ``clk_core`` edge, and the decoder outputs change on ``clk_dec`` edges
+  only, except that ``rst_dec_n`` clears them at once.
+* T7: status requests queue while the port is held and are answered after
+  the hold, so a request in the first frame after a core reset's release is
+  answered. Only a core reset clears the waiting requests.
+
+The twelve cases' expected words were regenerated from the corrected model.
+Their inputs are unchanged.
+
+What else changed since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clock report judges the latest late derated arrival of every clock
+  and mode, and fails on an unparsed line, a missing SPEF or a tree with no
+  sinks. On the 1.4 release layouts ``clk_scan`` in ``shift`` read 3.622 ns
+  (block) and 3.508 ns (derivative) against 3.5 ns. The front-end scan pads
+  now aim 0.25 ns short of the core's latest, a ``clkbuf_2`` buffers the
+  scan pin's load, the core root mux is a ``mux2_8`` and the block's branch
+  margin is 0.35 ns (``runs/insertion_delay_late.rst``).
+* Four top-level bench runs beside the twelve, ``window_advance``,
+  ``noise_fade``, ``sideband_return`` and ``fe_reset_search``, run in
+  ``make gate-check`` with ``reset_transform``.
+* The interface and integration pages state the input that the decisions
+  assume, frame completion near reset edges, register bits outside a field,
+  the ``WINDOW_ADVANCE`` range of each latency bound, stall lengths that
+  lose nothing, the ``clk_fe`` tolerance, the front-end reset's quiet time
+  and the state priority at a symbol end.
+
+Known limits
+~~~~~~~~~~~~
+
+* The block's idle ratio at ss is 18.2% against 18% (``signoff/pending``).
+  An accumulator gate in both splitters, an RTL change that this release
+  did not take, is the step that would take it back (:doc:`power`).
+* The runs beside the twelve are not among the sign-off command's bench
+  runs, which it limits to twelve (``signoff/pending``).
+* ``sideband_return`` fails on 1.4 only through T2. The project's generator
+  does not reproduce the early grid of T3's first input, which the
+  correlator's unit case ``jump`` tests (:doc:`verification`).
+* An acquisition average across a timing jump of 9 to 16 narrow samples,
+  inside the 16-sample rule, is still averaged and can land the grid up to
+  8 samples late. This follows from the rule and was not simulated.
+* A core reset clears the channel units at once, so a word offered in that
+  instant can reach the FIFO or not, at the end of a packet that is lost
+  anyway.
+* A clean signal passes the correlator's search test from about 250 LSB rms
+  per sideband, 16 dB below the nominal level.
+* The layout constraints keep a stale ``clk_scan`` input delay on
+  ``test_mode`` and ``scan_en`` after the tree, and the hold repair puts
+  delay cells on the reset nets for it (``runs/reset_distribution.rst``).
+* The metal-only trial patches name the 1.4 release layout and run at
+  commit 9c6ab22 only.
+* The SRAM macros have only a typical timing view and an assumed power, so
+  every figure through them is an estimate.
+* The upper channel unit's ``steep`` flag mutant survives every test.
+* The abstract's join to a chip grid, the timing models in a chip-level
+  timing run and the hand-off netlist in simulation were not tried, for
+  either configuration.
+
 Release 1.4
 -----------
 

@@ -613,3 +613,21 @@ reach or that was not read from it.
      - 0
      - 0.690
      - ``signoff_1_5.rst``
+   * - Release run of 1.5, block, from a clean clone, ``--release``, own checks
+     - sign-off, SIGNOFF PASS, own checks pass but the idle ratio at ss
+     - +0.329 (sign-off, ``func``)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0
+     - 0.721
+     - ``release_run_1_5.rst``
+   * - Release run of 1.5, derivative, from a clean clone, ``--release``, own checks
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.642 (sign-off, ``func``)
+     - 0
+     - +0.101 (sign-off)
+     - 0
+     - 0
+     - 0.690
+     - ``release_run_1_5.rst``

@@ -43,8 +43,6 @@ module pennon_ofdm_tb;
   // after a core reset alone dec_valid may stay high for three clk_dec edges
   localparam int DecHoldCycles       = 16;
 
-  // Core cycles from a frame's last beat at the pins to its side word in the core, with margin
-  localparam int FrameTakeCycles = 16;
   localparam int CoreResetValidEdges = 3;
 
   // The default long stall is twice the lower packet's limit, so the next window surely starts

@@ -96,3 +96,7 @@ report and the release runs. Whether a status request in the first frame
 taken after a core reset's release can meet ``port_held`` still high, now
 that the port's hold ends at the fourth ``clk_dec`` edge, was not settled
 for these sources (README, open items).
+
+The layouts of the later sources of commit e53a3a1, which settle that
+question with design review T7, and their whole sign-offs are recorded in
+``runs/signoff_1_5.rst``.

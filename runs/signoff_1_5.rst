@@ -97,6 +97,27 @@ The reset report's worst removal margins at ff are 0.712 ns (core), 0.829 ns
 0.187 ns on the derivative; its worst recovery at ss in ``func`` is 1.246 ns
 on the block and 3.113 ns on the derivative.
 
+Bench runs beside the twelve
+----------------------------
+
+``make gate-check`` ran the twelve runs and the five beside them
+(``reset_transform`` and the runs of design review T2 to T4) with the root
+gates bypassed and not, for the block, on the sources of commit 6e88524
+(the tag's sources less one unused bench constant):
+
+.. code-block:: text
+
+   [13/17] window_advance: bench passed, 0 violating edges (25 s)
+   [14/17] reset_transform: bench passed, 0 violating edges (30 s)
+   [15/17] fe_reset_search: bench passed, 0 violating edges (29 s)
+   [16/17] noise_fade: bench passed, 0 violating edges (70 s)
+   [17/17] sideband_return: bench passed, 0 violating edges (73 s)
+   gate_check: 186 s in all
+   37 passed, 0 failed
+
+The derivative's gate check, with its forced gates, was not run on these
+sources.
+
 Not run
 -------
 

@@ -117,8 +117,8 @@ bit-exact Python model in its own unit bench, the one-engine parts
 top-level bench, which reads `PENNON_FFT_ENGINES` for its expectations; the
 clock gate check over the twelve runs and five runs beside them
 (`reset_transform`, a core reset in mid-transform, and the runs of design
-review T2 to T4; `make gate-check`: 37 of 37 for the block on commit
-b8a3cb2); scan insertion with eight chains and the shift simulation on the
+review T2 to T4; `make gate-check`: 37 of 37 for the block,
+[runs/signoff_1_5.rst](runs/signoff_1_5.rst)); scan insertion with eight chains and the shift simulation on the
 routed netlist; the layout from synthesis through clock trees built in
 cells, spare cells, routing, GDS, hand-off views and the ECO stage; timing
 in both modes at ss, tt and ff; the insertion delay and skew of every clock,

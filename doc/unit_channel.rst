@@ -175,13 +175,17 @@ which is Z x conj(s) / 2. Reference r (k = 19r - 95) has a = b = R_r with
 R = [+1, -1, +1, +1, -1, +1, -1, -1, +1, +1, -1].
 
 For each reference the first pass forms E_r from the unrotated (phi = 0) bin,
-writes it to the history slot of this symbol, and adds up two correlations:
+writes it to the history slot of this symbol, and adds up two correlations
+and the reference level:
 
    C_phase = sum over r of E_r x conj(H_r)
 
    C_freq = sum over r of E_r x conj(E_r of the previous symbol)
 
-where H_r is the stored estimate of the reference. Each angle is measured by
+   L = sum over r of |Re E_r| + |Im E_r|
+
+where H_r is the stored estimate of the reference. The symbol carries
+sidebands when L >= 64 (Reference floor below). Each angle is measured by
 a vectoring CORDIC. The pair is first halved (arithmetic shift, both parts
 together) until both parts lie in [-2^14, 2^14). If the real part is
 negative the vector is turned by a quarter turn towards the positive real
@@ -196,14 +200,18 @@ angle comes out directly in units of ``fine_step``.
 
 Then, in this order:
 
-* When a previous symbol has left its references in the history,
+* When the symbol carries sidebands and the previous symbol has left its
+  references in the history,
   ``fine_step`` = sat(``fine_step`` + ((z_freq + 2^(f-1)) >> f), 24), with
   f = ``freq_shift`` (no rounding term when f = 0). A positive step lowers
   the frequency of the sideband's signal at the splitter output, so a
   positive angle between symbols raises ``fine_step``.
-* When the store holds estimates and the symbol is not steep (below),
-  phi = ((z_phase + 16) >> 5) mod 2048. Otherwise phi = 0 and the phase
-  angle is not measured.
+* When the symbol carries sidebands, the store holds estimates and the
+  symbol is not steep (below), phi = ((z_phase + 16) >> 5) mod 2048.
+  Otherwise phi = 0 and the phase angle is not measured.
+
+Only a symbol that carries sidebands leaves its references in the history for
+the next one, although every symbol writes its slot.
 
 Equalization and tracking
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,10 +245,10 @@ with noise, ``soft_scale`` = 4 keeps more of the range in use.
 First symbol after clear
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The store holds no estimates after a reset or ``clear``. The first symbol then
-makes no frequency update and uses phi = 0. Its data subcarriers use the
-linear interpolation between the raw estimates of the neighbouring
-references,
+The store holds no estimates after a reset or ``clear``. The first symbol with
+sidebands then makes no frequency update and uses phi = 0. Its data
+subcarriers use the linear interpolation between the raw estimates of the
+neighbouring references,
 
    H = E_r + (((E_(r+1) - E_r) x w_m + 128) >> 8), with w_m = round(256 m / 19)
 
@@ -272,12 +280,68 @@ offset puts on the first update, because interpolation across 19 subcarriers
 fails on a channel with a long delay spread (the ``drift_minus`` case doubles
 its errors with a threshold of 2^17).
 
+A symbol without sidebands is never steep, because its frequency angle is not
+measured.
+
 Note that the rule does not widen the frequency detector's range, which ends
 at 0.474 subcarrier (half a turn a symbol). At 0.4 subcarrier the
 inter-carrier interference makes the first measurements noisy enough that
 they alias on one sideband for three of the five seeds tried in the model.
 That sideband's loop then settles about 0.95 subcarrier off (one turn a
 symbol) and its decisions stay wrong.
+
+Reference floor
+~~~~~~~~~~~~~~~
+
+A symbol with L < 64 is taken to carry no sidebands. Its soft values are all
+0, it writes no estimate or reliability to the store, makes no frequency update
+and measures no phase. Its own references do not count as history, so the next
+symbol makes no frequency update either. If the store held no estimates, the
+next symbol with sidebands is still the first after clear, and its signs are
+right at once. In decode the store keeps the estimates from before the fade,
+which the next symbol with sidebands tracks on.
+
+The floor keeps such a symbol out of the store because its raw estimates are
+close to 0. Taken as the first symbol after clear, or as a steep one, it would
+write estimates close to 0. The next symbol would then have P too small for
+any nonzero soft value and decisions without information, and decision
+feedback would hold each data subcarrier in the quadrant that those decisions
+chose. Without the floor the ``first_weak`` case below has 133 of 360 signs
+wrong on every symbol from the third.
+
+For a channel gain h and subcarrier amplitude A, each reference adds about
+A abs(h) to 1.41 A abs(h) to L. In the model, L is about 0.7 times the rms of
+one sideband in the narrow samples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Sideband, LSB rms
+     - L
+   * - host peak 10,000, sidebands 15 dB below
+     - about 3,290
+     - 2,200 to 2,430
+   * - host peak 12,000, sidebands 23 dB below (the generator's level)
+     - about 1,570
+     - 1,060 to 1,160
+   * - weakest signal that the correlator passes on every symbol
+       (:doc:`unit_correlator`, Threshold and accuracy)
+     - 250
+     - about 175
+   * - sidebands absent, host only, no noise
+     - leakage
+     - 1 to 6
+   * - sidebands absent, noise 32 dB below the generator's sidebands
+     - about 40
+     - 23 to 30
+
+The floor of 64 lies 9 dB below the weakest signal that the correlator passes
+and more than 20 dB above the leakage of the host. Noise alone reaches it at
+about 90 LSB rms, 25 dB below the generator's sidebands, and such a symbol is
+taken as one with sidebands. L is formed from the error magnitude that the
+tracking step already computes, and only a 6-bit sum and a flag are kept,
+because L >= 64 as soon as one reference gives 64 or the sum carries out.
 
 Store
 -----
@@ -396,3 +460,10 @@ corrupts one expected word to show that a difference fails.
        packet are held, and ``fine_step`` still settles within 200 cycles
    * - ``saturation``, ``random_bins``
      - large and random bins at the extreme register settings
+   * - ``first_weak``
+     - the first symbol after reset carries only 1.5 LSB rms of leakage
+       (L = 14), the next five are as in ``flat_clean``: every value of the
+       first packet is 0, then every sign is right
+   * - ``weak_middle``
+     - as ``first_weak``, with the symbol without sidebands fourth (L = 21):
+       every value of that packet is 0, and every other sign is right

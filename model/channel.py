@@ -15,6 +15,7 @@ CORDIC_ITERATIONS = 12
 SYMBOL_SAMPLES = 2160
 RELIABILITY_SHIFT = 3
 STEEP_LOG2 = 18
+REFERENCE_FLOOR = 64
 INTERPOLATION_WEIGHTS = [(256 * m + 9) // 19 for m in range(19)]
 
 
@@ -143,6 +144,7 @@ class ChannelUnit:
         previous_slot = (self.slot - 1) & 3
         common = [0, 0]
         frequency = [0, 0]
+        level = 0
         right = (0, 0)
         for r in range(REFERENCES):
             k = REFERENCE_SPACING * r - HALF_WIDTH
@@ -156,6 +158,7 @@ class ChannelUnit:
                 total[0] += re
                 total[1] += im
             self.store[HISTORY_BASE + 4 * r + self.slot] = pack_store(raw, 0)
+            level += abs(raw[0]) + abs(raw[1])
             if r == 0:
                 right = raw
         latest_slot = self.slot
@@ -164,15 +167,18 @@ class ChannelUnit:
         # Update the frequency loop and find the common phase
         # A steep step between symbols means the stored estimates were decided off frequency,
         # so the symbol is taken fresh from its references instead.
+        # References under the floor carry no sidebands. Such a symbol measures nothing,
+        # leaves no history and gives only zero soft values, so the store keeps its state.
+        strong = level >= REFERENCE_FLOOR
         fresh = self.fresh
-        if self.history_valid:
+        if self.history_valid and strong:
             error = cordic(frequency[0], frequency[1], True)
             self.fine_step = saturate(self.fine_step + rounding_shift(error, freq_shift), 24)
             if not -(1 << STEEP_LOG2) <= error < (1 << STEEP_LOG2):
                 fresh = True
-        self.history_valid = True
+        self.history_valid = strong
         correction = 0
-        if not fresh:
+        if strong and not fresh:
             correction = ((cordic(common[0], common[1], False) + 16) >> 5) & 2047
 
         # Equalize, decide and track every subcarrier
@@ -196,6 +202,8 @@ class ChannelUnit:
                     h = tuple(left[c] + (((right[c] - left[c]) * weight + 128) >> 8) for c in (0, 1))
             else:
                 h = stored
+            if not strong:
+                reliability = 0
 
             if position == 0:
                 sign = REFERENCE_SIGNS[n // REFERENCE_SPACING]
@@ -210,8 +218,10 @@ class ChannelUnit:
             updated = tuple(saturate(h[c] + rounding_shift(d[c], track_shift), 12) for c in (0, 1))
             hit = 2 * (abs(d[0]) + abs(d[1])) < abs(h[0]) + abs(h[1])
             reliability += ((255 if hit else 0) - reliability) >> RELIABILITY_SHIFT
-            self.store[n] = pack_store(updated, reliability)
-        self.fresh = False
+            if strong:
+                self.store[n] = pack_store(updated, reliability)
+        if strong:
+            self.fresh = False
 
         words = []
         for w in range(PAYLOAD_WORDS):

@@ -17,6 +17,10 @@ EDGE_K = 64
 ADVANCE_CASES = [dict(name="advance_%d" % advance, symbols=5, seed=13 + advance, snr_db=40, setup=[(0x05, advance)])
                  for advance in (0, 12, 13, 14, 15)]
 
+# One transmitted symbol without sidebands, on the first decoded window and later in decode
+FADE_CASES = [dict(name="fade_first_window", symbols=7, seed=1, snr_db=None, fade=(3, 1), faded_window=0),
+              dict(name="fade_in_decode", symbols=8, seed=1, snr_db=None, fade=(5, 1), faded_window=2)]
+
 
 def subcarrier(value_index):
     return generator.DATA_INDICES[value_index // 2]
@@ -77,6 +81,14 @@ def main():
     # Check every sign at the window advances
     for case in ADVANCE_CASES:
         check_case(case, failures)
+
+    # Check every sign around a symbol without sidebands
+    for case in FADE_CASES:
+        faded, _ = check_case(case, failures)
+        sent = [entry["sent"] for entry in faded["symbols"]]
+        window = case["faded_window"]
+        if len(sent) <= window + 2 or not sent[window] or not sent[window]["faded"]:
+            failures.append("%s: decoded window %d does not hold the faded symbol" % (case["name"], window))
 
     # Check four symbols of the noiseless flat channel
     flat = [r for r in results["config_status"] if r["checked"]]

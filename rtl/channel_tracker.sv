@@ -7,6 +7,7 @@ module channel_tracker (
   input  logic               start_pass,
   input  logic               second_pass,
   input  logic               fresh,
+  input  logic               sidebands_present,
   input  logic [1:0]         slot_write,
   input  logic [1:0]         slot_previous,
   input  logic [1:0]         slot_latest,
@@ -28,6 +29,8 @@ module channel_tracker (
   output logic               accumulate,
   output logic [1:0]         accumulate_select,
   output logic signed [26:0] accumulate_value,
+  output logic               level_valid,
+  output logic [13:0]        level_size,
   output logic               busy
 );
 
@@ -303,6 +306,7 @@ module channel_tracker (
   end
 
   // Choose the estimate that each bin is equalized with
+  // A symbol under the reference floor is weighted by 0, so every soft value is 0.
   always_comb begin
     if (!second_pass) begin
       select_h_i = '0;
@@ -311,11 +315,11 @@ module channel_tracker (
     end else if (fresh) begin
       select_h_i = reference_line[8] ? left_i : interpolated_h_i;
       select_h_q = reference_line[8] ? left_q : interpolated_h_q;
-      select_reliability = 8'd255;
+      select_reliability = sidebands_present ? 8'd255 : 8'd0;
     end else begin
       select_h_i = store_read_data[31:20];
       select_h_q = store_read_data[19:8];
-      select_reliability = store_read_data[7:0];
+      select_reliability = sidebands_present ? store_read_data[7:0] : 8'd0;
     end
   end
 
@@ -425,6 +429,10 @@ module channel_tracker (
     return number[12] ? 13'(-number) : 13'(number);
   endfunction
 
+  // Report the size of each reference estimate in the first pass
+  assign level_valid = valid[11] & ~second_pass;
+  assign level_size = error_size;
+
   always_ff @(posedge clk) begin
     if (valid[11]) begin
       if (second_pass) begin
@@ -455,11 +463,12 @@ module channel_tracker (
 
   // Share the store port between the pipeline steps
   // Reads fall on odd and writes on even cycles after each bin, so they never meet.
+  // A symbol under the reference floor leaves the estimates as they are.
   always_comb begin
     store_select = 1'b0;
     store_write = 1'b0;
     store_address = '0;
-    if (valid[12]) begin
+    if (valid[12] && (sidebands_present || !second_pass)) begin
       store_select = 1'b1;
       store_write = 1'b1;
       store_address = second_pass ? write_index : HISTORY_BASE + {2'b00, write_index[3:0], 2'b00} + {6'd0, slot_write};

@@ -65,6 +65,11 @@ module channel_unit #(
   logic               steep_angle;
   logic               interpolate;
   logic               history_valid;
+  logic               level_valid;
+  logic [13:0]        level_size;
+  logic [6:0]         level_sum;
+  logic [5:0]         level;
+  logic               sidebands_present;
   logic [1:0]         slot;
   logic [10:0]        correction;
 
@@ -197,7 +202,7 @@ module channel_unit #(
   // Sequence the two passes and the two angle measurements
   assign start_pass = start || open_packet;
   assign clear_sums = start;
-  assign angle_start = ((state == FIRST_WAIT) && pipeline_empty && (history_valid || !fresh)) ||
+  assign angle_start = ((state == FIRST_WAIT) && pipeline_empty && sidebands_present && (history_valid || !fresh)) ||
                        ((state == MEASURE_FREQUENCY) && angle_done && !fresh && !steep_angle);
   assign angle_frequency = (state == FIRST_WAIT) && history_valid;
 
@@ -210,6 +215,24 @@ module channel_unit #(
   // feedback would keep them there.
   assign steep_angle = (angle[21:18] != {4{angle[18]}});
   assign interpolate = fresh || steep;
+
+  // Sum |E_i| + |E_q| over the references against the floor of 64
+  // Only the six low bits are kept. A carry out of them, or one estimate of 64 or
+  // more, marks the sidebands as present until the next symbol starts.
+  assign level_sum = {1'b0, level} + {1'b0, level_size[5:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level <= '0;
+      sidebands_present <= 1'b0;
+    end else if (clear || start) begin
+      level <= '0;
+      sidebands_present <= 1'b0;
+    end else if (level_valid) begin
+      level <= level_sum[5:0];
+      sidebands_present <= sidebands_present || level_sum[6] || (level_size[13:6] != '0);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -259,8 +282,10 @@ module channel_unit #(
         FIRST_WAIT: begin
           if (pipeline_empty) begin
             slot <= slot + 2'd1;
-            history_valid <= 1'b1;
-            if (history_valid) begin
+            history_valid <= sidebands_present;
+            if (!sidebands_present) begin
+              state <= SECOND_READY;
+            end else if (history_valid) begin
               state <= MEASURE_FREQUENCY;
             end else if (!fresh) begin
               state <= MEASURE_PHASE;
@@ -301,7 +326,9 @@ module channel_unit #(
         end
         default: begin
           if (pipeline_empty) begin
-            fresh <= 1'b0;
+            if (sidebands_present) begin
+              fresh <= 1'b0;
+            end
             state <= IDLE;
             second_pass <= 1'b0;
           end
@@ -329,6 +356,7 @@ module channel_unit #(
     .start_pass        (start_pass),
     .second_pass       (second_pass),
     .fresh             (interpolate),
+    .sidebands_present (sidebands_present),
     .slot_write        (slot),
     .slot_previous     (slot - 2'd1),
     .slot_latest       (slot - 2'd1),
@@ -350,6 +378,8 @@ module channel_unit #(
     .accumulate        (accumulate),
     .accumulate_select (accumulate_select),
     .accumulate_value  (accumulate_value),
+    .level_valid       (level_valid),
+    .level_size        (level_size),
     .busy              (busy)
   );
 

@@ -33,8 +33,9 @@ DEFAULT_CONFIG = dict(track_shift=2, freq_shift=2, soft_scale=2)
 # samples of the 512-point window, gain), offset in subcarriers, symbols between slips,
 # bin latency, ready mode (0 always, 1 random, 2 mostly low, 3 low for 300 cycles after the
 # last bin), configuration, symbols to abort (with the cycle after bins_ready), symbols
-# preceded by a clear, and symbols whose next window starts 700 cycles after bins_ready
-# without waiting for the packet.
+# preceded by a clear, symbols whose next window starts 700 cycles after bins_ready
+# without waiting for the packet, and symbols without sidebands, whose bins carry only a
+# few LSB of leakage.
 CASES = [
     dict(name="flat_clean", symbols=6, amplitude=150, snr=None, taps=((0, 1.0),), offset=0.0,
          slip_every=0, latency=3, ready=0, config=DEFAULT_CONFIG, seed=1, check_bits=True),
@@ -64,7 +65,13 @@ CASES = [
     dict(name="random_bins", symbols=4, amplitude=None, snr=None, taps=((0, 1.0),), offset=0.0,
          slip_every=1, latency=6, ready=1, config=dict(track_shift=15, freq_shift=15, soft_scale=15),
          seed=8, check_bits=False),
+    dict(name="first_weak", symbols=6, amplitude=150, snr=None, taps=((0, 1.0),), offset=0.0,
+         slip_every=0, latency=3, ready=0, config=DEFAULT_CONFIG, seed=31, check_bits=True, weak={0}),
+    dict(name="weak_middle", symbols=7, amplitude=150, snr=None, taps=((0, 1.0),), offset=0.0,
+         slip_every=0, latency=3, ready=0, config=DEFAULT_CONFIG, seed=22, check_bits=True, weak={3}),
 ]
+
+LEAKAGE_RMS = 1.5
 
 
 def make_symbols(case):
@@ -89,6 +96,8 @@ def make_symbols(case):
         else:
             amplitude = case["amplitude"]
             data = 0
+            if s in case.get("weak", set()):
+                amplitude = 0
             for n in range(channel.SUBCARRIERS):
                 k = n - channel.HALF_WIDTH
                 if n % channel.REFERENCE_SPACING == 0:
@@ -102,6 +111,8 @@ def make_symbols(case):
                 if case["snr"] is not None:
                     sigma = amplitude / 10 ** (case["snr"] / 20)
                     y += sigma * complex(rng.gauss(0, 1), rng.gauss(0, 1))
+                if not amplitude:
+                    y = LEAKAGE_RMS * complex(rng.gauss(0, 1), rng.gauss(0, 1))
                 bins[k % 512] = tuple(max(-32768, min(32767, int(round(v)))) for v in (y.real, y.imag))
         config = case["config"]
         symbol_number = (1000 + 7 * s) & 0xFFFF
@@ -208,7 +219,11 @@ def check(case, expected, results, wrong):
             problems.append("symbol %d: fine_step %d, expected %d" % (s, got["fine_step"], want["fine_step"]))
         if got["fine_cycles"] > 200:
             problems.append("symbol %d: fine_step settled after %d cycles" % (s, got["fine_cycles"]))
-        if case["check_bits"]:
+        if case["check_bits"] and s in case.get("weak", set()):
+            nonzero = sum(1 for v in soft_values(want["words"]) if v)
+            if nonzero:
+                problems.append("symbol %d: no sidebands, %d soft values not 0" % (s, nonzero))
+        elif case["check_bits"]:
             values = soft_values(want["words"])
             errors = sum(1 for v, b in zip(values, want["bits"]) if (v > 0) == bool(b) or v == 0)
             weak = sum(1 for v in values if abs(v) < 5)

@@ -97,6 +97,9 @@ Inside the always-on branch every register group is clocked only while it
 works. The splitter and correlator arithmetic run behind local gates
 (``clock_gate``) for their burst after each sample, the delay lines load
 behind gates, and the output port's core side is clocked on its write enable.
+Within each splitter's burst two more gates clock the accumulators on the 8
+steps in which they add and the sample, phase and fine step registers on the
+edge that loads them (:doc:`unit_splitter`, Clock gates).
 The idle-power budget that follows from this is derived in :doc:`power`.
 
 One engine
@@ -112,9 +115,9 @@ decode on the engine's request for both transforms. The steering tags
 ``fft0`` takes a new value after the request ends.
 
 The upper splitter holds the upper window in its buffer for the second
-transform, and its registers are split over four local gates. All four
-take the splitter's input clock, so every register still sees one gate
-below the trunk.
+transform, and its registers are split over four local gates, the queue gate
+being its own. All four take the splitter's input clock, so every register
+still sees one gate below the trunk.
 
 .. list-table:: Local gates of the upper splitter with one engine
    :header-rows: 1
@@ -148,13 +151,8 @@ below the trunk.
      - 8 of 110
 
 The queue gate leaves the queue's 512 flip-flops unclocked in search, where
-no window is held. The sample and accumulator gates take back more search
-power than the queue gate and the second port's 33 read registers still
-draw, so the derivative's search power stays below the block's
-(:doc:`power`, One-engine derivative). The lower splitter, and both
-splitters of the two-engine block, keep the single burst gate, so that the
-block's netlist stays as released. The buffer's second port stays on
-``u_gate`` because the SRAM wrapper clocks both ports from one pin.
+no window is held. The buffer's second port stays on ``u_gate`` because the
+SRAM wrapper clocks both ports from one pin.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~

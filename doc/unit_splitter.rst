@@ -9,11 +9,10 @@ one 512 before it. Two instances are built: ``u_split_lower`` (``UPPER`` = 0)
 and ``u_split_upper`` (``UPPER`` = 1). Both take the same input and run the same
 pipeline, so they pulse ``narrow_valid`` in the same cycle.
 
-The unit is on the always-on branch. All of its registers and the buffer macro
-sit behind one local ``clock_gate`` (``u_gate``), which runs for the 21-cycle
-burst after each input sample and is closed otherwise. With ``HOLD`` = 1 three
-more gates beside it clock the parts that need fewer edges, as `Window hold`_
-gives.
+The unit is on the always-on branch. Its registers and the buffer macro sit
+behind local clock gates that run only for the 21-cycle burst after each
+input sample, or for the part of it that a register group needs
+(`Clock gates`_).
 
 Ports
 -----
@@ -223,10 +222,16 @@ overflows; ``held`` then falls and the engine skips the upper transform.
 Assertions check that the queue never overflows, that a window never ends with
 samples queued, and that the engine never reads the buffer after the hold.
 
-With ``HOLD`` = 1 the unit's clock is split so that the holding splitter
-draws no more than a plain one in search (:doc:`power`, One-engine
-derivative). Each gate takes the unit's input clock and has ``scan_en`` as
-its test enable.
+With ``HOLD`` = 1 the queue, its pointers and the write address sit behind
+a gate of their own (`Clock gates`_), so the holding splitter draws no more
+than a plain one in search (:doc:`power`, One-engine derivative).
+
+Clock gates
+-----------
+
+Each gate takes the unit's input clock and has ``scan_en`` as its test
+enable. Every instance has ``u_gate``, ``u_accumulator_gate`` and
+``u_sample_gate``, and ``u_queue_gate`` exists only with ``HOLD`` = 1.
 
 .. list-table::
    :header-rows: 1
@@ -235,20 +240,21 @@ its test enable.
      - Registers
      - Enable
    * - ``u_gate``
-     - sequencer, mixer, filter outputs, the buffer's two ports and the
-       second port's read registers
-     - ``split_valid``, a burst, ``window_first``, ``source_active``,
-       ``source_read``, and ``source_returning``, which keeps the edge that
-       returns the engine's last read after a forced exit
-   * - ``u_queue_gate``
-     - the queue, its pointers, the write address and the hold flag
-     - a buffer write, a queued sample, ``hold_start`` and ``source_done``
+     - sequencer, mixer, filter outputs, the buffer's ports and, with
+       ``HOLD`` = 1, the second port's read registers
+     - ``split_valid``, a burst and ``window_first``; with ``HOLD`` = 1
+       also ``source_active``, ``source_read`` and ``source_returning``,
+       which keeps the edge that returns the engine's last read after a
+       forced exit
    * - ``u_accumulator_gate``
      - the four accumulator pairs
      - steps 13 to 20 of the burst, in which they add
    * - ``u_sample_gate``
      - the input sample, the mixer phase and the fine step
      - ``split_valid`` in step 0, and ``window_first``
+   * - ``u_queue_gate``
+     - the queue, its pointers, the write address and the hold flag
+     - a buffer write, a queued sample, ``hold_start`` and ``source_done``
 
 Timing
 ------
@@ -294,8 +300,8 @@ Flip-flops and cells
 Synthesis at the slow corner (ss, 1.60 V, 100 C) gives 3,830 cells per
 instance with the macro, 702 of them flip-flops, and meets 12.215 ns with
 0.28 ns to spare by the synthesis estimate. Every flip-flop, the buffer's read
-register included, is on the local gated clock, so no flip-flop of the unit
-sees every edge of the always-on branch. Only the gate's own latch does.
+register included, is on a local gated clock, so no flip-flop of the unit
+sees every edge of the always-on branch. Only the gates' own latches do.
 
 Model and unit test
 -------------------

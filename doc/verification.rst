@@ -906,20 +906,60 @@ edges outside reset at which the gate was open.
      - 0.23%
      - 0.23%
      - 0
-   * - ``u_split_upper.g_accumulator_gate.u_accumulator_gate``
+   * - ``u_split_upper.u_accumulator_gate``
      - 264
      - 0
      - 15,038,642
      - 7.15%
      - 7.27%
      - 0
-   * - ``u_split_upper.g_sample_gate.u_sample_gate``
+   * - ``u_split_upper.u_sample_gate``
      - 120
      - 0
      - 16,045,943
      - 0.89%
      - 0.91%
      - 0
+
+.. list-table:: Splitter gates of the block, forced (17 runs of ``make gate-check``)
+   :header-rows: 1
+
+   * - Gate
+     - Register bits
+     - Closed edges
+     - Duty, ``workload``
+     - Duty, search
+     - Violations
+   * - ``u_split_lower.u_accumulator_gate``
+     - 264
+     - 29,689,779
+     - 7.15%
+     - 7.27%
+     - 0
+   * - ``u_split_lower.u_sample_gate``
+     - 120
+     - 31,695,305
+     - 0.89%
+     - 0.91%
+     - 0
+   * - ``u_split_upper.u_accumulator_gate``
+     - 264
+     - 29,689,779
+     - 7.15%
+     - 7.27%
+     - 0
+   * - ``u_split_upper.u_sample_gate``
+     - 120
+     - 31,695,305
+     - 0.89%
+     - 0.91%
+     - 0
+
+Every splitter has the accumulator and sample gates, so both configurations
+force them in ``make gate-check`` (``GATE_CHECK_FORCE`` in the settings), the
+derivative also its upper splitter's burst and queue gates. The block's
+figures above come from the run on the sources of release 1.6, which gave
+41 passed, 0 failed.
 
 The forced splitter gates show that, over the twelve runs, none of them ever
 removes an edge at which one of its registers or queue words would take a

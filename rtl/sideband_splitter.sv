@@ -128,20 +128,13 @@ module sideband_splitter #(
   assign position = sample_count[1:0];
   assign group    = sample_count[3:2];
 
-  // Clock the holding splitter's sample registers only when they load
-  // The holding splitter also gates its accumulators and its queue apart,
-  // which takes back the search power of its queue and second port. The
-  // other splitter keeps the single burst gate.
-  if (HOLD) begin : g_sample_gate
-    clock_gate u_sample_gate (
-      .clk         (clk),
-      .enable      ((split_valid && (step == 5'd0)) || window_first),
-      .test_enable (scan_en),
-      .gated_clk   (sample_clk)
-    );
-  end else begin : g_sample_clock
-    assign sample_clk = gated_clk;
-  end
+  // Clock the sample registers only when they load
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      ((split_valid && (step == 5'd0)) || window_first),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
 
   // Advance the mixer phase with the shift and fine step held now
   assign whole_step = UPPER ? shift : 11'd0 - shift;
@@ -285,17 +278,13 @@ module sideband_splitter #(
   assign slot             = group + accumulate_index;
   assign slot_load        = (position == 2'd1) && (accumulate_index == 2'd3);
 
-  // Clock the holding splitter's accumulators only for their eight steps
-  if (HOLD) begin : g_accumulator_gate
-    clock_gate u_accumulator_gate (
-      .clk         (clk),
-      .enable      ((step >= STEP_ACC_I_FIRST) && (step <= STEP_ACC_Q_LAST)),
-      .test_enable (scan_en),
-      .gated_clk   (accumulator_clk)
-    );
-  end else begin : g_accumulator_clock
-    assign accumulator_clk = gated_clk;
-  end
+  // Clock the accumulators only for their eight steps
+  clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      ((step >= STEP_ACC_I_FIRST) && (step <= STEP_ACC_Q_LAST)),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
 
   always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin

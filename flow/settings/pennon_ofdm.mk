@@ -6,7 +6,11 @@ HANDOFF_PAGES = $(PROJECT_DIR)/doc
 HANDOFF_LABEL = integration
 SYNTH_DEFINES =
 DESIGN_FILE = design.json
-GATE_CHECK_FORCE =
+# Local gates that the gate check judges as root gates
+# Without this the check judges a local gate by its SRAM selects alone, and
+# the splitters' accumulator and sample gates have none.
+GATE_CHECK_FORCE = u_split_lower.u_accumulator_gate u_split_lower.u_sample_gate \
+  u_split_upper.u_accumulator_gate u_split_upper.u_sample_gate
 
 # Outline
 # Sizes are derived in doc/floorplan.rst.

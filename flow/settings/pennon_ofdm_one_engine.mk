@@ -8,9 +8,10 @@ SYNTH_DEFINES = PENNON_FFT_ENGINES=1
 DESIGN_FILE = design_one_engine.json
 # Local gates that the gate check judges as root gates
 # Without this the check judges a local gate by its SRAM selects alone, and
-# the upper splitter's new gates have none.
+# the splitters' accumulator and sample gates have none.
 GATE_CHECK_FORCE = u_split_upper.u_gate u_split_upper.g_hold.u_queue_gate \
-  u_split_upper.g_accumulator_gate.u_accumulator_gate u_split_upper.g_sample_gate.u_sample_gate
+  u_split_upper.u_accumulator_gate u_split_upper.u_sample_gate \
+  u_split_lower.u_accumulator_gate u_split_lower.u_sample_gate
 
 # Outline
 # Sizes are derived in doc/floorplan.rst.

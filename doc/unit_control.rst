@@ -18,22 +18,25 @@ search in the next cycle while ``CONTROL.enable`` is 1.
 
 Entering decode at ``symbol_end`` also needs ``fe_reset_seen`` low and no
 close-down in progress. ``decode`` and the four gate enables rise together in
-the next cycle. In decode one 9-bit counter counts the cycles since the last
+the next cycle. In decode a 14-bit counter counts the cycles since the last
 ``sample_valid``. When it reaches 440 without a frame, or when
 ``fe_reset_seen`` is high, the receiver leaves decode at once and pulses
 ``restart`` to the correlator. Leaving decode at ``symbol_end`` gives no
 ``restart``.
 
-A front-end reset pulses ``restart`` in idle and search too, so that the
-samples that it loses never join the correlator's acquisition average
-(:doc:`unit_correlator`). One flip-flop (``frames_taken``) is set by
-``sample_valid`` and cleared while ``fe_reset_seen`` is high, and
-``restart`` pulses in the cycle after ``fe_reset_seen`` is seen with it set.
-Each reset that follows a taken frame therefore gives exactly one pulse,
-however long it lasts, and in decode that is the same pulse as the forced
-exit's. A reset before the first frame after a core reset, as at power-up,
-loses no sample and gives none, and neither does a second reset with no
-frame since the first.
+In idle and search, including the close-down, a gap in the frames or a
+front-end reset pulses ``restart`` too, so that the samples lost never join
+the correlator's acquisition average (:doc:`unit_correlator`). A gap timer is loaded by every ``sample_valid`` and
+stops when 440 cycles pass without a frame or when ``fe_reset_seen`` is high.
+``restart`` pulses in the cycle after the timer stops, which for a gap is the
+441st cycle after the last ``sample_valid``, as after the frame timeout in
+decode. Frames 440 cycles apart (439 empty cycles) therefore restart nothing.
+The timer then waits, stopped, for the next frame, so each loss gives exactly
+one pulse however long it lasts, and a front-end reset during a gap that has
+already given its pulse adds none. The timer is stopped from the core reset,
+so nothing before the first frame gives a pulse, and neither does a second
+front-end reset with no frame since the first. In decode the forced exit gives
+the pulse.
 
 Every exit from decode starts a close-down, timed from the cycle after the
 exit. Its length W is 8,192 cycles after a graceful exit (``symbol_end`` with
@@ -67,10 +70,35 @@ during it changes neither W nor the state (the reset still pulses
 ``restart``), and decode can start again only at the first ``symbol_end``
 after it.
 
-The same 14-bit counter times the frame gaps and the close-down, because the
-close-down starts only when decode ends. The counter is clocked through a
-local clock gate only in decode and during the close-down. Every output is a register with an asynchronous
-reset, so none is unknown after reset.
+The same counter times the frame gaps in decode and the close-down,
+because the close-down starts only when decode ends. The gap timer runs in
+every state and is split to keep search power low. Its two phase bits are the
+only ones that see every edge while frames come, and its quarters, which count
+down from 110, see one edge in four behind their own gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Clock
+     - Function
+   * - ``count``
+     - 14
+     - ``u_count_gate``, open in decode and during the close-down
+     - cycles since the last frame in decode, then the close-down
+   * - ``gap_phase``
+     - 2
+     - ``clk``
+     - cycle within the current four, held at 0 while the timer is stopped
+   * - ``gap_quarters``
+     - 7
+     - ``u_gap_gate``, open at ``sample_valid``, and at every fourth cycle
+       and at ``fe_reset_seen`` while the timer runs
+     - groups of four cycles left before the gap is reported, 0 when stopped
+
+Every output is a register with an asynchronous reset, so none is unknown
+after reset.
 
 .. list-table::
    :header-rows: 1
@@ -196,8 +224,9 @@ Verification
 ------------
 
 The testbench ``tb/unit/receiver_control_tb.sv`` drives ``receiver_control``
-with frames every 110 cycles and checks the states, the gate enables, the
-close-down timing and the ``restart`` pulses. You run it with::
+with frames every 110 cycles, or with single frames at set gaps, and checks
+the states, the gate enables, the close-down timing and the ``restart``
+pulses. You run it with::
 
     python3 scripts/unit_control.py
 
@@ -237,6 +266,18 @@ close-down timing and the ``restart`` pulses. You run it with::
        idle
      - no ``restart`` before the first frame, one for the long reset, one
        for the pair, one in idle, state unchanged
+   * - ``search_gap``
+     - no frame for 2,000 cycles after the core reset, then in search gaps
+       of 439 and 440 empty cycles, a stop of 5,000 cycles, a stop of 5,000
+       cycles with ``fe_reset_seen`` inside it, and 2,000 cycles without a
+       frame after a front-end reset. Then in decode gaps of 439 and 440
+       empty cycles, a stop of 3,000 cycles in the close-down after a
+       graceful exit, and a stop of 1,000 cycles in idle
+     - no ``restart`` before the first frame or for 439 empty cycles, one
+       441 cycles after the last frame for 440, one for each stop and for
+       the front-end reset, decode left 441 cycles after the last frame with
+       one ``restart`` and close-down 128 + 4 cycles, close-down 8,192 + 4
+       cycles with one ``restart`` inside it
 
 The testbench ``tb/unit/config_regs_tb.sv`` drives ``config_regs`` with
 framing errors, reserved frames and truncated packets, reads the three

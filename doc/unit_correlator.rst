@@ -246,14 +246,15 @@ ends from acquisition, and ``window_symbol`` is ``symbol_number`` + 1 at
 decoded window is therefore symbol 2.
 
 ``receiver_control`` pulses ``restart`` when it leaves decode at once (frame
-timeout or front-end reset), and at every front-end reset that follows a
-taken frame, in any state (:doc:`unit_control`). Samples lost to a front-end
-reset therefore never join an average: the period is emptied and the symbol
-that holds the gap is not counted. A front-end reset in decode also leaves
-decode at once. A stop of ``clk_fe`` without a reset is
-not seen in search. A jump of more than W samples from it starts a new
-period as above, and a shorter one (a stop of up to 64 frames) is averaged
-as jitter is.
+timeout or front-end reset). In idle and search it pulses ``restart`` at a
+front-end reset, and when no frame has come for 440 core cycles, once for
+each such loss after a taken frame (:doc:`unit_control`). Samples lost to a
+front-end reset or to a stop of ``clk_fe`` of 4 frame periods or more
+therefore never join an average, in any state: ``acquired`` falls, the period
+is emptied and the symbol that holds the gap is not counted. A stop of 2
+frame periods or less loses less than one narrow sample and is followed as
+clock drift is. A stop of 3 frame periods is within a cycle of the limit and
+can go either way.
 
 A ``restart`` outside a burst takes effect in its own cycle. One during a
 burst (from the ``narrow_valid`` cycle to the burst's end) takes effect when

@@ -39,7 +39,7 @@ REGISTER_MASK = {
 }
 IDENTITY = 0x504F01
 
-# Frame periods of a clk_fe stop that the 440-cycle timeout certainly misses
+# Frame periods of a clk_fe stop that the 440-cycle frame gap certainly misses
 # or certainly sees. Three periods lands within a cycle of the limit.
 STOP_WITHOUT_TIMEOUT = 2
 STOP_WITH_TIMEOUT = 4
@@ -149,6 +149,7 @@ class Receiver:
         self.last_status = {}
 
         self.sample_count = 0
+        self.frames_taken = False
         self.line = 0
         self.packets = []
         self.status_packets = []
@@ -227,20 +228,25 @@ class Receiver:
             del self.windows[dropped["window"]:]
 
     def stop(self, periods):
-        if self.state != DECODE:
+        if not self.frames_taken:
             return
         if STOP_WITHOUT_TIMEOUT < periods < STOP_WITH_TIMEOUT:
             raise AmbiguousTiming("clk_fe stop of %d frame periods at line %d" % (periods, self.line))
-        if periods >= STOP_WITH_TIMEOUT:
+        if periods < STOP_WITH_TIMEOUT:
+            return
+        if self.state == DECODE:
             self.leave_decode("frame timeout", TIMEOUT_DELAY)
             self.state = SEARCH
-            self.correlator.restart()
+        else:
+            self.log.append((self.line, "frame gap"))
+        self.correlator.restart()
 
     # Sample path
 
     def frame(self, frame):
         sample_i = signed(frame >> 48, 16)
         sample_q = signed(frame >> 32, 16)
+        self.frames_taken = True
         self.side_word(frame & 0xFFFFFFFF)
 
         step_shift = self.canceller_step

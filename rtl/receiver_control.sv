@@ -26,6 +26,7 @@ module receiver_control (
   localparam int DRAIN_CYCLES   = 128;
   localparam int FINISH_CYCLES  = 8192;
   localparam int CLEAR_CYCLES   = 4;
+  localparam int GAP_QUARTERS   = FRAME_TIMEOUT / 4;
 
   logic        closing;
   logic        graceful;
@@ -38,8 +39,13 @@ module receiver_control (
   logic        leave_decode;
   logic        close_done;
   logic        gates_on;
-  logic        frames_taken;
   logic        fe_reset_start;
+  logic [1:0]  gap_phase;
+  logic [6:0]  gap_quarters;
+  logic        gap_clk;
+  logic        gap_stopped;
+  logic        gap_expire;
+  logic        gap_start;
 
   // Decide transitions
   assign timeout      = (state == STATE_DECODE) & (count == 14'(FRAME_TIMEOUT - 1)) & ~sample_valid;
@@ -48,7 +54,10 @@ module receiver_control (
   assign leave_decode = (state == STATE_DECODE) & (lose_lock | (symbol_end & ~(enable & acquired)));
   assign drain_end    = graceful ? 14'(FINISH_CYCLES - 1) : 14'(DRAIN_CYCLES - 1);
   assign close_done   = closing & (count == drain_end + 14'(CLEAR_CYCLES));
-  assign fe_reset_start = fe_reset_seen & frames_taken;
+  assign fe_reset_start = fe_reset_seen & ~gap_stopped;
+  assign gap_stopped  = gap_quarters == 7'd0;
+  assign gap_expire   = (gap_quarters == 7'd1) & (gap_phase == 2'd3) & ~sample_valid & ~fe_reset_seen;
+  assign gap_start    = gap_expire & (state != STATE_DECODE);
 
   // Step the state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,17 +125,39 @@ module receiver_control (
     end
   end
 
-  // Note a frame taken since the core reset or the last front-end reset
-  // A front-end reset then restarts the correlator in any state, because the
-  // samples that it loses would otherwise join an acquisition average. The
-  // reset that precedes the first frame loses none and restarts nothing.
+  // Time the gap since the last taken frame
+  // A frame loads the timer. It stops at 0 after 440 empty cycles or at a
+  // front-end reset, and either event restarts the correlator, so that samples
+  // lost while searching never join an acquisition average. A stopped timer
+  // gives no second restart for the same loss, and none before the first
+  // frame. In decode the frame timeout gives the restart. Only the two phase
+  // bits see every edge; the quarters see one in four behind their own gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frames_taken <= 1'b0;
+      gap_phase <= 2'd0;
+    end else if (sample_valid || fe_reset_seen || gap_stopped) begin
+      gap_phase <= 2'd0;
+    end else begin
+      gap_phase <= gap_phase + 2'd1;
+    end
+  end
+
+  clock_gate u_gap_gate (
+    .clk         (clk),
+    .enable      (sample_valid | (~gap_stopped & ((gap_phase == 2'd3) | fe_reset_seen))),
+    .test_enable (scan_en),
+    .gated_clk   (gap_clk)
+  );
+
+  always_ff @(posedge gap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_quarters <= 7'd0;
     end else if (fe_reset_seen) begin
-      frames_taken <= 1'b0;
+      gap_quarters <= 7'd0;
     end else if (sample_valid) begin
-      frames_taken <= 1'b1;
+      gap_quarters <= 7'(GAP_QUARTERS);
+    end else begin
+      gap_quarters <= gap_quarters - 7'd1;
     end
   end
 
@@ -143,7 +174,7 @@ module receiver_control (
       gate_channel   <= 1'b0;
     end else begin
       decode         <= start_decode | ((state == STATE_DECODE) & ~leave_decode);
-      restart        <= lose_lock | fe_reset_start;
+      restart        <= lose_lock | fe_reset_start | gap_start;
       clear_gated    <= closing & (count >= drain_end) & ~close_done;
       gate_canceller <= gates_on;
       gate_fft       <= {2{gates_on}};

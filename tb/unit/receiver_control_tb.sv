@@ -31,6 +31,8 @@ module receiver_control_tb;
   longint     clear_first = -1;
   longint     clear_last = -1;
   longint     gate_fall = -1;
+  longint     frame_last = -1;
+  longint     restart_delay = -1;
   string      test_name;
 
   always #(CORE_PERIOD / 2) clk = ~clk;
@@ -78,7 +80,11 @@ module receiver_control_tb;
     if (clear_gated && !clear_before) clear_first <= cycle;
     if (!clear_gated && clear_before) clear_last <= cycle - 1;
     if (!gate_canceller && gate_before) gate_fall <= cycle;
-    if (restart) restarts++;
+    if (sample_valid) frame_last <= cycle;
+    if (restart) begin
+      restarts++;
+      restart_delay <= cycle - frame_last;
+    end
     if (rst_n && (gate_fft !== {2{gate_canceller}} || gate_channel !== gate_canceller)) begin
       fail("gate enables differ");
     end
@@ -133,6 +139,14 @@ module receiver_control_tb;
     if (gate_fall != clear_last + 1) fail($sformatf("gates fell %0d cycles after clear_gated ended", gate_fall - clear_last));
     $display("%s: decode fell at %0d, clear %0d to %0d, gates off at %0d, %0d restarts", test_name,
              decode_fall, clear_first, clear_last, gate_fall, restarts);
+  endtask
+
+  task automatic pulse_fe_reset(input int cycles);
+    #1;
+    fe_reset_seen = 1'b1;
+    repeat (cycles) @(posedge clk);
+    #1;
+    fe_reset_seen = 1'b0;
   endtask
 
   task automatic test_states();
@@ -222,11 +236,7 @@ module receiver_control_tb;
     expect_state(2'd1, "after losing acquisition");
     // Neither a front-end reset nor an acquired symbol end may cut the close-down short
     repeat (2000) @(posedge clk);
-    #1;
-    fe_reset_seen = 1'b1;
-    repeat (20) @(posedge clk);
-    #1;
-    fe_reset_seen = 1'b0;
+    pulse_fe_reset(20);
     repeat (2000) @(posedge clk);
     pulse_symbol_end(1'b1);
     expect_state(2'd1, "at an acquired symbol end during the close-down");
@@ -252,28 +262,16 @@ module receiver_control_tb;
     pulse_symbol_end(1'b0);
     repeat (200) @(posedge clk);
     // A long front-end reset in search restarts the correlator once
-    #1;
-    fe_reset_seen = 1'b1;
-    repeat (300) @(posedge clk);
-    #1;
-    fe_reset_seen = 1'b0;
+    pulse_fe_reset(300);
     repeat (50) @(posedge clk);
     expect_state(2'd1, "after a front-end reset in search");
     if (restarts != 1) fail($sformatf("%0d restarts in search, 1 expected", restarts));
     // A second reset before the next frame restarts nothing
     wait (sample_valid);
     repeat (2) @(posedge clk);
-    #1;
-    fe_reset_seen = 1'b1;
-    repeat (20) @(posedge clk);
-    #1;
-    fe_reset_seen = 1'b0;
+    pulse_fe_reset(20);
     repeat (5) @(posedge clk);
-    #1;
-    fe_reset_seen = 1'b1;
-    repeat (20) @(posedge clk);
-    #1;
-    fe_reset_seen = 1'b0;
+    pulse_fe_reset(20);
     repeat (20) @(posedge clk);
     if (restarts != 2) fail($sformatf("%0d restarts after two resets without a frame between, 2 expected", restarts));
     // And once in idle
@@ -282,11 +280,7 @@ module receiver_control_tb;
     pulse_symbol_end(1'b0);
     expect_state(2'd0, "after a symbol end with enable low");
     repeat (200) @(posedge clk);
-    #1;
-    fe_reset_seen = 1'b1;
-    repeat (20) @(posedge clk);
-    #1;
-    fe_reset_seen = 1'b0;
+    pulse_fe_reset(20);
     repeat (20) @(posedge clk);
     if (restarts != 3) fail($sformatf("%0d restarts after a reset in idle, 3 expected", restarts));
     $display("%s: %0d restarts", test_name, restarts);
@@ -294,6 +288,120 @@ module receiver_control_tb;
     enable = 1'b1;
     repeat (2) @(posedge clk);
     enter_decode();
+  endtask
+
+  // Send one frame, sampled at the next edge
+  task automatic one_frame();
+    extra_sample = 1'b1;
+    @(posedge clk);
+    extra_sample = 1'b0;
+  endtask
+
+  // Send two frames with empty cycles between
+  task automatic frames_apart(input int empty);
+    one_frame();
+    repeat (empty) @(posedge clk);
+    one_frame();
+  endtask
+
+  // Start the frames again and decode for a while
+  task automatic resume_decode();
+    samples_on = 1'b1;
+    repeat (300) @(posedge clk);
+    enter_decode();
+    repeat (300) @(posedge clk);
+  endtask
+
+  // Check the restarts since a section began
+  task automatic expect_restarts(input int base, input int want, input string where);
+    if (restarts - base != want) fail($sformatf("%0d restarts %s, %0d expected", restarts - base, where, want));
+  endtask
+
+  // Frame gaps outside decode, and in decode as a reference
+  task automatic test_search_gap();
+    int base;
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    repeat (2000) @(posedge clk);
+    expect_restarts(0, 0, "before the first frame");
+
+    // Frames 440 cycles apart keep the acquisition, 441 apart restart it
+    base = restarts;
+    frames_apart(439);
+    repeat (10) @(posedge clk);
+    expect_restarts(base, 0, "after 439 empty cycles");
+    repeat (430) @(posedge clk);
+    one_frame();
+    repeat (10) @(posedge clk);
+    expect_restarts(base, 1, "after 440 empty cycles");
+    if (restart_delay != 441) fail($sformatf("restart %0d cycles after the last frame, 441 expected", restart_delay));
+    expect_state(2'd1, "after a gap in search");
+
+    // A long stop restarts once, also with a front-end reset inside it
+    base = restarts;
+    repeat (5000) @(posedge clk);
+    one_frame();
+    repeat (10) @(posedge clk);
+    expect_restarts(base, 1, "after a stop of 5,000 cycles");
+    base = restarts;
+    repeat (3000) @(posedge clk);
+    pulse_fe_reset(20);
+    repeat (2000) @(posedge clk);
+    one_frame();
+    repeat (10) @(posedge clk);
+    expect_restarts(base, 1, "after a stop of 5,000 cycles with a front-end reset");
+
+    // After a front-end reset only its own pulse, until a frame is taken
+    base = restarts;
+    pulse_fe_reset(20);
+    repeat (2000) @(posedge clk);
+    expect_restarts(base, 1, "after a front-end reset and 2,000 cycles without a frame");
+
+    // Decode keeps its timeout, and its gap restarts once
+    resume_decode();
+    base = restarts;
+    samples_on = 1'b0;
+    frames_apart(439);
+    repeat (430) @(posedge clk);
+    expect_state(2'd2, "after 439 empty cycles in decode");
+    expect_restarts(base, 0, "after 439 empty cycles in decode");
+    repeat (20) @(posedge clk);
+    expect_state(2'd1, "after 440 empty cycles in decode");
+    if (restart_delay != 441) fail($sformatf("timeout restart %0d cycles after the last frame", restart_delay));
+    if (decode_fall - frame_last != 441) fail($sformatf("decode fell %0d cycles after the last frame", decode_fall - frame_last));
+    check_close_down(FORCED_DRAIN);
+    repeat (2000) @(posedge clk);
+    expect_restarts(base, 1, "after the frame timeout and 2,000 more empty cycles");
+
+    // A gap inside the close-down restarts and leaves its timing alone
+    resume_decode();
+    base = restarts;
+    pulse_symbol_end(1'b0);
+    expect_state(2'd1, "after losing acquisition");
+    repeat (1000) @(posedge clk);
+    samples_on = 1'b0;
+    repeat (3000) @(posedge clk);
+    samples_on = 1'b1;
+    expect_restarts(base, 1, "after a gap in the close-down");
+    if (clear_first > decode_fall) fail("close-down ended before the gap");
+    check_close_down(GRACEFUL_DRAIN);
+
+    // And in idle
+    #1;
+    enable = 1'b0;
+    pulse_symbol_end(1'b0);
+    expect_state(2'd0, "after a symbol end with enable low");
+    repeat (200) @(posedge clk);
+    base = restarts;
+    samples_on = 1'b0;
+    repeat (1000) @(posedge clk);
+    samples_on = 1'b1;
+    repeat (200) @(posedge clk);
+    expect_restarts(base, 1, "after a gap in idle");
+    expect_state(2'd0, "after a gap in idle");
+    $display("%s: %0d restarts, the last %0d cycles after its gap began", test_name, restarts, restart_delay);
   endtask
 
   // Stop a run that hangs
@@ -316,6 +424,7 @@ module receiver_control_tb;
       "disable":  test_disable();
       "finish":   test_finish();
       "search_reset": test_search_reset();
+      "search_gap": test_search_gap();
       default:    fail("unknown test");
     endcase
     if (failures == 0) begin

@@ -127,13 +127,15 @@ ends at its first packet that the long stall truncates or drops, because that
 sideband's channel unit then tracks from estimates that the model does not
 have. Length and hard decisions are still checked.
 
-The runs ``noise_fade``, ``sideband_return`` and ``fe_reset_search`` also
-judge every whole decision packet by the transmitted symbol that ended last
-before its trailer. Every symbol of these cases ends 2,160 frames after the
-one before, in step with the first line of ``symbols.hex``, so the bench needs
-neither the model's packets nor its symbol numbers. The trailer must come
-within the latency limit of that symbol's last frame (4,000 core cycles, or
-7,000 with one FFT engine). A window that lands early is therefore judged
+The runs ``noise_fade``, ``sideband_return``, ``fe_reset_search``,
+``first_fade`` and the five ``search_gap`` runs also judge every whole
+decision packet by the transmitted symbol that ended last before its trailer.
+Every symbol of these cases ends 2,160 frames after the one before, in step
+with the first line of ``symbols.hex``, so the bench needs neither the model's
+packets nor its symbol numbers. In the ``search_gap`` cases this holds from
+the ``clk_fe`` stop on, which comes before the first decoded symbol. The
+trailer must come within the latency limit of that symbol's last frame (4,000
+core cycles, or 7,000 with one FFT engine). A window that lands early is therefore judged
 against the symbol before, and fails. In the property case
 ``fe_reset_search`` the packet's hard decisions are also compared with the
 bits of that transmitted symbol wherever the model decoded it.
@@ -264,6 +266,52 @@ Runs
        decision packet must meet the latency limit with its hard decisions
        right.
      - T3, Resets
+   * - ``search_gap_decision``
+     - exact
+     - The noiseless signal with every register at its reset value, starting
+       1,620 samples into its first symbol so that the correlator's peaks fall
+       near count 140 of its grid. ``clk_fe`` stops for 42 frame periods at
+       line 5,101 of ``frames.hex``, between the second peak of the first
+       acquisition average and its decision, and the samples of that time
+       are lost (a jump of 10.5 narrow samples). There is no reset. Every
+       decision must carry the sign of its transmitted bit, every trailer must
+       meet the latency limit, and the first lower header must come within
+       1,500 core cycles of its symbol's last frame. That is the 923 + 137
+       cycles to the lower header in :doc:`latency`, with one narrow sample
+       (440 cycles) for the rounding of the averaged peak.
+     - Symbol timing, :doc:`latency`
+   * - ``search_gap_average``
+     - exact
+     - As ``search_gap_decision``, with a stop of 57 frame periods at line
+       4,855, a few samples before the second peak of the average, so that
+       the second averaged symbol holds the jump. The same checks apply.
+     - Symbol timing, :doc:`latency`
+   * - ``search_gap_skipped``, ``search_gap_period``
+     - exact
+     - As ``search_gap_decision``, with a stop of 64 frame periods at line
+       1,499, inside the symbol that was in progress when the search started,
+       and of 36 frame periods at line 3,600, inside the first symbol of
+       the average, which then fails the search test. The same checks apply.
+     - Symbol timing, :doc:`latency`
+   * - ``search_gap_wrap``
+     - exact
+     - The signal of the other ``search_gap`` runs, starting 24 samples into
+       its first symbol, so that the peaks of the acquisition average fall at
+       counts 539 and 0 and its decision at line 6,480. ``clk_fe`` stops for
+       50 frame periods at line 4,900, after both peaks and before the
+       decision, and the checks of ``search_gap_decision`` apply.
+     - Symbol timing, :doc:`latency`
+   * - ``first_fade``
+     - exact
+     - The noiseless signal with every register at its reset value. Both
+       sidebands are absent for the transmitted symbol that fills the first
+       decoded window (symbol 2), while the host stays, and return with their
+       timing unchanged. Symbol 2 is not checked, and every decision from
+       the next symbol on must carry the sign of its transmitted bit.
+       ``FADE_RECOVERY_SYMBOLS`` in ``model/make_cases.py`` sets how many
+       symbols after the fade are left unchecked, and is 0 because the
+       specification allows none.
+     - :doc:`unit_channel`, First symbol after clear
 
 Figures
 -------
@@ -323,10 +371,11 @@ with one. The case ``reset_transform`` holds nine symbols, so that
 reacquisition after the second pulse is seen with a symbol to spare.
 
 The sign-off command takes at most twelve runs of a bench, so
-``reset_transform``, ``window_advance``, ``noise_fade``, ``sideband_return``
-and ``fe_reset_search`` are not in the plusargs of ``design.json`` and
-``design_one_engine.json``. ``make gate-check`` runs them beside the twelve
-(``MORE_RUNS`` in ``scripts/gate_check.py``) and fails on their bench verdicts
+``reset_transform``, ``window_advance``, ``noise_fade``, ``sideband_return``,
+``fe_reset_search``, the five ``search_gap`` runs and ``first_fade`` are not
+in the plusargs of ``design.json`` and ``design_one_engine.json``. ``make
+gate-check`` runs them beside the twelve (``MORE_RUNS`` in
+``scripts/gate_check.py``) and fails on their bench verdicts
 as on theirs. The gap stays open as a row of the project's own in
 ``signoff/pending``, whose reason starts with ``tool:``. You run it alone as any other run, for example
 ``build/tb/Vtb +test=reset_transform``.
@@ -388,6 +437,18 @@ finds no outstanding request and fails.
 Limits of the bench
 -------------------
 
+* The ``search_gap`` runs place one stop at five points of the first
+  acquisition, on one signal with two starting points, and do not cover
+  every length of stop at each. ``make one-engine`` does not
+  run them or ``first_fade``, because its runs are those of
+  ``design_one_engine.json`` and its own two ``backpressure`` runs. You run
+  them with one engine from a bench built with ``-DPENNON_FFT_ENGINES=1``.
+* ``first_fade`` uses one signal (seed 16), on which the symbol after the
+  fade is not steep on either sideband (:doc:`unit_channel`, Steep frequency
+  step). Of seeds 1 to 40 of the case generator with the same fade, 10 place
+  it in the first decoded window. In eight of them the symbol after the fade
+  is steep, so the channel units take it afresh from its references, and the
+  case would not show a store that the faded symbol left near 0.
 * ``sideband_return`` does not make release 1.4 land its grid early (design
   review T3). In the case generator's signal the host that leaks into the
   sidebands while the canceller is stopped gives a negative metric, so a
@@ -921,7 +982,7 @@ edges outside reset at which the gate was open.
      - 0.91%
      - 0
 
-.. list-table:: Splitter gates of the block, forced (17 runs of ``make gate-check``)
+.. list-table:: Splitter gates of the block, forced (23 runs of ``make gate-check``)
    :header-rows: 1
 
    * - Gate
@@ -932,25 +993,25 @@ edges outside reset at which the gate was open.
      - Violations
    * - ``u_split_lower.u_accumulator_gate``
      - 264
-     - 29,689,779
+     - 39,835,728
      - 7.15%
      - 7.27%
      - 0
    * - ``u_split_lower.u_sample_gate``
      - 120
-     - 31,695,305
+     - 42,527,454
      - 0.89%
      - 0.91%
      - 0
    * - ``u_split_upper.u_accumulator_gate``
      - 264
-     - 29,689,779
+     - 39,835,728
      - 7.15%
      - 7.27%
      - 0
    * - ``u_split_upper.u_sample_gate``
      - 120
-     - 31,695,305
+     - 42,527,454
      - 0.89%
      - 0.91%
      - 0
@@ -958,8 +1019,8 @@ edges outside reset at which the gate was open.
 Every splitter has the accumulator and sample gates, so both configurations
 force them in ``make gate-check`` (``GATE_CHECK_FORCE`` in the settings), the
 derivative also its upper splitter's burst and queue gates. The block's
-figures above come from the run on the sources of release 1.6, which gave
-41 passed, 0 failed.
+figures above come from the run on commit 2be04f5 with the bench runs of
+release 1.6, which gave 48 passed, 0 failed in 619 s.
 
 The forced splitter gates show that, over the twelve runs, none of them ever
 removes an edge at which one of its registers or queue words would take a

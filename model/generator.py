@@ -103,14 +103,15 @@ def resample(signal, positions):
 
 
 def generate(symbols, start_offset=24, seed=1, snr_db=40.0, taps=((0, 0.0),),
-             doppler_hz=0.0, frequency_offset=0.0, clock_ppm=0.0, fade=None):
+             doppler_hz=0.0, frequency_offset=0.0, clock_ppm=0.0, fade=None, tail=INTERPOLATOR_TAPS):
     """Return the received I and Q samples and a record of every symbol.
 
     The tuner offset is in subcarriers. A record's last_sample is the received
     sample that holds the symbol's last transmitted sample. With snr_db None
     no noise is added. A fade (first symbol, length in symbols, which may end
     inside a symbol) switches the sidebands off while the host stays, and
-    the symbol timing runs on unchanged through it.
+    the symbol timing runs on unchanged through it. The signal ends tail samples
+    after the last whole symbol, at most one symbol less the interpolator's taps.
     """
     rng = np.random.default_rng(seed)
     prbs = Prbs23(seed * 7919 + 12345)
@@ -138,7 +139,7 @@ def generate(symbols, start_offset=24, seed=1, snr_db=40.0, taps=((0, 0.0),),
 
     # Sample with the receiver's clock
     ratio = 1.0 + clock_ppm * 1e-6
-    count = int((symbols * SYMBOL - start_offset + INTERPOLATOR_TAPS) / ratio)
+    count = int((symbols * SYMBOL - start_offset + tail) / ratio)
     positions = start_offset + np.arange(count) * ratio
     if clock_ppm == 0.0:
         received = signal[start_offset:start_offset + count].copy()

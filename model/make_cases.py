@@ -24,6 +24,16 @@ NOISELESS_SNR = 99
 # place a narrow sample behind the input sample that completes it
 NARROW_DELAY = 17
 
+# Symbols after a fade in the first decoded window that are left unchecked
+FADE_RECOVERY_SYMBOLS = 0
+
+# Samples into the first symbol at which most search runs start, which places the
+# correlator's peaks near count 140 of its free-running grid. The runs end half a
+# symbol after the last whole symbol, so that a late window still finishes before
+# the frames stop.
+SEARCH_START = 1620
+SEARCH_TAIL = 1080
+
 CASES = [
     dict(name="workload", symbols=5, seed=11, snr_db=40, taps=((0, 0.0), (7, -12.0)), doppler_hz=0.5,
          status=[(0.05, 0x1F), (0.3, 0x03), (1.2, 0x00), (2.5, 0x01), (3.4, 0x1F), (4.1, 0x07)]),
@@ -50,6 +60,18 @@ CASES = [
     dict(name="sideband_return", symbols=21, seed=61, snr_db=None, averaging=0x31, fade=(4, 11.5),
          status=[(step / 5, 0x10) for step in range(1, 105)] + [(symbol + 0.7, 0x18) for symbol in range(17, 21)]),
     dict(name="fe_reset_search", symbols=9, seed=52, snr_db=None, averaging=0x31, flags=PROPERTY),
+    dict(name="search_gap_decision", symbols=8, seed=52, snr_db=None, averaging=0x31, start_offset=SEARCH_START,
+         tail=SEARCH_TAIL, stops=[(3.112, 42)]),
+    dict(name="search_gap_average", symbols=8, seed=52, snr_db=None, averaging=0x31, start_offset=SEARCH_START,
+         tail=SEARCH_TAIL, stops=[(2.9977, 57)]),
+    dict(name="search_gap_skipped", symbols=8, seed=52, snr_db=None, averaging=0x31, start_offset=SEARCH_START,
+         tail=SEARCH_TAIL, stops=[(1.4444, 64)]),
+    dict(name="search_gap_period", symbols=8, seed=52, snr_db=None, averaging=0x31, start_offset=SEARCH_START,
+         tail=SEARCH_TAIL, stops=[(2.4167, 36)]),
+    dict(name="search_gap_wrap", symbols=7, seed=52, snr_db=None, averaging=0x31, tail=SEARCH_TAIL,
+         stops=[(2.2797, 50)]),
+    dict(name="first_fade", symbols=7, seed=16, snr_db=None, averaging=0x31, fade=(3, 1),
+         recovery=FADE_RECOVERY_SYMBOLS),
 ]
 
 
@@ -67,7 +89,7 @@ def build(case):
         case["symbols"], seed=case["seed"], snr_db=case.get("snr_db"), taps=case.get("taps", ((0, 0.0),)),
         doppler_hz=case.get("doppler_hz", 0.0), frequency_offset=case.get("frequency_offset", 0.0),
         clock_ppm=case.get("clock_ppm", 0.0), start_offset=case.get("start_offset", 24),
-        fade=case.get("fade"))
+        fade=case.get("fade"), tail=case.get("tail", generator.INTERPOLATOR_TAPS))
 
     # Place events by transmitted symbol and fraction of it
     def at(position):
@@ -111,7 +133,9 @@ def build(case):
         sent = next((r for r in records if r["last_sample"] - generator.SYMBOL < middle <= r["last_sample"]), None)
         last_line = next((n for n in range(len(lines)) if line_sample[n] is not None
                           and line_sample[n] >= sent["last_sample"]), len(lines) - 1) if sent else 0
-        checked = sent is not None and not sent["faded"] and window["since_decode"] > case.get("settle", 0)
+        recent = records[max(0, sent["symbol"] - case.get("recovery", 0)):sent["symbol"]] if sent else []
+        checked = (sent is not None and not sent["faded"] and not any(record["faded"] for record in recent)
+                   and window["since_decode"] > case.get("settle", 0))
         symbols.append(dict(number=window["symbol"], sent=sent, checked=checked, last_line=last_line,
                             slip=window["slip"]))
     return dict(lines=lines, model=model, symbols=symbols, records=records)

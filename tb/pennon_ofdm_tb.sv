@@ -74,6 +74,13 @@ module pennon_ofdm_tb;
   localparam int SearchResetLine   = 5400;
   localparam int SearchResetFrames = 62;
 
+  // Latest first lower header after its symbol's last frame. With the grid on the
+  // prefix the transform ends 923 core cycles after that frame and the lower channel
+  // unit takes at most 137 more to its header (Latency). One narrow sample (440
+  // cycles) is allowed for the rounding of the averaged peak, and a grid that
+  // follows the timing from before a loss of 36 frames or more is 9 samples late.
+  localparam int HeaderLimit = 923 + 137 + 440;
+
   // Outcomes of a decision packet after the long stall, as bits of a set
   localparam int OutcomeMissing   = 0;
   localparam int OutcomeWhole     = 1;
@@ -322,6 +329,7 @@ module pennon_ofdm_tb;
   int          symbol_end_phase = -1;
   int          worst_symbol_latency = 0;
   int          judged_packets = 0;
+  bit          header_judged = 1'b0;
   int          fade_first_line = -1;
   int          fade_end_line = -1;
   int          return_symbols = 0;
@@ -1235,6 +1243,25 @@ module pennon_ofdm_tb;
     end
   endfunction
 
+  // First decision header against the last frame of the transmitted symbol before it
+  function automatic void judge_first_header(logic [31:0] header, realtime taken);
+    int line;
+    int cycles;
+
+    line = symbol_end_line(taken);
+    if (line < 0) begin
+      fail($sformatf("first decision header %08h came before any transmitted symbol ended", header));
+      return;
+    end
+    cycles = core_cycles(taken - line_done_time[line]);
+    $display("[%0t] first decision header %08h: %0d core cycles after the last frame (line %0d) of its symbol",
+             $realtime, header, cycles, line);
+    `CHECK(!header[29], $sformatf("first decision header %08h is not a lower one", header));
+    `CHECK(cycles <= HeaderLimit,
+          $sformatf("first lower header %0d core cycles after the last frame (line %0d) of its symbol, limit %0d",
+                    cycles, line, HeaderLimit));
+  endfunction
+
   // Parse one word taken at a rising edge of clk_dec
   localparam int ParseIdle     = 0;
   localparam int ParseDecision = 1;
@@ -1253,6 +1280,9 @@ module pennon_ofdm_tb;
           end
           if (first_header_time < 0) begin
             first_header_time = taken;
+            if (header_judged) begin
+              judge_first_header(data, taken);
+            end
           end
           if (acquisition_due && taken > acquisition_after) begin
             acquisition_due = 1'b0;
@@ -1905,7 +1935,12 @@ module pennon_ofdm_tb;
       end
       "offset", "drift_plus", "drift_minus", "framing", "fe_stop", "mode_change",
       "config_status", "reset_fe", "reset_core", "reset_dec", "reset_transform", "window_advance": ;
-      "noise_fade", "sideband_return", "fe_reset_search": symbol_judged = 1'b1;
+      "noise_fade", "sideband_return", "fe_reset_search", "first_fade": symbol_judged = 1'b1;
+      "search_gap_decision", "search_gap_average", "search_gap_skipped", "search_gap_period",
+      "search_gap_wrap": begin
+        symbol_judged = 1'b1;
+        header_judged = 1'b1;
+      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -1020,3 +1020,68 @@ that the decoder's own reset changes between edges reaches the read pointer.
 The FIFO is emptied in the hold either way, and the core half sees the read
 pointer only through its own register. :doc:`integration` asks for
 ``dec_ready`` to keep its timing through the decoder's reset.
+
+Faults of release 1.5
+---------------------
+
+Top-level simulation of release 1.5 from the documents and the ports found
+the two faults below after the release. Each was checked against the RTL,
+and the second against the model too, which gave the same words. Each repair
+changes the RTL, the model and the unit pages together. The tests named in
+the last column fail on release 1.5 and pass on the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T8
+     - A ``clk_fe`` stop of 36 to 64 frame periods without a reset while
+       searching, which loses 9 to 16 narrow samples. Only a front-end reset
+       restarted the acquisition, so the jump was averaged as jitter, or was
+       not seen at all when it fell after the period's last peak and before
+       its decision. The grid landed up to 15 samples late, and the first
+       lower header came up to 7,798 core cycles after its symbol's last
+       frame, with up to 158 hard-decision errors a packet.
+     - serious
+     - ``receiver_control`` times the gap since the last taken frame in
+       every state. In idle, search and the close-down, 440 cycles without
+       a frame, or a front-end reset, after a taken frame pulse ``restart``
+       once (:doc:`unit_control`). The model restarts its correlator at such
+       a stop in any state.
+     - control unit case ``search_gap`` (on 1.5: no ``restart`` after a gap
+       of 440 cycles in search, in the close-down or in idle); top-level
+       runs ``search_gap_decision``, ``search_gap_average`` and
+       ``search_gap_wrap`` (on 1.5: first lower header 6,479, 7,249 and
+       7,798 cycles after its symbol), ``search_gap_skipped`` and
+       ``search_gap_period``
+   * - T9
+     - Both sidebands absent for the symbol under the first decoded window.
+       The first symbol after clear seeded the store by interpolating its
+       references' raw estimates, which were near 0, so the next symbol's
+       soft values were all 0 and decision feedback then held each data
+       subcarrier in the quadrant of a decision without information, about
+       56% of the signs right for good. A steep symbol without sidebands
+       seeded the store in the same way.
+     - serious
+     - A symbol whose references sum to less than 64 in |Re E| + |Im E|
+       gives zero soft values, writes nothing to the store, measures no
+       frequency or phase and leaves no history (:doc:`unit_channel`,
+       Reference floor). The next symbol with sidebands is still the first
+       after clear, or tracks on from the estimates before the fade.
+     - channel unit case ``first_weak`` (on 1.5: 133 of 360 signs wrong on
+       every symbol from the second with sidebands) and ``weak_middle``;
+       model self-test ``fade_first_window`` (on the 1.5 model: 180 and 169
+       errors on symbols 3 and 4) and ``fade_in_decode``; top-level run
+       ``first_fade`` (on 1.5: 178 sign errors on the lower sideband of
+       symbol 3)
+
+Two cases are left. Samples that the front end loses while its frames keep
+coming without a gap of 440 cycles are still seen only by the correlator's
+rule that a peak more than 16 samples away starts a new period. A channel
+unit cannot tell noise from signal above its floor, so a first window of
+noise alone at about 90 LSB rms a sideband or more still seeds the store.

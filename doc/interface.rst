@@ -144,7 +144,10 @@ on any other beat is a framing error: the partial frame is dropped, the beat is
 taken as beat 0 of a new frame, and ``FRAME_ERRORS`` counts one. After beat 15
 a beat without the strobe is also a framing error, counted once; beats are then
 ignored until the next strobe. A dropped frame is a lost sample, which the
-symbol timing follows like clock drift.
+symbol timing follows like clock drift. When no frame is taken for 440 core
+cycles (a stop of ``clk_fe``, or dropped frames, for 4 frame periods or
+more), the receiver starts its acquisition again in any state, and in decode
+it also returns to search.
 
 Configuration and status registers
 ----------------------------------
@@ -299,7 +302,11 @@ holds soft values 8w to 8w+7. The values run over the data subcarriers in
 ascending k, skipping the references, and give two values each: the in-phase
 bit first, then the quadrature bit. A soft value is 4-bit two's complement
 from -7 to +7. Its sign is the sign of the transmitted component, so a
-positive value means bit 0, and its size is the confidence.
+positive value means bit 0, and its size is the confidence. A value of 0
+carries no decision. A sideband whose reference subcarriers carry almost no
+signal in a symbol (a fade) gives a packet of zero values, and its channel
+unit keeps its estimates for the next symbol with sidebands, whose signs are
+then right again (:doc:`unit_channel`, Reference floor).
 
 For each symbol the lower sideband's packet leaves before the upper's. Status
 packets leave between packets, in the order of their requests. Where a status

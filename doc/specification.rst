@@ -544,8 +544,9 @@ Control
      - level, the receiver decodes
    * - ``restart``
      - ``receiver_control`` to ``cp_correlator``
-     - pulse at a forced exit from decode and at each front-end reset after
-       a taken frame; drops acquisition and empties the average
+     - pulse at a forced exit from decode, and in idle and search once for
+       each loss after a taken frame (a front-end reset, or 440 cycles
+       without a frame); drops acquisition and empties the average
    * - ``clear_gated``
      - ``receiver_control`` to the gated units and ``output_port``
      - held for 4 cycles with the gates still on, before they close
@@ -578,6 +579,10 @@ Receiver states
      - idle
      - at ``symbol_end`` when ``CONTROL.enable`` is 0, whatever ``acquired``
        and the other rows give in that cycle
+
+In idle and search a front-end reset, or 440 cycles without a frame, after a
+taken frame restarts the correlator's acquisition and leaves the state as it
+is.
 
 ``decode`` rises with the gates. ``sample_select`` takes the new value at the
 second ``sample_valid`` after that, so that the canceller has run for a whole

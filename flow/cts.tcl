@@ -308,13 +308,22 @@ puts [format "cts: core root mux at %.1f %.1f" $mux_x $mux_y]
 # Each trunk buffer drives the gates of one part of the block on a wide
 # rule, so that the root and local gates all see the same two cells ahead
 # of them. The always-on registers hang on a buffer that stands in for a
-# gate.
+# gate. A gate named in CTS_TRUNK_ALONE gets a trunk buffer of its own, so
+# that the latest branch does not wait for the other gates' load.
 set core_root [pin_net [get_pins -of_objects $core_mux -filter "direction == output"]]
 set gate_pins [hang_registers $core_root clk_core_always_on]
-set gate_items [lmap pin $gate_pins {load_item $pin}]
+set gate_items {}
+set alone_groups {}
+foreach pin $gate_pins {
+  if {[get_full_name [get_cells -of_objects $pin]] in $::env(CTS_TRUNK_ALONE)} {
+    lappend alone_groups [list [load_item $pin]]
+  } else {
+    lappend gate_items [load_item $pin]
+  }
+}
 create_ndr -name clock_trunk -width {met1:met4 *2} -spacing {met1:met4 *2}
 set index 0
-foreach group [fit_split $gate_items $trunk_load [list $mux_x $mux_y] 4] {
+foreach group [concat [fit_split $gate_items $trunk_load [list $mux_x $mux_y] 4] $alone_groups] {
   set trunk [drive_group $group $buffer_cell clk_core_trunk_$index [list [expr {$mux_x + 6.0}] $mux_y]]
   assign_ndr -ndr clock_trunk -net [get_full_name [output_net [lindex $trunk 2]]]
   puts "cts: trunk $index drives [llength $group] gates"

@@ -36,6 +36,10 @@ export PLACE_DENSITY = 0.35
 # and the channel branch alone sets the insertion delay.
 export CTS_BRANCH_MARGIN = 0.35
 export CTS_TRUNK_STAGE =
+# The channel branch sets the insertion delay. Its gate shared a trunk
+# buffer with five other loads once the splitters had four more gates, and
+# reached its registers 0.06 ns later, so it has a trunk buffer of its own.
+export CTS_TRUNK_ALONE = u_clk_rst.u_gate_channel.u_cell
 
 # Spares
 # Mix of one cluster as master:count, the pitch of the grid over all logic

@@ -44,6 +44,7 @@ export CTS_BRANCH_MARGIN = 0.2
 # The channel units lie in the east half, about 770 um east of the centre,
 # so their gate drives a trunk stage that carries the wire to them.
 export CTS_TRUNK_STAGE = u_clk_rst.u_gate_channel.u_cell
+export CTS_TRUNK_ALONE =
 
 # Spares
 # Mix of one cluster as master:count, the pitch of the grid over all logic

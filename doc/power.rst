@@ -386,14 +386,93 @@ their leakage is 6 nW at tt and 6 uW at ss.
      - 21.748
      - 17.1%
 
-The block's miss is open (``signoff/pending``). A wider padding margin, a
-trunk stage on its channel gate and the trunk on the default rule each
-moved the ratio by under 0.1 point, or broke an insertion or skew limit.
-The trunk buffers moved to the gates, with one wire from the root mux
-instead of four, took 0.12 mW off search at tt (17.7% at ss) but put every
-``clk_core`` register past 3.5 ns (``runs/layout_1_4.rst``). The steps that would take it back are in the
-RTL: an accumulator gate in both splitters, as the table below gives for
-the derivative's lower splitter, would save about 0.3 mW in search at ss.
+A wider padding margin, a trunk stage on the block's channel gate and the
+trunk on the default rule each moved the ratio by under 0.1 point, or broke
+an insertion or skew limit. The trunk buffers moved to the gates, with one
+wire from the root mux instead of four, took 0.12 mW off search at tt
+(17.7% at ss) but put every ``clk_core`` register past 3.5 ns
+(``runs/layout_1_4.rst``).
+
+Release 1.6 measured
+--------------------
+
+Release 1.5 left the block at 18.2% at ss (search 3.888 over decode
+21.366 mW on its release layout). Both splitters clocked their 264
+accumulator bits and 120 sample, phase and fine step bits on all 21 edges of
+each burst, in search as in decode, and the splitters are most of the search
+power. Release 1.6 gives every splitter the two gates that the derivative's
+upper splitter already had: ``u_accumulator_gate`` opens on the 8 steps in
+which the accumulators add and ``u_sample_gate`` on the edge that loads the
+sample (:doc:`unit_splitter`, Clock gates). The registers take the same
+values on every edge, which ``make gate-check`` shows with the gates forced
+(:doc:`verification`). The gap timer of ``receiver_control`` (design review
+T8) adds two flip-flops on every edge and seven on one edge in four, and
+takes off ``frames_taken``.
+
+.. list-table:: Standard-cell power, release 1.6 layouts, workload windows (mW)
+   :header-rows: 1
+
+   * - Layout
+     - Search, tt
+     - Decode, tt
+     - Ratio, tt
+     - Search, ss
+     - Decode, ss
+     - Ratio, ss
+   * - block, release 1.5
+     - 4.315
+     - 26.041
+     - 16.6%
+     - 3.888
+     - 21.366
+     - 18.2%
+   * - block, splitter gates only (commit 3895d9c)
+     - 3.719
+     - 25.447
+     - 14.6%
+     - 3.405
+     - 20.889
+     - 16.3%
+   * - block, release 1.6
+     - 3.801
+     - 25.556
+     - 14.9%
+     - 3.473
+     - 20.979
+     - 16.6%
+   * - derivative, release 1.5
+     - 4.233
+     - 26.377
+     - 16.0%
+     - 3.812
+     - 21.650
+     - 17.6%
+   * - derivative, release 1.6
+     - 3.735
+     - 25.978
+     - 14.4%
+     - 3.399
+     - 21.321
+     - 15.9%
+
+The gates also take about 0.5 mW off decode at tt, since the splitters run
+the same bursts in both states, so the ratio falls by less than the search
+power alone would give. The release 1.6 rows come from ``make checks`` on
+the layouts of commit 751a22c, which the release runs rebuild.
+
+A gate on the output port's free-running core registers (25 flip-flops,
+0.092 mW at tt with their leaf share on the 1.5 layout) was also tried
+alone on the 1.5 sources. It gave 17.2% at ss and was left out, because the
+splitter gates meet the limit without a change to the port's clocking.
+
+The 1.5 RTL itself moved the search power very little. It added four
+flip-flops on the free ``clk_dec`` (the port's two synchronizers) and
+``frames_taken`` on the free ``clk_core``, and took off the tracker's two
+resync flip-flops, about 0.01 mW at tt either way, 0.05 points of ratio.
+The two layouts of the 1.5 sources, whose RTL differed only by the status
+queue of T7, read 0.062 mW apart in search, so most of the rise from 18.1%
+to 18.2% and 18.4% was the layout's. The 1.4 layout's breakdown was not
+kept, so the rise was not split by branch.
 
 One-engine derivative
 ---------------------
@@ -612,23 +691,10 @@ is lower than the block's without the second engine's tree. Without the
 upper splitter's new groups the first layout would give about 4.30 mW over
 26.30 mW at tt, 16.3% against the block's 16.1%.
 
-The released layout comes out above 17.5% at ss, and still inside the
-limit, so neither of the two further steps below was taken. Each is for the
-derivative only:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Change
-     - Search saved at ss on a layout (estimate)
-     - Ratio at ss
-   * - Accumulator gate in the lower splitter as well (a parameter set by
-       ``FFT_ENGINES`` on ``u_split_lower``)
-     - 0.15 mW
-     - about 0.6 points lower
-   * - A gate in the SRAM wrapper for the second port's read registers
-     - 0.03 mW
-     - about 0.1 points lower
+Release 1.6 puts the accumulator and sample gates in every splitter of both
+configurations (`Release 1.6 measured`_). A gate in the SRAM wrapper for the
+second port's read registers, about 0.03 mW at ss on a layout, was not
+taken.
 
 You can measure the derivative's layout with the same script::
 

@@ -192,7 +192,10 @@ Runs
        acquisition, 2 once decisions flow). ``CONTROL.enable`` is then cleared
        in decode: ``STATE`` must read 0 after the next symbol end, no decision
        header may be taken from one symbol after the write until a symbol
-       after the enable is set again, and ``STATE`` must then read 1.
+       after the enable is set again, and ``STATE`` must then read 1. After
+       the frames, 65,600 beats with the strobe on each (a framing error
+       each) must leave ``FRAME_ERRORS`` at its saturation value 0xFFFF in a
+       status read.
      - Configuration and status registers
    * - ``backpressure``
      - property
@@ -441,8 +444,9 @@ Limits of the bench
   acquisition, on one signal with two starting points, and do not cover
   every length of stop at each. ``make one-engine`` does not
   run them or ``first_fade``, because its runs are those of
-  ``design_one_engine.json`` and its own two ``backpressure`` runs. You run
-  them with one engine from a bench built with ``-DPENNON_FFT_ENGINES=1``.
+  ``design_one_engine.json`` and its own two ``backpressure`` runs. ``make
+  gate-check CONFIG=pennon_ofdm_one_engine`` runs them with one engine
+  (48 passed, 0 failed on commit 751a22c).
 * ``first_fade`` uses one signal (seed 16), on which the symbol after the
   fade is not steep on either sideband (:doc:`unit_channel`, Steep frequency
   step). Of seeds 1 to 40 of the case generator with the same fade, 10 place

@@ -223,6 +223,16 @@ MUTANTS = [
                  [("decode         <= start_decode | ((state == STATE_DECODE) & ~leave_decode);",
                    "decode         <= start_decode | (state == STATE_DECODE);")])],
          test=["scripts/unit_control.py"], caught=True),
+    dict(name="gap_quarters_bit",
+         change="bit 2 of 'gap_quarters - 7'd1' inverted in u_control.gap_quarters (rtl/receiver_control.sv:160)",
+         edits=[("rtl/receiver_control.sv", None,
+                 [("gap_quarters <= gap_quarters - 7'd1;", "gap_quarters <= (gap_quarters - 7'd1) ^ 7'd4;")])],
+         test=["scripts/unit_control.py"], caught=True),
+    dict(name="level_floor_inverted",
+         change="'level_size[13:6] != '0' inverted in u_chan_lower.sidebands_present (rtl/channel_unit.sv:233)",
+         edits=[("rtl/channel_unit.sv", None,
+                 [("(level_size[13:6] != '0)", "(level_size[13:6] == '0)")])],
+         test=["scripts/unit_channel.py", "--case", "first_weak"], caught=True),
     dict(name="lower_open_clear",
          change="u_output.u_tracker.lower_open set instead of cleared by clear (rtl/output_tracker.sv:40)",
          edits=[("rtl/output_tracker.sv", None,
@@ -319,6 +329,8 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "mutant_tests"))
     parser.add_argument("names", nargs="*", help="mutants to try (all by default)")
     arguments = parser.parse_args()
+    # Each test runs inside its copy, so a relative build folder would be taken twice
+    arguments.build = os.path.abspath(arguments.build)
     selected = [m for m in MUTANTS if not arguments.names or m["name"] in arguments.names]
     rtl_failures = 0
     as_expected = 0

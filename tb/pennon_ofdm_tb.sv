@@ -74,6 +74,10 @@ module pennon_ofdm_tb;
   localparam int SearchResetLine   = 5400;
   localparam int SearchResetFrames = 62;
 
+  // Strobed beats after the config_status frames, each a framing error, so that
+  // FRAME_ERRORS reaches its saturation at 0xFFFF with some to spare
+  localparam int SaturationBeats = 65600;
+
   // Latest first lower header after its symbol's last frame. With the grid on the
   // prefix the transform ends 923 core cycles after that frame and the lower channel
   // unit takes at most 137 more to its header (Latency). One narrow sample (440
@@ -697,6 +701,11 @@ module pennon_ofdm_tb;
     end
   endtask
 
+  // Count as a 16-bit saturating status counter does
+  function automatic logic [23:0] saturated(int count);
+    return (count > 32'h0000FFFF) ? 24'h00FFFF : 24'(count);
+  endfunction
+
   task automatic add_request(logic [5:0] address, int line);
     int          index;
     int          kind;
@@ -723,12 +732,12 @@ module pennon_ofdm_tb;
         end
         AddressSymbol: high = 24'h00FFFF;
         AddressErrors: begin
-          low  = counts_exact ? 24'(model_errors) : 24'd0;
-          high = counts_exact ? 24'(model_errors) : 24'h00FFFF;
+          low  = counts_exact ? saturated(model_errors) : 24'd0;
+          high = counts_exact ? saturated(model_errors) : 24'h00FFFF;
         end
         AddressReserved: begin
-          low  = counts_exact ? 24'(reserved_count) : 24'd0;
-          high = counts_exact ? 24'(reserved_count) : 24'h00FFFF;
+          low  = counts_exact ? saturated(reserved_count) : 24'd0;
+          high = counts_exact ? saturated(reserved_count) : 24'h00FFFF;
         end
         AddressSlips:     high = 24'h00FFFF;
         AddressFreqLower: high = 24'hFFFFFF;
@@ -1731,6 +1740,24 @@ module pennon_ofdm_tb;
     end
   endtask
 
+  // Saturate FRAME_ERRORS after the frames, then read it in one more frame
+  task automatic frame_error_storm();
+    logic [63:0] frame;
+
+    $display("[%0t] config_status: %0d strobed beats to saturate FRAME_ERRORS", $realtime, SaturationBeats);
+    for (int beat = 0; beat < SaturationBeats; beat++) begin
+      send_beat(4'h0, 1'b1, -1);
+    end
+    for (int beat = 0; beat < 16; beat++) begin
+      send_beat(4'h0, 1'b0, -1);
+    end
+    `CHECK(model_errors > 32'h0000FFFF, $sformatf("only %0d framing errors before the saturation read", model_errors));
+    frame = {32'h0, request_word(AddressErrors)};
+    for (int beat = 0; beat < 16; beat++) begin
+      send_beat(frame[63 - 4 * beat -: 4], beat == 0, -1);
+    end
+  endtask
+
   // Restore values for the read-write pattern test are the values before it
   task automatic fix_restore_values();
     logic [23:0] values [8];
@@ -1967,6 +1994,9 @@ module pennon_ofdm_tb;
       end
     end
     limit = 2000.0 + line_count * 16 * FePeriod + stop_total + 40000 * core_period + 2 * long_stall_edges * core_period;
+    if (test_name == "config_status") begin
+      limit += (SaturationBeats + 32) * FePeriod;
+    end
     fork
       begin
         #(limit);
@@ -2035,6 +2065,9 @@ module pennon_ofdm_tb;
 
     // Frames, then drain
     drive_frames();
+    if (test_name == "config_status") begin
+      frame_error_storm();
+    end
 
     // Keep clk_fe running through the drain, as the front end does, so the last frame crosses
     fork

@@ -101,10 +101,9 @@ Figures for the hand-off
 
 .. include:: handoff_figures.rst
 
-The idle ratio above is the one at tt. At ss the block's ratio is 18.1%
-(3.865 mW over 21.373 mW) in the same release run, over the 18% limit.
-The miss is open and listed in ``signoff/pending``, with the layouts that
-tried to meet it in ``runs/layout_1_4.rst``. The derivative's is 17.1%.
+The idle ratio above is the one at tt. At ss the block's ratio is 16.6%
+(3.473 mW over 20.979 mW) on the release layout, within the 18% limit, and
+the derivative's is 15.9% (:doc:`power`, Release 1.6 measured).
 
 Views of the one-engine derivative
 ----------------------------------

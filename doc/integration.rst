@@ -290,12 +290,12 @@ From release 1.2 the two FFT branches are clocked in decode only while
 their engines load, transform and read out a symbol, about 2% of each
 symbol period. The block gates them by itself: no port, mode or pin is
 added, the port budgets below are those of release 1.1, and the function at
-the ports is unchanged. On the release 1.2 layout the standard-cell power at
-the typical corner is 4.295 mW in search and 26.598 mW in decode (release
-1.1: 4.445 mW and 40.280 mW), and the search state takes 16.1% of the decode
-power at tt and 17.7% at ss, within the specification's 18%. Budget your
-standby on the absolute search figure, which `Figures of the current
-layout`_ gives for the release run.
+the ports is unchanged. From release 1.6 each splitter also clocks its
+accumulators and sample registers only on the edges that load them. On the
+release layout the search state takes 14.9% of the decode power at tt and
+16.6% at ss, within the specification's 18% (derivative 14.4% and 15.9%).
+Budget your standby on the absolute search figure, which `Figures of the
+current layout`_ gives for the release run.
 
 The specification allows 2% static drop on each rail, and your grid's drop
 adds to the block's. The block takes 0.5% of it (9 mV at 1.8 V), from its met5

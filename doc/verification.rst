@@ -1100,6 +1100,17 @@ the ``reset_state`` test below, ``make mutant-tests`` gave ``16 of 16 mutants
 as expected, 0 tests failing on the RTL`` in 523 s, with ``steep`` the only
 miss.
 
+The draw on the release 1.6 RTL caught 25 of 30 with the twelve runs, under
+the 85% bar, until ``config_status`` read ``FRAME_ERRORS`` after 65,600
+framing errors. Its survivors are the saturation mutant (now caught by the
+bench), the reset catch, the reliability step, the symbol gate's clock, the
+``steep`` flag and the two rows of release 1.6 above. Before release 1.6
+the script ran each test inside its copy with the Makefile's relative build
+folder, so the ``reset_state`` bench never built and its row counted as
+caught. The folder is now made absolute, and on commit 4637117 ``make
+mutant-tests`` gave ``18 of 18 mutants as expected, 0 tests failing on the
+RTL`` in 1,895 s.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 32 42
@@ -1127,6 +1138,13 @@ miss.
    * - the upper channel unit's ``steep`` flag not cleared at a symbol start
      - none
      - every case of the channel unit bench passes
+   * - bit 2 of the gap timer's decrement inverted (release 1.6)
+     - ``search_gap`` of the control unit bench (:doc:`unit_control`)
+     - ``1 restarts after 439 empty cycles, 0 expected``
+   * - the reference floor's test of the upper estimate bits inverted
+       (release 1.6)
+     - ``first_weak`` of the channel unit bench (:doc:`unit_channel`)
+     - ``symbol 1: fine_step -62124, expected 0``
    * - the FFT engine's ``clock_request`` stuck at 1
      - the FFT unit bench (:doc:`unit_fft`)
      - ``clock still asked for two edges after load N`` on every load with a

@@ -1,6 +1,111 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 is the tag ``v1.6``. It repairs two RTL faults (design review
+T8 and T9) in both configurations, adds clock gates to the splitters so that
+the block's idle ratio meets the limit, and gives the block's channel gate a
+trunk buffer of its own. Both release runs were made on commit 4637117
+(``runs/release_run_1_6.rst``). The commits after it add only documents,
+run records and the figures that the release runs produced.
+
+Sign-off
+~~~~~~~~
+
+Both configurations were laid out once from the sources of commit 751a22c
+(``runs/layout_1_6.rst``), and a recording run of each layout (the sign-off
+checks that give the recorded figures, with ``--record``) wrote its figures
+to ``runs/signoff.csv``. A first release run of the block, on commit
+6a18b36, failed the mutant bar (25 of 30 caught), and the bench's
+``config_status`` run then gained the ``FRAME_ERRORS`` saturation read that
+catches a 26th. Each configuration was then rebuilt from a
+clean clone of commit 4637117 beside the locked limits with an empty
+build folder, and ``make signoff SIGNOFF_FLAGS=--release`` ran the whole
+sign-off with the release bars and the project's own checks. The block gave SIGNOFF PASS with the
+release bars (30 checks, ``lock`` and ``record`` among them) on the same
+routed DEF as its recording run, and every own check passed.
+The derivative gave SIGNOFF
+PASS with the release bars (30 checks) on the same routed DEF as its
+recording run, and every own check passed.
+
+What changed in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* T8: in idle and search, 440 core cycles without a frame after a taken
+  frame restart the correlator's acquisition, as a front-end reset does, so
+  samples lost to a stop of ``clk_fe`` never join an acquisition average.
+  Decode keeps its frame timeout.
+* T9: a channel unit takes a symbol whose references sum to less than 64 in
+  abs(Re E) + abs(Im E) as one without sidebands. It gives zero soft
+  values, leaves the store, the frequency loop and the history as they are,
+  so the next symbol with sidebands decodes right, also when the fade falls
+  on the first decoded window.
+* Every splitter clocks its accumulators and its sample registers behind
+  their own gates (``u_accumulator_gate``, ``u_sample_gate``), as the
+  derivative's upper splitter already did. The registers take the same
+  values on every edge.
+
+The expected words of ``noise_fade`` and ``sideband_return`` were
+regenerated from the corrected model: the weak symbols of their fades no
+longer move ``fine_step``. The twelve cases of the sign-off bench are
+unchanged.
+
+What else changed since release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Six top-level runs, ``search_gap_decision``, ``search_gap_average``,
+  ``search_gap_skipped``, ``search_gap_period``, ``search_gap_wrap`` and
+  ``first_fade``, run in ``make gate-check`` beside the others. The bench
+  judges every packet of them by its transmitted symbol, and the first
+  lower header of the ``search_gap`` runs against 1,500 core cycles.
+* ``make gate-check`` forces the splitters' accumulator and sample gates to
+  the free clock in both configurations.
+* The bench's ``config_status`` run ends with 65,600 framing errors and a
+  read of ``FRAME_ERRORS``, which must have saturated at 0xFFFF.
+  ``make mutant-tests`` runs its tests in an absolute build folder, so its
+  frame-capture reset bench builds again.
+* The block's channel gate has a trunk buffer of its own
+  (``CTS_TRUNK_ALONE``), because with the splitters' new gates on the trunk
+  its branch reached 3.526 ns against the 3.5 ns limit.
+* The integration notes give no insertion delay of their own and point to
+  the figures pages, which give the late arrivals on the release layouts.
+
+Known limits
+~~~~~~~~~~~~
+
+* The runs beside the twelve are not among the sign-off command's bench
+  runs, which it limits to twelve (``signoff/pending``).
+* Samples that the front end loses while its frames keep coming less than
+  440 cycles apart are seen only by the correlator's rule that a peak more
+  than 16 samples away starts a new period.
+* A channel unit cannot tell noise from signal above its floor, so a first
+  window of noise alone at about 90 LSB rms a sideband or more still seeds
+  the store.
+* ``make one-engine`` in continuous integration does not run the runs
+  beside the twelve. ``make gate-check CONFIG=pennon_ofdm_one_engine`` runs
+  them with one engine, and passed all 23 runs on the release sources.
+* ``sideband_return`` fails on 1.4 only through T2, and the generator does
+  not reproduce the early grid of T3's first input, which the correlator's
+  unit case ``jump`` tests.
+* A core reset clears the channel units at once, so a word offered in that
+  instant can reach the FIFO or not, at the end of a packet that is lost
+  anyway.
+* A clean signal passes the correlator's search test from about 250 LSB rms
+  per sideband, 16 dB below the nominal level.
+* The layout constraints keep a stale ``clk_scan`` input delay on
+  ``test_mode`` and ``scan_en`` after the tree, and the hold repair puts
+  delay cells on the reset nets for it (``runs/reset_distribution.rst``).
+* The metal-only trial patches name the 1.4 release layout and run at
+  commit 9c6ab22 only.
+* The SRAM macros have only a typical timing view and an assumed power, so
+  every figure through them is an estimate.
+* The upper channel unit's ``steep`` flag mutant survives every test.
+* The abstract's join to a chip grid, the timing models in a chip-level
+  timing run and the hand-off netlist in simulation were not tried, for
+  either configuration.
+
 Release 1.5
 -----------
 

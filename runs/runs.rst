@@ -631,3 +631,66 @@ reach or that was not read from it.
      - 0
      - 0.690
      - ``release_run_1_5.rst``
+   * - Block, splitter gates in every splitter (S1), commit 3895d9c
+     - ECO stage, extracted
+     - +0.444 (sign-off, ``func``)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - -
+     - -
+     - ``layout_1_6.rst``
+   * - Block, 1.6 sources (L1), commit 2be04f5
+     - ECO stage, extracted, ``clk_core`` insertion missed
+     - +0.584 (sign-off, ``func``)
+     - 0
+     - +0.100 (sign-off)
+     - 0
+     - -
+     - -
+     - ``layout_1_6.rst``
+   * - Block, channel gate on a trunk buffer of its own (L2), commit 751a22c
+     - ECO stage, extracted, recorded
+     - +0.381 (sign-off, ``func``)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - -
+     - 0.722
+     - ``layout_1_6.rst``
+   * - Derivative, 1.6 sources (D1), commits 2be04f5 and 751a22c
+     - ECO stage, extracted, recorded
+     - +0.618 (sign-off, ``func``)
+     - 0
+     - +0.114 (sign-off)
+     - 0
+     - -
+     - 0.683
+     - ``layout_1_6.rst``
+   * - Release run of 1.6, block, commit 6a18b36
+     - sign-off stopped after the mutant bar failed
+     - +0.381 (sign-off, ``func``)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - -
+     - 0.722
+     - ``release_run_1_6.rst``
+   * - Release run of 1.6, block, from a clean clone, ``--release``, own checks
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.381 (sign-off, ``func``)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - 0
+     - 0.722
+     - ``release_run_1_6.rst``
+   * - Release run of 1.6, derivative, from a clean clone, ``--release``, own checks
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.618 (sign-off, ``func``)
+     - 0
+     - +0.114 (sign-off)
+     - 0
+     - 0
+     - 0.683
+     - ``release_run_1_6.rst``

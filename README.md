@@ -164,7 +164,8 @@ Open:
   `make gate-check` and not in the command's bench check
   (`signoff/pending`, a `tool:` row). Continuous integration runs the
   block's gate check; the derivative's (`make gate-check
-  CONFIG=pennon_ofdm_one_engine`) was run by hand on the release sources.
+  CONFIG=pennon_ofdm_one_engine`, 48 of 48) was run by hand on the sources of
+  commit 751a22c, before the bench's `FRAME_ERRORS` read.
 * Samples that the front end loses while its frames keep coming less than
   440 cycles apart are seen only by the correlator's rule that a peak more
   than 16 samples away starts a new period (design review, after T9).

@@ -228,7 +228,9 @@ pair above and below. The mux is placed by the tap hook after the rows are
 cut, because ``cut_rows`` leaves a row that holds a placed cell whole. Four
 trunk buffers beside the mux carry the clock about 1.4 mm to the gates on a
 rule of twice the width and spacing, so the root gates stay one buffer from
-the root of the core tree. The decoder and front-end muxes are moved by the
+the root of the core tree. In the block the channel gate, whose branch sets
+the insertion delay, has a fifth trunk buffer to itself
+(``CTS_TRUNK_ALONE``). The decoder and front-end muxes are moved by the
 clock tree script to the centre of their registers, with a buffer at each
 pin. The ``clk_scan`` pin lies 10 um from the ``clk_core`` pin and drives
 the core mux's scan input with no cell between, as ``clk_core`` drives its

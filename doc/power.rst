@@ -468,7 +468,9 @@ splitter gates meet the limit without a change to the port's clocking.
 The 1.5 RTL itself moved the search power very little. It added four
 flip-flops on the free ``clk_dec`` (the port's two synchronizers) and
 ``frames_taken`` on the free ``clk_core``, and took off the tracker's two
-resync flip-flops, about 0.01 mW at tt either way, 0.05 points of ratio.
+resync flip-flops, about 0.01 mW at tt either way, 0.05 points of ratio, as
+estimated from the 1.5 breakdown's power per flip-flop and not measured on
+a layout of its own.
 The two layouts of the 1.5 sources, whose RTL differed only by the status
 queue of T7, read 0.062 mW apart in search, so most of the rise from 18.1%
 to 18.2% and 18.4% was the layout's. The 1.4 layout's breakdown was not

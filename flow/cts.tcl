@@ -265,9 +265,9 @@ set all_gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
 puts "cts: [llength $all_gates] clock gates, [llength $root_gates] of them at the root"
 
 # Size the clock gates and root muxes for their trees
-# The core root mux drives the four trunk buffers (0.034 pF), which took a
-# mux2_4 0.41 ns at ss with a 0.19 ns edge into every trunk buffer, so it
-# is a mux2_8 (0.35 ns and 0.13 ns).
+# The core root mux drives four trunk buffers (0.034 pF), and one more for
+# each gate in CTS_TRUNK_ALONE. Four took a mux2_4 0.41 ns at ss with a
+# 0.19 ns edge into every trunk buffer, so it is a mux2_8 (0.35 ns and 0.13 ns).
 foreach gate $all_gates {
   replace_cell $gate $gate_cell
 }

@@ -16,6 +16,7 @@ SYMBOL_SAMPLES = 2160
 RELIABILITY_SHIFT = 3
 STEEP_LOG2 = 18
 REFERENCE_FLOOR = 64
+SEED_RISE_LOG2 = 1
 INTERPOLATION_WEIGHTS = [(256 * m + 9) // 19 for m in range(19)]
 
 
@@ -124,6 +125,7 @@ class ChannelUnit:
         self.fine_step = 0
         self.fresh = True
         self.history_valid = False
+        self.seed_level = 0
         self.slot = 0
 
     def header_word(self, symbol):
@@ -169,9 +171,14 @@ class ChannelUnit:
         # so the symbol is taken fresh from its references instead.
         # References under the floor carry no sidebands. Such a symbol measures nothing,
         # leaves no history and gives only zero soft values, so the store keeps its state.
+        # A store seeded from one symbol's references is seeded again by the first symbol whose
+        # references are twice as strong: the seed then carried noise rather than the channel,
+        # and its previous references are no history to measure the frequency against.
         strong = level >= REFERENCE_FLOOR
         fresh = self.fresh
-        if self.history_valid and strong:
+        if strong and not fresh and level >= self.seed_level << SEED_RISE_LOG2:
+            fresh = True
+        elif self.history_valid and strong:
             error = cordic(frequency[0], frequency[1], True)
             self.fine_step = saturate(self.fine_step + rounding_shift(error, freq_shift), 24)
             if not -(1 << STEEP_LOG2) <= error < (1 << STEEP_LOG2):
@@ -221,6 +228,8 @@ class ChannelUnit:
             if strong:
                 self.store[n] = pack_store(updated, reliability)
         if strong:
+            if fresh:
+                self.seed_level = level
             self.fresh = False
 
         words = []

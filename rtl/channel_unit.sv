@@ -61,14 +61,15 @@ module channel_unit #(
   logic [3:0]         freq_held;
   logic [3:0]         soft_held;
   logic               fresh;
-  logic               steep;
+  logic               reseed;
   logic               steep_angle;
+  logic               rise;
   logic               interpolate;
   logic               history_valid;
   logic               level_valid;
   logic [13:0]        level_size;
-  logic [6:0]         level_sum;
-  logic [5:0]         level;
+  logic [15:0]        level;
+  logic [15:0]        seed_level;
   logic               sidebands_present;
   logic [1:0]         slot;
   logic [10:0]        correction;
@@ -202,7 +203,8 @@ module channel_unit #(
   // Sequence the two passes and the two angle measurements
   assign start_pass = start || open_packet;
   assign clear_sums = start;
-  assign angle_start = ((state == FIRST_WAIT) && pipeline_empty && sidebands_present && (history_valid || !fresh)) ||
+  assign angle_start = ((state == FIRST_WAIT) && pipeline_empty && sidebands_present && !rise &&
+                        (history_valid || !fresh)) ||
                        ((state == MEASURE_FREQUENCY) && angle_done && !fresh && !steep_angle);
   assign angle_frequency = (state == FIRST_WAIT) && history_valid;
 
@@ -214,23 +216,37 @@ module channel_unit #(
   // Estimates decided that far off frequency sit in the wrong quadrant, and decision
   // feedback would keep them there.
   assign steep_angle = (angle[21:18] != {4{angle[18]}});
-  assign interpolate = fresh || steep;
+  assign interpolate = fresh || reseed;
 
-  // Sum |E_i| + |E_q| over the references against the floor of 64
-  // Only the six low bits are kept. A carry out of them, or one estimate of 64 or
-  // more, marks the sidebands as present until the next symbol starts.
-  assign level_sum = {1'b0, level} + {1'b0, level_size[5:0]};
+  // Sum |E_i| + |E_q| over the references: the level L, at most 11 x 4094
+  // A symbol with L of 64 or more carries sidebands.
+  assign sidebands_present = (level[15:6] != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level <= '0;
-      sidebands_present <= 1'b0;
     end else if (clear || start) begin
       level <= '0;
-      sidebands_present <= 1'b0;
     end else if (level_valid) begin
-      level <= level_sum[5:0];
-      sidebands_present <= sidebands_present || level_sum[6] || (level_size[13:6] != '0);
+      level <= level + 16'(level_size);
+    end
+  end
+
+  // Seed the store again when the level reaches twice the seed's
+  // The store was seeded from one symbol's references. If that symbol carried only
+  // noise, its estimates tie the data subcarriers to no channel, and decision feedback
+  // would keep them there; a symbol 6 dB stronger shows it, and its references are
+  // taken in place of the seed's. The seed's references are then no history for the
+  // frequency loop either.
+  assign rise = !fresh && sidebands_present && ({1'b0, level} >= {seed_level, 1'b0});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_level <= '0;
+    end else if (clear) begin
+      seed_level <= '0;
+    end else if ((state == SECOND_WAIT) && pipeline_empty && sidebands_present && interpolate) begin
+      seed_level <= level;
     end
   end
 
@@ -241,7 +257,7 @@ module channel_unit #(
       freq_held <= '0;
       soft_held <= '0;
       fresh <= 1'b1;
-      steep <= 1'b0;
+      reseed <= 1'b0;
       history_valid <= 1'b0;
       slot <= '0;
       correction <= '0;
@@ -253,7 +269,7 @@ module channel_unit #(
       freq_held <= '0;
       soft_held <= '0;
       fresh <= 1'b1;
-      steep <= 1'b0;
+      reseed <= 1'b0;
       history_valid <= 1'b0;
       slot <= '0;
       correction <= '0;
@@ -270,7 +286,7 @@ module channel_unit #(
             freq_held <= freq_shift;
             soft_held <= soft_scale;
             correction <= '0;
-            steep <= 1'b0;
+            reseed <= 1'b0;
             state <= FIRST_PASS;
           end
         end
@@ -284,6 +300,9 @@ module channel_unit #(
             slot <= slot + 2'd1;
             history_valid <= sidebands_present;
             if (!sidebands_present) begin
+              state <= SECOND_READY;
+            end else if (rise) begin
+              reseed <= 1'b1;
               state <= SECOND_READY;
             end else if (history_valid) begin
               state <= MEASURE_FREQUENCY;
@@ -303,7 +322,7 @@ module channel_unit #(
             end else begin
               fine_step <= frequency_sum[23:0];
             end
-            steep <= steep_angle;
+            reseed <= steep_angle;
             state <= (fresh || steep_angle) ? SECOND_READY : MEASURE_PHASE;
           end
         end

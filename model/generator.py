@@ -35,15 +35,15 @@ class Prbs23:
         return [self.bit() for _ in range(count)]
 
 
-def sideband_amplitude():
-    host_power = HOST_AMPLITUDE ** 2
-    sideband_power = host_power / 10 ** (SIDEBAND_BELOW_HOST_DB / 10)
+def sideband_amplitude(host_amplitude=HOST_AMPLITUDE, sideband_db=SIDEBAND_BELOW_HOST_DB):
+    # Subcarrier amplitude for both sidebands together sideband_db below the host
+    host_power = host_amplitude ** 2
+    sideband_power = host_power / 10 ** (sideband_db / 10)
     return np.sqrt(sideband_power / (2 * (2 * HALF_WIDTH + 1)))
 
 
-def symbol_values(bits):
+def symbol_values(bits, amplitude):
     # Map one sideband's bits to subcarriers k = -95..95
-    amplitude = sideband_amplitude()
     values = np.zeros(2 * HALF_WIDTH + 1, dtype=complex)
     for r, k in enumerate(REFERENCE_INDICES):
         values[k + HALF_WIDTH] = amplitude * REFERENCE_SIGNS[r] * (1 + 1j)
@@ -54,16 +54,16 @@ def symbol_values(bits):
     return values
 
 
-def ofdm_symbol(lower_bits, upper_bits):
+def ofdm_symbol(lower_bits, upper_bits, amplitude):
     spectrum = np.zeros(FFT_SIZE, dtype=complex)
     offsets = np.arange(-HALF_WIDTH, HALF_WIDTH + 1)
-    spectrum[(CENTRE + offsets) % FFT_SIZE] = symbol_values(upper_bits)
-    spectrum[(-CENTRE + offsets) % FFT_SIZE] = symbol_values(lower_bits)
+    spectrum[(CENTRE + offsets) % FFT_SIZE] = symbol_values(upper_bits, amplitude)
+    spectrum[(-CENTRE + offsets) % FFT_SIZE] = symbol_values(lower_bits, amplitude)
     useful = np.fft.ifft(spectrum) * FFT_SIZE
     return np.concatenate([useful[-PREFIX:], useful])
 
 
-def fm_host(count):
+def fm_host(count, amplitude=HOST_AMPLITUDE):
     # Build the stereo multiplex from tones, |m| <= 1
     t = np.arange(count) / SAMPLE_RATE
     left_plus_right = 0.45 * np.sin(2 * np.pi * 1000.0 * t)
@@ -72,7 +72,7 @@ def fm_host(count):
     multiplex = left_plus_right + pilot + left_minus_right
 
     phase = 2 * np.pi * DEVIATION * np.cumsum(multiplex) / SAMPLE_RATE
-    return HOST_AMPLITUDE * np.exp(1j * phase)
+    return amplitude * np.exp(1j * phase)
 
 
 def multipath(signal, taps, doppler_hz, rng):
@@ -103,7 +103,8 @@ def resample(signal, positions):
 
 
 def generate(symbols, start_offset=24, seed=1, snr_db=40.0, taps=((0, 0.0),),
-             doppler_hz=0.0, frequency_offset=0.0, clock_ppm=0.0, fade=None, tail=INTERPOLATOR_TAPS):
+             doppler_hz=0.0, frequency_offset=0.0, clock_ppm=0.0, fade=None, tail=INTERPOLATOR_TAPS,
+             host_amplitude=HOST_AMPLITUDE, sideband_db=SIDEBAND_BELOW_HOST_DB, noise_rms=None):
     """Return the received I and Q samples and a record of every symbol.
 
     The tuner offset is in subcarriers. A record's last_sample is the received
@@ -112,18 +113,22 @@ def generate(symbols, start_offset=24, seed=1, snr_db=40.0, taps=((0, 0.0),),
     inside a symbol) switches the sidebands off while the host stays, and
     the symbol timing runs on unchanged through it. The signal ends tail samples
     after the last whole symbol, at most one symbol less the interpolator's taps.
+    The host's peak amplitude and the level of both sidebands together below it
+    can be set; noise_rms, when given, adds white Gaussian noise of that rms in
+    each of I and Q in place of snr_db's.
     """
     rng = np.random.default_rng(seed)
     prbs = Prbs23(seed * 7919 + 12345)
 
     # Build the transmitted symbols and one more, so that the last is whole
+    amplitude = sideband_amplitude(host_amplitude, sideband_db)
     bits = []
     transmitted = []
     for _ in range(symbols + 1):
         lower = prbs.bits(BITS_PER_SIDEBAND)
         upper = prbs.bits(BITS_PER_SIDEBAND)
         bits.append((lower, upper))
-        transmitted.append(ofdm_symbol(lower, upper))
+        transmitted.append(ofdm_symbol(lower, upper, amplitude))
     digital = np.concatenate(transmitted)
 
     # Switch the sidebands off for the fade
@@ -134,7 +139,7 @@ def generate(symbols, start_offset=24, seed=1, snr_db=40.0, taps=((0, 0.0),),
         digital[faded] = 0
 
     # Add the host and the channel
-    host = fm_host(len(digital))
+    host = fm_host(len(digital), host_amplitude)
     signal = multipath(host + digital, taps, doppler_hz, rng)
 
     # Sample with the receiver's clock
@@ -151,8 +156,10 @@ def generate(symbols, start_offset=24, seed=1, snr_db=40.0, taps=((0, 0.0),),
     received *= np.exp(2j * np.pi * frequency_offset * n * ratio / FFT_SIZE)
 
     # Add noise for the stated sideband SNR
-    if snr_db is not None:
-        sideband_power = sideband_amplitude() ** 2 * 2 * (2 * HALF_WIDTH + 1)
+    if noise_rms is not None:
+        received += noise_rms * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+    elif snr_db is not None:
+        sideband_power = amplitude ** 2 * 2 * (2 * HALF_WIDTH + 1)
         noise_power = sideband_power / 10 ** (snr_db / 10) * FFT_SIZE / (2 * HALF_WIDTH + 1)
         noise = np.sqrt(noise_power / 2) * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
         received += noise

@@ -238,4 +238,4 @@ class ChannelUnit:
             for j in range(8):
                 word |= (values[8 * w + j] & 0xF) << (4 * j)
             words.append(word)
-        return dict(words=words, fine_step=self.fine_step, header=self.header_word(window_symbol))
+        return dict(words=words, fine_step=self.fine_step, header=self.header_word(window_symbol), level=level)

@@ -298,7 +298,8 @@ class Receiver:
             if len(words) != PAYLOAD_WORDS:
                 raise RuntimeError("channel unit gave %d words" % len(words))
             self.packets.append(dict(sideband=sideband, symbol=symbol, header=header, words=words, truncated=False,
-                                     symbol_sample=self.sample_count, window=len(self.windows)))
+                                     symbol_sample=self.sample_count, window=len(self.windows),
+                                     level=result.get("level")))
         self.decoded_windows += 1
         self.windows.append(dict(symbol=symbol, line=self.line, sample=self.sample_count, slip=events["window_slip"],
                                  since_decode=self.decoded_windows))

@@ -467,3 +467,8 @@ corrupts one expected word to show that a difference fails.
    * - ``weak_middle``
      - as ``first_weak``, with the symbol without sidebands fourth (L = 21):
        every value of that packet is 0, and every other sign is right
+   * - ``steep_weak``
+     - as ``weak_middle`` (L = 15), after a quarter-turn phase jump that
+       makes the third symbol steep: the fifth symbol is equalized with the
+       stored estimates and phi, not by interpolation, and every sign outside
+       the fourth packet is right

@@ -1136,8 +1136,9 @@ RTL`` in 1,895 s.
      - ``trailer c0000000, expected sideband 0 symbol 1 truncated 0``, and
        the previous symbol in every later trailer
    * - the upper channel unit's ``steep`` flag not cleared at a symbol start
-     - none
-     - every case of the channel unit bench passes
+     - ``steep_weak`` of the channel unit bench (:doc:`unit_channel`)
+     - ``symbol 4: 46 words, first difference at word 1``, with 180 of the
+       360 signs of that packet wrong
    * - bit 2 of the gap timer's decrement inverted (release 1.6)
      - ``search_gap`` of the control unit bench (:doc:`unit_control`)
      - ``1 restarts after 439 empty cycles, 0 expected``
@@ -1203,17 +1204,17 @@ a cycle early, which a simulation without delays shows only when the inputs
 change after the falling edge. Inside the design they come from rising-edge
 registers, so only the unit bench's late inputs show it.
 
-The ``steep`` survivor changes no output. The flag is cleared when a symbol
-starts and loaded again from the frequency angle before the second pass,
-which is the only pass that reads it. Without the clear it stays high through
-the first pass of the symbol after a steep one. A copy of the channel unit
-bench with a monitor of the flag, made for this and not kept, ran every case
-on the RTL and on the mutant. In ``saturation`` and ``fading_offset_slips``
-the mutant held the flag high for 87 and 166 cycles of the following first
-passes, every second pass read the same flag on both, and every packet
-matched the model. The clear is redundant, so no test at the unit's ports
-can fail on it. The sign-off command's proof of this did not finish within
-its time, and the mutant stays listed as a survivor.
+The ``steep`` flag is set by a steep symbol or a level rise, read in the
+second pass and cleared when a symbol starts. A symbol with sidebands after
+one that left history loads the flag again from its frequency angle. A symbol
+without sidebands leaves no history, and the next symbol with sidebands
+measures only its phase, so without the clear it keeps the flag of the last
+symbol before the fade. In ``steep_weak`` the third symbol is steep
+(a quarter-turn phase jump) and the fourth carries no sidebands. The mutant
+equalizes the fifth by interpolation between its references instead of with
+the stored estimates, every payload word of that packet differs from the
+model, and the later packets match again. The twelve runs of the top-level
+bench do not catch it, so the sign-off command still lists it as a survivor.
 
 The rows from ``u_fe_rx.beat_count[3]`` on are the survivors of a second
 draw, ``signoff run signoff/pennon_ofdm_one_engine.toml -j 4 --only mutants

@@ -267,7 +267,7 @@ MUTANTS = [
          edits=[("rtl/channel_unit.sv", None,
                  [("            correction <= '0;\n            reseed <= 1'b0;\n",
                    "            correction <= '0;\n")])],
-         test=["scripts/unit_channel.py"], caught=False),
+         test=["scripts/unit_channel.py", "--case", "steep_weak"], caught=True),
 ]
 
 

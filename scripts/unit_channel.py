@@ -34,8 +34,8 @@ DEFAULT_CONFIG = dict(track_shift=2, freq_shift=2, soft_scale=2)
 # bin latency, ready mode (0 always, 1 random, 2 mostly low, 3 low for 300 cycles after the
 # last bin), configuration, symbols to abort (with the cycle after bins_ready), symbols
 # preceded by a clear, symbols whose next window starts 700 cycles after bins_ready
-# without waiting for the packet, and symbols without sidebands, whose bins carry only a
-# few LSB of leakage.
+# without waiting for the packet, symbols without sidebands, whose bins carry only a
+# few LSB of leakage, and phase jumps in turns that start at the given symbols.
 CASES = [
     dict(name="flat_clean", symbols=6, amplitude=150, snr=None, taps=((0, 1.0),), offset=0.0,
          slip_every=0, latency=3, ready=0, config=DEFAULT_CONFIG, seed=1, check_bits=True),
@@ -69,6 +69,9 @@ CASES = [
          slip_every=0, latency=3, ready=0, config=DEFAULT_CONFIG, seed=31, check_bits=True, weak={0}),
     dict(name="weak_middle", symbols=7, amplitude=150, snr=None, taps=((0, 1.0),), offset=0.0,
          slip_every=0, latency=3, ready=0, config=DEFAULT_CONFIG, seed=22, check_bits=True, weak={3}),
+    dict(name="steep_weak", symbols=8, amplitude=150, snr=None, taps=((0, 1.0),), offset=0.0,
+         slip_every=0, latency=3, ready=0, config=DEFAULT_CONFIG, seed=37, check_bits=True,
+         jumps={2: 0.25}, weak={3}),
 ]
 
 LEAKAGE_RMS = 1.5
@@ -88,6 +91,7 @@ def make_symbols(case):
             unit.clear()
         if case["slip_every"] and s and s % case["slip_every"] == 0:
             slip = (slip + rng.choice([-1, 1])) % 512
+        phase += 2 * math.pi * case.get("jumps", {}).get(s, 0.0)
         window_phase = rng.randrange(2048)
         bits = [rng.randrange(2) for _ in range(360)]
         bins = [(0, 0)] * 512

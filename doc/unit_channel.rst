@@ -467,6 +467,14 @@ corrupts one expected word to show that a difference fails.
    * - ``weak_middle``
      - as ``first_weak``, with the symbol without sidebands fourth (L = 21):
        every value of that packet is 0, and every other sign is right
+   * - ``first_noise``
+     - the first symbol after reset carries only noise of 16 LSB rms, which
+       passes the floor (L = 223), and the next five are as in
+       ``flat_clean``: every sign from the second symbol on is right
+   * - ``steep_noise``
+     - a flat noiseless channel with a 0.1 subcarrier offset, whose fourth
+       symbol carries only noise of 16 LSB rms (L = 175) and is steep: every
+       sign of the other symbols is right
    * - ``steep_weak``
      - as ``weak_middle`` (L = 15), after a quarter-turn phase jump that
        makes the third symbol steep: the fifth symbol is equalized with the

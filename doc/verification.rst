@@ -127,8 +127,9 @@ ends at its first packet that the long stall truncates or drops, because that
 sideband's channel unit then tracks from estimates that the model does not
 have. Length and hard decisions are still checked.
 
-The runs ``noise_fade``, ``sideband_return``, ``fe_reset_search``,
-``first_fade`` and the five ``search_gap`` runs also judge every whole
+The runs ``noise_fade``, ``sideband_return``, ``fe_reset_search``, the
+three fade runs ``first_fade``, ``first_fade_noise`` and
+``middle_fade_noise``, and the five ``search_gap`` runs also judge every whole
 decision packet by the transmitted symbol that ended last before its trailer.
 Every symbol of these cases ends 2,160 frames after the one before, in step
 with the first line of ``symbols.hex``, so the bench needs neither the model's
@@ -315,6 +316,28 @@ Runs
        symbols after the fade are left unchecked, and is 0 because the
        specification allows none.
      - :doc:`unit_channel`, First symbol after clear
+   * - ``first_fade_noise``
+     - exact
+     - The hybrid signal of the specification (host peak 10,000, both
+       sidebands together 15 dB below it) with white noise of 240 LSB rms in
+       each of I and Q at the input, every register at its reset value and
+       no offsets. As in ``first_fade``, both sidebands are absent for symbol
+       2, the first decoded window, while the host and the noise go on. The
+       noise alone passes the reference floor there (L of 125 and 147 in the
+       model), so the channel units seed their stores from it. Symbol 2 is not
+       checked, every decision from the next symbol on must carry the sign of
+       its transmitted bit, and every packet must equal the model's.
+     - :doc:`unit_channel`, First symbol after clear, Reference floor
+   * - ``middle_fade_noise``
+     - exact
+     - The signal of ``first_fade_noise`` with 242 LSB rms of noise. Both
+       sidebands are absent for symbol 5, the fourth decoded window. Its noise
+       references pass the floor (L of 145 and 94 in the model) and are steep
+       on both sidebands, so each channel unit seeds its store from noise
+       again in the middle of decode. Symbol 5 is not checked, and every
+       decision from symbol 6 on must carry the sign of its transmitted bit
+       and equal the model's.
+     - :doc:`unit_channel`, Steep frequency step, Reference floor
 
 Figures
 -------
@@ -375,8 +398,8 @@ reacquisition after the second pulse is seen with a symbol to spare.
 
 The sign-off command takes at most twelve runs of a bench, so
 ``reset_transform``, ``window_advance``, ``noise_fade``, ``sideband_return``,
-``fe_reset_search``, the five ``search_gap`` runs and ``first_fade`` are not
-in the plusargs of ``design.json`` and ``design_one_engine.json``. ``make
+``fe_reset_search``, the five ``search_gap`` runs and the three fade runs are
+not in the plusargs of ``design.json`` and ``design_one_engine.json``. ``make
 gate-check`` runs them beside the twelve (``MORE_RUNS`` in
 ``scripts/gate_check.py``) and fails on their bench verdicts
 as on theirs. The gap stays open as a row of the project's own in
@@ -443,7 +466,7 @@ Limits of the bench
 * The ``search_gap`` runs place one stop at five points of the first
   acquisition, on one signal with two starting points, and do not cover
   every length of stop at each. ``make one-engine`` does not
-  run them or ``first_fade``, because its runs are those of
+  run them or the three fade runs, because its runs are those of
   ``design_one_engine.json`` and its own two ``backpressure`` runs. ``make
   gate-check CONFIG=pennon_ofdm_one_engine`` runs them with one engine
   (48 passed, 0 failed on commit 751a22c).
@@ -453,6 +476,14 @@ Limits of the bench
   it in the first decoded window. In eight of them the symbol after the fade
   is steep, so the channel units take it afresh from its references, and the
   case would not show a store that the faded symbol left near 0.
+* ``first_fade_noise`` and ``middle_fade_noise`` each use one signal and one
+  draw of noise (seeds 136 and 17). A store seeded from noise shows in the
+  decisions only where the next symbol is not steep (:doc:`unit_channel`,
+  Steep frequency step), because a steep symbol is taken afresh from its own
+  references in any case. The two draws were chosen in the model so that the
+  next symbol is not steep on both sidebands of ``first_fade_noise`` and on
+  the upper sideband of ``middle_fade_noise``. Neither run covers a signal so
+  weak that its reference level stays under twice that of the noise alone.
 * ``sideband_return`` does not make release 1.4 land its grid early (design
   review T3). In the case generator's signal the host that leaks into the
   sidebands while the canceller is stopped gives a negative metric, so a

@@ -3,6 +3,7 @@
 
 import argparse
 import filecmp
+import math
 import os
 import sys
 import tempfile
@@ -33,6 +34,10 @@ FADE_RECOVERY_SYMBOLS = 0
 # the frames stop.
 SEARCH_START = 1620
 SEARCH_TAIL = 1080
+
+# Hybrid signal of the specification: host peak and both sidebands together below it, in dB
+HYBRID_HOST = 10000
+HYBRID_SIDEBAND_DB = 15
 
 CASES = [
     dict(name="workload", symbols=5, seed=11, snr_db=40, taps=((0, 0.0), (7, -12.0)), doppler_hz=0.5,
@@ -72,6 +77,10 @@ CASES = [
          stops=[(2.2797, 50)]),
     dict(name="first_fade", symbols=7, seed=16, snr_db=None, averaging=0x31, fade=(3, 1),
          recovery=FADE_RECOVERY_SYMBOLS),
+    dict(name="first_fade_noise", symbols=7, seed=136, averaging=0x31, fade=(3, 1), recovery=FADE_RECOVERY_SYMBOLS,
+         host_amplitude=HYBRID_HOST, sideband_db=HYBRID_SIDEBAND_DB, noise_rms=240),
+    dict(name="middle_fade_noise", symbols=9, seed=17, averaging=0x31, fade=(6, 1), recovery=FADE_RECOVERY_SYMBOLS,
+         host_amplitude=HYBRID_HOST, sideband_db=HYBRID_SIDEBAND_DB, noise_rms=242),
 ]
 
 
@@ -89,7 +98,9 @@ def build(case):
         case["symbols"], seed=case["seed"], snr_db=case.get("snr_db"), taps=case.get("taps", ((0, 0.0),)),
         doppler_hz=case.get("doppler_hz", 0.0), frequency_offset=case.get("frequency_offset", 0.0),
         clock_ppm=case.get("clock_ppm", 0.0), start_offset=case.get("start_offset", 24),
-        fade=case.get("fade"), tail=case.get("tail", generator.INTERPOLATOR_TAPS))
+        fade=case.get("fade"), tail=case.get("tail", generator.INTERPOLATOR_TAPS),
+        host_amplitude=case.get("host_amplitude", generator.HOST_AMPLITUDE),
+        sideband_db=case.get("sideband_db", generator.SIDEBAND_BELOW_HOST_DB), noise_rms=case.get("noise_rms"))
 
     # Place events by transmitted symbol and fraction of it
     def at(position):
@@ -167,6 +178,16 @@ def hard_errors(built):
     return results
 
 
+def noise_snr_db(case):
+    # Sideband SNR that the generator's snr_db would give for the same noise
+    amplitude = generator.sideband_amplitude(case.get("host_amplitude", generator.HOST_AMPLITUDE),
+                                             case.get("sideband_db", generator.SIDEBAND_BELOW_HOST_DB))
+    subcarriers = 2 * generator.HALF_WIDTH + 1
+    sideband_power = amplitude ** 2 * 2 * subcarriers
+    noise_power = 2 * case["noise_rms"] ** 2
+    return 10 * math.log10(sideband_power / noise_power * generator.FFT_SIZE / subcarriers)
+
+
 def write_case(case, built, folder):
     os.makedirs(folder, exist_ok=True)
     model = built["model"]
@@ -206,6 +227,8 @@ def write_case(case, built, folder):
 
     # Write the parameters
     snr_db = case.get("snr_db")
+    if case.get("noise_rms") is not None:
+        snr_db = round(noise_snr_db(case))
     flags = case.get("flags", EXACT)
     parameters = [len(built["lines"]), len(words), len(built["symbols"]), bit_lines, case.get("allowance", 0),
                   NOISELESS_SNR if snr_db is None else snr_db, flags, 0]

@@ -17,9 +17,12 @@ EDGE_K = 64
 ADVANCE_CASES = [dict(name="advance_%d" % advance, symbols=5, seed=13 + advance, snr_db=40, setup=[(0x05, advance)])
                  for advance in (0, 12, 13, 14, 15)]
 
-# One transmitted symbol without sidebands, on the first decoded window and later in decode
+# One transmitted symbol without sidebands, on the first decoded window and later in decode, and
+# on the first decoded window of the hybrid signal in noise
 FADE_CASES = [dict(name="fade_first_window", symbols=7, seed=1, snr_db=None, fade=(3, 1), faded_window=0),
-              dict(name="fade_in_decode", symbols=8, seed=1, snr_db=None, fade=(5, 1), faded_window=2)]
+              dict(name="fade_in_decode", symbols=8, seed=1, snr_db=None, fade=(5, 1), faded_window=2),
+              dict(name="fade_first_window_noise", symbols=7, seed=142, averaging=0x31, fade=(3, 1), faded_window=0,
+                   host_amplitude=make_cases.HYBRID_HOST, sideband_db=make_cases.HYBRID_SIDEBAND_DB, noise_rms=200)]
 
 
 def subcarrier(value_index):

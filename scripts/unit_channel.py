@@ -35,7 +35,8 @@ DEFAULT_CONFIG = dict(track_shift=2, freq_shift=2, soft_scale=2)
 # last bin), configuration, symbols to abort (with the cycle after bins_ready), symbols
 # preceded by a clear, symbols whose next window starts 700 cycles after bins_ready
 # without waiting for the packet, symbols without sidebands, whose bins carry only a
-# few LSB of leakage, and phase jumps in turns that start at the given symbols.
+# few LSB of leakage, symbols whose bins carry only noise of a given rms, and phase
+# jumps in turns that start at the given symbols.
 CASES = [
     dict(name="flat_clean", symbols=6, amplitude=150, snr=None, taps=((0, 1.0),), offset=0.0,
          slip_every=0, latency=3, ready=0, config=DEFAULT_CONFIG, seed=1, check_bits=True),
@@ -69,6 +70,10 @@ CASES = [
          slip_every=0, latency=3, ready=0, config=DEFAULT_CONFIG, seed=31, check_bits=True, weak={0}),
     dict(name="weak_middle", symbols=7, amplitude=150, snr=None, taps=((0, 1.0),), offset=0.0,
          slip_every=0, latency=3, ready=0, config=DEFAULT_CONFIG, seed=22, check_bits=True, weak={3}),
+    dict(name="first_noise", symbols=6, amplitude=150, snr=None, taps=((0, 1.0),), offset=0.0,
+         slip_every=0, latency=3, ready=0, config=DEFAULT_CONFIG, seed=17, check_bits=True, noise={0: 16}),
+    dict(name="steep_noise", symbols=7, amplitude=150, snr=None, taps=((0, 1.0),), offset=0.1,
+         slip_every=0, latency=3, ready=0, config=DEFAULT_CONFIG, seed=13, check_bits=True, noise={3: 16}),
     dict(name="steep_weak", symbols=8, amplitude=150, snr=None, taps=((0, 1.0),), offset=0.0,
          slip_every=0, latency=3, ready=0, config=DEFAULT_CONFIG, seed=37, check_bits=True,
          jumps={2: 0.25}, weak={3}),
@@ -100,8 +105,12 @@ def make_symbols(case):
         else:
             amplitude = case["amplitude"]
             data = 0
+            rms = LEAKAGE_RMS
             if s in case.get("weak", set()):
                 amplitude = 0
+            if s in case.get("noise", {}):
+                amplitude = 0
+                rms = case["noise"][s]
             for n in range(channel.SUBCARRIERS):
                 k = n - channel.HALF_WIDTH
                 if n % channel.REFERENCE_SPACING == 0:
@@ -116,7 +125,7 @@ def make_symbols(case):
                     sigma = amplitude / 10 ** (case["snr"] / 20)
                     y += sigma * complex(rng.gauss(0, 1), rng.gauss(0, 1))
                 if not amplitude:
-                    y = LEAKAGE_RMS * complex(rng.gauss(0, 1), rng.gauss(0, 1))
+                    y = rms * complex(rng.gauss(0, 1), rng.gauss(0, 1))
                 bins[k % 512] = tuple(max(-32768, min(32767, int(round(v)))) for v in (y.real, y.imag))
         config = case["config"]
         symbol_number = (1000 + 7 * s) & 0xFFFF
@@ -223,6 +232,8 @@ def check(case, expected, results, wrong):
             problems.append("symbol %d: fine_step %d, expected %d" % (s, got["fine_step"], want["fine_step"]))
         if got["fine_cycles"] > 200:
             problems.append("symbol %d: fine_step settled after %d cycles" % (s, got["fine_cycles"]))
+        if s in case.get("noise", {}):
+            continue
         if case["check_bits"] and s in case.get("weak", set()):
             nonzero = sum(1 for v in soft_values(want["words"]) if v)
             if nonzero:

@@ -1962,7 +1962,8 @@ module pennon_ofdm_tb;
       end
       "offset", "drift_plus", "drift_minus", "framing", "fe_stop", "mode_change",
       "config_status", "reset_fe", "reset_core", "reset_dec", "reset_transform", "window_advance": ;
-      "noise_fade", "sideband_return", "fe_reset_search", "first_fade": symbol_judged = 1'b1;
+      "noise_fade", "sideband_return", "fe_reset_search", "first_fade", "first_fade_noise",
+      "middle_fade_noise": symbol_judged = 1'b1;
       "search_gap_decision", "search_gap_average", "search_gap_skipped", "search_gap_period",
       "search_gap_wrap": begin
         symbol_judged = 1'b1;

@@ -327,7 +327,7 @@ Runs
        model), so the channel units seed their stores from it. Symbol 2 is not
        checked, every decision from the next symbol on must carry the sign of
        its transmitted bit, and every packet must equal the model's.
-     - :doc:`unit_channel`, First symbol after clear, Reference floor
+     - :doc:`unit_channel`, Seed check
    * - ``middle_fade_noise``
      - exact
      - The signal of ``first_fade_noise`` with 242 LSB rms of noise. Both
@@ -337,7 +337,7 @@ Runs
        again in the middle of decode. Symbol 5 is not checked, and every
        decision from symbol 6 on must carry the sign of its transmitted bit
        and equal the model's.
-     - :doc:`unit_channel`, Steep frequency step, Reference floor
+     - :doc:`unit_channel`, Steep frequency step, Seed check
 
 Figures
 -------
@@ -469,7 +469,7 @@ Limits of the bench
   run them or the three fade runs, because its runs are those of
   ``design_one_engine.json`` and its own two ``backpressure`` runs. ``make
   gate-check CONFIG=pennon_ofdm_one_engine`` runs them with one engine
-  (48 passed, 0 failed on commit 751a22c).
+  (50 passed, 0 failed with the RTL, bench and cases of commit d14daf6).
 * ``first_fade`` uses one signal (seed 16), on which the symbol after the
   fade is not steep on either sideband (:doc:`unit_channel`, Steep frequency
   step). Of seeds 1 to 40 of the case generator with the same fade, 10 place
@@ -1099,7 +1099,7 @@ modules and 19 of 20 in control logic were caught, and one more was proved
 equivalent. The five survivors are those of release 1.1. The command counts
 only runs of the top-level bench, so it still lists all five.
 
-Four of the five now fail a unit test. Each mutant was made on a copy of the
+All five now fail a unit test. Each mutant was made on a copy of the
 RTL by the change that sign-off describes, on the named instance alone, and
 each test passes on the RTL itself. You repeat this with:
 
@@ -1111,9 +1111,8 @@ The target runs ``scripts/mutant_tests.py``. It copies ``rtl/``, ``tb/``,
 ``scripts/`` and ``model/`` into ``build/mutant_tests``, runs each test on an
 unchanged copy, then makes each change in a copy of its own and runs its test
 there. A change to one instance goes into a renamed copy of its module. The
-script exits with 1 unless every test passes on the RTL, each of the
-fifteen rows with a test fails on its mutant and the one miss passes its
-tests. The FFT engine's two clock-request mutants were added in release
+script exits with 1 unless every test passes on the RTL and each of the 20
+rows fails on its mutant. The FFT engine's two clock-request mutants were added in release
 1.2. They only waste or lose clock edges, and the top-level bench cannot see
 a request stuck at 1, which changes no output, so the unit bench measures the
 request itself. Each is also tried on the shared engine of the one-engine
@@ -1141,6 +1140,19 @@ folder, so the ``reset_state`` bench never built and its row counted as
 caught. The folder is now made absolute, and on commit 4637117 ``make
 mutant-tests`` gave ``18 of 18 mutants as expected, 0 tests failing on the
 RTL`` in 1,895 s.
+
+The draw on the release 1.7 RTL (``signoff run ... --only mutants`` on the
+layouts of ``runs/layout_1_7.rst``, the same draw for both configurations)
+caught 26 of 30 over all modules and 17 of 20 in control logic. Its four
+survivors over all modules are the gap timer's bit, the reset catch, the
+reliability step and the symbol gate's clock, each caught by its unit test
+below. Its control survivors are three of the channel unit's: the level rise
+that no longer sets the reseed flag, the tracker's floor flag stuck at 1, and
+the clear of the reseed flag. The first two fail the channel unit cases
+``first_noise`` and ``weak_middle``. The clear of the flag cannot be seen at
+the unit's ports. A clear also sets the store's first-symbol state, which
+makes the second pass interpolate whatever the flag holds, and the next
+symbol start clears the flag before any later second pass reads it.
 
 .. list-table::
    :header-rows: 1
@@ -1173,10 +1185,19 @@ RTL`` in 1,895 s.
    * - bit 2 of the gap timer's decrement inverted (release 1.6)
      - ``search_gap`` of the control unit bench (:doc:`unit_control`)
      - ``1 restarts after 439 empty cycles, 0 expected``
-   * - the reference floor's test of the upper estimate bits inverted
-       (release 1.6)
+   * - the reference floor's test inverted (release 1.6, of the upper
+       estimate bits; made on the 16-bit level since release 1.7)
      - ``first_weak`` of the channel unit bench (:doc:`unit_channel`)
-     - ``symbol 1: fine_step -62124, expected 0``
+     - ``symbol 1: 46 words, first difference at word 1``
+   * - the level rise no longer sets the lower channel unit's reseed flag
+       (release 1.7)
+     - ``first_noise`` of the channel unit bench
+     - ``symbol 1: 46 words, first difference at word 1``, and on every
+       later symbol
+   * - the lower channel unit's floor flag stuck at 1 at its tracker
+       (release 1.7)
+     - ``weak_middle`` of the channel unit bench
+     - ``symbol 3: 46 words, first difference at word 1``
    * - the FFT engine's ``clock_request`` stuck at 1
      - the FFT unit bench (:doc:`unit_fft`)
      - ``clock still asked for two edges after load N`` on every load with a

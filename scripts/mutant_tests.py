@@ -268,6 +268,18 @@ MUTANTS = [
                  [("            correction <= '0;\n            reseed <= 1'b0;\n",
                    "            correction <= '0;\n")])],
          test=["scripts/unit_channel.py", "--case", "steep_weak"], caught=True),
+    dict(name="rise_reseed",
+         change="'sidebands_present' inverted as the condition of 'state <= SECOND_READY;', in the logic of "
+                "u_chan_lower.reseed (rtl/channel_unit.sv:303)",
+         edits=[("rtl/channel_unit.sv", None,
+                 [("            end else if (rise) begin\n              reseed <= 1'b1;\n",
+                   "            end else if (rise) begin\n")])],
+         test=["scripts/unit_channel.py", "--case", "first_noise"], caught=True),
+    dict(name="floor_stuck",
+         change="u_chan_lower.u_tracker.sidebands_present stuck at 1 (rtl/channel_unit.sv:223)",
+         edits=[("rtl/channel_unit.sv", None,
+                 [(".sidebands_present (sidebands_present),", ".sidebands_present (1'b1),")])],
+         test=["scripts/unit_channel.py", "--case", "weak_middle"], caught=True),
 ]
 
 

@@ -1080,8 +1080,58 @@ the last column fail on release 1.5 and pass on the repair.
        ``first_fade`` (on 1.5: 178 sign errors on the lower sideband of
        symbol 3)
 
-Two cases are left. Samples that the front end loses while its frames keep
+One case is left. Samples that the front end loses while its frames keep
 coming without a gap of 440 cycles are still seen only by the correlator's
-rule that a peak more than 16 samples away starts a new period. A channel
-unit cannot tell noise from signal above its floor, so a first window of
-noise alone at about 90 LSB rms a sideband or more still seeds the store.
+rule that a peak more than 16 samples away starts a new period. The floor
+decides by level, so a faded window in noise of about 90 LSB rms a sideband
+or more passed it and seeded the store, which T10 below repairs.
+
+Faults of release 1.6
+---------------------
+
+Top-level simulation of release 1.6 from the documents and the ports found
+the fault below after the release. It was checked against the RTL and the
+model, which gave the same words. The repair changes the RTL, the model and
+the unit page together, and the tests named in the last column fail on
+release 1.6 and pass on the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T10
+     - The specification's hybrid signal with 150 to 300 LSB rms of noise,
+       and both sidebands absent for the symbol under the first decoded
+       window while the host and the noise go on. The noise alone passed the
+       reference floor, so the first symbol after clear seeded the store
+       from its references, and the next symbol's decisions, made against
+       estimates without a channel, were written into every data
+       subcarrier's estimate. Decision feedback then held one sideband or
+       both at 50 to 74% of the signs right on every later symbol, in 22 of
+       48 model runs. A steep symbol of noise inside a fade seeds the store
+       in the same way (``middle_fade_noise``), and one-symbol fades in noise
+       one to three windows into decode left 11 of 288 model runs wrong on
+       their last symbol.
+     - serious
+     - The channel unit keeps the level L of the symbol that seeded its
+       store, and a later symbol with sidebands and at least twice that L
+       is equalized as the first symbol after clear and becomes the new
+       seed, with no frequency update (:doc:`unit_channel`, Seed check). The
+       model does the same bit for bit.
+     - top-level runs ``first_fade_noise`` (on 1.6: 145 and 119 sign errors
+       on the two sidebands of symbol 3, 151 and 108 on symbols 4 and 5) and
+       ``middle_fade_noise`` (on 1.6: 197 and 203 sign errors on the upper
+       sideband of symbols 6 and 7); channel unit cases ``first_noise`` (on
+       1.6: 161 and 138 sign errors on every later symbol) and
+       ``steep_noise``; model self-test ``fade_first_window_noise`` (on the
+       1.6 model: 139 errors on symbol 3)
+
+A seed of noise is still kept when the sidebands that follow it are less
+than 6 dB above the noise. After a fade of two symbols in noise that is not
+steep, the stored estimates are tracked through the noise, and the signs can
+take up to three symbols to come right (:doc:`unit_channel`, Seed check).

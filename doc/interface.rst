@@ -306,7 +306,10 @@ positive value means bit 0, and its size is the confidence. A value of 0
 carries no decision. A sideband whose reference subcarriers carry almost no
 signal in a symbol (a fade) gives a packet of zero values, and its channel
 unit keeps its estimates for the next symbol with sidebands, whose signs are
-then right again (:doc:`unit_channel`, Reference floor).
+then right again (:doc:`unit_channel`, Reference floor). In noise, a faded
+symbol's packet carries small values without information. The signs are then
+right again from the next symbol with sidebands, or with a few wrong for up to
+three symbols after a fade of two symbols (:doc:`unit_channel`, Seed check).
 
 For each symbol the lower sideband's packet leaves before the upper's. Status
 packets leave between packets, in the order of their requests. Where a status

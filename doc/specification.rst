@@ -503,6 +503,13 @@ FFT and channel
        the splitter takes it at ``window_first`` and applies it from the next
        input sample
 
+Each channel unit seeds its channel estimates from the reference subcarriers
+of one symbol and then tracks them by decision feedback. A symbol whose
+references carry almost no signal leaves the estimates alone, and a symbol
+whose references are twice as strong as the seed's seeds them again, so that
+a seed of noise cannot hold the decisions wrong (:doc:`unit_channel`,
+Reference floor and Seed check).
+
 Decisions and status
 ~~~~~~~~~~~~~~~~~~~~
 

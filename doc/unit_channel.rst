@@ -185,7 +185,9 @@ and the reference level:
    L = sum over r of |Re E_r| + |Im E_r|
 
 where H_r is the stored estimate of the reference. The symbol carries
-sidebands when L >= 64 (Reference floor below). Each angle is measured by
+sidebands when L >= 64 (Reference floor below), and it is a rise when L is at
+least twice the level of the symbol that seeded the store (Seed check
+below). Each angle is measured by
 a vectoring CORDIC. The pair is first halved (arithmetic shift, both parts
 together) until both parts lie in [-2^14, 2^14). If the real part is
 negative the vector is turned by a quarter turn towards the positive real
@@ -200,15 +202,15 @@ angle comes out directly in units of ``fine_step``.
 
 Then, in this order:
 
-* When the symbol carries sidebands and the previous symbol has left its
-  references in the history,
+* When the symbol carries sidebands, is not a rise and the previous symbol
+  has left its references in the history,
   ``fine_step`` = sat(``fine_step`` + ((z_freq + 2^(f-1)) >> f), 24), with
   f = ``freq_shift`` (no rounding term when f = 0). A positive step lowers
   the frequency of the sideband's signal at the splitter output, so a
   positive angle between symbols raises ``fine_step``.
 * When the symbol carries sidebands, the store holds estimates and the
-  symbol is not steep (below), phi = ((z_phase + 16) >> 5) mod 2048.
-  Otherwise phi = 0 and the phase angle is not measured.
+  symbol is neither steep nor a rise (below), phi = ((z_phase + 16) >> 5)
+  mod 2048. Otherwise phi = 0 and the phase angle is not measured.
 
 Only a symbol that carries sidebands leaves its references in the history for
 the next one, although every symbol writes its slot.
@@ -254,8 +256,9 @@ neighbouring references,
 
 at position m = 1 to 18 after reference r, and r = 255 for every subcarrier.
 Each reference uses its own raw estimate as H. The update above then writes
-the first estimates. The second symbol makes no frequency update either if the
-first was cut short before its reference pass ended.
+the first estimates, and the symbol's L is kept as the seed level. The second
+symbol makes no frequency update either if the first was cut short before its
+reference pass ended.
 
 Steep frequency step
 ~~~~~~~~~~~~~~~~~~~~
@@ -265,8 +268,8 @@ A symbol is steep when its frequency angle was measured and lies outside
 since the previous symbol (a residual offset of 0.125 subcarrier). A steep
 symbol is equalized as the first symbol after clear: linear interpolation
 between its own reference estimates, r = 255 and phi = 0. The update then
-overwrites the stored estimates from these decisions. Its ``fine_step`` update
-is made as usual.
+overwrites the stored estimates from these decisions, and its L becomes the
+seed level. Its ``fine_step`` update is made as usual.
 
 The rule exists for a large tuner offset. Decisions made while the frequency
 loop is still far off are rotated by the offset's phase step and its
@@ -339,9 +342,76 @@ one sideband in the narrow samples:
 The floor of 64 lies 9 dB below the weakest signal that the correlator passes
 and more than 20 dB above the leakage of the host. Noise alone reaches it at
 about 90 LSB rms, 25 dB below the generator's sidebands, and such a symbol is
-taken as one with sidebands. L is formed from the error magnitude that the
-tracking step already computes, and only a 6-bit sum and a flag are kept,
-because L >= 64 as soon as one reference gives 64 or the sum carries out.
+taken as one with sidebands. The seed check below keeps such a symbol from
+holding the estimates. L is formed from the error magnitude that the tracking
+step already computes, and is kept in 16 bits (at most 11 x 4094).
+
+Seed check
+~~~~~~~~~~
+
+The store is seeded from the references of one symbol, the first after clear
+or a steep one, and that symbol's L is kept as the seed level L_s. A later
+symbol with sidebands and L >= 2 L_s is a rise. It is equalized as the first
+symbol after clear (interpolation between its own reference estimates,
+r = 255 and phi = 0), makes no frequency update, and its L becomes the new
+seed level. The next symbol measures its frequency angle against the rise's
+references.
+
+The check exists for a seed of noise. A symbol of noise alone above the floor
+seeds the store with estimates that carry no channel. The decisions of the
+next symbol then carry no information, the update writes them into every
+data subcarrier's estimate, and decision feedback holds each one in the
+quadrant that they chose. A symbol with sidebands after such a seed is 6 dB
+or more above it as long as the sidebands are 6 dB above the noise, so its
+own references replace the seed. On the hybrid signal of the specification
+(host peak 10,000, sidebands 15 dB below, noise of 150 to 300 LSB rms in each
+of I and Q at the input), a window of noise alone has L of 59 to 190, and a
+window with sidebands 2,118 to 2,506 (the survey below, first decoded window
+faded). A steep symbol of noise inside a fade seeds the store in the same
+way, and the same check replaces it.
+
+A symbol of noise alone in decode that is not steep is tracked like any
+other. Its decisions shrink every estimate by up to a quarter and add noise,
+but keep the estimates' quadrants, so the symbols after it track back.
+``scripts/fade_survey.py`` runs the model on that signal, seed by seed with
+noise from 150 to 300 LSB rms, and judges every sign from the first symbol
+after the fade. ``--channel`` puts another channel model in, such as that of
+release 1.6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transmitted symbols faded, in noise
+     - Seeds, symbols
+     - Release 1.6
+     - With the seed check
+   * - none
+     - 24, 10
+     -
+     - every sign right
+   * - 3, the first decoded window
+     - 48, 12
+     - 22 runs with errors, 20 wrong on the last symbol
+     - every sign right
+   * - 4, 5 or 6, one to three windows into decode
+     - 96 each, 14
+     - 50 runs with errors, 11 wrong on the last symbol
+     - 2 runs with one error, none on the last symbol
+   * - 3 and 4
+     - 48, 12
+     - 30 runs with errors, 22 wrong on the last symbol
+     - 2 runs with up to 6 errors, none on the last symbol
+   * - 5 and 6
+     - 48, 12
+     - 30 runs with errors, 16 wrong on the last symbol
+     - 11 runs with up to 9 errors, none on the last symbol
+
+After a fade of two symbols in noise the signs can therefore take up to three
+symbols to come right, with at most 9 of 360 wrong in a packet.
+
+A seed of noise is kept when the sidebands that follow it are less than 6 dB
+above the noise, and decision feedback then holds the decisions wrong until
+the unit is cleared.
 
 Store
 -----

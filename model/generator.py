@@ -36,7 +36,7 @@ class Prbs23:
 
 
 def sideband_amplitude(host_amplitude=HOST_AMPLITUDE, sideband_db=SIDEBAND_BELOW_HOST_DB):
-    # Subcarrier amplitude for both sidebands together sideband_db below the host
+    # Subcarrier amplitude for sidebands sideband_db below the host
     host_power = host_amplitude ** 2
     sideband_power = host_power / 10 ** (sideband_db / 10)
     return np.sqrt(sideband_power / (2 * (2 * HALF_WIDTH + 1)))
@@ -113,9 +113,9 @@ def generate(symbols, start_offset=24, seed=1, snr_db=40.0, taps=((0, 0.0),),
     inside a symbol) switches the sidebands off while the host stays, and
     the symbol timing runs on unchanged through it. The signal ends tail samples
     after the last whole symbol, at most one symbol less the interpolator's taps.
-    The host's peak amplitude and the level of both sidebands together below it
-    can be set; noise_rms, when given, adds white Gaussian noise of that rms in
-    each of I and Q in place of snr_db's.
+    The host's peak amplitude and the sidebands' level below it can be set;
+    noise_rms, when given, adds white Gaussian noise of that rms in each of I
+    and Q in place of snr_db's.
     """
     rng = np.random.default_rng(seed)
     prbs = Prbs23(seed * 7919 + 12345)

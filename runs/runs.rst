@@ -694,3 +694,39 @@ reach or that was not read from it.
      - 0
      - 0.683
      - ``release_run_1_6.rst``
+   * - Block, 1.7 sources (L1), commit 35755bd
+     - ECO stage, extracted, recorded
+     - +0.209 (sign-off, ``func``)
+     - 0
+     - +0.109 (sign-off)
+     - 0
+     - -
+     - 0.728
+     - ``layout_1_7.rst``
+   * - Derivative, 1.7 sources (D1), commit 35755bd
+     - ECO stage, extracted, recorded
+     - +0.606 (sign-off, ``func``)
+     - 0
+     - +0.112 (sign-off)
+     - 0
+     - -
+     - 0.694
+     - ``layout_1_7.rst``
+   * - Release run of 1.7, block, from a clean clone, ``--release``, own checks
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.209 (sign-off, ``func``)
+     - 0
+     - +0.109 (sign-off)
+     - 0
+     - 0
+     - 0.728
+     - ``release_run_1_7.rst``
+   * - Release run of 1.7, derivative, from a clean clone, ``--release``, own checks
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +0.606 (sign-off, ``func``)
+     - 0
+     - +0.112 (sign-off)
+     - 0
+     - 0
+     - 0.694
+     - ``release_run_1_7.rst``

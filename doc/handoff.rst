@@ -101,9 +101,9 @@ Figures for the hand-off
 
 .. include:: handoff_figures.rst
 
-The idle ratio above is the one at tt. At ss the block's ratio is 16.6%
-(3.473 mW over 20.979 mW) on the release layout, within the 18% limit, and
-the derivative's is 15.9% (:doc:`power`, Release 1.6 measured).
+The idle ratio above is the one at tt. At ss the block's ratio is 15.9%
+(3.361 mW over 21.173 mW) on the release layout, within the 18% limit, and
+the derivative's is 15.8% (:doc:`power`, Release 1.6 measured).
 
 Views of the one-engine derivative
 ----------------------------------

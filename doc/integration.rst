@@ -292,8 +292,8 @@ symbol period. The block gates them by itself: no port, mode or pin is
 added, the port budgets below are those of release 1.1, and the function at
 the ports is unchanged. From release 1.6 each splitter also clocks its
 accumulators and sample registers only on the edges that load them. On the
-release layout the search state takes 14.9% of the decode power at tt and
-16.6% at ss, within the specification's 18% (derivative 14.4% and 15.9%).
+release layout the search state takes 14.2% of the decode power at tt and
+15.9% at ss, within the specification's 18% (derivative 14.3% and 15.8%).
 Budget your standby on the absolute search figure, which `Figures of the
 current layout`_ gives for the release run.
 

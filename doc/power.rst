@@ -409,7 +409,7 @@ values on every edge, which ``make gate-check`` shows with the gates forced
 T8) adds two flip-flops on every edge and seven on one edge in four, and
 takes off ``frames_taken``.
 
-.. list-table:: Standard-cell power, release 1.6 layouts, workload windows (mW)
+.. list-table:: Standard-cell power, release 1.5 to 1.7 layouts, workload windows (mW)
    :header-rows: 1
 
    * - Layout
@@ -454,11 +454,28 @@ takes off ``frames_taken``.
      - 3.399
      - 21.321
      - 15.9%
+   * - block, release 1.7
+     - 3.660
+     - 25.793
+     - 14.2%
+     - 3.361
+     - 21.173
+     - 15.9%
+   * - derivative, release 1.7
+     - 3.725
+     - 26.127
+     - 14.3%
+     - 3.396
+     - 21.443
+     - 15.8%
 
 The gates also take about 0.5 mW off decode at tt, since the splitters run
 the same bursts in both states, so the ratio falls by less than the search
 power alone would give. The release 1.6 rows come from ``make checks`` on
-the layouts of commit 751a22c, which the release runs rebuild.
+the layouts of commit 751a22c, and the release 1.7 rows from the layouts of
+``runs/layout_1_7.rst``, each of which its release runs rebuild. Release 1.7
+changes only the channel units, which are clocked in decode, and the
+block's search power moved by 0.14 mW with the new layout.
 
 A gate on the output port's free-running core registers (25 flip-flops,
 0.092 mW at tt with their leaf share on the 1.5 layout) was also tried

@@ -1,6 +1,98 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 is the tag ``v1.7``. It repairs one RTL fault of the channel
+unit (design review T10) in both configurations: a faded window in noise
+that seeds the store no longer holds the decisions wrong. Both release runs
+were made on commit 7867f71 (``runs/release_run_1_7.rst``). The commits
+after it add only documents, run records and the figures that the release
+runs produced.
+
+Sign-off
+~~~~~~~~
+
+Both configurations were laid out once from synthesis on the sources of
+commit 35755bd (``runs/layout_1_7.rst``), and a recording run of each layout
+(the sign-off checks that give the recorded figures, with ``--record``)
+wrote its figures to ``runs/signoff.csv``. Each configuration was then
+rebuilt from a clean clone of commit 7867f71 beside the locked limits with
+an empty build folder, and ``make signoff SIGNOFF_FLAGS=--release`` ran the
+whole sign-off with the release bars and the project's own checks. Each
+gave SIGNOFF PASS with the release bars (30 checks, ``lock`` and ``record``
+among them) on the same routed DEF as its recording run, and every own check
+passed, ``make reset-report`` included.
+
+What changed in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* T10: a channel unit keeps the reference level L of the symbol that seeded
+  its store, the first after clear or a steep one. A later symbol with
+  sidebands and at least twice that L is equalized as the first symbol after
+  clear, makes no frequency update and becomes the new seed. A first decoded
+  window of noise alone, or a steep symbol of noise inside a fade, therefore
+  no longer holds the decisions wrong. The level is now kept in 16 bits in
+  place of a 6-bit sum and a flag.
+
+The expected words of every committed case are unchanged.
+
+What else changed since release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Two top-level runs, ``first_fade_noise`` and ``middle_fade_noise``, run in
+  ``make gate-check`` beside the others, on the specification's hybrid
+  signal with noise through the fade. Both fail on release 1.6.
+* The channel unit bench has the cases ``first_noise``, ``steep_noise`` and
+  ``steep_weak``, and the model's self-test ``fade_first_window_noise``.
+  ``steep_weak`` catches the ``steep`` flag mutant, which no test caught
+  before.
+* The signal generator takes the host level, the sideband level and a noise
+  rms, and ``scripts/fade_survey.py`` counts the sign errors after a fade
+  over many seeds, for the repository's channel model or another.
+* ``make mutant-tests`` has rows for the two new survivors of the 1.7 draw.
+
+Known limits
+~~~~~~~~~~~~
+
+* The runs beside the twelve are not among the sign-off command's bench
+  runs, which it limits to twelve (``signoff/pending``).
+* Samples that the front end loses while its frames keep coming less than
+  440 cycles apart are seen only by the correlator's rule that a peak more
+  than 16 samples away starts a new period.
+* A seed of noise is kept when the sidebands that follow it are less than
+  6 dB above the noise. After a fade of two symbols in noise the signs can
+  take up to three symbols to come right, with at most 9 of 360 wrong in a
+  packet in the model's survey.
+* A steep symbol of noise moves ``fine_step`` by up to a quarter turn a
+  symbol, and the frequency loop takes some symbols to remove it. No sign
+  error came of it in the model's runs, which were all at 19 dB or more.
+* ``first_fade_noise`` and ``middle_fade_noise`` use one draw of noise each.
+* The derivative's ``clk_scan`` insertion delay at ss is 3.467 ns, 33 ps
+  inside the limit, on a register of its upper channel unit.
+* ``make one-engine`` in continuous integration does not run the runs
+  beside the twelve. ``make gate-check CONFIG=pennon_ofdm_one_engine`` runs
+  them with one engine.
+* A core reset clears the channel units at once, so a word offered in that
+  instant can reach the FIFO or not, at the end of a packet that is lost
+  anyway.
+* A clean signal passes the correlator's search test from about 250 LSB rms
+  per sideband, 16 dB below the nominal level.
+* The layout constraints keep a stale ``clk_scan`` input delay on
+  ``test_mode`` and ``scan_en`` after the tree, and the hold repair puts
+  delay cells on the reset nets for it (``runs/reset_distribution.rst``).
+* The metal-only trial patches name the 1.4 release layout and run at
+  commit 9c6ab22 only, and the output port gate trial at commit 65eab1a.
+* The SRAM macros have only a typical timing view and an assumed power, so
+  every figure through them is an estimate.
+* The reseed flag's clear, a survivor of the 1.7 draw, cannot change an
+  output, and the sign-off command lists it with the other survivors that
+  only unit tests catch.
+* The abstract's join to a chip grid, the timing models in a chip-level
+  timing run and the hand-off netlist in simulation were not tried, for
+  either configuration.
+
 Release 1.6
 -----------
 

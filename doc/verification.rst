@@ -1152,7 +1152,9 @@ the clear of the reseed flag. The first two fail the channel unit cases
 ``first_noise`` and ``weak_middle``. The clear of the flag cannot be seen at
 the unit's ports. A clear also sets the store's first-symbol state, which
 makes the second pass interpolate whatever the flag holds, and the next
-symbol start clears the flag before any later second pass reads it.
+symbol start clears the flag before any later second pass reads it. On
+commit 7867f71 ``make mutant-tests`` gave ``20 of 20 mutants as expected, 0
+tests failing on the RTL`` in 1,190 s.
 
 .. list-table::
    :header-rows: 1

@@ -11,9 +11,6 @@ from multiprocessing import Pool
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# The hybrid signal of the specification, with noise in each of I and Q
-HOST_AMPLITUDE = 10000.0
-SIDEBAND_DB = 15.0
 AVERAGING = 0x31
 
 
@@ -24,18 +21,11 @@ def noise_for(seed, low, high):
 def run_one(job):
     model, seed, rms, fade, symbols = job
     sys.path.insert(0, model)
-    import generator
     import make_cases
 
-    # Pass the signal's levels to every generator call of the case writer
-    plain = generator.generate
-
-    def generate(*args, **options):
-        options.update(host_amplitude=HOST_AMPLITUDE, sideband_db=SIDEBAND_DB, noise_rms=rms)
-        return plain(*args, **options)
-
-    make_cases.generator.generate = generate
-    case = dict(name="survey", symbols=symbols, seed=seed, snr_db=None, averaging=AVERAGING, fade=fade)
+    # The hybrid signal of the specification, with noise in each of I and Q
+    case = dict(name="survey", symbols=symbols, seed=seed, averaging=AVERAGING, fade=fade,
+                host_amplitude=make_cases.HYBRID_HOST, sideband_db=make_cases.HYBRID_SIDEBAND_DB, noise_rms=rms)
     built = make_cases.build(case)
     packets = [(r["sent"], r["sideband"], len(r["errors"])) for r in make_cases.hard_errors(built) if r["checked"]]
 

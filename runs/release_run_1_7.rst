@@ -139,6 +139,17 @@ Both draws of mutants caught 26 of 30 (86.7%, bar 85%) and 17 of 20 in
 control logic, the draw that ``signoff run ... --only mutants`` had shown
 on the layouts of ``runs/layout_1_7.rst`` before the release runs.
 
+Bench runs beside the twelve
+----------------------------
+
+The pending row ``bench:reset_transform`` was read again for this release.
+The sign-off command (1.6d) still states in its help on function checks that
+a bench has twelve runs at most, which ``runs/reset_mid_transform.rst``
+showed in practice. The thirteen runs beside the twelve, the new
+``first_fade_noise`` and ``middle_fade_noise`` among them, ran in ``make
+gate-check`` on the RTL, bench and cases of commit 7867f71: ``50 passed, 0
+failed`` for the block (503 s) and for the derivative (550 s).
+
 Continuous integration
 ----------------------
 

@@ -30,12 +30,14 @@ MONITOR_TOP = "gate_check_monitor"
 
 # Bench runs beside the design description's list, which the sign-off command holds to twelve:
 # the core reset in mid-transform, the runs of the release 1.4 faults T2, T4 and T3, the clk_fe
-# stops while searching, the fade of the first decoded window, without and with noise, and a fade
-# in noise later in decode
+# stops while searching, the fade of the first decoded window, without and with noise, a fade
+# in noise later in decode, and a front-end reset during a decoder stall in a lower packet and
+# in an upper one
 MORE_RUNS = ["+test=reset_transform", "+test=window_advance", "+test=noise_fade", "+test=sideband_return",
              "+test=fe_reset_search", "+test=search_gap_decision", "+test=search_gap_average",
              "+test=search_gap_skipped", "+test=search_gap_period", "+test=search_gap_wrap",
-             "+test=first_fade", "+test=first_fade_noise", "+test=middle_fade_noise"]
+             "+test=first_fade", "+test=first_fade_noise", "+test=middle_fade_noise", "+test=fe_reset_stall",
+             "+test=fe_reset_stall_upper"]
 
 AND_TYPES = {"$and", "$logic_and", "$reduce_and"}
 

@@ -93,6 +93,16 @@ module pennon_ofdm_tb;
   // A forced exit keeps the gates open for 128 core cycles before clear_gated
   localparam int ForcedDrainCycles = 128;
 
+  // fe_reset_stall and fe_reset_stall_upper: dec_ready falls at the fourth word of the first
+  // lower (upper) packet and stays low for 3,000 clk_dec cycles, below the lossless stall.
+  // rst_fe_n falls 2,000 core cycles into the stall, when the port's FIFO and the channel
+  // unit's queue are full, so clear_gated comes about 2,130 core cycles into the stall, with
+  // words still waiting in the unit. The stall must end after that clear by the margin below,
+  // which covers the reset's synchronizer and the register before clear_gated.
+  localparam int ResetStallEdges  = 3000;
+  localparam int ResetStallDelay  = 2000;
+  localparam int ClearSeenMargin  = 16;
+
   // The second rst_fe_n pulse falls this long after the start of a frame whose line is a
   // multiple of 4. The restart then arrives during the correlator's burst after a narrow
   // sample, which the design must hold until the burst ends.
@@ -289,6 +299,7 @@ module pennon_ofdm_tb;
   int          stall_remaining = 0;
   bit          stall_armed = 1'b0;
   int          long_stall_edges = LongStallDefault;
+  bit          stall_upper = 1'b0;
   realtime     stall_start = -1.0;
   realtime     stall_end = -1.0;
   bit          trigger_armed = 1'b0;
@@ -337,6 +348,10 @@ module pennon_ofdm_tb;
   int          fade_first_line = -1;
   int          fade_end_line = -1;
   int          return_symbols = 0;
+
+  // The packet that was open when the stall began, and how it ended
+  int          stalled_payload = -1;
+  bit          stalled_truncated = 1'b0;
 
   // Packets of the stalled symbol and the next, by sideband
   int          stall_symbol = -1;
@@ -421,11 +436,21 @@ module pennon_ofdm_tb;
     return 1'b1;
   endfunction
 
+  // The runs of a front-end reset in a stall drive the frames of other cases, with their own
+  // stall and reset
+  function automatic string case_name();
+    case (test_name)
+      "fe_reset_stall":       return "reset_fe";
+      "fe_reset_stall_upper": return "reset_transform";
+      default:                return test_name;
+    endcase
+  endfunction
+
   task automatic load_case();
     string folder;
     string names [5] = '{"params.hex", "frames.hex", "expected.hex", "symbols.hex", "bits.hex"};
 
-    folder = {"tests/cases/", test_name, "/"};
+    folder = {"tests/cases/", case_name(), "/"};
     foreach (names[index]) begin
       if (!file_exists({folder, names[index]})) begin
         fail($sformatf("case file %s%s is missing", folder, names[index]));
@@ -1051,6 +1076,12 @@ module pennon_ofdm_tb;
     received_packets++;
     last_trailer_time = taken;
 
+    // The packet that the long stall caught open
+    if (stall_start >= 0 && header_time <= stall_start && taken > stall_start) begin
+      stalled_payload   = packet_length - 2;
+      stalled_truncated = truncated;
+    end
+
     // Packets around the long stall
     if (stall_symbol >= 0 && symbol >= stall_symbol && symbol <= stall_symbol + 1) begin
       stall_outcome[symbol - stall_symbol][sideband] = truncated ? OutcomeTruncated : OutcomeWhole;
@@ -1330,7 +1361,7 @@ module pennon_ofdm_tb;
             trigger_armed = 1'b0;
             -> reset_trigger;
           end
-          if (stall_armed && packet_words[0][29] == 1'b0 && packet_length == 4) begin
+          if (stall_armed && packet_words[0][29] == stall_upper && packet_length == 4) begin
             stall_armed     = 1'b0;
             stall_remaining = long_stall_edges;
             stall_start     = taken;
@@ -1921,6 +1952,30 @@ module pennon_ofdm_tb;
   endtask
 
   // rst_fe_n inside the acquisition average
+  // Front-end reset in a long stall. dec_ready falls at the fourth word of a lower packet
+  // (an upper one in fe_reset_stall_upper), and rst_fe_n falls while it is low, so that the
+  // forced exit's clear_gated finds words waiting in that channel unit's queue. The packet must
+  // then end with a truncated trailer after the words already in the port, with no word of it
+  // after that trailer and no later packet of that symbol (Interface, Output packets; the
+  // blackout of reset_pulse), and decoding must come back with a new acquisition.
+  task automatic stall_reset_run();
+    stall_armed = 1'b1;
+    while (stall_start < 0) begin
+      @(frame_started);
+    end
+    #(stall_start + ResetStallDelay * core_period - $realtime);
+    reset_pulse(ResetFe, 3, 0);
+    `CHECK(stall_remaining > 0, "the long stall ended before rst_fe_n was released");
+    truncation_allowed_until = stall_start + (2 * long_stall_edges + 3000) * core_period;
+
+    // The stalled packet's trailer comes after the release, and the packets after it are
+    // those of a new acquisition
+    while (stalled_payload < 0) begin
+      @(frame_started);
+    end
+    restart_allowed = 1'b1;
+  endtask
+
   task automatic search_reset_run();
     while (current_line < SearchResetLine) begin
       @(frame_started);
@@ -1962,6 +2017,12 @@ module pennon_ofdm_tb;
       end
       "offset", "drift_plus", "drift_minus", "framing", "fe_stop", "mode_change",
       "config_status", "reset_fe", "reset_core", "reset_dec", "reset_transform", "window_advance": ;
+      "fe_reset_stall", "fe_reset_stall_upper": begin
+        if (!$test$plusargs("stall_edges=")) begin
+          long_stall_edges = ResetStallEdges;
+        end
+        stall_upper = (test_name == "fe_reset_stall_upper");
+      end
       "noise_fade", "sideband_return", "fe_reset_search", "first_fade", "first_fade_noise",
       "middle_fade_noise": symbol_judged = 1'b1;
       "search_gap_decision", "search_gap_average", "search_gap_skipped", "search_gap_period",
@@ -1975,7 +2036,7 @@ module pennon_ofdm_tb;
       end
     endcase
     if (test_name == "config_status" || test_name == "backpressure" || test_name.substr(0, 5) == "reset_" ||
-        test_name == "fe_reset_search") begin
+        test_name == "fe_reset_search" || test_name.substr(0, 13) == "fe_reset_stall") begin
       if (!property_mode) begin
         fail($sformatf("case %s must be a property-check case, so that the bench may add side words", test_name));
         finish_run();
@@ -2061,6 +2122,7 @@ module pennon_ofdm_tb;
       "noise_fade": set_fade(4.0, 12.0, 3);
       "sideband_return": set_fade(4.0, 11.5, 4);
       "fe_reset_search": fork search_reset_run(); join_none
+      "fe_reset_stall", "fe_reset_stall_upper": fork stall_reset_run(); join_none
       default: ;
     endcase
 
@@ -2130,6 +2192,17 @@ module pennon_ofdm_tb;
       end
       "fe_reset_search": begin
         `CHECK(pulse_count == 1, "the rst_fe_n pulse did not run")
+      end
+      "fe_reset_stall", "fe_reset_stall_upper": begin
+        `CHECK(pulse_count == 1, "the rst_fe_n pulse did not run");
+        `CHECK(stall_end >= 0, "the long stall never ended");
+        `CHECK(pulse_count == 0 || stall_end > pulse_assert[0] + (ForcedDrainCycles + ClearSeenMargin) * core_period,
+              "the stall ended before the forced exit's clear_gated");
+        `CHECK(stalled_payload >= 0, "the packet open at the stall never ended");
+        `CHECK(stalled_truncated,
+              $sformatf("the packet open at the forced exit ended whole after %0d payload words", stalled_payload));
+        $display("[%0t] packet open at the forced exit: truncated after %0d payload words", $realtime,
+                 stalled_payload);
       end
       "reset_fe", "reset_core", "reset_dec", "reset_transform": begin
         `CHECK(pulse_count == 2, $sformatf("%0d of 2 reset pulses ran", pulse_count));

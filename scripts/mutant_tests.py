@@ -147,9 +147,21 @@ endmodule
 """
 RESET_STATE_RTL = ["rtl/frame_capture.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv"]
 
-# Each mutant: the change that sign-off drew, made by text edits on a copy of
-# the RTL, the unit test that must fail on it, and whether it is expected to
-# fail. An edit either replaces text in a file, or appends a renamed copy of a
+# The channel unit's clear that leaves the queue's count as it was, on one instance
+QUEUE_KEPT = ("    end else if (clear) begin\n      queue_count <= '0;\n", "    end else if (clear) begin\n      ;\n")
+
+
+def queue_kept_edits(sideband, upper):
+    instance = "  channel_unit #(\n    .UPPER (%d)\n  ) u_chan_%s (" % (upper, sideband)
+    return [("rtl/pennon_ofdm.sv", None, [(instance, instance.replace("channel_unit #(", "channel_unit_kept #("))]),
+            ("rtl/pennon_ofdm.sv", "rtl/channel_unit.sv",
+             [("module channel_unit #(", "module channel_unit_kept #("), QUEUE_KEPT])]
+
+
+# Each mutant: the change that sign-off drew or that a one-line fault report
+# named, made by text edits on a copy of the RTL, the test that must fail on it
+# (a unit test, or a top-level bench run through the gate check), and whether
+# it is expected to fail. An edit either replaces text in a file, or appends a renamed copy of a
 # module so that one instance alone carries the change.
 MUTANTS = [
     dict(name="frame_errors_saturation",
@@ -280,6 +292,26 @@ MUTANTS = [
          edits=[("rtl/channel_unit.sv", None,
                  [(".sidebands_present (sidebands_present),", ".sidebands_present (1'b1),")])],
          test=["scripts/unit_channel.py", "--case", "weak_middle"], caught=True),
+    dict(name="queue_clear",
+         change="queue_count of both channel units kept at clear_gated (rtl/channel_unit.sv:432)",
+         edits=[("rtl/channel_unit.sv", None, [QUEUE_KEPT])],
+         test=["scripts/gate_check.py", "--only", "fe_reset_stall", "--jobs", "1"], caught=True),
+    dict(name="queue_clear_lower",
+         change="u_chan_lower.queue_count kept at clear_gated (rtl/channel_unit.sv:432)",
+         edits=queue_kept_edits("lower", 0),
+         test=["scripts/gate_check.py", "--only", "fe_reset_stall", "--jobs", "1"], caught=True),
+    dict(name="queue_clear_upper_one_engine",
+         change="u_chan_upper.queue_count kept at clear_gated, one FFT engine (rtl/channel_unit.sv:432)",
+         edits=queue_kept_edits("upper", 1),
+         test=["scripts/gate_check.py", "--design", "design_one_engine.json", "--only", "fe_reset_stall_upper",
+               "--jobs", "1"], caught=True),
+    # A listed miss: with two engines the upper unit opens its next packet, which sets its
+    # count, before its turn at the port comes (Verification, Front-end reset in a
+    # decoder stall)
+    dict(name="queue_clear_upper",
+         change="u_chan_upper.queue_count kept at clear_gated (rtl/channel_unit.sv:432)",
+         edits=queue_kept_edits("upper", 1),
+         test=["scripts/gate_check.py", "--only", "fe_reset_stall_upper", "--jobs", "1"], caught=False),
 ]
 
 
@@ -329,8 +361,15 @@ def run_test(folder, test):
         passed = result.returncode == 0 and "TEST PASS reset_state" in result.stdout
         lines = (result.stdout + result.stderr).splitlines()
         return passed, [line for line in lines if "FAIL" in line], lines
-    command = [sys.executable, test[0], "--build", os.path.join(folder, "build"), *test[1:]]
-    result = subprocess.run(command, cwd=folder, capture_output=True, text=True)
+    if test[0] == "scripts/gate_check.py":
+        # A bench run needs the cases, the design description and the simulator's wrapper,
+        # which the copy leaves out, so it runs from the checkout on the copy's RTL
+        command = [sys.executable, os.path.join(ROOT, test[0]), "--build", os.path.join(folder, "build", "gate_check"),
+                   "--rtl", os.path.join(folder, "rtl"), *test[1:]]
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    else:
+        command = [sys.executable, test[0], "--build", os.path.join(folder, "build"), *test[1:]]
+        result = subprocess.run(command, cwd=folder, capture_output=True, text=True)
     lines = (result.stdout + result.stderr).splitlines()
     failing = [line for line in lines if "FAIL" in line or line.lstrip().startswith("symbol ")]
     return result.returncode == 0, failing, lines
@@ -353,7 +392,7 @@ def main():
     for test in sorted({tuple(m["test"]) for m in selected}):
         print("RTL      running %s" % " ".join(test), flush=True)
         passed, failing, _ = run_test(clean, list(test))
-        print("RTL      %-40s %s" % (" ".join(test[:2]), "passes" if passed else "FAILS"), flush=True)
+        print("RTL      %-40s %s" % (" ".join(test), "passes" if passed else "FAILS"), flush=True)
         for line in failing[:5]:
             print("    " + line)
         rtl_failures += 0 if passed else 1

@@ -1,6 +1,25 @@
 Release notes
 =============
 
+Since release 1.7
+-----------------
+
+Changes on the main branch after the tag ``v1.7``, in no release yet. The
+RTL, the constraints and the flow are those of release 1.7, so its layouts
+and sign-off figures stand.
+
+* Two top-level runs, ``fe_reset_stall`` and ``fe_reset_stall_upper``, run
+  in ``make gate-check`` beside the others. Each holds ``dec_ready`` low in
+  a decision packet and pulses ``rst_fe_n`` during that stall, so that the
+  forced exit clears a channel unit with words in its queue. The packet must
+  end with a truncated trailer and nothing of it may follow. They catch a
+  clear that leaves the queue's count as it was.
+* ``make mutant-tests`` has four rows for that fault: in the module and in
+  the lower unit (both caught by ``fe_reset_stall``), and in the upper unit
+  alone (caught by ``fe_reset_stall_upper`` with one FFT engine, and a
+  listed miss with two; :doc:`verification`, Front-end reset in a decoder
+  stall).
+
 Release 1.7
 -----------
 

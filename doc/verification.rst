@@ -29,9 +29,12 @@ Then run each case from the project root:
 
    build/tb/Vtb +test=workload +period_ns=12.215
 
-``+test`` names the case folder. ``+period_ns`` sets the ``clk_core`` period
+``+test`` names the run and its case folder, except that ``fe_reset_stall``
+plays the folder of ``reset_fe`` and ``fe_reset_stall_upper`` that of
+``reset_transform``. ``+period_ns`` sets the ``clk_core`` period
 and defaults to 12.215 ns. ``+stall_edges`` sets the length of the long stall
-of ``backpressure`` in ``clk_dec`` cycles and defaults to 10,000. Add
+of ``backpressure`` and of the two ``fe_reset_stall`` runs in ``clk_dec``
+cycles and defaults to 10,000 and 3,000. Add
 ``-DPENNON_FFT_ENGINES=1`` to the build to simulate the design with one FFT
 engine (One FFT engine below). A run prints a line for each symbol and ends with
 ``BENCH PASS`` or ``BENCH FAIL`` and the number of checks made. Each failed
@@ -338,6 +341,25 @@ Runs
        decision from symbol 6 on must carry the sign of its transmitted bit
        and equal the model's.
      - :doc:`unit_channel`, Steep frequency step, Seed check
+   * - ``fe_reset_stall``
+     - property
+     - The frames of ``reset_fe`` with one disturbance of the bench's own
+       (Front-end reset in a decoder stall below). ``dec_ready`` falls at
+       the third payload word of the first lower packet for 3,000
+       ``clk_dec`` cycles, and ``rst_fe_n`` falls 2,000 core cycles into
+       that stall, for 3 frames. The packet must end with a truncated
+       trailer after the stall, no upper packet of its symbol may come, and
+       the first header after the reset must be lower symbol 2 of a new
+       acquisition. The checks of the ``rst_fe_n`` pulses of ``reset_fe``
+       apply.
+     - Output packets in :doc:`interface`, Resets
+   * - ``fe_reset_stall_upper``
+     - property
+     - As ``fe_reset_stall`` on the frames of ``reset_transform``, with the
+       stall at the third payload word of the first upper packet (symbol 2),
+       after its lower packet has left whole. The same checks apply, and
+       decoding must resume for two symbols.
+     - Output packets in :doc:`interface`, Resets
 
 Figures
 -------
@@ -398,9 +420,9 @@ reacquisition after the second pulse is seen with a symbol to spare.
 
 The sign-off command takes at most twelve runs of a bench, so
 ``reset_transform``, ``window_advance``, ``noise_fade``, ``sideband_return``,
-``fe_reset_search``, the five ``search_gap`` runs and the three fade runs are
-not in the plusargs of ``design.json`` and ``design_one_engine.json``. ``make
-gate-check`` runs them beside the twelve (``MORE_RUNS`` in
+``fe_reset_search``, the five ``search_gap`` runs, the three fade runs and
+the two ``fe_reset_stall`` runs are not in the plusargs of ``design.json``
+and ``design_one_engine.json``. ``make gate-check`` runs them beside the twelve (``MORE_RUNS`` in
 ``scripts/gate_check.py``) and fails on their bench verdicts
 as on theirs. The gap stays open as a row of the project's own in
 ``signoff/pending``, whose reason starts with ``tool:``. You run it alone as any other run, for example
@@ -422,6 +444,43 @@ move the burst, and you should then find a delay that meets it again.
 The control keeps the gates open for 128 core cycles after a forced exit. A
 truncated trailer taken less than 128 core cycles after ``rst_fe_n`` falls
 therefore fails.
+
+Front-end reset in a decoder stall
+----------------------------------
+
+In ``reset_fe`` the decoder keeps taking words through the forced exit, so a
+channel unit's queue of three words holds a word at ``clear_gated`` only if
+one has just been moved into it. The two ``fe_reset_stall`` runs fill the
+queue first. ``dec_ready`` falls at the third payload word of the first lower
+packet (``fe_reset_stall``) or the first upper packet
+(``fe_reset_stall_upper``), both of symbol 2, and stays low for 3,000
+``clk_dec`` cycles, below the stall that loses nothing. ``rst_fe_n`` falls
+2,000 core cycles into it, once the port's FIFO of 16 words and the unit's
+queue are full. ``clear_gated`` follows about 130 core cycles later, while
+the stall goes on, and the bench fails the run if the stall ended less than
+144 core cycles after ``rst_fe_n`` fell. By the interface the truncated
+trailer must follow the words already sent, and nothing of that packet may
+come after it. On the RTL the stalled packet ends after 20 payload words in
+both runs and both configurations, and the next header is lower symbol 2 of
+the new acquisition.
+
+A queue that kept its count through the clear would offer its old words
+once the unit's turn at the port comes, with no header before them and no
+last word. ``make mutant-tests`` makes that fault in copies of the RTL
+(Coverage and mutants below). In the module, and in the lower unit alone,
+``fe_reset_stall`` fails at once after the truncated trailer: the lower unit
+has the first turn after a clear. In the upper unit alone,
+``fe_reset_stall_upper`` fails with one FFT engine, where the upper unit
+reads its bins only after the lower unit has read its own, so its turn comes
+before it opens its next packet. With two engines it passes: the upper unit
+opens its next packet, which sets the count to the header alone, while the
+lower packet of that symbol is still being sent, so the old words are gone
+before its turn. No top-level run of the block shows that instance alone,
+and none is known that could: the lower packet ends before the upper unit
+opens its own only when a new window aborts both units in the same cycle,
+which gives the next turn to the lower unit again. This is reasoned from the
+RTL and not proved, and the row stays in ``make mutant-tests`` as a listed
+miss.
 
 Requests at a reset edge
 ------------------------
@@ -469,7 +528,7 @@ Limits of the bench
   run them or the three fade runs, because its runs are those of
   ``design_one_engine.json`` and its own two ``backpressure`` runs. ``make
   gate-check CONFIG=pennon_ofdm_one_engine`` runs them with one engine
-  (50 passed, 0 failed with the RTL, bench and cases of commit d14daf6).
+  (52 passed, 0 failed with the RTL, bench and cases of commit 42e384e).
 * ``first_fade`` uses one signal (seed 16), on which the symbol after the
   fade is not steep on either sideband (:doc:`unit_channel`, Steep frequency
   step). Of seeds 1 to 40 of the case generator with the same fade, 10 place
@@ -1110,10 +1169,14 @@ each test passes on the RTL itself. You repeat this with:
 The target runs ``scripts/mutant_tests.py``. It copies ``rtl/``, ``tb/``,
 ``scripts/`` and ``model/`` into ``build/mutant_tests``, runs each test on an
 unchanged copy, then makes each change in a copy of its own and runs its test
-there. A change to one instance goes into a renamed copy of its module. The
-script exits with 1 unless every test passes on the RTL and each of the 20
-rows fails on its mutant. The FFT engine's two clock-request mutants were added in release
-1.2. They only waste or lose clock edges, and the top-level bench cannot see
+there. A change to one instance goes into a renamed copy of its module. A
+row whose test is a top-level run calls ``scripts/gate_check.py`` from the
+checkout with ``--rtl`` on the copy's RTL, because the copy leaves out the
+cases and the design descriptions. The script exits with 1 unless every test
+passes on the RTL and each row gives its expected verdict: 23 of the 24 rows
+must fail on their mutant, and ``queue_clear_upper`` must pass, a listed miss
+(Front-end reset in a decoder stall above). The FFT engine's two
+clock-request mutants were added in release 1.2. They only waste or lose clock edges, and the top-level bench cannot see
 a request stuck at 1, which changes no output, so the unit bench measures the
 request itself. Each is also tried on the shared engine of the one-engine
 derivative alone (``unit_fft.py --setting shared``), which caught the short
@@ -1155,6 +1218,13 @@ makes the second pass interpolate whatever the flag holds, and the next
 symbol start clears the flag before any later second pass reads it. On
 commit 7867f71 ``make mutant-tests`` gave ``20 of 20 mutants as expected, 0
 tests failing on the RTL`` in 1,190 s.
+
+The last four rows make the channel unit's clear leave the queue's count as
+it was, in the module (``queue_clear``), in the lower unit alone, and in the
+upper unit alone with one and with two FFT engines. Their tests are the two
+``fe_reset_stall`` runs, and the twelve runs miss the fault because none of
+them has words waiting in a queue at ``clear_gated``. With the RTL, bench and scripts of commit 42e384e ``make mutant-tests`` gave
+``24 of 24 mutants as expected, 0 tests failing on the RTL`` in 724 s.
 
 .. list-table::
    :header-rows: 1
@@ -1243,6 +1313,20 @@ tests failing on the RTL`` in 1,190 s.
    * - ``~test_mode`` stuck at 1 in the 256x32 wrapper's ``read_pending``
      - ``test_mode`` of the new SRAM wrapper bench (``scripts/unit_sram.py``)
      - ``256x32 read data 00000000 changed in test mode``
+   * - ``queue_count`` of both channel units kept at ``clear_gated``
+     - top-level run ``fe_reset_stall``
+     - ``decision header 79979777 has bits set in [28:16]`` just after the
+       truncated trailer, then ``decision packet runs past 45 payload words``
+   * - ``u_chan_lower.queue_count`` kept at ``clear_gated``
+     - top-level run ``fe_reset_stall``
+     - as above
+   * - ``u_chan_upper.queue_count`` kept at ``clear_gated``, one FFT engine
+     - top-level run ``fe_reset_stall_upper`` with one engine
+     - ``decision header 79977999 has bits set in [28:16]`` when the upper
+       unit's turn comes after the reset
+   * - ``u_chan_upper.queue_count`` kept at ``clear_gated``, two FFT engines
+     - none: ``fe_reset_stall_upper`` passes (a listed miss)
+     - ``BENCH PASS``
 
 The top-level bench misses the first four for these reasons. The counter
 needs 63,488 framing errors before the mutant shows. The reset catch without

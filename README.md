@@ -119,10 +119,11 @@ Closed for both configurations: the RTL of every unit, each against a
 bit-exact Python model in its own unit bench, the one-engine parts
 (`SHARED` engine and `HOLD` splitter) included; the twelve runs of the
 top-level bench, which reads `PENNON_FFT_ENGINES` for its expectations; the
-clock gate check over the twelve runs and thirteen runs beside them
-(`reset_transform`, a core reset in mid-transform, and the runs of design
-review T2 to T4 and T8 to T10; `make gate-check`: 50 of 50 for each
-configuration with the RTL, bench and cases of commit 7867f71); scan insertion
+clock gate check over the twelve runs and fifteen runs beside them
+(`reset_transform`, a core reset in mid-transform, the runs of design
+review T2 to T4 and T8 to T10, and the two runs of a front-end reset in a
+decoder stall; `make gate-check`: 52 of 52 for each configuration with the
+RTL, bench and cases of commit 42e384e); scan insertion
 with eight chains and the shift simulation on the routed netlist; the layout
 from synthesis through clock trees built in cells, spare cells, routing,
 GDS, hand-off views and the ECO stage; timing in both modes at ss, tt and
@@ -147,15 +148,31 @@ Closed in 1.7:
   unit case `steep_weak`, and the two new control survivors of the 1.7 draw
   fail `first_noise` and `weak_middle` (`make mutant-tests`).
 
+Closed since 1.7, with no change to the RTL (not yet released):
+
+* A channel unit clear that kept the queue's count would fail the
+  top-level run `fe_reset_stall`: `dec_ready` is held low in a lower packet
+  while `rst_fe_n` forces the receiver out of decode, and the packet must
+  end with a truncated trailer with nothing of it after. `fe_reset_stall_upper` does the same in an upper packet.
+  `make mutant-tests` makes the fault in the module and in each unit
+  (24 of 24 mutants as expected, one of them a listed miss, with the
+  RTL, bench and scripts of commit 42e384e).
+
 Open:
 
 * The sign-off command takes at most twelve bench runs, so
-  `reset_transform` and the runs of T2 to T4 and T8 to T10 run in
-  `make gate-check` and not in the command's bench check
-  (`signoff/pending`, a `tool:` row). Continuous integration runs the
-  block's gate check; the derivative's (`make gate-check
-  CONFIG=pennon_ofdm_one_engine`, 50 of 50) was run by hand with the RTL,
-  bench and cases of commit 7867f71.
+  `reset_transform`, the runs of T2 to T4 and T8 to T10 and the two
+  `fe_reset_stall` runs run in `make gate-check` and not in the command's
+  bench check (`signoff/pending`, a `tool:` row, read again with signoff
+  1.6d after release 1.7). Continuous integration runs the block's gate
+  check; the derivative's (`make gate-check CONFIG=pennon_ofdm_one_engine`,
+  52 of 52) was run by hand with the RTL, bench and cases of commit
+  42e384e.
+* The upper channel unit's clear that keeps the queue's count alone, in the
+  block with two FFT engines, passes `fe_reset_stall_upper`: the unit opens
+  its next packet, which sets the count, before its turn at the port comes,
+  and no top-level run is known that shows it (Verification,
+  Front-end reset in a decoder stall). With one engine the run catches it.
 * Samples that the front end loses while its frames keep coming less than
   440 cycles apart are seen only by the correlator's rule that a peak more
   than 16 samples away starts a new period (design review, after T9).
@@ -207,8 +224,8 @@ Open:
 * A second draw of mutants on the derivative (`--seed 2`, release 1.3)
   caught 25 of 30 with the top-level bench, under the 85% bar. The unit
   tests of `make mutant-tests` now catch all six of its survivors, and the
-  survivors of the later draws (20 of 20 mutants as expected on commit 7867f71); the second draw was not
-  repeated with the top-level bench.
+  survivors of the later draws (24 of 24 mutants as expected on commit
+  42e384e); the second draw was not repeated with the top-level bench.
 * The release 1.7 draw caught 26 of 30 with the twelve runs, just over the
   85% bar, and 17 of 20 in control logic. Its survivors are caught only by
   unit tests, except the reseed flag's clear, which cannot change an output

@@ -161,8 +161,8 @@ def queue_kept_edits(sideband, upper):
 # Each mutant: the change that sign-off drew or that a one-line fault report
 # named, made by text edits on a copy of the RTL, the test that must fail on it
 # (a unit test, or a top-level bench run through the gate check), and whether
-# it is expected to fail. An edit either replaces text in a file, or appends a renamed copy of a
-# module so that one instance alone carries the change.
+# it is expected to fail. An edit either replaces text in a file, or appends a
+# renamed copy of a module so that one instance alone carries the change.
 MUTANTS = [
     dict(name="frame_errors_saturation",
          change="FRAME_ERRORS saturates at 0xF7FF (rtl/config_regs.sv:155)",

@@ -349,7 +349,9 @@ module pennon_ofdm_tb;
   int          fade_end_line = -1;
   int          return_symbols = 0;
 
-  // The packet that was open when the stall began, and how it ended
+  // The packet that was open when the stall began, and how it ended. It is found by time,
+  // because after a reset the new acquisition numbers its symbols from 2 again, so the
+  // stalled symbol's number does not name one packet.
   int          stalled_payload = -1;
   bit          stalled_truncated = 1'b0;
 
@@ -1951,7 +1953,6 @@ module pennon_ofdm_tb;
     join_none
   endtask
 
-  // rst_fe_n inside the acquisition average
   // Front-end reset in a long stall. dec_ready falls at the fourth word of a lower packet
   // (an upper one in fe_reset_stall_upper), and rst_fe_n falls while it is low, so that the
   // forced exit's clear_gated finds words waiting in that channel unit's queue. The packet must
@@ -1976,6 +1977,7 @@ module pennon_ofdm_tb;
     restart_allowed = 1'b1;
   endtask
 
+  // rst_fe_n inside the acquisition average
   task automatic search_reset_run();
     while (current_line < SearchResetLine) begin
       @(frame_started);

@@ -1176,9 +1176,9 @@ cases and the design descriptions. The script exits with 1 unless every test
 passes on the RTL and each row gives its expected verdict: 23 of the 24 rows
 must fail on their mutant, and ``queue_clear_upper`` must pass, a listed miss
 (Front-end reset in a decoder stall above). The FFT engine's two
-clock-request mutants were added in release 1.2. They only waste or lose clock edges, and the top-level bench cannot see
-a request stuck at 1, which changes no output, so the unit bench measures the
-request itself. Each is also tried on the shared engine of the one-engine
+clock-request mutants were added in release 1.2. They only waste or lose
+clock edges, and the top-level bench cannot see a request stuck at 1, which
+changes no output, so the unit bench measures the request itself. Each is also tried on the shared engine of the one-engine
 derivative alone (``unit_fft.py --setting shared``), which caught the short
 hold only once its bench raised the done flags with reads in flight (Unit
 runs of the derivative). The last row takes the fix of design review D1 out

@@ -156,7 +156,8 @@ Closed since 1.7, with no change to the RTL (not yet released):
   end with a truncated trailer with nothing of it after. `fe_reset_stall_upper` does the same in an upper packet.
   `make mutant-tests` makes the fault in the module and in each unit
   (24 of 24 mutants as expected, one of them a listed miss, with the
-  RTL, bench and scripts of commit 42e384e).
+  RTL, bench and scripts of commit 42e384e;
+  [runs/fe_reset_stall.rst](runs/fe_reset_stall.rst)).
 
 Open:
 

@@ -103,6 +103,14 @@ module pennon_ofdm_tb;
   localparam int ResetStallDelay  = 2000;
   localparam int ClearSeenMargin  = 16;
 
+  // After the stalled packet's trailer, while the receiver searches, rst_dec_n is low for three
+  // frames. It falls this many core cycles after the stall ends, one time for each run. The
+  // output port's hold then takes whatever a channel unit still offers, out of turn. The new
+  // acquisition must then give lower 2, upper 2, lower 3 and upper 3, each whole.
+  localparam int DecResetDelayLower = 8000;
+  localparam int DecResetDelayUpper = 40000;
+  localparam int RestartPackets     = 4;
+
   // The second rst_fe_n pulse falls this long after the start of a frame whose line is a
   // multiple of 4. The restart then arrives during the correlator's burst after a narrow
   // sample, which the design must hold until the burst ends.
@@ -355,8 +363,16 @@ module pennon_ofdm_tb;
   int          stalled_payload = -1;
   bit          stalled_truncated = 1'b0;
 
+  // Decision packets whose headers came after the decoder reset of the stall runs, as
+  // 2 * symbol + sideband, and whether each ended truncated
+  realtime     dec_reset_release = -1.0;
+  int          restart_count = 0;
+  int          restart_code [RestartPackets];
+  bit          restart_truncated [RestartPackets];
+
   // Packets of the stalled symbol and the next, by sideband
   int          stall_symbol = -1;
+  bit          stall_acquisition_over = 1'b0;
   int          stall_outcome [2][2] = '{'{OutcomeMissing, OutcomeMissing}, '{OutcomeMissing, OutcomeMissing}};
   bit          stall_exact [2] = '{1'b1, 1'b1};
 
@@ -438,11 +454,11 @@ module pennon_ofdm_tb;
     return 1'b1;
   endfunction
 
-  // The runs of a front-end reset in a stall drive the frames of other cases, with their own
-  // stall and reset
+  // The runs of a front-end reset in a stall drive the frames of reset_transform, which go on
+  // long enough for two symbols of the new acquisition, with their own stall and resets
   function automatic string case_name();
     case (test_name)
-      "fe_reset_stall":       return "reset_fe";
+      "fe_reset_stall":       return "reset_transform";
       "fe_reset_stall_upper": return "reset_transform";
       default:                return test_name;
     endcase
@@ -1084,6 +1100,15 @@ module pennon_ofdm_tb;
       stalled_truncated = truncated;
     end
 
+    // The first packets after the decoder reset of the stall runs
+    if (dec_reset_release >= 0 && header_time > dec_reset_release) begin
+      if (restart_count < RestartPackets) begin
+        restart_code[restart_count]      = 2 * symbol + sideband;
+        restart_truncated[restart_count] = truncated;
+      end
+      restart_count++;
+    end
+
     // Packets around the long stall
     if (stall_symbol >= 0 && symbol >= stall_symbol && symbol <= stall_symbol + 1) begin
       stall_outcome[symbol - stall_symbol][sideband] = truncated ? OutcomeTruncated : OutcomeWhole;
@@ -1167,8 +1192,9 @@ module pennon_ofdm_tb;
         in_order = (sideband == 1 - previous_sideband) &&
                    (symbol == (previous_sideband == 1 ? previous_symbol + 1 : previous_symbol));
         later = (symbol > previous_symbol) || (symbol == previous_symbol && sideband > previous_sideband);
-        upper_lost = stall_symbol >= 0 && previous_symbol == stall_symbol && previous_sideband == 0 &&
-                     symbol == stall_symbol + 1 && sideband == 0 && upper_allowed[OutcomeMissing];
+        upper_lost = stall_symbol >= 0 && !stall_acquisition_over && previous_symbol == stall_symbol &&
+                     previous_sideband == 0 && symbol == stall_symbol + 1 && sideband == 0 &&
+                     upper_allowed[OutcomeMissing];
         `CHECK(in_order || restart_allowed || (gap_allowed && later) || upper_lost,
               $sformatf("decision packet for symbol %0d sideband %0d follows symbol %0d sideband %0d",
                         symbol, sideband, previous_symbol, previous_sideband));
@@ -1527,6 +1553,12 @@ module pennon_ofdm_tb;
     counts_exact = 1'b0;
     if (kind == ResetFe) begin
       forced_exit_time = asserted;
+    end
+
+    // A new acquisition numbers its symbols from 2 again, so the upper packet that the long
+    // stall may lose belongs to the acquisition before the reset only
+    if (kind != ResetDec && stall_start >= 0) begin
+      stall_acquisition_over = 1'b1;
     end
     if (kind != ResetDec) begin
       truncation_allowed_until = asserted + frames_held * 16 * FePeriod + 3000 * core_period;
@@ -1959,7 +1991,11 @@ module pennon_ofdm_tb;
   // then end with a truncated trailer after the words already in the port, with no word of it
   // after that trailer and no later packet of that symbol (Interface, Output packets; the
   // blackout of reset_pulse), and decoding must come back with a new acquisition.
+  // While the receiver searches, rst_dec_n then pulses; the packets of the new acquisition
+  // must come in order and whole (Interface, Output packets; Resets, rst_dec_n alone).
   task automatic stall_reset_run();
+    int packets;
+
     stall_armed = 1'b1;
     while (stall_start < 0) begin
       @(frame_started);
@@ -1975,7 +2011,39 @@ module pennon_ofdm_tb;
       @(frame_started);
     end
     restart_allowed = 1'b1;
+
+    // Decoder reset while the receiver searches: no decision header may come between the
+    // stalled packet's trailer and the reset
+    packets = received_packets;
+    `CHECK(stall_end >= 0, "the stalled packet ended before the long stall");
+    #(stall_end + (stall_upper ? DecResetDelayUpper : DecResetDelayLower) * core_period - $realtime);
+    `CHECK(received_packets == packets && parse_state == ParseIdle,
+          "a decision packet came between the forced exit and rst_dec_n, while the receiver should search");
+    reset_pulse(ResetDec, 3, 0);
+    dec_reset_release = pulse_release[pulse_count - 1];
   endtask
+
+  // The packets after the decoder reset of the stall runs: lower 2, upper 2, lower 3, upper 3
+  function automatic void judge_restart();
+    string seen;
+
+    seen = "";
+    for (int packet = 0; packet < restart_count && packet < RestartPackets; packet++) begin
+      seen = {seen, packet == 0 ? "" : ", ", restart_code[packet] % 2 ? "upper " : "lower ",
+              $sformatf("%0d%s", restart_code[packet] / 2, restart_truncated[packet] ? " truncated" : "")};
+    end
+    $display("[%0t] first decision packets after rst_dec_n: %s", $realtime, seen);
+    `CHECK(dec_reset_release >= 0, "rst_dec_n was not pulsed after the forced exit");
+    `CHECK(restart_count >= RestartPackets,
+          $sformatf("%0d decision packets after rst_dec_n, %0d expected", restart_count, RestartPackets));
+    for (int packet = 0; packet < restart_count && packet < RestartPackets; packet++) begin
+      `CHECK(restart_code[packet] == 4 + packet && !restart_truncated[packet],
+            $sformatf("decision packet %0d after rst_dec_n is %s %0d%s, expected %s %0d whole", packet + 1,
+                      restart_code[packet] % 2 ? "upper" : "lower", restart_code[packet] / 2,
+                      restart_truncated[packet] ? " truncated" : "", packet % 2 ? "upper" : "lower",
+                      2 + packet / 2));
+    end
+  endfunction
 
   // rst_fe_n inside the acquisition average
   task automatic search_reset_run();
@@ -2196,7 +2264,8 @@ module pennon_ofdm_tb;
         `CHECK(pulse_count == 1, "the rst_fe_n pulse did not run")
       end
       "fe_reset_stall", "fe_reset_stall_upper": begin
-        `CHECK(pulse_count == 1, "the rst_fe_n pulse did not run");
+        `CHECK(pulse_count == 2 && pulse_kind[0] == ResetFe && pulse_kind[1] == ResetDec,
+              $sformatf("%0d of 2 reset pulses (rst_fe_n, then rst_dec_n) ran", pulse_count));
         `CHECK(stall_end >= 0, "the long stall never ended");
         `CHECK(pulse_count == 0 || stall_end > pulse_assert[0] + (ForcedDrainCycles + ClearSeenMargin) * core_period,
               "the stall ended before the forced exit's clear_gated");
@@ -2205,6 +2274,7 @@ module pennon_ofdm_tb;
               $sformatf("the packet open at the forced exit ended whole after %0d payload words", stalled_payload));
         $display("[%0t] packet open at the forced exit: truncated after %0d payload words", $realtime,
                  stalled_payload);
+        judge_restart();
       end
       "reset_fe", "reset_core", "reset_dec", "reset_transform": begin
         `CHECK(pulse_count == 2, $sformatf("%0d of 2 reset pulses ran", pulse_count));

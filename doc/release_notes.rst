@@ -9,16 +9,19 @@ RTL, the constraints and the flow are those of release 1.7, so its layouts
 and sign-off figures stand.
 
 * Two top-level runs, ``fe_reset_stall`` and ``fe_reset_stall_upper``, run
-  in ``make gate-check`` beside the others. Each holds ``dec_ready`` low in
-  a decision packet and pulses ``rst_fe_n`` during that stall, so that the
-  forced exit clears a channel unit with words in its queue. The packet must
-  end with a truncated trailer and nothing of it may follow. They catch a
-  clear that leaves the queue's count as it was.
-* ``make mutant-tests`` has four rows for that fault: in the module and in
-  the lower unit (both caught by ``fe_reset_stall``), and in the upper unit
-  alone (caught by ``fe_reset_stall_upper`` with one FFT engine, and a
-  listed miss with two; :doc:`verification`, Front-end reset in a decoder
-  stall).
+  in ``make gate-check`` beside the others, on the frames of
+  ``reset_transform``. Each holds ``dec_ready`` low in a decision packet
+  and pulses ``rst_fe_n`` during that stall, so that the forced exit clears
+  a channel unit with words in its queue. The packet must end with a
+  truncated trailer and nothing of it may follow. While the receiver then
+  searches, ``rst_dec_n`` pulses, and the new acquisition must give lower
+  2, upper 2, lower 3 and upper 3, each whole. They catch a clear that
+  leaves the queue's count as it was.
+* ``make mutant-tests`` has four rows for that fault, each caught: in the
+  module and in the lower unit (by ``fe_reset_stall``), and in the upper
+  unit alone with one and with two FFT engines (by
+  ``fe_reset_stall_upper``; :doc:`verification`, Front-end reset in a
+  decoder stall).
 
 Release 1.7
 -----------

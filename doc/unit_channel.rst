@@ -492,7 +492,8 @@ symbol leaves no upper packet.
 ``clear`` returns every register to its reset value: ``fine_step`` 0, empty
 queue, idle, and the first-symbol state above. The top-level runs
 ``fe_reset_stall`` and ``fe_reset_stall_upper`` clear the units while a
-queue is full (:doc:`verification`, Front-end reset in a decoder stall).
+queue is full, then reset the decoder while the receiver searches
+(:doc:`verification`, Front-end reset in a decoder stall).
 
 Verification
 ------------

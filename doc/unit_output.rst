@@ -18,10 +18,12 @@ carries ``dec_last`` as a 33rd bit. In order of priority the writer takes:
 #. a status header, when no decision packet is open and a request waits,
 #. a word from the channel unit whose turn it is.
 
-A channel unit is ready only when the FIFO has room and none of the first three
-is waiting, so the four never meet. The lower unit has the turn until its
-packet ends with ``word_last`` or ``word_abort``, then the upper unit has it
-until its own packet ends. The first word of a packet is its header, and its
+A channel unit is ready for a word to write when it has the turn, the FIFO
+has room and none of the first three is waiting, so the four never meet. It
+is also ready, whatever the turn, while ``port_held`` is high or while the
+tracker below drops a packet of that unit, and those words are dropped. The
+lower unit has the turn until its packet ends with ``word_last`` or
+``word_abort``, then the upper unit has it until its own packet ends. The first word of a packet is its header, and its
 ``[15:0]`` is kept for the trailer ``{2'b11, sideband, 4'b0, truncated, 8'b0,
 symbol}``. The trailer is truncated when ``word_abort`` arrives from the unit
 whose packet is open, or ``clear`` arrives while any packet is open. A word

@@ -29,10 +29,9 @@ Then run each case from the project root:
 
    build/tb/Vtb +test=workload +period_ns=12.215
 
-``+test`` names the run and its case folder, except that ``fe_reset_stall``
-plays the folder of ``reset_fe`` and ``fe_reset_stall_upper`` that of
-``reset_transform``. ``+period_ns`` sets the ``clk_core`` period
-and defaults to 12.215 ns. ``+stall_edges`` sets the length of the long stall
+``+test`` names the run and its case folder, except that the two
+``fe_reset_stall`` runs play the folder of ``reset_transform``.
+``+period_ns`` sets the ``clk_core`` period and defaults to 12.215 ns. ``+stall_edges`` sets the length of the long stall
 of ``backpressure`` and of the two ``fe_reset_stall`` runs in ``clk_dec``
 cycles and defaults to 10,000 and 3,000. Add
 ``-DPENNON_FFT_ENGINES=1`` to the build to simulate the design with one FFT
@@ -343,22 +342,25 @@ Runs
      - :doc:`unit_channel`, Steep frequency step, Seed check
    * - ``fe_reset_stall``
      - property
-     - The frames of ``reset_fe`` with one disturbance of the bench's own
-       (Front-end reset in a decoder stall below). ``dec_ready`` falls at
-       the third payload word of the first lower packet for 3,000
+     - The frames of ``reset_transform`` with disturbances of the bench's
+       own (Front-end reset in a decoder stall below). ``dec_ready`` falls
+       at the third payload word of the first lower packet for 3,000
        ``clk_dec`` cycles, and ``rst_fe_n`` falls 2,000 core cycles into
        that stall, for 3 frames. The packet must end with a truncated
-       trailer after the stall, no upper packet of its symbol may come, and
-       the first header after the reset must be lower symbol 2 of a new
-       acquisition. The checks of the ``rst_fe_n`` pulses of ``reset_fe``
-       apply.
+       trailer after the stall, and no upper packet of its symbol may come.
+       While the receiver searches, 8,000 core cycles after the stall ends,
+       ``rst_dec_n`` is low for 3 frames. No decision packet may come
+       before it, and the first four after its release must be lower 2,
+       upper 2, lower 3 and upper 3 of the new acquisition, each whole. The
+       checks of the ``rst_fe_n`` and ``rst_dec_n`` pulses of ``reset_fe``
+       and ``reset_dec`` apply.
      - Output packets in :doc:`interface`, Resets
    * - ``fe_reset_stall_upper``
      - property
-     - As ``fe_reset_stall`` on the frames of ``reset_transform``, with the
-       stall at the third payload word of the first upper packet (symbol 2),
-       after its lower packet has left whole. The same checks apply, and
-       decoding must resume for two symbols.
+     - As ``fe_reset_stall``, with the stall at the third payload word of
+       the first upper packet (symbol 2), after its lower packet has left
+       whole, and ``rst_dec_n`` falling 40,000 core cycles after the stall
+       ends. The same checks apply.
      - Output packets in :doc:`interface`, Resets
 
 Figures
@@ -451,36 +453,52 @@ Front-end reset in a decoder stall
 In ``reset_fe`` the decoder keeps taking words through the forced exit, so a
 channel unit's queue of three words holds a word at ``clear_gated`` only if
 one has just been moved into it. The two ``fe_reset_stall`` runs fill the
-queue first. ``dec_ready`` falls at the third payload word of the first lower
-packet (``fe_reset_stall``) or the first upper packet
-(``fe_reset_stall_upper``), both of symbol 2, and stays low for 3,000
-``clk_dec`` cycles, below the stall that loses nothing. ``rst_fe_n`` falls
-2,000 core cycles into it, once the port's FIFO of 16 words and the unit's
-queue are full. ``clear_gated`` follows about 130 core cycles later, while
-the stall goes on, and the bench fails the run if the stall ended less than
-144 core cycles after ``rst_fe_n`` fell. By the interface the truncated
-trailer must follow the words already sent, and nothing of that packet may
-come after it. On the RTL the stalled packet ends after 20 payload words in
-both runs and both configurations, and the next header is lower symbol 2 of
-the new acquisition.
+queue first. Both play the frames of ``reset_transform``, which go on long
+enough for two symbols of the acquisition after the reset. ``dec_ready``
+falls at the third payload word of the first lower packet
+(``fe_reset_stall``) or the first upper packet (``fe_reset_stall_upper``),
+both of symbol 2, and stays low for 3,000 ``clk_dec`` cycles, below the
+stall that loses nothing. ``rst_fe_n`` falls 2,000 core cycles into it, once
+the port's FIFO of 16 words and the unit's queue are full. ``clear_gated``
+follows about 130 core cycles later, while the stall goes on, and the bench
+fails the run if the stall ended less than 144 core cycles after
+``rst_fe_n`` fell. By the interface the truncated trailer must follow the
+words already sent, and nothing of that packet may come after it. On the
+RTL the stalled packet ends after 20 payload words in both runs and both
+configurations.
 
-A queue that kept its count through the clear would offer its old words
-once the unit's turn at the port comes, with no header before them and no
-last word. ``make mutant-tests`` makes that fault in copies of the RTL
-(Coverage and mutants below). In the module, and in the lower unit alone,
-``fe_reset_stall`` fails at once after the truncated trailer: the lower unit
-has the first turn after a clear. In the upper unit alone,
-``fe_reset_stall_upper`` fails with one FFT engine, where the upper unit
-reads its bins only after the lower unit has read its own, so its turn comes
-before it opens its next packet. With two engines it passes: the upper unit
-opens its next packet, which sets the count to the header alone, while the
-lower packet of that symbol is still being sent, so the old words are gone
-before its turn. No top-level run of the block shows that instance alone,
-and none is known that could: the lower packet ends before the upper unit
-opens its own only when a new window aborts both units in the same cycle,
-which gives the next turn to the lower unit again. This is reasoned from the
-RTL and not proved, and the row stays in ``make mutant-tests`` as a listed
-miss.
+While the receiver searches, ``rst_dec_n`` is low for 3 frames, 8,000 core
+cycles after the stall ends in ``fe_reset_stall`` and 40,000 in
+``fe_reset_stall_upper``. While the port is held, both channel units are
+ready whatever the turn (``port_held | discard | turn & word_slot`` in
+:doc:`unit_output`), so the hold takes and drops any word that a unit still
+offers. Decoding goes on after ``rst_dec_n`` alone (:doc:`interface`,
+Resets), and the lower packet of each symbol leaves before the upper one
+(Output packets). The bench therefore fails the run if a decision packet
+comes between the stalled packet's trailer and the decoder reset, or if the
+first four packets after the release are not lower 2, upper 2, lower 3 and
+upper 3 of the new acquisition, each whole. On the RTL they are, in both
+runs and both configurations. The stall's allowance for a lost upper packet
+with one FFT engine holds only for the acquisition in which the stall began,
+since the new one numbers its symbols from 2 again.
+
+A queue that kept its count through the clear would offer its old words,
+with no header before them and no last word. ``make mutant-tests`` makes
+that fault in copies of the RTL (Coverage and mutants below). In the module,
+and in the lower unit alone, ``fe_reset_stall`` fails at once after the
+truncated trailer: the lower unit has the first turn after a clear. In the
+upper unit alone, ``fe_reset_stall_upper`` fails with one and with two FFT
+engines. The decoder reset's hold takes the unit's three old words out of
+turn, and the output tracker counts them as a packet offered during the
+hold, which it drops until the unit's next last word. That drops upper
+packet 2 of the new acquisition whole, and the bench sees lower 2, lower 3,
+upper 3. With two engines the decoder reset is needed to show the upper
+unit's fault: by its own turn the unit has opened its next packet, which
+sets the count to the header alone. Run by hand on the same
+mutants, ``fe_reset_stall`` fails on the upper unit's fault with two engines
+and passes with one. With one engine the upper unit reads its bins only
+after the lower unit has read its own, so a stall in the lower packet leaves
+the upper queue empty at the clear; this is read from the RTL, not proved.
 
 Requests at a reset edge
 ------------------------
@@ -528,7 +546,11 @@ Limits of the bench
   run them or the three fade runs, because its runs are those of
   ``design_one_engine.json`` and its own two ``backpressure`` runs. ``make
   gate-check CONFIG=pennon_ofdm_one_engine`` runs them with one engine
-  (52 passed, 0 failed with the RTL, bench and cases of commit 42e384e).
+  (52 passed, 0 failed with the RTL, bench and cases of commit 074b095).
+* The two ``fe_reset_stall`` runs use one stall of 3,000 ``clk_dec``
+  cycles, one ``rst_fe_n`` time and one ``rst_dec_n`` time each (8,000 and
+  40,000 core cycles after the stall ends), on one signal. No run holds a
+  stall through a graceful exit's close-down of 8,192 cycles.
 * ``first_fade`` uses one signal (seed 16), on which the symbol after the
   fade is not steep on either sideband (:doc:`unit_channel`, Steep frequency
   step). Of seeds 1 to 40 of the case generator with the same fade, 10 place
@@ -1173,9 +1195,8 @@ there. A change to one instance goes into a renamed copy of its module. A
 row whose test is a top-level run calls ``scripts/gate_check.py`` from the
 checkout with ``--rtl`` on the copy's RTL, because the copy leaves out the
 cases and the design descriptions. The script exits with 1 unless every test
-passes on the RTL and each row gives its expected verdict: 23 of the 24 rows
-must fail on their mutant, and ``queue_clear_upper`` must pass, a listed miss
-(Front-end reset in a decoder stall above). The FFT engine's two
+passes on the RTL and each row gives its expected verdict: all 24 rows must
+fail on their mutant. The FFT engine's two
 clock-request mutants were added in release 1.2. They only waste or lose
 clock edges, and the top-level bench cannot see a request stuck at 1, which
 changes no output, so the unit bench measures the request itself. Each is also tried on the shared engine of the one-engine
@@ -1223,8 +1244,10 @@ The last four rows make the channel unit's clear leave the queue's count as
 it was, in the module (``queue_clear``), in the lower unit alone, and in the
 upper unit alone with one and with two FFT engines. Their tests are the two
 ``fe_reset_stall`` runs, and the twelve runs miss the fault because none of
-them has words waiting in a queue at ``clear_gated``. With the RTL, bench and scripts of commit 42e384e ``make mutant-tests`` gave
-``24 of 24 mutants as expected, 0 tests failing on the RTL`` in 724 s.
+them has words waiting in a queue at ``clear_gated``. With the RTL, bench
+and scripts of commit 074b095 ``make mutant-tests`` gave ``24 of 24 mutants
+as expected, 0 tests failing on the RTL`` in about 590 s, beside the two
+gate checks.
 
 .. list-table::
    :header-rows: 1
@@ -1315,18 +1338,19 @@ them has words waiting in a queue at ``clear_gated``. With the RTL, bench and sc
      - ``256x32 read data 00000000 changed in test mode``
    * - ``queue_count`` of both channel units kept at ``clear_gated``
      - top-level run ``fe_reset_stall``
-     - ``decision header 79979777 has bits set in [28:16]`` just after the
+     - ``decision header 77779999 has bits set in [28:16]`` just after the
        truncated trailer, then ``decision packet runs past 45 payload words``
    * - ``u_chan_lower.queue_count`` kept at ``clear_gated``
      - top-level run ``fe_reset_stall``
      - as above
    * - ``u_chan_upper.queue_count`` kept at ``clear_gated``, one FFT engine
      - top-level run ``fe_reset_stall_upper`` with one engine
-     - ``decision header 79977999 has bits set in [28:16]`` when the upper
-       unit's turn comes after the reset
+     - ``decision packet for symbol 3 sideband 0 follows symbol 2 sideband
+       0``, then ``first decision packets after rst_dec_n: lower 2, lower 3,
+       upper 3``
    * - ``u_chan_upper.queue_count`` kept at ``clear_gated``, two FFT engines
-     - none: ``fe_reset_stall_upper`` passes (a listed miss)
-     - ``BENCH PASS``
+     - top-level run ``fe_reset_stall_upper``
+     - as above
 
 The top-level bench misses the first four for these reasons. The counter
 needs 63,488 framing errors before the mutant shows. The reset catch without

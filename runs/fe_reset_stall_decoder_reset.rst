@@ -1,0 +1,99 @@
+Decoder reset after a front-end reset in a decoder stall
+========================================================
+
+The two ``fe_reset_stall`` runs now play the frames of ``reset_transform``
+and pulse ``rst_dec_n`` while the receiver searches after the forced exit
+(Verification, Front-end reset in a decoder stall). The new acquisition must
+then give lower 2, upper 2, lower 3 and upper 3, each whole. No RTL changed,
+so the layouts and sign-off figures of release 1.7 (Release runs of 1.7)
+stand. The figures below were made on the RTL,
+bench, cases and scripts of commit 074b095.
+
+Why the run changed
+-------------------
+
+At commit 42e384e the row ``queue_clear_upper`` of ``make mutant-tests``
+(the upper channel unit's clear keeping its queue count, two FFT engines)
+was expected not to be caught, on the reasoning that the unit's old words
+could leave only at its turn, which comes after it has opened its next
+packet. That reasoning left out the output port's hold, during which both
+units are ready whatever the turn. A decoder reset while the receiver
+searches takes the unit's old words out of turn, and the output tracker then
+drops the new acquisition's first upper packet.
+
+Bench runs
+----------
+
+``make gate-check`` for each configuration, three runs at a time, the two
+configurations side by side:
+
+.. code-block:: text
+
+   gate_check: 12 runs of design.json and 15 more (..., fe_reset_stall, fe_reset_stall_upper)
+   [25/27] fe_reset_stall: bench passed, 0 violating edges (31 s)
+   [27/27] fe_reset_stall_upper: bench passed, 0 violating edges (28 s)
+   gate_check: 286 s in all
+   52 passed, 0 failed
+
+   (CONFIG=pennon_ofdm_one_engine)
+   [26/27] fe_reset_stall: bench passed, 0 violating edges (30 s)
+   [27/27] fe_reset_stall_upper: bench passed, 0 violating edges (31 s)
+   gate_check: 307 s in all
+   52 passed, 0 failed
+
+From the run logs of the block:
+
+.. code-block:: text
+
+   fe_reset_stall        [11615.005 us] rst_fe_n asserted in line 8643, held for 3 frames
+                         [11664.293 us] symbol 2 sideband 0: truncated after 20 payload words
+                         [11761.585 us] rst_dec_n asserted in line 8752, held for 3 frames
+                         first decision packets after rst_dec_n: lower 2, upper 2, lower 3, upper 3
+   fe_reset_stall_upper  [11619.549 us] rst_fe_n asserted in line 8646, held for 3 frames
+                         [11668.959 us] symbol 2 sideband 1: truncated after 20 payload words
+                         [12157.009 us] rst_dec_n asserted in line 9046, held for 3 frames
+                         first decision packets after rst_dec_n: lower 2, upper 2, lower 3, upper 3
+
+The derivative gives the same lines for ``fe_reset_stall``, and for
+``fe_reset_stall_upper`` asserts ``rst_fe_n`` in line 8,670 and
+``rst_dec_n`` in line 9,071, with the same packets.
+
+``make test`` (the command's lock, design and bench items, with the twelve
+runs) passed on the same bench: ``PASS bench 18 of 18 items passed``.
+
+Mutants
+-------
+
+``make mutant-tests`` gave ``24 of 24 mutants as expected, 0 tests failing
+on the RTL`` in about 590 s by the log's times, beside the two gate checks.
+The four rows of the queue count, with the lines shortened:
+
+.. code-block:: text
+
+   mutant   queue_clear                   caught: queue_count of both channel units kept at clear_gated
+       fe_reset_stall: FAIL (BENCH FAIL, first: [11664.366 us] ERROR decision header 77779999 has bits set in [28:16])
+   mutant   queue_clear_lower             caught: u_chan_lower.queue_count kept at clear_gated
+       fe_reset_stall: FAIL (BENCH FAIL, first: [11664.366 us] ERROR decision header 77779999 has bits set in [28:16])
+   mutant   queue_clear_upper_one_engine  caught: u_chan_upper.queue_count kept at clear_gated, one FFT engine
+       fe_reset_stall_upper: FAIL (BENCH FAIL, first: [26108.970 us] ERROR decision packet for symbol 3 sideband 0 follows symbol 2 sideband 0)
+   mutant   queue_clear_upper             caught: u_chan_upper.queue_count kept at clear_gated
+       fe_reset_stall_upper: FAIL (BENCH FAIL, first: [26108.970 us] ERROR decision packet for symbol 3 sideband 0 follows symbol 2 sideband 0)
+
+The log of ``queue_clear_upper`` ends with:
+
+.. code-block:: text
+
+   [26395.142 us] first decision packets after rst_dec_n: lower 2, lower 3, upper 3
+   [26395.142 us] ERROR 3 decision packets after rst_dec_n, 4 expected
+   [26395.142 us] ERROR decision packet 2 after rst_dec_n is lower 3, expected upper 2 whole
+   [26395.142 us] ERROR decision packet 3 after rst_dec_n is upper 3, expected lower 3 whole
+
+Before the stall's allowance for a lost upper packet was limited to the
+acquisition in which the stall began, the one-engine row failed only on the
+last three lines: the order check let lower 3 follow lower 2 because the new
+acquisition numbers its symbols from 2 again. That was seen on the bench of
+this change before that limit was added, not on a commit.
+
+Run by hand on the same mutant copies, ``fe_reset_stall`` (stall in the
+lower packet) fails on the upper unit's fault with two engines, with the
+same first line as above, and passes on it with one engine.

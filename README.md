@@ -122,9 +122,9 @@ top-level bench, which reads `PENNON_FFT_ENGINES` for its expectations; the
 clock gate check over the twelve runs and fifteen runs beside them
 (`reset_transform`, a core reset in mid-transform, the runs of design
 review T2 to T4 and T8 to T10, and the two runs of a front-end reset in a
-decoder stall; `make gate-check`: 52 of 52 for each configuration with the
-RTL, bench and cases of commit 42e384e); scan insertion
-with eight chains and the shift simulation on the routed netlist; the layout
+decoder stall followed by a decoder reset; `make gate-check`: 52 of 52 for
+each configuration with the RTL, bench and cases of commit 074b095); scan
+insertion with eight chains and the shift simulation on the routed netlist; the layout
 from synthesis through clock trees built in cells, spare cells, routing,
 GDS, hand-off views and the ECO stage; timing in both modes at ss, tt and
 ff; the insertion delay and skew of every clock, `clk_scan` in shift
@@ -151,13 +151,17 @@ Closed in 1.7:
 Closed since 1.7, with no change to the RTL (not yet released):
 
 * A channel unit clear that kept the queue's count would fail the
-  top-level run `fe_reset_stall`: `dec_ready` is held low in a lower packet
-  while `rst_fe_n` forces the receiver out of decode, and the packet must
-  end with a truncated trailer with nothing of it after. `fe_reset_stall_upper` does the same in an upper packet.
-  `make mutant-tests` makes the fault in the module and in each unit
-  (24 of 24 mutants as expected, one of them a listed miss, with the
-  RTL, bench and scripts of commit 42e384e;
-  [runs/fe_reset_stall.rst](runs/fe_reset_stall.rst)).
+  top-level runs `fe_reset_stall` and `fe_reset_stall_upper`: `dec_ready`
+  is held low in a lower (upper) packet while `rst_fe_n` forces the
+  receiver out of decode, and the packet must end with a truncated trailer
+  with nothing of it after. `rst_dec_n` then pulses while the receiver
+  searches, and the new acquisition must give lower 2, upper 2, lower 3 and
+  upper 3, each whole. `make mutant-tests` makes the fault in the module
+  and in each unit, the upper unit with one and with two FFT engines, and
+  every row is caught (24 of 24 mutants as expected with the RTL, bench and
+  scripts of commit 074b095;
+  [runs/fe_reset_stall.rst](runs/fe_reset_stall.rst),
+  [runs/fe_reset_stall_decoder_reset.rst](runs/fe_reset_stall_decoder_reset.rst)).
 
 Open:
 
@@ -168,12 +172,7 @@ Open:
   1.6d after release 1.7). Continuous integration runs the block's gate
   check; the derivative's (`make gate-check CONFIG=pennon_ofdm_one_engine`,
   52 of 52) was run by hand with the RTL, bench and cases of commit
-  42e384e.
-* The upper channel unit's clear that keeps the queue's count alone, in the
-  block with two FFT engines, passes `fe_reset_stall_upper`: the unit opens
-  its next packet, which sets the count, before its turn at the port comes,
-  and no top-level run is known that shows it (Verification,
-  Front-end reset in a decoder stall). With one engine the run catches it.
+  074b095.
 * Samples that the front end loses while its frames keep coming less than
   440 cycles apart are seen only by the correlator's rule that a peak more
   than 16 samples away starts a new period (design review, after T9).
@@ -226,7 +225,7 @@ Open:
   caught 25 of 30 with the top-level bench, under the 85% bar. The unit
   tests of `make mutant-tests` now catch all six of its survivors, and the
   survivors of the later draws (24 of 24 mutants as expected on commit
-  42e384e); the second draw was not repeated with the top-level bench.
+  074b095); the second draw was not repeated with the top-level bench.
 * The release 1.7 draw caught 26 of 30 with the twelve runs, just over the
   85% bar, and 17 of 20 in control logic. Its survivors are caught only by
   unit tests, except the reseed flag's clear, which cannot change an output

@@ -2015,7 +2015,10 @@ module pennon_ofdm_tb;
     // Decoder reset while the receiver searches: no decision header may come between the
     // stalled packet's trailer and the reset
     packets = received_packets;
-    `CHECK(stall_end >= 0, "the stalled packet ended before the long stall");
+    if (stall_end < 0) begin
+      fail("the stalled packet's trailer came while the long stall was on");
+      return;
+    end
     #(stall_end + (stall_upper ? DecResetDelayUpper : DecResetDelayLower) * core_period - $realtime);
     `CHECK(received_packets == packets && parse_state == ParseIdle,
           "a decision packet came between the forced exit and rst_dec_n, while the receiver should search");

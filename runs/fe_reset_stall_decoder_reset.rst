@@ -97,3 +97,22 @@ this change before that limit was added, not on a commit.
 Run by hand on the same mutant copies, ``fe_reset_stall`` (stall in the
 lower packet) fails on the upper unit's fault with two engines, with the
 same first line as above, and passes on it with one engine.
+
+Checks seen to fail
+-------------------
+
+The check that no decision packet comes between the stalled packet's trailer
+and the decoder reset was seen to fail on a scratch copy of the bench of
+commit f94d06a with the decoder reset of ``fe_reset_stall`` moved to
+1,000,000 core cycles after the stall ends, after the new acquisition's
+first symbol (not committed):
+
+.. code-block:: text
+
+   [23878.865 us] ERROR a decision packet came between the forced exit and rst_dec_n, while the receiver should search
+   [23878.865 us] rst_dec_n asserted in line 17772, held for 3 frames
+   [26395.142 us] ERROR 2 decision packets after rst_dec_n, 4 expected
+   BENCH FAIL
+
+The check of the four packets after the decoder reset and the order check
+with the stall's allowance limited fail on the mutants above.

@@ -116,3 +116,17 @@ first symbol (not committed):
 
 The check of the four packets after the decoder reset and the order check
 with the stall's allowance limited fail on the mutants above.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 09771e0, with an empty ``HOME``,
+exited with 0 in about 18 minutes. From its log:
+
+.. code-block:: text
+
+   [26/27] fe_reset_stall: bench passed, 0 violating edges (30 s)
+   [27/27] fe_reset_stall_upper: bench passed, 0 violating edges (29 s)
+   52 passed, 0 failed
+   PASS  bench        18 of 18 items passed, 26 s
+   PASS  mutants      2 of 2 items passed, 273 s

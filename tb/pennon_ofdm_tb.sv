@@ -458,9 +458,8 @@ module pennon_ofdm_tb;
   // long enough for two symbols of the new acquisition, with their own stall and resets
   function automatic string case_name();
     case (test_name)
-      "fe_reset_stall":       return "reset_transform";
-      "fe_reset_stall_upper": return "reset_transform";
-      default:                return test_name;
+      "fe_reset_stall", "fe_reset_stall_upper": return "reset_transform";
+      default:                                  return test_name;
     endcase
   endfunction
 
@@ -1109,8 +1108,8 @@ module pennon_ofdm_tb;
       restart_count++;
     end
 
-    // Packets around the long stall
-    if (stall_symbol >= 0 && symbol >= stall_symbol && symbol <= stall_symbol + 1) begin
+    // Packets around the long stall, in the acquisition in which it began
+    if (stall_symbol >= 0 && !stall_acquisition_over && symbol >= stall_symbol && symbol <= stall_symbol + 1) begin
       stall_outcome[symbol - stall_symbol][sideband] = truncated ? OutcomeTruncated : OutcomeWhole;
     end
 
@@ -2026,14 +2025,18 @@ module pennon_ofdm_tb;
     dec_reset_release = pulse_release[pulse_count - 1];
   endtask
 
+  // A decision packet as 2 * symbol + sideband, named as "upper 3" or "lower 2 truncated"
+  function automatic string packet_name(int code, bit truncated);
+    return $sformatf("%s %0d%s", code % 2 ? "upper" : "lower", code / 2, truncated ? " truncated" : "");
+  endfunction
+
   // The packets after the decoder reset of the stall runs: lower 2, upper 2, lower 3, upper 3
   function automatic void judge_restart();
     string seen;
 
     seen = "";
     for (int packet = 0; packet < restart_count && packet < RestartPackets; packet++) begin
-      seen = {seen, packet == 0 ? "" : ", ", restart_code[packet] % 2 ? "upper " : "lower ",
-              $sformatf("%0d%s", restart_code[packet] / 2, restart_truncated[packet] ? " truncated" : "")};
+      seen = {seen, packet == 0 ? "" : ", ", packet_name(restart_code[packet], restart_truncated[packet])};
     end
     $display("[%0t] first decision packets after rst_dec_n: %s", $realtime, seen);
     `CHECK(dec_reset_release >= 0, "rst_dec_n was not pulsed after the forced exit");
@@ -2041,10 +2044,8 @@ module pennon_ofdm_tb;
           $sformatf("%0d decision packets after rst_dec_n, %0d expected", restart_count, RestartPackets));
     for (int packet = 0; packet < restart_count && packet < RestartPackets; packet++) begin
       `CHECK(restart_code[packet] == 4 + packet && !restart_truncated[packet],
-            $sformatf("decision packet %0d after rst_dec_n is %s %0d%s, expected %s %0d whole", packet + 1,
-                      restart_code[packet] % 2 ? "upper" : "lower", restart_code[packet] / 2,
-                      restart_truncated[packet] ? " truncated" : "", packet % 2 ? "upper" : "lower",
-                      2 + packet / 2));
+            $sformatf("decision packet %0d after rst_dec_n is %s, expected %s whole", packet + 1,
+                      packet_name(restart_code[packet], restart_truncated[packet]), packet_name(4 + packet, 1'b0)));
     end
   endfunction
 

@@ -130,3 +130,26 @@ exited with 0 in about 18 minutes. From its log:
    52 passed, 0 failed
    PASS  bench        18 of 18 items passed, 26 s
    PASS  mutants      2 of 2 items passed, 273 s
+
+Later bench commits
+-------------------
+
+Commit 88b43a4 changes a failure message and a guard on a path that the
+runs do not take, and commit f16d54d names a decision packet in one
+function and keeps the per-symbol stall table to the acquisition in which
+the stall began. After f16d54d, ``fe_reset_stall``, ``fe_reset_stall_upper``
+and ``backpressure`` were run through ``scripts/gate_check.py --only`` in
+each configuration and passed with the lines above (``backpressure``:
+``stall of 10000 clk_dec cycles: symbol 2 truncated and missing, symbol 3
+whole and whole``). The rows ``queue_clear_upper`` and
+``queue_clear_upper_one_engine`` gave ``2 of 2 mutants as expected`` with
+the same error lines, and ``make test`` passed. The whole ``make
+gate-check`` and ``make mutant-tests`` were not run again after 074b095.
+
+Pending row
+-----------
+
+The row ``bench:reset_transform`` of ``signoff/pending`` names the two
+runs. ``signoff --version`` still gives ``signoff 1.6d``, and its help on
+function checks still says "The bench has twelve runs at most", so the two
+runs stay in ``make gate-check``.
